@@ -429,7 +429,9 @@ rising edges, so that it is reset even if both resets rise in the same cycle.
 Its first AXI4-Lite transfer can be taken at the third rising edge of
 ``reg_clk``. If ``s_axi_aresetn`` rises first, ``reg_clk`` stays stopped and
 the register domain stays in reset until ``rst_n`` rises, because
-``s_axi_aresetn`` is sampled on ``reg_clk``.
+``s_axi_aresetn`` is sampled on ``reg_clk``. While the register domain is in
+reset, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low whatever state power-up
+left, also when both resets stop ``reg_clk`` before its first edge.
 
 Order and conflicts
 -------------------

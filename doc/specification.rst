@@ -298,3 +298,13 @@ place-8 and place-9):
 A later change to the RTL needs a reason from a report, a review or a failing
 test, and its commit names that reason. The outline changes only with a
 change of the RTL that does not fit it.
+
+Changes after the freeze:
+
+- Register port reset (``ulbp_regs``): ``s_axi_bvalid``, ``s_axi_rvalid``,
+  ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are held low while
+  the register file is in reset. Reason: the gate-level simulation of the
+  synthesized netlist failed from a random power-up state in which both resets
+  stop ``reg_clk`` before its first edge, so ``s_axi_rvalid`` kept its power-up
+  value through the reset; the four-state reset simulation, started from that
+  state, then showed the readies unknown in the first cycles after the reset.

@@ -92,6 +92,9 @@ module ulbp_regs (
   // AXI4-Lite state
   logic             file_reset;
   logic             interface_ready;
+  logic             interface_open;
+  logic             write_response_valid;
+  logic             read_valid;
   logic             write_address_held;
   logic [9:0]       write_address_stored;
   logic             write_data_held;
@@ -166,9 +169,17 @@ module ulbp_regs (
     interface_ready <= s_axi_aresetn && !register_hold_next;
   end
 
-  assign s_axi_awready = interface_ready && !write_address_held && !s_axi_bvalid;
-  assign s_axi_wready = interface_ready && !write_data_held && !s_axi_bvalid;
-  assign s_axi_arready = interface_ready && !s_axi_rvalid;
+  // Hold the port's valids and readies low while the register file is in reset
+  // Both resets together stop reg_clk, so the port's registers keep their power-up values until
+  // reg_clk runs again. AXI4-Lite requires BVALID and RVALID low during reset, and a ready left
+  // high would take a transfer in the first cycle after the reset that the held file then drops.
+  assign interface_open = interface_ready && !file_reset;
+  assign s_axi_bvalid = write_response_valid && !file_reset;
+  assign s_axi_rvalid = read_valid && !file_reset;
+
+  assign s_axi_awready = interface_open && !write_address_held && !s_axi_bvalid;
+  assign s_axi_wready = interface_open && !write_data_held && !s_axi_bvalid;
+  assign s_axi_arready = interface_open && !s_axi_rvalid;
 
   // Pair write address and data
   assign write_address_taken = s_axi_awvalid && s_axi_awready;
@@ -203,13 +214,13 @@ module ulbp_regs (
     if (!s_axi_aresetn || register_hold) begin
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
-      s_axi_bvalid <= 1'b0;
+      write_response_valid <= 1'b0;
       s_axi_bresp <= RESPONSE_OKAY;
     end else begin
       if (write_fire) begin
         write_address_held <= 1'b0;
         write_data_held <= 1'b0;
-        s_axi_bvalid <= 1'b1;
+        write_response_valid <= 1'b1;
         s_axi_bresp <= write_in_map ? RESPONSE_OKAY : RESPONSE_SLVERR;
       end else begin
         if (write_address_taken) begin
@@ -219,7 +230,7 @@ module ulbp_regs (
           write_data_held <= 1'b1;
         end
         if (s_axi_bvalid && s_axi_bready) begin
-          s_axi_bvalid <= 1'b0;
+          write_response_valid <= 1'b0;
         end
       end
     end
@@ -268,15 +279,15 @@ module ulbp_regs (
 
   always_ff @(posedge reg_clk) begin
     if (!s_axi_aresetn || register_hold) begin
-      s_axi_rvalid <= 1'b0;
+      read_valid <= 1'b0;
       s_axi_rdata <= '0;
       s_axi_rresp <= RESPONSE_OKAY;
     end else if (read_fire) begin
-      s_axi_rvalid <= 1'b1;
+      read_valid <= 1'b1;
       s_axi_rdata <= read_value;
       s_axi_rresp <= read_in_map ? RESPONSE_OKAY : RESPONSE_SLVERR;
     end else if (s_axi_rready) begin
-      s_axi_rvalid <= 1'b0;
+      read_valid <= 1'b0;
     end
   end
 

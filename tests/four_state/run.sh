@@ -53,8 +53,9 @@ if [ $status -ne 0 ] || [ -n "$unsupported" ]; then
 fi
 
 # Run each reset order from power-up
+# The order stopped starts from the power-up state in which both resets stop reg_clk at once.
 failed=0
-for order in together core_first register_first; do
+for order in together core_first register_first stopped; do
   run_log="$build_dir/$order.log"
   echo "running release order $order"
   timeout 120 vvp -n "$build_dir/four_state.vvp" "+order=$order" > "$run_log" 2>&1
@@ -71,6 +72,6 @@ for order in together core_first register_first; do
 done
 
 if [ $failed -ne 0 ]; then
-  fail "$failed of 3 reset orders"
+  fail "$failed of 4 reset orders"
 fi
-echo "four-state simulation PASS: 3 reset orders, no unknown control output"
+echo "four-state simulation PASS: 4 reset orders, no unknown control output, response valids low during reset"

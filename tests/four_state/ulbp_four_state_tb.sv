@@ -226,10 +226,46 @@ module ulbp_four_state_tb;
              errors - errors_before);
   endtask
 
+  // Check that the response valids are low while a reset holds the register domain
+  // AXI4-Lite requires BVALID and RVALID low during reset. The check starts at the third rising
+  // edge of clk, by which the core reset stage is low and reg_clk has had an edge or is stopped.
+  bit response_checking;
+  int response_errors;
+  always @(negedge clk) begin
+    if (response_checking && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
+      errors++;
+      response_errors++;
+      if (response_errors <= ERROR_PRINT_LIMIT) begin
+        $display("  error at %0t ps: s_axi_bvalid is %b and s_axi_rvalid is %b during reset", $time, s_axi_bvalid,
+                 s_axi_rvalid);
+      end
+    end
+  end
+
+  // Set the power-up state in which both resets stop reg_clk before its first edge
+  // The core reset stage is low, the divider's toggle is 0 and the sampled register reset is 1, so
+  // reg_clk stays stopped from the first edge of clk, and both response registers power up set.
+  task automatic stopped_power_up();
+    $display("power-up state: reg_clk stopped, response registers set");
+    dut.u_core_reset.reset_n = 1'b0;
+    dut.u_clock_divider.toggle = 1'b0;
+    dut.u_regs.register_reset = 1'b1;
+    dut.u_regs.write_response_valid = 1'b1;
+    dut.u_regs.read_valid = 1'b1;
+  endtask
+
   // Reset both domains from power-up, in the order the case asks
+  // The order "stopped" releases both together from the power-up state above.
   task automatic power_up(input string order);
     $display("resetting both domains for %0d cycles from power-up, releasing %s", RESET_CYCLES, order);
-    cycles(RESET_CYCLES);
+    if (order == "stopped") begin
+      #1;
+      stopped_power_up();
+      order = "together";
+    end
+    cycles(2);
+    response_checking = 1'b1;
+    cycles(RESET_CYCLES - 2);
     if (order == "together") begin
       rst_n = 1'b1;
       s_axi_aresetn = 1'b1;
@@ -248,6 +284,8 @@ module ulbp_four_state_tb;
       $display("unknown reset order %s", order);
       errors++;
     end
+    response_checking = 1'b0;
+    $display("  during the power-up reset: %0d cycles with a response valid not low", response_errors);
 
     // Expect reg_clk to have restarted a few cycles after the last release
     cycles(RESTART_CYCLES);
@@ -294,6 +332,8 @@ module ulbp_four_state_tb;
     end
     checking = 1'b0;
     phase_checking = 1'b0;
+    response_checking = 1'b0;
+    response_errors = 0;
     errors = 0;
     power_up(order);
     core_reset();
