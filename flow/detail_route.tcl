@@ -11,9 +11,10 @@ set_design_rules
 
 # Route in detail
 # At this size the router's first pass took 42 minutes on 7 threads and left 75,757 violations,
-# and the second had 78,022 left at 30% (trial on the netlist of run place-7). The passes are
-# therefore capped at 8, so that the whole flow ends within a working session; what violations
-# remain are reported here and fail sign-off's routing check.
+# and the second had 78,022 left at 30% (trial on the netlist of run place-7). The router
+# therefore stops after pass 8, the ninth pass since they count from 0, so that the whole flow
+# ends within a working session; what violations remain are reported here and fail sign-off's
+# routing check.
 detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 8 -verbose 1
 puts "Detailed route left [detailed_route_num_drvs] violations"
 

@@ -1,8 +1,9 @@
 # ULBP timing ECO on the routed database
 #
 # ECO_STEP=measure extracts the routed design with the platform's rules and times it at SS and FF.
-# ECO_STEP=repair repairs the misses that the extraction shows, in a session whose copy of the
-# design has its wires taken off, and writes the changes as a script of database edits.
+# ECO_STEP=repair repairs the misses that the extraction shows (slew, capacitance and fanout, then
+# setup and hold), in a session whose copy of the design has its wires taken off, and writes the
+# changes as a script of database edits.
 # ECO_STEP=apply makes those edits on the routed database, removes the wires of every net whose
 # pins changed or moved, routes the design globally again and lets the detailed router route those
 # nets, keeping every other wire. With no miss the routed database is kept as it is. The final
@@ -96,8 +97,11 @@ estimate_parasitics -placement
 read_spef $results/5_route.spef
 set setup_miss [expr {[worst_slack -max] < 0.0}]
 set hold_miss [expr {[worst_slack -min] < 0.0}]
-puts "Setup miss $setup_miss, hold miss $hold_miss, with scan_en released"
-if {!$setup_miss && !$hold_miss} {
+set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+                             [sta::max_fanout_violation_count]}]
+puts "Setup miss $setup_miss, hold miss $hold_miss, with scan_en released;\
+  $electrical_misses slew, capacitance and fanout violations"
+if {!$setup_miss && !$hold_miss && $electrical_misses == 0} {
   exit
 }
 
@@ -129,6 +133,12 @@ foreach inst [$block getInsts] {
   dict set status [$inst getName] [$inst getPlacementStatus]
 }
 
+# Repair slew, capacitance and fanout first: the routed wires load some drivers more than the
+# global-route estimate did (run route-1: 428 pins over the slew limit at SS after extraction,
+# none on the estimate). Clock nets are left to the clock-tree stage.
+if {$electrical_misses > 0} {
+  repair_design
+}
 if {$setup_miss} {
   repair_timing -setup -skip_buffer_removal
 }
