@@ -41,11 +41,13 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_route.inputs
 
 # Extract the routed design, and repair the timing misses that it shows by an ECO
 # Three sessions: extraction and timing, repair on a copy without wires, and the edits on the
-# routed database with the routing of the nets that they touch.
+# routed database with the routing of the nets that they touch. If that routing stops with an
+# error, the edits are made again and the whole design is routed anew.
 $(RESULTS)/5_eco.odb: $(RESULTS)/5_eco.inputs
 	ECO_STEP=measure $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/logs/5_2_eco_measure.log
 	ECO_STEP=repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/logs/5_2_eco_repair.log
-	ECO_STEP=apply $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/logs/5_2_eco_apply.log
+	ECO_STEP=apply $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/logs/5_2_eco_apply.log || \
+	  ECO_STEP=apply ECO_REROUTE_ALL=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/logs/5_2_eco_apply_all.log
 
 # Fill and write the layout, netlist, abstract and parasitics
 $(RESULTS)/6_final.odb: $(RESULTS)/6_final.inputs

@@ -36,6 +36,18 @@ if {$step eq "apply"} {
   }
   set touched_nets {}
   source $results/5_eco_changes.tcl
+  # With ECO_REROUTE_ALL=1 every signal and clock wire goes, and the router routes the whole
+  # design again. The make rule falls back to that when the router stops on an untouched net, as
+  # it can with DRT-1231 (a pin without an access point) after an ECO.
+  if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+    set touched_nets {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        lappend touched_nets [$net getName]
+      }
+    }
+    puts "ECO: every signal and clock net is routed again"
+  }
   set destroyed 0
   foreach name $touched_nets {
     set net [$block findNet $name]
