@@ -303,7 +303,7 @@ Changes after the freeze:
 
 - Register port reset (``ulbp_regs``): ``s_axi_bvalid``, ``s_axi_rvalid``,
   ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are held low while
-  the register file is in reset. Reason: the gate-level simulation of the
+  the register domain's sampled reset is set. Reason: the gate-level simulation of the
   synthesized netlist failed from a random power-up state in which both resets
   stop ``reg_clk`` before its first edge, so ``s_axi_rvalid`` kept its power-up
   value through the reset; the four-state reset simulation, started from that

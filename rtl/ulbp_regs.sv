@@ -169,13 +169,16 @@ module ulbp_regs (
     interface_ready <= s_axi_aresetn && !register_hold_next;
   end
 
-  // Hold the port's valids and readies low while the register file is in reset
+  // Hold the port's valids and readies low while the sampled reset is set
   // Both resets together stop reg_clk, so the port's registers keep their power-up values until
   // reg_clk runs again. AXI4-Lite requires BVALID and RVALID low during reset, and a ready left
   // high would take a transfer in the first cycle after the reset that the held file then drops.
-  assign interface_open = interface_ready && !file_reset;
-  assign s_axi_bvalid = write_response_valid && !file_reset;
-  assign s_axi_rvalid = read_valid && !file_reset;
+  // reg_clk stops only with the sampled reset set, and its first edge after a stop clears that
+  // reset and, through register_hold, the port's registers. The mask is a register_reset alone,
+  // so that the outputs stay timed from reg_clk.
+  assign interface_open = interface_ready && !register_reset;
+  assign s_axi_bvalid = write_response_valid && !register_reset;
+  assign s_axi_rvalid = read_valid && !register_reset;
 
   assign s_axi_awready = interface_open && !write_address_held && !s_axi_bvalid;
   assign s_axi_wready = interface_open && !write_data_held && !s_axi_bvalid;
