@@ -1,6 +1,6 @@
 # ULBP clock tree, routing and final views
 
-.PHONY: cts global-route route eco finish clock-report
+.PHONY: cts global-route route eco finish clock-report wire-correlation
 
 # The final views come from the routed database, or with ECO=1 from the ECO stage's.
 # The ECO stage repairs the last timing misses on the routed database. Run route-1 left setup
@@ -18,7 +18,7 @@ finish: $(RESULTS)/6_final.gds $(RESULTS)/ulbp_WC.lib $(RESULTS)/ulbp_BC.lib
 
 $(RESULTS)/4_cts.inputs: $(RESULTS)/4_place.odb flow/cts.tcl flow/corners.tcl flow/release_scan_en.tcl constraints/ulbp_func.sdc FORCE
 	$(fingerprint)
-$(RESULTS)/5_1_grt.inputs: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/corners.tcl flow/release_scan_en.tcl constraints/ulbp_func.sdc FORCE
+$(RESULTS)/5_1_grt.inputs: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/wire_rc.tcl flow/corners.tcl flow/release_scan_en.tcl constraints/ulbp_func.sdc FORCE
 	$(fingerprint)
 $(RESULTS)/5_route.inputs: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl flow/corners.tcl FORCE
 	$(fingerprint)
@@ -102,3 +102,17 @@ timing-report:
 	done
 
 .PHONY: timing-report
+
+# Compare the global-route estimate of wires with extraction of the routed design
+# Samples the same nets on 5_1_grt.odb (global-route estimate with the layer values of
+# flow/wire_rc.tcl, or the platform's with WIRE_RC=platform) and on 5_route.odb with the ECO stage's
+# extraction, 5_route.spef.
+WIRE_RC ?= project
+wire-correlation:
+	@test -f $(RESULTS)/5_route.spef || { echo "no $(RESULTS)/5_route.spef: run make eco first"; exit 1; }
+	SAMPLE_DB=$(RESULTS)/5_1_grt.odb SAMPLE_PARASITICS=global_routing SAMPLE_RC=$(WIRE_RC) \
+	  $(OPENROAD) flow/sample_wires.tcl > $(RESULTS)/reports/wires_5_1_grt_$(WIRE_RC).log
+	SAMPLE_DB=$(RESULTS)/5_route.odb SAMPLE_PARASITICS=$(RESULTS)/5_route.spef \
+	  $(OPENROAD) flow/sample_wires.tcl > $(RESULTS)/reports/wires_5_route.log
+	python3 flow/compare_wires.py $(RESULTS)/reports/wires_5_1_grt_$(WIRE_RC).log \
+	  $(RESULTS)/reports/wires_5_route.log | tee $(RESULTS)/reports/wires_$(WIRE_RC).rpt

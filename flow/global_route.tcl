@@ -11,6 +11,9 @@ read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/release_scan_en.tcl
 set_propagated_clock [all_clocks]
 
+# Correlate the global-route estimate with extraction
+source $::env(FLOW_DIR)/wire_rc.tcl
+
 # Reserve routing resources
 # With the platform's 0.25 on every layer, global routing overflowed along the macro edges by
 # the context stores and the codeword slots, on every layer, while no layer was 30% used. Those
