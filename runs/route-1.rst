@@ -121,6 +121,48 @@ the last violations, was stopped here and the final views were taken from
 the routed database (``ECO=1`` is off by default). The ECO stage has been run
 to its end only on the kit's ``gcd`` example.
 
+Later trials on these databases
+-------------------------------
+
+These ran after the run above, with the scripts of later commits, and
+changed none of its results.
+
+*ECO repair.* The ECO stage's repair session (``ECO_STEP=repair`` of
+commit 9846748, 3 threads) on ``5_route.odb`` with ``5_route.spef``, in a
+folder of its own, repaired slew first (114 buffers on 117 nets), then
+setup (56 cells resized, 16 buffers, 4 pin swaps; WNS from -177.8 ps to
++0.10 ps on the extracted wires, with placement estimates on the changed
+nets) and hold (614 buffers, to +5.0 ps). It changed, added or moved 2,193
+cells and touched 3,854 of 283,378 nets. The edits were not applied, since
+that session's detailed routing needs the memory that the sign-off run was
+using. An earlier trial without the slew repair reached the same setup
+result with 58 resized cells, 17 buffers and 4 pin swaps.
+
+*Wire correlation.* ``flow/sample_wires.tcl`` sampled the same nets on
+``5_1_grt.odb`` (global-route estimate) and on ``5_route.odb`` with
+``5_route.spef``; ``flow/compare_wires.py`` gave::
+
+   platform layer values (global-route estimate of this run)
+   estimated wire delay 2 to 5 ps: 57 nets, median extracted/estimated 1.11
+   estimated wire delay 5 to 10 ps: 31 nets, median extracted/estimated 1.18
+   estimated wire delay 10 to 20 ps: 39 nets, median extracted/estimated 1.13
+   estimated wire delay 20 to 50 ps: 45 nets, median extracted/estimated 1.17
+   wire capacitance over 0.5 fF: 304 nets, median extracted/estimated 0.87
+
+   layer resistance x1.25 and capacitance x0.9 on M2 to M7 (flow/wire_rc.tcl)
+   estimated wire delay 2 to 5 ps: 69 nets, median extracted/estimated 0.96
+   estimated wire delay 5 to 10 ps: 27 nets, median extracted/estimated 0.99
+   estimated wire delay 10 to 20 ps: 37 nets, median extracted/estimated 0.99
+   estimated wire delay 20 to 50 ps: 53 nets, median extracted/estimated 1.03
+   wire capacitance over 0.5 fF: 281 nets, median extracted/estimated 1.00
+
+The worst path after extraction (``u_engine1/seg_req_valid`` to
+``u_segmenter/tbs[18]``) arrived 1,706 ps after the launch edge against
+1,543 ps for the same start and a neighbouring end at global route: the
+launching clock 18 ps later, the capturing clock 13 ps earlier and the data
+145 ps slower (paths read from one SS session on each database). The
+global-route stage of later commits uses the correlated values.
+
 Final views
 -----------
 
