@@ -493,6 +493,9 @@ pad_clock $divider_clock $register_flops $engine_mean $pad_point
 # 0.4 ps/um for the wire to the buffer. The clock pins sit at the macros' corners by the core
 # edge and behind blocked channels, so the lead that the tree can give is reported with each
 # macro.
+# A feed buffer beside the picked net's driver drives the long wire to each macro buffer. Hung
+# directly on the tree, nine macro buffers shared engine 0's first tree net over 245 um in run
+# route-1, which slowed that whole tree and gave the macro buffers 407 ps of input slew.
 set macro_lead 60.0
 set engine_trees {}
 foreach engine_net [list $engine0_net $engine1_net] {
@@ -529,9 +532,11 @@ foreach entry $macro_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
   set name clock_[string map {/ _} [file dirname [[$pin getInst] getName]]]
   set point [list [um $pin_x] [um $pin_y]]
-  $pin connect [add_clock_buffer $name BUFx12f_ASAP7_75t_SL $engine_net $point]
+  set feed_net [add_clock_buffer ${name}_feed BUFx12f_ASAP7_75t_SL $engine_net $point]
+  $pin connect [add_clock_buffer $name BUFx12f_ASAP7_75t_SL $feed_net $point]
   set target [expr {$flop_mean - $macro_lead}]
-  lappend macro_buffers [list [$block findInst $name] $pin $target $candidates 25.0]
+  lappend macro_buffers [list [$block findInst $name] [$block findInst ${name}_feed] $pin $target \
+                           $candidates 45.0]
 }
 
 # Legalize the macro buffers before picking, so that the picks see where they stand
@@ -546,23 +551,25 @@ foreach entry $macro_buffers {
 foreach pass {1 2 3} {
   set picked {}
   foreach entry $macro_buffers {
-    lassign $entry buffer pin target candidates correction
+    lassign $entry buffer feed pin target candidates correction
     lassign [pick_clock_net $buffer $target $candidates $correction] net predicted
-    set input [$buffer findITerm A]
+    set input [$feed findITerm A]
     $input disconnect
     $input connect $net
-    lappend picked [list $buffer $pin $target $candidates $correction $predicted]
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    move_to $feed [list [um $driver_x] [expr {[um $driver_y] + 1.0}]]
+    lappend picked [list $buffer $feed $pin $target $candidates $correction $predicted]
   }
   estimate_parasitics -placement
   set macro_buffers {}
   foreach entry $picked {
-    lassign $entry buffer pin target candidates correction predicted
+    lassign $entry buffer feed pin target candidates correction predicted
     set correction [expr {$correction + [arrival_of $pin] - $predicted}]
-    lappend macro_buffers [list $buffer $pin $target $candidates $correction]
+    lappend macro_buffers [list $buffer $feed $pin $target $candidates $correction]
   }
 }
 foreach entry $macro_buffers {
-  lassign $entry buffer pin target
+  lassign $entry buffer feed pin target
   set arrival [arrival_of $pin]
   puts [format "%-34s %6.1f ps, %5.1f ps ahead of its engine's flops" \
     [[$pin getInst] getName] $arrival [expr {$target + $macro_lead - $arrival}]]
