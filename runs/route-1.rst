@@ -209,49 +209,60 @@ Sign-off
 --------
 
 ``make -k -j3 signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` ran on a clean
-clone of commit d8856eb whose ``build/`` linked to the folder of these
-runs, so every stage from synthesis to detailed routing was found up to
-date by its input fingerprints, and the final views, the project's scripts
-and the whole ``signoff run`` ran. The scan shift simulation passed on the
-final netlist (8 chains, 27,021 flops) and the four-state simulation passed
-for all three reset orders.
+clone of commit b29b1b9 whose ``build/`` linked to the folder of these runs.
+Every stage from synthesis to the final views was found up to date by its
+input fingerprints (commit b29b1b9 changes no stage input of commit
+d8856eb), so the run judged the design above. It took 2 hours 40 minutes
+(23:55 to 02:35) and ended::
 
-The sign-off run's checks, in the order they ended, as far as the run had
-reached 2 hours in; routing and the project checks after it (goals, levels,
-faults, record) had not reported then:
+   SIGNOFF OPEN ulbp (not signed off): 21 passed; open: gatesim, size, rtl,
+   routing, slack, clocks, electrical; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+It wrote ``runs/signoff.csv`` (18 figures). Beside it, the scan shift
+simulation passed on the final netlist (8 chains, 27,021 flops) and the
+four-state simulation passed for its three reset orders. ``make clock-report
+CLOCK_STAGE=6_final`` failed on the misses in the table above, as it should,
+and the recipe then skipped ``make timing-report``, which was run by hand
+afterwards; ``signoff-clocks`` of later commits runs both.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - lock, design, bench, coverage, mutants
+   * - lock, design, bench, coverage, mutants, structure, equiv,
+       crossings, placement, power, parasitics, corners, macros,
+       exceptions, constrained, sdc, grid, lvs, drc, ir, goals
      - pass
    * - size
      - 256,262 cells without buffers and ties against 150,000 (listed)
    * - gatesim
      - final netlist passes every run from all four starts; the
        synthesized netlist fails every run from random start 2 (listed)
-   * - structure, equiv, crossings, placement, corners, parasitics,
-       power, grid, exceptions, constrained, sdc, lvs, drc, ir, macros
-     - pass, apart from a pending row that nothing failed under (rows
-       removed after the run)
+   * - rtl
+     - outputs cb_last and cb_valid, 25,061 of 26,746 registers and 190
+       of 2,270 macro inputs differ; 335 and 332 registers without a
+       partner (listed)
+   * - electrical
+     - slew over 320 ps at 428 pins at SS, 139 at TT, 207 at FF (listed)
    * - slack
      - setup func SS -177.8 ps (184 endpoints); hold func FF and shift FF
        -17.3 ps (362 endpoints), shift TT -0.2 ps (listed)
-   * - electrical
-     - slew over 320 ps at 428 pins at SS (listed)
    * - clocks
-     - port registers up to 82.4 ps from the mean arrival against 62.5 ps;
-       clock pin slew at TT up to 110.6 ps against 60 ps (listed)
-   * - rtl
-     - 25,061 of 26,746 registers and outputs cb_last and cb_valid differ;
-       335 and 332 registers without a partner (listed)
+     - port registers up to 82.4 ps from the mean arrival against
+       62.5 ps; clock pin slew at TT up to 110.6 ps against 60 ps (listed)
+   * - routing
+     - the 8 M4 spacing violations that the router left (listed)
+   * - frozen, rebuilt, antenna, levels, faults, record
+     - not applicable (nothing frozen or rebuilt, no antenna rules, no
+       hardened block, no planted fault; the figures were written)
 
 DRC ran the flow's KLayout deck on 190 of the die's 946 windows and found
-no marker outside the 17 rules that stock blocks also break (113,818
-markers there, not judged). LVS traced the GDS's metal and vias to every
-cell pin. IR drop at 133 mW (TT): VDD 1.30%, VSS 2.27%.
+no marker outside the 17 rules that stock blocks also break. LVS traced the
+GDS's metal and vias to every cell pin. IR drop at 133 mW (TT): VDD 1.30%,
+VSS 2.27%. The routing check re-checked its tiles in strips and kept none
+of the 523 markers that single tiles had shown at their edges.
 
 The gate-level failure is a design fault. At power-up with the divider
 toggle at 0 and ``register_reset`` at 1, both resets hold the toggle low, so
@@ -260,13 +271,12 @@ power-up value until the first ``reg_clk`` edge after ``rst_n`` rises. AXI
 requires a slave to drive RVALID and BVALID low during reset. The bench saw
 ``s_axi_rvalid`` high at cycle 18, two cycles after reset, from random start
 2 of the synthesized netlist; its other three starts and all four starts
-of the final netlist passed. The initial states of those starts were not
-read.
+of the final netlist passed. Commit 0f0bc42 changes the RTL for it (see the
+specification, section RTL freeze).
 
-The routing check was still running when the session ended, 2 hours 10
-minutes into the run: it had re-checked tiles 17 and 21 in eight parts each
-and started tile 13. The tile reports read then hold 523 router markers
-(305 end-of-line keep-out, 76 corner spacing, 75 metal spacing, 52
-end-of-line spacing, 15 minimum width; 494 of them on M2 to M4), more than
-the 8 that the router itself reported; whether the check keeps them is not
-known. The run therefore has no verdict and wrote no ``runs/signoff.csv``.
+The rtl check's differences were traced on a sample of the unpartnered
+registers to synthesis: six state machines recoded to one-hot, the memory
+``issue_word`` widened and its address registers moved into read ports,
+equal registers merged and constant ones removed, with the registers that
+read them differing in turn. No functional mismatch was found in that
+sample; the sample was not the whole list.

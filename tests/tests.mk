@@ -47,8 +47,11 @@ signoff-run: finish
 	  | tee $(BUILD)/signoff.log
 
 # Measure the final clock tree and report final timing at SS and FF, one corner a session
+# The timing report runs also when the clock report finds a miss, and the recipe then fails.
 signoff-clocks: finish
-	$(MAKE) clock-report CLOCK_STAGE=6_final
-	$(MAKE) timing-report TIMING_STAGE=6_final
+	status=0; \
+	$(MAKE) clock-report CLOCK_STAGE=6_final || status=1; \
+	$(MAKE) timing-report TIMING_STAGE=6_final || status=1; \
+	exit $$status
 
 .PHONY: signoff-run signoff-clocks

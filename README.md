@@ -19,21 +19,21 @@ engine's codeword slots and interleave banks along the north and south edges
 and the context stores at the east edge. The placed design of run place-8 is
 in `doc/images/ulbp_placed.png` (`make picture`).
 
-**The design is not signed off.** The RTL of commit 1ea84ca has been carried
-through placement, the clock tree, routing, fill and GDS with the flow of
-commit d8856eb (runs place-9, cts-4 and route-1), and `make signoff` was
-started from a clean clone of commit d8856eb, reusing the stages built from
-the same inputs. When this README was written, 2 hours into that run, every
-check had reported except routing (still checking its tiles) and the
-project checks that follow it (goals, levels, faults, record), so the run
-has no verdict yet and `runs/signoff.csv` has not been written. The misses
-found are below and in `runs/route-1.rst`. RTL freeze is declared at commit
-1ea84ca with the outline below.
+**The design is not signed off.** The RTL of commit 1ea84ca went through
+placement, the clock tree, routing, fill and GDS with the flow of commit
+d8856eb (runs place-9, cts-4 and route-1), and `make signoff` then ran end to
+end from a clean clone of commit b29b1b9, reusing the stages built from the
+same inputs. Its verdict is **SIGNOFF OPEN**: 21 checks pass, and gatesim,
+size, rtl, routing, slack, clocks and electrical miss, each listed in
+`signoff/pending`. The run wrote `runs/signoff.csv`. RTL freeze is declared
+at commit 1ea84ca with the outline below; one change has been made since
+under the freeze rule, for the gate-level failure, and it has not yet been
+through the flow.
 
 ## Targets and results
 
-Sign-off figures come from `make signoff` on a clean clone of commit d8856eb
-(run route-1); the flow figures name their run.
+Sign-off figures come from `make signoff` on a clean clone of commit b29b1b9
+(the design of run route-1); the flow figures name their run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,7 +48,7 @@ Sign-off figures come from `make signoff` on a clean clone of commit d8856eb
 | Hold buffers | < 10% of cell area | 8,096 cells, 1.70% | route-1, make clock-report |
 | SLVT cells | <= 35% of cells | 22.6% | route-1, make clock-report |
 | Static IR drop per rail | <= 3% | VDD 1.30% (9.1 mV), VSS 2.27% (15.9 mV), at 133 mW | route-1, signoff ir |
-| Detailed routing | no violation | 8 M4 spacing violations at bank macro pins (missed) | route-1 |
+| Detailed routing | no violation | 8 M4 spacing violations at bank macro pins (missed), the same 8 in sign-off's routing check | route-1, signoff routing |
 | Engine throughput at 64 lanes | 1 word per cycle per engine | 1.000 (lowest block, both engines) | bench workload |
 | Preempt latency T1 - T0 | <= 10 cycles | 8 cycles | bench preempt |
 | Cells | about 50,000, ceiling 100,000 (sign-off allows 150,000) | 256,262 without buffers and ties (missed) | route-1, signoff size |
@@ -57,7 +57,7 @@ Sign-off figures come from `make signoff` on a clean clone of commit d8856eb
 | Gate-level bench | every run from 3 random starts and all ones | final netlist all pass; synthesized netlist fails all 10 runs from random start 2 (missed) | route-1, signoff gatesim |
 | Coverage | 90% lines and branches | passes (3 of 3 items); 97.3% lines, 94.8% branches on the same RTL at commit e442498 | route-1, signoff coverage |
 | Mutants | 85% of 30, 70% of 20 in control | passes (2 of 2 items), survivors 1, 3 and 102 among them | route-1, signoff mutants |
-| Four-state reset simulation | no unknown control output | passes, 3 reset orders | route-1, make signoff |
+| Four-state reset simulation | no unknown control output | passes, 3 reset orders (4 orders and a reset check of BVALID and RVALID from commit 30b4512 on) | route-1, make signoff |
 | Scan, 8 chains | every chain shifts a pattern through | passes on the final netlist, 27,021 flops in chains of 3,377 and 3,378 | route-1, make signoff |
 
 ## What is closed and what is open
@@ -68,14 +68,15 @@ model (rates at 1.000), the constraints for both modes, and the whole flow:
 synthesis, floorplan, power grid, scan stitching, placement with a constant
 sweep, the designed clock trunk and leaf trees, global and detailed routing,
 fill, GDS, netlist, parasitics and a timing view for each corner. `make
-signoff` runs from a clean clone to the whole sign-off with the project's own
-clock, timing, scan shift and four-state scripts, and was started that way
-on commit d8856eb (run route-1). Coverage is in CI (`make test`).
+signoff` ran from a clean clone through the whole sign-off with the
+project's own clock, timing, scan shift and four-state scripts, and its
+verdict and figures are recorded (run route-1). Coverage is in CI (`make
+test`).
 
 RTL freeze: the RTL of commit 1ea84ca is frozen with the outline it fixes,
 die 426.06 x 213.03 um and core 423.90 x 210.87 um (see the specification,
 section RTL freeze). Later RTL changes need a reason from a report, a review
-or a failing test.
+or a failing test; the specification lists them.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -85,29 +86,47 @@ Open, each with its figure in `signoff/pending`:
   reduction of the multiplexer that merged its three streams in one stage
   saved 12% of its area but missed timing by 225 ps (run place-5) and was
   taken back. The outline is therefore 2.2 times the plan's area.
-- Timing after routing. The routed clock tree clocks engine flops up to
-  500.9 ps at SS, 40.7 ps later than the clock-tree stage estimated, and
-  shared flops from 332.8 ps: setup misses by 177.8 ps at SS (184
-  endpoints, from engine flops into the segmenter and from the ports
-  `grant_last` and `tb_valid`) and hold by 17.3 ps at FF (362 endpoints).
-  The timing ECO stage (`make eco`, `ECO=1`) exists and was run to its end
-  only on the kit's `gcd` example; it was left out here because these misses
-  belong to the clock-tree stage.
+- Timing after routing: setup misses by 177.8 ps at SS (184 endpoints) and
+  hold by 17.3 ps at FF (362 endpoints). The global-route estimate gave wire
+  delays 11 to 18% below extraction, so its repair met timing on wires that
+  turned out slower, and the routed engine trees clock up to 172 ps after the
+  segmenter flops that they feed. The global-route stage now uses layer
+  values correlated with extraction (`flow/wire_rc.tcl`, `make
+  wire-correlation`). The timing ECO stage (`make eco`, `ECO=1`) was left out
+  of that run; its repair session on the same database reached setup
+  +0.10 ps and hold +5.0 ps with 2,193 cells changed, but its routing has
+  not been run on this design.
 - Clock tree: insertion 500.9 ps against 350 ps and skew 168.1 ps against
-  80 ps at SS, since the engine trees span about 250 um on this outline.
+  80 ps at SS, since the engine trees span about 250 um on this outline and
+  nine macro clock buffers loaded engine 0's first tree net. Feed buffers
+  for the macro clock buffers (commit 1fe809d) brought the estimated skew
+  from 118.6 to 84.1 ps at SS and from 98.4 to 67.6 ps at FF on the
+  placement of the RTL of commit 0f0bc42 (run route-2, not yet routed).
+- Slew: 428 pins over 320 ps at SS, 419 of them on signal nets for the ECO
+  stage's slew repair and 9 at the macro clock buffers that the feed buffers
+  address.
 - Routing leaves 8 M4 spacing violations, each between an interleave bank
-  macro and the wire to its lowest read-data pin.
+  macro and the wire to its lowest read-data pin, which the macro's abstract
+  places 48 nm above its corner.
+- RTL check: the final netlist does not match the RTL register by register.
+  A sample of the unpartnered registers traced the differences to synthesis
+  (state machines recoded to one-hot, a widened memory with address
+  registers moved into read ports, merged and constant registers); no
+  functional mismatch was found in the sample. Synthesis without FSM
+  recoding and implicit memories is the next change. equiv (final against
+  synthesized netlist) passes.
 - Gate-level bench: from one random power-up state (divider toggle 0,
   `register_reset` 1, `s_axi_rvalid` 1) `reg_clk` stays stopped through the
   whole reset and `s_axi_rvalid` stays high until the first `reg_clk` edge
   after `rst_n` rises, against AXI's rule that a slave drives RVALID and
   BVALID low during reset. The synthesized netlist fails every bench run from
-  that start. The RTL fix is the first change under the freeze rule and has
-  not been made.
-- The final netlist does not match the RTL in sign-off's rtl check: 335 RTL
-  registers and 332 netlist registers find no partner, and most of the
-  25,061 registers reported may follow from those; not yet separated from a
-  real mismatch. equiv (final against synthesized netlist) passes.
+  that start. Commit 0f0bc42 masks the port's valids and readies with the
+  sampled register reset; the four-state simulation's new `stopped` order
+  fails on the old RTL and passes on the new, and `make function` passes.
+  The new RTL is in run route-2, which had not reached sign-off.
+- Synthesis merged the divider's `toggle` into `reg_clk_phase`, so the clock
+  gate's enable also drives the port, against the RTL's intent of a copy of
+  its own.
 - Two mutants survive in all logic and two in control logic. Three of them
   are argued equivalent and one only delays a resume, which the
   specification does not bound (see the verification plan).
@@ -147,14 +166,16 @@ the mutants about 9 minutes. The scan shift simulation (about 20 minutes in
 Icarus) runs in `make signoff` only. `make cts global-route route finish`
 continue from the placed database, `make eco` (or `ECO=1` for the final
 views) runs the timing ECO stage on the routed database, `make clock-report
-CLOCK_STAGE=4_cts` measures a clock tree and `make timing-report
-TIMING_STAGE=4_cts` reports its timing one corner a session.
+CLOCK_STAGE=4_cts` measures a clock tree, `make timing-report
+TIMING_STAGE=4_cts` reports its timing one corner a session, and `make
+wire-correlation` compares the global-route estimate of wires with the
+ECO stage's extraction.
 
 On this machine (15 cores, 47 GB) the stages of run route-1 took: placement
 5 minutes, the clock-tree stage 31, global routing and repair 61 (8
 threads), detailed routing 93 (12 threads, 35 GB at its peak), the final
-views and GDS 6, and the sign-off run more than 2 hours (8 jobs), most of it
-in single-threaded timing sessions and the routing check's tiles.
+views and GDS 6, and the sign-off run 2 hours 40 minutes (8 jobs), most of
+it in single-threaded timing sessions and the routing check's tiles.
 
 ## Layout
 
