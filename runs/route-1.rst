@@ -224,7 +224,10 @@ simulation passed on the final netlist (8 chains, 27,021 flops) and the
 four-state simulation passed for its three reset orders. ``make clock-report
 CLOCK_STAGE=6_final`` failed on the misses in the table above, as it should,
 and the recipe then skipped ``make timing-report``, which was run by hand
-afterwards; ``signoff-clocks`` of later commits runs both.
+afterwards in the same clone (``signoff-clocks`` of later commits runs
+both). It read setup -177.76 ps at SS (TNS -8.28 ns) and hold -20.16 ps at
+FF (TNS -2.67 ns), functional mode with scan_en low, one corner a session;
+sign-off's slack check read the same setup and -17.3 ps of hold.
 
 .. list-table::
    :header-rows: 1
