@@ -145,6 +145,15 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 0
      - 8
      - 34,633
+   * - :doc:`route-2`
+     - 0f0bc42
+     - global route
+     - -2.3
+     - -0.005
+     - +6.95
+     - 0
+     - 
+     - 
 
 .. toctree::
    :hidden:
@@ -163,3 +172,4 @@ and DRC are blank where the run did not reach the stage that measures them.
    place-9
    cts-4
    route-1
+   route-2
