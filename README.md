@@ -26,9 +26,13 @@ end from a clean clone of commit b29b1b9, reusing the stages built from the
 same inputs. Its verdict is **SIGNOFF OPEN**: 21 checks pass, and gatesim,
 size, rtl, routing, slack, clocks and electrical miss, each listed in
 `signoff/pending`. The run wrote `runs/signoff.csv`. RTL freeze is declared
-at commit 1ea84ca with the outline below; one change has been made since
-under the freeze rule, for the gate-level failure, and it has not yet been
-through the flow.
+at commit 1ea84ca with the outline below. Two changes have been made since
+under the freeze rule, each with its reason in the specification: the
+register port's reset behaviour (commit 0f0bc42, for the gate-level
+failure) and state registers kept from FSM recoding (commit 6702178, for
+the rtl check). Run route-2 carries the first through global routing with
+the mended clock tree and the correlated wire estimate; neither has been
+through sign-off.
 
 ## Targets and results
 
@@ -101,7 +105,7 @@ Open, each with its figure in `signoff/pending`:
   nine macro clock buffers loaded engine 0's first tree net. Feed buffers
   for the macro clock buffers (commit 1fe809d) brought the estimated skew
   from 118.6 to 84.1 ps at SS and from 98.4 to 67.6 ps at FF on the
-  placement of the RTL of commit 0f0bc42 (run route-2, not yet routed).
+  placement of the RTL of commit 0f0bc42 (run route-2).
 - Slew: 428 pins over 320 ps at SS, 419 of them on signal nets for the ECO
   stage's slew repair and 9 at the macro clock buffers that the feed buffers
   address.
@@ -112,9 +116,10 @@ Open, each with its figure in `signoff/pending`:
   A sample of the unpartnered registers traced the differences to synthesis
   (state machines recoded to one-hot, a widened memory with address
   registers moved into read ports, merged and constant registers); no
-  functional mismatch was found in the sample. Synthesis without FSM
-  recoding and implicit memories is the next change. equiv (final against
-  synthesized netlist) passes.
+  functional mismatch was found in the sample. Commit 6702178 synthesizes
+  without FSM recoding and without implicit memories (26,970 flops against
+  27,021 in a synthesis trial); no layout has been built from it yet.
+  equiv (final against synthesized netlist) passes.
 - Gate-level bench: from one random power-up state (divider toggle 0,
   `register_reset` 1, `s_axi_rvalid` 1) `reg_clk` stays stopped through the
   whole reset and `s_axi_rvalid` stays high until the first `reg_clk` edge
