@@ -308,10 +308,3 @@ Changes after the freeze:
   stop ``reg_clk`` before its first edge, so ``s_axi_rvalid`` kept its power-up
   value through the reset; the four-state reset simulation, started from that
   state, then showed the readies unknown in the first cycles after the reset.
-- State registers of the segmenter (``state``, ``tail_phase``), the UCI
-  planner (``step``), the select unit (``setup_state``), the UCI port
-  (``state``) and the scheduler (``grant_state``) carry
-  ``fsm_encoding = "none"``. Reason: sign-off's rtl check on the routed
-  design of run route-1 could not pair the one-hot registers into which
-  synthesis had recoded these state machines with the RTL's, nor the
-  registers that read them.

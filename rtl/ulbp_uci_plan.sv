@@ -50,7 +50,6 @@ module ulbp_uci_plan (
     PLACE
   } step_t;
 
-  (* fsm_encoding = "none" *)
   step_t       step;
   logic [1:0]  stream;
   logic [3:0]  symbol;

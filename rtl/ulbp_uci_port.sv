@@ -35,7 +35,6 @@ module ulbp_uci_port (
     PORT_FILL
   } port_state_t;
 
-  (* fsm_encoding = "none" *)
   port_state_t state;
   logic        owner;
   logic        last_owner;
