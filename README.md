@@ -27,12 +27,10 @@ same inputs. Its verdict is **SIGNOFF OPEN**: 21 checks pass, and gatesim,
 size, rtl, routing, slack, clocks and electrical miss, each listed in
 `signoff/pending`. The run wrote `runs/signoff.csv`. RTL freeze is declared
 at commit 1ea84ca with the outline below. Two changes have been made since
-under the freeze rule, each with its reason in the specification: the
-register port's reset behaviour (commit 0f0bc42, for the gate-level
-failure) and state registers kept from FSM recoding (commit 6702178, for
-the rtl check). Run route-2 carries the first through global routing with
-the mended clock tree and the correlated wire estimate; neither has been
-through sign-off.
+under the freeze rule, with its reason in the specification: the register
+port's reset behaviour (commit 0f0bc42, for the gate-level failure). Run
+route-2 carries it through global routing with the mended clock tree and the
+correlated wire estimate; it has not been through sign-off.
 
 ## Targets and results
 
@@ -116,10 +114,12 @@ Open, each with its figure in `signoff/pending`:
   A sample of the unpartnered registers traced the differences to synthesis
   (state machines recoded to one-hot, a widened memory with address
   registers moved into read ports, merged and constant registers); no
-  functional mismatch was found in the sample. Commit 6702178 synthesizes
-  without FSM recoding and without implicit memories (26,970 flops against
-  27,021 in a synthesis trial); no layout has been built from it yet.
-  equiv (final against synthesized netlist) passes.
+  functional mismatch was found in the sample. Synthesis without FSM
+  recoding and without implicit memories (commit 6702178, 26,970 flops
+  against 27,021 in a synthesis trial) was taken back until run route-2 is
+  signed off, since it changes the netlist and would move the derived
+  outline by a row; it returns with the next layout pass. equiv (final
+  against synthesized netlist) passes.
 - Gate-level bench: from one random power-up state (divider toggle 0,
   `register_reset` 1, `s_axi_rvalid` 1) `reg_clk` stays stopped through the
   whole reset and `s_axi_rvalid` stays high until the first `reg_clk` edge
