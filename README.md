@@ -26,10 +26,10 @@ end from a clean clone of commit b29b1b9, reusing the stages built from the
 same inputs. Its verdict is **SIGNOFF OPEN**: 21 checks pass, and gatesim,
 size, rtl, routing, slack, clocks and electrical miss, each listed in
 `signoff/pending`. The run wrote `runs/signoff.csv`. RTL freeze is declared
-at commit 1ea84ca with the outline below. Two changes have been made since
+at commit 1ea84ca with the outline below. One change has been made since
 under the freeze rule, with its reason in the specification: the register
 port's reset behaviour (commit 0f0bc42, for the gate-level failure). Run
-route-2 carries it through global routing with the mended clock tree and the
+route-2 carries it through routing with the mended clock tree and the
 correlated wire estimate; it has not been through sign-off.
 
 ## Targets and results
