@@ -147,12 +147,12 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 34,633
    * - :doc:`route-2`
      - 0f0bc42
-     - global route
+     - detailed route
      - -2.3
      - -0.005
      - +6.95
      - 0
-     - 
+     - 8
      - 
 
 .. toctree::

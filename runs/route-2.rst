@@ -126,5 +126,49 @@ input.
 Detailed route
 --------------
 
-``make route NUM_CORES=12`` started on ``5_1_grt.odb`` at 03:36. Pass 0 took
-16 minutes (27 in route-1).
+``make route NUM_CORES=12`` (``flow/detail_route.tcl``) took 78 minutes,
+69 of them in the router's passes, with a peak of 35.5 GB. Violations after
+each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - route-2
+     - 103,893
+     - 18,289
+     - 13,828
+     - 744
+     - 113
+     - 32
+     - 10
+     - 8
+     - 8
+   * - route-1
+     - 75,475
+     - 15,143
+     - 12,036
+     - 535
+     - 55
+     - 14
+     - 14
+     - 8
+     - 8
+
+::
+
+   Total wire length = 2183646 um.
+   Total number of vias = 3260109.
+   Detailed route left 8 violations
+
+The eight are the same as in route-1: M4 spacing between each of eight
+interleave bank macros and the wire to its read-data pin of lowest index.
