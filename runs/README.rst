@@ -148,9 +148,9 @@ and DRC are blank where the run did not reach the stage that measures them.
    * - :doc:`route-2`
      - 0f0bc42
      - detailed route
-     - -2.3
-     - -0.005
-     - +6.95
+     - -105.3
+     - -6.76
+     - -10.4
      - 0
      - 8
      - 

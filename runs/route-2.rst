@@ -172,3 +172,22 @@ each pass:
 
 The eight are the same as in route-1: M4 spacing between each of eight
 interleave bank macros and the wire to its read-data pin of lowest index.
+
+Timing after extraction
+-----------------------
+
+The ECO stage's first session (``ECO_STEP=measure``, 12 threads, 7
+minutes) extracted the routed database with the platform's rules and timed
+it at SS and FF in one session (functional mode, scan_en low)::
+
+   Routed, functional
+   worst slack max -105.25
+   tns max -6763.07
+   worst slack min -10.35
+   tns min -204.63
+
+Against route-1 (setup -177.76 ps, TNS -8.28 ns; hold -18.41 ps, TNS
+-2.10 ns on the same measure), setup improved by 72 ps and hold by 8 ps, but
+the correlated estimate did not bring the extracted setup near the
+-2.33 ps that global routing reported. The ECO stage's repair and routing
+and the final views had not been run when the session ended.
