@@ -149,7 +149,7 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 0f0bc42
      - detailed route
      - -105.3
-     - -6.76
+     - 
      - -10.4
      - 0
      - 8

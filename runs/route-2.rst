@@ -191,3 +191,7 @@ Against route-1 (setup -177.76 ps, TNS -8.28 ns; hold -18.41 ps, TNS
 the correlated estimate did not bring the extracted setup near the
 -2.33 ps that global routing reported. The ECO stage's repair and routing
 and the final views had not been run when the session ended.
+
+The run table gives this session's worst slacks; its TNS column stays empty
+for route-2, because OpenROAD's TNS here sums more endpoints than sign-off's
+(route-1: -8.28 ns here, -4.53 ns in sign-off).
