@@ -97,7 +97,9 @@ Open, each with its figure in `signoff/pending`:
   wire-correlation`). The timing ECO stage (`make eco`, `ECO=1`) was left out
   of that run; its repair session on the same database reached setup
   +0.10 ps and hold +5.0 ps with 2,193 cells changed, but its routing has
-  not been run on this design.
+  not been run on this design. Run route-2 (the correlated estimate and the
+  feed buffers) read setup -105.25 ps and hold -10.35 ps after extraction,
+  before its ECO stage.
 - Clock tree: insertion 500.9 ps against 350 ps and skew 168.1 ps against
   80 ps at SS, since the engine trees span about 250 um on this outline and
   nine macro clock buffers loaded engine 0's first tree net. Feed buffers
