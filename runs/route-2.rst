@@ -192,6 +192,14 @@ the correlated estimate did not bring the extracted setup near the
 -2.33 ps that global routing reported. The ECO stage's repair and routing
 and the final views had not been run when the session ended.
 
+A session at SS alone on the same parasitics found 282 endpoints short of
+setup. The worst is ``u_engine0/u_reader/held_data[2]`` (-105.25 ps); most
+of the rest are engine 0's UCI multiplexer (``stage2_ack_mask``, 28
+endpoints from -95.1 ps) and the scheduler (``beat1_data``,
+``displaced_deadline``, ``running_deadline``, ``preempt_latency``). The
+segmenter's ``tbs`` registers, route-1's worst, are no longer among them.
+These paths were not read further.
+
 The run table gives this session's worst slacks; its TNS column stays empty
 for route-2, because OpenROAD's TNS here sums more endpoints than sign-off's
 (route-1: -8.28 ns here, -4.53 ns in sign-off).
