@@ -101,3 +101,8 @@ max = 64
 figure = "throughput_per_lane"
 value = "bench_engine_words_per_cycle * 64 / bench_lanes"
 min = 1.0
+
+# Outline at RTL freeze: at most the die of commit 1ea84ca (426.06 x 213.03 um)
+[[goal]]
+figure = "die_area_um2"
+max = 90764
