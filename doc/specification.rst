@@ -74,11 +74,12 @@ U + ceil(G\ :sub:`ACK`/128) + ceil(G\ :sub:`CSI1`/128) + ceil(G\ :sub:`CSI2`/128
 Rate matching
 -------------
 
-Code block *r* has E\ :sub:`r` = ``e_small`` for *r* < C0 and ``e_large``
-otherwise. With K = 22 Zc or 10 Zc, the filler bits sit at d indices K' - 2 Zc
-to K - 2 Zc - 1. Bit selection (clause 5.4.2.1) takes e\ :sub:`k` for *k* = 0
-to E - 1 from d\ :sub:`(k0 + j) mod Ncb` for *j* = 0, 1, 2 and so on, skipping
-filler indices. The row-column interleaver (clause 5.4.2.2) gives
+Code block *r* has E\ :sub:`r` = ``e_small`` for *r* < C0 and ``e_small`` +
+NL x Qm otherwise, the two values that clause 5.4.2.1 gives. With K = 22 Zc or
+10 Zc, the filler bits sit at d indices K' - 2 Zc to K - 2 Zc - 1. Bit
+selection (clause 5.4.2.1) takes e\ :sub:`k` for *k* = 0 to E - 1 from
+d\ :sub:`(k0 + j) mod Ncb` for *j* = 0, 1, 2 and so on, skipping filler
+indices. The row-column interleaver (clause 5.4.2.2) gives
 f\ :sub:`i + j Qm` = e\ :sub:`i E/Qm + j` for *i* < Qm and *j* < E/Qm. The
 UL-SCH bits are f of code block 0, then of code block 1, and so on (clause
 5.5).

@@ -125,6 +125,9 @@ module ulbp_engine
   descriptor_t  descriptor;
   logic [3:0]   qm;
   logic [7:0]   codeword_units;
+  logic [5:0]   bits_per_re;
+  logic [8:0]   e_large_low;
+  logic [19:0]  e_large;
   logic [14:0]  filler_start_raw;
   logic [14:0]  filler_end_raw;
   logic [14:0]  filler_start;
@@ -368,6 +371,7 @@ module ulbp_engine
     fields.deadline = '0;
     fields.urllc = 1'b0;
     fields.reserved = '0;
+    fields.reserved_high = '0;
     return fields;
   endfunction
 
@@ -683,24 +687,30 @@ module ulbp_engine
     .remainder (divide_remainder)
   );
 
+  // Derive the larger E as e_small + NL x Qm
+  // The first divide step of the set-up takes its low bits straight from the sum, because the
+  // register that holds the sum is written in that same cycle.
+  assign bits_per_re = (6'(descriptor.layers) + 6'd1) * 6'(descriptor.qm);
+  assign e_large_low = descriptor.e_small[8:0] + 9'(bits_per_re);
+
   // Divide E by Qm 1, 2, 4 or 8
   always_comb begin
     case (qm)
       4'd1: begin
         rows_small = descriptor.e_small;
-        rows_large = descriptor.e_large;
+        rows_large = e_large;
       end
       4'd2: begin
         rows_small = {1'b0, descriptor.e_small[19:1]};
-        rows_large = {1'b0, descriptor.e_large[19:1]};
+        rows_large = {1'b0, e_large[19:1]};
       end
       4'd4: begin
         rows_small = {2'b0, descriptor.e_small[19:2]};
-        rows_large = {2'b0, descriptor.e_large[19:2]};
+        rows_large = {2'b0, e_large[19:2]};
       end
       default: begin
         rows_small = {3'b0, descriptor.e_small[19:3]};
-        rows_large = {3'b0, descriptor.e_large[19:3]};
+        rows_large = {3'b0, e_large[19:3]};
       end
     endcase
   end
@@ -712,7 +722,7 @@ module ulbp_engine
   assign words_source_large = (load_state == LOAD_RUN) ? row_large : rows_large;
 
   // Size code blocks by index
-  assign size_block = (locate_block < descriptor.c0) ? descriptor.e_small : descriptor.e_large;
+  assign size_block = (locate_block < descriptor.c0) ? descriptor.e_small : e_large;
   assign request_direct = request_small ? direct_small : direct_large;
   assign direct_generate = generate_small ? direct_small : direct_large;
   assign direct_consume = consume_small ? direct_small : direct_large;
@@ -866,6 +876,7 @@ module ulbp_engine
       owner_units <= '0;
       qm <= 4'd2;
       codeword_units <= '0;
+      e_large <= '0;
       filler_start_raw <= '0;
       filler_end_raw <= '0;
       filler_start <= '0;
@@ -950,7 +961,7 @@ module ulbp_engine
 
       // Follow the request size one cycle behind its block index
       // Requests are at least two cycles apart and start after the set-up, so the size is settled.
-      request_size <= request_small ? descriptor.e_small : descriptor.e_large;
+      request_size <= request_small ? descriptor.e_small : e_large;
 
       // Count words per row for sizes the set-up leaves open
       if (load_state == LOAD_RUN && !words_ready) begin
@@ -1172,9 +1183,9 @@ module ulbp_engine
             filler_start_raw <= 15'(descriptor.k_prime) - {5'd0, descriptor.zc, 1'b0};
             filler_end_raw <= descriptor.bg ? {3'd0, descriptor.zc, 3'd0} : 15'({descriptor.zc, 4'd0} + {descriptor.zc, 2'd0});
             {third_carry_small, row_small[18:0]} <= divide_three(descriptor.e_small[19:1], row_small[18:0], 1'b0, 0, 7);
-            {third_carry_large, row_large[18:0]} <= divide_three(descriptor.e_large[19:1], row_large[18:0], 1'b0, 0, 7);
+            e_large <= descriptor.e_small + 20'(bits_per_re);
+            {third_carry_large, row_large[18:0]} <= divide_three(19'(e_large_low[8:1]), row_large[18:0], 1'b0, 0, 7);
             direct_small <= (descriptor.qm == 4'd6) ? descriptor.e_small > 20'd24576 : descriptor.e_small > 20'd32768;
-            direct_large <= (descriptor.qm == 4'd6) ? descriptor.e_large > 20'd24576 : descriptor.e_large > 20'd32768;
             c_init <= {carrier_rnti[descriptor.carrier], 5'd0, descriptor.nid_select ? carrier_nid_data[descriptor.carrier] : carrier_nid_cell[descriptor.carrier]};
             request_small <= descriptor.c0 != '0;
             generate_small <= descriptor.c0 != '0;
@@ -1193,7 +1204,8 @@ module ulbp_engine
             end
             filler_end <= (filler_start_raw >= descriptor.ncb || filler_end_raw >= descriptor.ncb) ? descriptor.ncb : filler_end_raw;
             {third_carry_small, row_small[18:0]} <= divide_three(descriptor.e_small[19:1], row_small[18:0], third_carry_small, 7, 13);
-            {third_carry_large, row_large[18:0]} <= divide_three(descriptor.e_large[19:1], row_large[18:0], third_carry_large, 7, 13);
+            {third_carry_large, row_large[18:0]} <= divide_three(e_large[19:1], row_large[18:0], third_carry_large, 7, 13);
+            direct_large <= (qm == 4'd6) ? e_large > 20'd24576 : e_large > 20'd32768;
             if (kind != 2'd2 || !uci_started[run_slot]) begin
               fetch_pending <= 1'b1;
             end
@@ -1213,7 +1225,7 @@ module ulbp_engine
             words_large <= 15'((words_source_large + 20'd63) >> 6);
             if (qm == 4'd6) begin
               row_small <= {1'b0, 19'(divide_three(descriptor.e_small[19:1], row_small[18:0], third_carry_small, 13, 19))};
-              row_large <= {1'b0, 19'(divide_three(descriptor.e_large[19:1], row_large[18:0], third_carry_large, 13, 19))};
+              row_large <= {1'b0, 19'(divide_three(e_large[19:1], row_large[18:0], third_carry_large, 13, 19))};
             end else begin
               row_small <= rows_small;
               row_large <= rows_large;
@@ -1243,8 +1255,8 @@ module ulbp_engine
             load_state <= LOAD_RESUME_SIZES;
           end
           LOAD_RESUME_SIZES: begin
-            locate_size_last <= ((locate_request - 8'd1) < descriptor.c0) ? descriptor.e_small : descriptor.e_large;
-            locate_size_previous <= ((locate_request - 8'd2) < descriptor.c0) ? descriptor.e_small : descriptor.e_large;
+            locate_size_last <= ((locate_request - 8'd1) < descriptor.c0) ? descriptor.e_small : e_large;
+            locate_size_previous <= ((locate_request - 8'd2) < descriptor.c0) ? descriptor.e_small : e_large;
             locate_direct_last <= ((locate_request - 8'd1) < descriptor.c0) ? direct_small : direct_large;
             locate_direct_previous <= ((locate_request - 8'd2) < descriptor.c0) ? direct_small : direct_large;
             request_small <= locate_request < descriptor.c0;

@@ -24,7 +24,8 @@ package ulbp_pkg;
     logic        dmrs_data;
     logic [13:0] dmrs_mask;
     logic [7:0]  c0;
-    logic [19:0] e_large;
+    logic [3:0]  reserved_high;
+    logic [15:0] g_ack_reserved;
     logic [19:0] e_small;
     // beat 0
     logic [8:0]  reserved;
