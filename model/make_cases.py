@@ -355,7 +355,7 @@ class CaseSet:
                  f"{len(self.cw_words)} cw beats, {len(self.mod_words)} modulator words", ""]
         columns = ("job", "ctx", "out", "eng", "after", "car", "urllc", "deadline", "A", "C", "K'", "Zc",
                    "BG", "Qm", "NL", "rv", "Ncb", "k0", "E small", "E large", "C0", "PRB", "sym", "mask",
-                   "G ack", "G csi1", "G csi2", "ph", "words", "direct", "note")
+                   "G ack", "G rvd", "G csi1", "G csi2", "ph", "words", "direct", "note")
         lines.append(" ".join(columns))
         for job in self.jobs:
             descriptor = job.descriptor
@@ -367,9 +367,9 @@ class CaseSet:
                 descriptor.carrier, descriptor.urllc, f"0x{descriptor.deadline:05x}", descriptor.tbs,
                 descriptor.cb_count, descriptor.k_prime, descriptor.zc, descriptor.bg + 1, descriptor.qm,
                 descriptor.layers + 1, job.rv, descriptor.ncb, descriptor.k0, descriptor.e_small,
-                descriptor.e_large, descriptor.c0, descriptor.prbs,
+                model.e_large(descriptor), descriptor.c0, descriptor.prbs,
                 f"{descriptor.first_symbol}+{descriptor.symbols}", f"0x{descriptor.dmrs_mask:04x}",
-                descriptor.g_ack, descriptor.g_csi1, descriptor.g_csi2,
+                descriptor.g_ack, descriptor.g_ack_reserved, descriptor.g_csi1, descriptor.g_csi2,
                 f"{descriptor.ack_ph}{descriptor.csi1_ph}{descriptor.csi2_ph}",
                 job.mod_count, direct, job.note)
             lines.append(" ".join(str(value) for value in values))
@@ -573,9 +573,9 @@ def direct_cases():
     # The allocation holds 1,560 bits, so any row length below it shows in the output.
     oversized = model.make_descriptor(grant(tbs=1000, prbs=10, qm=1, dmrs_mask=TYPE_A_SINGLE, base_graph=2,
                                             carrier=1, deadline=303))
-    cases.add(15, descriptor=replace(oversized, e_small=1 << 19, e_large=(1 << 19) + 512, c0=0),
+    cases.add(15, descriptor=replace(oversized, e_small=(1 << 19) + 511, c0=0),
               trigger=cases.when_idle(), engine=0, note="E = 524,800 at order 1, past the allocation")
-    cases.add(16, descriptor=replace(oversized, carrier=2, e_small=(1 << 19) + 512, e_large=1 << 19, c0=1),
+    cases.add(16, descriptor=replace(oversized, carrier=2, e_small=(1 << 19) + 512, c0=1),
               engine=1, note="E = 524,800 at order 1 in the smaller size")
     return cases
 
@@ -689,7 +689,6 @@ def schedule_cases():
     cases.add(0, descriptor=replace(good, prbs=0), trigger=cases.at_once(64), note="causes 1 and 4, reports 1")
     uci_fit = dict(tbs=200, prbs=200, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, deadline=202,
                    g_ack=5120, g_csi1=12800)
-    cases.add(9, grant(**uci_fit, g_csi2=13442), trigger=cases.at_once(64), note="cause 2, 257 slot entries")
     cases.add(10, grant(**uci_fit, g_csi2=13440, carrier=1, ack_ph=1), trigger=cases.at_once(64),
               note="256 slot entries, accepted")
     cases.add(11, small, trigger=cases.at_once(64), framing="lone", note="cause 3, beat 1 alone")
@@ -702,8 +701,6 @@ def schedule_cases():
     for offset, (name, value) in enumerate(out_of_range):
         cases.add(17 + offset, descriptor=replace(good, **{name: value}), trigger=cases.at_once(64),
                   note=f"cause 4, {name} = {value}")
-    cases.add(29, descriptor=replace(model.make_descriptor(grant(**uci_fit, g_csi2=13442)), qm=3),
-              trigger=cases.at_once(64), note="causes 2 and 4, reports 2")
     return cases
 
 
@@ -764,8 +761,20 @@ def add_response_faults(cases, ctx):
         ctx += 2
 
 
+def uci_cases():
+    cases = CaseSet("uci")
+
+    # Coded UCI over the slot's 256 entries, accepted, and the same with a bad Qm
+    uci_over = dict(tbs=200, prbs=200, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, deadline=202,
+                    g_ack=5120, g_csi1=12800, g_csi2=13442)
+    cases.add(9, grant(**uci_over), trigger=cases.when_idle(), note="257 slot entries, accepted")
+    cases.add(29, descriptor=replace(model.make_descriptor(grant(**uci_over)), qm=3),
+              trigger=cases.at_once(64), note="257 slot entries and Qm = 3, cause 4")
+    return cases
+
+
 CASE_SETS = (basic_cases, workload_cases, coding_cases, direct_cases, preempt_cases, schedule_cases,
-             stalls_cases)
+             stalls_cases, uci_cases)
 
 
 def generate(folder):

@@ -43,7 +43,8 @@ DESCRIPTOR_LAYOUT = (
     ("csi2_ph", 117, 2),
     ("reserved", 119, 9),
     ("e_small", 128, 20),
-    ("e_large", 148, 20),
+    ("g_ack_reserved", 148, 16),
+    ("reserved_high", 164, 4),
     ("c0", 168, 8),
     ("dmrs_mask", 176, 14),
     ("dmrs_data", 190, 1),
@@ -76,7 +77,8 @@ class Descriptor:
     csi2_ph: int = 0
     reserved: int = 0
     e_small: int = 0
-    e_large: int = 0
+    g_ack_reserved: int = 0
+    reserved_high: int = 0
     c0: int = 0
     dmrs_mask: int = 0
     dmrs_data: int = 0
@@ -150,8 +152,13 @@ def filler_range(descriptor):
     return descriptor.k_prime - two_zc, code_block_size(descriptor) - two_zc
 
 
+def e_large(descriptor):
+    # The larger E of clause 5.4.2.1 is one RE more than the smaller
+    return descriptor.e_small + layer_count(descriptor) * descriptor.qm
+
+
 def block_e(descriptor, index):
-    return descriptor.e_small if index < descriptor.c0 else descriptor.e_large
+    return descriptor.e_small if index < descriptor.c0 else e_large(descriptor)
 
 
 def uci_entry_count(descriptor):
@@ -189,10 +196,8 @@ def rejection_cause(descriptor, context, contexts_in_use, framing_error=False):
     if context in contexts_in_use:
         return 1
     if framing_error:
-        # No whole descriptor exists, so causes 2 and 4 are not evaluated
+        # No whole descriptor exists, so cause 4 is not evaluated
         return 3
-    if uci_entry_count(descriptor) > SLOT_ENTRIES:
-        return 2
     if field_out_of_range(descriptor):
         return 4
     return 0
@@ -399,8 +404,40 @@ def ack_start_symbol(dmrs):
     return len(dmrs)
 
 
-def resource_map(descriptor):
-    # Return, per OFDM symbol of the allocation, the owner of each RE in output order
+def spread(elements, remaining, bits_per_re):
+    # Take REs of one symbol's list with the spacing rule of clause 6.2.7
+    count = len(elements)
+    if count == 0 or remaining <= 0:
+        return []
+    if remaining >= count * bits_per_re:
+        step = 1
+        taken_count = count
+    else:
+        step = count * bits_per_re // remaining
+        taken_count = math.ceil(remaining / bits_per_re)
+    return [elements[position * step] for position in range(taken_count)]
+
+
+def place_stream(owners, lists, stream, length, start, bits_per_re, exclude=None):
+    # Give REs to one stream symbol by symbol and remove them from the lists
+    remaining = length
+    symbol = start
+    while remaining > 0 and symbol < len(lists):
+        candidates = lists[symbol]
+        if exclude is not None:
+            candidates = [element for element in candidates if element not in exclude[symbol]]
+        taken = spread(candidates, remaining, bits_per_re)
+        for element in taken:
+            owners[symbol][element] = stream
+        taken_set = set(taken)
+        lists[symbol] = [element for element in lists[symbol] if element not in taken_set]
+        remaining -= len(taken) * bits_per_re
+        symbol += 1
+
+
+def placement(descriptor):
+    # Return, per OFDM symbol in output order, the owner of each RE and the owner that a
+    # HARQ-ACK puncture displaced (None where no puncture happened)
     bits_per_re = layer_count(descriptor) * descriptor.qm
     subcarriers = 12 * descriptor.prbs
     dmrs = dmrs_symbols(descriptor)
@@ -414,37 +451,58 @@ def resource_map(descriptor):
         else:
             owners.append([ULSCH] * subcarriers)
             available.append(list(range(subcarriers)))
+    displaced = [[None] * len(symbol) for symbol in owners]
 
-    streams = []
-    if descriptor.g_ack:
-        streams.append((ACK, descriptor.g_ack, ack_start_symbol(dmrs)))
-    streams.append((CSI1, descriptor.g_csi1, 0))
-    streams.append((CSI2, descriptor.g_csi2, 0))
+    # Place HARQ-ACK of more than two bits first (step 2)
+    if not descriptor.g_ack_reserved:
+        if descriptor.g_ack:
+            place_stream(owners, available, ACK, descriptor.g_ack, ack_start_symbol(dmrs), bits_per_re)
+        place_stream(owners, available, CSI1, descriptor.g_csi1, 0, bits_per_re)
+        place_stream(owners, available, CSI2, descriptor.g_csi2, 0, bits_per_re)
+        return owners, displaced
 
-    for stream, length, start in streams:
-        remaining = length
-        symbol = start
-        while remaining > 0 and symbol < len(dmrs):
-            count = len(available[symbol])
-            if count:
-                if remaining >= count * bits_per_re:
-                    step = 1
-                    taken_count = count
-                else:
-                    step = count * bits_per_re // remaining
-                    taken_count = math.ceil(remaining / bits_per_re)
-                taken = set(available[symbol][position * step] for position in range(taken_count))
-                for element in taken:
-                    owners[symbol][element] = stream
-                available[symbol] = [element for element in available[symbol] if element not in taken]
-                remaining -= taken_count * bits_per_re
-            symbol += 1
-    return owners
+    # Reserve REs for HARQ-ACK of one or two bits (step 1)
+    ack_start = ack_start_symbol(dmrs)
+    reserved = [[] for _ in dmrs]
+    remaining = descriptor.g_ack_reserved
+    for symbol in range(ack_start, len(dmrs)):
+        if remaining <= 0:
+            break
+        reserved[symbol] = spread(available[symbol], remaining, bits_per_re)
+        remaining -= len(reserved[symbol]) * bits_per_re
+
+    # Place CSI part 1 around the reserved REs and CSI part 2 over them (steps 3 and 4)
+    reserved_sets = [set(symbol) for symbol in reserved]
+    place_stream(owners, available, CSI1, descriptor.g_csi1, 0, bits_per_re, exclude=reserved_sets)
+    place_stream(owners, available, CSI2, descriptor.g_csi2, 0, bits_per_re)
+
+    # Puncture UL-SCH or CSI part 2 with HARQ-ACK (step 5)
+    remaining = descriptor.g_ack
+    for symbol in range(ack_start, len(dmrs)):
+        if remaining <= 0:
+            break
+        punctured = spread(reserved[symbol], remaining, bits_per_re)
+        for element in punctured:
+            displaced[symbol][element] = owners[symbol][element]
+            owners[symbol][element] = ACK
+        remaining -= len(punctured) * bits_per_re
+    return owners, displaced
+
+
+def resource_map(descriptor):
+    # Return, per OFDM symbol of the allocation, the owner of each RE in output order
+    return placement(descriptor)[0]
 
 
 def ulsch_capacity(descriptor):
+    # Count UL-SCH REs before the HARQ-ACK puncture
     bits_per_re = layer_count(descriptor) * descriptor.qm
-    return bits_per_re * sum(owner == ULSCH for symbol in resource_map(descriptor) for owner in symbol)
+    owners, displaced = placement(descriptor)
+    count = 0
+    for symbol_owners, symbol_displaced in zip(owners, displaced):
+        for owner, before in zip(symbol_owners, symbol_displaced):
+            count += (before if before is not None else owner) == ULSCH
+    return bits_per_re * count
 
 
 def multiplex(descriptor, ulsch_bits, ulsch_blocks, uci_streams):
@@ -456,8 +514,14 @@ def multiplex(descriptor, ulsch_bits, ulsch_blocks, uci_streams):
     marks = []
     owners = []
     blocks = []
-    for symbol in resource_map(descriptor):
-        for owner in symbol:
+    resource_owners, displaced = placement(descriptor)
+    for symbol_owners, symbol_displaced in zip(resource_owners, displaced):
+        for owner, before in zip(symbol_owners, symbol_displaced):
+
+            # Skip the bits that a HARQ-ACK puncture consumes
+            if before is not None:
+                positions[before] += bits_per_re
+
             for _ in range(bits_per_re):
                 position = positions[owner]
                 positions[owner] += 1
@@ -572,6 +636,7 @@ class Grant:
     rv: int = 0
     base_graph: int = 0
     g_ack: int = 0
+    g_ack_reserved: int = 0
     g_csi1: int = 0
     g_csi2: int = 0
     ack_ph: int = 0
@@ -599,13 +664,15 @@ def make_descriptor(grant):
         ack_ph=grant.ack_ph, csi1_ph=grant.csi1_ph, csi2_ph=grant.csi2_ph,
         dmrs_mask=grant.dmrs_mask, dmrs_data=grant.dmrs_data,
         first_symbol=grant.first_symbol, symbols=grant.symbols, prbs=grant.prbs,
-        g_ack=grant.g_ack, g_csi1=grant.g_csi1, g_csi2=grant.g_csi2)
+        g_ack=grant.g_ack, g_ack_reserved=grant.g_ack_reserved, g_csi1=grant.g_csi1, g_csi2=grant.g_csi2)
 
     # Check UCI sizes against the RE size
     bits_per_re = grant.layers * grant.qm
-    for length in (grant.g_ack, grant.g_csi1, grant.g_csi2):
+    for length in (grant.g_ack, grant.g_ack_reserved, grant.g_csi1, grant.g_csi2):
         if length % bits_per_re:
             raise ValueError("coded UCI size is not a multiple of NL Qm")
+    if grant.g_ack_reserved and grant.g_ack > grant.g_ack_reserved:
+        raise ValueError("HARQ-ACK exceeds its reserved bits")
 
     # Segment the transport block
     capacity = ulsch_capacity(descriptor)
@@ -630,7 +697,4 @@ def make_descriptor(grant):
     symbols_total = total // bits_per_re
     descriptor.c0 = count - symbols_total % count
     descriptor.e_small = bits_per_re * (symbols_total // count)
-    descriptor.e_large = bits_per_re * math.ceil(symbols_total / count)
-    if descriptor.c0 == count:
-        descriptor.e_large = descriptor.e_small
     return descriptor

@@ -244,6 +244,101 @@ def test_uci_placement_totals():
     check_placement(example_grant(qm=8, layers=2, prbs=2, g_ack=16, g_csi1=3200, g_csi2=16, tbs=2000))
 
 
+def one_symbol(g_ack, g_ack_reserved, g_csi1=0, g_csi2=0):
+    # DMRS symbol 0 without data, then one symbol of 12 REs at Q = 2
+    return model.Descriptor(qm=2, layers=0, prbs=1, symbols=2, first_symbol=0, dmrs_mask=1,
+                            g_ack=g_ack, g_ack_reserved=g_ack_reserved, g_csi1=g_csi1, g_csi2=g_csi2)
+
+
+def placed_res(descriptor):
+    # Return the (stream, first position) of each RE of the output, for Q = 2
+    capacity = model.ulsch_capacity(descriptor)
+    ulsch = [(model.ULSCH, position) for position in range(capacity)]
+    streams = [[(stream, position) for position in range(length)]
+               for stream, length in enumerate((descriptor.g_ack, descriptor.g_csi1, descriptor.g_csi2))]
+    bits, _, _, _ = model.multiplex(descriptor, ulsch, [0] * capacity, streams)
+    assert all(bits[index + 1] == (bits[index][0], bits[index][1] + 1) for index in range(0, len(bits), 2))
+    return bits[::2]
+
+
+A, C1, C2, U = model.ACK, model.CSI1, model.CSI2, model.ULSCH
+
+
+def test_reserved_one_ack_bit():
+    # Reserve REs 0 and 6, puncture RE 0, UL-SCH bits 0 and 1 are not sent
+    descriptor = one_symbol(g_ack=2, g_ack_reserved=4)
+    assert model.ulsch_capacity(descriptor) == 24
+    assert placed_res(descriptor) == [(A, 0)] + [(U, 2 * re) for re in range(1, 12)]
+
+
+def test_reserved_two_ack_bits():
+    descriptor = one_symbol(g_ack=4, g_ack_reserved=4)
+    assert model.ulsch_capacity(descriptor) == 24
+    expected = [(A, 0)] + [(U, 2 * re) for re in range(1, 6)] + [(A, 2)] + [(U, 2 * re) for re in range(7, 12)]
+    assert placed_res(descriptor) == expected
+
+
+def test_reserved_three_res():
+    # Reserve REs 0, 4 and 8 (d = 4), then two HARQ-ACK REs at d = 1 within that list
+    descriptor = one_symbol(g_ack=4, g_ack_reserved=6)
+    expected = [(A, 0)] + [(U, 2 * re) for re in range(1, 4)] + [(A, 2)] + [(U, 2 * re) for re in range(5, 12)]
+    assert placed_res(descriptor) == expected
+
+
+def test_reserved_no_ack_bits():
+    # Reserved REs that HARQ-ACK does not take carry UL-SCH
+    descriptor = one_symbol(g_ack=0, g_ack_reserved=4)
+    assert placed_res(descriptor) == [(U, 2 * re) for re in range(12)]
+
+
+def test_reserved_with_csi_part_1():
+    # CSI part 1 avoids REs 0 and 6 and takes 1, 4 and 8 (d = 3 over ten REs)
+    descriptor = one_symbol(g_ack=4, g_ack_reserved=4, g_csi1=6)
+    assert model.ulsch_capacity(descriptor) == 18
+    expected = [(A, 0), (C1, 0), (U, 2), (U, 4), (C1, 2), (U, 6), (A, 2), (U, 10), (C1, 4), (U, 12),
+                (U, 14), (U, 16)]
+    assert placed_res(descriptor) == expected
+
+
+def test_reserved_with_csi_parts_1_and_2():
+    # CSI part 2 takes REs 0, 3, 6 and 9 (d = 2 over nine REs), so HARQ-ACK punctures CSI part 2
+    descriptor = one_symbol(g_ack=4, g_ack_reserved=4, g_csi1=6, g_csi2=8)
+    assert model.ulsch_capacity(descriptor) == 10
+    expected = [(A, 0), (C1, 0), (U, 0), (C2, 2), (C1, 2), (U, 2), (A, 2), (U, 4), (C1, 4), (C2, 6),
+                (U, 6), (U, 8)]
+    assert placed_res(descriptor) == expected
+
+
+def test_reserved_one_ack_bit_with_csi():
+    descriptor = one_symbol(g_ack=2, g_ack_reserved=4, g_csi1=6, g_csi2=8)
+    assert model.ulsch_capacity(descriptor) == 10
+    expected = [(A, 0), (C1, 0), (U, 0), (C2, 2), (C1, 2), (U, 2), (C2, 4), (U, 4), (C1, 4), (C2, 6),
+                (U, 6), (U, 8)]
+    assert placed_res(descriptor) == expected
+
+
+def test_reserved_over_two_symbols():
+    # Twelve reserved REs at Q = 2 fill symbol 1 and HARQ-ACK then punctures REs 0 and 6 of it
+    descriptor = model.Descriptor(qm=2, layers=0, prbs=1, symbols=3, first_symbol=0, dmrs_mask=1,
+                                  g_ack=4, g_ack_reserved=26)
+    owners, displaced = model.placement(descriptor)
+    assert [re for re, owner in enumerate(owners[1]) if owner == A] == [0, 6]
+    assert A not in owners[2]
+    assert displaced[1][0] == displaced[1][6] == U
+    assert model.ulsch_capacity(descriptor) == 48
+
+
+def test_reserved_after_first_dmrs():
+    # Symbol 0 carries CSI part 1 only, because HARQ-ACK starts after the DMRS of symbol 1
+    descriptor = model.Descriptor(qm=2, layers=0, prbs=1, symbols=3, first_symbol=0, dmrs_mask=2,
+                                  g_ack=2, g_ack_reserved=4, g_csi1=6)
+    owners, displaced = model.placement(descriptor)
+    assert [re for re, owner in enumerate(owners[0]) if owner == C1] == [0, 4, 8]
+    assert [re for re, owner in enumerate(owners[2]) if owner == A] == [0]
+    assert displaced[2][0] == U and set(displaced[0]) == {None}
+    assert model.ulsch_capacity(descriptor) == 2 * (9 + 12)
+
+
 def test_uci_spread():
     # Stream smaller than a symbol is spread with distance d
     grant = example_grant(qm=2, layers=1, prbs=1, g_ack=8, g_csi1=0, g_csi2=0, tbs=56,
@@ -281,6 +376,9 @@ def test_descriptor_layout():
     beat0, beat1 = model.pack_descriptor(descriptor)
     assert beat0 == (1 << 24) | 0xFFFFF | (0x1FF << 119)
     assert beat1 == 0x8001 << 112
+    beat0, beat1 = model.pack_descriptor(model.Descriptor(qm=0, g_ack_reserved=0xFFFF, reserved_high=0xF))
+    assert beat0 == 0 and beat1 == 0xFFFFF << 20
+    assert model.unpack_descriptor(0, 1 << 36).reserved_high == 1
     total = sum(width for _, _, width in model.DESCRIPTOR_LAYOUT)
     assert total == 256
     covered = set()
@@ -301,10 +399,11 @@ def test_rejection_causes():
     assert model.rejection_cause(good, 4, {4}) == 1
     assert model.rejection_cause(good, 4, set(), framing_error=True) == 3
 
+    # Accept coded UCI that does not fit the slot, because it is fetched in pieces
     oversize = model.make_descriptor(example_grant(g_csi2=256 * 128 - 128 * math.ceil(good.ncb / 128)
                                                    - 128 * 4 - 128 * 10 + 8))
     assert model.uci_entry_count(oversize) == 257
-    assert model.rejection_cause(oversize, 4, set()) == 2
+    assert model.rejection_cause(oversize, 4, set()) == 0
 
     for name, value in (("qm", 3), ("cb_count", 0), ("c0", good.cb_count + 1), ("zc", 0),
                         ("ncb", 0), ("ncb", 25345), ("k0", good.ncb), ("symbols", 0),
@@ -369,7 +468,7 @@ def test_chain_descrambles():
 # Committed cases
 
 CASES_FOLDER = Path(__file__).resolve().parent / "cases"
-CASE_SETS = ("basic", "workload", "coding", "direct", "preempt", "schedule", "stalls")
+CASE_SETS = ("basic", "workload", "coding", "direct", "preempt", "schedule", "stalls", "uci")
 
 
 def read_hex(folder, name):
