@@ -202,7 +202,7 @@ Beat 0 (``grant_data`` with ``grant_last`` low):
      - Placeholder pattern of coded CSI part 2, coded alike.
    * - 127:119
      - reserved
-     - Stored with the descriptor and not used.
+     - Must be 0. The block does not use them.
 
 Beat 1 (``grant_data`` with ``grant_last`` high):
 
@@ -215,10 +215,17 @@ Beat 1 (``grant_data`` with ``grant_last`` high):
      - Meaning
    * - 19:0
      - ``e_small``
-     - E of the first C0 code blocks.
-   * - 39:20
-     - ``e_large``
-     - E of the other C - C0 code blocks.
+     - E of the first C0 code blocks. The other C - C0 code blocks take
+       ``e_small`` + NL x Qm.
+   * - 35:20
+     - ``g_ack_reserved``
+     - Coded bits reserved for HARQ-ACK of one or two bits (G\ :sub:`ACK,rvd`
+       of TS 38.212 clause 6.2.7, computed as for two bits), a multiple of
+       NL x Qm. 0: no reservation, HARQ-ACK is absent or has more than two
+       bits.
+   * - 39:36
+     - reserved
+     - Must be 0. The block does not use them.
    * - 47:40
      - ``c0``
      - C0, the number of code blocks that take ``e_small``.
@@ -240,7 +247,8 @@ Beat 1 (``grant_data`` with ``grant_last`` high):
      - Number of PRBs, 1 to 273. Each non-DMRS symbol has 12 x ``prbs`` resource elements.
    * - 95:80
      - ``g_ack``
-     - Number of coded HARQ-ACK bits, a multiple of NL x Qm.
+     - Number of coded HARQ-ACK bits, a multiple of NL x Qm. With
+       ``g_ack_reserved`` not 0, at most ``g_ack_reserved``, and 0 is allowed.
    * - 111:96
      - ``g_csi1``
      - Number of coded CSI part 1 bits, a multiple of NL x Qm.

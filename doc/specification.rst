@@ -74,8 +74,8 @@ U + ceil(G\ :sub:`ACK`/128) + ceil(G\ :sub:`CSI1`/128) + ceil(G\ :sub:`CSI2`/128
 Rate matching
 -------------
 
-Code block *r* has E\ :sub:`r` = ``e_small`` for *r* < C0 and ``e_large``
-otherwise. With K = 22 Zc or 10 Zc, the filler bits sit at d indices K' - 2 Zc
+Code block *r* has E\ :sub:`r` = ``e_small`` for *r* < C0 and ``e_small`` +
+NL x Qm otherwise. With K = 22 Zc or 10 Zc, the filler bits sit at d indices K' - 2 Zc
 to K - 2 Zc - 1. Bit selection (clause 5.4.2.1) takes e\ :sub:`k` for *k* = 0
 to E - 1 from d\ :sub:`(k0 + j) mod Ncb` for *j* = 0, 1, 2 and so on, skipping
 filler indices. The row-column interleaver (clause 5.4.2.2) gives
@@ -148,33 +148,57 @@ resource element (RE), and M = 12 x ``prbs``.
 - A DMRS symbol has no UCI REs. It has M / 2 UL-SCH REs when ``dmrs_data`` is
   1 and none otherwise.
 
-The coded streams are placed in the order HARQ-ACK, CSI part 1, CSI part 2
-(clause 6.2.7, steps 2 to 4). For a stream of G bits, starting at symbol
-l\ :sub:`start`, with *n*\ (*l*) the REs of symbol *l* still available:
+Each stream takes REs from a list of REs per symbol, in subcarrier order, by
+one spacing rule. For G bits from symbol l\ :sub:`start`:
 
 .. code-block:: text
 
    remaining = G
    for l = l_start, l_start + 1, ... while remaining > 0 and l < symbols:
-       n = available REs of symbol l
+       n = REs in the list of symbol l
        if n == 0: continue
        if remaining >= n * Q: d = 1, m = n
        else: d = floor(n * Q / remaining), m = ceil(remaining / Q)
-       the stream takes the available REs at list positions 0, d, 2d, ... (m of them)
-       those REs are no longer available
+       take the REs at list positions 0, d, 2d, ... (m of them)
        remaining = remaining - m * Q
 
 HARQ-ACK starts at the first non-DMRS symbol after the first DMRS symbol of
 the allocation. An allocation with HARQ-ACK must hold a DMRS symbol followed
-by a symbol without DMRS, otherwise the HARQ-ACK is not placed. CSI part 1 and part 2 start at symbol 0. Every RE that no
-stream takes carries UL-SCH. The output is then the REs in symbol order and,
-within a symbol, in subcarrier order, each RE with the next Q bits of its
-stream. If the allocation ends before a stream is placed, the rest of the
-stream is not sent.
+by a symbol without DMRS, otherwise the HARQ-ACK is not placed. CSI part 1 and
+part 2 start at symbol 0.
 
-HARQ-ACK of one or two bits is placed by the same rule. The reserved-RE rule of
-clause 6.2.7 step 1 for such HARQ-ACK, which punctures UL-SCH, is not
-implemented. Frequency hopping and PT-RS are not supported.
+When ``g_ack_reserved`` is 0, the streams are placed in the order HARQ-ACK,
+CSI part 1, CSI part 2 (clause 6.2.7, steps 2 to 4). Each list holds the REs of
+the symbol that no earlier stream took. Every RE that no stream takes carries
+UL-SCH.
+
+When ``g_ack_reserved`` is not 0, the HARQ-ACK has one or two bits and
+``g_ack`` may be anything from 0 to ``g_ack_reserved``. The REs are then placed
+in four steps (clause 6.2.7, steps 1 and 3 to 5):
+
+1. From the HARQ-ACK start symbol, the spacing rule with G = ``g_ack_reserved``
+   over all UCI REs of each symbol chooses the reserved REs R(*l*) of the
+   symbol. They stay available to CSI part 2.
+2. CSI part 1 takes REs by the spacing rule from the REs of each symbol that
+   are not reserved.
+3. CSI part 2 takes REs by the spacing rule from the REs that CSI part 1 left,
+   reserved REs included. Every RE that neither CSI part took carries UL-SCH,
+   reserved REs included, and the UL-SCH bits of the allocation (the sum of E)
+   are counted at this step.
+4. From the HARQ-ACK start symbol, the spacing rule with G = ``g_ack`` over
+   each list R(*l*) chooses the REs that carry HARQ-ACK. Each of them carries
+   the next Q HARQ-ACK bits in place of the Q UL-SCH or CSI part 2 bits that
+   step 3 gave it. Those bits are not sent, and their stream goes on after
+   them as if they had been sent.
+
+For example, with one symbol of 12 REs at Q = 2 and ``g_ack_reserved`` = 4,
+REs 0 and 6 are reserved. One HARQ-ACK bit coded to ``g_ack`` = 2 takes RE 0,
+so UL-SCH bits 0 and 1 are not sent and RE 1 carries UL-SCH bits 2 and 3.
+
+The output is the REs in symbol order and, within a symbol, in subcarrier
+order, each RE with the next Q bits of its stream. If the allocation ends
+before a stream is placed, the rest of the stream is not sent. Frequency
+hopping and PT-RS are not supported.
 
 Scrambling
 ----------
