@@ -79,8 +79,8 @@ Ports
      - in, out, in, in, in
      -
      - Encoded codewords from the LDPC encoder.
-   * - ``uci_req_valid``, ``uci_req_ready``, ``uci_req_ctx[4:0]``, ``uci_req_stream[1:0]``, ``uci_req_data[11:0]``
-     - out, in, out, out, out
+   * - ``uci_req_valid``, ``uci_req_ready``, ``uci_req_ctx[4:0]``, ``uci_req_stream[1:0]``, ``uci_req_offset[10:0]``, ``uci_req_data[11:0]``
+     - out, in, out, out, out, out
      -
      - Requests for coded UCI bits from the UCI encoder.
    * - ``uci_valid``, ``uci_ready``, ``uci_data[31:0]``, ``uci_ctx[4:0]``, ``uci_last``
@@ -119,8 +119,8 @@ goes to ``REJECT_INFO``.
    * - 1
      - The context number is in use: waiting, running or displaced.
    * - 2
-     - The coded UCI does not fit in the codeword slot (see :doc:`specification`,
-       codeword slot map).
+     - Reserved. The block never reports it, because coded UCI of any size is
+       accepted.
    * - 3
      - Framing: beat 1 without a beat 0 before it, or beat 0 and beat 1 with
        different context numbers. A beat 0 followed by another beat 0 replaces
@@ -133,8 +133,8 @@ goes to ``REJECT_INFO``.
 
 A check that fails under several causes reports the lowest cause number. On a
 framing rejection ``REJECT_INFO`` gives the context of the beat with
-``grant_last`` high, and causes 2 and 4 are not evaluated, because there is no
-whole descriptor.
+``grant_last`` high, and cause 4 is not evaluated, because there is no whole
+descriptor.
 
 The block does not check that C, K' and Zc agree with A (TS 38.212 clause
 5.2.2), that each E is a multiple of NL x Qm, or that the coded UCI sizes are.
@@ -305,13 +305,37 @@ is taken, dropped and counted in ``CW_DROP_COUNT``.
 UCI port
 --------
 
-The block issues one request at a time. ``uci_req_stream`` selects the coded
-stream of ``uci_req_ctx``: 0 HARQ-ACK, 1 CSI part 1, 2 CSI part 2.
-``uci_req_data`` is the number of 32-bit words, ceil(G / 32) for a stream of G
-coded bits, and the encoder answers with that many beats of the coded bits from
-bit 0, ``uci_last`` on the final beat and ``uci_ctx`` equal to the request's.
-Short, long and mistagged responses are handled as on the transport-block port
-and set ``STATUS.uci_error``.
+The block issues one request at a time. A request asks for consecutive 32-bit
+words of one coded stream of ``uci_req_ctx``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Field
+     - Meaning
+   * - ``uci_req_stream``
+     - 0 HARQ-ACK, 1 CSI part 1, 2 CSI part 2.
+   * - ``uci_req_offset``
+     - Index of the first word. Word *w* holds bits 32 *w* to 32 *w* + 31 of
+       the stream.
+   * - ``uci_req_data``
+     - Number of words, 1 to 2,048.
+
+The UCI encoder answers with ``uci_req_data`` beats, words ``uci_req_offset``
+to ``uci_req_offset`` + ``uci_req_data`` - 1 in order, ``uci_last`` on the
+final beat and ``uci_ctx`` equal to the request's. Bit 0 of the first beat is
+bit 32 x ``uci_req_offset`` of the stream. Short, long and mistagged responses
+are handled as on the transport-block port and set ``STATUS.uci_error``.
+
+A stream of G coded bits whose context fits the whole layout of the slot is
+asked for in one request, offset 0 and ceil(G / 32) words. Larger coded UCI is
+asked for in pieces at offsets that are multiples of 32 (see
+:doc:`specification`, codeword slot map, for the layouts, the sizes and the
+order of the requests). A word of a stream is asked for at most once while its
+context runs, also across a preemption. The encoder must be able to answer any
+offset of a stream, and must keep a context's coded UCI until the context has
+ended.
 
 For a stream whose placeholder field is not 0, the encoder sends the coded bits
 with a 0 in every placeholder position. The block marks placeholders by

@@ -66,10 +66,144 @@ bit Ncb are dropped. When a codeword ends on an even beat 2 *e*, that beat fills
 both halves of entry *e*. The upper half then lies beyond bit N, where bit
 selection never reads.
 
-The coded UCI follows from entry U: HARQ-ACK from entry U, CSI part 1 from the
-next free entry, CSI part 2 after it, each stream from bit 0 of its first
-entry. A descriptor is rejected (cause 2) when
-U + ceil(G\ :sub:`ACK`/128) + ceil(G\ :sub:`CSI1`/128) + ceil(G\ :sub:`CSI2`/128) > 256.
+UCI region
+^^^^^^^^^^
+
+Entries U to 255 hold the coded UCI. Stream *s* is HARQ-ACK (*s* = 0), CSI
+part 1 (1) or CSI part 2 (2), of G\ :sub:`s` bits (``g_ack``, ``g_csi1``,
+``g_csi2``), which take n\ :sub:`s` = ceil(G\ :sub:`s` / 128) entries. Stream
+entry *k* holds bits 128 *k* to 128 *k* + 127 of the stream, from bit 0 of the
+slot entry. The engine lays the region out in one of two ways when the
+context starts, and any size of coded UCI is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * -
+     - Whole layout
+     - Ring layout
+   * - Used when
+     - n\ :sub:`0` + n\ :sub:`1` + n\ :sub:`2` <= 256 - U
+     - n\ :sub:`0` + n\ :sub:`1` + n\ :sub:`2` > 256 - U
+   * - First entry of stream *s*
+     - U + n\ :sub:`0` + ... + n\ :sub:`s-1`
+     - U + 16 *s*
+   * - Slot entry of stream entry *k*
+     - first entry + *k*
+     - first entry + (*k* mod 16)
+   * - Fetched before the first output word
+     - every stream, whole
+     - stream entries 0 to 15 (pieces 0 and 1)
+   * - Fetched later
+     - nothing
+     - pieces 2, 3 and so on, as the ring frees
+
+U is at most 198, so the three rings of 16 entries (2,048 bits each) always
+fit. The whole layout is the usual case. Its streams are in the slot before
+the multiplexer starts, so the throughput target holds.
+
+Pieces and refill
+^^^^^^^^^^^^^^^^^
+
+In the ring layout a stream is fetched in pieces of eight entries. Piece *j*
+holds stream entries 8 *j* to 8 *j* + 7, which are 32-bit words 32 *j* to
+32 *j* + 31 of the stream, and uses the ring half that piece *j* - 2 used. The
+engine requests words on the ``uci_`` port as follows (W\ :sub:`s` =
+ceil(G\ :sub:`s` / 32) is the stream's word count):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Request
+     - Offset
+     - Words
+   * - Whole layout, stream *s*
+     - 0
+     - W\ :sub:`s`
+   * - Ring layout, pieces 0 and 1 of stream *s*
+     - 0
+     - min(64, W\ :sub:`s`)
+   * - Ring layout, piece *j* >= 2 of stream *s*
+     - 32 *j*
+     - min(32, W\ :sub:`s` - 32 *j*)
+
+Let c\ :sub:`s` be the number of bits of stream *s* that have entered the
+modulator port register. Piece *j* >= 2 is due once c\ :sub:`s` >= 1,024
+(*j* - 1), that is once every bit of piece *j* - 2 has entered the port
+register, and never earlier. A ring entry is therefore written again only
+after the last bit that it held can no longer be needed, even by a context
+that is displaced and resumes from the state of its port register.
+
+The engine has one request on the port at a time. It first requests the
+streams of a starting context in the order HARQ-ACK, CSI part 1, CSI part 2,
+leaving out empty streams. After that it requests due pieces, HARQ-ACK first,
+then CSI part 1, then CSI part 2. The multiplexer reads a stream entry from the
+slot only once the engine has written it. A stream entry is written once while
+its context runs, so every word of a stream is requested at most once.
+
+Because a ring stream arrives over the 32-bit ``uci_`` port, which both
+engines share, it can be placed at no more than 32 bits a cycle on average,
+and a word whose bits are in a piece not yet written waits for it. With an
+encoder that takes each request at once, answers after L cycles and sends one
+beat a cycle, a request of *w* words occupies the port for at most L + *w* + 4
+cycles. From the cycle in which a piece becomes due until its last entry is
+written, at most six requests of its own engine pass the port (the one in
+service and at most two due pieces of each other stream go first, then the
+piece), and before each of them at most one request of the other engine, which
+can be a whole-layout stream of up to 1,020 words. The wait is therefore at
+most 6 (L + 36) + 6 (L + 1,024) cycles.
+
+Preemption and the record
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A displaced context keeps its slot, and with it every ring entry that still
+holds a bit that has not entered the port register. A piece whose request has
+been issued counts as fetched. If its context is displaced while it arrives,
+the engine still receives the whole piece and writes it into the displaced
+context's slot, and the preempting context's first UCI request waits for the
+piece's last beat. A context ends only once its last requested piece has
+arrived, in the same way as it waits for its codewords.
+
+Record word 1 keeps the engine's progress of the displaced context:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Content
+   * - 191:0
+     - Multiplexer and scrambler state at the first word not yet in the port
+       register, with the counts c\ :sub:`s`.
+   * - 215:192
+     - UL-SCH bit index at which the last requested code block starts.
+   * - 236:216
+     - UL-SCH bits that have entered the port register. The UL-SCH of one
+       codeword is below 2\ :sup:`21` bits (14 symbols of 3,276 REs at
+       32 bits), so 21 bits hold it.
+   * - 244:237
+     - Code blocks requested.
+   * - 245
+     - The last requested code block was loaded into the banks.
+   * - 246
+     - Bank half of the even code blocks.
+   * - 247
+     - The multiplexer had started.
+   * - 253:248
+     - Pieces requested in the ring layout, modulo 4, two bits a stream
+       (249:248 HARQ-ACK, 251:250 CSI part 1, 253:252 CSI part 2).
+   * - 255:254
+     - 0.
+
+When the context resumes, the engine restores the number of pieces requested
+of each ring stream as *P* = *h* + ((*p* - *h*) mod 4), with *p* the saved
+field and *h* = floor(c\ :sub:`s` / 1,024), because *P* - *h* is always 0, 1
+or 2. The stream entries in the slot are then the first min(n\ :sub:`s`, 8 *P*),
+so the resumed context requests no piece again and reads no entry that was
+not written. A context displaced before its multiplexer started has requested
+min(2, ceil(G\ :sub:`s` / 1,024)) pieces, whatever the field holds.
 
 Rate matching
 -------------
