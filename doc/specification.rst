@@ -335,6 +335,159 @@ order, each RE with the next Q bits of its stream. If the allocation ends
 before a stream is placed, the rest of the stream is not sent. Frequency
 hopping and PT-RS are not supported.
 
+Multiplexer datapath
+^^^^^^^^^^^^^^^^^^^^
+
+The multiplexer works on slices of ``LANES`` output bits, one or two slices to
+a 64-bit word. Each cycle it takes one pass through its pipeline. A pass
+covers lanes *o* to *f* - 1 of one slice, which hold the end of one symbol and
+at most the start of the next symbol with data. Normally *o* is 0 and the
+pass fills the slice. Where a slice touches three or more symbols (a symbol
+of fewer than ``LANES`` bits), the pass stops at the end of the second symbol
+and further passes fill the slice from lane *o* = *f*.
+
+Within a pass the streams are placed level by level. Each level has a list,
+which is the pass's lanes that the levels above left, in lane order, and
+picks some of them for its stream by the stream's pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Level
+     - ``g_ack_reserved`` = 0
+     - ``g_ack_reserved`` > 0
+   * - 0
+     - HARQ-ACK from all lanes of the pass
+     - reserved REs from all lanes of the pass
+   * - 1
+     - CSI part 1 from the lanes left by level 0
+     - CSI part 1 from the lanes left by level 0
+   * - 2
+     - CSI part 2 from the lanes left by level 1
+     - CSI part 2 from all lanes that CSI part 1 left
+   * - rest
+     - UL-SCH
+     - UL-SCH, and HARQ-ACK over a pattern of its own among the lanes of the
+       pass, in place of the bits below it
+
+Patterns
+""""""""
+
+When a context is loaded or resumes, the plan applies the spacing rule once
+per symbol to each stream, and to the reserved REs. A stream takes no RE of a
+symbol, all REs of its list, or REs spread at d >= 1 (the symbol in which its
+bits run out, so at most one symbol a stream). For the spread symbol, the plan
+keeps the period P = *d* Q bits, the end E = ((*m* - 1) *d* + 1) Q bits of its
+last run, and a pattern register of ``LANES`` bits that holds runs of Q ones
+every P bits from bit 0. With reserved REs, HARQ-ACK takes every
+*d*\ :sub:`A`-th reserved RE, and the reserved REs are every
+*d*\ :sub:`R`-th RE of the symbol, so its pattern over all lanes has
+P = *d*\ :sub:`A` *d*\ :sub:`R` Q and E = ((*m*\ :sub:`A` - 1)
+*d*\ :sub:`A` *d*\ :sub:`R` + 1) Q.
+
+Each stream's generator keeps a running position in its own list: the bits to
+the start of its next run and the bits to the end of its last run in the
+symbol. For a pass, it shifts the pattern register by the first of them to
+mark its runs in the current symbol's part of its list, marks that part whole
+where the stream takes all of the symbol, places the next symbol's pattern
+from its start behind the symbol boundary, and ends the marks at the end of
+the last run. It then steps its position by the length of its list in the
+pass. The next run start is the first run start in the pattern at or past that
+length, so no RE needs a division.
+
+Merges
+""""""
+
+The data is merged from the bottom level up. Level 2 merges CSI part 2 and
+UL-SCH, level 1 merges CSI part 1 into that, and level 0 merges HARQ-ACK into
+the result. A merge gives the picked lanes of its list the next bits of its
+stream and the other lanes the next bits of the level below, each in order.
+It is a network of 2:1 multiplexers, log2(``LANES``) levels deep, steered by
+the number of picked lanes in each half, quarter and so on of the list, so no
+lane needs a count of its own. The same networks carry, for each lane, the
+stream that owns it, from which the placeholder marks follow.
+
+With reserved REs, level 1 is placed among the unreserved lanes by one more
+network, CSI part 1 is merged into all lanes of the pass, and HARQ-ACK is
+merged last by replacing the bits of its lanes. The CSI part 2 and UL-SCH
+bits that it replaces are used up with the pass.
+
+A pass uses from each stream as many bits as it has picked lanes, and from
+UL-SCH the lanes that level 2 left. The multiplexer takes a pass only when
+every stream holds those bits. The last pass of a context that runs out of
+UL-SCH bits takes zeros.
+
+Pipeline
+""""""""
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Stage
+     - Work
+   * - pass
+     - The pass sequencer gives *o*, *f*, the symbol boundary and the
+       symbols of the next pass.
+   * - 0, 1, 2
+     - Each level marks its picks and counts them before the symbol boundary
+       and in all, which gives the next level's list.
+   * - take
+     - The pass's stream counts are checked against the sources, which then
+       give their next bits.
+   * - merge 2, 1, 0
+     - The merges of the levels, in order.
+   * - word
+     - Placeholder marks, scrambling, and the word into the output queue.
+
+The stages up to take advance together, and stop while the pass at take
+lacks bits of a source or the stages behind it are stopped. The stages behind
+take stop only while the output queue of two words is full. Both conditions
+come from registers. ``modN_ready`` reaches only the port register, the output
+queue and the committed state, never a stage of the pipeline.
+
+Saved state
+"""""""""""
+
+The committed state describes the first word that has not entered the port
+register. It is stepped by each word that enters the port register and is
+saved in bits 191:0 of record word 1. On resume, the plan finds each stream's
+running position from it: the stream's position in its list is the saved
+position in the symbol less the bits that the levels above it placed in that
+symbol before it, and one division by P gives the distance to the next run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Content
+   * - 3:0
+     - Symbol *l* of the next output bit.
+   * - 20:4
+     - Position of the next output bit within the symbol, in bits.
+   * - 36:21
+     - HARQ-ACK bits placed (c\ :sub:`0`).
+   * - 52:37
+     - CSI part 1 bits placed (c\ :sub:`1`).
+   * - 68:53
+     - CSI part 2 bits placed (c\ :sub:`2`).
+   * - 84:69
+     - Reserved-RE bits passed over, with ``g_ack_reserved`` > 0.
+   * - 108:85
+     - UL-SCH bits placed, counting those that HARQ-ACK replaced.
+   * - 139:109
+     - Scrambler register x\ :sub:`1` at the next output bit.
+   * - 170:140
+     - Scrambler register x\ :sub:`2` at the next output bit.
+   * - 171
+     - The last output bit, for a y placeholder at bit 0 of the next word.
+   * - 173:172
+     - Words sent modulo 3, which gives the phase of the 64QAM marks.
+   * - 191:174
+     - 0.
+
 Scrambling
 ----------
 
