@@ -206,3 +206,105 @@ The space that S6 leaves depends on Ncb. At the largest Ncb of 25,344 the UCI
 region is 58 entries (7,424 bits), and with base graph 2, where Ncb is at most
 19,200, it is at least 106 entries (13,568 bits). Each stream starts on a new
 entry, so up to one entry per stream is lost to rounding.
+
+UCI multiplexer and UCI storage
+-------------------------------
+
+The multiplexer was redesigned for size, and coded UCI of any size is now
+fetched in pieces. The specification's sections on the multiplexer datapath,
+the UCI region, pieces and refill, and the record were given, with the
+requirements alone, to a reviewer who had no part in them. The reviewer worked
+the cases named below through the text by hand. Findings U1 to U7 are faults,
+U8 to U11 statements that two engineers would build differently.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Test or run
+   * - U1
+     - Q = 24 (Qm = 6, four layers), 2 PRB, ``g_csi1`` = 192: d = 3, so CSI
+       part 1 owns bits 72 *j* to 72 *j* + 23. The run at bits 432 to 455
+       crosses the word boundary at 448, and a generator that keeps only the
+       distance to its next run start marks bits 448 to 455 as UL-SCH. The
+       resume rule loses the same bits when the word starts inside a run.
+     - high
+     - Open.
+     - Open.
+   * - U2
+     - CSI part 2 bits that HARQ-ACK replaces on reserved REs never enter the
+       port register. Counting only sent bits, the ring layout never makes
+       the next piece due (100 PRB, Q = 2, HARQ-ACK filling symbol 1 over
+       CSI part 2), and a resume restarts CSI part 2 two bits early.
+     - high
+     - Open.
+     - Open.
+   * - U3
+     - UL-SCH bits that HARQ-ACK replaces never enter the port register, so a
+       code-block request that waits for every bit of the earlier blocks to
+       enter it never comes (100 PRB, Q = 2, HARQ-ACK of 2,400 bits over
+       code blocks 0 and 1 of E = 1,200).
+     - high
+     - Open.
+     - Open.
+   * - U4
+     - A context displaced between its first UCI requests has no record of
+       which streams were requested, so CSI part 1 is never requested
+       (deadlock) or HARQ-ACK is requested twice.
+     - high
+     - Open.
+     - Open.
+   * - U5
+     - The stated wait bound for a due piece assumes that only earlier due
+       pieces go first. With HARQ-ACK always first, 62 HARQ-ACK pieces pass
+       a due CSI part 2 piece (273 PRB, Q = 2, ``g_ack`` = 65,532), and the
+       wait is 6,738 cycles against the stated 6,480.
+     - medium
+     - Open.
+     - Open.
+   * - U6
+     - In the ring layout the 32-bit ``uci_`` port, shared by both engines,
+       cannot feed 64 bits a cycle: CSI part 2 of 26,208 bits filling a
+       273 PRB symbol at Q = 8 gets at most 22 bits a cycle.
+     - high
+     - Open.
+     - Open.
+   * - U7
+     - Symbols shorter than ``LANES`` bits cost extra passes: at Qm = 1, one
+       layer, 1 PRB, a word touches six symbols and takes three passes, 8
+       cycles for 3 words.
+     - medium
+     - Open.
+     - Open.
+   * - U8
+     - HARQ-ACK that takes every reserved RE of a spread reserved list could
+       be marked as taking the whole symbol (1 PRB, Q = 2,
+       ``g_ack_reserved`` = ``g_ack`` = 4).
+     - ambiguity
+     - Open.
+     - Open.
+   * - U9
+     - The resume position of CSI part 2 could be read as less the reserved
+       bits, although its list holds the reserved REs (10 PRB, Q = 2,
+       reserved REs 0 and 60, resume at word 1).
+     - ambiguity
+     - Open.
+     - Open.
+   * - U10
+     - "The last pass takes zeros" could be read as one pass, while every
+       UL-SCH RE after the last code block's bits is sent as 0 (sum of E
+       1,000 bits short of the allocation).
+     - ambiguity
+     - Open.
+     - Open.
+   * - U11
+     - It is not stated whether a UCI request counts as issued when
+       ``uci_req_valid`` rises or when it transfers, so a resumed context
+       could request a piece twice.
+     - ambiguity
+     - Open.
+     - Open.
