@@ -309,3 +309,14 @@ Changes after the freeze:
   stop ``reg_clk`` before its first edge, so ``s_axi_rvalid`` kept its power-up
   value through the reset; the four-state reset simulation, started from that
   state, then showed the readies unknown in the first cycles after the reset.
+- State registers of the segmenter (``state``, ``tail_phase``), the select
+  unit (``setup_state``) and the scheduler (``grant_state``) carry
+  ``fsm_encoding = "none"``, and synthesis reads the RTL without implicit
+  memories. Reason: sign-off's rtl check on the routed design of run route-1
+  could not pair the one-hot registers into which synthesis had recoded these
+  state machines with the RTL's, nor the registers that read them or the
+  unpacked arrays that synthesis had turned into memories.
+- Clock divider (``ulbp_clock_divider``): ``reg_clk_phase`` toggles from its
+  own state instead of taking the toggle's next value. Reason: synthesis
+  merged the two flops, so the port was driven by the enable of the register
+  clock gate.

@@ -34,3 +34,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# Keep unpacked arrays as registers
+# Inferred memories were widened and took their address registers into the read ports, so the
+# netlist's registers no longer paired with the RTL's in sign-off's rtl check.
+export SYNTH_SLANG_ARGS = --no-implicit-memories

@@ -25,9 +25,12 @@ module ulbp_clock_divider (
     toggle <= toggle_next;
   end
 
-  // Keep a copy for the port, so the gate enable drives nothing else
+  // Toggle a copy for the port, so the gate enable drives nothing else
+  // The copy toggles from its own state, because synthesis merged a copy that took toggle_next
+  // with the toggle, and the port then hung on the gate enable. Both clear while both resets are
+  // asserted, as at power-up, and stay equal from then on.
   always_ff @(posedge clk) begin
-    reg_clk_phase <= toggle_next;
+    reg_clk_phase <= !both_reset && !reg_clk_phase;
   end
 
   // Gate every second clk pulse through to reg_clk

@@ -71,6 +71,7 @@ module ulbp_engine_select #(
   } setup_t;
 
   // Block registers
+  (* fsm_encoding = "none" *)
   setup_t      setup_state;
   logic [19:0] row_length;
   logic [14:0] words;

@@ -73,6 +73,7 @@ module ulbp_scheduler
   endfunction
 
   // Grant input register
+  (* fsm_encoding = "none" *)
   grant_state_t  grant_state;
   logic [127:0]  beat0_data;
   logic [127:0]  beat1_data;

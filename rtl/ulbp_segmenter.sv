@@ -53,6 +53,7 @@ module ulbp_segmenter (
     TAIL_DONE
   } tail_phase_t;
 
+  (* fsm_encoding = "none" *)
   segment_state_t state;
 
   // Request arbitration
@@ -138,6 +139,7 @@ module ulbp_segmenter (
   logic [6:0]  word_tb_bits;
   logic        word_last;
   logic [6:0]  cursor;
+  (* fsm_encoding = "none" *)
   tail_phase_t tail_phase;
   logic [4:0]  parity_index;
   logic [4:0]  parity_length;
