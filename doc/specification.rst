@@ -316,6 +316,15 @@ Changes after the freeze:
   could not pair the one-hot registers into which synthesis had recoded these
   state machines with the RTL's, nor the registers that read them or the
   unpacked arrays that synthesis had turned into memories.
+- Engine core, select unit, reader, slot ports and scheduler: data registers
+  that are always written before they are read lose their reset, pipeline
+  fields that follow a valid bit move out of the reset blocks, the reader
+  derives each bank's first word with one adder, the select unit keeps only
+  the upper bits of its direct-mode reach, and the scheduler's ``start_ctx``
+  is its ``running_ctx``. Reason: the synthesis of each unit was over its
+  estimate (engine core about 41,700 cells against 17,000 for the whole
+  engine), and the equivalence check paired registers that synthesis had
+  merged (``start_ctx``, the reach's low bits) with nothing.
 - Clock divider (``ulbp_clock_divider``): ``reg_clk_phase`` toggles from its
   own state instead of taking the toggle's next value. Reason: synthesis
   merged the two flops, so the port was driven by the enable of the register

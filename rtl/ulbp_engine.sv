@@ -824,36 +824,34 @@ module ulbp_engine
 
   // Locate the first unsent bit of a displaced context
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (locate_request == '0) begin
       locate_block <= '0;
       locate_block_start <= '0;
-      locate_offset <= '0;
-      locate_kept <= 1'b0;
       locate_direct <= 1'b0;
+      locate_kept <= 1'b0;
+    end else if (locate_committed >= locate_end_last) begin
+      locate_block <= locate_request;
+      locate_block_start <= locate_end_last;
+      locate_direct <= 1'b0;
+      locate_kept <= 1'b0;
+    end else if (locate_committed >= locate_start_last) begin
+      locate_block <= locate_request - 8'd1;
+      locate_block_start <= locate_start_last;
+      locate_direct <= locate_direct_last;
+      locate_kept <= !locate_direct_last && locate_loaded_last;
     end else begin
-      if (locate_request == '0) begin
-        locate_block <= '0;
-        locate_block_start <= '0;
-        locate_direct <= 1'b0;
-        locate_kept <= 1'b0;
-      end else if (locate_committed >= locate_end_last) begin
-        locate_block <= locate_request;
-        locate_block_start <= locate_end_last;
-        locate_direct <= 1'b0;
-        locate_kept <= 1'b0;
-      end else if (locate_committed >= locate_start_last) begin
-        locate_block <= locate_request - 8'd1;
-        locate_block_start <= locate_start_last;
-        locate_direct <= locate_direct_last;
-        locate_kept <= !locate_direct_last && locate_loaded_last;
-      end else begin
-        locate_block <= locate_request - 8'd2;
-        locate_block_start <= locate_start_previous;
-        locate_direct <= locate_direct_previous;
-        locate_kept <= !locate_direct_previous;
-      end
-      locate_offset <= 20'(locate_committed - locate_block_start);
+      locate_block <= locate_request - 8'd2;
+      locate_block_start <= locate_start_previous;
+      locate_direct <= locate_direct_previous;
+      locate_kept <= !locate_direct_previous;
     end
+    locate_offset <= 20'(locate_committed - locate_block_start);
+  end
+
+  // Follow the request size one cycle behind its block index
+  // Requests are at least two cycles apart and start after the set-up, so the size is settled.
+  always_ff @(posedge clk) begin
+    request_size <= request_small ? descriptor.e_small : e_large;
   end
 
   // Load, set up and resume contexts
@@ -862,7 +860,6 @@ module ulbp_engine
       load_state <= LOAD_IDLE;
       kind <= '0;
       preempting <= 1'b0;
-      descriptor <= '0;
       running <= 1'b0;
       running_ctx <= '0;
       displaced <= 1'b0;
@@ -873,26 +870,9 @@ module ulbp_engine
       run_slot <= 1'b0;
       owned <= '0;
       owner_ctx <= '0;
-      owner_units <= '0;
       qm <= 4'd2;
-      codeword_units <= '0;
-      e_large <= '0;
-      filler_start_raw <= '0;
-      filler_end_raw <= '0;
-      filler_start <= '0;
-      filler_count <= '0;
-      buffer_length <= '0;
-      start_position <= '0;
-      third_carry_small <= 1'b0;
-      third_carry_large <= 1'b0;
-      row_small <= '0;
-      row_large <= '0;
-      words_small <= '0;
-      words_large <= '0;
       words_ready <= 1'b0;
-      filler_end <= '0;
       request_small <= 1'b0;
-      request_size <= '0;
       last_direct <= 1'b0;
       previous_direct <= 1'b0;
       generate_small <= 1'b0;
@@ -900,7 +880,6 @@ module ulbp_engine
       pushed_small <= 1'b0;
       direct_small <= 1'b0;
       direct_large <= 1'b0;
-      c_init <= '0;
       single_half <= 1'b0;
       fixed_half <= 1'b0;
       base_half <= 1'b0;
@@ -910,40 +889,26 @@ module ulbp_engine
       mux_loaded <= 1'b0;
       flush <= 1'b0;
       done_valid <= 1'b0;
-      done_ctx <= '0;
       first_read_armed <= 1'b0;
       first_read_seen <= 1'b0;
-      locate_committed <= '0;
-      locate_start_previous <= '0;
-      locate_start_last <= '0;
-      locate_end_last <= '0;
       locate_request <= '0;
       locate_loaded_last <= 1'b0;
       locate_base <= 1'b0;
       locate_direct_last <= 1'b0;
       locate_direct_previous <= 1'b0;
       locate_mux_started <= 1'b0;
-      locate_size_last <= '0;
-      locate_size_previous <= '0;
       resume_first <= 1'b0;
       resume_carry_pending <= 1'b0;
-      resume_column <= '0;
-      resume_skip <= '0;
-      resume_word <= '0;
       request_next <= '0;
       generate_next <= '0;
       loaded_next <= '0;
       generated_next <= '0;
       consume_next <= '0;
       pushed_next <= '0;
-      start_previous <= '0;
-      start_last <= '0;
-      end_last <= '0;
       carry_latch <= 1'b0;
       carry_store <= 1'b0;
       carry_slot <= 1'b0;
       carry_store_slot <= 1'b0;
-      carry <= '0;
       uci_ready_slot <= '0;
       uci_started <= '0;
       snapshot_taken <= 1'b0;
@@ -958,10 +923,6 @@ module ulbp_engine
       slot_restart <= '0;
       slot_take_over <= '0;
       carry_latch <= 1'b0;
-
-      // Follow the request size one cycle behind its block index
-      // Requests are at least two cycles apart and start after the set-up, so the size is settled.
-      request_size <= request_small ? descriptor.e_small : e_large;
 
       // Count words per row for sizes the set-up leaves open
       if (load_state == LOAD_RUN && !words_ready) begin

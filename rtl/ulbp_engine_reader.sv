@@ -161,7 +161,8 @@ module ulbp_engine_reader #(
   logic [14:0] words;
   logic        issue_active;
   logic [14:0] issue_word [8];
-  logic [14:0] issue_step;
+  logic [3:0]  issue_step;
+  logic [2:0]  word_mask;
   logic [7:0]  read_now;
   logic [7:0]  present;
   logic [7:0]  issue_left;
@@ -242,17 +243,8 @@ module ulbp_engine_reader #(
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       active <= 1'b0;
-      column <= '0;
-      remaining <= '0;
-      half <= 1'b0;
-      bank_shift <= '0;
-      qm6 <= 1'b0;
-      rows <= '0;
-      skip_pending <= '0;
-      last_offset <= '0;
       carry_pending <= 1'b0;
       carry_second <= 1'b0;
-      carry_skip <= '0;
     end else begin
       if (block_valid && block_ready) begin
         if (block_carry) begin
@@ -312,18 +304,24 @@ module ulbp_engine_reader #(
   end
 
   // Plan the reads of each bank
+  // A bank holds every (word_mask + 1)-th word of its row, so its first word of the block lies
+  // fewer than eight words after the block's first word.
   assign first_word = 15'(block_first_column >> 6);
+
+  always_comb begin
+    case (qm)
+      4'd1: word_mask = 3'd7;
+      4'd2: word_mask = 3'd3;
+      4'd4: word_mask = 3'd1;
+      default: word_mask = 3'd0;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       issue_active <= 1'b0;
       direct <= 1'b0;
-      words <= '0;
-      issue_step <= '0;
       present <= '0;
-      for (int bank = 0; bank < 8; bank++) begin
-        issue_word[bank] <= '0;
-      end
     end else begin
       present <= read_now | (present & ~queue_pop);
       if (block_valid && block_ready && !block_carry) begin
@@ -332,34 +330,18 @@ module ulbp_engine_reader #(
         words <= block_words;
 
         // Start each bank at its first word of the block
+        issue_step <= {1'b0, word_mask} + 4'd1;
         for (int bank = 0; bank < 8; bank++) begin
-          case (qm)
-            4'd1: begin
-              issue_word[bank] <= first_word + ((15'(bank) - first_word) & 15'd7);
-              issue_step <= 15'd8;
-            end
-            4'd2: begin
-              issue_word[bank] <= first_word + ((15'(bank) - first_word) & 15'd3);
-              issue_step <= 15'd4;
-            end
-            4'd4: begin
-              issue_word[bank] <= first_word + ((15'(bank) - first_word) & 15'd1);
-              issue_step <= 15'd2;
-            end
-            4'd6: begin
-              issue_word[bank] <= (bank < 6) ? first_word : block_words;
-              issue_step <= 15'd1;
-            end
-            default: begin
-              issue_word[bank] <= first_word;
-              issue_step <= 15'd1;
-            end
-          endcase
+          if (qm == 4'd6) begin
+            issue_word[bank] <= (bank < 6) ? first_word : block_words;
+          end else begin
+            issue_word[bank] <= first_word + 15'((3'(bank) - first_word[2:0]) & word_mask);
+          end
         end
       end else begin
         for (int bank = 0; bank < 8; bank++) begin
           if (read_now[bank]) begin
-            issue_word[bank] <= issue_word[bank] + issue_step;
+            issue_word[bank] <= issue_word[bank] + 15'(issue_step);
           end
         end
         if (issue_left == '0) begin
@@ -585,11 +567,6 @@ module ulbp_engine_reader #(
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       held_valid <= 1'b0;
-      held_data <= '0;
-      held_count <= '0;
-      held_end <= 1'b0;
-      held_skip <= '0;
-      held_shift <= '0;
     end else if (held_accept) begin
       held_valid <= take_fire || carry_pending;
       if (carry_pending) begin

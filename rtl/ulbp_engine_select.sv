@@ -127,7 +127,7 @@ module ulbp_engine_select #(
   logic [14:0] direct_base;
   logic [14:0] lead_limit;
   logic        lead_open;
-  logic [14:0] direct_reach;
+  logic [14:5] reach_high;
   logic        lead_reached;
 
   // Read stage, two takes deep
@@ -256,15 +256,9 @@ module ulbp_engine_select #(
   assign prepare_source = (setup_state == SETUP_PREPARE) ? init_position : start_position;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      prepare_low <= 1'b0;
-      prepare_position <= '0;
-      prepare_run <= '0;
-    end else begin
-      prepare_low <= prepare_source < filler_start;
-      prepare_position <= (prepare_source < filler_start) ? prepare_source : prepare_source + filler_count;
-      prepare_run <= (prepare_source < filler_start) ? filler_start - prepare_source : buffer_length - prepare_source;
-    end
+    prepare_low <= prepare_source < filler_start;
+    prepare_position <= (prepare_source < filler_start) ? prepare_source : prepare_source + filler_count;
+    prepare_run <= (prepare_source < filler_start) ? filler_start - prepare_source : buffer_length - prepare_source;
   end
 
   // Start the divider
@@ -364,16 +358,7 @@ module ulbp_engine_select #(
       current_word <= '0;
       word_left <= '0;
       init_row <= '0;
-      init_position <= '0;
-      row_offset <= '0;
-      row_length <= '0;
-      words <= '0;
       direct <= 1'b0;
-      direct_base <= '0;
-      half <= 1'b0;
-      last_length <= '0;
-      bank_shift <= '0;
-      qm6 <= 1'b0;
     end else begin
 
       // Take a block
@@ -481,23 +466,15 @@ module ulbp_engine_select #(
 
   // Keep row positions
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int row = 0; row < 8; row++) begin
-        row_position[row] <= '0;
-        row_run[row] <= '0;
-        row_segment[row] <= 1'b0;
-      end
-    end else begin
-      if ((setup_state == SETUP_FIRST_ROW) || (setup_state == SETUP_ROWS)) begin
-        row_position[init_slot] <= prepare_position;
-        row_run[init_slot] <= prepare_run;
-        row_segment[init_slot] <= !prepare_low;
-      end
-      if (issue_fire) begin
-        row_position[issue_slot] <= next_position;
-        row_run[issue_slot] <= next_run;
-        row_segment[issue_slot] <= next_segment;
-      end
+    if ((setup_state == SETUP_FIRST_ROW) || (setup_state == SETUP_ROWS)) begin
+      row_position[init_slot] <= prepare_position;
+      row_run[init_slot] <= prepare_run;
+      row_segment[init_slot] <= !prepare_low;
+    end
+    if (issue_fire) begin
+      row_position[issue_slot] <= next_position;
+      row_run[issue_slot] <= next_run;
+      row_segment[issue_slot] <= next_segment;
     end
   end
 
@@ -536,18 +513,6 @@ module ulbp_engine_select #(
       cached <= '0;
       macro_valid <= 1'b0;
       macro_data <= 1'b0;
-      macro_slot <= '0;
-      macro_offset <= '0;
-      macro_count <= '0;
-      macro_fill <= '0;
-      macro_complete <= 1'b0;
-      macro_low_new <= 1'b0;
-      macro_replace <= 1'b0;
-      macro_bank <= '0;
-      macro_address <= '0;
-      macro_last <= 1'b0;
-      macro_word_end <= 1'b0;
-      macro_direct <= 1'b0;
     end else begin
 
       // Queue takes and retire the oldest
@@ -583,19 +548,22 @@ module ulbp_engine_select #(
       // Pass the take or an entry fill to the macro stage
       macro_valid <= read_stage_pass || (read_stage_valid && prefill && read_grant);
       macro_data <= read_stage_pass;
-      macro_slot <= read_stage_slot;
-      macro_offset <= entry_offset;
-      macro_count <= read_stage_count;
-      macro_fill <= read_stage_fill;
-      macro_complete <= read_stage_complete;
-      macro_low_new <= !read_stage_hit && !read_stage_filled;
-      macro_replace <= read_grant && read_valid;
-      macro_bank <= read_stage_bank;
-      macro_address <= read_stage_address;
-      macro_last <= read_stage_last;
-      macro_word_end <= read_stage_word_end;
-      macro_direct <= read_stage_direct;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    macro_slot <= read_stage_slot;
+    macro_offset <= entry_offset;
+    macro_count <= read_stage_count;
+    macro_fill <= read_stage_fill;
+    macro_complete <= read_stage_complete;
+    macro_low_new <= !read_stage_hit && !read_stage_filled;
+    macro_replace <= read_grant && read_valid;
+    macro_bank <= read_stage_bank;
+    macro_address <= read_stage_address;
+    macro_last <= read_stage_last;
+    macro_word_end <= read_stage_word_end;
+    macro_direct <= read_stage_direct;
   end
 
   // Cut the piece out of the cached and the new entry
@@ -616,52 +584,35 @@ module ulbp_engine_select #(
     if (!rst_n || flush) begin
       funnel_valid <= 1'b0;
       funnel_data <= 1'b0;
-      funnel_slot <= '0;
-      funnel_offset <= '0;
-      funnel_count <= '0;
-      funnel_fill <= '0;
-      funnel_complete <= 1'b0;
-      funnel_low_new <= 1'b0;
-      funnel_replace <= 1'b0;
-      funnel_bank <= '0;
-      funnel_address <= '0;
-      funnel_last <= 1'b0;
-      funnel_word_end <= 1'b0;
-      funnel_direct <= 1'b0;
       merge_valid <= 1'b0;
-      merge_piece <= '0;
-      merge_fill <= '0;
-      merge_complete <= 1'b0;
-      merge_bank <= '0;
-      merge_address <= '0;
-      merge_last <= 1'b0;
-      merge_word_end <= 1'b0;
-      merge_direct <= 1'b0;
     end else begin
       funnel_valid <= macro_valid;
       funnel_data <= macro_data;
-      funnel_slot <= macro_slot;
-      funnel_offset <= macro_offset;
-      funnel_count <= macro_count;
-      funnel_fill <= macro_fill;
-      funnel_complete <= macro_complete;
-      funnel_low_new <= macro_low_new;
-      funnel_replace <= macro_replace;
-      funnel_bank <= macro_bank;
-      funnel_address <= macro_address;
-      funnel_last <= macro_last;
-      funnel_word_end <= macro_word_end;
-      funnel_direct <= macro_direct;
       merge_valid <= funnel_valid && funnel_data;
-      merge_piece <= piece;
-      merge_fill <= funnel_fill;
-      merge_complete <= funnel_complete;
-      merge_bank <= funnel_bank;
-      merge_address <= funnel_address;
-      merge_last <= funnel_last;
-      merge_word_end <= funnel_word_end;
-      merge_direct <= funnel_direct;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    funnel_slot <= macro_slot;
+    funnel_offset <= macro_offset;
+    funnel_count <= macro_count;
+    funnel_fill <= macro_fill;
+    funnel_complete <= macro_complete;
+    funnel_low_new <= macro_low_new;
+    funnel_replace <= macro_replace;
+    funnel_bank <= macro_bank;
+    funnel_address <= macro_address;
+    funnel_last <= macro_last;
+    funnel_word_end <= macro_word_end;
+    funnel_direct <= macro_direct;
+    merge_piece <= piece;
+    merge_fill <= funnel_fill;
+    merge_complete <= funnel_complete;
+    merge_bank <= funnel_bank;
+    merge_address <= funnel_address;
+    merge_last <= funnel_last;
+    merge_word_end <= funnel_word_end;
+    merge_direct <= funnel_direct;
   end
 
   // Hold takes until their data can be read
@@ -741,19 +692,19 @@ module ulbp_engine_select #(
   // Count a word when its last row leaves the bank write stage, because the reader may read it
   // from the next cycle. Keep the full flag registered beside the count, because the reader's
   // block start waits on it. The block start needs an idle reader, so the reader's word never
-  // enters this lead limit.
+  // enters this lead limit. The reach keeps only its bits from bit 5 up, because LEAD is a
+  // multiple of 32 and its low bits are those of direct_base.
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       direct_written <= '0;
-      direct_reach <= 15'(LEAD);
       lead_reached <= 1'b0;
     end else if (block_valid && block_ready) begin
       direct_written <= block_first_word;
-      direct_reach <= block_first_word + 15'(LEAD);
+      reach_high <= block_first_word[14:5] + 10'(LEAD >> 5);
       lead_reached <= block_first_word >= 15'(-LEAD);
     end else if (written_word_end) begin
       direct_written <= direct_written + 15'd1;
-      lead_reached <= direct_written + 15'd1 >= direct_reach;
+      lead_reached <= direct_written + 15'd1 >= {reach_high, direct_base[4:0]};
     end
   end
 

@@ -78,13 +78,14 @@ module ulbp_engine_slots (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= '0;
-      beat_data <= '0;
-      beat_last <= 1'b0;
     end else begin
       beat_valid <= cw_valid ? claim : 2'b00;
-      beat_data <= cw_data;
-      beat_last <= cw_last;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data <= cw_data;
+    beat_last <= cw_last;
   end
 
   // Copy each beat count before a select, because Icarus rejects a variable index followed by a second select.
@@ -106,7 +107,6 @@ module ulbp_engine_slots (
     if (!rst_n) begin
       beat <= '0;
       tail <= '0;
-      low_half <= '0;
       progress <= '0;
     end else begin
       for (int slot = 0; slot < 2; slot++) begin

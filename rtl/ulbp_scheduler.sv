@@ -439,19 +439,16 @@ module ulbp_scheduler
     for (int engine = 0; engine < 2; engine++) begin
       if (take_head[engine]) begin
         start_kind[engine] <= KIND_NEW;
-        start_ctx[engine] <= head.ctx;
         running_ctx[engine] <= head.ctx;
         running_deadline[engine] <= head.deadline;
       end
       if (resume[engine]) begin
         start_kind[engine] <= KIND_RESUME;
-        start_ctx[engine] <= displaced_ctx[engine];
         running_ctx[engine] <= displaced_ctx[engine];
         running_deadline[engine] <= displaced_deadline[engine];
       end
       if (preempt && preempt_engine == engine[0]) begin
         start_kind[engine] <= KIND_PREEMPT;
-        start_ctx[engine] <= beat1_ctx;
         running_ctx[engine] <= beat1_ctx;
         running_deadline[engine] <= descriptor.deadline;
         displaced_ctx[engine] <= running_ctx[engine];
@@ -459,6 +456,9 @@ module ulbp_scheduler
       end
     end
   end
+
+  // Name the started context, which is the one the engine now runs
+  assign start_ctx = running_ctx;
 
   // Count from the decision (T0) to the engine's first codeword read (T1)
   always_ff @(posedge clk) begin
