@@ -321,7 +321,8 @@ Changes after the freeze:
   fields that follow a valid bit move out of the reset blocks, the reader
   derives each bank's first word with one adder, the select unit keeps only
   the upper bits of its direct-mode reach, and the scheduler's ``start_ctx``
-  is its ``running_ctx``. Reason: the synthesis of each unit was over its
+  is its ``running_ctx``. The segmenter shifts the raw word into its aligner
+  whether or not the word is taken. Reason: the synthesis of each unit was over its
   estimate (engine core about 41,700 cells against 17,000 for the whole
   engine), and the equivalence check paired registers that synthesis had
   merged (``start_ctx``, the reach's low bits) with nothing.

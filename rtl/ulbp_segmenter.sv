@@ -118,7 +118,6 @@ module ulbp_segmenter (
   logic [13:0] tb_left;
   logic [6:0]  tb_step;
   logic        emit;
-  logic [63:0] next_raw;
   logic [63:0] aligned;
   logic [63:0] tb_mask;
 
@@ -408,7 +407,6 @@ module ulbp_segmenter (
   always_comb begin
     raw_take = 1'b0;
     emit = 1'b0;
-    next_raw = '0;
     if (state == SEGMENT_RUN && word_accept && word_index < word_count) begin
       if (tb_left == 14'd0) begin
         emit = 1'b1;
@@ -417,14 +415,16 @@ module ulbp_segmenter (
       end else if (raw_consumed < fetch_count) begin
         raw_take = raw_valid;
         emit = raw_valid;
-        next_raw = raw_data;
       end else begin
         emit = 1'b1;
       end
     end
   end
 
-  assign aligned = tb_left == 14'd0 ? 64'd0 : 64'({next_raw, held} >> position[5:0]);
+  // Shift the raw word in whether or not it is taken
+  // Once the fetched words are used up, the block's last bits lie in held, and the mask clears
+  // whatever the shift brings in from raw_data.
+  assign aligned = 64'({raw_data, held} >> position[5:0]);
 
   always_comb begin
     for (int index = 0; index < 64; index++) begin
