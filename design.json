@@ -80,7 +80,8 @@
       "+test=reg_reset",
       "+test=both_reset",
       "+test=registers",
-      "+test=stalls +seed=3"
+      "+test=stalls +seed=3",
+      "+test=uci"
     ]
   },
   "spec": "doc/specification.rst",

@@ -43,7 +43,7 @@ TYPE_A_SINGLE = 1 << 2
 TYPE_B_AT_8 = 1 << 8
 
 # Trigger kinds of a grant beat
-AT_ONCE, AFTER_MOD_BEATS, AFTER_CW_BEATS, AFTER_CB_BEATS, WHEN_IDLE = range(5)
+AT_ONCE, AFTER_MOD_BEATS, AFTER_CW_BEATS, AFTER_CB_BEATS, WHEN_IDLE, IN_UCI_REFILL = range(6)
 
 # Faulty responses of the MAC buffer and the UCI encoder
 SHORT, LONG, MISTAGGED = 1, 2, 3
@@ -97,6 +97,8 @@ class Job:
     tb_fault: tuple = (0, 0)
     uci_fault: tuple = (0, 0, 0)
     preempts: int = 0
+    aimed_at: int = 0
+    rate_check: int = 0
 
 
 def grant(**parameters):
@@ -143,6 +145,9 @@ class CaseSet:
 
     def when_idle(self, gap=0):
         return Trigger(WHEN_IDLE, gap=gap)
+
+    def in_uci_refill(self, job, number, gap=0):
+        return Trigger(IN_UCI_REFILL, job.index, number, gap)
 
     # Descriptors
 
@@ -345,7 +350,7 @@ class CaseSet:
             int(job.shortfall > 0),
             job.tb_fault[0] | (job.tb_fault[1] << 8),
             job.uci_fault[0] | (job.uci_fault[1] << 4) | (job.uci_fault[2] << 8),
-            job.preempts,
+            job.preempts, job.aimed_at, job.rate_check,
         ]
         return line + [0] * (32 - len(line))
 
@@ -374,7 +379,7 @@ class CaseSet:
                 job.mod_count, direct, job.note)
             lines.append(" ".join(str(value) for value in values))
         lines.append("")
-        lines.append("Grant beats (kind 0 at once, 1 mod beats, 2 cw beats, 3 cb beats, 4 idle):")
+        lines.append("Grant beats (kind 0 at once, 1 mod beats, 2 cw beats, 3 cb beats, 4 idle, 5 UCI refill):")
         for index, beat in enumerate(self.beats):
             trigger = beat.trigger
             lines.append(f"beat {index}: ctx {beat.ctx} last {beat.last} job "
@@ -569,6 +574,17 @@ def direct_cases():
     cases.add(14, grant(**urgent, carrier=3), trigger=cases.after_mod_beats(target, middle), engine=1,
               preempts=MUST_PREEMPT, note="URLLC in the middle of block 4")
 
+    # Resume block 4 of five direct-mode blocks near its end, the longest way into its rows
+    cases.add(17, grant(tbs=3824, prbs=273, qm=8, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=1, deadline=10),
+              trigger=cases.when_idle(), engine=0, note="holds engine 0, direct")
+    target = cases.add(18, grant(tbs=16016, prbs=200, qm=8, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=3,
+                                 deadline=1000),
+                       trigger=cases.after_cb_beats(cases.jobs[-1], 1), engine=1,
+                       note="five direct blocks on engine 1, preempted late in block 4")
+    late = target.blocks[4][2] + 9 * (target.blocks[4][3] - target.blocks[4][2]) // 10
+    cases.add(19, grant(**urgent, carrier=2, rv=2), trigger=cases.after_mod_beats(target, late), engine=1,
+              preempts=MUST_PREEMPT, note="URLLC late in block 4")
+
     # Give E bit 19 at order 1, far past the allocation, in the larger size on engine 0 and the smaller on engine 1
     # The allocation holds 1,560 bits, so any row length below it shows in the output.
     oversized = model.make_descriptor(grant(tbs=1000, prbs=10, qm=1, dmrs_mask=TYPE_A_SINGLE, base_graph=2,
@@ -761,15 +777,97 @@ def add_response_faults(cases, ctx):
         ctx += 2
 
 
+def fitting_tbs(parameters, rate):
+    # Size a transport block to a code rate over the allocation's UL-SCH bits
+    probe = model.Descriptor(qm=parameters["qm"], layers=parameters.get("layers", 1) - 1, prbs=parameters["prbs"],
+                             symbols=parameters.get("symbols", 14), first_symbol=parameters.get("first_symbol", 0),
+                             dmrs_mask=parameters["dmrs_mask"], dmrs_data=parameters.get("dmrs_data", 0),
+                             g_ack=parameters.get("g_ack", 0), g_ack_reserved=parameters.get("g_ack_reserved", 0),
+                             g_csi1=parameters.get("g_csi1", 0), g_csi2=parameters.get("g_csi2", 0))
+    return max(32, int(model.ulsch_capacity(probe) * rate) // 8 * 8)
+
+
+def reserved_ack_grants():
+    # HARQ-ACK of one and two bits with and without CSI at Qm 1, 2 and 6 on one and four layers
+    grants = []
+    variants = ((1, False, 1, 6), (1, True, 4, 6), (2, False, 4, 40), (2, True, 1, 40))
+    for qm in (1, 2, 6):
+        for bits, with_csi, layers, reserved in variants:
+            q = qm * layers
+            parameters = dict(prbs=3, qm=qm, layers=layers, dmrs_mask=TYPE_A, base_graph=2,
+                              g_ack=q * (2 + bits), g_ack_reserved=q * reserved, ack_ph=bits if qm > 1 else 0)
+            if with_csi:
+                parameters.update(g_csi1=q * 82, g_csi2=q * 20, csi1_ph=1, csi2_ph=2)
+            grants.append((parameters, f"{bits}-bit HARQ-ACK{' with CSI' if with_csi else ''}, Qm = {qm}, "
+                                       f"{layers} layers, {reserved} REs reserved"))
+
+    # No HARQ-ACK bit in the reserved REs, and a type B allocation with data in its DMRS symbol
+    grants.append((dict(prbs=3, qm=2, layers=1, dmrs_mask=TYPE_A, base_graph=2, g_ack=0, g_ack_reserved=12,
+                        g_csi2=60), "reserved REs without HARQ-ACK, CSI part 2 over them"))
+    grants.append((dict(prbs=6, qm=6, layers=4, first_symbol=8, symbols=4, dmrs_mask=TYPE_B_AT_8, dmrs_data=1,
+                        base_graph=2, g_ack=24 * 3, g_ack_reserved=24 * 5, g_csi1=24 * 30, g_csi2=24 * 40,
+                        ack_ph=2, csi1_ph=1), "type B, 2-bit HARQ-ACK with CSI, Qm = 6, 4 layers"))
+    return grants
+
+
 def uci_cases():
     cases = CaseSet("uci")
+
+    # Reserved REs for HARQ-ACK of one or two bits
+    for number, (parameters, note) in enumerate(reserved_ack_grants()):
+        tbs = fitting_tbs(parameters, 0.4)
+        cases.add(number, grant(**parameters, tbs=tbs, carrier=number % 4, deadline=10 + number,
+                                nid_select=number % 2), note=note)
 
     # Coded UCI over the slot's 256 entries, accepted, and the same with a bad Qm
     uci_over = dict(tbs=200, prbs=200, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, deadline=202,
                     g_ack=5120, g_csi1=12800, g_csi2=13442)
-    cases.add(9, grant(**uci_over), trigger=cases.when_idle(), note="257 slot entries, accepted")
+    cases.add(0, grant(**uci_over), trigger=cases.when_idle(), note="257 slot entries, accepted")
     cases.add(29, descriptor=replace(model.make_descriptor(grant(**uci_over)), qm=3),
               trigger=cases.at_once(64), note="257 slot entries and Qm = 3, cause 4")
+
+    # The coded UCI of review finding S6 at the largest Ncb, and 64 REs a cycle at Qm = 1
+    s6 = cases.add(1, grant(tbs=8424, prbs=100, qm=2, dmrs_mask=TYPE_A, base_graph=1, carrier=1, deadline=300,
+                            g_ack=52, g_csi1=2800, g_csi2=6000, csi1_ph=2), trigger=cases.when_idle(), engine=0,
+                   note="S6: 8,852 coded UCI bits, Ncb 25,344")
+    if s6.descriptor.ncb != model.MAX_NCB:
+        raise ValueError("the S6 case must have the largest Ncb")
+    full = dict(prbs=20, qm=1, dmrs_mask=TYPE_A_SINGLE, base_graph=2, g_ack=600, g_ack_reserved=600, g_csi1=400,
+                g_csi2=700, ack_ph=2)
+    qm1 = cases.add(2, grant(**full, tbs=fitting_tbs(full, 0.3), carrier=2, deadline=301), engine=1,
+                    note="Qm = 1, HARQ-ACK punctures 64 REs a cycle")
+    qm1.rate_check = 1
+
+    # Refills of a large UCI at the largest Ncb, preempted while a refill is in flight
+    large = cases.add(3, grant(tbs=8424, prbs=273, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=1, carrier=3,
+                               deadline=1000, g_ack=4000, g_csi1=12000, g_csi2=36000, ack_ph=1, csi2_ph=2),
+                      trigger=cases.when_idle(), engine=0, note="52,000 coded UCI bits, Ncb 25,344")
+    cases.add(4, grant(tbs=3824, prbs=273, qm=8, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=0, deadline=5),
+              trigger=cases.after_cb_beats(large, 1), engine=1, note="holds engine 1")
+    urgent = dict(tbs=1224, prbs=10, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, deadline=100, urllc=1,
+                  g_ack=4, g_ack_reserved=8, g_csi1=40, g_csi2=60, ack_ph=2)
+    for number, refill in enumerate((1, 3)):
+        cases.add(5 + number, grant(**urgent, carrier=number, rv=number), trigger=cases.in_uci_refill(large, refill),
+                  engine=0, preempts=MUST_PREEMPT, note=f"URLLC in UCI refill {refill}")
+
+    # Aim URLLC grants at the cycle in which the modulator takes a context's last word
+    target_grant = dict(tbs=1224, prbs=4, qm=4, dmrs_mask=TYPE_A_SINGLE, base_graph=2, deadline=1000,
+                        g_ack=8, g_ack_reserved=16, g_csi2=40, ack_ph=1)
+    holder = None
+    previous = None
+    for number in range(8):
+        trigger = cases.when_idle() if number == 0 else cases.after_mod_beats(previous, previous.mod_count, gap=60)
+        target = cases.add(1 + number, grant(**target_grant, carrier=number % 4), trigger=trigger, engine=0,
+                           note="target of an aimed URLLC grant")
+        if holder is None:
+            holder = cases.add(0, grant(tbs=3824, prbs=273, qm=8, dmrs_mask=TYPE_A_SINGLE, base_graph=2,
+                                        carrier=1, deadline=5),
+                               trigger=cases.after_cb_beats(target, 1), engine=1, note="holds engine 1")
+        aimed = cases.add(11 + number, grant(**dict(urgent, g_csi1=0), carrier=(number + 1) % 4, rv=number % 4),
+                          trigger=cases.after_mod_beats(target, target.mod_count - 8, gap=number), engine=0,
+                          note=f"URLLC {number} cycles after word {target.mod_count - 8} of the target")
+        aimed.aimed_at = target.index + 1
+        previous = target
     return cases
 
 

@@ -69,6 +69,7 @@ module ulbp_tb;
   logic [4:0]   uci_req_ctx;
   logic [1:0]   uci_req_stream;
   logic [11:0]  uci_req_data;
+  logic [10:0]  uci_req_offset;
   logic         uci_valid;
   logic         uci_ready;
   logic [31:0]  uci_data;
@@ -166,7 +167,7 @@ module ulbp_tb;
     .ready_percent (uci_ready_percent),
     .valid_percent (uci_valid_percent),
     .latency       (uci_latency),
-    .uci_req_valid, .uci_req_ready, .uci_req_ctx, .uci_req_stream, .uci_req_data,
+    .uci_req_valid, .uci_req_ready, .uci_req_ctx, .uci_req_stream, .uci_req_data, .uci_req_offset,
     .uci_valid, .uci_ready, .uci_data, .uci_ctx, .uci_last
   );
 
@@ -253,7 +254,7 @@ module ulbp_tb;
   ulbp_tb_stream_check u_uci_req_check (
     .clk, .sample (1'b1), .active (rst_n), .port (8'd5),
     .valid (uci_req_valid), .ready (uci_req_ready),
-    .payload (256'({uci_req_ctx, uci_req_stream, uci_req_data}))
+    .payload (256'({uci_req_ctx, uci_req_stream, uci_req_data, uci_req_offset}))
   );
 
   ulbp_tb_stream_check u_uci_check (
@@ -518,6 +519,14 @@ module ulbp_tb;
       1: return mod_beats[job] >= count;
       2: return cw_beats[job] >= count;
       3: return cb_beats[job] >= count;
+      5: begin
+        if (uci_refills[job] < count && job_finished[job]) begin
+          fail($sformatf("grant beat %0d waits for UCI refill %0d of %s, which sent its last word after %0d refills",
+                         beat, count, job_name(job), uci_refills[job]));
+          return 1;
+        end
+        return uci_refills[job] > count || (uci_refills[job] == count && 2 * refill_beats[job] >= refill_words[job]);
+      end
       4: begin
         for (int index = 0; index < job_count; index++) begin
           if (job_accepted[index] && !job_ended[index]) begin
@@ -848,6 +857,78 @@ module ulbp_tb;
                mac_latency, ldpc_latency_min, ldpc_latency_max, ldpc_ready_percent);
       $display("FIGURE preempt_cycles %0d", worst_register);
       $display("FIGURE preempt_full_cycles %0d", worst_full);
+    end
+  endtask
+
+  // Print resume times
+  task automatic report_resumes();
+    string kinds [5];
+    longint worst;
+    kinds = '{"checked", "first word of a code block", "before the previous context ended",
+              "codeword beats after the end", "UCI beats after the end"};
+    worst = -1;
+    for (int index = 0; index < resume_count && index < 64; index++) begin
+      $display("resume of %s on mod%0d at word %0d: %0d cycles after %s ended (%s)", job_name(resume_job[index]),
+               resume_port[index], resume_word[index], resume_latency[index],
+               resume_after[index] < 0 ? "no context" : job_name(resume_after[index]), kinds[resume_kind[index]]);
+      if (resume_kind[index] == RESUME_CHECKED && resume_latency[index] > worst) begin
+        worst = resume_latency[index];
+      end
+    end
+    if (worst >= 0) begin
+      $display("FIGURE resume_cycles %0d", worst);
+    end
+  endtask
+
+  // Print preemptions aimed at the last word of a context
+  // T0 begins at the transfer of beat 1, so the modulator takes the last word in T0 when that transfer is one
+  // cycle later. The run fails unless one grant hits that cycle.
+  task automatic report_aimed_preemptions();
+    int aimed;
+    int hits;
+    aimed = 0;
+    hits = 0;
+    for (int job = 0; job < job_count; job++) begin
+      int target;
+      longint last_cycle;
+      if (!job_accepted[job] || job_field(job, JOB_AIMED_AT) == 0) begin
+        continue;
+      end
+      target = job_field(job, JOB_AIMED_AT) - 1;
+      last_cycle = mod_cycle[job_field(target, JOB_MOD_OFFSET) + job_field(target, JOB_MOD_WORDS) - 1];
+      aimed++;
+      hits += last_cycle == grant_cycle[job] + 1;
+      $display("%s: beat 1 taken at cycle %0d, last word of %s taken at cycle %0d (%0d)%s", job_name(job),
+               grant_cycle[job], job_name(target), last_cycle, last_cycle - grant_cycle[job],
+               job_interrupted[target] ? ", preempted before it" : "");
+    end
+    if (aimed > 0 && hits == 0) begin
+      fail($sformatf("none of %0d grants aimed at the last word of a context arrived in the cycle that takes it",
+                     aimed));
+    end
+  endtask
+
+  // Check the rate of marked contexts that were not preempted
+  task automatic check_rates();
+    int lanes;
+    lanes = u_mod0.back_to_back || u_mod1.back_to_back ? 64 : 32;
+    for (int job = 0; job < job_count; job++) begin
+      int offset;
+      int first;
+      int last;
+      longint span;
+      if (!job_finished[job] || job_interrupted[job] || job_field(job, JOB_RATE_CHECK) == 0) begin
+        continue;
+      end
+      offset = job_field(job, JOB_MOD_OFFSET);
+      first = 0;
+      last = job_field(job, JOB_MOD_WORDS) - 1;
+      span = mod_cycle[offset + last] - mod_cycle[offset + first] + 1;
+      $display("rate of %s on mod%0d: %0d words in %0d cycles", job_name(job), job_port[job], last - first + 1, span);
+      if ((last - first + 1) * 64 < span * lanes) begin
+        fail($sformatf("%s sends %0d words in %0d cycles, below one word every %0d cycles", job_name(job),
+                       last - first + 1, span, 64 / lanes));
+      end
     end
   endtask
 
@@ -1476,6 +1557,7 @@ module ulbp_tb;
       seed = 1;
     end
     error_count = 0;
+    engine_requests_checked = 0;
     first_error = "";
     verdict_given = 0;
     cycle = 0;
@@ -1509,7 +1591,7 @@ module ulbp_tb;
 
     case (test)
       "workload": folder = "workload";
-      "coding", "direct", "preempt", "schedule", "stalls": folder = test;
+      "coding", "direct", "preempt", "schedule", "stalls", "uci": folder = test;
       "core_reset", "reg_reset", "both_reset", "registers": folder = "basic";
       default: begin
         fail($sformatf("unknown test %s", test));
@@ -1517,7 +1599,7 @@ module ulbp_tb;
       end
     endcase
     case (test)
-      "workload": set_neighbours(100, 2, 2);
+      "workload", "uci": set_neighbours(100, 2, 2);
       "stalls": set_neighbours(50, 0, 40);
       default: set_neighbours(85, 1, 24);
     endcase
@@ -1550,13 +1632,19 @@ module ulbp_tb;
     if (test != "core_reset" && test != "both_reset") begin
       check_fault_counts();
     end
-    if (test == "preempt" || test == "direct" || test == "schedule") begin
+    if (test == "preempt" || test == "direct" || test == "schedule" || test == "uci") begin
       expect_preemptions();
     end
     report_preemptions();
+    report_resumes();
+    report_aimed_preemptions();
+    if (test == "uci") begin
+      check_rates();
+    end
     if (test == "workload" || test == "direct") begin
       report_rates(test == "direct");
     end
+    $display("code-block requests checked inside the engines: %0d", engine_requests_checked);
     $display("FIGURE cycles %0d", cycle);
     finish_run();
   end

@@ -140,6 +140,7 @@ module ulbp_tb_ldpc_encoder
           cw_cycle[job_field(job, JOB_CW_OFFSET) + queue_block[queue_head % 64] * job_field(job, JOB_CW_WORDS) +
                    cw_word] = cycle;
           cw_beats[job]++;
+          cw_last_cycle[job] = cycle;
           check_end(job);
           cw_word++;
           if (cw_word == job_field(job, JOB_CW_WORDS)) begin

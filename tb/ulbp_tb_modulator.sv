@@ -23,6 +23,8 @@ module ulbp_tb_modulator
   bit          previous_last;
   longint      previous_cycle;
   bit          back_to_back;
+  bit          waiting;
+  longint      presented_cycle;
 
   initial begin
     back_to_back = 0;
@@ -66,6 +68,9 @@ module ulbp_tb_modulator
     if (mod_last != (word == words - 1)) begin
       fail($sformatf("mod%0d: %s word %0d of %0d: mod_last %0d", port, job_name(job), word, words, mod_last));
     end
+    if (word > 0 && previous_job != job) begin
+      note_resume(job, port, previous_job, word, presented_cycle);
+    end
     if (previous_job >= 0 && previous_job != job && !previous_last) begin
       port_preemptions++;
       job_interrupted[previous_job] = 1;
@@ -88,7 +93,16 @@ module ulbp_tb_modulator
       previous_job = -1;
       previous_last = 1;
       previous_cycle = -2;
-    end else if (mod_valid && mod_ready) begin
+      waiting = 0;
+    end else begin
+
+      // Note the cycle in which each beat is first presented
+      if (mod_valid && !waiting) begin
+        presented_cycle = cycle;
+      end
+      waiting = mod_valid && !mod_ready;
+    end
+    if (rst_n && mod_valid && mod_ready) begin
       last_transfer_cycle = cycle;
       if (context_job[mod_ctx] < 0) begin
         fail($sformatf("mod%0d: context %0d has no accepted job", port, mod_ctx));

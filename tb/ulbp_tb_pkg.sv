@@ -40,6 +40,8 @@ package ulbp_tb_pkg;
   localparam int JOB_TB_FAULT = 26;
   localparam int JOB_UCI_FAULT = 27;
   localparam int JOB_PREEMPTS = 28;
+  localparam int JOB_AIMED_AT = 29;
+  localparam int JOB_RATE_CHECK = 30;
 
   // Faulty responses and preemption expectations
   localparam int SHORT = 1;
@@ -75,7 +77,14 @@ package ulbp_tb_pkg;
   longint end_cycle [0:127];
   longint mod_cycle [0:65535];
   longint cw_cycle [0:32767];
+  int uci_pieces [0:127];
+  int uci_refills [0:127];
+  int refill_words [0:127];
+  int refill_beats [0:127];
+  longint uci_beat_cycle [0:127];
+  longint cw_last_cycle [0:127];
   int port_preemptions;
+  int engine_requests_checked;
   int tb_faults;
   int uci_faults;
 
@@ -226,8 +235,15 @@ package ulbp_tb_pkg;
       mod_beats[job] = 0;
       grant_cycle[job] = 0;
       end_cycle[job] = 0;
+      uci_pieces[job] = 0;
+      uci_refills[job] = 0;
+      refill_words[job] = 0;
+      refill_beats[job] = 0;
+      uci_beat_cycle[job] = -1;
+      cw_last_cycle[job] = -1;
     end
     port_preemptions = 0;
+    resume_count = 0;
     tb_faults = 0;
     uci_faults = 0;
   endfunction
@@ -253,6 +269,75 @@ package ulbp_tb_pkg;
       1: done_unsure[context_number] = 1;
       default: unrecorded_ends++;
     endcase
+  endfunction
+
+  // Resumes at the modulator ports
+  localparam int RESUME_LIMIT = 512;
+  localparam int RESUME_CHECKED = 0;
+  localparam int RESUME_NEW_BLOCK = 1;
+  localparam int RESUME_BEFORE_END = 2;
+  localparam int RESUME_CODEWORD = 3;
+  localparam int RESUME_UCI = 4;
+  int resume_count;
+  int resume_job [0:63];
+  int resume_port [0:63];
+  int resume_word [0:63];
+  int resume_after [0:63];
+  longint resume_latency [0:63];
+  int resume_kind [0:63];
+
+  // Test whether every code block of a word has bits in an earlier word
+  function automatic bit blocks_started(input int job, input int word);
+    logic [31:0] indices;
+    indices = mod_blocks[job_field(job, JOB_MOD_OFFSET) + word];
+    if (!indices[16]) begin
+      return 1;
+    end
+    for (int earlier = word - 1; earlier >= 0; earlier--) begin
+      logic [31:0] earlier_indices;
+      earlier_indices = mod_blocks[job_field(job, JOB_MOD_OFFSET) + earlier];
+      if (earlier_indices[16]) begin
+        return earlier_indices[15:8] >= indices[15:8];
+      end
+    end
+    return 0;
+  endfunction
+
+  // Time a resume from the end of the context before it on the port to its next word in the port register
+  // The limit applies when the word holds bits of started code blocks only and no codeword or UCI beat of the
+  // resumed context arrived after that end.
+  function automatic void note_resume(input int job, input int port, input int previous, input int word,
+                                      input longint presented);
+    int kind;
+    longint latency;
+    latency = -1;
+    if (previous < 0 || !job_ended[previous]) begin
+      kind = RESUME_BEFORE_END;
+    end else begin
+      latency = presented - end_cycle[previous];
+      if (!blocks_started(job, word)) begin
+        kind = RESUME_NEW_BLOCK;
+      end else if (cw_last_cycle[job] >= end_cycle[previous]) begin
+        kind = RESUME_CODEWORD;
+      end else if (uci_beat_cycle[job] >= end_cycle[previous]) begin
+        kind = RESUME_UCI;
+      end else begin
+        kind = RESUME_CHECKED;
+        if (latency > RESUME_LIMIT) begin
+          fail($sformatf("mod%0d: %s resumes at word %0d %0d cycles after %s ended, limit %0d", port, job_name(job),
+                         word, latency, previous < 0 ? "none" : job_name(previous), RESUME_LIMIT));
+        end
+      end
+    end
+    if (resume_count < 64) begin
+      resume_job[resume_count] = job;
+      resume_port[resume_count] = port;
+      resume_word[resume_count] = word;
+      resume_after[resume_count] = previous;
+      resume_latency[resume_count] = latency;
+      resume_kind[resume_count] = kind;
+    end
+    resume_count++;
   endfunction
 
   // Name a job

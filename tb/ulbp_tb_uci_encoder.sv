@@ -15,6 +15,7 @@ module ulbp_tb_uci_encoder
   input  logic [4:0]  uci_req_ctx,
   input  logic [1:0]  uci_req_stream,
   input  logic [11:0] uci_req_data,
+  input  logic [10:0] uci_req_offset,
 
   output logic        uci_valid,
   input  logic        uci_ready,
@@ -32,24 +33,36 @@ module ulbp_tb_uci_encoder
   int          stream_end;
   bit          mistag_next;
   bit          faulty;
-  bit          requested [0:127][0:2];
+  bit          fault_sent [0:127];
+  int          fetched [0:127][0:2];
 
-  // Check a request
-  function automatic void check_request(input int job_number, input int stream, input int count);
-    int expected;
+  // Check a piece request
+  // A piece must lie inside its stream and start no later than the words already fetched, so that no word is
+  // skipped. A piece may fetch words again, which the specification neither requires nor forbids.
+  function automatic void check_request(input int job_number, input int stream, input int offset, input int count);
+    int words;
     if (stream > 2) begin
       fail($sformatf("uci_req: %s asks for stream %0d", job_name(job_number), stream));
       return;
     end
-    expected = job_field(job_number, JOB_UCI_OFFSET + 2 * stream + 1);
-    if (count != expected) begin
-      fail($sformatf("uci_req: %s stream %0d asks for %0d words, expected %0d", job_name(job_number), stream,
-                     count, expected));
+    words = job_field(job_number, JOB_UCI_OFFSET + 2 * stream + 1);
+    if (count == 0 || offset + count > words) begin
+      fail($sformatf("uci_req: %s stream %0d asks for words %0d to %0d, the stream has %0d words", job_name(job_number),
+                     stream, offset, offset + count - 1, words));
     end
-    if (requested[job_number][stream]) begin
-      fail($sformatf("uci_req: %s stream %0d requested twice", job_name(job_number), stream));
+    if (offset > fetched[job_number][stream]) begin
+      fail($sformatf("uci_req: %s stream %0d asks for words from %0d, only %0d were fetched before",
+                     job_name(job_number), stream, offset, fetched[job_number][stream]));
     end
-    requested[job_number][stream] = 1;
+    if (offset + count > fetched[job_number][stream]) begin
+      fetched[job_number][stream] = offset + count;
+    end
+    uci_pieces[job_number]++;
+    if (mod_beats[job_number] > 0) begin
+      uci_refills[job_number]++;
+      refill_words[job_number] = count;
+      refill_beats[job_number] = 0;
+    end
   endfunction
 
   // Answer requests
@@ -60,7 +73,8 @@ module ulbp_tb_uci_encoder
       faulty = 0;
       mistag_next = 0;
       for (int index = 0; index < 128; index++) begin
-        requested[index] = '{0, 0, 0};
+        fetched[index] = '{0, 0, 0};
+        fault_sent[index] = 0;
       end
       uci_valid <= 0;
       uci_req_ready <= 0;
@@ -72,6 +86,10 @@ module ulbp_tb_uci_encoder
       // Send response beats
       if (uci_valid && uci_ready) begin
         last_transfer_cycle = cycle;
+        uci_beat_cycle[job] = cycle;
+        if (uci_refills[job] > 0) begin
+          refill_beats[job]++;
+        end
         next_word++;
         words_left--;
         if (words_left == 0) begin
@@ -111,22 +129,23 @@ module ulbp_tb_uci_encoder
           fail($sformatf("uci_req: context %0d has no accepted job", uci_req_ctx));
         end else begin
           job = context_job[uci_req_ctx];
-          check_request(job, uci_req_stream, uci_req_data);
-          next_word = uci_req_stream > 2 ? 0 : job_field(job, JOB_UCI_OFFSET + 2 * uci_req_stream);
+          check_request(job, uci_req_stream, uci_req_offset, uci_req_data);
+          next_word = uci_req_stream > 2 ? 0 : job_field(job, JOB_UCI_OFFSET + 2 * uci_req_stream) + uci_req_offset;
           words_left = uci_req_data;
           stream_end = next_word + words_left;
 
-          // Answer one stream short, long or mistagged when the case says so
+          // Answer the first piece of one stream short, long or mistagged when the case says so
           if (job_field(job, JOB_UCI_FAULT) != 0 && uci_req_stream == ((job_field(job, JOB_UCI_FAULT) >> 4) & 3) &&
-              words_left > 0) begin
+              words_left > 0 && !fault_sent[job]) begin
+            fault_sent[job] = 1;
             faulty = 1;
             case (job_field(job, JOB_UCI_FAULT) & 3)
               SHORT: words_left -= job_field(job, JOB_UCI_FAULT) >> 8;
               LONG: words_left += job_field(job, JOB_UCI_FAULT) >> 8;
               default: mistag_next = 1;
             endcase
-            $display("cycle %0d: uci_: %s stream %0d asks for %0d words, the answer has %0d%s", cycle,
-                     job_name(job), uci_req_stream, uci_req_data, words_left,
+            $display("cycle %0d: uci_: %s stream %0d asks for %0d words from word %0d, the answer has %0d%s", cycle,
+                     job_name(job), uci_req_stream, uci_req_data, uci_req_offset, words_left,
                      mistag_next ? ", the first one mistagged" : "");
           end
           busy = words_left > 0;

@@ -15,10 +15,15 @@ for file in rtl/*.sv; do
 done
 files+=(sim/models/*.sv tb/*.sv)
 
+# Add the checks bound inside the RTL, which the sign-off bench leaves out because it stays at the ports
+if [ "${RTL_CHECKS:-1}" = 1 ]; then
+  files+=(tests/rtl_checks/*.sv)
+fi
+
 # Build the bench
 echo "building the bench in $build_dir"
 mkdir -p "$build_dir/runs"
-if ! verilator --binary --timing -j 4 -Wno-fatal --top-module ulbp_tb --Mdir "$build_dir" -o ulbp_tb \
+if ! verilator --binary --timing -j 3 -Wno-fatal --top-module ulbp_tb --Mdir "$build_dir" -o ulbp_tb \
      "${files[@]}" > "$build_dir/build.log" 2>&1; then
   grep -E '%Error|error:' "$build_dir/build.log" | head -n 20
   echo "build failed, see $build_dir/build.log"
@@ -44,6 +49,9 @@ for plusargs in "${runs[@]}"; do
   "$build_dir/ulbp_tb" $plusargs +period_ns=$period_ns > "$log" 2>&1 || true
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
   last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ "${RTL_CHECKS:-1}" = 1 ] && grep -q 'requests checked inside the engines: 0$' "$log"; then
+    last="no code-block request reached the check inside the engines"
+  fi
   if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
     printf '  %-24s %3d.%01d s  PASS\n' "$name" $((milliseconds / 1000)) $((milliseconds % 1000 / 100))
   else
