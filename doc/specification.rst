@@ -269,6 +269,15 @@ which is within the T0 to T1 window unless the modulator holds ``modN_ready``
 low with a word in the port register. The record write then follows when that
 word leaves. The new context does not wait for it, so T1 is not affected.
 
+When a displaced context resumes, its next word is in the port register
+(``modN_valid`` high) at most 512 cycles after the context that ran before it
+ends, that is, after the later of that context's last word and its last
+codeword beat. The bound holds when every code block with bits in that word
+already had bits in an earlier word of the resumed context (or the word holds
+UCI only), and when no codeword or UCI beat of the resumed context arrives
+after that end. A word that starts a code block can also wait for that block
+to be loaded again and for its codeword.
+
 Code-block sequencing
 ---------------------
 

@@ -5,7 +5,9 @@ The testbench ``ulbp_tb`` places the block between models of its neighbours
 and checks every beat that leaves it against the output of the reference
 model. It was written from :doc:`interface` and :doc:`specification` alone.
 It sees the block only at its ports, overrides no parameter and uses no DPI,
-so the same bench runs on the RTL and on the netlists.
+so the same bench runs on the RTL and on the netlists. One check looks inside
+the engines. It is bound into the RTL by ``tests/run_bench.sh`` only (see
+Checks inside the RTL).
 
 Testbench
 ---------
@@ -80,14 +82,19 @@ blocks. For each complete code block it queues that job's codeword and returns
 it on ``cw_`` after a latency drawn for each codeword, strictly in the order
 in which the code blocks arrived, for both engines on the one port.
 
-The UCI encoder checks that each request names stream 0, 1 or 2 with
-ceil(G/32) words, that no stream of a job is requested twice and that
-``uci_ready`` is high only while a response is due, and answers with the
-coded stream.
+The UCI encoder answers each request with words ``uci_req_offset`` to
+``uci_req_offset`` + ``uci_req_data`` - 1 of the stream. It checks that each
+request names stream 0, 1 or 2, that the piece has at least one word and lies
+inside the stream's ceil(G/32) words, that it starts no later than the words
+of that stream already fetched, so that no word is skipped, and that
+``uci_ready`` is high only while a response is due. A piece may fetch words
+again. The encoder counts the pieces of each job, and a piece requested after
+the job's first modulator word is a refill.
 
 A job of the case set can ask the MAC buffer to answer its first request
 short or long by a number of words, or with a first beat whose ``tb_ctx``
-names another context, and the UCI encoder to do the same for one stream. The
+names another context, and the UCI encoder to do the same for the first piece
+of one stream. The
 missing words of a short answer are 0 in the case data, because the block
 counts them as 0. Added words carry other data, which the block must drop.
 
@@ -96,7 +103,9 @@ and checks ``modN_qm``, ``modN_last`` on the last word only, that a job stays
 on one port, the port that the case set fixes for it, and the job that must
 end on that port just before it starts. It records the cycle of every word for
 the rate figures, and reports a preemption when a job's beats stop before its
-last and another job's beats follow.
+last and another job's beats follow. It also times every resume, from the end
+of the job that ran before on the port to the cycle in which the resumed
+job's next word is first presented (see Checks in every run).
 
 Every model draws its ready and valid from its own generator, seeded from
 ``+seed=N`` (1 when not given). A response starts after the model's latency.
@@ -110,7 +119,7 @@ Every model draws its ready and valid from its own generator, seeded from
      - MAC and UCI latency
      - LDPC encoder latency
      - Modulator ready
-   * - ``workload``
+   * - ``workload``, ``uci``
      - always
      - 2 cycles
      - 2 cycles
@@ -174,7 +183,8 @@ grant, each preemption, each rejection and each context that completes.
        the straddling word of block 0 and then of block 1 waits in the carry
        register, again right after it resumes, and in the middle of block 2.
        A context of five direct-mode blocks on engine 1 is preempted in the
-       middle of block 4. Two contexts at order 1 have an E of 524,800 bits,
+       middle of block 4, and another one nine tenths of the way through
+       block 4, where a resume has the most row words behind it. Two contexts at order 1 have an E of 524,800 bits,
        which sets bit 19 of E and far exceeds their allocation of 1,560 bits,
        so the block must send the first 1,560 bits of their single code
        block. The one on engine 0 has C0 = 0 and takes the larger E, the one
@@ -198,8 +208,8 @@ grant, each preemption, each rejection and each context that completes.
      - Deadline order across the modular wrap, a grant taken while engine 1
        is idle and later run there, preemption among engines without a
        displaced context, a waiting URLLC context that starts before the
-       displaced one resumes, every rejection cause, and UCI that fills 256
-       slot entries (accepted) and 257 (rejected).
+       displaced one resumes, rejection causes 1, 3 and 4, and UCI that
+       fills 256 slot entries.
    * - ``core_reset``
      - basic
      - ``rst_n`` alone in mid-traffic during an AXI4-Lite read, then all
@@ -227,6 +237,21 @@ grant, each preemption, each rejection and each context that completes.
        registers after its first code-block beat, and writes them back once
        the context has ended and before the next grant. The context must
        keep the scrambling initialisation that it read when it started.
+   * - ``uci``
+     - uci
+     - HARQ-ACK of one and of two bits in reserved REs, each with and without
+       CSI parts 1 and 2, at Qm = 1, 2 and 6 on one and four layers. The
+       reservations take 6 REs or 40 REs, which spill into the next symbol,
+       so CSI part 1 goes round them and CSI part 2 takes some of them. A
+       reservation without HARQ-ACK and a type B grant with data in its DMRS
+       symbol follow. A grant at Qm = 1 punctures two whole symbols with
+       HARQ-ACK, 64 REs a cycle, and must keep one word a cycle. UCI of 257
+       slot entries is accepted, and the same descriptor with Qm = 3 is
+       rejected with cause 4. The 8,852 coded UCI bits of finding S6 and a
+       grant with 52,000 coded UCI bits run at Ncb = 25,344, the second one
+       preempted two beats into its first and its third UCI refill. Eight
+       URLLC grants are swept, a cycle apart, across the end of a context on
+       engine 0 while engine 1 holds a context that they cannot preempt.
 
 Checks in every run
 ^^^^^^^^^^^^^^^^^^^
@@ -265,9 +290,27 @@ Beyond the models' checks, every run checks the following.
      - After each accepted URLLC descriptor the bench reads both
        ``ENGINEn_PREEMPT`` registers. A count that has risen by one is a
        preemption, and its T1 - T0 must be 10 cycles or less. The runs
-       ``preempt``, ``direct`` and ``schedule`` fail without a preemption.
-       A job that the case set marks must preempt its engine, or must
-       preempt none.
+       ``preempt``, ``direct``, ``schedule`` and ``uci`` fail without a
+       preemption. A job that the case set marks must preempt its engine, or
+       must preempt none.
+   * - Resume time
+     - When a job's words continue on a port after another job's, the bench
+       takes the cycle in which the next word is first presented, minus the
+       end of the job before it (the later of its last word and its last
+       codeword beat). The time must be at most 512 cycles, the
+       specification's bound, when every code block of that word had bits in
+       an earlier word of the job (or the word holds UCI only) and no
+       codeword or UCI beat of the job arrived after that end. Other resumes
+       are printed with their reason and not bounded.
+   * - Aimed preemptions
+     - For each URLLC grant that the case set aims at the last word of a
+       context, the bench prints the cycle of beat 1 and of that last word.
+       A run with such grants fails unless one of them takes beat 1 in the
+       cycle before the last word is taken, so that T0 is the cycle in which
+       the modulator takes it.
+   * - Rate of marked jobs
+     - In ``uci``, a job that the case set marks and that was not preempted
+       must send all its words in as many cycles, with 64 lanes.
    * - Response errors
      - After every faulty answer on ``tb_`` or ``uci_``, ``STATUS.tb_error``
        or ``STATUS.uci_error`` must read 1, and 0 after the bench writes 1
@@ -364,6 +407,9 @@ Figures
      - runs with a preemption
      - The largest estimate from T0 to the new context's first codeword data
        read.
+   * - ``FIGURE resume_cycles N``
+     - runs with a bounded resume
+     - The longest resume time among those that the bound applies to.
 
 The bench cannot read ``LANES``, because it stays outside the design and a
 netlist has no parameters, so it measures the lane count from the spacing of
@@ -392,18 +438,39 @@ once for each entry of ``design.json``, from the project's root, with
 
 To build and run it without sign-off, use the script below. It builds the
 same files in the same order (``rtl/ulbp_pkg.sv``, every other file in
-``rtl``, ``sim/models`` and ``tb``) with Verilator on four threads in
-``$BUILD_DIR`` (default ``build/bench``), runs each run on one thread and
-prints PASS or its verdict line. With no argument it runs every entry of
-``design.json``. ::
+``rtl``, ``sim/models`` and ``tb``), then the checks in ``tests/rtl_checks``,
+with Verilator on three threads in ``$BUILD_DIR`` (default ``build/bench``),
+runs each run on one thread and prints PASS or its verdict line. With no
+argument it runs every entry of ``design.json``. Set ``RTL_CHECKS=0`` to leave
+the checks inside the RTL out, as sign-off does. ::
 
    tests/run_bench.sh
    tests/run_bench.sh preempt
    tests/run_bench.sh stalls +seed=7
    BUILD_DIR=/tmp/bench tests/run_bench.sh coding
 
-The log of each run is in ``$BUILD_DIR/runs``. All ten runs take 11 to 14 s
+The log of each run is in ``$BUILD_DIR/runs``. All eleven runs take 10 to 14 s
 together on the RTL, depending on the load of the machine.
+
+Checks inside the RTL
+^^^^^^^^^^^^^^^^^^^^^
+
+The sign-off bench stays at the ports, so that it runs on netlists too. The
+checks below are bound into every ``ulbp_engine`` instance by
+``tests/rtl_checks`` and run only in ``tests/run_bench.sh``, on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Rule
+   * - Code-block request spacing
+     - The engine registers the size of a code-block request one cycle after
+       the flag that selects it. No request may be taken in the cycle after
+       another request, or in the cycle after that flag or ``e_small``
+       changed. Each run prints the number of requests checked, and the
+       script fails a run in which it is 0.
 
 Review findings
 ---------------
@@ -420,9 +487,10 @@ Review findings
      - 256QAM at a high code rate on both engines. The code-block rate and
        the rate over each transport block are printed.
    * - R2
-     - ``workload``, ``schedule``
+     - ``workload``, ``uci``
      - A QPSK grant whose HARQ-ACK fills a symbol, at full speed. UCI that
-       does not fit in the slot is rejected with cause 2.
+       does not fit in the slot is fetched in pieces, and a grant at Qm = 1
+       whose HARQ-ACK punctures 64 REs a cycle keeps one word a cycle.
    * - R3
      - ``coding``
      - A = 3,824 (CRC16) and 3,840 (CRC24A), C = 1 and C = 36, checked on
@@ -479,9 +547,10 @@ Review findings
      - A URLLC grant that preempts the engine without a displaced context,
        and a waiting URLLC context that starts before a displaced one resumes.
    * - S6
-     - ``schedule``
-     - UCI filling 256 slot entries from ceil(Ncb/128) accepted, 257
-       rejected.
+     - ``schedule``, ``uci``
+     - UCI filling 256 slot entries from ceil(Ncb/128), 257 entries, the
+       8,852 bits of the finding and 52,000 bits at Ncb = 25,344, all
+       accepted, the last one preempted during refills.
 
 Checking the checks
 -------------------
@@ -501,8 +570,8 @@ copy of the basic case set was altered and the ``registers`` run repeated.
      - ``cb``: code block word, expected and received
    * - One bit of a ``mod.hex`` word
      - ``mod0``: word, expected and received
-   * - HARQ-ACK word count of a job
-     - ``uci_req``: words asked and expected
+   * - HARQ-ACK word count of a job, one less
+     - ``uci_req``: the piece reaches past the stream
    * - Expected engine of a job
      - ``mod0``: the job runs on the other port
    * - Qm of a job
@@ -553,6 +622,40 @@ statement changed, in the run named.
      - ``coding``
      - ``mod0``: first word of the grant on 100 PRBs
 
+The checks added with the ``uci`` run were seen to fail as below. The RTL of
+commit d787b6d, which fetches every stream whole, was run with the bench
+described here and with cases from a copy of the model that writes the
+descriptor layout of that commit. That copy leaves out reserved REs and the
+cases that need UCI in pieces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 44
+
+   * - Change
+     - Run
+     - First error
+   * - ``uci_req_offset`` tied to 1 in a copy of the bench
+     - ``registers``
+     - ``uci_req``: the piece reaches past the stream, and starts after the
+       words fetched before
+   * - A grant waits for UCI refill 1 of a job that has none
+     - ``uci``
+     - the grant waits for a refill of a job that sent its last word
+   * - The eight aimed grants moved 10 cycles later
+     - ``uci``
+     - none of 8 aimed grants arrived in the cycle that takes the last word
+   * - Neighbours ready at 85% with the rate check on the aimed targets
+     - ``uci``
+     - a target sends 39 words in 681 cycles
+   * - Engine 0 takes a second code-block request in the cycle after its
+       second request
+     - ``coding``
+     - engine 0: code-block requests in two consecutive cycles
+   * - Engine 1's size flag toggled while its request waits
+     - ``coding``
+     - engine 1: code-block request in the cycle after its size changed
+
 Mutant check
 ^^^^^^^^^^^^
 
@@ -598,13 +701,13 @@ sign-off's own mutated netlist with the cases described here.
        the same error. The same loss in engine 1's smaller row length fails
        ``direct`` at word 8 of the context on ``mod1``.
    * - ``generate_next[2]`` stuck at 0 in engine 1's resume compare
-     - Not caught. A resumed direct-mode block whose index has bit 2 set is
-       written into the banks again from the first word of its rows instead
-       of the resume word. The reader reads a word only after it has been
-       written, so every word is the same and comes later. All ten runs pass
-       on the mutant, and block 4 of the five-block context in ``direct``
-       takes 1,527 cycles instead of 1,349. The specification bounds no
-       resume time, so no check of the bench can fail it.
+     - Caught by ``direct`` through the resume bound. A resumed direct-mode
+       block whose index has bit 2 set is written into the banks again from
+       the first word of its rows instead of the resume word, so every word
+       is the same and comes later. On the RTL of commit d787b6d, the resume
+       in the middle of block 4 takes 504 cycles instead of 377, and the one
+       nine tenths of the way through takes 818 cycles instead of 197, over
+       the bound of 512.
    * - Reset value of ``remaining`` in engine 0's UCI pass
      - Equivalent. The pass reads the register only through outputs that
        enter its pipeline as valid while it runs. It starts to run only
@@ -652,10 +755,15 @@ What is not checked
 - ``CONTEXT_DONE`` bits of jobs that end within 16 cycles of a read, or
   within 8 cycles of a register reset edge.
 - The throughput goal, which the bench prints and sign-off judges.
-- The time from a resume to the resumed context's next word, which the
-  specification does not bound. An engine that regenerates a resumed
-  direct-mode block from the first word of its rows instead of the resume
-  word sends the same words later, and the bench cannot tell.
+- The time of a resume whose next word starts a code block, or that waits
+  for a codeword or UCI beat, which is printed and not bounded.
+- Which pieces the block fetches, beyond the rule that each lies in its
+  stream and skips no word. A piece fetched twice, and a stream not fetched
+  to its end because the allocation ended first, pass.
+- That an aimed grant meets exactly the cycle of the last word in every
+  build. The eight grants are a cycle apart, and one of them must hit it.
+- The checks inside the RTL in sign-off's own runs and on netlists, which
+  leave them out.
 - The exact T1 - T0 in ``ENGINEn_PREEMPT``, beyond the limit of 10 cycles,
   because the specification gives no exact value.
 
@@ -665,10 +773,6 @@ Weaknesses found in the RTL
 These were found by reading the RTL and are not covered by an assertion or a
 bench case.
 
-- The engine registers the size of the next code-block request one cycle
-  after its flag. That is correct while code-block requests are at least two
-  cycles apart and start only after set-up, which the request logic ensures
-  but no assertion checks.
 - For Qm of 1, 2, 4 and 8 the engine's row-word counts equal the exact ones
   only when E is a multiple of Qm. The interface leaves the output undefined
   for other descriptors, and the bench sends none.
@@ -678,7 +782,13 @@ bench case.
 - The codeword slot and context store read data are the macros' outputs,
   held from one read to the next, as the macro models hold them. The RTL
   has no register of its own there.
-- A preemption in the very cycle in which the modulator takes a context's
-  last word sends the stop to the UCI multiplexer, whose pipeline is then
-  empty. No bench case aims at that cycle, so the outcome rests on the
-  reasoning in the engine RTL.
+- A URLLC grant whose beat 1 is taken in the same cycle as a context's last
+  word, or up to three cycles before it, still preempts that context on the
+  RTL of commit d787b6d, and ``ENGINEn_PREEMPT`` counts it, although the
+  context has nothing left to send. The output is right, and the
+  specification allows it, because the context has not ended.
+- On the RTL of commit d787b6d a resume in bank mode, with the next word's
+  block already in its output half, takes 113 to 232 cycles from the end of
+  the context before it, and one in direct mode up to 377 cycles (the
+  ``preempt``, ``schedule`` and ``direct`` runs). Most of it passes after the
+  multiplexer is loaded again.
