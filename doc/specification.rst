@@ -66,19 +66,154 @@ bit Ncb are dropped. When a codeword ends on an even beat 2 *e*, that beat fills
 both halves of entry *e*. The upper half then lies beyond bit N, where bit
 selection never reads.
 
-The coded UCI follows from entry U: HARQ-ACK from entry U, CSI part 1 from the
-next free entry, CSI part 2 after it, each stream from bit 0 of its first
-entry. A descriptor is rejected (cause 2) when
-U + ceil(G\ :sub:`ACK`/128) + ceil(G\ :sub:`CSI1`/128) + ceil(G\ :sub:`CSI2`/128) > 256.
+UCI region
+^^^^^^^^^^
+
+Entries U to 255 hold the coded UCI. Stream *s* is HARQ-ACK (*s* = 0), CSI
+part 1 (1) or CSI part 2 (2), of G\ :sub:`s` bits (``g_ack``, ``g_csi1``,
+``g_csi2``), which take n\ :sub:`s` = ceil(G\ :sub:`s` / 128) entries. Stream
+entry *k* holds bits 128 *k* to 128 *k* + 127 of the stream, from bit 0 of the
+slot entry. The engine lays the region out in one of two ways when the
+context starts, and any size of coded UCI is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * -
+     - Whole layout
+     - Ring layout
+   * - Used when
+     - n\ :sub:`0` + n\ :sub:`1` + n\ :sub:`2` <= 256 - U
+     - n\ :sub:`0` + n\ :sub:`1` + n\ :sub:`2` > 256 - U
+   * - First entry of stream *s*
+     - U + n\ :sub:`0` + ... + n\ :sub:`s-1`
+     - U + 16 *s*
+   * - Slot entry of stream entry *k*
+     - first entry + *k*
+     - first entry + (*k* mod 16)
+   * - Fetched before the first output word
+     - every stream, whole
+     - stream entries 0 to 15 (pieces 0 and 1)
+   * - Fetched later
+     - nothing
+     - pieces 2, 3 and so on, as the ring frees
+
+U is at most 198, so the three rings of 16 entries (2,048 bits each) always
+fit. The whole layout is the usual case. Its streams are in the slot before
+the multiplexer starts, so the throughput target holds.
+
+Pieces and refill
+^^^^^^^^^^^^^^^^^
+
+In the ring layout a stream is fetched in pieces of eight entries. Piece *j*
+holds stream entries 8 *j* to 8 *j* + 7, which are 32-bit words 32 *j* to
+32 *j* + 31 of the stream, and uses the ring half that piece *j* - 2 used. The
+engine requests words on the ``uci_`` port as follows (W\ :sub:`s` =
+ceil(G\ :sub:`s` / 32) is the stream's word count):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Request
+     - Offset
+     - Words
+   * - Whole layout, stream *s*
+     - 0
+     - W\ :sub:`s`
+   * - Ring layout, pieces 0 and 1 of stream *s*
+     - 0
+     - min(64, W\ :sub:`s`)
+   * - Ring layout, piece *j* >= 2 of stream *s*
+     - 32 *j*
+     - min(32, W\ :sub:`s` - 32 *j*)
+
+Let c\ :sub:`s` be the number of bits of stream *s* that have entered the
+modulator port register. Piece *j* >= 2 is due once c\ :sub:`s` >= 1,024
+(*j* - 1), that is once every bit of piece *j* - 2 has entered the port
+register, and never earlier. A ring entry is therefore written again only
+after the last bit that it held can no longer be needed, even by a context
+that is displaced and resumes from the state of its port register.
+
+The engine has one request on the port at a time. It first requests the
+streams of a starting context in the order HARQ-ACK, CSI part 1, CSI part 2,
+leaving out empty streams. After that it requests due pieces, HARQ-ACK first,
+then CSI part 1, then CSI part 2. The multiplexer reads a stream entry from the
+slot only once the engine has written it. A stream entry is written once while
+its context runs, so every word of a stream is requested at most once.
+
+Because a ring stream arrives over the 32-bit ``uci_`` port, which both
+engines share, it can be placed at no more than 32 bits a cycle on average,
+and a word whose bits are in a piece not yet written waits for it. With an
+encoder that takes each request at once, answers after L cycles and sends one
+beat a cycle, a request of *w* words occupies the port for at most L + *w* + 4
+cycles. From the cycle in which a piece becomes due until its last entry is
+written, at most six requests of its own engine pass the port (the one in
+service and at most two due pieces of each other stream go first, then the
+piece), and before each of them at most one request of the other engine, which
+can be a whole-layout stream of up to 1,020 words. The wait is therefore at
+most 6 (L + 36) + 6 (L + 1,024) cycles.
+
+Preemption and the record
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A displaced context keeps its slot, and with it every ring entry that still
+holds a bit that has not entered the port register. A piece whose request has
+been issued counts as fetched. If its context is displaced while it arrives,
+the engine still receives the whole piece and writes it into the displaced
+context's slot, and the preempting context's first UCI request waits for the
+piece's last beat. A context ends only once its last requested piece has
+arrived, in the same way as it waits for its codewords.
+
+Record word 1 keeps the engine's progress of the displaced context:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Content
+   * - 191:0
+     - Multiplexer and scrambler state at the first word not yet in the port
+       register, with the counts c\ :sub:`s`.
+   * - 215:192
+     - UL-SCH bit index at which the last requested code block starts.
+   * - 236:216
+     - UL-SCH bits that have entered the port register. The UL-SCH of one
+       codeword is below 2\ :sup:`21` bits (14 symbols of 3,276 REs at
+       32 bits), so 21 bits hold it.
+   * - 244:237
+     - Code blocks requested.
+   * - 245
+     - The last requested code block was loaded into the banks.
+   * - 246
+     - Bank half of the even code blocks.
+   * - 247
+     - The multiplexer had started.
+   * - 253:248
+     - Pieces requested in the ring layout, modulo 4, two bits a stream
+       (249:248 HARQ-ACK, 251:250 CSI part 1, 253:252 CSI part 2).
+   * - 255:254
+     - 0.
+
+When the context resumes, the engine restores the number of pieces requested
+of each ring stream as *P* = *h* + ((*p* - *h*) mod 4), with *p* the saved
+field and *h* = floor(c\ :sub:`s` / 1,024), because *P* - *h* is always 0, 1
+or 2. The stream entries in the slot are then the first min(n\ :sub:`s`, 8 *P*),
+so the resumed context requests no piece again and reads no entry that was
+not written. A context displaced before its multiplexer started has requested
+min(2, ceil(G\ :sub:`s` / 1,024)) pieces, whatever the field holds.
 
 Rate matching
 -------------
 
 Code block *r* has E\ :sub:`r` = ``e_small`` for *r* < C0 and ``e_small`` +
-NL x Qm otherwise. With K = 22 Zc or 10 Zc, the filler bits sit at d indices K' - 2 Zc
-to K - 2 Zc - 1. Bit selection (clause 5.4.2.1) takes e\ :sub:`k` for *k* = 0
-to E - 1 from d\ :sub:`(k0 + j) mod Ncb` for *j* = 0, 1, 2 and so on, skipping
-filler indices. The row-column interleaver (clause 5.4.2.2) gives
+NL x Qm otherwise, the two values that clause 5.4.2.1 gives. With K = 22 Zc or
+10 Zc, the filler bits sit at d indices K' - 2 Zc to K - 2 Zc - 1. Bit
+selection (clause 5.4.2.1) takes e\ :sub:`k` for *k* = 0 to E - 1 from
+d\ :sub:`(k0 + j) mod Ncb` for *j* = 0, 1, 2 and so on, skipping filler
+indices. The row-column interleaver (clause 5.4.2.2) gives
 f\ :sub:`i + j Qm` = e\ :sub:`i E/Qm + j` for *i* < Qm and *j* < E/Qm. The
 UL-SCH bits are f of code block 0, then of code block 1, and so on (clause
 5.5).
@@ -199,6 +334,159 @@ The output is the REs in symbol order and, within a symbol, in subcarrier
 order, each RE with the next Q bits of its stream. If the allocation ends
 before a stream is placed, the rest of the stream is not sent. Frequency
 hopping and PT-RS are not supported.
+
+Multiplexer datapath
+^^^^^^^^^^^^^^^^^^^^
+
+The multiplexer works on slices of ``LANES`` output bits, one or two slices to
+a 64-bit word. Each cycle it takes one pass through its pipeline. A pass
+covers lanes *o* to *f* - 1 of one slice, which hold the end of one symbol and
+at most the start of the next symbol with data. Normally *o* is 0 and the
+pass fills the slice. Where a slice touches three or more symbols (a symbol
+of fewer than ``LANES`` bits), the pass stops at the end of the second symbol
+and further passes fill the slice from lane *o* = *f*.
+
+Within a pass the streams are placed level by level. Each level has a list,
+which is the pass's lanes that the levels above left, in lane order, and
+picks some of them for its stream by the stream's pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Level
+     - ``g_ack_reserved`` = 0
+     - ``g_ack_reserved`` > 0
+   * - 0
+     - HARQ-ACK from all lanes of the pass
+     - reserved REs from all lanes of the pass
+   * - 1
+     - CSI part 1 from the lanes left by level 0
+     - CSI part 1 from the lanes left by level 0
+   * - 2
+     - CSI part 2 from the lanes left by level 1
+     - CSI part 2 from all lanes that CSI part 1 left
+   * - rest
+     - UL-SCH
+     - UL-SCH, and HARQ-ACK over a pattern of its own among the lanes of the
+       pass, in place of the bits below it
+
+Patterns
+""""""""
+
+When a context is loaded or resumes, the plan applies the spacing rule once
+per symbol to each stream, and to the reserved REs. A stream takes no RE of a
+symbol, all REs of its list, or REs spread at d >= 1 (the symbol in which its
+bits run out, so at most one symbol a stream). For the spread symbol, the plan
+keeps the period P = *d* Q bits, the end E = ((*m* - 1) *d* + 1) Q bits of its
+last run, and a pattern register of ``LANES`` bits that holds runs of Q ones
+every P bits from bit 0. With reserved REs, HARQ-ACK takes every
+*d*\ :sub:`A`-th reserved RE, and the reserved REs are every
+*d*\ :sub:`R`-th RE of the symbol, so its pattern over all lanes has
+P = *d*\ :sub:`A` *d*\ :sub:`R` Q and E = ((*m*\ :sub:`A` - 1)
+*d*\ :sub:`A` *d*\ :sub:`R` + 1) Q.
+
+Each stream's generator keeps a running position in its own list: the bits to
+the start of its next run and the bits to the end of its last run in the
+symbol. For a pass, it shifts the pattern register by the first of them to
+mark its runs in the current symbol's part of its list, marks that part whole
+where the stream takes all of the symbol, places the next symbol's pattern
+from its start behind the symbol boundary, and ends the marks at the end of
+the last run. It then steps its position by the length of its list in the
+pass. The next run start is the first run start in the pattern at or past that
+length, so no RE needs a division.
+
+Merges
+""""""
+
+The data is merged from the bottom level up. Level 2 merges CSI part 2 and
+UL-SCH, level 1 merges CSI part 1 into that, and level 0 merges HARQ-ACK into
+the result. A merge gives the picked lanes of its list the next bits of its
+stream and the other lanes the next bits of the level below, each in order.
+It is a network of 2:1 multiplexers, log2(``LANES``) levels deep, steered by
+the number of picked lanes in each half, quarter and so on of the list, so no
+lane needs a count of its own. The same networks carry, for each lane, the
+stream that owns it, from which the placeholder marks follow.
+
+With reserved REs, level 1 is placed among the unreserved lanes by one more
+network, CSI part 1 is merged into all lanes of the pass, and HARQ-ACK is
+merged last by replacing the bits of its lanes. The CSI part 2 and UL-SCH
+bits that it replaces are used up with the pass.
+
+A pass uses from each stream as many bits as it has picked lanes, and from
+UL-SCH the lanes that level 2 left. The multiplexer takes a pass only when
+every stream holds those bits. The last pass of a context that runs out of
+UL-SCH bits takes zeros.
+
+Pipeline
+""""""""
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Stage
+     - Work
+   * - pass
+     - The pass sequencer gives *o*, *f*, the symbol boundary and the
+       symbols of the next pass.
+   * - 0, 1, 2
+     - Each level marks its picks and counts them before the symbol boundary
+       and in all, which gives the next level's list.
+   * - take
+     - The pass's stream counts are checked against the sources, which then
+       give their next bits.
+   * - merge 2, 1, 0
+     - The merges of the levels, in order.
+   * - word
+     - Placeholder marks, scrambling, and the word into the output queue.
+
+The stages up to take advance together, and stop while the pass at take
+lacks bits of a source or the stages behind it are stopped. The stages behind
+take stop only while the output queue of two words is full. Both conditions
+come from registers. ``modN_ready`` reaches only the port register, the output
+queue and the committed state, never a stage of the pipeline.
+
+Saved state
+"""""""""""
+
+The committed state describes the first word that has not entered the port
+register. It is stepped by each word that enters the port register and is
+saved in bits 191:0 of record word 1. On resume, the plan finds each stream's
+running position from it: the stream's position in its list is the saved
+position in the symbol less the bits that the levels above it placed in that
+symbol before it, and one division by P gives the distance to the next run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Content
+   * - 3:0
+     - Symbol *l* of the next output bit.
+   * - 20:4
+     - Position of the next output bit within the symbol, in bits.
+   * - 36:21
+     - HARQ-ACK bits placed (c\ :sub:`0`).
+   * - 52:37
+     - CSI part 1 bits placed (c\ :sub:`1`).
+   * - 68:53
+     - CSI part 2 bits placed (c\ :sub:`2`).
+   * - 84:69
+     - Reserved-RE bits passed over, with ``g_ack_reserved`` > 0.
+   * - 108:85
+     - UL-SCH bits placed, counting those that HARQ-ACK replaced.
+   * - 139:109
+     - Scrambler register x\ :sub:`1` at the next output bit.
+   * - 170:140
+     - Scrambler register x\ :sub:`2` at the next output bit.
+   * - 171
+     - The last output bit, for a y placeholder at bit 0 of the next word.
+   * - 173:172
+     - Words sent modulo 3, which gives the phase of the 64QAM marks.
+   * - 191:174
+     - 0.
 
 Scrambling
 ----------
