@@ -83,13 +83,25 @@ it on ``cw_`` after a latency drawn for each codeword, strictly in the order
 in which the code blocks arrived, for both engines on the one port.
 
 The UCI encoder answers each request with words ``uci_req_offset`` to
-``uci_req_offset`` + ``uci_req_data`` - 1 of the stream. It checks that each
-request names stream 0, 1 or 2, that the piece has at least one word and lies
-inside the stream's ceil(G/32) words, that it starts no later than the words
-of that stream already fetched, so that no word is skipped, and that
-``uci_ready`` is high only while a response is due. A piece may fetch words
-again. The encoder counts the pieces of each job, and a piece requested after
-the job's first modulator word is a refill.
+``uci_req_offset`` + ``uci_req_data`` - 1 of the stream, and checks each
+request against the layouts of the codeword slot map:
+
+- it names stream 0, 1 or 2, and the piece lies inside the stream's
+  ceil(G/32) words;
+- it starts at the first word of the stream not yet fetched, so that every
+  word is asked for once and in order, across preemptions too;
+- its size is the whole stream in the whole layout, and in the ring layout
+  min(64, W) words at offset 0 and then pieces of min(32, W - offset) words at
+  multiples of 32;
+- the first requests of a job's streams come in the order HARQ-ACK, CSI part
+  1, CSI part 2;
+- piece *j* >= 2 of a stream is asked for only once the job's words in and
+  before the port register have passed at least 1,024 (*j* - 1) bits of the
+  stream, counting bits that HARQ-ACK punctured as passed.
+
+It also checks that ``uci_ready`` is high only while a response is due. The
+encoder counts the pieces of each job, and a piece requested after the job's
+first modulator word is a refill.
 
 A job of the case set can ask the MAC buffer to answer its first request
 short or long by a number of words, or with a first beat whose ``tb_ctx``
@@ -637,8 +649,14 @@ cases that need UCI in pieces.
      - First error
    * - ``uci_req_offset`` tied to 1 in a copy of the bench
      - ``registers``
-     - ``uci_req``: the piece reaches past the stream, and starts after the
-       words fetched before
+     - ``uci_req``: the piece reaches past the stream, and does not start at
+       the first word not yet fetched
+   * - HARQ-ACK word count of a job, one more
+     - ``registers``
+     - ``uci_req``: 2 words asked, 3 expected in the whole layout
+   * - One HARQ-ACK word for a job without HARQ-ACK
+     - ``registers``
+     - ``uci_req``: stream 1 asked for before stream 0
    * - A grant waits for UCI refill 1 of a job that has none
      - ``uci``
      - the grant waits for a refill of a job that sent its last word
@@ -757,9 +775,9 @@ What is not checked
 - The throughput goal, which the bench prints and sign-off judges.
 - The time of a resume whose next word starts a code block, or that waits
   for a codeword or UCI beat, which is printed and not bounded.
-- Which pieces the block fetches, beyond the rule that each lies in its
-  stream and skips no word. A piece fetched twice, and a stream not fetched
-  to its end because the allocation ended first, pass.
+- A stream not fetched to its end because the allocation ended first
+  passes. The order of due pieces among the streams is not checked, only
+  that each piece is due.
 - That an aimed grant meets exactly the cycle of the last word in every
   build. The eight grants are a cycle apart, and one of them must hit it.
 - The checks inside the RTL in sign-off's own runs and on netlists, which

@@ -123,6 +123,7 @@ class CaseSet:
         self.uci_words = []
         self.mod_words = []
         self.mod_annotations = []
+        self.mod_streams = []
         self.block_records = []
         for carrier, registers in enumerate(CARRIERS):
             self.registers.append((0x020 + 0x10 * carrier, registers.rnti))
@@ -264,6 +265,10 @@ class CaseSet:
                 last_clean_word[highest] = word
             self.mod_annotations.append(annotation)
 
+        # Store the UCI stream positions after each modulator word
+        for ack, csi1, csi2 in model.stream_positions(descriptor):
+            self.mod_streams.append(ack | (csi1 << 16) | (csi2 << 32))
+
         # Store code-block records
         job.block_first = len(self.block_records)
         payload = descriptor.k_prime - (24 if descriptor.cb_count > 1 else 0)
@@ -321,6 +326,7 @@ class CaseSet:
         write_hex("uci.hex", self.uci_words, 32)
         write_hex("mod.hex", self.mod_words, 64)
         write_hex("mod_blocks.hex", self.mod_annotations, 32)
+        write_hex("mod_uci.hex", self.mod_streams, 64)
         (folder / "jobs.txt").write_text(self.summary(header))
 
     def beat_line(self, beat):

@@ -541,6 +541,27 @@ def multiplex(descriptor, ulsch_bits, ulsch_blocks, uci_streams):
     return bits, marks, owners, blocks
 
 
+def stream_positions(descriptor, word_bits=64):
+    # Return, after each output word, the position reached in each UCI stream, consumed bits included
+    bits_per_re = layer_count(descriptor) * descriptor.qm
+    positions = [0, 0, 0, 0]
+    progress = []
+    sent = 0
+    resource_owners, displaced = placement(descriptor)
+    for symbol_owners, symbol_displaced in zip(resource_owners, displaced):
+        for owner, before in zip(symbol_owners, symbol_displaced):
+            if before is not None:
+                positions[before] += bits_per_re
+            for _ in range(bits_per_re):
+                positions[owner] += 1
+                sent += 1
+                if sent % word_bits == 0:
+                    progress.append(tuple(positions[:3]))
+    if sent % word_bits:
+        progress.append(tuple(positions[:3]))
+    return progress
+
+
 # Scrambling
 
 def gold_sequence(c_init, length):

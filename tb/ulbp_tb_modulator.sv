@@ -99,6 +99,9 @@ module ulbp_tb_modulator
       // Note the cycle in which each beat is first presented
       if (mod_valid && !waiting) begin
         presented_cycle = cycle;
+        if (context_job[mod_ctx] >= 0) begin
+          presented_words[context_job[mod_ctx]] = mod_beats[context_job[mod_ctx]] + 1;
+        end
       end
       waiting = mod_valid && !mod_ready;
     end

@@ -14,6 +14,7 @@ package ulbp_tb_pkg;
   logic [31:0]  uci_words [0:8191];
   logic [63:0]  mod_words [0:65535];
   logic [31:0]  mod_blocks [0:65535];
+  logic [63:0]  mod_uci [0:65535];
 
   // Case sizes
   int grant_count;
@@ -73,6 +74,7 @@ package ulbp_tb_pkg;
   int cb_beats [0:127];
   int cw_beats [0:127];
   int mod_beats [0:127];
+  int presented_words [0:127];
   longint grant_cycle [0:127];
   longint end_cycle [0:127];
   longint mod_cycle [0:65535];
@@ -163,8 +165,8 @@ package ulbp_tb_pkg;
 
   // Load a case set
   function automatic void load_cases(input string folder);
-    string names [11];
-    names = '{"run", "registers", "grants", "jobs", "blocks", "tb", "cb", "cw", "uci", "mod", "mod_blocks"};
+    string names [12];
+    names = '{"run", "registers", "grants", "jobs", "blocks", "tb", "cb", "cw", "uci", "mod", "mod_blocks", "mod_uci"};
     foreach (names[i]) begin
       if (!case_file_present({folder, "/", names[i], ".hex"})) begin
         return;
@@ -196,6 +198,7 @@ package ulbp_tb_pkg;
     $readmemh({folder, "/uci.hex"}, uci_words);
     $readmemh({folder, "/mod.hex"}, mod_words);
     $readmemh({folder, "/mod_blocks.hex"}, mod_blocks);
+    $readmemh({folder, "/mod_uci.hex"}, mod_uci);
 
     // Index beat 0 by job
     for (int beat = 0; beat < grant_count; beat++) begin
@@ -233,6 +236,7 @@ package ulbp_tb_pkg;
       cb_beats[job] = 0;
       cw_beats[job] = 0;
       mod_beats[job] = 0;
+      presented_words[job] = 0;
       grant_cycle[job] = 0;
       end_cycle[job] = 0;
       uci_pieces[job] = 0;

@@ -36,11 +36,33 @@ module ulbp_tb_uci_encoder
   bit          fault_sent [0:127];
   int          fetched [0:127][0:2];
 
-  // Check a piece request
-  // A piece must lie inside its stream and start no later than the words already fetched, so that no word is
-  // skipped. A piece may fetch words again, which the specification neither requires nor forbids.
+  // Choose the ring layout when the streams' entries do not fit behind the codeword
+  function automatic bit ring_layout(input int job_number);
+    int entries;
+    int ncb;
+    ncb = job_beat0[job_number][97:83];
+    entries = 0;
+    for (int stream = 0; stream < 3; stream++) begin
+      entries += (job_field(job_number, JOB_UCI_OFFSET + 2 * stream + 1) + 3) / 4;
+    end
+    return entries > 256 - (ncb + 127) / 128;
+  endfunction
+
+  // Find how far a stream has passed the port register, bits under HARQ-ACK included
+  function automatic int stream_position(input int job_number, input int stream);
+    int word;
+    word = presented_words[job_number];
+    if (word == 0) begin
+      return 0;
+    end
+    return int'(mod_uci[job_field(job_number, JOB_MOD_OFFSET) + word - 1][16 * stream +: 16]);
+  endfunction
+
+  // Check a request against the layouts and the refill rule
   function automatic void check_request(input int job_number, input int stream, input int offset, input int count);
     int words;
+    int expected;
+    int piece;
     if (stream > 2) begin
       fail($sformatf("uci_req: %s asks for stream %0d", job_name(job_number), stream));
       return;
@@ -50,13 +72,40 @@ module ulbp_tb_uci_encoder
       fail($sformatf("uci_req: %s stream %0d asks for words %0d to %0d, the stream has %0d words", job_name(job_number),
                      stream, offset, offset + count - 1, words));
     end
-    if (offset > fetched[job_number][stream]) begin
-      fail($sformatf("uci_req: %s stream %0d asks for words from %0d, only %0d were fetched before",
+    if (offset != fetched[job_number][stream]) begin
+      fail($sformatf("uci_req: %s stream %0d asks for words from %0d, expected from %0d, every word once and in order",
                      job_name(job_number), stream, offset, fetched[job_number][stream]));
     end
-    if (offset + count > fetched[job_number][stream]) begin
-      fetched[job_number][stream] = offset + count;
+
+    // Check the size that the layout gives
+    piece = offset / 32;
+    if (!ring_layout(job_number)) begin
+      expected = words;
+    end else if (offset == 0) begin
+      expected = words < 64 ? words : 64;
+    end else begin
+      expected = words - offset < 32 ? words - offset : 32;
     end
+    if (count != expected || offset % 32 != 0) begin
+      fail($sformatf("uci_req: %s stream %0d asks for %0d words from %0d, expected %0d in the %s layout",
+                     job_name(job_number), stream, count, offset, expected,
+                     ring_layout(job_number) ? "ring" : "whole"));
+    end
+
+    // Check the order of first requests and that a refill waits for the piece it overwrites
+    if (offset == 0) begin
+      for (int earlier = 0; earlier < stream; earlier++) begin
+        if (job_field(job_number, JOB_UCI_OFFSET + 2 * earlier + 1) > 0 && fetched[job_number][earlier] == 0) begin
+          fail($sformatf("uci_req: %s asks for stream %0d before stream %0d", job_name(job_number), stream, earlier));
+        end
+      end
+    end
+    if (piece >= 2 && stream_position(job_number, stream) < 1024 * (piece - 1)) begin
+      fail($sformatf("uci_req: %s stream %0d asks for piece %0d with %0d bits of the stream past the port register, %0d needed",
+                     job_name(job_number), stream, piece, stream_position(job_number, stream), 1024 * (piece - 1)));
+    end
+
+    fetched[job_number][stream] = offset + count;
     uci_pieces[job_number]++;
     if (mod_beats[job_number] > 0) begin
       uci_refills[job_number]++;

@@ -308,6 +308,10 @@ def test_reserved_with_csi_parts_1_and_2():
                 (U, 6), (U, 8)]
     assert placed_res(descriptor) == expected
 
+    # Count the CSI part 2 bits under HARQ-ACK as passed
+    progress = model.stream_positions(descriptor, word_bits=2)
+    assert progress[0] == (2, 0, 2) and progress[6] == (4, 4, 6) and progress[-1] == (4, 6, 8)
+
 
 def test_reserved_one_ack_bit_with_csi():
     descriptor = one_symbol(g_ack=2, g_ack_reserved=4, g_csi1=6, g_csi2=8)
@@ -487,11 +491,13 @@ def check_case_set(folder):
     jobs = read_hex(folder, "jobs.hex")
     blocks = read_hex(folder, "blocks.hex")
     registers = read_hex(folder, "registers.hex")
-    data = {name: read_hex(folder, f"{name}.hex") for name in ("tb", "cb", "cw", "uci", "mod", "mod_blocks")}
+    data = {name: read_hex(folder, f"{name}.hex") for name in ("tb", "cb", "cw", "uci", "mod", "mod_blocks",
+                                                               "mod_uci")}
     assert run[0] == 1
     assert run[1:] == [len(beats), len(jobs) // 32, len(registers), len(blocks) // 8, len(data["tb"]),
                        len(data["cb"]), len(data["cw"]), len(data["uci"]), len(data["mod"])]
     assert len(data["mod_blocks"]) == len(data["mod"])
+    assert len(data["mod_uci"]) == len(data["mod"])
 
     # Rebuild the carrier registers from the writes
     carriers = [model.CarrierRegisters() for _ in range(4)]
@@ -544,6 +550,11 @@ def check_case_set(folder):
         bits, marks, _, _ = model.multiplex(descriptor, ulsch, ulsch_blocks, streams)
         output = model.scramble(bits, marks, model.scrambling_init(descriptor, carriers))
         assert data["mod"][record[20]:record[20] + record[21]] == model.bits_to_words(output, 64)
+
+        # Check each stream ends at its length, consumed bits included
+        last = data["mod_uci"][record[20] + record[21] - 1]
+        for stream, length in enumerate((descriptor.g_ack, descriptor.g_csi1, descriptor.g_csi2)):
+            assert (last >> (16 * stream)) & 0xFFFF <= length
 
 
 def test_cases_read_back():
