@@ -254,7 +254,9 @@ grant, each preemption, each rejection and each context that completes.
      - HARQ-ACK of one and of two bits in reserved REs, each with and without
        CSI parts 1 and 2, at Qm = 1, 2 and 6 on one and four layers. The
        reservations take 6 REs or 40 REs, which spill into the next symbol,
-       so CSI part 1 goes round them and CSI part 2 takes some of them. A
+       so CSI part 1 goes round them and CSI part 2 takes some of them. With
+       CSI on one layer, HARQ-ACK takes all 40 and punctures UL-SCH and CSI
+       part 2 in both symbols. A
        reservation without HARQ-ACK and a type B grant with data in its DMRS
        symbol follow. A grant at Qm = 1 punctures two whole symbols with
        HARQ-ACK, 64 REs a cycle, and must keep one word a cycle. UCI of 257

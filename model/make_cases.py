@@ -796,12 +796,13 @@ def fitting_tbs(parameters, rate):
 def reserved_ack_grants():
     # HARQ-ACK of one and two bits with and without CSI at Qm 1, 2 and 6 on one and four layers
     grants = []
-    variants = ((1, False, 1, 6), (1, True, 4, 6), (2, False, 4, 40), (2, True, 1, 40))
+    # Each variant gives the HARQ-ACK bits, CSI, layers, reserved REs and HARQ-ACK REs
+    variants = ((1, False, 1, 6, 3), (1, True, 4, 6, 3), (2, False, 4, 40, 4), (2, True, 1, 40, 40))
     for qm in (1, 2, 6):
-        for bits, with_csi, layers, reserved in variants:
+        for bits, with_csi, layers, reserved, ack_res in variants:
             q = qm * layers
             parameters = dict(prbs=3, qm=qm, layers=layers, dmrs_mask=TYPE_A, base_graph=2,
-                              g_ack=q * (2 + bits), g_ack_reserved=q * reserved, ack_ph=bits if qm > 1 else 0)
+                              g_ack=q * ack_res, g_ack_reserved=q * reserved, ack_ph=bits if qm > 1 else 0)
             if with_csi:
                 parameters.update(g_csi1=q * 82, g_csi2=q * 20, csi1_ph=1, csi2_ph=2)
             grants.append((parameters, f"{bits}-bit HARQ-ACK{' with CSI' if with_csi else ''}, Qm = {qm}, "
