@@ -258,8 +258,10 @@ grant, each preemption, each rejection and each context that completes.
        CSI on one layer, HARQ-ACK takes all 40 and punctures UL-SCH and CSI
        part 2 in both symbols. A
        reservation without HARQ-ACK and a type B grant with data in its DMRS
-       symbol follow. A grant at Qm = 1 punctures two whole symbols with
-       HARQ-ACK, 64 REs a cycle, and must keep one word a cycle. UCI of 257
+       symbol follow. Two grants at Qm = 1 puncture two and a half symbols
+       with HARQ-ACK, 64 REs a cycle, one over CSI part 2 and one over
+       UL-SCH. The second one must keep one word a cycle from its first
+       UL-SCH word. UCI of 257
        slot entries is accepted, and the same descriptor with Qm = 3 is
        rejected with cause 4. The 8,852 coded UCI bits of finding S6 and a
        grant with 52,000 coded UCI bits run at Ncb = 25,344, the second one
@@ -324,7 +326,9 @@ Beyond the models' checks, every run checks the following.
        the modulator takes it.
    * - Rate of marked jobs
      - In ``uci``, a job that the case set marks and that was not preempted
-       must send all its words in as many cycles, with 64 lanes.
+       must send its words from the first one that holds UL-SCH to its last
+       in as many cycles, with 64 lanes. Words before it wait for the code
+       block, which the throughput target leaves out.
    * - Response errors
      - After every faulty answer on ``tb_`` or ``uci_``, ``STATUS.tb_error``
        or ``STATUS.uci_error`` must read 1, and 0 after the bench writes 1

@@ -841,20 +841,26 @@ def uci_cases():
         raise ValueError("the S6 case must have the largest Ncb")
     full = dict(prbs=20, qm=1, dmrs_mask=TYPE_A_SINGLE, base_graph=2, g_ack=600, g_ack_reserved=600, g_csi1=400,
                 g_csi2=700, ack_ph=2)
-    qm1 = cases.add(2, grant(**full, tbs=fitting_tbs(full, 0.3), carrier=2, deadline=301), engine=1,
-                    note="Qm = 1, HARQ-ACK punctures 64 REs a cycle")
-    qm1.rate_check = 1
+    cases.add(2, grant(**full, tbs=fitting_tbs(full, 0.3), carrier=2, deadline=301), engine=1,
+              note="Qm = 1, HARQ-ACK punctures CSI part 2, 64 REs a cycle")
+
+    # The same puncture of UL-SCH after the code block's first word, which must keep one word a cycle
+    sparse = dict(full, g_csi1=40, g_csi2=60)
+    rated = cases.add(3, grant(**sparse, tbs=fitting_tbs(sparse, 0.3), carrier=3, deadline=302),
+                      trigger=cases.after_mod_beats(cases.jobs[-1], 1), engine=1,
+                      note="Qm = 1, HARQ-ACK punctures UL-SCH, 64 REs a cycle, rate checked")
+    rated.rate_check = 1
 
     # Refills of a large UCI at the largest Ncb, preempted while a refill is in flight
-    large = cases.add(3, grant(tbs=8424, prbs=273, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=1, carrier=3,
+    large = cases.add(4, grant(tbs=8424, prbs=273, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=1, carrier=3,
                                deadline=1000, g_ack=4000, g_csi1=12000, g_csi2=36000, ack_ph=1, csi2_ph=2),
                       trigger=cases.when_idle(), engine=0, note="52,000 coded UCI bits, Ncb 25,344")
-    cases.add(4, grant(tbs=3824, prbs=273, qm=8, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=0, deadline=5),
+    cases.add(5, grant(tbs=3824, prbs=273, qm=8, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=0, deadline=5),
               trigger=cases.after_cb_beats(large, 1), engine=1, note="holds engine 1")
     urgent = dict(tbs=1224, prbs=10, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, deadline=100, urllc=1,
                   g_ack=4, g_ack_reserved=8, g_csi1=40, g_csi2=60, ack_ph=2)
     for number, refill in enumerate((1, 3)):
-        cases.add(5 + number, grant(**urgent, carrier=number, rv=number), trigger=cases.in_uci_refill(large, refill),
+        cases.add(6 + number, grant(**urgent, carrier=number, rv=number), trigger=cases.in_uci_refill(large, refill),
                   engine=0, preempts=MUST_PREEMPT, note=f"URLLC in UCI refill {refill}")
 
     # Aim URLLC grants at the cycle in which the modulator takes a context's last word

@@ -908,7 +908,7 @@ module ulbp_tb;
     end
   endtask
 
-  // Check the rate of marked contexts that were not preempted
+  // Check the rate of marked contexts that were not preempted, from their first UL-SCH word
   task automatic check_rates();
     int lanes;
     lanes = u_mod0.back_to_back || u_mod1.back_to_back ? 64 : 32;
@@ -923,8 +923,12 @@ module ulbp_tb;
       offset = job_field(job, JOB_MOD_OFFSET);
       first = 0;
       last = job_field(job, JOB_MOD_WORDS) - 1;
+      while (first < last && !mod_blocks[offset + first][16]) begin
+        first++;
+      end
       span = mod_cycle[offset + last] - mod_cycle[offset + first] + 1;
-      $display("rate of %s on mod%0d: %0d words in %0d cycles", job_name(job), job_port[job], last - first + 1, span);
+      $display("rate of %s on mod%0d: words %0d to %0d in %0d cycles", job_name(job), job_port[job], first, last,
+               span);
       if ((last - first + 1) * 64 < span * lanes) begin
         fail($sformatf("%s sends %0d words in %0d cycles, below one word every %0d cycles", job_name(job),
                        last - first + 1, span, 64 / lanes));
