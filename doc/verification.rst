@@ -265,9 +265,11 @@ grant, each preemption, each rejection and each context that completes.
        slot entries is accepted, and the same descriptor with Qm = 3 is
        rejected with cause 4. The 8,852 coded UCI bits of finding S6 and a
        grant with 52,000 coded UCI bits run at Ncb = 25,344, the second one
-       preempted two beats into its first and its third UCI refill. Eight
+       preempted while its first and its third UCI refill arrive. Eight
        URLLC grants are swept, a cycle apart, across the end of a context on
-       engine 0 while engine 1 holds a context that they cannot preempt.
+       engine 0 while engine 1 holds a context that they cannot preempt. The
+       failing cases of the review of the multiplexer and UCI storage follow
+       on engine 0 (see Review findings).
 
 Checks in every run
 ^^^^^^^^^^^^^^^^^^^
@@ -569,6 +571,49 @@ Review findings
      - UCI filling 256 slot entries from ceil(Ncb/128), 257 entries, the
        8,852 bits of the finding and 52,000 bits at Ncb = 25,344, all
        accepted, the last one preempted during refills.
+   * - U1
+     - ``uci``
+     - Qm = 6 on four layers, 2 PRB, ``g_csi1`` = 192, whose runs of 24 bits
+       every 72 cross word boundaries. Six copies are preempted a word apart,
+       so that they resume at six successive words. Words 7 and 8 start
+       inside a run.
+   * - U2
+     - ``uci``
+     - 100 PRB, Q = 2, ring layout, HARQ-ACK of 2,400 bits over a whole
+       symbol of CSI part 2, then a preemption in the next symbol of CSI
+       part 2. The refill rule is checked with the punctured bits counted as
+       passed.
+   * - U3
+     - ``uci``
+     - 100 PRB, Q = 2, HARQ-ACK of 2,400 bits over both code blocks of
+       E = 1,200, the rest of the UL-SCH sent as zeros.
+   * - U4
+     - ``uci``
+     - The grant of U2 preempted while the answer to its first UCI request
+       arrives.
+   * - U5, U6
+     - none
+     - The wait for a due piece and the rate of a ring stream are not
+       checked. The run's grants with a ring layout have no rate check.
+   * - U7
+     - ``uci``
+     - Qm = 1 on 1 PRB, whose words span six symbols, with reserved REs and
+       CSI.
+   * - U8
+     - ``uci``
+     - 1 PRB, Q = 2, HARQ-ACK takes both reserved REs 0 and 6 over CSI part
+       2.
+   * - U9
+     - ``uci``
+     - 10 PRB, Q = 2, reserved REs 0 and 60 under CSI part 2, preempted with
+       word 0 held in the port register, so that it resumes at word 1.
+   * - U10
+     - ``coding``, ``uci``
+     - Sums of E 600 bits and more than 20,000 bits short of the allocation.
+   * - U11
+     - ``uci``
+     - A grant preempted while its CSI part 1 request waits with
+       ``uci_req_ready`` held low. Every word must be asked for once.
 
 Checking the checks
 -------------------

@@ -43,7 +43,10 @@ TYPE_A_SINGLE = 1 << 2
 TYPE_B_AT_8 = 1 << 8
 
 # Trigger kinds of a grant beat
-AT_ONCE, AFTER_MOD_BEATS, AFTER_CW_BEATS, AFTER_CB_BEATS, WHEN_IDLE, IN_UCI_REFILL = range(6)
+AT_ONCE, AFTER_MOD_BEATS, AFTER_CW_BEATS, AFTER_CB_BEATS, WHEN_IDLE, IN_UCI_REFILL, AFTER_UCI_PIECES = range(7)
+
+# Flags of a grant beat: hold mod0_ready, mod1_ready or uci_req_ready low
+HOLD_MOD0, HOLD_MOD1, HOLD_UCI_REQUESTS = 1, 2, 4
 
 # Faulty responses of the MAC buffer and the UCI encoder
 SHORT, LONG, MISTAGGED = 1, 2, 3
@@ -149,6 +152,9 @@ class CaseSet:
 
     def in_uci_refill(self, job, number, gap=0):
         return Trigger(IN_UCI_REFILL, job.index, number, gap)
+
+    def after_uci_pieces(self, job, count, gap=0, flags=0):
+        return Trigger(AFTER_UCI_PIECES, job.index, count, gap, flags)
 
     # Descriptors
 
@@ -385,7 +391,8 @@ class CaseSet:
                 job.mod_count, direct, job.note)
             lines.append(" ".join(str(value) for value in values))
         lines.append("")
-        lines.append("Grant beats (kind 0 at once, 1 mod beats, 2 cw beats, 3 cb beats, 4 idle, 5 UCI refill):")
+        lines.append("Grant beats (kind 0 at once, 1 mod beats, 2 cw beats, 3 cb beats, 4 idle, 5 UCI refill, "
+                     "6 UCI requests):")
         for index, beat in enumerate(self.beats):
             trigger = beat.trigger
             lines.append(f"beat {index}: ctx {beat.ctx} last {beat.last} job "
@@ -881,7 +888,69 @@ def uci_cases():
                           note=f"URLLC {number} cycles after word {target.mod_count - 8} of the target")
         aimed.aimed_at = target.index + 1
         previous = target
+
+    add_review_cases(cases, urgent)
     return cases
+
+
+def add_review_cases(cases, urgent):
+    # Run the failing cases of the multiplexer and UCI storage review on engine 0 while engine 1 is held
+    punctured = cases.add(0, grant(tbs=8424, prbs=100, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=1, carrier=0,
+                                   deadline=1000, g_ack=2400, g_ack_reserved=2400, g_csi2=12000, ack_ph=2),
+                          trigger=cases.when_idle(), engine=0,
+                          note="U2: HARQ-ACK over a whole symbol of CSI part 2, ring layout")
+    cases.add(1, grant(tbs=3824, prbs=273, qm=8, layers=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=1,
+                       deadline=5), trigger=cases.after_cb_beats(punctured, 1), engine=1, note="holds engine 1")
+    cases.add(2, grant(**urgent, carrier=2), trigger=cases.after_uci_pieces(punctured, 1), engine=0,
+              preempts=MUST_PREEMPT, note="U4: URLLC between the first UCI requests")
+    cases.add(3, grant(**urgent, carrier=3, rv=1), trigger=cases.after_mod_beats(punctured, 120), engine=0,
+              preempts=MUST_PREEMPT, note="U2: URLLC after the punctured symbol")
+
+    # HARQ-ACK that punctures every bit of both code blocks, with the rest of the UL-SCH sent as zeros
+    consumed = model.make_descriptor(grant(tbs=3840, prbs=100, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2,
+                                           carrier=2, deadline=1000, g_ack=2400, g_ack_reserved=2400, g_csi1=4800,
+                                           ack_ph=1))
+    previous = cases.add(4, descriptor=replace(consumed, e_small=1200, c0=2),
+                         trigger=cases.after_mod_beats(punctured, punctured.mod_count, gap=20), engine=0,
+                         note="U3: HARQ-ACK punctures both code blocks of E = 1,200")
+
+    # Resume inside CSI part 1 runs that cross a word boundary
+    for number in range(6):
+        target = cases.add(5 + number, grant(tbs=1224, prbs=2, qm=6, layers=4, dmrs_mask=TYPE_A, base_graph=2,
+                                             carrier=number % 4, deadline=1000, g_csi1=192, csi1_ph=1),
+                           trigger=cases.after_mod_beats(previous, previous.mod_count, gap=20), engine=0,
+                           note="U1: CSI part 1 runs of 24 bits every 72 across word boundaries")
+        cases.add(11 + number, grant(**urgent, carrier=(number + 1) % 4, rv=number % 4),
+                  trigger=cases.after_mod_beats(target, number + 1), engine=0, preempts=MUST_PREEMPT,
+                  note=f"U1: URLLC after word {number + 1}")
+        previous = target
+
+    # Resume at word 1 of a symbol whose reserved REs 0 and 60 carry HARQ-ACK over CSI part 2
+    target = cases.add(17, grant(tbs=1224, prbs=10, qm=2, dmrs_mask=1, base_graph=2, carrier=3, deadline=1000,
+                                 g_ack=4, g_ack_reserved=4, g_csi2=100, ack_ph=2),
+                       trigger=cases.after_mod_beats(previous, previous.mod_count, gap=20), engine=0,
+                       note="U9: reserved REs 0 and 60 under CSI part 2")
+    codeword_beats = target.descriptor.cb_count * math.ceil(model.codeword_length(target.descriptor) / 64)
+    cases.add(18, grant(**urgent, carrier=0, rv=2),
+              trigger=cases.after_cw_beats(target, codeword_beats, gap=300, flags=HOLD_MOD0), engine=0,
+              preempts=MUST_PREEMPT, note="U9: URLLC with word 0 held in the port register")
+
+    # Preempt while the second UCI request waits for uci_req_ready
+    target = cases.add(19, grant(tbs=1224, prbs=10, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=1,
+                                 deadline=1000, g_ack=400, g_csi1=400, g_csi2=400, csi1_ph=2),
+                       trigger=cases.after_mod_beats(target, target.mod_count, gap=20), engine=0,
+                       note="U11: three whole-layout streams")
+    cases.add(20, grant(**urgent, carrier=2, rv=3),
+              trigger=cases.after_uci_pieces(target, 1, gap=20, flags=HOLD_UCI_REQUESTS), engine=0,
+              preempts=MUST_PREEMPT, note="U11: URLLC while the CSI part 1 request waits")
+
+    # Words that span six symbols, and HARQ-ACK that takes every reserved RE
+    cases.add(21, grant(tbs=32, prbs=1, qm=1, dmrs_mask=TYPE_A, base_graph=2, carrier=3, deadline=1000,
+                        g_ack=2, g_ack_reserved=4, g_csi1=14, g_csi2=10),
+              trigger=cases.after_mod_beats(target, target.mod_count, gap=20), note="U7: Qm = 1 on 1 PRB")
+    cases.add(22, grant(tbs=32, prbs=1, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=0, deadline=1000,
+                        g_ack=4, g_ack_reserved=4, g_csi2=56, ack_ph=2),
+              note="U8: HARQ-ACK takes both reserved REs 0 and 6 over CSI part 2")
 
 
 CASE_SETS = (basic_cases, workload_cases, coding_cases, direct_cases, preempt_cases, schedule_cases,

@@ -123,6 +123,8 @@ module ulbp_tb;
   int   mod_ready_percent;
   int   axi_ready_percent;
   logic mod_hold [0:1];
+  logic uci_hold;
+  int   uci_hold_releases;
   logic keep_codeword_beat;
   int   stray_requests;
   logic [4:0] stray_context;
@@ -167,6 +169,7 @@ module ulbp_tb;
     .ready_percent (uci_ready_percent),
     .valid_percent (uci_valid_percent),
     .latency       (uci_latency),
+    .hold          (uci_hold),
     .uci_req_valid, .uci_req_ready, .uci_req_ctx, .uci_req_stream, .uci_req_data, .uci_req_offset,
     .uci_valid, .uci_ready, .uci_data, .uci_ctx, .uci_last
   );
@@ -525,8 +528,9 @@ module ulbp_tb;
                          beat, count, job_name(job), uci_refills[job]));
           return 1;
         end
-        return uci_refills[job] > count || (uci_refills[job] == count && 2 * refill_beats[job] >= refill_words[job]);
+        return uci_refills[job] > count || (uci_refills[job] == count && refill_beats[job] >= 1);
       end
+      6: return uci_pieces[job] >= count;
       4: begin
         for (int index = 0; index < job_count; index++) begin
           if (job_accepted[index] && !job_ended[index]) begin
@@ -542,7 +546,7 @@ module ulbp_tb;
     endcase
   endfunction
 
-  // Release modulator holds
+  // Release modulator and UCI request holds
   task automatic release_holds(input logic [7:0] flags);
     wait_cycles(20);
     for (int port = 0; port < 2; port++) begin
@@ -551,6 +555,12 @@ module ulbp_tb;
         if (hold_releases[port] == 0) begin
           mod_hold[port] = 0;
         end
+      end
+    end
+    if (flags[2]) begin
+      uci_hold_releases--;
+      if (uci_hold_releases == 0) begin
+        uci_hold = 0;
       end
     end
   endtask
@@ -724,6 +734,10 @@ module ulbp_tb;
             mod_hold[port] = 1;
             hold_releases[port]++;
           end
+        end
+        if (flags[2]) begin
+          uci_hold = 1;
+          uci_hold_releases++;
         end
         wait_cycles(grant_beats[beat][239:224]);
         @(negedge clk);
@@ -1572,6 +1586,7 @@ module ulbp_tb;
     background_tasks = 0;
     preemptions = 0;
     hold_releases = '{0, 0};
+    uci_hold_releases = 0;
     hold_grants = 0;
     register_window = 0;
     unrecorded_ends = 0;
@@ -1589,6 +1604,7 @@ module ulbp_tb;
     grant_ctx = 0;
     grant_last = 0;
     mod_hold = '{0, 0};
+    uci_hold = 0;
     keep_codeword_beat = 0;
     stray_requests = 0;
     stray_context = 0;

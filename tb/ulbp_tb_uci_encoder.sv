@@ -9,6 +9,7 @@ module ulbp_tb_uci_encoder
   input  int          ready_percent,
   input  int          valid_percent,
   input  int          latency,
+  input  logic        hold,
 
   input  logic        uci_req_valid,
   output logic        uci_req_ready,
@@ -202,7 +203,7 @@ module ulbp_tb_uci_encoder
         end
       end
       random_state = next_random(random_state);
-      uci_req_ready <= hit(random_state, ready_percent);
+      uci_req_ready <= !hold && hit(random_state, ready_percent);
     end
   end
 
