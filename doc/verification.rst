@@ -196,7 +196,8 @@ grant, each preemption, each rejection and each context that completes.
        register, again right after it resumes, and in the middle of block 2.
        A context of five direct-mode blocks on engine 1 is preempted in the
        middle of block 4, and another one nine tenths of the way through
-       block 4, where a resume has the most row words behind it. Two contexts at order 1 have an E of 524,800 bits,
+       block 4, where a resume has the most row words behind it. Two
+       contexts at order 1 have an E of 524,800 bits,
        which sets bit 19 of E and far exceeds their allocation of 1,560 bits,
        so the block must send the first 1,560 bits of their single code
        block. The one on engine 0 has C0 = 0 and takes the larger E, the one
@@ -256,20 +257,19 @@ grant, each preemption, each rejection and each context that completes.
        reservations take 6 REs or 40 REs, which spill into the next symbol,
        so CSI part 1 goes round them and CSI part 2 takes some of them. With
        CSI on one layer, HARQ-ACK takes all 40 and punctures UL-SCH and CSI
-       part 2 in both symbols. A
-       reservation without HARQ-ACK and a type B grant with data in its DMRS
-       symbol follow. Two grants at Qm = 1 puncture two and a half symbols
-       with HARQ-ACK, 64 REs a cycle, one over CSI part 2 and one over
-       UL-SCH. The second one must keep one word a cycle from its first
-       UL-SCH word. UCI of 257
-       slot entries is accepted, and the same descriptor with Qm = 3 is
-       rejected with cause 4. The 8,852 coded UCI bits of finding S6 and a
-       grant with 52,000 coded UCI bits run at Ncb = 25,344, the second one
-       preempted while its first and its third UCI refill arrive. Eight
-       URLLC grants are swept, a cycle apart, across the end of a context on
-       engine 0 while engine 1 holds a context that they cannot preempt. The
-       failing cases of the review of the multiplexer and UCI storage follow
-       on engine 0 (see Review findings).
+       part 2 in both symbols. A reservation without HARQ-ACK and a type B
+       grant with data in its DMRS symbol follow. Two grants at Qm = 1
+       puncture two and a half symbols with HARQ-ACK, 64 REs a cycle, one
+       over CSI part 2 and one over UL-SCH. The second one must keep one word
+       a cycle from its first UL-SCH word. UCI of 257 slot entries is
+       accepted, and the same descriptor with Qm = 3 is rejected with cause
+       4. The 8,852 coded UCI bits of finding S6 and a grant with 52,000
+       coded UCI bits run at Ncb = 25,344, the second one preempted while its
+       first and its third UCI refill arrive. Eight URLLC grants are swept, a
+       cycle apart, across the end of a context on engine 0 while engine 1
+       holds a context that they cannot preempt. The failing cases of the
+       review of the multiplexer and UCI storage follow on engine 0 (see
+       Review findings).
 
 Checks in every run
 ^^^^^^^^^^^^^^^^^^^
