@@ -862,8 +862,8 @@ def uci_cases():
     large = cases.add(4, grant(tbs=8424, prbs=273, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=1, carrier=3,
                                deadline=1000, g_ack=4000, g_csi1=12000, g_csi2=36000, ack_ph=1, csi2_ph=2),
                       trigger=cases.when_idle(), engine=0, note="52,000 coded UCI bits, Ncb 25,344")
-    cases.add(5, grant(tbs=3824, prbs=273, qm=8, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=0, deadline=5),
-              trigger=cases.after_cb_beats(large, 1), engine=1, note="holds engine 1")
+    cases.add(5, grant(tbs=3824, prbs=273, qm=8, layers=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=0,
+                       deadline=5), trigger=cases.after_cb_beats(large, 1), engine=1, note="holds engine 1")
     urgent = dict(tbs=1224, prbs=10, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, deadline=100, urllc=1,
                   g_ack=4, g_ack_reserved=8, g_csi1=40, g_csi2=60, ack_ph=2)
     for number, refill in enumerate((1, 3)):
@@ -880,7 +880,7 @@ def uci_cases():
         target = cases.add(1 + number, grant(**target_grant, carrier=number % 4), trigger=trigger, engine=0,
                            note="target of an aimed URLLC grant")
         if holder is None:
-            holder = cases.add(0, grant(tbs=3824, prbs=273, qm=8, dmrs_mask=TYPE_A_SINGLE, base_graph=2,
+            holder = cases.add(0, grant(tbs=3824, prbs=273, qm=8, layers=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2,
                                         carrier=1, deadline=5),
                                trigger=cases.after_cb_beats(target, 1), engine=1, note="holds engine 1")
         aimed = cases.add(11 + number, grant(**dict(urgent, g_csi1=0), carrier=(number + 1) % 4, rv=number % 4),
