@@ -258,7 +258,11 @@ grant, each preemption, each rejection and each context that completes.
        so CSI part 1 goes round them and CSI part 2 takes some of them. With
        CSI on one layer, HARQ-ACK takes all 40 and punctures UL-SCH and CSI
        part 2 in both symbols. A reservation without HARQ-ACK and a type B
-       grant with data in its DMRS symbol follow. Two grants at Qm = 1
+       grant with data in its DMRS symbol follow, then grants of 1 PRB over
+       four symbols whose reserved REs or CSI part 2 end spread in the
+       allocation's last symbol. In one of them HARQ-ACK punctures all of CSI
+       part 2, in the other the reservation exceeds the allocation and
+       leaves CSI part 1 no RE. Two grants at Qm = 1
        puncture two and a half symbols with HARQ-ACK, 64 REs a cycle, one
        over CSI part 2 and one over UL-SCH. The second one must keep one word
        a cycle from its first UL-SCH word. UCI of 257 slot entries is

@@ -821,6 +821,14 @@ def reserved_ack_grants():
     grants.append((dict(prbs=6, qm=6, layers=4, first_symbol=8, symbols=4, dmrs_mask=TYPE_B_AT_8, dmrs_data=1,
                         base_graph=2, g_ack=24 * 3, g_ack_reserved=24 * 5, g_csi1=24 * 30, g_csi2=24 * 40,
                         ack_ph=2, csi1_ph=1), "type B, 2-bit HARQ-ACK with CSI, Qm = 6, 4 layers"))
+
+    # Spread patterns in the allocation's last symbol, twice each so that both engines plan them
+    last_symbol = dict(prbs=1, qm=2, layers=1, first_symbol=8, symbols=4, dmrs_mask=TYPE_B_AT_8, base_graph=2)
+    for _ in range(2):
+        grants.append((dict(last_symbol, g_ack=60, g_ack_reserved=60, g_csi2=20, ack_ph=2),
+                       "reserved REs spread in the last symbol"))
+        grants.append((dict(last_symbol, g_ack=40, g_ack_reserved=100, g_csi1=10, g_csi2=54, ack_ph=2),
+                       "reservation past the allocation, no RE for CSI part 1, CSI part 2 spread in the last symbol"))
     return grants
 
 
