@@ -43,7 +43,10 @@ TYPE_A_SINGLE = 1 << 2
 TYPE_B_AT_8 = 1 << 8
 
 # Trigger kinds of a grant beat
-AT_ONCE, AFTER_MOD_BEATS, AFTER_CW_BEATS, AFTER_CB_BEATS, WHEN_IDLE = range(5)
+AT_ONCE, AFTER_MOD_BEATS, AFTER_CW_BEATS, AFTER_CB_BEATS, WHEN_IDLE, IN_UCI_REFILL, AFTER_UCI_PIECES = range(7)
+
+# Flags of a grant beat: hold mod0_ready, mod1_ready or uci_req_ready low
+HOLD_MOD0, HOLD_MOD1, HOLD_UCI_REQUESTS = 1, 2, 4
 
 # Faulty responses of the MAC buffer and the UCI encoder
 SHORT, LONG, MISTAGGED = 1, 2, 3
@@ -97,6 +100,8 @@ class Job:
     tb_fault: tuple = (0, 0)
     uci_fault: tuple = (0, 0, 0)
     preempts: int = 0
+    aimed_at: int = 0
+    rate_check: int = 0
 
 
 def grant(**parameters):
@@ -121,6 +126,7 @@ class CaseSet:
         self.uci_words = []
         self.mod_words = []
         self.mod_annotations = []
+        self.mod_streams = []
         self.block_records = []
         for carrier, registers in enumerate(CARRIERS):
             self.registers.append((0x020 + 0x10 * carrier, registers.rnti))
@@ -143,6 +149,12 @@ class CaseSet:
 
     def when_idle(self, gap=0):
         return Trigger(WHEN_IDLE, gap=gap)
+
+    def in_uci_refill(self, job, number, gap=0):
+        return Trigger(IN_UCI_REFILL, job.index, number, gap)
+
+    def after_uci_pieces(self, job, count, gap=0, flags=0):
+        return Trigger(AFTER_UCI_PIECES, job.index, count, gap, flags)
 
     # Descriptors
 
@@ -259,6 +271,10 @@ class CaseSet:
                 last_clean_word[highest] = word
             self.mod_annotations.append(annotation)
 
+        # Store the UCI stream positions after each modulator word
+        for ack, csi1, csi2 in model.stream_positions(descriptor):
+            self.mod_streams.append(ack | (csi1 << 16) | (csi2 << 32))
+
         # Store code-block records
         job.block_first = len(self.block_records)
         payload = descriptor.k_prime - (24 if descriptor.cb_count > 1 else 0)
@@ -316,6 +332,7 @@ class CaseSet:
         write_hex("uci.hex", self.uci_words, 32)
         write_hex("mod.hex", self.mod_words, 64)
         write_hex("mod_blocks.hex", self.mod_annotations, 32)
+        write_hex("mod_uci.hex", self.mod_streams, 64)
         (folder / "jobs.txt").write_text(self.summary(header))
 
     def beat_line(self, beat):
@@ -345,7 +362,7 @@ class CaseSet:
             int(job.shortfall > 0),
             job.tb_fault[0] | (job.tb_fault[1] << 8),
             job.uci_fault[0] | (job.uci_fault[1] << 4) | (job.uci_fault[2] << 8),
-            job.preempts,
+            job.preempts, job.aimed_at, job.rate_check,
         ]
         return line + [0] * (32 - len(line))
 
@@ -374,7 +391,8 @@ class CaseSet:
                 job.mod_count, direct, job.note)
             lines.append(" ".join(str(value) for value in values))
         lines.append("")
-        lines.append("Grant beats (kind 0 at once, 1 mod beats, 2 cw beats, 3 cb beats, 4 idle):")
+        lines.append("Grant beats (kind 0 at once, 1 mod beats, 2 cw beats, 3 cb beats, 4 idle, 5 UCI refill, "
+                     "6 UCI requests):")
         for index, beat in enumerate(self.beats):
             trigger = beat.trigger
             lines.append(f"beat {index}: ctx {beat.ctx} last {beat.last} job "
@@ -569,6 +587,17 @@ def direct_cases():
     cases.add(14, grant(**urgent, carrier=3), trigger=cases.after_mod_beats(target, middle), engine=1,
               preempts=MUST_PREEMPT, note="URLLC in the middle of block 4")
 
+    # Resume block 4 of five direct-mode blocks near its end, the longest way into its rows
+    cases.add(17, grant(tbs=3824, prbs=273, qm=8, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=1, deadline=10),
+              trigger=cases.when_idle(), engine=0, note="holds engine 0, direct")
+    target = cases.add(18, grant(tbs=16016, prbs=200, qm=8, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=3,
+                                 deadline=1000),
+                       trigger=cases.after_cb_beats(cases.jobs[-1], 1), engine=1,
+                       note="five direct blocks on engine 1, preempted late in block 4")
+    late = target.blocks[4][2] + 9 * (target.blocks[4][3] - target.blocks[4][2]) // 10
+    cases.add(19, grant(**urgent, carrier=2, rv=2), trigger=cases.after_mod_beats(target, late), engine=1,
+              preempts=MUST_PREEMPT, note="URLLC late in block 4")
+
     # Give E bit 19 at order 1, far past the allocation, in the larger size on engine 0 and the smaller on engine 1
     # The allocation holds 1,560 bits, so any row length below it shows in the output.
     oversized = model.make_descriptor(grant(tbs=1000, prbs=10, qm=1, dmrs_mask=TYPE_A_SINGLE, base_graph=2,
@@ -761,16 +790,175 @@ def add_response_faults(cases, ctx):
         ctx += 2
 
 
+def fitting_tbs(parameters, rate):
+    # Size a transport block to a code rate over the allocation's UL-SCH bits
+    probe = model.Descriptor(qm=parameters["qm"], layers=parameters.get("layers", 1) - 1, prbs=parameters["prbs"],
+                             symbols=parameters.get("symbols", 14), first_symbol=parameters.get("first_symbol", 0),
+                             dmrs_mask=parameters["dmrs_mask"], dmrs_data=parameters.get("dmrs_data", 0),
+                             g_ack=parameters.get("g_ack", 0), g_ack_reserved=parameters.get("g_ack_reserved", 0),
+                             g_csi1=parameters.get("g_csi1", 0), g_csi2=parameters.get("g_csi2", 0))
+    return max(32, int(model.ulsch_capacity(probe) * rate) // 8 * 8)
+
+
+def reserved_ack_grants():
+    # HARQ-ACK of one and two bits with and without CSI at Qm 1, 2 and 6 on one and four layers
+    grants = []
+    # Each variant gives the HARQ-ACK bits, CSI, layers, reserved REs and HARQ-ACK REs
+    variants = ((1, False, 1, 6, 3), (1, True, 4, 6, 3), (2, False, 4, 40, 4), (2, True, 1, 40, 40))
+    for qm in (1, 2, 6):
+        for bits, with_csi, layers, reserved, ack_res in variants:
+            q = qm * layers
+            parameters = dict(prbs=3, qm=qm, layers=layers, dmrs_mask=TYPE_A, base_graph=2,
+                              g_ack=q * ack_res, g_ack_reserved=q * reserved, ack_ph=bits if qm > 1 else 0)
+            if with_csi:
+                parameters.update(g_csi1=q * 82, g_csi2=q * 20, csi1_ph=1, csi2_ph=2)
+            grants.append((parameters, f"{bits}-bit HARQ-ACK{' with CSI' if with_csi else ''}, Qm = {qm}, "
+                                       f"{layers} layers, {reserved} REs reserved"))
+
+    # No HARQ-ACK bit in the reserved REs, and a type B allocation with data in its DMRS symbol
+    grants.append((dict(prbs=3, qm=2, layers=1, dmrs_mask=TYPE_A, base_graph=2, g_ack=0, g_ack_reserved=12,
+                        g_csi2=60), "reserved REs without HARQ-ACK, CSI part 2 over them"))
+    grants.append((dict(prbs=6, qm=6, layers=4, first_symbol=8, symbols=4, dmrs_mask=TYPE_B_AT_8, dmrs_data=1,
+                        base_graph=2, g_ack=24 * 3, g_ack_reserved=24 * 5, g_csi1=24 * 30, g_csi2=24 * 40,
+                        ack_ph=2, csi1_ph=1), "type B, 2-bit HARQ-ACK with CSI, Qm = 6, 4 layers"))
+
+    # Spread patterns in the allocation's last symbol, twice each so that both engines plan them
+    last_symbol = dict(prbs=1, qm=2, layers=1, first_symbol=8, symbols=4, dmrs_mask=TYPE_B_AT_8, base_graph=2)
+    for _ in range(2):
+        grants.append((dict(last_symbol, g_ack=60, g_ack_reserved=60, g_csi2=20, ack_ph=2),
+                       "reserved REs spread in the last symbol"))
+        grants.append((dict(last_symbol, g_ack=40, g_ack_reserved=100, g_csi1=10, g_csi2=54, ack_ph=2),
+                       "reservation past the allocation, no RE for CSI part 1, CSI part 2 spread in the last symbol"))
+    return grants
+
+
 def uci_cases():
     cases = CaseSet("uci")
+
+    # Reserved REs for HARQ-ACK of one or two bits
+    for number, (parameters, note) in enumerate(reserved_ack_grants()):
+        tbs = fitting_tbs(parameters, 0.4)
+        cases.add(number, grant(**parameters, tbs=tbs, carrier=number % 4, deadline=10 + number,
+                                nid_select=number % 2), note=note)
 
     # Coded UCI over the slot's 256 entries, accepted, and the same with a bad Qm
     uci_over = dict(tbs=200, prbs=200, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, deadline=202,
                     g_ack=5120, g_csi1=12800, g_csi2=13442)
-    cases.add(9, grant(**uci_over), trigger=cases.when_idle(), note="257 slot entries, accepted")
+    cases.add(0, grant(**uci_over), trigger=cases.when_idle(), note="257 slot entries, accepted")
     cases.add(29, descriptor=replace(model.make_descriptor(grant(**uci_over)), qm=3),
               trigger=cases.at_once(64), note="257 slot entries and Qm = 3, cause 4")
+
+    # The coded UCI of review finding S6 at the largest Ncb, and 64 REs a cycle at Qm = 1
+    s6 = cases.add(1, grant(tbs=8424, prbs=100, qm=2, dmrs_mask=TYPE_A, base_graph=1, carrier=1, deadline=300,
+                            g_ack=52, g_csi1=2800, g_csi2=6000, csi1_ph=2), trigger=cases.when_idle(), engine=0,
+                   note="S6: 8,852 coded UCI bits, Ncb 25,344")
+    if s6.descriptor.ncb != model.MAX_NCB:
+        raise ValueError("the S6 case must have the largest Ncb")
+    full = dict(prbs=20, qm=1, dmrs_mask=TYPE_A_SINGLE, base_graph=2, g_ack=600, g_ack_reserved=600, g_csi1=400,
+                g_csi2=700, ack_ph=2)
+    cases.add(2, grant(**full, tbs=fitting_tbs(full, 0.3), carrier=2, deadline=301), engine=1,
+              note="Qm = 1, HARQ-ACK punctures CSI part 2, 64 REs a cycle")
+
+    # The same puncture of UL-SCH after the code block's first word, which must keep one word a cycle
+    sparse = dict(full, g_csi1=40, g_csi2=60)
+    rated = cases.add(3, grant(**sparse, tbs=fitting_tbs(sparse, 0.3), carrier=3, deadline=302),
+                      trigger=cases.after_mod_beats(cases.jobs[-1], 1), engine=1,
+                      note="Qm = 1, HARQ-ACK punctures UL-SCH, 64 REs a cycle, rate checked")
+    rated.rate_check = 1
+
+    # Refills of a large UCI at the largest Ncb, preempted while a refill is in flight
+    large = cases.add(4, grant(tbs=8424, prbs=273, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=1, carrier=3,
+                               deadline=1000, g_ack=4000, g_csi1=12000, g_csi2=36000, ack_ph=1, csi2_ph=2),
+                      trigger=cases.when_idle(), engine=0, note="52,000 coded UCI bits, Ncb 25,344")
+    cases.add(5, grant(tbs=3824, prbs=273, qm=8, layers=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=0,
+                       deadline=5), trigger=cases.after_cb_beats(large, 1), engine=1, note="holds engine 1")
+    urgent = dict(tbs=1224, prbs=10, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, deadline=100, urllc=1,
+                  g_ack=4, g_ack_reserved=8, g_csi1=40, g_csi2=60, ack_ph=2)
+    for number, refill in enumerate((1, 3)):
+        cases.add(6 + number, grant(**urgent, carrier=number, rv=number), trigger=cases.in_uci_refill(large, refill),
+                  engine=0, preempts=MUST_PREEMPT, note=f"URLLC in UCI refill {refill}")
+
+    # Aim URLLC grants at the cycle in which the modulator takes a context's last word
+    target_grant = dict(tbs=1224, prbs=4, qm=4, dmrs_mask=TYPE_A_SINGLE, base_graph=2, deadline=1000,
+                        g_ack=8, g_ack_reserved=16, g_csi2=40, ack_ph=1)
+    holder = None
+    previous = None
+    for number in range(8):
+        trigger = cases.when_idle() if number == 0 else cases.after_mod_beats(previous, previous.mod_count, gap=60)
+        target = cases.add(1 + number, grant(**target_grant, carrier=number % 4), trigger=trigger, engine=0,
+                           note="target of an aimed URLLC grant")
+        if holder is None:
+            holder = cases.add(0, grant(tbs=3824, prbs=273, qm=8, layers=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2,
+                                        carrier=1, deadline=5),
+                               trigger=cases.after_cb_beats(target, 1), engine=1, note="holds engine 1")
+        aimed = cases.add(11 + number, grant(**dict(urgent, g_csi1=0), carrier=(number + 1) % 4, rv=number % 4),
+                          trigger=cases.after_mod_beats(target, target.mod_count - 8, gap=number), engine=0,
+                          note=f"URLLC {number} cycles after word {target.mod_count - 8} of the target")
+        aimed.aimed_at = target.index + 1
+        previous = target
+
+    add_review_cases(cases, urgent)
     return cases
+
+
+def add_review_cases(cases, urgent):
+    # Run the failing cases of the multiplexer and UCI storage review on engine 0 while engine 1 is held
+    punctured = cases.add(0, grant(tbs=8424, prbs=100, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=1, carrier=0,
+                                   deadline=1000, g_ack=2400, g_ack_reserved=2400, g_csi2=12000, ack_ph=2),
+                          trigger=cases.when_idle(), engine=0,
+                          note="U2: HARQ-ACK over a whole symbol of CSI part 2, ring layout")
+    cases.add(1, grant(tbs=3824, prbs=273, qm=8, layers=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=1,
+                       deadline=5), trigger=cases.after_cb_beats(punctured, 1), engine=1, note="holds engine 1")
+    cases.add(2, grant(**urgent, carrier=2), trigger=cases.after_uci_pieces(punctured, 1), engine=0,
+              preempts=MUST_PREEMPT, note="U4: URLLC between the first UCI requests")
+    cases.add(3, grant(**urgent, carrier=3, rv=1), trigger=cases.after_mod_beats(punctured, 120), engine=0,
+              preempts=MUST_PREEMPT, note="U2: URLLC after the punctured symbol")
+
+    # HARQ-ACK that punctures every bit of both code blocks, with the rest of the UL-SCH sent as zeros
+    consumed = model.make_descriptor(grant(tbs=3840, prbs=100, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2,
+                                           carrier=2, deadline=1000, g_ack=2400, g_ack_reserved=2400, g_csi1=4800,
+                                           ack_ph=1))
+    previous = cases.add(4, descriptor=replace(consumed, e_small=1200, c0=2),
+                         trigger=cases.after_mod_beats(punctured, punctured.mod_count, gap=20), engine=0,
+                         note="U3: HARQ-ACK punctures both code blocks of E = 1,200")
+
+    # Resume inside CSI part 1 runs that cross a word boundary
+    for number in range(6):
+        target = cases.add(5 + number, grant(tbs=1224, prbs=2, qm=6, layers=4, dmrs_mask=TYPE_A, base_graph=2,
+                                             carrier=number % 4, deadline=1000, g_csi1=192, csi1_ph=1),
+                           trigger=cases.after_mod_beats(previous, previous.mod_count, gap=20), engine=0,
+                           note="U1: CSI part 1 runs of 24 bits every 72 across word boundaries")
+        cases.add(11 + number, grant(**urgent, carrier=(number + 1) % 4, rv=number % 4),
+                  trigger=cases.after_mod_beats(target, number + 1), engine=0, preempts=MUST_PREEMPT,
+                  note=f"U1: URLLC after word {number + 1}")
+        previous = target
+
+    # Resume at word 1 of a symbol whose reserved REs 0 and 60 carry HARQ-ACK over CSI part 2
+    target = cases.add(17, grant(tbs=1224, prbs=10, qm=2, dmrs_mask=1, base_graph=2, carrier=3, deadline=1000,
+                                 g_ack=4, g_ack_reserved=4, g_csi2=100, ack_ph=2),
+                       trigger=cases.after_mod_beats(previous, previous.mod_count, gap=20), engine=0,
+                       note="U9: reserved REs 0 and 60 under CSI part 2")
+    codeword_beats = target.descriptor.cb_count * math.ceil(model.codeword_length(target.descriptor) / 64)
+    cases.add(18, grant(**urgent, carrier=0, rv=2),
+              trigger=cases.after_cw_beats(target, codeword_beats, gap=300, flags=HOLD_MOD0), engine=0,
+              preempts=MUST_PREEMPT, note="U9: URLLC with word 0 held in the port register")
+
+    # Preempt while the second UCI request waits for uci_req_ready
+    target = cases.add(19, grant(tbs=1224, prbs=10, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=1,
+                                 deadline=1000, g_ack=400, g_csi1=400, g_csi2=400, csi1_ph=2),
+                       trigger=cases.after_mod_beats(target, target.mod_count, gap=20), engine=0,
+                       note="U11: three whole-layout streams")
+    cases.add(20, grant(**urgent, carrier=2, rv=3),
+              trigger=cases.after_uci_pieces(target, 1, gap=20, flags=HOLD_UCI_REQUESTS), engine=0,
+              preempts=MUST_PREEMPT, note="U11: URLLC while the CSI part 1 request waits")
+
+    # Words that span six symbols, and HARQ-ACK that takes every reserved RE
+    cases.add(21, grant(tbs=32, prbs=1, qm=1, dmrs_mask=TYPE_A, base_graph=2, carrier=3, deadline=1000,
+                        g_ack=2, g_ack_reserved=4, g_csi1=14, g_csi2=10),
+              trigger=cases.after_mod_beats(target, target.mod_count, gap=20), note="U7: Qm = 1 on 1 PRB")
+    cases.add(22, grant(tbs=32, prbs=1, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=0, deadline=1000,
+                        g_ack=4, g_ack_reserved=4, g_csi2=56, ack_ph=2),
+              note="U8: HARQ-ACK takes both reserved REs 0 and 6 over CSI part 2")
 
 
 CASE_SETS = (basic_cases, workload_cases, coding_cases, direct_cases, preempt_cases, schedule_cases,
