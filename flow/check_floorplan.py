@@ -9,6 +9,7 @@ UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.015
 HALO = 2000
 PIN_CHANNEL = 10000
+STACK_GAP = 48
 CHAINS = 8
 SIGNAL_TOP = "M7"
 SUPPLY_TOP = "M9"
@@ -79,14 +80,18 @@ for macro in macros:
     if kind == "slot":
         slots[engine].append(box)
 
-    # Stand flush with the engine's edge, or on a macro that does
+    # Stand flush with the engine's edge, or one M4 pitch from a macro that does
     column = [other.getBBox() for other in macros
-              if other is not macro and other.getBBox().xMin() == box.xMin()]
+              if other is not macro and other.getBBox().xMin() == box.xMin()
+              and other.getName().startswith(f"u_engine{engine}/")]
     edge = box.yMax() if engine == "0" else box.yMin()
-    stacked = any(other.yMin() == box.yMax() if engine == "0" else other.yMax() == box.yMin()
-                  for other in column)
-    if abs(edge - engine_edge[engine]) > 48 and not stacked:
-        fail(f"macro {name} is not flush with engine {engine}'s edge")
+    towards_edge = [other.yMin() - box.yMax() if engine == "0" else box.yMin() - other.yMax() for other in column]
+    away_from_edge = [box.yMin() - other.yMax() if engine == "0" else other.yMin() - box.yMax() for other in column]
+    if abs(edge - engine_edge[engine]) > 48 and STACK_GAP not in towards_edge:
+        fail(f"macro {name} is not flush with engine {engine}'s edge or stacked on a macro that is")
+    for gap in towards_edge + away_from_edge:
+        if 0 <= gap < PIN_CHANNEL and gap != STACK_GAP:
+            fail(f"macro {name} stands {gap} nm from the next macro in its column, not {STACK_GAP} nm")
 
     # Face a pin channel free of other macros
     pin_side = box.xMin() if macro.getOrient() == "R0" else box.xMax()

@@ -79,6 +79,12 @@ set columns(0) {channel {u_slot0} {u_slot1} channel {u_bank0 u_bank1} {u_bank2 u
 set columns(1) {channel {u_bank0 u_bank1} {u_bank2 u_bank3} channel {u_bank4 u_bank5}
                 {u_bank6 u_bank7} channel {u_slot0} {u_slot1} channel {u_context_store}}
 
+# Leave one M4 pitch between stacked banks
+# A bank's lowest pin lies 48 nm inside its edge. The kit wants 72 nm between a wire and the
+# neighbouring bank's obstruction, which counts as wide metal, so abutted banks left a spacing
+# violation at every such pin.
+set stack_gap $pin_grid
+
 set channels {}
 foreach engine {0 1} {
   set x $row_left
@@ -110,7 +116,7 @@ foreach engine {0 1} {
       }
       place_macro -macro_name $name -orientation $orientation \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-      incr offset $height
+      incr offset [expr {$height + $stack_gap}]
     }
     incr x $width
   }
@@ -128,7 +134,7 @@ foreach inst [$block getInsts] {
 # columns is blocked over the height of a bank stack. The westmost channel opens onto the engine
 # logic and stays open.
 set halo 2.0
-set stack_height [expr {2 * [[[ord::get_db] findMaster fakeram7_128x64] getHeight]}]
+set stack_height [expr {2 * [[[ord::get_db] findMaster fakeram7_128x64] getHeight] + $stack_gap}]
 foreach entry $channels {
   lassign $entry engine left right
   if {$left == $row_left} continue
