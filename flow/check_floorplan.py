@@ -65,7 +65,11 @@ print(f"Die {die.dx() / 1000:.2f} x {die.dy() / 1000:.2f} um, starting utilizati
       f"{100 * starting.getValue() if starting else 0:.1f}%, placed {100 * (cell_area + macro_area) / core_area:.1f}%")
 
 # Macro orientation, edges and pin channels
+# Pins are on the macro's west edge, so R0 and MX face west and MY and R180 face east. Each engine
+# turns its clock pins towards its logic: engine 0 hangs from the north edge at MX or R180, engine
+# 1 stands on the south edge at R0 or MY.
 engine_edge = {"0": core.yMax(), "1": core.yMin()}
+engine_orientations = {"0": ("MX", "R180"), "1": ("R0", "MY")}
 slots = {"0": [], "1": []}
 for macro in macros:
     name = macro.getName()
@@ -75,8 +79,8 @@ for macro in macros:
         fail(f"macro {name} belongs to no engine")
         continue
     engine, kind = found.groups()
-    if macro.getOrient() not in ("R0", "MY"):
-        fail(f"macro {name} is at {macro.getOrient()}")
+    if macro.getOrient() not in engine_orientations[engine]:
+        fail(f"macro {name} is at {macro.getOrient()}, not {' or '.join(engine_orientations[engine])}")
     if kind == "slot":
         slots[engine].append(box)
 
@@ -94,12 +98,13 @@ for macro in macros:
             fail(f"macro {name} stands {gap} nm from the next macro in its column, not {STACK_GAP} nm")
 
     # Face a pin channel free of other macros
-    pin_side = box.xMin() if macro.getOrient() == "R0" else box.xMax()
+    faces_west = macro.getOrient() in ("R0", "MX")
+    pin_side = box.xMin() if faces_west else box.xMax()
     for other in macros:
         other_box = other.getBBox()
         if other is macro or other_box.yMax() <= box.yMin() or other_box.yMin() >= box.yMax():
             continue
-        gap = pin_side - other_box.xMax() if macro.getOrient() == "R0" else other_box.xMin() - pin_side
+        gap = pin_side - other_box.xMax() if faces_west else other_box.xMin() - pin_side
         if 0 <= gap < PIN_CHANNEL:
             fail(f"macro {name} has {gap / 1000:.1f} um of pin channel towards {other.getName()}")
 for upper in slots["0"]:
@@ -125,8 +130,10 @@ for cell in cells:
             break
 if intruders:
     fail(f"{intruders} cells in keep-outs")
-if len(block.getBlockages()) != 6:
-    fail(f"{len(block.getBlockages())} channel blockages, 6 expected")
+channel_blockages = [blockage for blockage in block.getBlockages()
+                     if blockage.getBBox().xMax() < core.xMax() and blockage.getBBox().getDX() < PIN_CHANNEL + 10000]
+if len(channel_blockages) != 6:
+    fail(f"{len(channel_blockages)} channel blockages, 6 expected")
 
 # Pin sides
 half_x = (die.xMin() + die.xMax()) / 2
@@ -135,7 +142,7 @@ sides = [
     (r"tb_", "west", None),
     (r"(cb|cw)_", "north", lambda box: center_x(box) <= half_x),
     (r"uci_", "north", lambda box: center_x(box) >= half_x),
-    (r"mod0_", "east", lambda box: center_y(box) >= half_y),
+    (r"mod0_", "east", lambda box: center_y(box) <= half_y),
     (r"mod1_", "east", lambda box: center_y(box) <= half_y),
     (r"(grant_|s_axi_|scan_|rst_n$|reg_clk_phase$)", "south", None),
     (r"clk$", "south", lambda box: center_x(box) <= die.xMin() + 10000),
