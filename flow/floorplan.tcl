@@ -151,7 +151,7 @@ foreach entry $channels {
 }
 
 # Keep cells within the clock's reach
-# Flops behind an engine gate meet the insertion limit only up to 300 um (Manhattan) from the
+# Flops behind an engine gate meet the insertion limit only up to 280 um (Manhattan) from the
 # clock port at the south-west corner (Floorplan and clocking, section Clock reach). Beyond that
 # line the core is blocked in strips of 20 rows, each starting where its upper edge crosses the
 # line, and holds macros only, whose clock pins reach farther. An outline whose cells would fill
@@ -159,7 +159,7 @@ foreach entry $channels {
 # the placement, so it is reported and left open.
 set clock_x 2.0
 set clock_y 0.3
-set reach 300.0
+set reach 280.0
 set strip_rows 20
 set macro_boxes {}
 foreach inst [$block getInsts] {
