@@ -1,0 +1,287 @@
+#!/usr/bin/env python3
+# Mutant equivalence proofs
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+
+# Each proof names the mutated register's assignment, the condition around it, the registers that
+# the wrapper relates by its own invariants, and the k-induction length.
+PROOFS = {
+    "segmenter": {
+        "module": "ulbp_segmenter",
+        "top": "segmenter_miter",
+        "wrapper": "segmenter_miter.sv",
+        "assignment": "word_count <= 8'(({1'b0, lifting_k} + 15'd63) >> 6);",
+        "condition": "if (state == SEGMENT_PLAN) begin",
+        "related": ["word_count", "word_last"],
+        "depth": 4,
+        "bad_depth": 12,
+    },
+    "engine": {
+        "module": "ulbp_engine",
+        "top": "engine_miter",
+        "wrapper": "engine_miter.sv",
+        "assignment": "locate_start_last <= request_fire ? end_last : start_last;",
+        "condition": "if (!finishing && !resuming) begin",
+        "related": ["locate_start_last", "locate_block", "locate_block_start", "locate_offset",
+                    "locate_kept", "locate_direct"],
+        "depth": 4,
+        "bad_depth": 30,
+    },
+}
+
+FLOP_TYPES = {"$dff", "$dffe", "$sdff", "$sdffe", "$sdffce", "$adff", "$adffe", "$aldff", "$aldffe",
+              "$dffsr", "$dffsre"}
+
+
+def fail(message):
+    print(f"proofs FAIL: {message}", flush=True)
+    sys.exit(1)
+
+
+def run(command, cwd, log):
+    with open(log, "w") as handle:
+        result = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT)
+    return result.returncode
+
+
+# Move the assignment out of its condition (stuck at 1) or delete it (stuck at 0)
+def mutate(text, proof, variant):
+    lines = text.split("\n")
+    found = [index for index, line in enumerate(lines) if line.strip() == proof["assignment"]]
+    if len(found) != 1:
+        fail(f"{proof['module']}: the assignment '{proof['assignment']}' occurs {len(found)} times")
+    line_index = found[0]
+    indent = len(lines[line_index]) - len(lines[line_index].lstrip())
+    condition_index = None
+    for index in range(line_index - 1, -1, -1):
+        stripped = lines[index].lstrip()
+        depth = len(lines[index]) - len(stripped)
+        if stripped and depth < indent:
+            if stripped == proof["condition"]:
+                condition_index = index
+            break
+    if condition_index is None:
+        fail(f"{proof['module']}: the assignment is not directly under '{proof['condition']}'")
+    assignment = lines.pop(line_index)
+    if variant == "survivor":
+        condition_indent = len(lines[condition_index]) - len(lines[condition_index].lstrip())
+        lines.insert(condition_index, " " * condition_indent + assignment.strip())
+    text = "\n".join(lines)
+    pattern = re.compile(r"^module\s+" + proof["module"] + r"\b", re.MULTILINE)
+    text, count = pattern.subn(f"module {proof['module']}_mutant", text)
+    if count != 1:
+        fail(f"{proof['module']}: no module header found")
+    return text
+
+
+# Share the state of the two copies except the related registers
+# Each mutant flop whose register has a twin in the original is removed, and its readers take the
+# original's flop. An assertion checks in every cycle that the two next-state inputs agree, so
+# the shared state is exactly what the two copies would hold. Identical logic then merges.
+def share_state(netlist_in, netlist_out, top, related):
+    with open(netlist_in) as handle:
+        netlist = json.load(handle)
+    design = netlist["modules"][top]
+    cells = design["cells"]
+    flop_d = {}
+    flop_cell = {}
+    for name, cell in cells.items():
+        if cell["type"] in FLOP_TYPES:
+            if cell["type"] != "$dff":
+                fail(f"flop {name} of type {cell['type']} left after dffunmap")
+            for position, bit in enumerate(cell["connections"]["Q"]):
+                flop_d[bit] = cell["connections"]["D"][position]
+                flop_cell[bit] = name
+    twin = {}
+    names = design["netnames"]
+    for name, net in names.items():
+        if not name.startswith("mutant."):
+            continue
+        base = name[len("mutant."):]
+        if base in related or base.split("[")[0] in related:
+            continue
+        original = names.get("original." + base)
+        if original is None or len(original["bits"]) != len(net["bits"]):
+            continue
+        for mutant_bit, original_bit in zip(net["bits"], original["bits"]):
+            if mutant_bit in flop_d and original_bit in flop_d and isinstance(mutant_bit, int):
+                twin[mutant_bit] = original_bit
+
+    # Keep only flops whose every bit has a twin
+    shared_cells = {flop_cell[bit] for bit in twin}
+    for name in list(shared_cells):
+        if not all(bit in twin for bit in cells[name]["connections"]["Q"]):
+            shared_cells.discard(name)
+    twin = {bit: other for bit, other in twin.items() if flop_cell[bit] in shared_cells}
+    next_bit = max(bit for net in names.values() for bit in net["bits"] if isinstance(bit, int)) + 1
+    for cell in cells.values():
+        for bits in cell["connections"].values():
+            next_bit = max([next_bit] + [bit + 1 for bit in bits if isinstance(bit, int)])
+
+    # Compare the next-state inputs, then remove the mutant flops
+    checks = {}
+    for name in sorted(shared_cells):
+        cell = cells[name]
+        mutant_d = cell["connections"]["D"]
+        original_d = [flop_d[twin[bit]] for bit in cell["connections"]["Q"]]
+        width = len(mutant_d)
+        checks[f"$share$eq${name}"] = {
+            "hide_name": 1, "type": "$eq",
+            "parameters": {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": width, "B_WIDTH": width, "Y_WIDTH": 1},
+            "attributes": {}, "port_directions": {"A": "input", "B": "input", "Y": "output"},
+            "connections": {"A": original_d, "B": mutant_d, "Y": [next_bit]}}
+        checks[f"$share$assert${name}"] = {
+            "hide_name": 1, "type": "$assert", "parameters": {},
+            "attributes": {"src": f"correspondence of {name}"},
+            "port_directions": {"A": "input", "EN": "input"},
+            "connections": {"A": [next_bit], "EN": ["1"]}}
+        next_bit += 1
+        del cells[name]
+    cells.update(checks)
+
+    # Let every reader of a removed flop read its twin
+    def rewire(bits):
+        return [twin.get(bit, bit) if isinstance(bit, int) else bit for bit in bits]
+    for cell in cells.values():
+        cell["connections"] = {port: rewire(bits) for port, bits in cell["connections"].items()}
+    for net in names.values():
+        net["bits"] = rewire(net["bits"])
+    for port in design["ports"].values():
+        port["bits"] = rewire(port["bits"])
+    with open(netlist_out, "w") as handle:
+        json.dump(netlist, handle)
+    return len(shared_cells)
+
+
+def run_proof(name, variant, rtl, build_root, timeout):
+    proof = PROOFS[name]
+    build = os.path.join(build_root, f"{name}_{variant}")
+    shutil.rmtree(build, ignore_errors=True)
+    os.makedirs(build)
+    label = f"{name} {variant}"
+    print(f"[{label}] building in {build}", flush=True)
+
+    # Copy the RTL and write the mutated module beside it
+    sources = []
+    for file in sorted(os.listdir(rtl)):
+        if file.endswith(".sv") and file != "ulbp.sv":
+            shutil.copy(os.path.join(rtl, file), build)
+            sources.append(file)
+    sources.remove("ulbp_pkg.sv")
+    sources.insert(0, "ulbp_pkg.sv")
+    sources = [file for file in sources if not file.startswith("ulbp_clock_gate")]
+    shutil.copy(os.path.join(HERE, "proof_macros.sv"), build)
+    shutil.copy(os.path.join(HERE, proof["wrapper"]), build)
+    with open(os.path.join(rtl, proof["module"] + ".sv")) as handle:
+        original = handle.read()
+    mutant_file = f"{proof['module']}_mutant.sv"
+    with open(os.path.join(build, mutant_file), "w") as handle:
+        handle.write(mutate(original, proof, variant))
+    subprocess.run(["diff", "-u", f"{proof['module']}.sv", mutant_file], cwd=build,
+                   stdout=open(os.path.join(build, "mutation.diff"), "w"))
+    print(f"[{label}] mutation: " + ("assignment moved out of its condition" if variant == "survivor"
+                                     else "assignment removed (condition stuck at 0)"), flush=True)
+
+    # Flatten the miter and share the state that the mutation leaves alone
+    files = sources + ["proof_macros.sv", mutant_file, proof["wrapper"]]
+    with open(os.path.join(build, "miter.ys"), "w") as handle:
+        handle.write(f"read_slang --top {proof['top']} " + " ".join(files) + "\n")
+        handle.write("setundef -undriven -anyseq w:*.read_value\n")
+        handle.write("setundef -zero\n")
+        handle.write("proc\nflatten\nmemory_collect\nmemory_map\nopt_clean\ndffunmap\nchformal -lower\n")
+        handle.write("write_json miter.json\n")
+    if run(["yosys", "-q", "-s", "miter.ys"], build, os.path.join(build, "miter.log")) != 0:
+        fail(f"{label}: yosys could not build the miter, see {build}/miter.log")
+    shared = share_state(os.path.join(build, "miter.json"), os.path.join(build, "shared.json"),
+                         proof["top"], proof["related"])
+    print(f"[{label}] {shared} flops shared, related: {', '.join(proof['related'])}", flush=True)
+
+    # Prove by k-induction, or search a bad mutant for its difference from reset
+    mode = "prove" if variant == "survivor" else "bmc"
+    depth = proof["depth"] if variant == "survivor" else proof["bad_depth"]
+    with open(os.path.join(build, "proof.sby"), "w") as handle:
+        handle.write(f"[options]\nmode {mode}\n")
+        handle.write(f"depth {depth}\n\n")
+        handle.write("[engines]\nsmtbmc yices\n\n")
+        handle.write("[script]\nread_json shared.json\nopt\n")
+        handle.write(f"prep -top {proof['top']}\n\n")
+        handle.write("[files]\n")
+        handle.write(os.path.join(build, "shared.json") + "\n")
+    print(f"[{label}] sby {mode}, smtbmc yices, " + (f"induction length {depth}" if mode == "prove"
+          else f"depth {depth}"), flush=True)
+    start = time.time()
+    process = subprocess.Popen(["sby", "-f", "proof.sby"], cwd=build, stdout=subprocess.PIPE,
+                               stderr=subprocess.STDOUT, text=True)
+    summary = []
+    try:
+        for line in process.stdout:
+            line = line.rstrip()
+            if re.search(r"Checking assertions in step|Trying induction in step|failed|summary|DONE"
+                         r"|Assert failed|ERROR|Status", line):
+                print(f"[{label}] {line.split('] ', 1)[-1]}", flush=True)
+            if "summary:" in line or "DONE" in line:
+                summary.append(line)
+            if time.time() - start > timeout:
+                process.kill()
+                print(f"[{label}] time-out after {timeout} s", flush=True)
+                return "TIMEOUT", time.time() - start
+        process.wait()
+    except KeyboardInterrupt:
+        process.kill()
+        raise
+    elapsed = time.time() - start
+    done = [line for line in summary if "DONE (" in line]
+    status = re.search(r"DONE \((\w+)", done[-1]).group(1) if done else "ERROR"
+    if status == "PASS" and not any("successful proof by k-induction" in line for line in summary):
+        status = "UNDECIDED"
+    if status == "FAIL" and not any(re.search(r"counterexample trace( \[basecase\])?:", line) for line in summary):
+        status = "UNDECIDED"
+    return status, elapsed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Prove mutants equivalent, and fail on a bad mutation")
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "proofs"))
+    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--variant", choices=["survivor", "bad", "both"], default="both")
+    parser.add_argument("proofs", nargs="*", default=list(PROOFS))
+    arguments = parser.parse_args()
+
+    # Check the tools
+    for tool in ["yosys", "sby", "yosys-smtbmc", "yices-smt2"]:
+        if shutil.which(tool) is None:
+            fail(f"{tool} is not on PATH")
+
+    variants = ["survivor", "bad"] if arguments.variant == "both" else [arguments.variant]
+    expected = {"survivor": "PASS", "bad": "FAIL"}
+    results = []
+    for name in arguments.proofs:
+        if name not in PROOFS:
+            fail(f"no proof named {name}")
+        for variant in variants:
+            status, elapsed = run_proof(name, variant, os.path.abspath(arguments.rtl),
+                                        os.path.abspath(arguments.build), arguments.timeout)
+            results.append((name, variant, status, elapsed, status == expected[variant]))
+
+    # Report each run against its expected outcome
+    print("proof      mutation  result     expected  time (s)")
+    for name, variant, status, elapsed, good in results:
+        print(f"{name:10} {variant:9} {status:10} {expected[variant]:9} {elapsed:8.0f}")
+    if not all(good for *_, good in results):
+        fail("a run did not give its expected result")
+    print("proofs PASS")
+
+
+if __name__ == "__main__":
+    main()
