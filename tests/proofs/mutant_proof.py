@@ -23,6 +23,7 @@ PROOFS = {
         "assignment": "word_count <= 8'(({1'b0, lifting_k} + 15'd63) >> 6);",
         "condition": "if (state == SEGMENT_PLAN) begin",
         "related": ["word_count", "word_last"],
+        "bad": None,
         "depth": 4,
         "bad_depth": 12,
     },
@@ -34,8 +35,9 @@ PROOFS = {
         "condition": "if (!finishing && !resuming) begin",
         "related": ["locate_start_last", "locate_block", "locate_block_start", "locate_offset",
                     "locate_kept", "locate_direct"],
+        "bad": "locate_start_last <= end_last;",
         "depth": 4,
-        "bad_depth": 30,
+        "bad_depth": 24,
     },
 }
 
@@ -54,7 +56,8 @@ def run(command, cwd, log):
     return result.returncode
 
 
-# Move the assignment out of its condition (stuck at 1) or delete it (stuck at 0)
+# Move the assignment out of its condition (stuck at 1), or for a bad mutation delete it
+# (stuck at 0) or replace it
 def mutate(text, proof, variant):
     lines = text.split("\n")
     found = [index for index, line in enumerate(lines) if line.strip() == proof["assignment"]]
@@ -76,6 +79,8 @@ def mutate(text, proof, variant):
     if variant == "survivor":
         condition_indent = len(lines[condition_index]) - len(lines[condition_index].lstrip())
         lines.insert(condition_index, " " * condition_indent + assignment.strip())
+    elif proof["bad"] is not None:
+        lines.insert(line_index, " " * indent + proof["bad"])
     text = "\n".join(lines)
     pattern = re.compile(r"^module\s+" + proof["module"] + r"\b", re.MULTILINE)
     text, count = pattern.subn(f"module {proof['module']}_mutant", text)
@@ -140,9 +145,10 @@ def share_state(netlist_in, netlist_out, top, related):
             "parameters": {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": width, "B_WIDTH": width, "Y_WIDTH": 1},
             "attributes": {}, "port_directions": {"A": "input", "B": "input", "Y": "output"},
             "connections": {"A": original_d, "B": mutant_d, "Y": [next_bit]}}
+        register = name.replace("$driver$", "").replace("mutant.", "", 1)
         checks[f"$share$assert${name}"] = {
             "hide_name": 1, "type": "$assert", "parameters": {},
-            "attributes": {"src": f"correspondence of {name}"},
+            "attributes": {"src": f"next state of {register}"},
             "port_directions": {"A": "input", "EN": "input"},
             "connections": {"A": [next_bit], "EN": ["1"]}}
         next_bit += 1
@@ -180,7 +186,8 @@ def run_proof(name, variant, rtl, build_root, timeout):
     sources.remove("ulbp_pkg.sv")
     sources.insert(0, "ulbp_pkg.sv")
     sources = [file for file in sources if not file.startswith("ulbp_clock_gate")]
-    shutil.copy(os.path.join(HERE, "proof_macros.sv"), build)
+    for file in ["proof_macros.sv", "start_rules.sv"]:
+        shutil.copy(os.path.join(HERE, file), build)
     shutil.copy(os.path.join(HERE, proof["wrapper"]), build)
     with open(os.path.join(rtl, proof["module"] + ".sv")) as handle:
         original = handle.read()
@@ -189,16 +196,22 @@ def run_proof(name, variant, rtl, build_root, timeout):
         handle.write(mutate(original, proof, variant))
     subprocess.run(["diff", "-u", f"{proof['module']}.sv", mutant_file], cwd=build,
                    stdout=open(os.path.join(build, "mutation.diff"), "w"))
-    print(f"[{label}] mutation: " + ("assignment moved out of its condition" if variant == "survivor"
-                                     else "assignment removed (condition stuck at 0)"), flush=True)
+    if variant == "survivor":
+        print(f"[{label}] mutation: '{proof['assignment']}' moved out of '{proof['condition']}'", flush=True)
+    elif proof["bad"] is None:
+        print(f"[{label}] bad mutation: '{proof['assignment']}' removed", flush=True)
+    else:
+        print(f"[{label}] bad mutation: '{proof['assignment']}' replaced by '{proof['bad']}'", flush=True)
 
     # Flatten the miter and share the state that the mutation leaves alone
-    files = sources + ["proof_macros.sv", mutant_file, proof["wrapper"]]
+    files = sources + ["proof_macros.sv", "start_rules.sv", mutant_file, proof["wrapper"]]
     with open(os.path.join(build, "miter.ys"), "w") as handle:
-        handle.write(f"read_slang --top {proof['top']} " + " ".join(files) + "\n")
+        search = " -D DIFFERENCE_SEARCH" if variant == "bad" else ""
+        handle.write(f"read_slang --top {proof['top']}{search} " + " ".join(files) + "\n")
         handle.write("setundef -undriven -anyseq w:*.read_value\n")
-        handle.write("setundef -zero\n")
-        handle.write("proc\nflatten\nmemory_collect\nmemory_map\nopt_clean\ndffunmap\nchformal -lower\n")
+        handle.write("proc\nflatten\nmemory_collect\nmemory_map\nopt_clean\n")
+        handle.write("setundef -zero -undriven\nsetundef -zero\n")
+        handle.write("dffunmap\nchformal -lower\n")
         handle.write("write_json miter.json\n")
     if run(["yosys", "-q", "-s", "miter.ys"], build, os.path.join(build, "miter.log")) != 0:
         fail(f"{label}: yosys could not build the miter, see {build}/miter.log")

@@ -129,6 +129,9 @@ module segmenter_miter (
     assert (cb_info[0] == cb_info[1]);
   end
 
+  // Leave the relations out of a search for a bad mutant's first difference
+`ifndef DIFFERENCE_SEARCH
+
   // Relate the registers that the mutation can change
   // The word count is read only in the run state, and the last flag only while its word is valid.
   // In the run state the original holds the count that the planning state loaded from the lifting
@@ -142,5 +145,7 @@ module segmenter_miter (
       assert (original.word_last == mutant.word_last);
     end
   end
+
+`endif
 
 endmodule
