@@ -1,6 +1,6 @@
 # ULBP tests and sign-off runs
 
-.PHONY: test model-test cases-check function four-state scan-shift early ci signoff
+.PHONY: test model-test cases-check function four-state scan-shift early ci signoff proofs
 
 # Check the reference model and the cases it generates
 model-test:
@@ -14,6 +14,10 @@ function:
 	signoff run signoff/ulbp.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	  --out $(BUILD)/signoff/function | tee $(BUILD)/function.log
 	tail -n 1 $(BUILD)/function.log | grep -Eq 'SIGNOFF (PARTIAL|OPEN|PASS)'
+
+# Prove the mutants that sign-off leaves alive equivalent, and find a bad mutation of each
+proofs:
+	python3 tests/proofs/mutant_proof.py --build $(abspath $(BUILD))/proofs
 
 # Check that no control output is unknown after each reset
 four-state:

@@ -3,28 +3,28 @@
 module engine_miter
   import ulbp_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic                 start_valid,
-  input  logic        [1:0]    start_kind,
-  input  logic        [4:0]    start_ctx,
-  input  descriptor_t          start_descriptor,
-  input  logic                 record_write_valid,
-  input  logic        [4:0]    record_write_ctx,
-  input  logic        [255:0]  record_write_data,
-  input  logic                 seg_req_ready,
-  input  logic                 cw_valid,
-  input  logic        [63:0]   cw_data,
-  input  logic        [4:0]    cw_ctx,
-  input  logic                 cw_last,
-  input  logic                 uci_req_ready,
-  input  logic                 uci_valid,
-  input  logic        [31:0]   uci_data,
-  input  logic                 uci_last,
-  input  logic                 mod_ready,
-  input  logic [3:0][15:0] rnti,
-  input  logic [3:0][9:0]  nid_data,
-  input  logic [3:0][9:0]  nid_cell
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    start_valid,
+  input  logic        [1:0]       start_kind,
+  input  logic        [4:0]       start_ctx,
+  input  descriptor_t             start_descriptor,
+  input  logic                    record_write_valid,
+  input  logic        [4:0]       record_write_ctx,
+  input  logic        [255:0]     record_write_data,
+  input  logic                    seg_req_ready,
+  input  logic                    cw_valid,
+  input  logic        [63:0]      cw_data,
+  input  logic        [4:0]       cw_ctx,
+  input  logic                    cw_last,
+  input  logic                    uci_req_ready,
+  input  logic                    uci_valid,
+  input  logic        [31:0]      uci_data,
+  input  logic                    uci_last,
+  input  logic                    mod_ready,
+  input  logic        [3:0][15:0] rnti,
+  input  logic        [3:0][9:0]  nid_data,
+  input  logic        [3:0][9:0]  nid_cell
 );
 
   logic initial_cycle = 1'b1;
@@ -47,35 +47,35 @@ module engine_miter
   end
 
   // Outputs of the two copies
-  logic [1:0] running;
-  logic [1:0][4:0] running_ctx;
-  logic [1:0] displaced;
-  logic [1:0][4:0] displaced_ctx;
-  logic [1:0] done_valid;
-  logic [1:0][4:0] done_ctx;
-  logic [1:0] first_read;
-  logic [1:0] clock_request;
-  logic [1:0] record_write_ready;
-  logic [1:0] seg_req_valid;
-  logic [1:0][4:0] seg_req_ctx;
-  logic [1:0] seg_req_slot;
-  logic [1:0] seg_req_first;
-  logic [1:0] seg_req_urgent;
-  logic [1:0][20:0] seg_req_tbs;
-  logic [1:0][7:0] seg_req_cb_count;
-  logic [1:0][13:0] seg_req_k_prime;
-  logic [1:0][8:0] seg_req_zc;
-  logic [1:0] seg_req_bg;
-  logic [1:0] cw_claim;
-  logic [1:0] uci_req_valid;
-  logic [1:0][4:0] uci_req_ctx;
-  logic [1:0][1:0] uci_req_stream;
-  logic [1:0][11:0] uci_req_data;
-  logic [1:0] mod_valid;
-  logic [1:0][63:0] mod_data;
-  logic [1:0][4:0] mod_ctx;
-  logic [1:0] mod_last;
-  logic [1:0][3:0] mod_qm;
+  logic [1:0]        running;
+  logic [1:0][4:0]   running_ctx;
+  logic [1:0]        displaced;
+  logic [1:0][4:0]   displaced_ctx;
+  logic [1:0]        done_valid;
+  logic [1:0][4:0]   done_ctx;
+  logic [1:0]        first_read;
+  logic [1:0]        clock_request;
+  logic [1:0]        record_write_ready;
+  logic [1:0]        seg_req_valid;
+  logic [1:0][4:0]   seg_req_ctx;
+  logic [1:0]        seg_req_slot;
+  logic [1:0]        seg_req_first;
+  logic [1:0]        seg_req_urgent;
+  logic [1:0][20:0]  seg_req_tbs;
+  logic [1:0][7:0]   seg_req_cb_count;
+  logic [1:0][13:0]  seg_req_k_prime;
+  logic [1:0][8:0]   seg_req_zc;
+  logic [1:0]        seg_req_bg;
+  logic [1:0]        cw_claim;
+  logic [1:0]        uci_req_valid;
+  logic [1:0][4:0]   uci_req_ctx;
+  logic [1:0][1:0]   uci_req_stream;
+  logic [1:0][11:0]  uci_req_data;
+  logic [1:0]        mod_valid;
+  logic [1:0][63:0]  mod_data;
+  logic [1:0][4:0]   mod_ctx;
+  logic [1:0]        mod_last;
+  logic [1:0][3:0]   mod_qm;
 
   ulbp_engine #(
     .ENGINE (1)
@@ -192,7 +192,7 @@ module engine_miter
   // Resume only a context whose record is saved
   // The scheduler resumes a displaced context once the preempting one has ended, and the engine
   // loads the preempting context's multiplexer only after the record is saved. The miter takes
-  // this as given, and the resume rule proof checks it against the scheduler's start rules.
+  // this as given.
   always_comb begin
     assume (!(start_valid && start_kind == 2'd2 && original.save_pending));
   end

@@ -6,6 +6,7 @@ import json
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -186,8 +187,7 @@ def run_proof(name, variant, rtl, build_root, timeout):
     sources.remove("ulbp_pkg.sv")
     sources.insert(0, "ulbp_pkg.sv")
     sources = [file for file in sources if not file.startswith("ulbp_clock_gate")]
-    for file in ["proof_macros.sv", "start_rules.sv"]:
-        shutil.copy(os.path.join(HERE, file), build)
+    shutil.copy(os.path.join(HERE, "proof_macros.sv"), build)
     shutil.copy(os.path.join(HERE, proof["wrapper"]), build)
     with open(os.path.join(rtl, proof["module"] + ".sv")) as handle:
         original = handle.read()
@@ -204,7 +204,7 @@ def run_proof(name, variant, rtl, build_root, timeout):
         print(f"[{label}] bad mutation: '{proof['assignment']}' replaced by '{proof['bad']}'", flush=True)
 
     # Flatten the miter and share the state that the mutation leaves alone
-    files = sources + ["proof_macros.sv", "start_rules.sv", mutant_file, proof["wrapper"]]
+    files = sources + ["proof_macros.sv", mutant_file, proof["wrapper"]]
     with open(os.path.join(build, "miter.ys"), "w") as handle:
         search = " -D DIFFERENCE_SEARCH" if variant == "bad" else ""
         handle.write(f"read_slang --top {proof['top']}{search} " + " ".join(files) + "\n")
@@ -224,7 +224,7 @@ def run_proof(name, variant, rtl, build_root, timeout):
     depth = proof["depth"] if variant == "survivor" else proof["bad_depth"]
     with open(os.path.join(build, "proof.sby"), "w") as handle:
         handle.write(f"[options]\nmode {mode}\n")
-        handle.write(f"depth {depth}\n\n")
+        handle.write(f"depth {depth}\ntimeout {timeout}\n\n")
         handle.write("[engines]\nsmtbmc yices\n\n")
         handle.write("[script]\nread_json shared.json\nopt\n")
         handle.write(f"prep -top {proof['top']}\n\n")
@@ -234,7 +234,7 @@ def run_proof(name, variant, rtl, build_root, timeout):
           else f"depth {depth}"), flush=True)
     start = time.time()
     process = subprocess.Popen(["sby", "-f", "proof.sby"], cwd=build, stdout=subprocess.PIPE,
-                               stderr=subprocess.STDOUT, text=True)
+                               stderr=subprocess.STDOUT, text=True, start_new_session=True)
     summary = []
     try:
         for line in process.stdout:
@@ -244,13 +244,13 @@ def run_proof(name, variant, rtl, build_root, timeout):
                 print(f"[{label}] {line.split('] ', 1)[-1]}", flush=True)
             if "summary:" in line or "DONE" in line:
                 summary.append(line)
-            if time.time() - start > timeout:
-                process.kill()
+            if time.time() - start > timeout + 60:
+                os.killpg(process.pid, signal.SIGKILL)
                 print(f"[{label}] time-out after {timeout} s", flush=True)
                 return "TIMEOUT", time.time() - start
         process.wait()
     except KeyboardInterrupt:
-        process.kill()
+        os.killpg(process.pid, signal.SIGKILL)
         raise
     elapsed = time.time() - start
     done = [line for line in summary if "DONE (" in line]
@@ -266,7 +266,7 @@ def main():
     parser = argparse.ArgumentParser(description="Prove mutants equivalent, and fail on a bad mutation")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "proofs"))
-    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--variant", choices=["survivor", "bad", "both"], default="both")
     parser.add_argument("proofs", nargs="*", default=list(PROOFS))
     arguments = parser.parse_args()
