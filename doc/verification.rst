@@ -613,19 +613,83 @@ sign-off's own mutated netlist with the cases described here.
        both engines.
    * - ``locate_start_last`` of engine 1 also written when a finishing or
        resuming context is preempted
-     - Equivalent. In that case no record is saved and the snapshot flag
-       stays clear, so the value reaches neither the record nor the set-up
-       of the preempting context. A finishing context never resumes, and a
-       resuming context resumes again from its record, which reloads the
-       register before the locate logic is read. The ``direct`` run stops
-       engine 1 once and ``preempt`` twice while a context resumes, so the
-       mutant overwrites the register there, with 0 in place of a block
-       start of 74,612 or 15,580 bits, and all ten runs pass on it.
+     - Proved equivalent by ``make proofs`` on commit @COMMIT@, with
+       k-induction of length 4 (sby, smtbmc, yices), for every input
+       sequence of the engine in which no resume arrives while the engine's
+       record save is pending (``save_pending``). Without that rule the
+       mutant differs: a resume before the save, then a preemption of the
+       resuming context, writes the mutant's value into the saved record.
+       The rule is argued under `Mutant proofs`_ and not proved. The
+       ``direct`` run stops engine 1 once and ``preempt`` twice while a
+       context resumes, so the mutant overwrites the register there, and all
+       ten runs pass on it.
    * - ``word_count`` of the segmenter loaded in every cycle
-     - Equivalent. It is read only in the run state. Its source, the
-       lifting size, is written only in the sizing state, and every block
-       passes from sizing through planning, which loads ``word_count`` from
-       the new size, to the run state. All ten runs pass on the mutant.
+     - Proved equivalent by ``make proofs`` on commit @COMMIT@, with
+       k-induction of length 4 (sby, smtbmc, yices), for every input
+       sequence. All ten runs pass on the mutant.
+
+Mutant proofs
+^^^^^^^^^^^^^
+
+``make proofs`` runs ``tests/proofs/mutant_proof.py``, which proves the two
+mutants above equivalent to the RTL and then checks that each proof finds a
+mutation that does change behaviour. It writes the mutated module into the
+build folder, by moving the one assignment out of its condition, and builds a
+miter from the wrapper in ``tests/proofs``. The miter holds the original and
+the mutant with the same inputs, starts both in one state with the reset
+asserted, and compares every output in every cycle. In the engine it also
+compares every command to the eleven macros, whose read data is left free in
+every cycle and equal in both copies. Equal commands keep equal contents, so
+this covers every value that a macro can return. Every flop of both engines
+is also held in the cycles in which a free enable is low, which covers every
+pattern of the engine clock gate that keeps the clock running in reset.
+
+Every flop of the mutant except the mutated register and the registers
+computed from it takes the original's flop, and an assertion checks in every
+cycle that the two next states agree. Identical logic then merges, and the
+solver sees only the mutated cone. The wrapper relates that cone by its own
+assertions. In the segmenter the two counts agree in the run state, where
+the original holds the count of the lifting size, and the last flags agree
+while the word stage holds a word. In the engine the two block starts agree
+while a save is pending or ready, after a preemption that took a snapshot,
+and through the resume steps and the first resumed block, and the locate
+registers agree one and two cycles after the block starts.
+
+The engine proof assumes that no resume arrives while ``save_pending`` is
+set. The scheduler resumes a displaced context only after the preempting
+context has ended, and the engine loads the preempting context's multiplexer
+only once the save is done, so the preempting context cannot end before it.
+The rule is not proved. A proof of it needs the scheduler's start rules, the
+engine's record of which context an end belongs to, and the fact that the
+multiplexer reports no end while it is idle. A k-induction over one engine
+with the scheduler's start rules as assumptions stopped on induction
+counterexamples in which the multiplexer reports ends while idle, and its
+invariants were not completed. The case in
+which a context ends in the cycle of its preemption is part of that argument
+(see `Weaknesses found in the RTL`_).
+
+Both proofs ran on the segmenter and on engine 1 (``ENGINE`` = 1) as the RTL
+stands, with the results below. The bad mutations are searched from reset by
+bounded model checking, so their depth only needs to reach the first
+difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 40 20
+
+   * - Proof
+     - Mutation
+     - Result
+     - Time
+@RESULTS@
+
+The bad mutation of the segmenter removes the load of ``word_count``. Its
+first difference is at step 4, in the next state of ``word_index`` and
+``word_valid``, when the first word of a block is taken against the
+unloaded count. The bad mutation of the engine writes ``end_last`` in place
+of ``request_fire ? end_last : start_last``. Its first difference is at
+step 9, in the data of the record that the save writes into the context
+store after a preemption that follows a granted code-block request.
 
 What is not checked
 -------------------
@@ -658,6 +722,10 @@ What is not checked
   word sends the same words later, and the bench cannot tell.
 - The exact T1 - T0 in ``ENGINEn_PREEMPT``, beyond the limit of 10 cycles,
   because the specification gives no exact value.
+- The resume rule that the engine mutant proof assumes, that engine 1 gets no
+  resume while its record save is pending (see `Mutant proofs`_).
+- Unknown values in the mutant proofs. A select past the end of a vector or
+  an array gives 0 in both copies there, where the RTL leaves it unknown.
 
 Weaknesses found in the RTL
 ---------------------------
@@ -682,3 +750,12 @@ bench case.
   last word sends the stop to the UCI multiplexer, whose pipeline is then
   empty. No bench case aims at that cycle, so the outcome rests on the
   reasoning in the engine RTL.
+- A context can end in the cycle in which the scheduler issues a preemption
+  of its engine. The scheduler then counts the end as that of the displaced
+  context and will not resume it. The engine sees the preemption with
+  ``running`` already low and ``ending`` clear, so it marks the ended context
+  as displaced and keeps ``displaced`` set until a later
+  preemption replaces it. Until then its clock request stays high and every
+  new context on it runs in one half of the interleave banks. This was found
+  by reading the engine and scheduler RTL while the resume rule was argued,
+  and no run or proof has reached it.

@@ -4,6 +4,7 @@ module engine_miter
   import ulbp_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    clock_enable,
   input  logic                    rst_n,
   input  logic                    start_valid,
   input  logic        [1:0]       start_kind,
@@ -197,6 +198,14 @@ module engine_miter
     assume (!(start_valid && start_kind == 2'd2 && original.save_pending));
   end
 
+  // Open the clock gate in reset
+  // The proof script gates every flop of both copies with clock_enable, which is otherwise free.
+  always_comb begin
+    if (!rst_n) begin
+      assume (clock_enable);
+    end
+  end
+
   // Start both copies in one state, in reset
   // The other registers are shared by the two copies.
   always_comb begin
@@ -388,7 +397,16 @@ module engine_miter
   // preemption that took a snapshot, and in the resume steps and the first resumed block. The
   // locate registers follow it one cycle later, and the offset two cycles later. A pending save
   // belongs to a preemption in which both copies wrote the block start, and it holds off both
-  // a resume and the end of the preempting context.
+  // a resume and the end of the preempting context. The load states are numbered as the
+  // engine's enumeration numbers them.
+  localparam logic [4:0] LOAD_SETUP_FILLERS = 5'd5;
+  localparam logic [4:0] LOAD_SETUP_BUFFER = 5'd6;
+  localparam logic [4:0] LOAD_RESUME_SIZES = 5'd8;
+  localparam logic [4:0] LOAD_RESUME_LOCATE = 5'd9;
+  localparam logic [4:0] LOAD_RESUME_POSITION = 5'd10;
+  localparam logic [4:0] LOAD_RESUME_COUNTERS = 5'd15;
+  localparam logic [4:0] LOAD_RUN = 5'd16;
+
   logic start_equal;
   logic start_equal_before;
   logic start_equal_earlier;
@@ -396,13 +414,15 @@ module engine_miter
   assign start_equal = original.locate_start_last == mutant.locate_start_last;
 
   always_ff @(posedge clk) begin
-    start_equal_before <= start_equal;
-    start_equal_earlier <= start_equal_before;
+    if (clock_enable) begin
+      start_equal_before <= start_equal;
+      start_equal_earlier <= start_equal_before;
+    end
   end
 
   always_comb begin
     if (!initial_cycle) begin
-      assert (original.load_state <= 5'd16);
+      assert (original.load_state <= LOAD_RUN);
       if (original.save_pending) begin
         assert (!original.ending);
         assert (original.kind != 2'd2);
@@ -410,16 +430,16 @@ module engine_miter
       if (original.save_pending || original.save_ready || original.snapshot_taken) begin
         assert (start_equal);
       end
-      if (original.snapshot_taken && (original.load_state == 5'd5 || original.load_state == 5'd6)) begin
+      if (original.snapshot_taken && (original.load_state == LOAD_SETUP_FILLERS || original.load_state == LOAD_SETUP_BUFFER)) begin
         assert (start_equal_before);
       end
-      if ((original.load_state >= 5'd8 && original.load_state <= 5'd15) || original.resume_first) begin
+      if ((original.load_state >= LOAD_RESUME_SIZES && original.load_state <= LOAD_RESUME_COUNTERS) || original.resume_first) begin
         assert (start_equal);
       end
-      if ((original.load_state >= 5'd9 && original.load_state <= 5'd15) || original.resume_first) begin
+      if ((original.load_state >= LOAD_RESUME_LOCATE && original.load_state <= LOAD_RESUME_COUNTERS) || original.resume_first) begin
         assert (start_equal_before);
       end
-      if ((original.load_state >= 5'd10 && original.load_state <= 5'd15) || original.resume_first) begin
+      if ((original.load_state >= LOAD_RESUME_POSITION && original.load_state <= LOAD_RESUME_COUNTERS) || original.resume_first) begin
         assert (start_equal_earlier);
       end
       if (start_equal_before) begin

@@ -15,7 +15,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 
 # Each proof names the mutated register's assignment, the condition around it, the registers that
-# the wrapper relates by its own invariants, and the k-induction length.
+# the wrapper relates by its own invariants, the input that stands for the module's clock gate,
+# and the k-induction length.
 PROOFS = {
     "segmenter": {
         "module": "ulbp_segmenter",
@@ -25,6 +26,7 @@ PROOFS = {
         "condition": "if (state == SEGMENT_PLAN) begin",
         "related": ["word_count", "word_last"],
         "bad": None,
+        "enable": None,
         "depth": 4,
         "bad_depth": 12,
     },
@@ -37,6 +39,7 @@ PROOFS = {
         "related": ["locate_start_last", "locate_block", "locate_block_start", "locate_offset",
                     "locate_kept", "locate_direct"],
         "bad": "locate_start_last <= end_last;",
+        "enable": "clock_enable",
         "depth": 4,
         "bad_depth": 24,
     },
@@ -94,11 +97,37 @@ def mutate(text, proof, variant):
 # Each mutant flop whose register has a twin in the original is removed, and its readers take the
 # original's flop. An assertion checks in every cycle that the two next-state inputs agree, so
 # the shared state is exactly what the two copies would hold. Identical logic then merges.
-def share_state(netlist_in, netlist_out, top, related):
+def share_state(netlist_in, netlist_out, top, related, enable=None):
     with open(netlist_in) as handle:
         netlist = json.load(handle)
     design = netlist["modules"][top]
     cells = design["cells"]
+    names = design["netnames"]
+    next_bit = max(bit for net in names.values() for bit in net["bits"] if isinstance(bit, int)) + 1
+    for cell in cells.values():
+        for bits in cell["connections"].values():
+            next_bit = max([next_bit] + [bit + 1 for bit in bits if isinstance(bit, int)])
+
+    # Clock the flops of both copies through the enable of their clock gate
+    # A flop holds its value in a cycle in which the free enable is low, as behind a closed gate.
+    if enable is not None:
+        enable_bit = design["ports"][enable]["bits"][0]
+        copy_bits = {bit for name, net in names.items() if name.startswith(("original.", "mutant."))
+                     for bit in net["bits"] if isinstance(bit, int)}
+        gated = {}
+        for name, cell in cells.items():
+            if cell["type"] == "$dff" and all(bit in copy_bits for bit in cell["connections"]["Q"]):
+                width = len(cell["connections"]["Q"])
+                held = list(range(next_bit, next_bit + width))
+                next_bit += width
+                gated[f"$gate${name}"] = {
+                    "hide_name": 1, "type": "$mux", "parameters": {"WIDTH": width}, "attributes": {},
+                    "port_directions": {"A": "input", "B": "input", "S": "input", "Y": "output"},
+                    "connections": {"A": cell["connections"]["Q"], "B": cell["connections"]["D"],
+                                    "S": [enable_bit], "Y": held}}
+                cell["connections"]["D"] = held
+        cells.update(gated)
+
     flop_d = {}
     flop_cell = {}
     for name, cell in cells.items():
@@ -109,7 +138,6 @@ def share_state(netlist_in, netlist_out, top, related):
                 flop_d[bit] = cell["connections"]["D"][position]
                 flop_cell[bit] = name
     twin = {}
-    names = design["netnames"]
     for name, net in names.items():
         if not name.startswith("mutant."):
             continue
@@ -129,10 +157,6 @@ def share_state(netlist_in, netlist_out, top, related):
         if not all(bit in twin for bit in cells[name]["connections"]["Q"]):
             shared_cells.discard(name)
     twin = {bit: other for bit, other in twin.items() if flop_cell[bit] in shared_cells}
-    next_bit = max(bit for net in names.values() for bit in net["bits"] if isinstance(bit, int)) + 1
-    for cell in cells.values():
-        for bits in cell["connections"].values():
-            next_bit = max([next_bit] + [bit + 1 for bit in bits if isinstance(bit, int)])
 
     # Compare the next-state inputs, then remove the mutant flops
     checks = {}
@@ -216,7 +240,7 @@ def run_proof(name, variant, rtl, build_root, timeout):
     if run(["yosys", "-q", "-s", "miter.ys"], build, os.path.join(build, "miter.log")) != 0:
         fail(f"{label}: yosys could not build the miter, see {build}/miter.log")
     shared = share_state(os.path.join(build, "miter.json"), os.path.join(build, "shared.json"),
-                         proof["top"], proof["related"])
+                         proof["top"], proof["related"], proof["enable"])
     print(f"[{label}] {shared} flops shared, related: {', '.join(proof['related'])}", flush=True)
 
     # Prove by k-induction, or search a bad mutant for its difference from reset

@@ -136,8 +136,10 @@ module segmenter_miter (
   // The word count is read only in the run state, and the last flag only while its word is valid.
   // In the run state the original holds the count that the planning state loaded from the lifting
   // size, which no state after sizing changes.
+  localparam logic [1:0] SEGMENT_RUN = 2'd3;
+
   always_comb begin
-    if (!initial_cycle && original.state == 2'd3) begin
+    if (!initial_cycle && original.state == SEGMENT_RUN) begin
       assert (original.word_count == mutant.word_count);
       assert (original.word_count == 8'(({1'b0, original.lifting_k} + 15'd63) >> 6));
     end
