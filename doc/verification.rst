@@ -664,9 +664,9 @@ engine's record of which context an end belongs to, and the fact that the
 multiplexer reports no end while it is idle. A k-induction over one engine
 with the scheduler's start rules as assumptions stopped on induction
 counterexamples in which the multiplexer reports ends while idle, and its
-invariants were not completed. The case in
-which a context ends in the cycle of its preemption is part of that argument
-(see `Weaknesses found in the RTL`_).
+invariants were not completed. The case in which a context ends in the cycle
+of its preemption is part of that argument (see `Weaknesses found in the
+RTL`_).
 
 Both proofs ran on the segmenter and on engine 1 (``ENGINE`` = 1) as the RTL
 stands, with the results below. The bad mutations are searched from reset by

@@ -158,6 +158,13 @@ def share_state(netlist_in, netlist_out, top, related, enable=None):
             shared_cells.discard(name)
     twin = {bit: other for bit, other in twin.items() if flop_cell[bit] in shared_cells}
 
+    # Check that only the related registers keep flops of their own
+    for name, net in names.items():
+        if name.startswith("mutant.") and name[len("mutant."):].split("[")[0] not in related:
+            alone = {flop_cell[bit] for bit in net["bits"] if bit in flop_cell} - shared_cells
+            if alone:
+                fail(f"mutant register {name} has no twin in the original")
+
     # Compare the next-state inputs, then remove the mutant flops
     checks = {}
     for name in sorted(shared_cells):
