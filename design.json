@@ -20,16 +20,14 @@
     "rtl/ulbp_sram_128x64.sv",
     "rtl/ulbp_sram_256x128.sv",
     "rtl/ulbp_sram_64x256.sv",
-    "rtl/ulbp_uci_blocks.sv",
+    "rtl/ulbp_uci_deposit.sv",
     "rtl/ulbp_uci_fetch.sv",
-    "rtl/ulbp_uci_merge.sv",
     "rtl/ulbp_uci_mux.sv",
     "rtl/ulbp_uci_pass.sv",
+    "rtl/ulbp_uci_pattern.sv",
     "rtl/ulbp_uci_plan.sv",
     "rtl/ulbp_uci_popcount.sv",
     "rtl/ulbp_uci_port.sv",
-    "rtl/ulbp_uci_pull.sv",
-    "rtl/ulbp_uci_stream.sv",
     "rtl/ulbp_uci_ulsch.sv"
   ],
   "inc": [],

@@ -652,6 +652,7 @@ module ulbp_engine
     .idle              (mux_idle),
     .state_out         (mux_state_out),
     .committed_ulsch   (committed),
+    .committed_uci     (),
     .ulsch_valid       (ulsch_valid),
     .ulsch_ready       (ulsch_ready),
     .ulsch_data        (ulsch_data),

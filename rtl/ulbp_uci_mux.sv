@@ -2,7 +2,8 @@
 
 module ulbp_uci_mux #(
   parameter int LANES = ulbp_pkg::LANES,
-  parameter int STATE_W = 192
+  parameter int STATE_W = 192,
+  parameter int CW = $clog2(LANES) + 1
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -19,6 +20,7 @@ module ulbp_uci_mux #(
   output logic                   idle,
   output logic [STATE_W-1:0]     state_out,
   output logic [23:0]            committed_ulsch,
+  output logic [2:0][15:0]       committed_uci,
   input  logic                   ulsch_valid,
   output logic                   ulsch_ready,
   input  logic [LANES-1:0]       ulsch_data,
@@ -42,64 +44,33 @@ module ulbp_uci_mux #(
   localparam int SYMBOL_AT = 0;
   localparam int POSITION_AT = 4;
   localparam int PLACED_AT = 21;
-  localparam int ULSCH_AT = 69;
-  localparam int X1_AT = 93;
-  localparam int X2_AT = 124;
-  localparam int LAST_BIT_AT = 155;
-  localparam int WORDS_AT = 156;
+  localparam int RESERVED_AT = 69;
+  localparam int ULSCH_AT = 85;
+  localparam int X1_AT = 109;
+  localparam int X2_AT = 140;
+  localparam int LAST_BIT_AT = 171;
+  localparam int PHASE_AT = 172;
 
-  localparam logic [1:0] ULSCH = 2'd0;
-  localparam logic [1:0] ACK = 2'd1;
-  localparam logic [1:0] CSI1 = 2'd2;
-  localparam logic [1:0] CSI2 = 2'd3;
+  // Slices of LANES bits in a word
+  localparam int SLICES = 64 / LANES;
+  localparam int SW = (SLICES > 1) ? $clog2(SLICES) : 1;
+
 
   typedef struct packed {
-    logic [5:0]  origin;
-    logic [6:0]  boundary;
-    logic [6:0]  finish;
-    logic        crossing;
-    logic [3:0]  current_symbol;
-    logic [3:0]  next_symbol;
-    logic [1:0]  kind;
-    logic        complete;
-    logic        last;
-    logic [3:0]  end_symbol;
-    logic [16:0] end_position;
+    logic [CW-1:0] origin;
+    logic [CW-1:0] boundary;
+    logic [CW-1:0] finish;
+    logic [3:0]    current_symbol;
+    logic [3:0]    next_symbol;
+    logic [1:0]    kind;
+    logic          complete;
+    logic          last;
+    logic [3:0]    end_symbol;
+    logic [16:0]   end_position;
   } pass_t;
 
-  typedef struct packed {
-    logic        crossing;
-    logic [3:0]  current_symbol;
-    logic [3:0]  next_symbol;
-    logic [1:0]  kind;
-    logic [5:0]  origin;
-    logic [6:0]  finish;
-    logic        complete;
-    logic        last;
-    logic [3:0]  end_symbol;
-    logic [16:0] end_position;
-    logic [6:0]  current_length;
-  } list_pass_t;
-
-  typedef struct packed {
-    logic [5:0]  origin;
-    logic [6:0]  finish;
-    logic        complete;
-    logic        last;
-    logic [3:0]  end_symbol;
-    logic [16:0] end_position;
-  } word_pass_t;
-
-  typedef struct packed {
-    logic [63:0]      data;
-    logic [63:0]      x;
-    logic [63:0]      y;
-    logic             last;
-    logic [6:0]       fill;
-    logic [3:0][6:0]  counts;
-    logic [3:0]       end_symbol;
-    logic [16:0]      end_position;
-  } word_t;
+  // Bits a pass takes from each stream: HARQ-ACK, CSI part 1, CSI part 2, reserved REs, UL-SCH
+  typedef logic [4:0][CW-1:0] counts_t;
 
   // Context
   logic        active;
@@ -115,30 +86,33 @@ module ulbp_uci_mux #(
   logic [13:0] dmrs_mask;
   logic        dmrs_data;
   logic [2:0][15:0] stream_bits;
+  logic [15:0] reserved_bits;
   logic [2:0][1:0]  placeholder;
   logic [7:0]  base;
   logic [30:0] sequence_init;
   logic [3:0]  saved_symbol;
   logic [16:0] saved_position;
   logic [2:0][15:0] saved_placed;
+  logic [15:0] saved_reserved;
   logic [23:0] saved_ulsch;
   logic [30:0] saved_x1;
   logic [30:0] saved_x2;
   logic        saved_last_bit;
-  logic [15:0] saved_words;
+  logic [1:0]  saved_phase;
 
   // Plan
   logic        plan_finished;
+  logic        reserve;
   logic [5:0]  bits_per_re;
   logic [16:0] symbol_bits;
   logic [13:0] symbol_used;
   logic [13:0] symbol_dmrs;
-  logic [2:0][13:0][1:0] mode;
-  logic [2:0][16:0] period;
-  logic [2:0][16:0] stream_end;
-  logic [2:0][63:0] pattern;
-  logic [2:0][16:0] start_distance;
-  logic [2:0][16:0] start_end;
+  logic [3:0][13:0][1:0] mode;
+  logic [3:0][16:0] period;
+  logic [3:0][16:0] run_end;
+  logic [3:0][LANES-1:0] pattern;
+  logic [3:0][16:0] start_distance;
+  logic [3:0][16:0] start_end;
   logic [3:0]  first_used;
   logic        walk;
 
@@ -147,11 +121,9 @@ module ulbp_uci_mux #(
   logic [30:0] x1;
   logic [30:0] x2;
 
-  // Pipeline
+  // Front stages
   logic        front_enable;
-  logic        back_enable;
   logic        take;
-  logic [3:0][6:0] next_counts;
   logic        flush;
   logic        issue;
   pass_t       pass_next;
@@ -162,83 +134,76 @@ module ulbp_uci_mux #(
   logic        stage5_valid;
   logic        stage6_valid;
   logic        stage7_valid;
-  logic        stage8_valid;
-  logic        stage9_valid;
-  logic        stage10_valid;
-  logic        stage11_valid;
   pass_t       stage1_pass;
   pass_t       stage2_pass;
-  list_pass_t  stage3_pass;
-  list_pass_t  stage4_pass;
-  list_pass_t  stage5_pass;
-  word_pass_t  stage6_pass;
-  word_pass_t  stage7_pass;
-  word_pass_t  stage8_pass;
-  word_pass_t  stage9_pass;
-  word_pass_t  stage10_pass;
-  word_pass_t  stage11_pass;
-  logic [63:0] stage2_ack_mask;
-  logic [63:0] stage3_ack_mask;
-  logic [6:0]  stage3_lane_length;
-  logic [6:0]  stage3_length;
-  logic [63:0] stage4_ack_mask;
-  logic [6:0]  stage4_ack_count;
-  logic [63:0] stage4_csi1_mask;
-  logic [6:0]  stage4_length;
-  logic [63:0] stage5_ack_mask;
-  logic [6:0]  stage5_ack_count;
-  logic [63:0] stage5_csi1_mask;
-  logic [6:0]  stage5_list1_length;
-  logic [6:0]  stage5_length;
-  logic [63:0] stage6_ack_mask;
-  logic [63:0] stage6_csi1_mask;
-  logic [63:0] stage6_csi2_mask;
-  logic [1:0][6:0] stage6_counts;
-  logic [6:0]  stage6_length;
-  logic [63:0] stage7_ack_mask;
-  logic [63:0] stage7_csi1_mask;
-  logic [63:0] stage7_csi2_mask;
-  logic [3:0][6:0] stage7_counts;
-  logic [63:0] stage8_ack_mask;
-  logic [63:0] stage8_csi1_mask;
-  logic [63:0] stage8_csi2_mask;
-  logic [3:0][6:0] stage8_counts;
-  logic [2:0][63:0] stage8_window;
-  logic [63:0] stage8_ulsch_window;
-  logic [7:0][6:0] stage8_csi2_blocks;
-  logic [63:0] stage9_ack_mask;
-  logic [63:0] stage9_csi1_mask;
-  logic [3:0][6:0] stage9_counts;
-  logic [63:0] stage9_ack_window;
-  logic [63:0] stage9_csi1_window;
-  logic [63:0] stage9_data;
-  logic [63:0][1:0] stage9_stream;
-  logic [7:0][6:0] stage9_csi1_blocks;
-  logic [63:0] stage10_ack_mask;
-  logic [3:0][6:0] stage10_counts;
-  logic [63:0] stage10_ack_window;
-  logic [63:0] stage10_data;
-  logic [63:0][1:0] stage10_stream;
-  logic [7:0][6:0] stage10_ack_blocks;
-  logic [3:0][6:0] stage11_counts;
-  logic [63:0] stage11_data;
-  logic [63:0][1:0] stage11_stream;
+  pass_t       stage3_pass;
+  pass_t       stage4_pass;
+  pass_t       stage5_pass;
+  pass_t       stage6_pass;
+  pass_t       stage7_pass;
+  logic [LANES-1:0] top_mask;
+  logic [LANES-1:0] stage2_top;
+  logic [LANES-1:0] stage3_top;
+  logic [LANES-1:0] stage4_top;
+  logic [LANES-1:0] stage5_top;
+  logic [LANES-1:0] stage6_top;
+  logic [LANES-1:0] stage7_top;
+  logic [CW-1:0] top_count;
+  logic [CW-1:0] top_before;
+  logic [CW-1:0] stage3_length;
+  logic [CW-1:0] stage3_boundary;
+  logic [CW-1:0] stage3_top_count;
+  logic [CW-1:0] stage4_top_count;
+  logic [CW-1:0] stage5_top_count;
+  logic [CW-1:0] stage6_top_count;
+  logic [LANES-1:0] first_mask;
+  logic [LANES-1:0] stage4_first;
+  logic [CW-1:0] stage4_length;
+  logic [CW-1:0] stage4_boundary;
+  logic [CW-1:0] first_count;
+  logic [CW-1:0] first_before;
+  logic [LANES-1:0] first_free;
+  logic [LANES-1:0] first_placed;
+  logic [LANES-1:0] stage5_first;
+  logic [LANES-1:0] stage6_first;
+  logic [LANES-1:0] stage7_first;
+  logic [CW-1:0] stage5_first_count;
+  logic [CW-1:0] stage6_first_count;
+  logic [CW-1:0] stage5_length;
+  logic [CW-1:0] stage5_boundary;
+  logic [LANES-1:0] second_mask;
+  logic [LANES-1:0] ack_mask;
+  logic [LANES-1:0] stage6_second;
+  logic [LANES-1:0] stage6_ack;
+  logic [CW-1:0] stage6_length;
+  logic [CW-1:0] second_count;
+  logic [CW-1:0] ack_count;
+  logic [LANES-1:0] second_free;
+  logic [LANES-1:0] second_placed;
+  logic [LANES-1:0] stage7_second;
+  logic [LANES-1:0] stage7_ulsch;
+  counts_t     stage6_counts;
+  counts_t     stage7_counts;
+  counts_t     next_counts;
+  logic [LANES-1:0] stage6_span;
 
-  // Stream stages
-  logic [63:0] ack_mask;
-  logic [63:0] csi1_mask;
-  logic [63:0] csi2_mask;
-  logic [63:0] lane_span;
-  logic [63:0] lane_current_span;
-  logic [6:0]  list1_length;
-  logic [6:0]  list1_current;
-  logic [6:0]  list2_length;
-  logic [6:0]  list2_current;
-  logic [6:0]  csi2_count;
-  logic [6:0]  ulsch_bits;
-  logic [7:0][6:0] csi2_blocks;
-  logic [7:0][6:0] csi1_blocks;
-  logic [7:0][6:0] ack_blocks;
+  // Back stages
+  logic        back_enable;
+  logic        stage8_valid;
+  logic        stage9_valid;
+  pass_t       stage8_pass;
+  pass_t       stage9_pass;
+  counts_t     stage8_counts;
+  counts_t     stage9_counts;
+  logic [3:0][LANES-1:0] stage8_masks;
+  logic [3:0][LANES-1:0] stage8_windows;
+  logic [3:0][LANES-1:0] deposited;
+  logic [LANES-1:0] lane_data;
+  logic [LANES-1:0] lane_any;
+  logic [LANES-1:0] lane_only;
+  logic [LANES-1:0] stage9_data;
+  logic [LANES-1:0] stage9_any;
+  logic [LANES-1:0] stage9_only;
 
   // Sources
   logic        fetch_available;
@@ -250,27 +215,23 @@ module ulbp_uci_mux #(
   logic [2:0][6:0] first_offset;
   logic [2:0][7:0] entries;
 
-  // Merges and word assembly
-  logic [63:0] merged2_data;
-  logic [63:0][1:0] merged2_stream;
-  logic [63:0] merged1_data;
-  logic [63:0][1:0] merged1_stream;
-  logic [63:0] merged0_data;
-  logic [63:0][1:0] merged0_stream;
-  logic [63:0] pass_lanes;
+  // Word assembly
   logic [63:0] word_data;
-  logic [63:0][1:0] word_stream;
-  logic [3:0][6:0] word_counts;
+  logic [63:0] word_any;
+  logic [63:0] word_only;
+  logic [4:0][6:0] word_counts;
+  logic [SW-1:0] slice;
   logic [63:0] assembled_data;
-  logic [63:0][1:0] assembled_stream;
-  logic [3:0][6:0] assembled_counts;
+  logic [63:0] assembled_any;
+  logic [63:0] assembled_only;
+  logic [4:0][6:0] assembled_counts;
+  logic [6:0]  assembled_fill;
+  logic        word_ends;
   logic [1:0]  word_phase;
   logic [63:0] x_lanes;
   logic [63:0] y_lanes;
-  word_t       assembled;
 
   // Output queue and port register
-  word_t       source;
   logic        word_finished;
   logic [63:0] plain;
   logic [63:0] scrambled;
@@ -279,7 +240,7 @@ module ulbp_uci_mux #(
   logic        port_load;
   logic [1:0][63:0] queue_data;
   logic [1:0]       queue_last;
-  logic [1:0][3:0][6:0] queue_counts;
+  logic [1:0][4:0][6:0] queue_counts;
   logic [1:0][3:0]  queue_symbol;
   logic [1:0][16:0] queue_position;
   logic        queue_head;
@@ -295,41 +256,33 @@ module ulbp_uci_mux #(
   logic [3:0]  held_symbol;
   logic [16:0] held_position;
   logic [2:0][15:0] held_placed;
+  logic [15:0] held_reserved;
   logic [23:0] held_ulsch;
   logic        held_last_bit;
-  logic [15:0] held_words;
+  logic [1:0]  held_phase;
   logic [3:0]  commit_symbol;
   logic [16:0] commit_position;
   logic [2:0][15:0] commit_placed;
+  logic [15:0] commit_reserved;
   logic [23:0] commit_ulsch;
   logic        commit_last_bit;
-  logic [15:0] commit_words;
-  logic [3:0][6:0] accepted_counts;
+  logic [1:0]  commit_phase;
+  logic [4:0][6:0] accepted_counts;
   logic [63:0] accepted_data;
   logic        empty_done;
 
-  // Lanes below a bound, saturating at 64, built as a thermometer code one bound bit at a time
-  function automatic logic [63:0] below(input logic [7:0] bound);
-    logic [63:0] result;
-    result = 64'd0;
+  // Lanes below a bound of 0 to LANES, built as a thermometer one bound bit at a time
+  function automatic logic [LANES-1:0] below(input logic [CW-1:0] bound);
+    logic [LANES-1:0] result;
+    result = '0;
     result[0] = bound[0];
-    for (int k = 1; k < 6; k++) begin
+    for (int k = 1; k < CW - 1; k++) begin
       for (int i = 0; i < (1 << k); i++) begin
         result[(1 << k) + i] = bound[k] && result[i];
         result[i] = bound[k] || result[i];
       end
     end
-    return (bound[7:6] != 2'd0) ? 64'hFFFF_FFFF_FFFF_FFFF : result;
-  endfunction
-
-  // Words sent modulo 3, for the Qm = 6 placeholder phase
-  function automatic logic [1:0] modulo_three(input logic [15:0] value);
-    logic [5:0] digits;
-    digits = 6'd0;
-    for (int k = 0; k < 8; k++) begin
-      digits = digits + {4'd0, value[2 * k +: 2]};
-    end
-    return 2'(digits % 6'd3);
+    return bound[CW-1] ? '1 : result;
   endfunction
 
   // Take the context
@@ -344,6 +297,7 @@ module ulbp_uci_mux #(
       dmrs_mask <= 14'd0;
       dmrs_data <= 1'b0;
       stream_bits <= '0;
+      reserved_bits <= 16'd0;
       placeholder <= '0;
       base <= 8'd0;
       sequence_init <= 31'd0;
@@ -351,11 +305,12 @@ module ulbp_uci_mux #(
       saved_symbol <= 4'd0;
       saved_position <= 17'd0;
       saved_placed <= '0;
+      saved_reserved <= 16'd0;
       saved_ulsch <= 24'd0;
       saved_x1 <= 31'd0;
       saved_x2 <= 31'd0;
       saved_last_bit <= 1'b0;
-      saved_words <= 16'd0;
+      saved_phase <= 2'd0;
     end else if (load) begin
       context_number <= ctx;
       qm <= descriptor.qm;
@@ -366,6 +321,7 @@ module ulbp_uci_mux #(
       dmrs_mask <= descriptor.dmrs_mask;
       dmrs_data <= descriptor.dmrs_data;
       stream_bits <= {descriptor.g_csi2, descriptor.g_csi1, descriptor.g_ack};
+      reserved_bits <= descriptor.g_ack_reserved;
       placeholder <= {descriptor.csi2_ph, descriptor.csi1_ph, descriptor.ack_ph};
       base <= uci_base;
       sequence_init <= c_init;
@@ -373,11 +329,12 @@ module ulbp_uci_mux #(
       saved_symbol <= resume ? state_in[SYMBOL_AT +: 4] : 4'd0;
       saved_position <= resume ? state_in[POSITION_AT +: 17] : 17'd0;
       saved_placed <= resume ? state_in[PLACED_AT +: 48] : 48'd0;
+      saved_reserved <= resume ? state_in[RESERVED_AT +: 16] : 16'd0;
       saved_ulsch <= resume ? state_in[ULSCH_AT +: 24] : 24'd0;
       saved_x1 <= state_in[X1_AT +: 31];
       saved_x2 <= state_in[X2_AT +: 31];
       saved_last_bit <= resume && state_in[LAST_BIT_AT];
-      saved_words <= resume ? state_in[WORDS_AT +: 16] : 16'd0;
+      saved_phase <= resume ? state_in[PHASE_AT +: 2] : 2'd0;
     end
   end
 
@@ -419,7 +376,9 @@ module ulbp_uci_mux #(
   assign walk = planned && !starting;
   assign flush = load || stop;
 
-  ulbp_uci_plan u_plan (
+  ulbp_uci_plan #(
+    .LANES (LANES)
+  ) u_plan (
     .clk             (clk),
     .rst_n           (rst_n),
     .start           (starting),
@@ -431,17 +390,20 @@ module ulbp_uci_mux #(
     .dmrs_mask       (dmrs_mask),
     .dmrs_data       (dmrs_data),
     .stream_bits     (stream_bits),
+    .reserved_bits   (reserved_bits),
     .resume_symbol   (saved_symbol),
     .resume_position (saved_position),
     .resume_placed   (saved_placed),
+    .resume_reserved (saved_reserved),
     .finished        (plan_finished),
+    .reserve         (reserve),
     .bits_per_re     (bits_per_re),
     .symbol_bits     (symbol_bits),
     .symbol_used     (symbol_used),
     .symbol_dmrs     (symbol_dmrs),
     .mode            (mode),
     .period          (period),
-    .stream_end      (stream_end),
+    .run_end         (run_end),
     .pattern         (pattern),
     .start_distance  (start_distance),
     .start_end       (start_end)
@@ -472,17 +434,14 @@ module ulbp_uci_mux #(
     end
   end
 
-  // Walk the resource elements pass by pass
-  // The front stages wait only for the sources of the pass in stage 7. The back stages wait only
-  // for room in the output queue, so that every word whose bits are present reaches the port.
+  // Walk the passes
+  // The front stages wait only for the sources of the pass at take. The back stages wait only
+  // for room in the output queue, so that every word whose bits are taken reaches the port.
   // Both enables come from registers through a few gates. A flush clears every valid and source
   // with priority, so it stays off these nets.
   assign back_enable = queue_room;
   assign take = stage7_valid && fetch_available && ulsch_available && !queue_full;
   assign front_enable = !stage7_valid || take;
-
-  // Give the sources the counts of the pass that stage 7 holds next, so that they register its check
-  assign next_counts = (!stage7_valid || take) ? {ulsch_bits, csi2_count, stage6_counts[1], stage6_counts[0]} : stage7_counts;
 
   ulbp_uci_pass #(
     .LANES (LANES)
@@ -501,7 +460,6 @@ module ulbp_uci_mux #(
     .origin         (pass_next.origin),
     .boundary       (pass_next.boundary),
     .finish         (pass_next.finish),
-    .crossing       (pass_next.crossing),
     .current_symbol (pass_next.current_symbol),
     .next_symbol    (pass_next.next_symbol),
     .kind           (pass_next.kind),
@@ -511,105 +469,246 @@ module ulbp_uci_mux #(
     .end_position   (pass_next.end_position)
   );
 
-  // Place HARQ-ACK in the lanes
-  ulbp_uci_stream u_ack (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .init           (walk),
-    .init_distance  (start_distance[0]),
-    .init_end       (start_end[0]),
-    .advance        (front_enable && stage1_valid),
-    .origin         (stage1_pass.origin),
-    .length         (stage1_pass.finish - 7'(stage1_pass.origin)),
-    .current_length (stage1_pass.boundary - 7'(stage1_pass.origin)),
-    .crossing       (stage1_pass.crossing),
-    .kind           (stage1_pass.kind),
-    .current_mode   (mode[0][stage1_pass.current_symbol]),
-    .next_mode      (mode[0][stage1_pass.next_symbol]),
-    .bits_per_re    (bits_per_re),
-    .period         (period[0]),
-    .stream_end     (stream_end[0]),
-    .pattern        (pattern[0]),
-    .mask           (ack_mask)
+  // Place level 0, HARQ-ACK or the reserved REs, in the lanes of the pass
+  ulbp_uci_pattern #(
+    .LANES (LANES)
+  ) u_top (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .init          (walk),
+    .init_distance (start_distance[0]),
+    .init_end      (start_end[0]),
+    .advance       (front_enable && stage1_valid),
+    .origin        (stage1_pass.origin),
+    .length        (stage1_pass.finish),
+    .boundary      (stage1_pass.boundary),
+    .kind          (stage1_pass.kind),
+    .current_mode  (mode[0][stage1_pass.current_symbol]),
+    .next_mode     (mode[0][stage1_pass.next_symbol]),
+    .bits_per_re   (bits_per_re),
+    .period        (period[0]),
+    .run_end       (run_end[0]),
+    .pattern       (pattern[0]),
+    .mask          (top_mask)
   );
 
-  // Count the lanes HARQ-ACK leaves, in all and before the symbol boundary
-  assign lane_span = below(8'(stage2_pass.finish)) & ~below(8'(stage2_pass.origin));
-  assign lane_current_span = below(8'(stage2_pass.boundary)) & ~below(8'(stage2_pass.origin));
-
-  ulbp_uci_popcount u_list1_count (
-    .bits  (~stage2_ack_mask & lane_span),
-    .count (list1_length)
+  // Count level 0 before the symbol boundary and in all, for the list of level 1
+  ulbp_uci_popcount #(
+    .LANES (LANES)
+  ) u_top_count (
+    .bits  (stage2_top),
+    .count (top_count)
   );
 
-  ulbp_uci_popcount u_list1_current_count (
-    .bits  (~stage2_ack_mask & lane_current_span),
-    .count (list1_current)
+  ulbp_uci_popcount #(
+    .LANES (LANES)
+  ) u_top_before (
+    .bits  (stage2_top & below(stage2_pass.boundary)),
+    .count (top_before)
   );
 
-  // Place CSI part 1 in what HARQ-ACK left
-  ulbp_uci_stream u_csi1 (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .init           (walk),
-    .init_distance  (start_distance[1]),
-    .init_end       (start_end[1]),
-    .advance        (front_enable && stage3_valid),
-    .origin         (6'd0),
-    .length         (stage3_length),
-    .current_length (stage3_pass.current_length),
-    .crossing       (stage3_pass.crossing),
-    .kind           (stage3_pass.kind),
-    .current_mode   (mode[1][stage3_pass.current_symbol]),
-    .next_mode      (mode[1][stage3_pass.next_symbol]),
-    .bits_per_re    (bits_per_re),
-    .period         (period[1]),
-    .stream_end     (stream_end[1]),
-    .pattern        (pattern[1]),
-    .mask           (csi1_mask)
+  // Place CSI part 1 in its own list
+  ulbp_uci_pattern #(
+    .LANES (LANES)
+  ) u_first (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .init          (walk),
+    .init_distance (start_distance[1]),
+    .init_end      (start_end[1]),
+    .advance       (front_enable && stage3_valid),
+    .origin        ('0),
+    .length        (stage3_length),
+    .boundary      (stage3_boundary),
+    .kind          (stage3_pass.kind),
+    .current_mode  (mode[1][stage3_pass.current_symbol]),
+    .next_mode     (mode[1][stage3_pass.next_symbol]),
+    .bits_per_re   (bits_per_re),
+    .period        (period[1]),
+    .run_end       (run_end[1]),
+    .pattern       (pattern[1]),
+    .mask          (first_mask)
   );
 
-  // Count the positions CSI part 1 leaves
-  ulbp_uci_popcount u_list2_count (
-    .bits  (~stage4_csi1_mask & below(8'(stage4_length))),
-    .count (list2_length)
+  // Count CSI part 1 for the list of level 2, and place it among the lanes that level 0 left
+  ulbp_uci_popcount #(
+    .LANES (LANES)
+  ) u_first_count (
+    .bits  (stage4_first),
+    .count (first_count)
   );
 
-  ulbp_uci_popcount u_list2_current_count (
-    .bits  (~stage4_csi1_mask & below(8'(stage4_pass.current_length))),
-    .count (list2_current)
+  ulbp_uci_popcount #(
+    .LANES (LANES)
+  ) u_first_before (
+    .bits  (stage4_first & below(stage4_boundary)),
+    .count (first_before)
   );
 
-  // Place CSI part 2 in what CSI part 1 left
-  ulbp_uci_stream u_csi2 (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .init           (walk),
-    .init_distance  (start_distance[2]),
-    .init_end       (start_end[2]),
-    .advance        (front_enable && stage5_valid),
-    .origin         (6'd0),
-    .length         (stage5_length),
-    .current_length (stage5_pass.current_length),
-    .crossing       (stage5_pass.crossing),
-    .kind           (stage5_pass.kind),
-    .current_mode   (mode[2][stage5_pass.current_symbol]),
-    .next_mode      (mode[2][stage5_pass.next_symbol]),
-    .bits_per_re    (bits_per_re),
-    .period         (period[2]),
-    .stream_end     (stream_end[2]),
-    .pattern        (pattern[2]),
-    .mask           (csi2_mask)
+  assign first_free = below(stage4_pass.finish) & ~below(stage4_pass.origin) & ~stage4_top;
+
+  ulbp_uci_deposit #(
+    .LANES (LANES)
+  ) u_first_place (
+    .source    (stage4_first),
+    .mask      (first_free),
+    .deposited (first_placed),
+    .count     ()
   );
 
-  // Count CSI part 2 and the UL-SCH positions it leaves
-  ulbp_uci_popcount u_csi2_count (
-    .bits  (stage6_csi2_mask),
-    .count (csi2_count)
+  // Place CSI part 2 in its own list, and HARQ-ACK among the lanes of the pass when REs are reserved
+  ulbp_uci_pattern #(
+    .LANES (LANES)
+  ) u_second (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .init          (walk),
+    .init_distance (start_distance[2]),
+    .init_end      (start_end[2]),
+    .advance       (front_enable && stage5_valid),
+    .origin        ('0),
+    .length        (stage5_length),
+    .boundary      (stage5_boundary),
+    .kind          (stage5_pass.kind),
+    .current_mode  (mode[2][stage5_pass.current_symbol]),
+    .next_mode     (mode[2][stage5_pass.next_symbol]),
+    .bits_per_re   (bits_per_re),
+    .period        (period[2]),
+    .run_end       (run_end[2]),
+    .pattern       (pattern[2]),
+    .mask          (second_mask)
   );
 
-  // Take UL-SCH as the rest of the list, since CSI part 2 lies inside it
-  assign ulsch_bits = stage6_length - csi2_count;
+  ulbp_uci_pattern #(
+    .LANES (LANES)
+  ) u_ack (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .init          (walk),
+    .init_distance (start_distance[3]),
+    .init_end      (start_end[3]),
+    .advance       (front_enable && stage5_valid),
+    .origin        (stage5_pass.origin),
+    .length        (stage5_pass.finish),
+    .boundary      (stage5_pass.boundary),
+    .kind          (stage5_pass.kind),
+    .current_mode  (mode[3][stage5_pass.current_symbol]),
+    .next_mode     (mode[3][stage5_pass.next_symbol]),
+    .bits_per_re   (bits_per_re),
+    .period        (period[3]),
+    .run_end       (run_end[3]),
+    .pattern       (pattern[3]),
+    .mask          (ack_mask)
+  );
+
+  // Count CSI part 2 and HARQ-ACK, and place CSI part 2 among the lanes of level 2
+  ulbp_uci_popcount #(
+    .LANES (LANES)
+  ) u_second_count (
+    .bits  (stage6_second),
+    .count (second_count)
+  );
+
+  ulbp_uci_popcount #(
+    .LANES (LANES)
+  ) u_ack_count (
+    .bits  (stage6_ack),
+    .count (ack_count)
+  );
+
+  assign stage6_span = below(stage6_pass.finish) & ~below(stage6_pass.origin);
+  assign second_free = stage6_span & ~stage6_first & (reserve ? '1 : ~stage6_top);
+
+  ulbp_uci_deposit #(
+    .LANES (LANES)
+  ) u_second_place (
+    .source    (stage6_second),
+    .mask      (second_free),
+    .deposited (second_placed),
+    .count     ()
+  );
+
+  // Gather the pass's counts, with the bits that a HARQ-ACK puncture uses up in UL-SCH and CSI part 2
+  always_comb begin
+    stage6_counts[0] = reserve ? ack_count : stage6_top_count;
+    stage6_counts[1] = stage6_first_count;
+    stage6_counts[2] = second_count;
+    stage6_counts[3] = reserve ? stage6_top_count : '0;
+    stage6_counts[4] = stage6_length - second_count;
+  end
+
+  // Give the sources the counts of the pass that take holds next, so that they register its check
+  assign next_counts = (!stage7_valid || take) ? stage6_counts : stage7_counts;
+
+  // Step the front valids
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+      stage4_valid <= 1'b0;
+      stage5_valid <= 1'b0;
+      stage6_valid <= 1'b0;
+      stage7_valid <= 1'b0;
+    end else if (front_enable) begin
+      stage1_valid <= issue;
+      stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
+      stage4_valid <= stage3_valid;
+      stage5_valid <= stage4_valid;
+      stage6_valid <= stage5_valid;
+      stage7_valid <= stage6_valid;
+    end
+  end
+
+  // Step the front data, read only under its valid
+  // Level 1 has the lanes that level 0 left, and level 2 what CSI part 1 left of level 1, or of
+  // all lanes of the pass when REs are reserved.
+  always_ff @(posedge clk) begin
+    if (front_enable) begin
+      stage1_pass <= pass_next;
+
+      stage2_pass <= stage1_pass;
+      stage2_top <= top_mask;
+
+      stage3_pass <= stage2_pass;
+      stage3_top <= stage2_top;
+      stage3_top_count <= top_count;
+      stage3_length <= stage2_pass.finish - stage2_pass.origin - top_count;
+      stage3_boundary <= stage2_pass.boundary - stage2_pass.origin - top_before;
+
+      stage4_pass <= stage3_pass;
+      stage4_top <= stage3_top;
+      stage4_top_count <= stage3_top_count;
+      stage4_first <= first_mask;
+      stage4_length <= stage3_length;
+      stage4_boundary <= stage3_boundary;
+
+      stage5_pass <= stage4_pass;
+      stage5_top <= stage4_top;
+      stage5_top_count <= stage4_top_count;
+      stage5_first <= first_placed;
+      stage5_first_count <= first_count;
+      stage5_length <= reserve ? stage4_pass.finish - stage4_pass.origin - first_count : stage4_length - first_count;
+      stage5_boundary <= reserve ? stage4_pass.boundary - stage4_pass.origin - first_before : stage4_boundary - first_before;
+
+      stage6_pass <= stage5_pass;
+      stage6_top <= stage5_top;
+      stage6_top_count <= stage5_top_count;
+      stage6_first <= stage5_first;
+      stage6_first_count <= stage5_first_count;
+      stage6_second <= second_mask;
+      stage6_ack <= ack_mask;
+      stage6_length <= stage5_length;
+
+      stage7_pass <= stage6_pass;
+      stage7_top <= reserve ? stage6_ack : stage6_top;
+      stage7_first <= stage6_first;
+      stage7_second <= second_placed;
+      stage7_ulsch <= second_free & ~second_placed;
+      stage7_counts <= stage6_counts;
+    end
+  end
 
   // Fetch the coded UCI streams from the slot
   always_comb begin
@@ -639,8 +738,8 @@ module ulbp_uci_mux #(
     .first_offset  (first_offset),
     .run           (active),
     .consume       (take),
-    .consume_bits  (stage7_counts[2:0]),
-    .next_bits     (next_counts[2:0]),
+    .consume_bits  ({7'(stage7_counts[2]), 7'(stage7_counts[1]), 7'(stage7_counts[0])}),
+    .next_bits     ({7'(next_counts[2]), 7'(next_counts[1]), 7'(next_counts[0])}),
     .available     (fetch_available),
     .window        (uci_window),
     .rd_valid      (uci_rd_valid),
@@ -663,199 +762,122 @@ module ulbp_uci_mux #(
     .in_count     (ulsch_count),
     .in_end       (ulsch_end),
     .consume      (take),
-    .consume_bits (stage7_counts[3]),
-    .next_bits    (next_counts[3]),
+    .consume_bits (7'(stage7_counts[4])),
+    .next_bits    (7'(next_counts[4])),
     .available    (ulsch_available),
     .window       (ulsch_window)
   );
 
-  // Sum each merge's selected positions by blocks, a stage ahead of it
-  ulbp_uci_blocks u_csi2_blocks (
-    .select       (stage7_csi2_mask),
-    .block_prefix (csi2_blocks)
-  );
-
-  ulbp_uci_blocks u_csi1_blocks (
-    .select       (stage8_csi1_mask),
-    .block_prefix (csi1_blocks)
-  );
-
-  ulbp_uci_blocks u_ack_blocks (
-    .select       (stage9_ack_mask),
-    .block_prefix (ack_blocks)
-  );
-
-  // Merge CSI part 2 with UL-SCH, then CSI part 1, then HARQ-ACK
-  ulbp_uci_merge #(
-    .STREAM (CSI2)
-  ) u_merge2 (
-    .select       (stage8_csi2_mask),
-    .block_prefix (stage8_csi2_blocks),
-    .origin       (6'd0),
-    .stream_data  (stage8_window[2]),
-    .other_data   (stage8_ulsch_window),
-    .other_stream ('0),
-    .data         (merged2_data),
-    .stream       (merged2_stream)
-  );
-
-  ulbp_uci_merge #(
-    .STREAM (CSI1)
-  ) u_merge1 (
-    .select       (stage9_csi1_mask),
-    .block_prefix (stage9_csi1_blocks),
-    .origin       (6'd0),
-    .stream_data  (stage9_csi1_window),
-    .other_data   (stage9_data),
-    .other_stream (stage9_stream),
-    .data         (merged1_data),
-    .stream       (merged1_stream)
-  );
-
-  ulbp_uci_merge #(
-    .STREAM (ACK)
-  ) u_merge0 (
-    .select       (stage10_ack_mask),
-    .block_prefix (stage10_ack_blocks),
-    .origin       (stage10_pass.origin),
-    .stream_data  (stage10_ack_window),
-    .other_data   (stage10_data),
-    .other_stream (stage10_stream),
-    .data         (merged0_data),
-    .stream       (merged0_stream)
-  );
-
-  // Step the pipeline valids
+  // Step the back valids
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
-      stage3_valid <= 1'b0;
-      stage4_valid <= 1'b0;
-      stage5_valid <= 1'b0;
-      stage6_valid <= 1'b0;
-      stage7_valid <= 1'b0;
       stage8_valid <= 1'b0;
       stage9_valid <= 1'b0;
-      stage10_valid <= 1'b0;
-      stage11_valid <= 1'b0;
-    end else begin
-      if (front_enable) begin
-        stage1_valid <= issue;
-        stage2_valid <= stage1_valid;
-        stage3_valid <= stage2_valid;
-        stage4_valid <= stage3_valid;
-        stage5_valid <= stage4_valid;
-        stage6_valid <= stage5_valid;
-        stage7_valid <= stage6_valid;
-      end
-      if (back_enable) begin
-        stage8_valid <= take;
-        stage9_valid <= stage8_valid;
-        stage10_valid <= stage9_valid;
-        stage11_valid <= stage10_valid;
-      end
+    end else if (back_enable) begin
+      stage8_valid <= take;
+      stage9_valid <= stage8_valid;
     end
   end
 
-  // Step the pipeline data, read only under its valid
+  // Take the pass's masks and its sources' next bits
   always_ff @(posedge clk) begin
-    if (front_enable) begin
-      stage1_pass <= pass_next;
+    if (back_enable) begin
+      stage8_pass <= stage7_pass;
+      stage8_counts <= stage7_counts;
+      stage8_masks <= {stage7_ulsch, stage7_second, stage7_first, stage7_top};
+      stage8_windows <= {ulsch_window[LANES-1:0], uci_window[2][LANES-1:0], uci_window[1][LANES-1:0], uci_window[0][LANES-1:0]};
+    end
+  end
 
-      stage2_pass <= stage1_pass;
-      stage2_ack_mask <= ack_mask;
+  // Deposit each stream's bits in its lanes
+  for (genvar s = 0; s < 4; s++) begin : g_deposit
+    ulbp_uci_deposit #(
+      .LANES (LANES)
+    ) u_deposit (
+      .source    (stage8_windows[s]),
+      .mask      (stage8_masks[s]),
+      .deposited (deposited[s]),
+      .count     ()
+    );
+  end
 
-      stage3_pass <= {stage2_pass.crossing, stage2_pass.current_symbol, stage2_pass.next_symbol, stage2_pass.kind,
-                      stage2_pass.origin, stage2_pass.finish, stage2_pass.complete, stage2_pass.last,
-                      stage2_pass.end_symbol, stage2_pass.end_position, list1_current};
-      stage3_ack_mask <= stage2_ack_mask;
-      stage3_lane_length <= stage2_pass.finish - 7'(stage2_pass.origin);
-      stage3_length <= list1_length;
-
-      stage4_pass <= stage3_pass;
-      stage4_ack_mask <= stage3_ack_mask;
-      stage4_ack_count <= stage3_lane_length - stage3_length;
-      stage4_csi1_mask <= csi1_mask;
-      stage4_length <= stage3_length;
-
-      stage5_pass <= {stage4_pass[$bits(list_pass_t) - 1:7], list2_current};
-      stage5_ack_mask <= stage4_ack_mask;
-      stage5_ack_count <= stage4_ack_count;
-      stage5_csi1_mask <= stage4_csi1_mask;
-      stage5_list1_length <= stage4_length;
-      stage5_length <= list2_length;
-
-      stage6_pass <= {stage5_pass.origin, stage5_pass.finish, stage5_pass.complete, stage5_pass.last,
-                      stage5_pass.end_symbol, stage5_pass.end_position};
-      stage6_ack_mask <= stage5_ack_mask;
-      stage6_csi1_mask <= stage5_csi1_mask;
-      stage6_csi2_mask <= csi2_mask;
-      stage6_counts <= {stage5_list1_length - stage5_length, stage5_ack_count};
-      stage6_length <= stage5_length;
-
-      stage7_pass <= stage6_pass;
-      stage7_ack_mask <= stage6_ack_mask;
-      stage7_csi1_mask <= stage6_csi1_mask;
-      stage7_csi2_mask <= stage6_csi2_mask;
-      stage7_counts <= {ulsch_bits, csi2_count, stage6_counts[1], stage6_counts[0]};
+  // Merge the lanes, HARQ-ACK first since it replaces the bits below it, and mark the UCI lanes
+  // whose placeholders are x (any) and y (one-bit code)
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      logic [1:0] lane_pattern;
+      if (stage8_masks[0][i]) begin
+        lane_data[i] = deposited[0][i];
+        lane_pattern = placeholder[0];
+      end else begin
+        lane_data[i] = deposited[1][i] | deposited[2][i] | deposited[3][i];
+        lane_pattern = stage8_masks[1][i] ? placeholder[1] : (stage8_masks[2][i] ? placeholder[2] : 2'd0);
+      end
+      lane_any[i] = lane_pattern != 2'd0;
+      lane_only[i] = lane_pattern == 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (back_enable) begin
-      stage8_pass <= stage7_pass;
-      stage8_ack_mask <= stage7_ack_mask;
-      stage8_csi1_mask <= stage7_csi1_mask;
-      stage8_csi2_mask <= stage7_csi2_mask;
-      stage8_counts <= stage7_counts;
-      stage8_window <= uci_window;
-      stage8_ulsch_window <= ulsch_window;
-      stage8_csi2_blocks <= csi2_blocks;
-
       stage9_pass <= stage8_pass;
-      stage9_ack_mask <= stage8_ack_mask;
-      stage9_csi1_mask <= stage8_csi1_mask;
       stage9_counts <= stage8_counts;
-      stage9_ack_window <= stage8_window[0];
-      stage9_csi1_window <= stage8_window[1];
-      stage9_data <= merged2_data;
-      stage9_stream <= merged2_stream;
-      stage9_csi1_blocks <= csi1_blocks;
-
-      stage10_pass <= stage9_pass;
-      stage10_ack_mask <= stage9_ack_mask;
-      stage10_counts <= stage9_counts;
-      stage10_ack_window <= stage9_ack_window;
-      stage10_data <= merged1_data;
-      stage10_stream <= merged1_stream;
-      stage10_ack_blocks <= ack_blocks;
-
-      stage11_pass <= stage10_pass;
-      stage11_counts <= stage10_counts;
-      stage11_data <= merged0_data;
-      stage11_stream <= merged0_stream;
+      stage9_data <= lane_data;
+      stage9_any <= lane_any;
+      stage9_only <= lane_only;
     end
   end
 
   // Assemble the word from its passes
-  assign pass_lanes = below(8'(stage11_pass.finish)) & ~below(8'(stage11_pass.origin));
-
+  // A pass fills lanes origin to finish of its slice and leaves the others 0, so the word is the
+  // OR of its passes.
   always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      assembled_data[i] = pass_lanes[i] ? stage11_data[i] : (stage11_pass.origin != 6'd0 && word_data[i]);
-      assembled_stream[i] = pass_lanes[i] ? stage11_stream[i] : (stage11_pass.origin != 6'd0 ? word_stream[i] : ULSCH);
+    logic [63:0] placed_data;
+    logic [63:0] placed_any;
+    logic [63:0] placed_only;
+    placed_data = 64'(stage9_data) << (LANES * 32'(slice));
+    placed_any = 64'(stage9_any) << (LANES * 32'(slice));
+    placed_only = 64'(stage9_only) << (LANES * 32'(slice));
+    assembled_data = word_data | placed_data;
+    assembled_any = word_any | placed_any;
+    assembled_only = word_only | placed_only;
+    for (int s = 0; s < 5; s++) begin
+      assembled_counts[s] = word_counts[s] + 7'(stage9_counts[s]);
     end
-    for (int s = 0; s < 4; s++) begin
-      assembled_counts[s] = stage11_counts[s] + (stage11_pass.origin != 6'd0 ? word_counts[s] : 7'd0);
+    assembled_fill = 7'(LANES * 32'(slice)) + 7'(stage9_pass.finish);
+  end
+
+  assign word_ends = stage9_pass.last || (stage9_pass.complete && (SLICES == 1 || slice == SW'(SLICES - 1)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      word_data <= '0;
+      word_any <= '0;
+      word_only <= '0;
+      word_counts <= '0;
+      slice <= '0;
+    end else if (back_enable && stage9_valid) begin
+      if (word_ends) begin
+        word_data <= '0;
+        word_any <= '0;
+        word_only <= '0;
+        word_counts <= '0;
+        slice <= '0;
+      end else begin
+        word_data <= assembled_data;
+        word_any <= assembled_any;
+        word_only <= assembled_only;
+        word_counts <= assembled_counts;
+        if (stage9_pass.complete) begin
+          slice <= slice + SW'(1);
+        end
+      end
     end
   end
 
   // Mark placeholders by the lane's position in its resource element
   always_comb begin
-    logic [63:0] x_pattern;
-    logic [63:0] y_pattern;
-    logic [2:0]  lane_phase;
+    logic [2:0] lane_phase;
     for (int i = 0; i < 64; i++) begin
       case (qm)
         4'd2: lane_phase = 3'(i % 2);
@@ -870,36 +892,8 @@ module ulbp_uci_mux #(
         end
         default: lane_phase = 3'd0;
       endcase
-      x_pattern[i] = lane_phase >= 3'd2;
-      y_pattern[i] = lane_phase == 3'd1;
-    end
-    for (int i = 0; i < 64; i++) begin
-      logic [1:0] pattern_kind;
-      case (assembled_stream[i])
-        ACK: pattern_kind = placeholder[0];
-        CSI1: pattern_kind = placeholder[1];
-        CSI2: pattern_kind = placeholder[2];
-        default: pattern_kind = 2'd0;
-      endcase
-      x_lanes[i] = x_pattern[i] && pattern_kind != 2'd0;
-      y_lanes[i] = y_pattern[i] && pattern_kind == 2'd1;
-    end
-  end
-
-  assign assembled.data = assembled_data;
-  assign assembled.x = x_lanes;
-  assign assembled.y = y_lanes;
-  assign assembled.last = stage11_pass.last;
-  assign assembled.fill = stage11_pass.finish;
-  assign assembled.counts = assembled_counts;
-  assign assembled.end_symbol = stage11_pass.end_symbol;
-  assign assembled.end_position = stage11_pass.end_position;
-
-  always_ff @(posedge clk) begin
-    if (back_enable && stage11_valid && !stage11_pass.complete) begin
-      word_data <= assembled_data;
-      word_stream <= assembled_stream;
-      word_counts <= assembled_counts;
+      x_lanes[i] = assembled_any[i] && lane_phase >= 3'd2;
+      y_lanes[i] = assembled_only[i] && lane_phase == 3'd1;
     end
   end
 
@@ -908,7 +902,7 @@ module ulbp_uci_mux #(
       word_phase <= 2'd0;
     end else begin
       if (walk) begin
-        word_phase <= modulo_three(saved_words);
+        word_phase <= saved_phase;
       end else if (word_finished) begin
         word_phase <= (word_phase == 2'd2) ? 2'd0 : word_phase + 2'd1;
       end
@@ -916,25 +910,19 @@ module ulbp_uci_mux #(
   end
 
   // Scramble the finished word, x as 1 and y as the bit before it
-  assign source = assembled;
-  assign word_finished = !queue_full && stage11_valid && stage11_pass.complete;
+  assign word_finished = back_enable && stage9_valid && word_ends;
 
-  // Copy the x and y masks before a select, because Icarus rejects a variable index into a structure member.
   always_comb begin
-    logic [63:0] source_x;
-    logic [63:0] source_y;
-    source_x = source.x;
-    source_y = source.y;
-    plain = source.data ^ scrambling;
+    plain = assembled_data ^ scrambling;
     for (int i = 0; i < 64; i++) begin
-      if (source_x[i]) begin
+      if (x_lanes[i]) begin
         scrambled[i] = 1'b1;
-      end else if (source_y[i]) begin
+      end else if (y_lanes[i]) begin
         scrambled[i] = (i == 0) ? scrambled_last_bit : plain[(i + 63) % 64];
       end else begin
         scrambled[i] = plain[i];
       end
-      if (source.last && 7'(i) >= source.fill) begin
+      if (stage9_pass.last && 7'(i) >= assembled_fill) begin
         scrambled[i] = 1'b0;
       end
     end
@@ -952,7 +940,7 @@ module ulbp_uci_mux #(
 
   // Queue two words behind the port register
   // The fullness is kept twice, in opposite senses so that synthesis keeps both. The room copy
-  // enables the back stages, and the full copy drives the short paths to the stage 7 hand-off and
+  // enables the back stages, and the full copy drives the short paths to the take decision and
   // the queue write, which must not wait behind the back stages' buffer tree.
   assign port_free = !mod_valid || mod_ready;
   assign queue_next = queue_count + (word_finished ? 2'd1 : 2'd0) - (port_load ? 2'd1 : 2'd0);
@@ -981,10 +969,10 @@ module ulbp_uci_mux #(
   always_ff @(posedge clk) begin
     if (word_finished) begin
       queue_data[queue_tail] <= scrambled;
-      queue_last[queue_tail] <= source.last;
-      queue_counts[queue_tail] <= source.counts;
-      queue_symbol[queue_tail] <= source.end_symbol;
-      queue_position[queue_tail] <= source.end_position;
+      queue_last[queue_tail] <= stage9_pass.last;
+      queue_counts[queue_tail] <= assembled_counts;
+      queue_symbol[queue_tail] <= stage9_pass.end_symbol;
+      queue_position[queue_tail] <= stage9_pass.end_position;
     end
   end
 
@@ -1034,23 +1022,26 @@ module ulbp_uci_mux #(
       held_symbol <= 4'd0;
       held_position <= 17'd0;
       held_placed <= '0;
+      held_reserved <= 16'd0;
       held_ulsch <= 24'd0;
       held_last_bit <= 1'b0;
-      held_words <= 16'd0;
+      held_phase <= 2'd0;
     end else if (starting) begin
       held_symbol <= saved_symbol;
       held_position <= saved_position;
       held_placed <= saved_placed;
+      held_reserved <= saved_reserved;
       held_ulsch <= saved_ulsch;
       held_last_bit <= saved_last_bit;
-      held_words <= saved_words;
+      held_phase <= saved_phase;
     end else begin
       held_symbol <= commit_symbol;
       held_position <= commit_position;
       held_placed <= commit_placed;
+      held_reserved <= commit_reserved;
       held_ulsch <= commit_ulsch;
       held_last_bit <= commit_last_bit;
-      held_words <= commit_words;
+      held_phase <= commit_phase;
     end
   end
 
@@ -1058,18 +1049,20 @@ module ulbp_uci_mux #(
     commit_symbol = held_symbol;
     commit_position = held_position;
     commit_placed = held_placed;
+    commit_reserved = held_reserved;
     commit_ulsch = held_ulsch;
     commit_last_bit = held_last_bit;
-    commit_words = held_words;
+    commit_phase = held_phase;
     if (accepted) begin
       commit_symbol = queue_symbol[accepted_slot];
       commit_position = queue_position[accepted_slot];
       for (int s = 0; s < 3; s++) begin
         commit_placed[s] = held_placed[s] + 16'(accepted_counts[s]);
       end
-      commit_ulsch = held_ulsch + 24'(accepted_counts[3]);
+      commit_reserved = held_reserved + 16'(accepted_counts[3]);
+      commit_ulsch = held_ulsch + 24'(accepted_counts[4]);
       commit_last_bit = accepted_data[63];
-      commit_words = held_words + 16'd1;
+      commit_phase = (held_phase == 2'd2) ? 2'd0 : held_phase + 2'd1;
     end
   end
 
@@ -1078,13 +1071,15 @@ module ulbp_uci_mux #(
     state_out[SYMBOL_AT +: 4] = commit_symbol;
     state_out[POSITION_AT +: 17] = commit_position;
     state_out[PLACED_AT +: 48] = commit_placed;
+    state_out[RESERVED_AT +: 16] = commit_reserved;
     state_out[ULSCH_AT +: 24] = commit_ulsch;
     state_out[X1_AT +: 31] = x1;
     state_out[X2_AT +: 31] = x2;
     state_out[LAST_BIT_AT] = commit_last_bit;
-    state_out[WORDS_AT +: 16] = commit_words;
+    state_out[PHASE_AT +: 2] = commit_phase;
   end
 
   assign committed_ulsch = commit_ulsch;
+  assign committed_uci = commit_placed;
 
 endmodule

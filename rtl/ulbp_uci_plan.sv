@@ -1,43 +1,50 @@
 // UCI placement plan
 
-module ulbp_uci_plan (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  start,
-  input  logic [3:0]            qm,
-  input  logic [1:0]            layers,
-  input  logic [8:0]            prbs,
-  input  logic [3:0]            symbols,
-  input  logic [3:0]            first_symbol,
-  input  logic [13:0]           dmrs_mask,
-  input  logic                  dmrs_data,
-  input  logic [2:0][15:0]      stream_bits,
-  input  logic [3:0]            resume_symbol,
-  input  logic [16:0]           resume_position,
-  input  logic [2:0][15:0]      resume_placed,
-  output logic                  finished,
-  output logic [5:0]            bits_per_re,
-  output logic [16:0]           symbol_bits,
-  output logic [13:0]           symbol_used,
-  output logic [13:0]           symbol_dmrs,
-  output logic [2:0][13:0][1:0] mode,
-  output logic [2:0][16:0]      period,
-  output logic [2:0][16:0]      stream_end,
-  output logic [2:0][63:0]      pattern,
-  output logic [2:0][16:0]      start_distance,
-  output logic [2:0][16:0]      start_end
+module ulbp_uci_plan #(
+  parameter int LANES = 64
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       start,
+  input  logic [3:0]                 qm,
+  input  logic [1:0]                 layers,
+  input  logic [8:0]                 prbs,
+  input  logic [3:0]                 symbols,
+  input  logic [3:0]                 first_symbol,
+  input  logic [13:0]                dmrs_mask,
+  input  logic                       dmrs_data,
+  input  logic [2:0][15:0]           stream_bits,
+  input  logic [15:0]                reserved_bits,
+  input  logic [3:0]                 resume_symbol,
+  input  logic [16:0]                resume_position,
+  input  logic [2:0][15:0]           resume_placed,
+  input  logic [15:0]                resume_reserved,
+  output logic                       finished,
+  output logic                       reserve,
+  output logic [5:0]                 bits_per_re,
+  output logic [16:0]                symbol_bits,
+  output logic [13:0]                symbol_used,
+  output logic [13:0]                symbol_dmrs,
+  output logic [3:0][13:0][1:0]      mode,
+  output logic [3:0][16:0]           period,
+  output logic [3:0][16:0]           run_end,
+  output logic [3:0][LANES-1:0]      pattern,
+  output logic [3:0][16:0]           start_distance,
+  output logic [3:0][16:0]           start_end
 );
 
-  localparam logic [1:0] FULL = 2'd1;
-  localparam logic [1:0] PARTIAL = 2'd2;
+  localparam logic [1:0] WHOLE = 2'd1;
+  localparam logic [1:0] RUNS = 2'd2;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     IDLE,
     PRODUCT,
     SIZE,
     SCAN,
     DIVIDE,
     SETUP,
+    SCALE,
+    SCALED,
     SPAN,
     PERIOD,
     FINISH,
@@ -57,12 +64,12 @@ module ulbp_uci_plan (
   logic [11:0] resource_count;
   logic [3:0]  ack_start;
   logic [16:0] remaining;
-  logic [2:0]  has_partial;
-  logic [2:0][3:0]  partial_symbol;
-  logic [2:0][16:0] taken;
-  logic [2:0][15:0] placed_before;
+  logic [3:0][16:0] taken;
+  logic [3:0][15:0] placed_before;
   logic [11:0] spacing;
+  logic [11:0] reserved_spacing;
   logic [11:0] resources;
+  logic [11:0] multiplier;
   logic [23:0] span;
   logic [16:0] position;
   logic [16:0] doubling_step;
@@ -89,18 +96,28 @@ module ulbp_uci_plan (
   logic [3:0]  first_dmrs;
   logic        any_dmrs;
   logic [3:0]  first_after_dmrs;
-  logic        symbol_taken_full;
+  logic [3:0]  sized_symbol;
+  logic [16:0] sized_bits;
+  logic [16:0] reserved_take;
+  logic [16:0] first_take;
   logic [16:0] symbol_capacity;
   logic [16:0] capacity;
-  logic [3:0]  sized_symbol;
   logic        symbol_active;
   logic [3:0]  stream_start;
+  logic [15:0] stream_total;
+  logic [15:0] next_total;
   logic        last_symbol;
+  logic [15:0] top_count;
+  logic [15:0] top_inside;
+  logic [15:0] first_inside;
   logic [16:0] located_position;
   logic [1:0]  located_mode;
   logic [17:0] rounded;
   logic [13:0][1:0] stream_mode;
-  logic [63:0] first_run;
+  logic [13:0][1:0] top_mode;
+  logic [13:0][1:0] first_mode;
+  logic [LANES-1:0] first_run;
+  logic        copy_top;
 
   // Set the mode of one symbol in a stream's list
   // Icarus rejects a variable index followed by a second select, so a whole list is written.
@@ -143,32 +160,59 @@ module ulbp_uci_plan (
     end
   end
 
-  // Size the symbol a step ahead of the scan
+  // Size the symbol's list for the stream a step ahead of the scan
+  // Level 0 (HARQ-ACK or the reserved REs) has the whole symbol, CSI part 1 what level 0 left,
+  // CSI part 2 what CSI part 1 left and, without reserved REs, what level 0 left. With reserved
+  // REs, HARQ-ACK has the reserved REs.
   assign sized_symbol = (step == SIZE) ? symbol : symbol + 4'd1;
+  assign top_mode = mode[0];
+  assign first_mode = mode[1];
 
   always_comb begin
-    symbol_taken_full = 1'b0;
-    symbol_capacity = symbol_bits;
-    for (int s = 0; s < 2; s++) begin
-      logic [13:0][1:0] sized_modes;
-      sized_modes = mode[s];
-      if (2'(s) < stream) begin
-        if (sized_modes[sized_symbol] == FULL) begin
-          symbol_taken_full = 1'b1;
-        end
-        if (has_partial[s] && partial_symbol[s] == sized_symbol) begin
-          symbol_capacity = symbol_capacity - taken[s];
-        end
-      end
-    end
-    if (symbol_taken_full || symbol_dmrs[sized_symbol] || sized_symbol >= symbols) begin
-      symbol_capacity = 17'd0;
-    end
+    sized_bits = (sized_symbol < symbols && !symbol_dmrs[sized_symbol]) ? symbol_bits : 17'd0;
+    case (top_mode[sized_symbol])
+      WHOLE: reserved_take = sized_bits;
+      RUNS: reserved_take = taken[0];
+      default: reserved_take = 17'd0;
+    endcase
+    case (first_mode[sized_symbol])
+      WHOLE: first_take = sized_bits - reserved_take;
+      RUNS: first_take = taken[1];
+      default: first_take = 17'd0;
+    endcase
+    case (stream)
+      2'd0: symbol_capacity = sized_bits;
+      2'd1: symbol_capacity = sized_bits - reserved_take;
+      2'd2: symbol_capacity = sized_bits - first_take - (reserve ? 17'd0 : reserved_take);
+      default: symbol_capacity = reserved_take;
+    endcase
   end
 
-  assign stream_start = (stream == 2'd0) ? ack_start : 4'd0;
+  assign stream_start = (stream == 2'd0 || stream == 2'd3) ? ack_start : 4'd0;
   assign symbol_active = symbol >= stream_start && capacity != 17'd0 && remaining != 17'd0;
   assign last_symbol = symbol == 4'd13 || symbol + 4'd1 >= symbols;
+
+  // Bits of each level's stream
+  always_comb begin
+    case (stream)
+      2'd0: stream_total = reserve ? reserved_bits : stream_bits[0];
+      2'd1: stream_total = stream_bits[1];
+      2'd2: stream_total = stream_bits[2];
+      default: stream_total = reserve ? stream_bits[0] : 16'd0;
+    endcase
+  end
+
+  // Bits of the next level's stream
+  always_comb begin
+    case (stream)
+      2'd0: next_total = stream_bits[1];
+      2'd1: next_total = stream_bits[2];
+      default: next_total = reserve ? stream_bits[0] : 16'd0;
+    endcase
+  end
+
+  // Take HARQ-ACK over a spread reserved list at the reserved spacing times its own
+  assign copy_top = stream == 2'd3 && top_mode[symbol] == RUNS;
 
   // Multiply by Q
   assign product = multiplicand * 17'(bits_per_re);
@@ -186,14 +230,17 @@ module ulbp_uci_plan (
   assign divide_trial = {divide_rest[16:0], divide_low[11]};
   assign count_trial = {count_rest, count_low[11]};
 
-  // Locate the resume position in the stream's own list
+  // Locate the resume position in each stream's own list
+  assign top_count = reserve ? resume_reserved : resume_placed[0];
+  assign top_inside = top_count - placed_before[0];
+  assign first_inside = resume_placed[1] - placed_before[1];
+
   always_comb begin
-    located_position = resume_position;
-    for (int s = 0; s < 2; s++) begin
-      if (2'(s) < stream) begin
-        located_position = located_position - {1'b0, resume_placed[s] - placed_before[s]};
-      end
-    end
+    case (stream)
+      2'd1: located_position = resume_position - {1'b0, top_inside};
+      2'd2: located_position = resume_position - {1'b0, first_inside} - (reserve ? 17'd0 : {1'b0, top_inside});
+      default: located_position = resume_position;
+    endcase
     located_mode = stream_mode[resume_symbol];
   end
 
@@ -201,7 +248,7 @@ module ulbp_uci_plan (
 
   // Mark the first Q bits of a pattern
   always_comb begin
-    for (int x = 0; x < 64; x++) begin
+    for (int x = 0; x < LANES; x++) begin
       first_run[x] = 7'(x) < 7'(bits_per_re);
     end
   end
@@ -212,6 +259,7 @@ module ulbp_uci_plan (
     if (!rst_n) begin
       step <= IDLE;
       finished <= 1'b0;
+      reserve <= 1'b0;
       capacity <= 17'd0;
       stream <= 2'd0;
       symbol <= 4'd0;
@@ -223,18 +271,18 @@ module ulbp_uci_plan (
       symbol_dmrs <= 14'd0;
       ack_start <= 4'd0;
       remaining <= 17'd0;
-      has_partial <= 3'd0;
-      partial_symbol <= '0;
       taken <= '0;
       placed_before <= '0;
       mode <= '0;
       period <= '0;
-      stream_end <= '0;
+      run_end <= '0;
       pattern <= '0;
       start_distance <= '0;
       start_end <= '0;
       spacing <= 12'd0;
+      reserved_spacing <= 12'd0;
       resources <= 12'd0;
+      multiplier <= 12'd0;
       span <= 24'd0;
       position <= 17'd0;
       doubling_step <= 17'd0;
@@ -250,19 +298,20 @@ module ulbp_uci_plan (
       capacity <= symbol_capacity;
       if (start) begin
         step <= PRODUCT;
+        reserve <= reserved_bits != 16'd0;
         bits_per_re <= (6'(layers) + 6'd1) * 6'(qm);
         resource_count <= {prbs, 3'd0} + {1'b0, prbs, 2'd0};
         symbol_dmrs <= allocation_dmrs;
         symbol_used <= allocation_valid & (~allocation_dmrs | {14{dmrs_data}});
         ack_start <= any_dmrs ? first_after_dmrs : 4'd15;
-        has_partial <= 3'd0;
         mode <= '0;
         placed_before <= '0;
         taken <= '0;
-        for (int s = 0; s < 3; s++) begin
-          period[s] <= 17'd64;
-          pattern[s] <= 64'd0;
-          stream_end[s] <= 17'd0;
+        reserved_spacing <= 12'd1;
+        for (int s = 0; s < 4; s++) begin
+          period[s] <= 17'(LANES);
+          pattern[s] <= '0;
+          run_end[s] <= 17'd0;
         end
       end else begin
         case (step)
@@ -271,7 +320,7 @@ module ulbp_uci_plan (
             symbol_bits <= product;
             stream <= 2'd0;
             symbol <= 4'd0;
-            remaining <= {1'b0, stream_bits[0]};
+            remaining <= {1'b0, reserve ? reserved_bits : stream_bits[0]};
             step <= SIZE;
           end
 
@@ -283,16 +332,22 @@ module ulbp_uci_plan (
           // Walk the symbols of one stream
           SCAN: begin
             if (symbol == resume_symbol) begin
-              placed_before[stream] <= stream_bits[stream] - remaining[15:0];
+              placed_before[stream] <= stream_total - remaining[15:0];
             end
             if (symbol_active && remaining >= capacity) begin
-              mode[stream] <= set_mode(stream_mode, symbol, FULL);
+              if (copy_top) begin
+                // All reserved REs of a spread symbol carry HARQ-ACK, at the reserved spacing
+                mode[stream] <= set_mode(stream_mode, symbol, RUNS);
+                period[stream] <= period[0];
+                run_end[stream] <= run_end[0];
+                pattern[stream] <= pattern[0];
+              end else begin
+                mode[stream] <= set_mode(stream_mode, symbol, WHOLE);
+              end
               remaining <= remaining - capacity;
             end
             if (symbol_active && remaining < capacity) begin
-              mode[stream] <= set_mode(stream_mode, symbol, PARTIAL);
-              has_partial[stream] <= 1'b1;
-              partial_symbol[stream] <= symbol;
+              mode[stream] <= set_mode(stream_mode, symbol, RUNS);
               divide_rest <= {13'd0, capacity[16:12]};
               divide_low <= capacity[11:0];
               divide_by <= remaining;
@@ -301,13 +356,13 @@ module ulbp_uci_plan (
               count <= 4'd11;
               step <= DIVIDE;
             end else if (last_symbol) begin
-              if (stream == 2'd2) begin
+              if (stream == 2'd3) begin
                 stream <= 2'd0;
                 step <= LOCATE;
               end else begin
                 stream <= stream + 2'd1;
                 symbol <= 4'd0;
-                remaining <= {1'b0, stream_bits[stream + 2'd1]};
+                remaining <= {1'b0, next_total};
                 step <= SIZE;
               end
             end else begin
@@ -342,6 +397,35 @@ module ulbp_uci_plan (
           // Take the quotients
           SETUP: begin
             spacing <= divide_quotient;
+            span <= 24'd0;
+            count <= 4'd11;
+            if (stream == 2'd0) begin
+              reserved_spacing <= divide_quotient;
+            end
+            if (copy_top) begin
+              resources <= reserved_spacing;
+              multiplier <= divide_quotient;
+              step <= SCALE;
+            end else begin
+              resources <= count_quotient - 12'd1;
+              step <= SPAN;
+            end
+          end
+
+          // Multiply HARQ-ACK's spacing by the reserved spacing, by shift and add
+          SCALE: begin
+            if (resources[0]) begin
+              span <= span + ({12'd0, multiplier} << (4'd11 - count));
+            end
+            resources <= resources >> 1;
+            count <= count - 4'd1;
+            if (count == 4'd0) begin
+              step <= SCALED;
+            end
+          end
+
+          SCALED: begin
+            spacing <= span[11:0];
             resources <= count_quotient - 12'd1;
             span <= 24'd0;
             count <= 4'd11;
@@ -370,18 +454,18 @@ module ulbp_uci_plan (
 
           // Multiply for the end of the last run, ((m - 1) x d + 1) x Q
           FINISH: begin
-            stream_end[stream] <= product;
+            run_end[stream] <= product;
             step <= TAKEN;
           end
 
-          // Multiply for the bits taken in the partial symbol, m x Q
+          // Multiply for the bits taken in the spread symbol, m x Q
           TAKEN: begin
             taken[stream] <= product;
             pattern[stream] <= first_run;
             step <= TRIM;
           end
 
-          // Take the partial symbol's bits from the stream, a step after the multiply for timing
+          // Take the spread symbol's bits from the stream, a step after the multiply for timing
           TRIM: begin
             remaining <= (remaining > taken[stream]) ? remaining - taken[stream] : 17'd0;
             step <= PATTERN;
@@ -389,17 +473,17 @@ module ulbp_uci_plan (
 
           // Repeat the run by doubling
           PATTERN: begin
-            if (doubling_step < 17'd64) begin
-              pattern[stream] <= pattern[stream] | (pattern[stream] << doubling_step[5:0]);
+            if (doubling_step < 17'(LANES)) begin
+              pattern[stream] <= pattern[stream] | (pattern[stream] << doubling_step[$clog2(LANES)-1:0]);
               doubling_step <= {doubling_step[15:0], 1'b0};
             end else if (last_symbol) begin
-              if (stream == 2'd2) begin
+              if (stream == 2'd3) begin
                 stream <= 2'd0;
                 step <= LOCATE;
               end else begin
                 stream <= stream + 2'd1;
                 symbol <= 4'd0;
-                remaining <= {1'b0, stream_bits[stream + 2'd1]};
+                remaining <= {1'b0, next_total};
                 step <= SIZE;
               end
             end else begin
@@ -414,9 +498,9 @@ module ulbp_uci_plan (
             step <= PHASE;
           end
 
-          // Divide for the phase only inside a partial symbol's runs
+          // Divide for the phase only inside a spread symbol's runs
           PHASE: begin
-            if (located_mode == PARTIAL && position < stream_end[stream] && position != 17'd0) begin
+            if (located_mode == RUNS && position < run_end[stream] && position != 17'd0) begin
               divide_rest <= {13'd0, position[16:12]};
               divide_low <= position[11:0];
               divide_by <= period[stream];
@@ -443,14 +527,14 @@ module ulbp_uci_plan (
 
           PLACE: begin
             start_distance[stream] <= (divide_rest == 18'd0) ? 17'd0 : period[stream] - divide_rest[16:0];
-            if (located_mode != PARTIAL) begin
-              start_end[stream] <= stream_end[stream];
-            end else if (position < stream_end[stream]) begin
-              start_end[stream] <= stream_end[stream] - position;
+            if (located_mode != RUNS) begin
+              start_end[stream] <= run_end[stream];
+            end else if (position < run_end[stream]) begin
+              start_end[stream] <= run_end[stream] - position;
             end else begin
               start_end[stream] <= 17'd0;
             end
-            if (stream == 2'd2) begin
+            if (stream == 2'd3) begin
               step <= IDLE;
               finished <= 1'b1;
             end else begin

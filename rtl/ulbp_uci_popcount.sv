@@ -1,24 +1,35 @@
-// Population count of 64 bits
+// Population count
 
-module ulbp_uci_popcount (
-  input  logic [63:0] bits,
-  output logic [6:0]  count
+module ulbp_uci_popcount #(
+  parameter int LANES = 64
+) (
+  input  logic [LANES-1:0]       bits,
+  output logic [$clog2(LANES):0] count
 );
 
-  logic [6:0] level [63:0];
+  if (LANES == 1) begin : g_lane
+    assign count = bits;
+  end else begin : g_halves
+    localparam int HALF = LANES / 2;
 
-  // Add pairs as a balanced tree
-  always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      level[i] = {6'd0, bits[i]};
-    end
-    for (int width = 32; width >= 1; width = width / 2) begin
-      for (int i = 0; i < width; i++) begin
-        level[i] = level[2 * i] + level[2 * i + 1];
-      end
-    end
+    logic [$clog2(HALF):0] low_count;
+    logic [$clog2(HALF):0] high_count;
+
+    ulbp_uci_popcount #(
+      .LANES (HALF)
+    ) u_low (
+      .bits  (bits[HALF-1:0]),
+      .count (low_count)
+    );
+
+    ulbp_uci_popcount #(
+      .LANES (HALF)
+    ) u_high (
+      .bits  (bits[LANES-1:HALF]),
+      .count (high_count)
+    );
+
+    assign count = {1'b0, low_count} + {1'b0, high_count};
   end
-
-  assign count = level[0];
 
 endmodule
