@@ -111,8 +111,10 @@ module ulbp_uci_mux #(
   logic [3:0][16:0] period;
   logic [3:0][16:0] run_end;
   logic [3:0][LANES-1:0] pattern;
-  logic [3:0][16:0] start_distance;
-  logic [3:0][16:0] start_end;
+  logic        place;
+  logic [1:0]  place_stream;
+  logic [16:0] place_distance;
+  logic [16:0] place_end;
   logic [3:0]  first_used;
   logic        walk;
 
@@ -216,14 +218,13 @@ module ulbp_uci_mux #(
   logic [2:0][7:0] entries;
 
   // Word assembly
-  logic [63:0] word_data;
-  logic [63:0] word_any;
-  logic [63:0] word_only;
+  logic [63:0] word_scrambled;
   logic [4:0][6:0] word_counts;
   logic [SW-1:0] slice;
-  logic [63:0] assembled_data;
-  logic [63:0] assembled_any;
-  logic [63:0] assembled_only;
+  logic [63:0] placed_data;
+  logic [63:0] placed_any;
+  logic [63:0] placed_only;
+  logic [63:0] placed_lanes;
   logic [4:0][6:0] assembled_counts;
   logic [6:0]  assembled_fill;
   logic        word_ends;
@@ -405,8 +406,10 @@ module ulbp_uci_mux #(
     .period          (period),
     .run_end         (run_end),
     .pattern         (pattern),
-    .start_distance  (start_distance),
-    .start_end       (start_end)
+    .place           (place),
+    .place_stream    (place_stream),
+    .place_distance  (place_distance),
+    .place_end       (place_end)
   );
 
   ulbp_scrambler u_scrambler (
@@ -475,9 +478,9 @@ module ulbp_uci_mux #(
   ) u_top (
     .clk           (clk),
     .rst_n         (rst_n),
-    .init          (walk),
-    .init_distance (start_distance[0]),
-    .init_end      (start_end[0]),
+    .init          (place && place_stream == 2'd0),
+    .init_distance (place_distance),
+    .init_end      (place_end),
     .advance       (front_enable && stage1_valid),
     .origin        (stage1_pass.origin),
     .length        (stage1_pass.finish),
@@ -513,9 +516,9 @@ module ulbp_uci_mux #(
   ) u_first (
     .clk           (clk),
     .rst_n         (rst_n),
-    .init          (walk),
-    .init_distance (start_distance[1]),
-    .init_end      (start_end[1]),
+    .init          (place && place_stream == 2'd1),
+    .init_distance (place_distance),
+    .init_end      (place_end),
     .advance       (front_enable && stage3_valid),
     .origin        ('0),
     .length        (stage3_length),
@@ -562,9 +565,9 @@ module ulbp_uci_mux #(
   ) u_second (
     .clk           (clk),
     .rst_n         (rst_n),
-    .init          (walk),
-    .init_distance (start_distance[2]),
-    .init_end      (start_end[2]),
+    .init          (place && place_stream == 2'd2),
+    .init_distance (place_distance),
+    .init_end      (place_end),
     .advance       (front_enable && stage5_valid),
     .origin        ('0),
     .length        (stage5_length),
@@ -584,9 +587,9 @@ module ulbp_uci_mux #(
   ) u_ack (
     .clk           (clk),
     .rst_n         (rst_n),
-    .init          (walk),
-    .init_distance (start_distance[3]),
-    .init_end      (start_end[3]),
+    .init          (place && place_stream == 2'd3),
+    .init_distance (place_distance),
+    .init_end      (place_end),
     .advance       (front_enable && stage5_valid),
     .origin        (stage5_pass.origin),
     .length        (stage5_pass.finish),
@@ -828,19 +831,13 @@ module ulbp_uci_mux #(
     end
   end
 
-  // Assemble the word from its passes
-  // A pass fills lanes origin to finish of its slice and leaves the others 0, so the word is the
-  // OR of its passes.
+  // Place the pass in its slice of the word
+  // A pass fills lanes origin to finish of its slice and leaves the others 0.
   always_comb begin
-    logic [63:0] placed_data;
-    logic [63:0] placed_any;
-    logic [63:0] placed_only;
     placed_data = 64'(stage9_data) << (LANES * 32'(slice));
     placed_any = 64'(stage9_any) << (LANES * 32'(slice));
     placed_only = 64'(stage9_only) << (LANES * 32'(slice));
-    assembled_data = word_data | placed_data;
-    assembled_any = word_any | placed_any;
-    assembled_only = word_only | placed_only;
+    placed_lanes = 64'(below(stage9_pass.finish) & ~below(stage9_pass.origin)) << (LANES * 32'(slice));
     for (int s = 0; s < 5; s++) begin
       assembled_counts[s] = word_counts[s] + 7'(stage9_counts[s]);
     end
@@ -848,32 +845,6 @@ module ulbp_uci_mux #(
   end
 
   assign word_ends = stage9_pass.last || (stage9_pass.complete && (SLICES == 1 || slice == SW'(SLICES - 1)));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
-      word_data <= '0;
-      word_any <= '0;
-      word_only <= '0;
-      word_counts <= '0;
-      slice <= '0;
-    end else if (back_enable && stage9_valid) begin
-      if (word_ends) begin
-        word_data <= '0;
-        word_any <= '0;
-        word_only <= '0;
-        word_counts <= '0;
-        slice <= '0;
-      end else begin
-        word_data <= assembled_data;
-        word_any <= assembled_any;
-        word_only <= assembled_only;
-        word_counts <= assembled_counts;
-        if (stage9_pass.complete) begin
-          slice <= slice + SW'(1);
-        end
-      end
-    end
-  end
 
   // Mark placeholders by the lane's position in its resource element
   always_comb begin
@@ -892,8 +863,8 @@ module ulbp_uci_mux #(
         end
         default: lane_phase = 3'd0;
       endcase
-      x_lanes[i] = assembled_any[i] && lane_phase >= 3'd2;
-      y_lanes[i] = assembled_only[i] && lane_phase == 3'd1;
+      x_lanes[i] = placed_any[i] && lane_phase >= 3'd2;
+      y_lanes[i] = placed_only[i] && lane_phase == 3'd1;
     end
   end
 
@@ -909,21 +880,47 @@ module ulbp_uci_mux #(
     end
   end
 
-  // Scramble the finished word, x as 1 and y as the bit before it
-  assign word_finished = back_enable && stage9_valid && word_ends;
-
+  // Scramble the pass's lanes, x as 1 and y as the bit before it, which can lie in an earlier pass
+  // of the word. A y placeholder follows a plain bit of its own resource element.
   always_comb begin
-    plain = assembled_data ^ scrambling;
+    logic [63:0] plain_or_held;
+    plain = placed_data ^ scrambling;
+    plain_or_held = placed_lanes & plain | ~placed_lanes & word_scrambled;
     for (int i = 0; i < 64; i++) begin
-      if (x_lanes[i]) begin
+      if (!placed_lanes[i]) begin
+        scrambled[i] = word_scrambled[i];
+      end else if (x_lanes[i]) begin
         scrambled[i] = 1'b1;
       end else if (y_lanes[i]) begin
-        scrambled[i] = (i == 0) ? scrambled_last_bit : plain[(i + 63) % 64];
+        scrambled[i] = (i == 0) ? scrambled_last_bit : plain_or_held[(i + 63) % 64];
       end else begin
         scrambled[i] = plain[i];
       end
       if (stage9_pass.last && 7'(i) >= assembled_fill) begin
         scrambled[i] = 1'b0;
+      end
+    end
+  end
+
+  assign word_finished = back_enable && stage9_valid && word_ends;
+
+  // Hold a word's scrambled bits until its last pass
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      word_scrambled <= '0;
+      word_counts <= '0;
+      slice <= '0;
+    end else if (back_enable && stage9_valid) begin
+      if (word_ends) begin
+        word_scrambled <= '0;
+        word_counts <= '0;
+        slice <= '0;
+      end else begin
+        word_scrambled <= scrambled;
+        word_counts <= assembled_counts;
+        if (stage9_pass.complete) begin
+          slice <= slice + SW'(1);
+        end
       end
     end
   end

@@ -29,8 +29,10 @@ module ulbp_uci_plan #(
   output logic [3:0][16:0]           period,
   output logic [3:0][16:0]           run_end,
   output logic [3:0][LANES-1:0]      pattern,
-  output logic [3:0][16:0]           start_distance,
-  output logic [3:0][16:0]           start_end
+  output logic                       place,
+  output logic [1:0]                 place_stream,
+  output logic [16:0]                place_distance,
+  output logic [16:0]                place_end
 );
 
   localparam logic [1:0] WHOLE = 2'd1;
@@ -64,15 +66,20 @@ module ulbp_uci_plan #(
   logic [11:0] resource_count;
   logic [3:0]  ack_start;
   logic [16:0] remaining;
-  logic [3:0][16:0] taken;
-  logic [3:0][15:0] placed_before;
+  logic [16:0] spread_bits;
+  logic [16:0] top_taken;
+  logic [16:0] first_taken;
+  logic [15:0] top_before;
+  logic [15:0] first_before;
   logic [11:0] spacing;
   logic [11:0] reserved_spacing;
   logic [11:0] resources;
   logic [11:0] multiplier;
   logic [23:0] span;
   logic [16:0] position;
-  logic [16:0] doubling_step;
+  logic [16:0] fill_phase;
+  logic [$clog2(LANES)-1:0] fill_count;
+  logic        fill_bit;
 
   // Divider for spacing and remainders
   logic [17:0] divide_rest;
@@ -114,9 +121,9 @@ module ulbp_uci_plan #(
   logic [1:0]  located_mode;
   logic [17:0] rounded;
   logic [13:0][1:0] stream_mode;
+  logic [LANES-1:0] stream_pattern;
   logic [13:0][1:0] top_mode;
   logic [13:0][1:0] first_mode;
-  logic [LANES-1:0] first_run;
   logic        copy_top;
 
   // Set the mode of one symbol in a stream's list
@@ -172,12 +179,12 @@ module ulbp_uci_plan #(
     sized_bits = (sized_symbol < symbols && !symbol_dmrs[sized_symbol]) ? symbol_bits : 17'd0;
     case (top_mode[sized_symbol])
       WHOLE: reserved_take = sized_bits;
-      RUNS: reserved_take = taken[0];
+      RUNS: reserved_take = top_taken;
       default: reserved_take = 17'd0;
     endcase
     case (first_mode[sized_symbol])
       WHOLE: first_take = sized_bits - reserved_take;
-      RUNS: first_take = taken[1];
+      RUNS: first_take = first_taken;
       default: first_take = 17'd0;
     endcase
     case (stream)
@@ -232,8 +239,8 @@ module ulbp_uci_plan #(
 
   // Locate the resume position in each stream's own list
   assign top_count = reserve ? resume_reserved : resume_placed[0];
-  assign top_inside = top_count - placed_before[0];
-  assign first_inside = resume_placed[1] - placed_before[1];
+  assign top_inside = top_count - top_before;
+  assign first_inside = resume_placed[1] - first_before;
 
   always_comb begin
     case (stream)
@@ -246,12 +253,11 @@ module ulbp_uci_plan #(
 
   assign stream_mode = mode[stream];
 
-  // Mark the first Q bits of a pattern
-  always_comb begin
-    for (int x = 0; x < LANES; x++) begin
-      first_run[x] = 7'(x) < 7'(bits_per_re);
-    end
-  end
+  // Copy the stream's pattern before a select, because Icarus rejects a variable index followed by a second select.
+  assign stream_pattern = pattern[stream];
+
+  // Fill a pattern one lane a cycle: runs of Q every P from lane 0
+  assign fill_bit = fill_phase < 17'(bits_per_re);
 
   assign rounded = {2'd0, remaining[15:0]} + 18'(bits_per_re) - 18'd1;
 
@@ -271,30 +277,17 @@ module ulbp_uci_plan #(
       symbol_dmrs <= 14'd0;
       ack_start <= 4'd0;
       remaining <= 17'd0;
-      taken <= '0;
-      placed_before <= '0;
+      top_taken <= 17'd0;
+      first_taken <= 17'd0;
+      top_before <= 16'd0;
+      first_before <= 16'd0;
       mode <= '0;
-      period <= '0;
-      run_end <= '0;
-      pattern <= '0;
-      start_distance <= '0;
-      start_end <= '0;
-      spacing <= 12'd0;
+      place <= 1'b0;
+      place_stream <= 2'd0;
       reserved_spacing <= 12'd0;
-      resources <= 12'd0;
-      multiplier <= 12'd0;
-      span <= 24'd0;
-      position <= 17'd0;
-      doubling_step <= 17'd0;
-      divide_rest <= 18'd0;
-      divide_low <= 12'd0;
-      divide_quotient <= 12'd0;
-      divide_by <= 17'd0;
-      count_rest <= 7'd0;
-      count_low <= 12'd0;
-      count_quotient <= 12'd0;
     end else begin
       finished <= 1'b0;
+      place <= 1'b0;
       capacity <= symbol_capacity;
       if (start) begin
         step <= PRODUCT;
@@ -305,14 +298,9 @@ module ulbp_uci_plan #(
         symbol_used <= allocation_valid & (~allocation_dmrs | {14{dmrs_data}});
         ack_start <= any_dmrs ? first_after_dmrs : 4'd15;
         mode <= '0;
-        placed_before <= '0;
-        taken <= '0;
+        top_before <= 16'd0;
+        first_before <= 16'd0;
         reserved_spacing <= 12'd1;
-        for (int s = 0; s < 4; s++) begin
-          period[s] <= 17'(LANES);
-          pattern[s] <= '0;
-          run_end[s] <= 17'd0;
-        end
       end else begin
         case (step)
           // Size a full symbol
@@ -332,7 +320,12 @@ module ulbp_uci_plan #(
           // Walk the symbols of one stream
           SCAN: begin
             if (symbol == resume_symbol) begin
-              placed_before[stream] <= stream_total - remaining[15:0];
+              if (stream == 2'd0) begin
+                top_before <= stream_total - remaining[15:0];
+              end
+              if (stream == 2'd1) begin
+                first_before <= stream_total - remaining[15:0];
+              end
             end
             if (symbol_active && remaining >= capacity) begin
               if (copy_top) begin
@@ -448,7 +441,6 @@ module ulbp_uci_plan #(
           // Multiply for the period P = d x Q
           PERIOD: begin
             period[stream] <= product;
-            doubling_step <= product;
             step <= FINISH;
           end
 
@@ -460,35 +452,44 @@ module ulbp_uci_plan #(
 
           // Multiply for the bits taken in the spread symbol, m x Q
           TAKEN: begin
-            taken[stream] <= product;
-            pattern[stream] <= first_run;
+            spread_bits <= product;
+            if (stream == 2'd0) begin
+              top_taken <= product;
+            end
+            if (stream == 2'd1) begin
+              first_taken <= product;
+            end
+            fill_phase <= 17'd0;
+            fill_count <= '0;
             step <= TRIM;
           end
 
           // Take the spread symbol's bits from the stream, a step after the multiply for timing
           TRIM: begin
-            remaining <= (remaining > taken[stream]) ? remaining - taken[stream] : 17'd0;
+            remaining <= (remaining > spread_bits) ? remaining - spread_bits : 17'd0;
             step <= PATTERN;
           end
 
-          // Repeat the run by doubling
+          // Shift the pattern in from the top, so that lane 0 ends in bit 0
           PATTERN: begin
-            if (doubling_step < 17'(LANES)) begin
-              pattern[stream] <= pattern[stream] | (pattern[stream] << doubling_step[$clog2(LANES)-1:0]);
-              doubling_step <= {doubling_step[15:0], 1'b0};
-            end else if (last_symbol) begin
-              if (stream == 2'd3) begin
-                stream <= 2'd0;
-                step <= LOCATE;
+            pattern[stream] <= {fill_bit, stream_pattern[LANES-1:1]};
+            fill_phase <= (fill_phase + 17'd1 == period[stream]) ? 17'd0 : fill_phase + 17'd1;
+            fill_count <= fill_count + 1'b1;
+            if (fill_count == '1) begin
+              if (last_symbol) begin
+                if (stream == 2'd3) begin
+                  stream <= 2'd0;
+                  step <= LOCATE;
+                end else begin
+                  stream <= stream + 2'd1;
+                  symbol <= 4'd0;
+                  remaining <= {1'b0, next_total};
+                  step <= SIZE;
+                end
               end else begin
-                stream <= stream + 2'd1;
-                symbol <= 4'd0;
-                remaining <= {1'b0, next_total};
-                step <= SIZE;
+                symbol <= symbol + 4'd1;
+                step <= SCAN;
               end
-            end else begin
-              symbol <= symbol + 4'd1;
-              step <= SCAN;
             end
           end
 
@@ -526,13 +527,15 @@ module ulbp_uci_plan #(
           end
 
           PLACE: begin
-            start_distance[stream] <= (divide_rest == 18'd0) ? 17'd0 : period[stream] - divide_rest[16:0];
+            place <= 1'b1;
+            place_stream <= stream;
+            place_distance <= (divide_rest == 18'd0) ? 17'd0 : period[stream] - divide_rest[16:0];
             if (located_mode != RUNS) begin
-              start_end[stream] <= run_end[stream];
+              place_end <= run_end[stream];
             end else if (position < run_end[stream]) begin
-              start_end[stream] <= run_end[stream] - position;
+              place_end <= run_end[stream] - position;
             end else begin
-              start_end[stream] <= 17'd0;
+              place_end <= 17'd0;
             end
             if (stream == 2'd3) begin
               step <= IDLE;
