@@ -380,8 +380,8 @@ symbol, all REs of its list, or REs spread at d >= 1 (the symbol in which its
 bits run out, so at most one symbol a stream). For the spread symbol, the plan
 keeps the period P = *d* Q bits, the end E = ((*m* - 1) *d* + 1) Q bits of its
 last run, and a pattern register of ``LANES`` bits that holds runs of Q ones
-every P bits from bit 0. With reserved REs, HARQ-ACK takes every
-*d*\ :sub:`A`-th reserved RE, and the reserved REs are every
+every P bits from bit 0, filled one bit a cycle. With reserved REs, HARQ-ACK
+takes every *d*\ :sub:`A`-th reserved RE, and the reserved REs are every
 *d*\ :sub:`R`-th RE of the symbol, so its pattern over all lanes has
 P = *d*\ :sub:`A` *d*\ :sub:`R` Q and E = ((*m*\ :sub:`A` - 1)
 *d*\ :sub:`A` *d*\ :sub:`R` + 1) Q.
@@ -396,27 +396,32 @@ the last run. It then steps its position by the length of its list in the
 pass. The next run start is the first run start in the pattern at or past that
 length, so no RE needs a division.
 
-Merges
-""""""
+Lanes and data
+""""""""""""""
 
-The data is merged from the bottom level up. Level 2 merges CSI part 2 and
-UL-SCH, level 1 merges CSI part 1 into that, and level 0 merges HARQ-ACK into
-the result. A merge gives the picked lanes of its list the next bits of its
-stream and the other lanes the next bits of the level below, each in order.
-It is a network of 2:1 multiplexers, log2(``LANES``) levels deep, steered by
-the number of picked lanes in each half, quarter and so on of the list, so no
-lane needs a count of its own. The same networks carry, for each lane, the
-stream that owns it, from which the placeholder marks follow.
+Level 0 marks its picks directly in the lanes of the pass. The picks of CSI
+part 1 are then placed among the lanes that level 0 left, and those of CSI part
+2 among the lanes of level 2, so that every lane of the pass knows its stream.
+UL-SCH has the lanes of level 2 that CSI part 2 left. With reserved REs,
+HARQ-ACK's pattern marks its lanes directly as well, and those lanes keep their
+place in level 2.
 
-With reserved REs, level 1 is placed among the unreserved lanes by one more
-network, CSI part 1 is merged into all lanes of the pass, and HARQ-ACK is
-merged last by replacing the bits of its lanes. The CSI part 2 and UL-SCH
-bits that it replaces are used up with the pass.
+Each stream's next bits are then deposited in its lanes, in order. A deposit
+network has log2(``LANES``) levels of halves. Each half of a part takes the
+stream's bits from where the lower half's lanes end, so it is steered by the
+number of picked lanes in each half, quarter and so on, and no lane needs a
+count of its own. The two placements use the same network on the pattern
+bits. A lane's placeholder marks follow from its stream and from its position
+in the word.
 
-A pass uses from each stream as many bits as it has picked lanes, and from
-UL-SCH the lanes that level 2 left. The multiplexer takes a pass only when
-every stream holds those bits. The last pass of a context that runs out of
-UL-SCH bits takes zeros.
+With reserved REs, a HARQ-ACK lane takes the HARQ-ACK bit in place of the CSI
+part 2 or UL-SCH bit that was deposited there, and that bit is used up with
+the pass.
+
+A pass uses from each stream as many bits as it has lanes, and from UL-SCH
+the lanes that CSI part 2 left, counting those that HARQ-ACK replaces. The
+multiplexer takes a pass only when every stream holds those bits. The last
+pass of a context that runs out of UL-SCH bits takes zeros.
 
 Pipeline
 """"""""
@@ -428,16 +433,23 @@ Pipeline
    * - Stage
      - Work
    * - pass
-     - The pass sequencer gives *o*, *f*, the symbol boundary and the
-       symbols of the next pass.
-   * - 0, 1, 2
-     - Each level marks its picks and counts them before the symbol boundary
-       and in all, which gives the next level's list.
+     - The pass sequencer gives the lanes *o* to *f* - 1, the symbol
+       boundary and the symbols of the next pass.
+   * - 1, 2
+     - Level 0 marks its lanes, and they are counted before the symbol
+       boundary and in all, which gives the list of level 1.
+   * - 3, 4
+     - CSI part 1 marks its list and is counted for the list of level 2. Its
+       marks are placed in the lanes.
+   * - 5, 6
+     - CSI part 2 marks its list and is counted, and with reserved REs
+       HARQ-ACK marks its lanes and is counted. The CSI part 2 marks are
+       placed in the lanes.
    * - take
-     - The pass's stream counts are checked against the sources, which then
-       give their next bits.
-   * - merge 2, 1, 0
-     - The merges of the levels, in order.
+     - The pass's counts are checked against the sources, which then give
+       their next bits.
+   * - deposit
+     - Each stream's bits are deposited in its lanes.
    * - word
      - Placeholder marks, scrambling, and the word into the output queue.
 
