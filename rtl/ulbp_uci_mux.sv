@@ -477,7 +477,6 @@ module ulbp_uci_mux #(
     .LANES (LANES)
   ) u_top (
     .clk           (clk),
-    .rst_n         (rst_n),
     .init          (place && place_stream == 2'd0),
     .init_distance (place_distance),
     .init_end      (place_end),
@@ -515,7 +514,6 @@ module ulbp_uci_mux #(
     .LANES (LANES)
   ) u_first (
     .clk           (clk),
-    .rst_n         (rst_n),
     .init          (place && place_stream == 2'd1),
     .init_distance (place_distance),
     .init_end      (place_end),
@@ -564,7 +562,6 @@ module ulbp_uci_mux #(
     .LANES (LANES)
   ) u_second (
     .clk           (clk),
-    .rst_n         (rst_n),
     .init          (place && place_stream == 2'd2),
     .init_distance (place_distance),
     .init_end      (place_end),
@@ -586,7 +583,6 @@ module ulbp_uci_mux #(
     .LANES (LANES)
   ) u_ack (
     .clk           (clk),
-    .rst_n         (rst_n),
     .init          (place && place_stream == 2'd3),
     .init_distance (place_distance),
     .init_end      (place_end),

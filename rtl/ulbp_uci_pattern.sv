@@ -5,7 +5,6 @@ module ulbp_uci_pattern #(
   parameter int CW = $clog2(LANES) + 1
 ) (
   input  logic             clk,
-  input  logic             rst_n,
   input  logic             init,
   input  logic [16:0]      init_distance,
   input  logic [16:0]      init_end,
@@ -34,22 +33,29 @@ module ulbp_uci_pattern #(
 
   logic             runs_current;
   logic             runs_next;
-  logic [16:0]      shift;
+  logic             long_period;
+  logic [CW:0]      shift;
   logic [LANES-1:0] shifted;
   logic [17:0]      tail_sum;
   logic [CW-1:0]    tail;
-  logic [16:0]      current_limit;
-  logic [CW-1:0]    used;
-  logic [16:0]      current_room;
-  logic [LANES-1:0] below_origin;
-  logic [17:0]      next_end;
-  logic [LANES-1:0] below_boundary;
-  logic [LANES-1:0] current_part;
-  logic [LANES-1:0] next_part;
+  logic [CW-1:0]    near_remaining;
+  logic [CW-1:0]    near_end;
+  logic [CW-1:0]    room;
+  logic [CW-1:0]    runs_low;
+  logic [CW:0]      runs_high;
+  logic [CW-1:0]    whole_low;
+  logic [CW-1:0]    whole_high;
+  logic [LANES-1:0] runs_part;
+  logic [LANES-1:0] whole_part;
+  logic [LANES-1:0] below_length;
   logic [LANES-1:0] starts;
   logic [LANES-1:0] later;
+  logic [CW-1:0]    used;
   logic [CW-1:0]    used_next;
+  logic [CW-1:0]    consumed;
+  logic [16:0]      phase;
   logic [16:0]      moved;
+  logic [16:0]      rest;
   logic [16:0]      next_distance;
   logic [16:0]      next_remaining;
 
@@ -67,9 +73,9 @@ module ulbp_uci_pattern #(
     return bound[CW-1] ? '1 : result;
   endfunction
 
-  // Clip a bit count to the lanes
-  function automatic logic [CW-1:0] clip(input logic [17:0] value);
-    return (value > 18'(LANES)) ? CW'(LANES) : CW'(value);
+  // Clip a count of bits to the lanes
+  function automatic logic [CW-1:0] near(input logic [16:0] value);
+    return (value >= 17'(LANES)) ? CW'(LANES) : CW'(value);
   endfunction
 
   // Index of the lowest set lane, as a tree of halves
@@ -108,69 +114,67 @@ module ulbp_uci_pattern #(
 
   assign runs_current = current_mode == RUNS;
   assign runs_next = next_mode == RUNS;
+  assign long_period = period >= 17'(LANES);
 
   // Shift the runs to the current phase, or to the boundary when the next symbol holds them
   // The list of the pass runs from lane origin to lane length, and the next symbol starts at the boundary.
-  assign shift = runs_current ? distance + 17'(origin) : 17'(boundary);
-  assign shifted = (shift >= 17'(LANES)) ? '0 : pattern << shift[CW-2:0];
+  assign shift = runs_current ? (distance >= 17'(LANES) ? (CW+1)'(LANES) : (CW+1)'(distance) + (CW+1)'(origin))
+                              : (CW+1)'(boundary);
+  assign shifted = shift[CW] || shift[CW-1:0] >= CW'(LANES) ? '0 : pattern << shift[CW-2:0];
 
-  // Finish a run that started before the pass
+  // Finish a run that started before the pass, which is short of Q bits
   assign tail_sum = {1'b0, distance} + 18'(bits_per_re);
   assign tail = (tail_sum > {1'b0, period}) ? CW'(tail_sum - {1'b0, period}) : '0;
 
-  assign used = length - origin;
-  assign current_room = 17'(boundary - origin);
-  assign current_limit = 17'(origin) + ((remaining < current_room) ? remaining : current_room);
-  assign below_origin = below(origin);
-  assign next_end = 18'(boundary) + {1'b0, run_end};
-  assign below_boundary = below(boundary);
+  // Bound the runs to the current symbol's part up to the end of its last run, or to the next
+  // symbol's part up to the end of its last run
+  assign near_remaining = near(remaining);
+  assign near_end = near(run_end);
+  assign room = boundary - origin;
+  assign runs_low = runs_current ? origin : boundary;
+  assign runs_high = runs_current ? (CW+1)'(origin) + (CW+1)'((near_remaining < room) ? near_remaining : room)
+                                  : (CW+1)'(boundary) + (CW+1)'(near_end);
+  assign whole_low = (current_mode == WHOLE) ? origin : boundary;
+  assign whole_high = (next_mode == WHOLE) ? length : boundary;
 
-  // Mark the current symbol's part, then the next symbol's part
-  always_comb begin
-    case (current_mode)
-      WHOLE: current_part = below_boundary & ~below_origin;
-      RUNS: current_part = (shifted | (below(clip(18'(origin) + 18'(tail))) & ~below_origin)) & below(clip({1'b0, current_limit}));
-      default: current_part = '0;
-    endcase
-    case (next_mode)
-      WHOLE: next_part = ~below_boundary;
-      RUNS: next_part = shifted & ~below_boundary & below(clip(next_end));
-      default: next_part = '0;
-    endcase
-  end
+  assign below_length = below(length);
+  assign runs_part = (shifted | (runs_current ? below(CW'(origin + tail)) : '0))
+                     & (runs_high[CW] ? '1 : below(runs_high[CW-1:0])) & ~below(runs_low);
+  assign whole_part = below(whole_high) & ~below(whole_low);
+  assign mask = (((runs_current || runs_next) ? runs_part : '0) | whole_part) & below_length;
 
-  assign mask = (current_part | next_part) & below(length);
-
-  // Find the next run start past the pass from the run starts in the window
+  // Find the next run start past the pass
+  // With a period of LANES or more the window holds one run start at most, so the next one follows
+  // by one addition. A shorter period repeats in the window, and the first start at or past the
+  // end of the pass, or the last start plus the period, is the next one.
   assign starts = shifted & ~(shifted << 1);
-  assign later = starts & ~below(length);
+  assign later = starts & ~below_length;
+  assign used = length - origin;
+  assign used_next = length - boundary;
+  assign consumed = runs_current ? used : used_next;
+  assign phase = runs_current ? distance : '0;
 
   always_comb begin
     if (period == 17'(bits_per_re)) begin
       // Runs that touch (d = 1) have no gap, and any phase places them alike
       moved = '0;
+    end else if (long_period) begin
+      moved = (phase >= 17'(consumed)) ? phase - 17'(consumed) : phase + period - 17'(consumed);
     end else if (later != '0) begin
-      moved = 17'(lowest_set(later)) - 17'(length);
-    end else if (starts != '0) begin
-      moved = 17'(highest_set(starts)) + period - 17'(length);
+      moved = 17'(lowest_set(later) - (CW-1)'(length));
     end else begin
-      moved = shift - 17'(length);
+      moved = 17'(CW'(highest_set(starts)) + CW'(period) - length);
     end
   end
 
   // Step the position by the list length of the pass
-  assign used_next = length - boundary;
+  assign rest = (kind == STAY) ? remaining : run_end;
 
   always_comb begin
+    next_remaining = (rest > 17'(consumed)) ? rest - 17'(consumed) : '0;
     case (kind)
-      STAY: begin
-        next_distance = runs_current ? moved : '0;
-        next_remaining = (remaining > 17'(used)) ? remaining - 17'(used) : '0;
-      end
-      NEXT: begin
-        next_distance = runs_next ? moved : '0;
-        next_remaining = (run_end > 17'(used_next)) ? run_end - 17'(used_next) : '0;
-      end
+      STAY: next_distance = runs_current ? moved : '0;
+      NEXT: next_distance = runs_next ? moved : '0;
       default: begin
         next_distance = '0;
         next_remaining = run_end;
@@ -179,10 +183,7 @@ module ulbp_uci_pattern #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      distance <= '0;
-      remaining <= '0;
-    end else if (init) begin
+    if (init) begin
       distance <= init_distance;
       remaining <= init_end;
     end else if (advance) begin
