@@ -1,49 +1,49 @@
 // UCI lane deposit network
 
 module ulbp_uci_deposit #(
-  parameter int LANES = 64
+  parameter int LANES = 64,
+  parameter int LEVELS = $clog2(LANES),
+  parameter int CW = LEVELS + 1
 ) (
-  input  logic [LANES-1:0]       source,
-  input  logic [LANES-1:0]       mask,
-  output logic [LANES-1:0]       deposited,
-  output logic [$clog2(LANES):0] count
+  input  logic [LANES-1:0] source,
+  input  logic [LANES-1:0] mask,
+  output logic [LANES-1:0] deposited
 );
 
-  if (LANES == 1) begin : g_lane
-    assign deposited = source & mask;
-    assign count = mask;
-  end else begin : g_halves
-    localparam int HALF = LANES / 2;
+  // Source bits of each part at each level, a part of LANES >> level lanes taking the first ones
+  logic [LANES-1:0] part_source [LEVELS + 1];
 
-    logic [HALF-1:0]       low_deposited;
-    logic [HALF-1:0]       high_deposited;
-    logic [HALF-1:0]       high_source;
-    logic [$clog2(HALF):0] low_count;
-    logic [$clog2(HALF):0] high_count;
+  // Picked lanes in each part of 2^level lanes
+  logic [CW-1:0] part_count [LEVELS][LANES];
 
-    ulbp_uci_deposit #(
-      .LANES (HALF)
-    ) u_low (
-      .source    (source[HALF-1:0]),
-      .mask      (mask[HALF-1:0]),
-      .deposited (low_deposited),
-      .count     (low_count)
-    );
+  assign part_source[0] = source;
 
-    // Start the high half at the first bit that the low half leaves
-    assign high_source = HALF'(source >> low_count);
-
-    ulbp_uci_deposit #(
-      .LANES (HALF)
-    ) u_high (
-      .source    (high_source),
-      .mask      (mask[LANES-1:HALF]),
-      .deposited (high_deposited),
-      .count     (high_count)
-    );
-
-    assign deposited = {high_deposited, low_deposited};
-    assign count = {1'b0, low_count} + {1'b0, high_count};
+  // Count the picked lanes of parts of 1, 2, 4 and so on lanes
+  for (genvar i = 0; i < LANES; i++) begin : g_lane_count
+    assign part_count[0][i] = CW'(mask[i]);
   end
+
+  for (genvar level = 1; level < LEVELS; level++) begin : g_count
+    for (genvar part = 0; part < (LANES >> level); part++) begin : g_part
+      assign part_count[level][part] = part_count[level - 1][2 * part] + part_count[level - 1][2 * part + 1];
+    end
+  end
+
+  // Split each part in halves: the low half takes the part's first bits, the high half the bits
+  // that follow the low half's picked lanes
+  for (genvar level = 0; level < LEVELS; level++) begin : g_split
+    localparam int SIZE = LANES >> level;
+    localparam int HALF = SIZE / 2;
+    for (genvar part = 0; part < (1 << level); part++) begin : g_part
+      logic [SIZE-1:0] bits;
+      logic [SIZE-1:0] rest;
+      assign bits = part_source[level][part * SIZE +: SIZE];
+      assign rest = bits >> part_count[LEVELS - 1 - level][2 * part];
+      assign part_source[level + 1][2 * part * HALF +: HALF] = bits[HALF-1:0];
+      assign part_source[level + 1][(2 * part + 1) * HALF +: HALF] = rest[HALF-1:0];
+    end
+  end
+
+  assign deposited = part_source[LEVELS] & mask;
 
 endmodule

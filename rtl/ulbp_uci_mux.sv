@@ -553,8 +553,7 @@ module ulbp_uci_mux #(
   ) u_first_place (
     .source    (stage4_first),
     .mask      (first_free),
-    .deposited (first_placed),
-    .count     ()
+    .deposited (first_placed)
   );
 
   // Place CSI part 2 in its own list, and HARQ-ACK among the lanes of the pass when REs are reserved
@@ -623,8 +622,7 @@ module ulbp_uci_mux #(
   ) u_second_place (
     .source    (stage6_second),
     .mask      (second_free),
-    .deposited (second_placed),
-    .count     ()
+    .deposited (second_placed)
   );
 
   // Gather the pass's counts, with the bits that a HARQ-ACK puncture uses up in UL-SCH and CSI part 2
@@ -795,8 +793,7 @@ module ulbp_uci_mux #(
     ) u_deposit (
       .source    (stage8_windows[s]),
       .mask      (stage8_masks[s]),
-      .deposited (deposited[s]),
-      .count     ()
+      .deposited (deposited[s])
     );
   end
 

@@ -1,35 +1,27 @@
 // Population count
 
 module ulbp_uci_popcount #(
-  parameter int LANES = 64
+  parameter int LANES = 64,
+  parameter int CW = $clog2(LANES) + 1
 ) (
-  input  logic [LANES-1:0]       bits,
-  output logic [$clog2(LANES):0] count
+  input  logic [LANES-1:0] bits,
+  output logic [CW-1:0]    count
 );
 
-  if (LANES == 1) begin : g_lane
-    assign count = bits;
-  end else begin : g_halves
-    localparam int HALF = LANES / 2;
+  logic [LANES-1:0][CW-1:0] sum;
 
-    logic [$clog2(HALF):0] low_count;
-    logic [$clog2(HALF):0] high_count;
-
-    ulbp_uci_popcount #(
-      .LANES (HALF)
-    ) u_low (
-      .bits  (bits[HALF-1:0]),
-      .count (low_count)
-    );
-
-    ulbp_uci_popcount #(
-      .LANES (HALF)
-    ) u_high (
-      .bits  (bits[LANES-1:HALF]),
-      .count (high_count)
-    );
-
-    assign count = {1'b0, low_count} + {1'b0, high_count};
+  // Add pairs as a balanced tree
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      sum[i] = CW'(bits[i]);
+    end
+    for (int width = LANES / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        sum[i] = sum[2 * i] + sum[2 * i + 1];
+      end
+    end
   end
+
+  assign count = sum[0];
 
 endmodule
