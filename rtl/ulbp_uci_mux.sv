@@ -481,7 +481,7 @@ module ulbp_uci_mux #(
     .init_distance (place_distance),
     .init_end      (place_end),
     .advance       (front_enable && stage1_valid),
-    .list_origin   (stage1_pass.origin),
+    .origin        (stage1_pass.origin),
     .length        (stage1_pass.finish),
     .boundary      (stage1_pass.boundary),
     .kind          (stage1_pass.kind),
@@ -511,15 +511,14 @@ module ulbp_uci_mux #(
 
   // Place CSI part 1 in its own list
   ulbp_uci_pattern #(
-    .LANES        (LANES),
-    .PASS_LANES   (1'b0)
+    .LANES (LANES)
   ) u_first (
     .clk           (clk),
     .init          (place && place_stream == 2'd1),
     .init_distance (place_distance),
     .init_end      (place_end),
     .advance       (front_enable && stage3_valid),
-    .list_origin   ('0),
+    .origin        ('0),
     .length        (stage3_length),
     .boundary      (stage3_boundary),
     .kind          (stage3_pass.kind),
@@ -559,15 +558,14 @@ module ulbp_uci_mux #(
 
   // Place CSI part 2 in its own list, and HARQ-ACK among the lanes of the pass when REs are reserved
   ulbp_uci_pattern #(
-    .LANES        (LANES),
-    .PASS_LANES   (1'b0)
+    .LANES (LANES)
   ) u_second (
     .clk           (clk),
     .init          (place && place_stream == 2'd2),
     .init_distance (place_distance),
     .init_end      (place_end),
     .advance       (front_enable && stage5_valid),
-    .list_origin   ('0),
+    .origin        ('0),
     .length        (stage5_length),
     .boundary      (stage5_boundary),
     .kind          (stage5_pass.kind),
@@ -588,7 +586,7 @@ module ulbp_uci_mux #(
     .init_distance (place_distance),
     .init_end      (place_end),
     .advance       (front_enable && stage5_valid),
-    .list_origin   (stage5_pass.origin),
+    .origin        (stage5_pass.origin),
     .length        (stage5_pass.finish),
     .boundary      (stage5_pass.boundary),
     .kind          (stage5_pass.kind),

@@ -2,7 +2,6 @@
 
 module ulbp_uci_pattern #(
   parameter int LANES = 64,
-  parameter bit PASS_LANES = 1'b1,
   parameter int CW = $clog2(LANES) + 1
 ) (
   input  logic             clk,
@@ -10,7 +9,7 @@ module ulbp_uci_pattern #(
   input  logic [16:0]      init_distance,
   input  logic [16:0]      init_end,
   input  logic             advance,
-  input  logic [CW-1:0]    list_origin,
+  input  logic [CW-1:0]    origin,
   input  logic [CW-1:0]    length,
   input  logic [CW-1:0]    boundary,
   input  logic [1:0]       kind,
@@ -32,7 +31,6 @@ module ulbp_uci_pattern #(
   logic [16:0] distance;
   logic [16:0] remaining;
 
-  logic [CW-1:0]    origin;
   logic             runs_current;
   logic             runs_next;
   logic             long_period;
@@ -113,9 +111,6 @@ module ulbp_uci_pattern #(
     end
     return index[0];
   endfunction
-
-  // Tie the origin of a list of its own to lane 0, so that synthesis drops the origin logic
-  assign origin = PASS_LANES ? list_origin : '0;
 
   assign runs_current = current_mode == RUNS;
   assign runs_next = next_mode == RUNS;
