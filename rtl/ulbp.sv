@@ -50,6 +50,7 @@ module ulbp
   input  logic         uci_req_ready,
   output logic [4:0]   uci_req_ctx,
   output logic [1:0]   uci_req_stream,
+  output logic [10:0]  uci_req_offset,
   output logic [11:0]  uci_req_data,
   input  logic         uci_valid,
   output logic         uci_ready,
@@ -266,6 +267,7 @@ module ulbp
   logic [1:0]         uci_fetch_ready;
   logic [1:0][4:0]    uci_fetch_ctx;
   logic [1:0][1:0]    uci_fetch_stream;
+  logic [1:0][10:0]   uci_fetch_offset;
   logic [1:0][11:0]   uci_fetch_data;
   logic [1:0]         uci_beat_valid;
   logic [31:0]        uci_beat_data;
@@ -279,6 +281,7 @@ module ulbp
     .engine_req_ready  (uci_fetch_ready),
     .engine_req_ctx    (uci_fetch_ctx),
     .engine_req_stream (uci_fetch_stream),
+    .engine_req_offset (uci_fetch_offset),
     .engine_req_data   (uci_fetch_data),
     .engine_valid      (uci_beat_valid),
     .engine_data       (uci_beat_data),
@@ -287,6 +290,7 @@ module ulbp
     .uci_req_ready     (uci_req_ready),
     .uci_req_ctx       (uci_req_ctx),
     .uci_req_stream    (uci_req_stream),
+    .uci_req_offset    (uci_req_offset),
     .uci_req_data      (uci_req_data),
     .uci_valid         (uci_valid),
     .uci_ready         (uci_ready),
@@ -430,6 +434,7 @@ module ulbp
     .uci_req_ready      (uci_fetch_ready[0]),
     .uci_req_ctx        (uci_fetch_ctx[0]),
     .uci_req_stream     (uci_fetch_stream[0]),
+    .uci_req_offset     (uci_fetch_offset[0]),
     .uci_req_data       (uci_fetch_data[0]),
     .uci_valid          (uci_beat_valid[0]),
     .uci_data           (uci_beat_data),
@@ -484,6 +489,7 @@ module ulbp
     .uci_req_ready      (uci_fetch_ready[1]),
     .uci_req_ctx        (uci_fetch_ctx[1]),
     .uci_req_stream     (uci_fetch_stream[1]),
+    .uci_req_offset     (uci_fetch_offset[1]),
     .uci_req_data       (uci_fetch_data[1]),
     .uci_valid          (uci_beat_valid[1]),
     .uci_data           (uci_beat_data),

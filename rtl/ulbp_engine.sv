@@ -53,6 +53,7 @@ module ulbp_engine
   input  logic         uci_req_ready,
   output logic [4:0]   uci_req_ctx,
   output logic [1:0]   uci_req_stream,
+  output logic [10:0]  uci_req_offset,
   output logic [11:0]  uci_req_data,
   input  logic         uci_valid,
   input  logic [31:0]  uci_data,
@@ -311,6 +312,14 @@ module ulbp_engine
   logic [7:0]   fetch_write_address;
   logic [127:0] fetch_write_data;
   logic         fetch_write_grant;
+  logic         fetch_refill_enable;
+  logic [2:0][1:0] fetch_pieces;
+  logic         fetch_ring;
+  logic [2:0][7:0] fetch_ring_base;
+  logic [2:0][9:0] fetch_written;
+  logic [2:0][15:0] committed_uci;
+  logic [2:0][1:0] locate_pieces;
+  logic [1:0]   fetch_holds;
 
   // Multiplexer
   logic         mux_load;
@@ -520,13 +529,23 @@ module ulbp_engine
     .job_ack        (descriptor.g_ack),
     .job_csi1       (descriptor.g_csi1),
     .job_csi2       (descriptor.g_csi2),
+    .job_restore    (kind == 2'd2 && uci_started[run_slot]),
+    .job_pieces_valid (store_read_data[247]),
+    .job_pieces     (store_read_data[253:248]),
     .busy           (fetch_busy),
     .done           (fetch_done),
     .done_slot      (fetch_done_slot),
+    .pieces         (fetch_pieces),
+    .refill_enable  (fetch_refill_enable),
+    .committed      (committed_uci),
+    .ring           (fetch_ring),
+    .ring_base      (fetch_ring_base),
+    .written        (fetch_written),
     .uci_req_valid  (uci_req_valid),
     .uci_req_ready  (uci_req_ready),
     .uci_req_ctx    (uci_req_ctx),
     .uci_req_stream (uci_req_stream),
+    .uci_req_offset (uci_req_offset),
     .uci_req_data   (uci_req_data),
     .uci_valid      (uci_valid),
     .uci_data       (uci_data),
@@ -648,6 +667,10 @@ module ulbp_engine
     .idle              (mux_idle),
     .state_out         (mux_state_out),
     .committed_ulsch   (committed),
+    .committed_uci     (committed_uci),
+    .uci_ring          (fetch_ring),
+    .uci_ring_base     (fetch_ring_base),
+    .uci_written       (fetch_written),
     .ulsch_valid       (ulsch_valid),
     .ulsch_ready       (ulsch_ready),
     .ulsch_data        (ulsch_data),
@@ -912,6 +935,7 @@ module ulbp_engine
       locate_direct_last <= 1'b0;
       locate_direct_previous <= 1'b0;
       locate_mux_started <= 1'b0;
+      locate_pieces <= '0;
       locate_size_last <= '0;
       locate_size_previous <= '0;
       resume_first <= 1'b0;
@@ -1052,13 +1076,13 @@ module ulbp_engine
         flush <= 1'b1;
         load_state <= LOAD_IDLE;
       end
-      if (ending && outstanding[run_slot] == '0 && !mux_done && !start_valid) begin
+      if (ending && outstanding[run_slot] == '0 && !fetch_holds[run_slot] && !mux_done && !start_valid) begin
         done_valid <= 1'b1;
         done_ctx <= running_ctx;
         running <= 1'b0;
         ending <= 1'b0;
         owned[run_slot] <= 1'b0;
-      end else if (displaced_ending && outstanding[displaced_slot] == '0) begin
+      end else if (displaced_ending && outstanding[displaced_slot] == '0 && !fetch_holds[displaced_slot]) begin
         done_valid <= 1'b1;
         done_ctx <= displaced_ctx;
         displaced <= 1'b0;
@@ -1194,9 +1218,7 @@ module ulbp_engine
             filler_end <= (filler_start_raw >= descriptor.ncb || filler_end_raw >= descriptor.ncb) ? descriptor.ncb : filler_end_raw;
             {third_carry_small, row_small[18:0]} <= divide_three(descriptor.e_small[19:1], row_small[18:0], third_carry_small, 7, 13);
             {third_carry_large, row_large[18:0]} <= divide_three(descriptor.e_large[19:1], row_large[18:0], third_carry_large, 7, 13);
-            if (kind != 2'd2 || !uci_started[run_slot]) begin
-              fetch_pending <= 1'b1;
-            end
+            fetch_pending <= 1'b1;
             load_state <= LOAD_SETUP_BUFFER;
           end
           LOAD_SETUP_BUFFER: begin
@@ -1234,12 +1256,12 @@ module ulbp_engine
 
           // Restore block progress from record word 1
           LOAD_RESUME_BOUNDS: begin
-            locate_committed <= store_read_data[239:216];
+            locate_committed <= 24'(store_read_data[236:216]);
             locate_start_last <= store_read_data[215:192];
-            locate_request <= store_read_data[247:240];
-            locate_loaded_last <= store_read_data[248];
-            locate_base <= store_read_data[249];
-            locate_mux_started <= store_read_data[250];
+            locate_request <= store_read_data[244:237];
+            locate_loaded_last <= store_read_data[245];
+            locate_base <= store_read_data[246];
+            locate_mux_started <= store_read_data[247];
             load_state <= LOAD_RESUME_SIZES;
           end
           LOAD_RESUME_SIZES: begin
@@ -1340,6 +1362,11 @@ module ulbp_engine
       if (load_state == LOAD_SETUP_SIZES && kind == 2'd1 && snapshot_taken && locate_mux_started) begin
         locate_committed <= committed;
       end
+
+      // Take the displaced context's UCI pieces before the new context's fetch job replaces them
+      if (load_state == LOAD_SETUP_SIZES && kind == 2'd1 && snapshot_taken) begin
+        locate_pieces <= fetch_pieces;
+      end
     end
   end
 
@@ -1366,8 +1393,15 @@ module ulbp_engine
   assign mux_stop = start_valid && start_kind == 2'd1 && mux_loaded;
 
   // Load the multiplexer once the UCI is in the slot and the old record is saved
-  assign mux_load = running && load_state == LOAD_RUN && !mux_loaded && uci_ready_slot[run_slot] && mux_idle && !save_pending && !flush && !start_valid;
+  assign mux_load = running && load_state == LOAD_RUN && !mux_loaded && uci_ready_slot[run_slot] && !fetch_pending && mux_idle && !save_pending && !flush && !start_valid;
   assign mux_resume = kind == 2'd2 && locate_mux_started;
+
+  // Refill UCI rings once the multiplexer's committed counts belong to the running context
+  assign fetch_refill_enable = running && mux_loaded && load_delay == 2'b00 && !ending;
+
+  // Hold a slot while a UCI piece for it is still arriving
+  assign fetch_holds[0] = fetch_busy && !fetch_write_slot;
+  assign fetch_holds[1] = fetch_busy && fetch_write_slot;
 
   // Report the first codeword read of a preempting context
   assign first_read = first_read_armed && select_read_request;
@@ -1391,8 +1425,9 @@ module ulbp_engine
       store_write = 1'b1;
       store_address = {displaced_ctx, 1'b1};
       // Write the multiplexer state as it stands, because a resume reads it only when the
-      // multiplexer had started
-      store_write_data = {5'd0, locate_mux_started, locate_base, locate_loaded_last, locate_request, locate_mux_started ? committed : 24'd0, locate_start_last, mux_state_out};
+      // multiplexer had started. The UL-SCH count keeps 21 bits, since the UL-SCH of one
+      // codeword stays below 2^21 bits.
+      store_write_data = {2'd0, locate_pieces, locate_mux_started, locate_base, locate_loaded_last, locate_request, locate_mux_started ? committed[20:0] : 21'd0, locate_start_last, mux_state_out};
     end else if (record_write_valid) begin
       store_enable = 1'b1;
       store_write = 1'b1;

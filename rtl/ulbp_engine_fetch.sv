@@ -1,42 +1,57 @@
 // Engine UCI fetch
 
 module ulbp_engine_fetch (
-  input  logic         clk,
-  input  logic         rst_n,
+  input  logic             clk,
+  input  logic             rst_n,
 
   // Fetch job for one context
-  input  logic         job_valid,
-  output logic         job_ready,
-  input  logic [4:0]   job_ctx,
-  input  logic         job_slot,
-  input  logic [7:0]   job_base,
-  input  logic [15:0]  job_ack,
-  input  logic [15:0]  job_csi1,
-  input  logic [15:0]  job_csi2,
-  output logic         busy,
-  output logic         done,
-  output logic         done_slot,
+  input  logic             job_valid,
+  output logic             job_ready,
+  input  logic [4:0]       job_ctx,
+  input  logic             job_slot,
+  input  logic [7:0]       job_base,
+  input  logic [15:0]      job_ack,
+  input  logic [15:0]      job_csi1,
+  input  logic [15:0]      job_csi2,
+  input  logic             job_restore,
+  input  logic             job_pieces_valid,
+  input  logic [2:0][1:0]  job_pieces,
+  output logic             busy,
+  output logic             done,
+  output logic             done_slot,
+  output logic [2:0][1:0]  pieces,
+
+  // Refill from the multiplexer's committed counts
+  input  logic             refill_enable,
+  input  logic [2:0][15:0] committed,
+
+  // Ring layout and written entries, for the multiplexer's reads
+  output logic             ring,
+  output logic [2:0][7:0]  ring_base,
+  output logic [2:0][9:0]  written,
 
   // UCI port
-  output logic         uci_req_valid,
-  input  logic         uci_req_ready,
-  output logic [4:0]   uci_req_ctx,
-  output logic [1:0]   uci_req_stream,
-  output logic [11:0]  uci_req_data,
-  input  logic         uci_valid,
-  input  logic [31:0]  uci_data,
-  input  logic         uci_last,
+  output logic             uci_req_valid,
+  input  logic             uci_req_ready,
+  output logic [4:0]       uci_req_ctx,
+  output logic [1:0]       uci_req_stream,
+  output logic [10:0]      uci_req_offset,
+  output logic [11:0]      uci_req_data,
+  input  logic             uci_valid,
+  input  logic [31:0]      uci_data,
+  input  logic             uci_last,
 
   // Slot writes
-  output logic         write_valid,
-  output logic         write_slot,
-  output logic [7:0]   write_address,
-  output logic [127:0] write_data,
-  input  logic         write_grant
+  output logic             write_valid,
+  output logic             write_slot,
+  output logic [7:0]       write_address,
+  output logic [127:0]     write_data,
+  input  logic             write_grant
 );
 
   typedef enum logic [2:0] {
     FETCH_IDLE,
+    FETCH_PLAN,
     FETCH_SELECT,
     FETCH_REQUEST,
     FETCH_RECEIVE,
@@ -44,25 +59,39 @@ module ulbp_engine_fetch (
     FETCH_DRAIN
   } fetch_t;
 
-  fetch_t       state;
-  logic [4:0]   ctx;
-  logic         slot;
-  logic [1:0]   stream;
-  logic [15:0]  sizes [3];
-  logic [7:0]   base;
-  logic [11:0]  words;
-  logic [8:0]   entries;
-  logic [11:0]  received;
-  logic [8:0]   written;
-  logic [1:0]   lane;
-  logic [95:0]  entry_data;
-  logic [15:0]  size;
-  logic         entry_complete;
-  logic         beat_used;
+  fetch_t           state;
+  logic [4:0]       ctx;
+  logic             slot;
+  logic [7:0]       base;
+  logic             restore;
+  logic             pieces_valid;
+  logic [2:0][1:0]  saved_pieces;
+  logic [1:0]       stream;
+  logic [2:0][11:0] stream_words;
+  logic [2:0][9:0]  stream_entries;
+  logic [10:0]      entry_sum;
+  logic [2:0][6:0]  requested;
+  logic [2:0][5:0]  committed_pieces;
+  logic [2:0]       due;
+  logic             due_any;
+  logic [1:0]       due_stream;
+  logic [6:0]       due_requested;
+  logic [2:0][6:0]  restored;
+  logic             refill;
+  logic             restore_pending;
+  logic             restore_final;
+  logic [11:0]      words;
+  logic [11:0]      received;
+  logic [8:0]       entry;
+  logic [8:0]       entry_end;
+  logic [1:0]       lane;
+  logic [95:0]      entry_data;
+  logic [11:0]      piece_left;
+  logic             entry_complete;
+  logic             beat_used;
 
   assign job_ready = state == FETCH_IDLE;
   assign busy = state != FETCH_IDLE;
-  assign size = sizes[stream];
   assign beat_used = uci_valid && received < words;
   assign entry_complete = beat_used && lane == 2'd3;
 
@@ -72,20 +101,77 @@ module ulbp_engine_fetch (
   assign uci_req_data = words;
   assign write_slot = slot;
 
+  // Count the entries of each stream and whether all fit after the codeword
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      stream_entries[s] = 10'((13'(stream_words[s]) + 13'd3) >> 2);
+    end
+    entry_sum = 11'(stream_entries[0]) + 11'(stream_entries[1]) + 11'(stream_entries[2]);
+  end
+
+  // Keep the pieces requested modulo 4 for the record, and restore them from it
+  // The pieces requested run at most two ahead of the piece that holds the first uncommitted
+  // bit, so the two saved bits recover the count.
+  // Copy each count before a select, because Icarus rejects a variable index followed by a second select.
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      logic [6:0] count;
+      logic [5:0] held;
+      count = requested[s];
+      held = committed_pieces[s];
+      pieces[s] = count[1:0];
+      restored[s] = 7'(held) + 7'(2'(count[1:0] - held[1:0]));
+    end
+  end
+
+  // Pick the first stream with a piece due
+  always_comb begin
+    due_any = due != 3'b000;
+    due_stream = due[0] ? 2'd0 : (due[1] ? 2'd1 : 2'd2);
+    due_requested = requested[due_stream];
+    piece_left = stream_words[due_stream] - {due_requested[5:0], 5'd0};
+  end
+
+  // Find due pieces a cycle ahead, from the committed counts of the cycle before
+  // A piece is due once its ring half holds no bit that the port register still lacks, and the
+  // late count can only hold a piece back.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      committed_pieces <= '0;
+      due <= '0;
+    end else begin
+      for (int s = 0; s < 3; s++) begin
+        committed_pieces[s] <= 6'(committed[s] >> 10);
+        due[s] <= refill_enable && ring && !restore_pending
+               && requested[s] <= 7'(committed_pieces[s]) + 7'd1
+               && {requested[s], 5'd0} < 12'(stream_words[s]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= FETCH_IDLE;
       ctx <= '0;
       slot <= 1'b0;
-      stream <= '0;
-      sizes[0] <= '0;
-      sizes[1] <= '0;
-      sizes[2] <= '0;
       base <= '0;
-      words <= '0;
-      entries <= '0;
-      received <= '0;
+      restore <= 1'b0;
+      pieces_valid <= 1'b0;
+      saved_pieces <= '0;
+      stream <= '0;
+      stream_words <= '0;
+      requested <= '0;
+      refill <= 1'b0;
+      restore_pending <= 1'b0;
+      restore_final <= 1'b0;
+      ring <= 1'b0;
+      ring_base <= '0;
       written <= '0;
+      words <= '0;
+      uci_req_offset <= '0;
+      received <= '0;
+      entry <= '0;
+      entry_end <= '0;
       lane <= '0;
       entry_data <= '0;
       write_valid <= 1'b0;
@@ -96,9 +182,23 @@ module ulbp_engine_fetch (
     end else begin
       done <= 1'b0;
 
-      // Retire a granted write
+      // Retire a granted write and count its entry
       if (write_valid && write_grant) begin
         write_valid <= 1'b0;
+        written[stream] <= written[stream] + 10'd1;
+      end
+
+      // Restore the pieces of a resumed ring context once its committed counts are in
+      restore_final <= 1'b0;
+      if (restore_pending && refill_enable && !restore_final) begin
+        requested <= restored;
+        restore_final <= 1'b1;
+      end
+      if (restore_final) begin
+        for (int s = 0; s < 3; s++) begin
+          written[s] <= ({requested[s], 5'd0} < 12'(stream_words[s])) ? {requested[s], 3'd0} : stream_entries[s];
+        end
+        restore_pending <= 1'b0;
       end
 
       case (state)
@@ -107,32 +207,78 @@ module ulbp_engine_fetch (
             ctx <= job_ctx;
             slot <= job_slot;
             base <= job_base;
-            sizes[0] <= job_ack;
-            sizes[1] <= job_csi1;
-            sizes[2] <= job_csi2;
+            restore <= job_restore;
+            pieces_valid <= job_pieces_valid;
+            saved_pieces <= job_pieces;
+            stream_words[0] <= 12'((17'(job_ack) + 17'd31) >> 5);
+            stream_words[1] <= 12'((17'(job_csi1) + 17'd31) >> 5);
+            stream_words[2] <= 12'((17'(job_csi2) + 17'd31) >> 5);
+            restore_pending <= 1'b0;
+            restore_final <= 1'b0;
+            state <= FETCH_PLAN;
+          end else if (due_any && refill_enable) begin
+            stream <= due_stream;
+            uci_req_offset <= {due_requested[5:0], 5'd0};
+            words <= (piece_left > 12'd32) ? 12'd32 : piece_left;
+            entry <= {due_requested[5:0], 3'd0};
+            requested[due_stream] <= due_requested + 7'd1;
+            refill <= 1'b1;
+            state <= FETCH_REQUEST;
+          end
+        end
+
+        // Lay out the UCI region: whole streams when they fit, else a ring of 16 entries each
+        FETCH_PLAN: begin
+          ring <= 11'(base) + entry_sum > 11'd256;
+          ring_base[0] <= base;
+          if (11'(base) + entry_sum > 11'd256) begin
+            ring_base[1] <= base + 8'd16;
+            ring_base[2] <= base + 8'd32;
+          end else begin
+            ring_base[1] <= base + 8'(stream_entries[0]);
+            ring_base[2] <= base + 8'(stream_entries[0]) + 8'(stream_entries[1]);
+          end
+
+          // Take a resumed context's streams as the slot holds them
+          if (restore) begin
+            for (int s = 0; s < 3; s++) begin
+              written[s] <= (11'(base) + entry_sum > 11'd256) ? 10'd0 : stream_entries[s];
+              if (pieces_valid) begin
+                requested[s] <= {5'd0, saved_pieces[s]};
+              end else begin
+                requested[s] <= (stream_words[s] > 12'd32) ? 7'd2 : 7'(stream_words[s] != '0);
+              end
+            end
+            restore_pending <= 11'(base) + entry_sum > 11'd256;
+            state <= FETCH_IDLE;
+          end else begin
+            written <= '0;
             stream <= '0;
             state <= FETCH_SELECT;
           end
         end
 
-        // Skip empty streams
+        // Request each stream from word 0, at most two pieces in the ring layout
         FETCH_SELECT: begin
           if (stream == 2'd3) begin
             state <= FETCH_DRAIN;
-          end else if (size == '0) begin
+          end else if (stream_words[stream] == '0) begin
             stream <= stream + 2'd1;
           end else begin
-            words <= 12'((size + 16'd31) >> 5);
-            entries <= 9'((size + 16'd127) >> 7);
-            received <= '0;
-            written <= '0;
-            lane <= '0;
-            entry_data <= '0;
+            uci_req_offset <= '0;
+            words <= (ring && stream_words[stream] > 12'd64) ? 12'd64 : stream_words[stream];
+            entry <= '0;
+            requested[stream] <= (stream_words[stream] > 12'd32) ? 7'd2 : 7'd1;
+            refill <= 1'b0;
             state <= FETCH_REQUEST;
           end
         end
 
         FETCH_REQUEST: begin
+          received <= '0;
+          lane <= '0;
+          entry_data <= '0;
+          entry_end <= entry + 9'((13'(words) + 13'd3) >> 2);
           if (uci_req_ready) begin
             state <= FETCH_RECEIVE;
           end
@@ -153,9 +299,9 @@ module ulbp_engine_fetch (
             end
             if (entry_complete) begin
               write_valid <= 1'b1;
-              write_address <= base + written[7:0];
+              write_address <= ring_base[stream] + (ring ? {4'd0, entry[3:0]} : entry[7:0]);
               write_data <= {uci_data, entry_data};
-              written <= written + 9'd1;
+              entry <= entry + 9'd1;
               entry_data <= '0;
             end
           end
@@ -167,14 +313,15 @@ module ulbp_engine_fetch (
         // Write the partial entry and those a short response left out
         FETCH_FILL: begin
           if (!write_valid || write_grant) begin
-            if (written < entries) begin
+            if (entry != entry_end) begin
               write_valid <= 1'b1;
-              write_address <= base + written[7:0];
+              write_address <= ring_base[stream] + (ring ? {4'd0, entry[3:0]} : entry[7:0]);
               write_data <= {32'd0, entry_data};
-              written <= written + 9'd1;
+              entry <= entry + 9'd1;
               entry_data <= '0;
+            end else if (refill) begin
+              state <= FETCH_IDLE;
             end else begin
-              base <= base + entries[7:0];
               stream <= stream + 2'd1;
               state <= FETCH_SELECT;
             end

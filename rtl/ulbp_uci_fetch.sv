@@ -5,9 +5,15 @@ module ulbp_uci_fetch (
   input  logic             rst_n,
   input  logic             clear,
   input  logic             init,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0][7:0]  first_entry,
   input  logic [2:0][7:0]  end_entry,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [2:0][8:0]  first_index,
   input  logic [2:0][6:0]  first_offset,
+  input  logic             ring,
+  input  logic [2:0][7:0]  ring_base,
+  input  logic [2:0][9:0]  written,
   input  logic             run,
   input  logic             consume,
   input  logic [2:0][6:0]  consume_bits,
@@ -30,8 +36,7 @@ module ulbp_uci_fetch (
   logic [2:0][2:0] filled;
   logic [2:0][2:0] pending;
   logic [2:0][6:0] offset;
-  logic [2:0][7:0] next_entry;
-  logic [2:0][7:0] last_entry;
+  logic [2:0][9:0] next_index;
 
   // Streams of the reads in flight, in order
   logic [15:0][1:0] order;
@@ -45,6 +50,8 @@ module ulbp_uci_fetch (
   logic [2:0]  wants;
   logic        choose;
   logic [1:0]  chosen;
+  logic [9:0]  chosen_index;
+  logic [7:0]  chosen_address;
   logic        chosen_valid;
   logic        accepted;
   logic        returned;
@@ -90,10 +97,10 @@ module ulbp_uci_fetch (
   end
 
 
-  // Pick a stream with room, round robin
+  // Pick a stream with room whose next entry is in the slot, round robin
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      wants[s] = run && (filled[s] + pending[s] < 3'(DEPTH)) && next_entry[s] != last_entry[s];
+      wants[s] = run && (filled[s] + pending[s] < 3'(DEPTH)) && next_index[s] < written[s];
     end
     chosen_valid = 1'b0;
     chosen = 2'd0;
@@ -104,6 +111,10 @@ module ulbp_uci_fetch (
       end
     end
   end
+
+  // Place the chosen stream's entry in its ring
+  assign chosen_index = next_index[chosen];
+  assign chosen_address = ring_base[chosen] + (ring ? {4'd0, chosen_index[3:0]} : chosen_index[7:0]);
 
   assign accepted = rd_valid && rd_ready;
   assign choose = (!rd_valid || rd_ready) && chosen_valid && !clear && !init;
@@ -130,8 +141,7 @@ module ulbp_uci_fetch (
       filled <= '0;
       pending <= '0;
       offset <= '0;
-      next_entry <= '0;
-      last_entry <= '0;
+      next_index <= '0;
       order_head <= 4'd0;
       order_tail <= 4'd0;
       discard <= 5'd0;
@@ -156,10 +166,9 @@ module ulbp_uci_fetch (
       turn <= 2'd0;
       if (init) begin
         offset <= first_offset;
-        next_entry <= first_entry;
-        last_entry <= end_entry;
-      end else begin
-        next_entry <= last_entry;
+        for (int s = 0; s < 3; s++) begin
+          next_index[s] <= 10'(first_index[s]);
+        end
       end
     end else begin
       available <= &next_available;
@@ -167,9 +176,9 @@ module ulbp_uci_fetch (
       // Issue a read
       if (choose) begin
         rd_valid <= 1'b1;
-        rd_addr <= next_entry[chosen];
+        rd_addr <= chosen_address;
         request_stream <= chosen;
-        next_entry[chosen] <= next_entry[chosen] + 8'd1;
+        next_index[chosen] <= chosen_index + 10'd1;
         turn <= (chosen == 2'd2) ? 2'd0 : chosen + 2'd1;
       end else if (accepted) begin
         rd_valid <= 1'b0;

@@ -19,6 +19,10 @@ module ulbp_uci_mux #(
   output logic                   idle,
   output logic [STATE_W-1:0]     state_out,
   output logic [23:0]            committed_ulsch,
+  output logic [2:0][15:0]       committed_uci,
+  input  logic                   uci_ring,
+  input  logic [2:0][7:0]        uci_ring_base,
+  input  logic [2:0][9:0]        uci_written,
   input  logic                   ulsch_valid,
   output logic                   ulsch_ready,
   input  logic [LANES-1:0]       ulsch_data,
@@ -248,6 +252,7 @@ module ulbp_uci_mux #(
   logic [2:0][7:0] first_entry;
   logic [2:0][7:0] end_entry;
   logic [2:0][6:0] first_offset;
+  logic [2:0][8:0] first_index;
   logic [2:0][7:0] entries;
 
   // Merges and word assembly
@@ -626,6 +631,7 @@ module ulbp_uci_mux #(
       logic [15:0] stream_placed;
       stream_placed = saved_placed[s];
       first_offset[s] = stream_placed[6:0];
+      first_index[s] = stream_placed[15:7];
     end
   end
 
@@ -637,6 +643,10 @@ module ulbp_uci_mux #(
     .first_entry   (first_entry),
     .end_entry     (end_entry),
     .first_offset  (first_offset),
+    .first_index   (first_index),
+    .ring          (uci_ring),
+    .ring_base     (uci_ring_base),
+    .written       (uci_written),
     .run           (active),
     .consume       (take),
     .consume_bits  (stage7_counts[2:0]),
@@ -1086,5 +1096,6 @@ module ulbp_uci_mux #(
   end
 
   assign committed_ulsch = commit_ulsch;
+  assign committed_uci = commit_placed;
 
 endmodule

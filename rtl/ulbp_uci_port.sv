@@ -9,6 +9,7 @@ module ulbp_uci_port (
   output logic [1:0]       engine_req_ready,
   input  logic [1:0][4:0]  engine_req_ctx,
   input  logic [1:0][1:0]  engine_req_stream,
+  input  logic [1:0][10:0] engine_req_offset,
   input  logic [1:0][11:0] engine_req_data,
   output logic [1:0]       engine_valid,
   output logic [31:0]      engine_data,
@@ -19,6 +20,7 @@ module ulbp_uci_port (
   input  logic             uci_req_ready,
   output logic [4:0]       uci_req_ctx,
   output logic [1:0]       uci_req_stream,
+  output logic [10:0]      uci_req_offset,
   output logic [11:0]      uci_req_data,
   input  logic             uci_valid,
   output logic             uci_ready,
@@ -121,6 +123,7 @@ module ulbp_uci_port (
     if (request_taken) begin
       uci_req_ctx <= engine_req_ctx[choice];
       uci_req_stream <= engine_req_stream[choice];
+      uci_req_offset <= engine_req_offset[choice];
       uci_req_data <= engine_req_data[choice];
     end
   end
