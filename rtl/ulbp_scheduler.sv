@@ -67,11 +67,6 @@ module ulbp_scheduler
     return first;
   endfunction
 
-  // Round a bit count up to 128-bit slot entries
-  function automatic logic [9:0] entries(input logic [15:0] bits);
-    return {1'b0, bits[15:7]} + {9'd0, bits[6:0] != 7'd0};
-  endfunction
-
   // Grant input register
   grant_state_t  grant_state;
   logic [127:0]  beat0_data;
@@ -85,13 +80,10 @@ module ulbp_scheduler
 
   // Checks
   logic          beat0_field_error;
-  logic [8:0]    slot_base;
   logic [14:0]   lifting_k;
   logic          qm_error;
   logic          in_use;
   logic          framing_error;
-  logic [10:0]   uci_entries;
-  logic          uci_overflow;
   logic          field_error;
   logic [2:0]    cause;
   logic          accept;
@@ -174,15 +166,11 @@ module ulbp_scheduler
                       || descriptor.ncb > 15'd25344
                       || descriptor.k0 >= descriptor.ncb
                       || {1'b0, descriptor.k_prime} > lifting_k;
-    slot_base <= {1'b0, descriptor.ncb[14:7]} + {8'd0, descriptor.ncb[6:0] != 7'd0};
   end
 
   // Check the whole descriptor in the cycle beat 1 is held (T0)
   assign in_use = context_active[beat1_ctx];
   assign framing_error = beat0_missing || beat0_ctx != beat1_ctx;
-  assign uci_entries = {2'd0, slot_base} + {1'b0, entries(descriptor.g_ack)} + {1'b0, entries(descriptor.g_csi1)}
-                     + {1'b0, entries(descriptor.g_csi2)};
-  assign uci_overflow = uci_entries > 11'd256;
   assign field_error = beat0_field_error
                     || descriptor.c0 > descriptor.cb_count
                     || descriptor.symbols == 4'd0
@@ -196,8 +184,6 @@ module ulbp_scheduler
       cause = 3'd1;
     end else if (framing_error) begin
       cause = 3'd3;
-    end else if (uci_overflow) begin
-      cause = 3'd2;
     end else if (field_error) begin
       cause = 3'd4;
     end else begin
