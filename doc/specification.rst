@@ -145,10 +145,10 @@ its context runs, so every word of a stream is requested at most once.
 
 Because a ring stream arrives over the 32-bit ``uci_`` port, which both
 engines share, it can be placed at no more than 32 bits a cycle on average,
-and a word whose bits are in a piece not yet written waits for it. With an
-encoder that takes each request at once, answers after L cycles and sends one
-beat a cycle, a request of *w* words occupies the port for at most L + *w* + 4
-cycles. From the cycle in which a piece becomes due until its last entry is
+and a word whose bits are in a piece not yet written waits for it. Take an
+encoder that takes each request in the cycle in which it is presented, sends
+the first beat L cycles later and then one beat a cycle. A request of *w* words
+then keeps the port and the engine's fetch for at most L + *w* + 4 cycles. From the cycle in which a piece becomes due until its last entry is
 written, at most six requests of its own engine pass the port (the one in
 service and at most two due pieces of each other stream go first, then the
 piece), and before each of them at most one request of the other engine, which

@@ -70,6 +70,10 @@ module ulbp_engine_fetch (
   logic [2:0][11:0] stream_words;
   logic [2:0][9:0]  stream_entries;
   logic [10:0]      entry_sum;
+  logic             overflow;
+  logic [2:0]       more;
+  logic [9:0]       written_next;
+  logic [7:0]       entry_address;
   logic [2:0][6:0]  requested;
   logic [2:0][5:0]  committed_pieces;
   logic [2:0]       due;
@@ -86,7 +90,7 @@ module ulbp_engine_fetch (
   logic [8:0]       entry_end;
   logic [1:0]       lane;
   logic [95:0]      entry_data;
-  logic [11:0]      piece_left;
+  logic [11:0]      due_words;
   logic             entry_complete;
   logic             beat_used;
 
@@ -104,10 +108,18 @@ module ulbp_engine_fetch (
   // Count the entries of each stream and whether all fit after the codeword
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      stream_entries[s] = 10'((13'(stream_words[s]) + 13'd3) >> 2);
+      logic [11:0] count;
+      count = stream_words[s];
+      stream_entries[s] = 10'(count[11:2]) + 10'(count[1:0] != 2'd0);
+      more[s] = {requested[s], 5'd0} < count;
     end
     entry_sum = 11'(stream_entries[0]) + 11'(stream_entries[1]) + 11'(stream_entries[2]);
+    overflow = 11'(base) + entry_sum > 11'd256;
   end
+
+  // Address the next entry of the stream in its place
+  assign entry_address = ring_base[stream] + (ring ? {4'd0, entry[3:0]} : entry[7:0]);
+  assign written_next = written[stream] + 10'd1;
 
   // Keep the pieces requested modulo 4 for the record, and restore them from it
   // The pieces requested run at most two ahead of the piece that holds the first uncommitted
@@ -129,7 +141,8 @@ module ulbp_engine_fetch (
     due_any = due != 3'b000;
     due_stream = due[0] ? 2'd0 : (due[1] ? 2'd1 : 2'd2);
     due_requested = requested[due_stream];
-    piece_left = stream_words[due_stream] - {due_requested[5:0], 5'd0};
+    due_words = stream_words[due_stream];
+
   end
 
   // Find due pieces a cycle ahead, from the committed counts of the cycle before
@@ -144,7 +157,7 @@ module ulbp_engine_fetch (
         committed_pieces[s] <= 6'(committed[s] >> 10);
         due[s] <= refill_enable && ring && !restore_pending
                && requested[s] <= 7'(committed_pieces[s]) + 7'd1
-               && {requested[s], 5'd0} < 12'(stream_words[s]);
+               && more[s];
       end
     end
   end
@@ -185,7 +198,7 @@ module ulbp_engine_fetch (
       // Retire a granted write and count its entry
       if (write_valid && write_grant) begin
         write_valid <= 1'b0;
-        written[stream] <= written[stream] + 10'd1;
+        written[stream] <= written_next;
       end
 
       // Restore the pieces of a resumed ring context once its committed counts are in
@@ -196,7 +209,7 @@ module ulbp_engine_fetch (
       end
       if (restore_final) begin
         for (int s = 0; s < 3; s++) begin
-          written[s] <= ({requested[s], 5'd0} < 12'(stream_words[s])) ? {requested[s], 3'd0} : stream_entries[s];
+          written[s] <= more[s] ? {requested[s], 3'd0} : stream_entries[s];
         end
         restore_pending <= 1'b0;
       end
@@ -210,16 +223,16 @@ module ulbp_engine_fetch (
             restore <= job_restore;
             pieces_valid <= job_pieces_valid;
             saved_pieces <= job_pieces;
-            stream_words[0] <= 12'((17'(job_ack) + 17'd31) >> 5);
-            stream_words[1] <= 12'((17'(job_csi1) + 17'd31) >> 5);
-            stream_words[2] <= 12'((17'(job_csi2) + 17'd31) >> 5);
+            stream_words[0] <= 12'(job_ack[15:5]) + 12'(job_ack[4:0] != 5'd0);
+            stream_words[1] <= 12'(job_csi1[15:5]) + 12'(job_csi1[4:0] != 5'd0);
+            stream_words[2] <= 12'(job_csi2[15:5]) + 12'(job_csi2[4:0] != 5'd0);
             restore_pending <= 1'b0;
             restore_final <= 1'b0;
             state <= FETCH_PLAN;
           end else if (due_any && refill_enable) begin
             stream <= due_stream;
             uci_req_offset <= {due_requested[5:0], 5'd0};
-            words <= (piece_left > 12'd32) ? 12'd32 : piece_left;
+            words <= (due_requested < 7'(due_words[11:5])) ? 12'd32 : 12'(due_words[4:0]);
             entry <= {due_requested[5:0], 3'd0};
             requested[due_stream] <= due_requested + 7'd1;
             refill <= 1'b1;
@@ -229,9 +242,9 @@ module ulbp_engine_fetch (
 
         // Lay out the UCI region: whole streams when they fit, else a ring of 16 entries each
         FETCH_PLAN: begin
-          ring <= 11'(base) + entry_sum > 11'd256;
+          ring <= overflow;
           ring_base[0] <= base;
-          if (11'(base) + entry_sum > 11'd256) begin
+          if (overflow) begin
             ring_base[1] <= base + 8'd16;
             ring_base[2] <= base + 8'd32;
           end else begin
@@ -242,14 +255,14 @@ module ulbp_engine_fetch (
           // Take a resumed context's streams as the slot holds them
           if (restore) begin
             for (int s = 0; s < 3; s++) begin
-              written[s] <= (11'(base) + entry_sum > 11'd256) ? 10'd0 : stream_entries[s];
+              written[s] <= overflow ? 10'd0 : stream_entries[s];
               if (pieces_valid) begin
                 requested[s] <= {5'd0, saved_pieces[s]};
               end else begin
                 requested[s] <= (stream_words[s] > 12'd32) ? 7'd2 : 7'(stream_words[s] != '0);
               end
             end
-            restore_pending <= 11'(base) + entry_sum > 11'd256;
+            restore_pending <= overflow;
             state <= FETCH_IDLE;
           end else begin
             written <= '0;
@@ -299,7 +312,7 @@ module ulbp_engine_fetch (
             end
             if (entry_complete) begin
               write_valid <= 1'b1;
-              write_address <= ring_base[stream] + (ring ? {4'd0, entry[3:0]} : entry[7:0]);
+              write_address <= entry_address;
               write_data <= {uci_data, entry_data};
               entry <= entry + 9'd1;
               entry_data <= '0;
@@ -315,7 +328,7 @@ module ulbp_engine_fetch (
           if (!write_valid || write_grant) begin
             if (entry != entry_end) begin
               write_valid <= 1'b1;
-              write_address <= ring_base[stream] + (ring ? {4'd0, entry[3:0]} : entry[7:0]);
+              write_address <= entry_address;
               write_data <= {32'd0, entry_data};
               entry <= entry + 9'd1;
               entry_data <= '0;
