@@ -148,12 +148,13 @@ engines share, it can be placed at no more than 32 bits a cycle on average,
 and a word whose bits are in a piece not yet written waits for it. Take an
 encoder that takes each request in the cycle in which it is presented, sends
 the first beat L cycles later and then one beat a cycle. A request of *w* words
-then keeps the port and the engine's fetch for at most L + *w* + 4 cycles. From the cycle in which a piece becomes due until its last entry is
-written, at most six requests of its own engine pass the port (the one in
-service and at most two due pieces of each other stream go first, then the
-piece), and before each of them at most one request of the other engine, which
-can be a whole-layout stream of up to 1,020 words. The wait is therefore at
-most 6 (L + 36) + 6 (L + 1,024) cycles.
+then keeps the port and the engine's fetch for at most L + *w* + 4 cycles.
+From the cycle in which a piece becomes due until its last entry is written,
+at most six requests of its own engine pass the port (the one in service and
+at most two due pieces of each other stream go first, then the piece), and
+before each of them at most one request of the other engine, which can be a
+whole-layout stream of up to 1,020 words. The wait is therefore at most
+6 (L + 36) + 6 (L + 1,024) cycles.
 
 Preemption and the record
 ^^^^^^^^^^^^^^^^^^^^^^^^^
