@@ -1393,7 +1393,7 @@ module ulbp_engine
   assign mux_stop = start_valid && start_kind == 2'd1 && mux_loaded;
 
   // Load the multiplexer once the UCI is in the slot and the old record is saved
-  assign mux_load = running && load_state == LOAD_RUN && !mux_loaded && uci_ready_slot[run_slot] && !fetch_pending && mux_idle && !save_pending && !flush && !start_valid;
+  assign mux_load = running && load_state == LOAD_RUN && !mux_loaded && uci_ready_slot[run_slot] && !fetch_pending && !fetch_busy && mux_idle && !save_pending && !flush && !start_valid;
   assign mux_resume = kind == 2'd2 && locate_mux_started;
 
   // Refill UCI rings once the multiplexer's committed counts belong to the running context

@@ -62,17 +62,16 @@ module ulbp_engine_fetch (
   fetch_t           state;
   logic [4:0]       ctx;
   logic             slot;
-  logic [7:0]       base;
   logic             restore;
-  logic             pieces_valid;
-  logic [2:0][1:0]  saved_pieces;
   logic [1:0]       stream;
+  logic [2:0][15:0] stream_bits;
   logic [2:0][11:0] stream_words;
   logic [2:0][9:0]  stream_entries;
   logic [10:0]      entry_sum;
   logic             overflow;
   logic [2:0]       more;
-  logic [9:0]       written_next;
+  logic [2:0]       in_flight;
+  logic [2:0][9:0]  entries_written;
   logic [7:0]       entry_address;
   logic [2:0][6:0]  requested;
   logic [2:0][5:0]  committed_pieces;
@@ -83,11 +82,10 @@ module ulbp_engine_fetch (
   logic [2:0][6:0]  restored;
   logic             refill;
   logic             restore_pending;
-  logic             restore_final;
   logic [11:0]      words;
   logic [11:0]      received;
-  logic [8:0]       entry;
-  logic [8:0]       entry_end;
+  logic [9:0]       entry;
+  logic [9:0]       entry_end;
   logic [1:0]       lane;
   logic [95:0]      entry_data;
   logic [11:0]      due_words;
@@ -105,21 +103,54 @@ module ulbp_engine_fetch (
   assign uci_req_data = words;
   assign write_slot = slot;
 
-  // Count the entries of each stream and whether all fit after the codeword
+  // Size the streams of the running context and check whether all fit after the codeword
+  // The sizes come straight from the context's descriptor, which holds while the context runs. A
+  // piece still arriving for a displaced context uses only its own registered counts.
+  assign stream_bits = {job_csi2, job_csi1, job_ack};
+
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      logic [11:0] count;
-      count = stream_words[s];
-      stream_entries[s] = 10'(count[11:2]) + 10'(count[1:0] != 2'd0);
-      more[s] = {requested[s], 5'd0} < count;
+      logic [15:0] bits;
+      bits = stream_bits[s];
+      stream_words[s] = 12'(bits[15:5]) + 12'(bits[4:0] != 5'd0);
+      stream_entries[s] = 10'(bits[15:7]) + 10'(bits[6:0] != 7'd0);
+      more[s] = {requested[s], 5'd0} < stream_words[s];
     end
     entry_sum = 11'(stream_entries[0]) + 11'(stream_entries[1]) + 11'(stream_entries[2]);
-    overflow = 11'(base) + entry_sum > 11'd256;
+    overflow = 11'(job_base) + entry_sum > 11'd256;
   end
 
   // Address the next entry of the stream in its place
   assign entry_address = ring_base[stream] + (ring ? {4'd0, entry[3:0]} : entry[7:0]);
-  assign written_next = written[stream] + 10'd1;
+
+  // Count the entries of each stream in the slot, registered for the multiplexer's reads
+  // The stream being fetched counts every entry before the next one. An entry whose write still
+  // waits counts too, because the slot serves a waiting UCI write before any UCI read. A resumed
+  // ring context has no entries until its pieces are restored. The count only grows while a
+  // context runs, so the registered copy can hold a read back but never lets one out early.
+
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      in_flight[s] = stream == 2'(s) && (state == FETCH_REQUEST || state == FETCH_RECEIVE || state == FETCH_FILL);
+      if (restore_pending) begin
+        entries_written[s] = '0;
+      end else if (in_flight[s]) begin
+        entries_written[s] = entry;
+      end else if (more[s]) begin
+        entries_written[s] = {requested[s], 3'd0};
+      end else begin
+        entries_written[s] = stream_entries[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written <= '0;
+    end else begin
+      written <= entries_written;
+    end
+  end
 
   // Keep the pieces requested modulo 4 for the record, and restore them from it
   // The pieces requested run at most two ahead of the piece that holds the first uncommitted
@@ -167,19 +198,13 @@ module ulbp_engine_fetch (
       state <= FETCH_IDLE;
       ctx <= '0;
       slot <= 1'b0;
-      base <= '0;
       restore <= 1'b0;
-      pieces_valid <= 1'b0;
-      saved_pieces <= '0;
       stream <= '0;
-      stream_words <= '0;
       requested <= '0;
       refill <= 1'b0;
       restore_pending <= 1'b0;
-      restore_final <= 1'b0;
       ring <= 1'b0;
       ring_base <= '0;
-      written <= '0;
       words <= '0;
       uci_req_offset <= '0;
       received <= '0;
@@ -195,22 +220,14 @@ module ulbp_engine_fetch (
     end else begin
       done <= 1'b0;
 
-      // Retire a granted write and count its entry
+      // Retire a granted write
       if (write_valid && write_grant) begin
         write_valid <= 1'b0;
-        written[stream] <= written_next;
       end
 
       // Restore the pieces of a resumed ring context once its committed counts are in
-      restore_final <= 1'b0;
-      if (restore_pending && refill_enable && !restore_final) begin
+      if (restore_pending && refill_enable) begin
         requested <= restored;
-        restore_final <= 1'b1;
-      end
-      if (restore_final) begin
-        for (int s = 0; s < 3; s++) begin
-          written[s] <= more[s] ? {requested[s], 3'd0} : stream_entries[s];
-        end
         restore_pending <= 1'b0;
       end
 
@@ -219,21 +236,14 @@ module ulbp_engine_fetch (
           if (job_valid) begin
             ctx <= job_ctx;
             slot <= job_slot;
-            base <= job_base;
             restore <= job_restore;
-            pieces_valid <= job_pieces_valid;
-            saved_pieces <= job_pieces;
-            stream_words[0] <= 12'(job_ack[15:5]) + 12'(job_ack[4:0] != 5'd0);
-            stream_words[1] <= 12'(job_csi1[15:5]) + 12'(job_csi1[4:0] != 5'd0);
-            stream_words[2] <= 12'(job_csi2[15:5]) + 12'(job_csi2[4:0] != 5'd0);
             restore_pending <= 1'b0;
-            restore_final <= 1'b0;
             state <= FETCH_PLAN;
           end else if (due_any && refill_enable) begin
             stream <= due_stream;
             uci_req_offset <= {due_requested[5:0], 5'd0};
             words <= (due_requested < 7'(due_words[11:5])) ? 12'd32 : 12'(due_words[4:0]);
-            entry <= {due_requested[5:0], 3'd0};
+            entry <= {1'b0, due_requested[5:0], 3'd0};
             requested[due_stream] <= due_requested + 7'd1;
             refill <= 1'b1;
             state <= FETCH_REQUEST;
@@ -241,23 +251,25 @@ module ulbp_engine_fetch (
         end
 
         // Lay out the UCI region: whole streams when they fit, else a ring of 16 entries each
+        // A whole-layout stream counts as all pieces requested, so that its entries count in full.
         FETCH_PLAN: begin
           ring <= overflow;
-          ring_base[0] <= base;
+          ring_base[0] <= job_base;
           if (overflow) begin
-            ring_base[1] <= base + 8'd16;
-            ring_base[2] <= base + 8'd32;
+            ring_base[1] <= job_base + 8'd16;
+            ring_base[2] <= job_base + 8'd32;
           end else begin
-            ring_base[1] <= base + 8'(stream_entries[0]);
-            ring_base[2] <= base + 8'(stream_entries[0]) + 8'(stream_entries[1]);
+            ring_base[1] <= job_base + 8'(stream_entries[0]);
+            ring_base[2] <= job_base + 8'(stream_entries[0]) + 8'(stream_entries[1]);
           end
 
           // Take a resumed context's streams as the slot holds them
           if (restore) begin
             for (int s = 0; s < 3; s++) begin
-              written[s] <= overflow ? 10'd0 : stream_entries[s];
-              if (pieces_valid) begin
-                requested[s] <= {5'd0, saved_pieces[s]};
+              if (!overflow) begin
+                requested[s] <= 7'd64;
+              end else if (job_pieces_valid) begin
+                requested[s] <= {5'd0, job_pieces[s]};
               end else begin
                 requested[s] <= (stream_words[s] > 12'd32) ? 7'd2 : 7'(stream_words[s] != '0);
               end
@@ -265,7 +277,7 @@ module ulbp_engine_fetch (
             restore_pending <= overflow;
             state <= FETCH_IDLE;
           end else begin
-            written <= '0;
+            requested <= '0;
             stream <= '0;
             state <= FETCH_SELECT;
           end
@@ -281,7 +293,11 @@ module ulbp_engine_fetch (
             uci_req_offset <= '0;
             words <= (ring && stream_words[stream] > 12'd64) ? 12'd64 : stream_words[stream];
             entry <= '0;
-            requested[stream] <= (stream_words[stream] > 12'd32) ? 7'd2 : 7'd1;
+            if (!ring) begin
+              requested[stream] <= 7'd64;
+            end else begin
+              requested[stream] <= (stream_words[stream] > 12'd32) ? 7'd2 : 7'd1;
+            end
             refill <= 1'b0;
             state <= FETCH_REQUEST;
           end
@@ -291,7 +307,7 @@ module ulbp_engine_fetch (
           received <= '0;
           lane <= '0;
           entry_data <= '0;
-          entry_end <= entry + 9'((13'(words) + 13'd3) >> 2);
+          entry_end <= entry + 10'(words[11:2]) + 10'(words[1:0] != 2'd0);
           if (uci_req_ready) begin
             state <= FETCH_RECEIVE;
           end
@@ -314,7 +330,7 @@ module ulbp_engine_fetch (
               write_valid <= 1'b1;
               write_address <= entry_address;
               write_data <= {uci_data, entry_data};
-              entry <= entry + 9'd1;
+              entry <= entry + 10'd1;
               entry_data <= '0;
             end
           end
@@ -330,7 +346,7 @@ module ulbp_engine_fetch (
               write_valid <= 1'b1;
               write_address <= entry_address;
               write_data <= {32'd0, entry_data};
-              entry <= entry + 9'd1;
+              entry <= entry + 10'd1;
               entry_data <= '0;
             end else if (refill) begin
               state <= FETCH_IDLE;
