@@ -129,43 +129,62 @@ ceil(G\ :sub:`s` / 32) is the stream's word count):
      - 32 *j*
      - min(32, W\ :sub:`s` - 32 *j*)
 
-Let c\ :sub:`s` be the number of bits of stream *s* that have entered the
-modulator port register. Piece *j* >= 2 is due once c\ :sub:`s` >= 1,024
-(*j* - 1), that is once every bit of piece *j* - 2 has entered the port
-register, and never earlier. A ring entry is therefore written again only
-after the last bit that it held can no longer be needed, even by a context
-that is displaced and resumes from the state of its port register.
+Let c\ :sub:`s` be the position of stream *s* at the first word not yet in the
+modulator port register, that is the number of its bits that the words in the
+port register and before it have used. A bit of CSI part 2 that HARQ-ACK
+replaces on a reserved RE counts as used, although it is not sent. Piece
+*j* >= 2 is due once c\ :sub:`s` >= 1,024 (*j* - 1), that is once every bit
+of piece *j* - 2 has been used, and never earlier. A ring entry is therefore
+written again only after the last bit that it held can no longer be needed,
+even by a context that is displaced and resumes from the state of its port
+register.
 
 The engine has one request on the port at a time. It first requests the
 streams of a starting context in the order HARQ-ACK, CSI part 1, CSI part 2,
-leaving out empty streams. After that it requests due pieces, HARQ-ACK first,
-then CSI part 1, then CSI part 2. The multiplexer reads a stream entry from the
-slot only once the engine has written it. A stream entry is written once while
-its context runs, so every word of a stream is requested at most once.
+leaving out empty streams. After that it requests due pieces, taking the
+streams in turn, from the one after the stream of its last piece. A request
+counts as issued, and its piece as fetched, from the cycle in which the engine
+decides on it, which is no later than the cycle in which ``uci_req_valid``
+rises. A request that is presented is never withdrawn, so the port sees every
+request exactly once. The multiplexer reads a stream entry from the slot only
+once the engine has written it. A stream entry is written once while its
+context runs, so every word of a stream is requested at most once.
 
-Because a ring stream arrives over the 32-bit ``uci_`` port, which both
-engines share, it can be placed at no more than 32 bits a cycle on average,
-and a word whose bits are in a piece not yet written waits for it. Take an
-encoder that takes each request in the cycle in which it is presented, sends
-the first beat L cycles later and then one beat a cycle. A request of *w* words
-then keeps the port and the engine's fetch for at most L + *w* + 4 cycles.
+A ring stream arrives over the 32-bit ``uci_`` port, which both engines
+share, so the throughput target is not promised in the ring layout. A word whose
+bits are in a piece not yet written waits for it. Take an encoder that takes
+each request in the cycle in which it is presented, sends the first beat L
+cycles later and then one beat a cycle. A request of *w* words then keeps the
+port and the engine's fetch for at least L + *w* + 1 and at most L + *w* + 4
+cycles. A piece of 1,024 bits therefore takes at least L + 33 cycles, so the
+words whose UCI bits come from one ring stream are sent at no more than
+16 / (L + 33) words a cycle, and at half that while the other engine fetches
+too. Words whose UCI bits lie in pieces that are already written are
+not slowed.
+
 From the cycle in which a piece becomes due until its last entry is written,
-at most six requests of its own engine pass the port (the one in service and
-at most two due pieces of each other stream go first, then the piece), and
-before each of them at most one request of the other engine, which can be a
-whole-layout stream of up to 1,020 words. The wait is therefore at most
-6 (L + 36) + 6 (L + 1,024) cycles.
+at most four requests of its own engine pass the port (the one in service, at
+most one piece of each other stream, then the piece itself), and before each
+of them at most one request of the other engine, which can be a whole-layout
+stream of up to 1,020 words. The wait is therefore at most
+4 (L + 36) + 4 (L + 1,024) cycles.
 
 Preemption and the record
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A displaced context keeps its slot, and with it every ring entry that still
-holds a bit that has not entered the port register. A piece whose request has
-been issued counts as fetched. If its context is displaced while it arrives,
-the engine still receives the whole piece and writes it into the displaced
-context's slot, and the preempting context's first UCI request waits for the
-piece's last beat. A context ends only once its last requested piece has
-arrived, in the same way as it waits for its codewords.
+holds a bit that has not been used. A piece whose request has been issued
+counts as fetched. If its context is displaced while it arrives, the engine
+still receives the whole piece and writes it into the displaced context's
+slot, and the preempting context's first UCI request waits for the piece's
+last beat. The first requests of a starting context are handled as one job:
+once the engine has started on them, it issues and receives all of them, also
+when the context is displaced in between. The preempting context's first UCI
+request then waits for the rest of that job, at most three requests and 1,020
+words. A context displaced before the engine started on its first requests
+keeps no UCI in the slot and makes them when it resumes. A context ends only
+once its last requested piece has arrived, in the same way as it waits for its
+codewords.
 
 Record word 1 keeps the engine's progress of the displaced context:
 

@@ -78,6 +78,7 @@ module ulbp_engine_fetch (
   logic [2:0]       due;
   logic             due_any;
   logic [1:0]       due_stream;
+  logic [1:0]       due_turn;
   logic [6:0]       due_requested;
   logic [2:0][6:0]  restored;
   logic             refill;
@@ -167,13 +168,17 @@ module ulbp_engine_fetch (
     end
   end
 
-  // Pick the first stream with a piece due
+  // Pick a stream with a piece due, round robin from the one after the last piece
   always_comb begin
     due_any = due != 3'b000;
-    due_stream = due[0] ? 2'd0 : (due[1] ? 2'd1 : 2'd2);
+    due_stream = 2'd0;
+    for (int k = 2; k >= 0; k--) begin
+      if (due[(32'(due_turn) + 32'(k)) % 3]) begin
+        due_stream = 2'((32'(due_turn) + 32'(k)) % 3);
+      end
+    end
     due_requested = requested[due_stream];
     due_words = stream_words[due_stream];
-
   end
 
   // Find due pieces a cycle ahead, from the committed counts of the cycle before
@@ -202,6 +207,7 @@ module ulbp_engine_fetch (
       stream <= '0;
       requested <= '0;
       refill <= 1'b0;
+      due_turn <= '0;
       restore_pending <= 1'b0;
       ring <= 1'b0;
       ring_base <= '0;
@@ -245,6 +251,7 @@ module ulbp_engine_fetch (
             words <= (due_requested < 7'(due_words[11:5])) ? 12'd32 : 12'(due_words[4:0]);
             entry <= {1'b0, due_requested[5:0], 3'd0};
             requested[due_stream] <= due_requested + 7'd1;
+            due_turn <= (due_stream == 2'd2) ? 2'd0 : due_stream + 2'd1;
             refill <= 1'b1;
             state <= FETCH_REQUEST;
           end
