@@ -62,9 +62,9 @@ module ulbp_engine_fetch (
   fetch_t           state;
   logic [4:0]       ctx;
   logic             slot;
+  logic [7:0]       base;
   logic             restore;
   logic [1:0]       stream;
-  logic [2:0][15:0] stream_bits;
   logic [2:0][11:0] stream_words;
   logic [2:0][9:0]  stream_entries;
   logic [10:0]      entry_sum;
@@ -104,21 +104,16 @@ module ulbp_engine_fetch (
   assign uci_req_data = words;
   assign write_slot = slot;
 
-  // Size the streams of the running context and check whether all fit after the codeword
-  // The sizes come straight from the context's descriptor, which holds while the context runs. A
-  // piece still arriving for a displaced context uses only its own registered counts.
-  assign stream_bits = {job_csi2, job_csi1, job_ack};
-
+  // Count the entries of each stream and whether all fit after the codeword
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      logic [15:0] bits;
-      bits = stream_bits[s];
-      stream_words[s] = 12'(bits[15:5]) + 12'(bits[4:0] != 5'd0);
-      stream_entries[s] = 10'(bits[15:7]) + 10'(bits[6:0] != 7'd0);
-      more[s] = {requested[s], 5'd0} < stream_words[s];
+      logic [11:0] count;
+      count = stream_words[s];
+      stream_entries[s] = 10'(count[11:2]) + 10'(count[1:0] != 2'd0);
+      more[s] = {requested[s], 5'd0} < count;
     end
     entry_sum = 11'(stream_entries[0]) + 11'(stream_entries[1]) + 11'(stream_entries[2]);
-    overflow = 11'(job_base) + entry_sum > 11'd256;
+    overflow = 11'(base) + entry_sum > 11'd256;
   end
 
   // Address the next entry of the stream in its place
@@ -203,8 +198,10 @@ module ulbp_engine_fetch (
       state <= FETCH_IDLE;
       ctx <= '0;
       slot <= 1'b0;
+      base <= '0;
       restore <= 1'b0;
       stream <= '0;
+      stream_words <= '0;
       requested <= '0;
       refill <= 1'b0;
       due_turn <= '0;
@@ -240,9 +237,15 @@ module ulbp_engine_fetch (
       case (state)
         FETCH_IDLE: begin
           if (job_valid) begin
+            // Keep the context's sizes, because a preemption replaces the descriptor while the
+            // first requests of this job may still be running
             ctx <= job_ctx;
             slot <= job_slot;
+            base <= job_base;
             restore <= job_restore;
+            stream_words[0] <= 12'(job_ack[15:5]) + 12'(job_ack[4:0] != 5'd0);
+            stream_words[1] <= 12'(job_csi1[15:5]) + 12'(job_csi1[4:0] != 5'd0);
+            stream_words[2] <= 12'(job_csi2[15:5]) + 12'(job_csi2[4:0] != 5'd0);
             restore_pending <= 1'b0;
             state <= FETCH_PLAN;
           end else if (due_any && refill_enable) begin
@@ -261,13 +264,13 @@ module ulbp_engine_fetch (
         // A whole-layout stream counts as all pieces requested, so that its entries count in full.
         FETCH_PLAN: begin
           ring <= overflow;
-          ring_base[0] <= job_base;
+          ring_base[0] <= base;
           if (overflow) begin
-            ring_base[1] <= job_base + 8'd16;
-            ring_base[2] <= job_base + 8'd32;
+            ring_base[1] <= base + 8'd16;
+            ring_base[2] <= base + 8'd32;
           end else begin
-            ring_base[1] <= job_base + 8'(stream_entries[0]);
-            ring_base[2] <= job_base + 8'(stream_entries[0]) + 8'(stream_entries[1]);
+            ring_base[1] <= base + 8'(stream_entries[0]);
+            ring_base[2] <= base + 8'(stream_entries[0]) + 8'(stream_entries[1]);
           end
 
           // Take a resumed context's streams as the slot holds them
