@@ -124,7 +124,6 @@ module ulbp_engine_fetch (
   // waits counts too, because the slot serves a waiting UCI write before any UCI read. A resumed
   // ring context has no entries until its pieces are restored. The count only grows while a
   // context runs, so the registered copy can hold a read back but never lets one out early.
-
   always_comb begin
     for (int s = 0; s < 3; s++) begin
       in_flight[s] = stream == 2'(s) && (state == FETCH_REQUEST || state == FETCH_RECEIVE || state == FETCH_FILL);
