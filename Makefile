@@ -96,3 +96,9 @@ picture-routed: $(RESULTS)/6_final.odb
 	PICTURE_ROUTED=1 PICTURE=doc/images/ulbp_routed.png xvfb-run -a openroad -exit $(RESULTS)/picture_routed.tcl
 
 .PHONY: picture picture-routed
+
+# Tabulate cells and flops per unit from the hierarchical synthesis report
+unit-table: $(RESULTS)/1_synth.v
+	python3 flow/unit_table.py $(RESULTS)/reports/1_synth_stat.txt | tee $(RESULTS)/reports/unit_table.txt
+
+.PHONY: unit-table
