@@ -233,78 +233,139 @@ U8 to U11 statements that two engineers would build differently.
        distance to its next run start marks bits 448 to 455 as UL-SCH. The
        resume rule loses the same bits when the word starts inside a run.
      - high
-     - Open.
-     - Open.
+     - Each pattern generator keeps the bits to the end of its last run as
+       well as to its next run start, and finishes a run that started before
+       the pass. On resume the plan finds the position in a stream's own list
+       with one division by P. This is in the specification, sections
+       Patterns and Saved state, and in ``ulbp_uci_pattern`` and
+       ``ulbp_uci_plan``.
+     - ``uci`` jobs 49 to 60. The grant of the finding is preempted six
+       times, stops after words 6 to 11 and resumes at words 7 to 12, so
+       words 7 and 8 start inside a run. Every job is bit-exact and every
+       resume time is checked.
    * - U2
      - CSI part 2 bits that HARQ-ACK replaces on reserved REs never enter the
        port register. Counting only sent bits, the ring layout never makes
        the next piece due (100 PRB, Q = 2, HARQ-ACK filling symbol 1 over
        CSI part 2), and a resume restarts CSI part 2 two bits early.
      - high
-     - Open.
-     - Open.
+     - A stream's position c\ :sub:`s` counts the CSI part 2 bits that
+       HARQ-ACK replaces as used, both for the refill rule and in the saved
+       state. This is in the specification, sections Pieces and refill and
+       Lanes and data, and in ``ulbp_engine_fetch`` and the committed counts
+       of ``ulbp_uci_mux``.
+     - ``uci`` jobs 44 and 47. Job 44 is the grant of the finding in the ring
+       layout, and job 47 stops it after word 121, from which it resumes. The
+       bench checks each refill against the model's stream positions, which
+       count the replaced bits, and job 44 is bit-exact.
    * - U3
      - UL-SCH bits that HARQ-ACK replaces never enter the port register, so a
        code-block request that waits for every bit of the earlier blocks to
        enter it never comes (100 PRB, Q = 2, HARQ-ACK of 2,400 bits over
        code blocks 0 and 1 of E = 1,200).
      - high
-     - Open.
-     - Open.
+     - A pass takes from UL-SCH every lane that CSI part 2 left, those that
+       HARQ-ACK replaces included, and the saved UL-SCH count includes them
+       (the specification, sections Lanes and data and Saved state,
+       ``ulbp_uci_mux``).
+     - ``uci`` job 48, the grant of the finding with HARQ-ACK of 2,400 bits
+       over both code blocks of E = 1,200. It ends bit-exact, so its
+       code-block requests were not held back.
    * - U4
      - A context displaced between its first UCI requests has no record of
        which streams were requested, so CSI part 1 is never requested
        (deadlock) or HARQ-ACK is requested twice.
      - high
-     - Open.
-     - Open.
+     - The first UCI requests of a context run as one job. Once the engine
+       has started on them it issues and receives all of them, even when the
+       context is displaced in between (the specification, section Preemption
+       and the record, ``ulbp_engine_fetch``).
+     - ``uci`` job 46 preempts job 44 after job 44's first UCI piece and
+       before it sends a word. The bench checks that every word is asked for
+       once, in order and with first requests in stream order, and job 44
+       ends bit-exact.
    * - U5
      - The stated wait bound for a due piece assumes that only earlier due
        pieces go first. With HARQ-ACK always first, 62 HARQ-ACK pieces pass
        a due CSI part 2 piece (273 PRB, Q = 2, ``g_ack`` = 65,532), and the
        wait is 6,738 cycles against the stated 6,480.
      - medium
-     - Open.
-     - Open.
+     - Due pieces are taken round robin over the streams, so a due piece
+       waits for at most one piece of each other stream, and the bound is now
+       4 (L + 36) + 4 (L + 1,024) cycles (the specification, section Pieces
+       and refill, ``ulbp_engine_fetch``).
+     - No bench case reaches it. The bench checks that each piece is due, not
+       how long a due piece waits or the order among streams.
    * - U6
      - In the ring layout the 32-bit ``uci_`` port, shared by both engines,
        cannot feed 64 bits a cycle: CSI part 2 of 26,208 bits filling a
        273 PRB symbol at Q = 8 gets at most 22 bits a cycle.
      - high
-     - Open.
-     - Open.
+     - None in the RTL, because the ``uci_`` port is 32 bits wide and shared
+       by both engines. The specification, section Pieces and refill, no
+       longer promises the throughput target in the ring layout and gives the
+       rate as 16 / (L + 33) words a cycle, half that while the other engine
+       fetches.
+     - No bench case reaches it. No grant with a ring layout has a rate
+       check.
    * - U7
      - Symbols shorter than ``LANES`` bits cost extra passes: at Qm = 1, one
        layer, 1 PRB, a word touches six symbols and takes three passes, 8
        cycles for 3 words.
      - medium
-     - Open.
-     - Open.
+     - None. The specification, section Multiplexer datapath, states that a
+       slice that touches three or more symbols is filled by further passes,
+       and the RTL (``ulbp_uci_mux``) takes them.
+     - ``uci`` job 65 (Qm = 1, 1 PRB, reserved REs and CSI) is bit-exact. Its
+       rate is not checked, so no bench case reaches the cost of the extra
+       passes.
    * - U8
      - HARQ-ACK that takes every reserved RE of a spread reserved list could
        be marked as taking the whole symbol (1 PRB, Q = 2,
        ``g_ack_reserved`` = ``g_ack`` = 4).
      - ambiguity
-     - Open.
-     - Open.
+     - HARQ-ACK over reserved REs has a pattern of its own over all lanes of
+       the pass, with P = *d*\ :sub:`A` *d*\ :sub:`R` Q (the specification,
+       section Patterns, ``ulbp_uci_plan``).
+     - ``uci`` job 66, the grant of the finding, is bit-exact.
    * - U9
      - The resume position of CSI part 2 could be read as less the reserved
        bits, although its list holds the reserved REs (10 PRB, Q = 2,
        reserved REs 0 and 60, resume at word 1).
      - ambiguity
-     - Open.
-     - Open.
+     - With reserved REs the list of CSI part 2 holds every lane that CSI
+       part 1 left, reserved REs included, and the resume position is the
+       position in the symbol less only the bits of the levels above it (the
+       specification, sections Multiplexer datapath and Saved state,
+       ``ulbp_uci_plan``).
+     - ``uci`` jobs 61 and 62. Job 62 preempts job 61 while word 0 is held in
+       the port register, and job 61 resumes at word 1 with its resume time
+       checked and ends bit-exact.
    * - U10
      - "The last pass takes zeros" could be read as one pass, while every
        UL-SCH RE after the last code block's bits is sent as 0 (sum of E
        1,000 bits short of the allocation).
      - ambiguity
-     - Open.
-     - Open.
+     - The sentence is reworded in the specification, section Lanes and data.
+       Every UL-SCH lane after the last code block's bits takes 0, which is
+       what ``ulbp_uci_mux`` and the model do.
+     - ``uci`` job 48, whose sum of E (2,400 bits) is far short of its UL-SCH
+       allocation, is bit-exact.
    * - U11
      - It is not stated whether a UCI request counts as issued when
        ``uci_req_valid`` rises or when it transfers, so a resumed context
        could request a piece twice.
      - ambiguity
-     - Open.
-     - Open.
+     - A request counts as issued, and its piece as fetched, from the cycle
+       in which the engine decides on it, and a presented request is never
+       withdrawn (the specification, section Pieces and refill,
+       ``ulbp_engine_fetch``).
+     - ``uci`` job 64 preempts job 63 while its CSI part 1 request waits with
+       ``uci_req_ready`` held low. The bench checks that every word is asked
+       for once and in order, and job 63 ends bit-exact.
+
+The column "Test or run" of findings U1 to U11 refers to the bench run of
+commit e6e4e5d (``tests/run_bench.sh``, every run passes, the ``uci`` run ends
+with BENCH PASS at 45,814 cycles) and to ``make model-test cases-check`` on
+the same commit, which passes. The job numbers are those of
+``tests/cases/uci/jobs.txt``.

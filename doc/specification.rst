@@ -440,8 +440,9 @@ the pass.
 
 A pass uses from each stream as many bits as it has lanes, and from UL-SCH
 the lanes that CSI part 2 left, counting those that HARQ-ACK replaces. The
-multiplexer takes a pass only when every stream holds those bits. The last
-pass of a context that runs out of UL-SCH bits takes zeros.
+multiplexer takes a pass only when every stream holds those bits. Once the
+UL-SCH bits of a context (the sum of E) are used up, every later UL-SCH lane
+takes 0, to the end of the allocation.
 
 Pipeline
 """"""""

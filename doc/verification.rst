@@ -933,6 +933,12 @@ bench case.
   the context before it, and one in direct mode up to 377 cycles (the
   ``preempt``, ``schedule`` and ``direct`` runs). Most of it passes after the
   multiplexer is loaded again.
+- No bench case reaches review findings U5 and U6. The wait of a due piece
+  against the bound of 4 (L + 36) + 4 (L + 1,024) cycles, the round-robin
+  order among streams and the rate of a ring stream are not checked, because
+  no grant with a ring layout has a rate check.
+- The extra passes of finding U7 are reached only for function. The ``uci``
+  run's Qm = 1 grant on 1 PRB is bit-exact, but its rate is not checked.
 - A context can end in the cycle in which the scheduler issues a preemption
   of its engine. The scheduler then counts the end as that of the displaced
   context and will not resume it. The engine sees the preemption with
