@@ -57,6 +57,7 @@ module ulbp_four_state_tb;
   wire  [4:0]   uci_req_ctx;
   wire  [1:0]   uci_req_stream;
   wire  [11:0]  uci_req_data;
+  wire  [10:0]  uci_req_offset;
   logic         uci_valid;
   wire          uci_ready;
   logic [31:0]  uci_data;
