@@ -212,9 +212,9 @@ UCI multiplexer and UCI storage
 
 The multiplexer was redesigned for size, and coded UCI of any size is now
 fetched in pieces. The specification's sections on the multiplexer datapath,
-the UCI region, pieces and refill, and the record were given, with the
-requirements alone, to a reviewer who had no part in them. The reviewer worked
-the cases named below through the text by hand. Findings U1 to U7 are faults,
+the UCI region, pieces and refill, and the record were reviewed against the
+requirements alone, apart from their writing, and the cases named below were
+worked through the text. Findings U1 to U7 are faults,
 U8 to U11 statements that two engineers would build differently.
 
 .. list-table::
