@@ -155,6 +155,15 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 8
      - 
 
+   * - :doc:`synth-1`
+     - e6e4e5d
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 .. toctree::
    :hidden:
 
@@ -173,3 +182,4 @@ and DRC are blank where the run did not reach the stage that measures them.
    cts-4
    route-1
    route-2
+   synth-1
