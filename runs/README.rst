@@ -154,7 +154,6 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 0
      - 8
      - 
-
    * - :doc:`synth-1`
      - e6e4e5d
      - synthesis
@@ -164,6 +163,7 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 
      - 
      - 
+
 .. toctree::
    :hidden:
 
