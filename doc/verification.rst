@@ -844,8 +844,9 @@ invariants were not completed. The case in which a context ends in the cycle
 of its preemption is part of that argument (see `Weaknesses found in the
 RTL`_).
 
-Both proofs ran on the segmenter and on engine 1 (``ENGINE`` = 1) as the RTL
-stands, with the results below. The bad mutations are searched from reset by
+Both proofs ran on the segmenter and on engine 1 (``ENGINE`` = 1) in
+``make proofs`` on commit 953d61a, with the results below. A time is that of
+the sby run alone, and the whole target took 176 s, so it stays out of CI. The bad mutations are searched from reset by
 bounded model checking, so their depth only needs to reach the first
 difference.
 
@@ -857,15 +858,30 @@ difference.
      - Mutation
      - Result
      - Time
-@RESULTS@
+   * - Segmenter, survivor 108
+     - survivor
+     - proved equal by k-induction (PASS)
+     - 7 s
+   * - Segmenter, bad mutation
+     - bad
+     - differs at step 4 (FAIL, as expected)
+     - 7 s
+   * - Engine 1, survivor 102
+     - survivor
+     - proved equal by k-induction (PASS)
+     - 49 s
+   * - Engine 1, bad mutation
+     - bad
+     - differs at step 3 (FAIL, as expected)
+     - 55 s
 
 The bad mutation of the segmenter removes the load of ``word_count``. Its
 first difference is at step 4, in the next state of ``word_index`` and
 ``word_valid``, when the first word of a block is taken against the
 unloaded count. The bad mutation of the engine writes ``end_last`` in place
 of ``request_fire ? end_last : start_last``. Its first difference is at
-step 9, in the data of the record that the save writes into the context
-store after a preemption that follows a granted code-block request.
+step 3, in the data of the record that the save writes into the context
+store.
 
 What is not checked
 -------------------
