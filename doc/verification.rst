@@ -789,7 +789,7 @@ sign-off's own mutated netlist with the cases described here.
        both engines.
    * - ``locate_start_last`` of engine 1 also written when a finishing or
        resuming context is preempted
-     - Proved equivalent by ``make proofs`` on commit @COMMIT@, with
+     - Proved equivalent by ``make proofs`` on commit 953d61a, with
        k-induction of length 4 (sby, smtbmc, yices), for every input
        sequence of the engine in which no resume arrives while the engine's
        record save is pending (``save_pending``). Without that rule the
@@ -800,7 +800,7 @@ sign-off's own mutated netlist with the cases described here.
        context resumes, so the mutant overwrites the register there, and all
        ten runs pass on it.
    * - ``word_count`` of the segmenter loaded in every cycle
-     - Proved equivalent by ``make proofs`` on commit @COMMIT@, with
+     - Proved equivalent by ``make proofs`` on commit 953d61a, with
        k-induction of length 4 (sby, smtbmc, yices), for every input
        sequence. All ten runs pass on the mutant.
 
