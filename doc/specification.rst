@@ -682,4 +682,18 @@ Changes after the freeze:
 - Clock divider (``ulbp_clock_divider``): ``reg_clk_phase`` toggles from its
   own state instead of taking the toggle's next value. Reason: synthesis
   merged the two flops, so the port was driven by the enable of the register
-  clock gate.
+  clock gate. The copy follows the toggle only after a reset in which both resets are
+  asserted together, which every reset order of the four-state simulation
+  has, and a register reset alone leaves the two in the phase they held.
+- UCI multiplexer (``ulbp_uci_mux`` and its units), UCI fetch and
+  scheduler: the multiplexer is redesigned with running RE patterns per
+  stream and deposit networks whose width follows ``LANES``, HARQ-ACK of one
+  or two bits uses the reserved REs of TS 38.212 clause 6.2.7, and coded UCI
+  of any size is fetched in pieces by offset, so reject cause 2 is gone.
+  Reason: the sign-off run of commit b29b1b9 counted 256,262 cells against
+  the 150,000 that sign-off allows, the two multiplexers were 62% of the
+  standard-cell area, and the outline that size set put the engine clock
+  trees out of reach of the insertion and skew targets (run route-1).
+  This change breaks the freeze: the outline above no longer follows from
+  the netlist, and the freeze is declared again, with a new outline, once
+  the size reductions of run synth-1's table are made.
