@@ -25,12 +25,17 @@ d8856eb (runs place-9, cts-4 and route-1), and `make signoff` then ran end to
 end from a clean clone of commit b29b1b9, reusing the stages built from the
 same inputs. Its verdict is **SIGNOFF OPEN**: 21 checks pass, and gatesim,
 size, rtl, routing, slack, clocks and electrical miss, each listed in
-`signoff/pending`. The run wrote `runs/signoff.csv`. RTL freeze is declared
-at commit 1ea84ca with the outline below. One change has been made since
-under the freeze rule, with its reason in the specification: the register
-port's reset behaviour (commit 0f0bc42, for the gate-level failure). Run
-route-2 carries it through routing with the mended clock tree and the
-correlated wire estimate; it has not been through sign-off.
+`signoff/pending`. The run wrote `runs/signoff.csv`.
+
+Since that run the RTL has changed under the freeze rule, for the size that
+the run measured: the UCI multiplexer is redesigned, coded UCI of any size is
+fetched in pieces, and HARQ-ACK of one or two bits uses the reserved REs
+(see the specification, section RTL freeze). That RTL (commit e6e4e5d and
+later) passes every bench run bit-exact, including the new `uci` run, but it
+synthesizes to 271,684 cells at 64 lanes (run synth-1), so the freeze of
+commit 1ea84ca and its outline no longer hold and no new freeze is declared.
+It has not been through placement, routing or sign-off. The figures in the
+table below are those of the old RTL unless a row names a later run.
 
 ## Targets and results
 
@@ -53,9 +58,9 @@ Sign-off figures come from `make signoff` on a clean clone of commit b29b1b9
 | Detailed routing | no violation | 8 M4 spacing violations at bank macro pins (missed), the same 8 in sign-off's routing check | route-1, signoff routing |
 | Engine throughput at 64 lanes | 1 word per cycle per engine | 1.000 (lowest block, both engines) | bench workload |
 | Preempt latency T1 - T0 | <= 10 cycles | 8 cycles | bench preempt |
-| Cells | about 50,000, ceiling 100,000 (sign-off allows 150,000) | 256,262 without buffers and ties (missed) | route-1, signoff size |
+| Cells | about 50,000, ceiling 100,000 (sign-off allows 150,000) | 256,262 without buffers and ties (missed); new RTL 244,263 at 64 lanes and 198,611 at 32 lanes, from the flow's synthesis | route-1, signoff size; synth-1 |
 | Outline | 2:1 at 53% starting utilization | die 426.06 x 213.03 um, core 423.90 x 210.87 um, 53.0% | place-9 |
-| Bench runs | all pass | 10 of 10 | route-1, signoff bench |
+| Bench runs | all pass | 10 of 10; 11 of 11 on the new RTL (commit 953d61a, `tests/run_bench.sh`) | route-1, signoff bench |
 | Gate-level bench | every run from 3 random starts and all ones | final netlist all pass; synthesized netlist fails all 10 runs from random start 2 (missed) | route-1, signoff gatesim |
 | Coverage | 90% lines and branches | passes (3 of 3 items); 97.3% lines, 94.8% branches on the same RTL at commit e442498 | route-1, signoff coverage |
 | Mutants | 85% of 30, 70% of 20 in control | passes (2 of 2 items), survivors 1, 3 and 102 among them | route-1, signoff mutants |
@@ -75,19 +80,27 @@ project's own clock, timing, scan shift and four-state scripts, and its
 verdict and figures are recorded (run route-1). Coverage is in CI (`make
 test`).
 
-RTL freeze: the RTL of commit 1ea84ca is frozen with the outline it fixes,
-die 426.06 x 213.03 um and core 423.90 x 210.87 um (see the specification,
-section RTL freeze). Later RTL changes need a reason from a report, a review
-or a failing test; the specification lists them.
+RTL freeze: the RTL of commit 1ea84ca was frozen with the outline it fixed,
+die 426.06 x 213.03 um and core 423.90 x 210.87 um. The multiplexer redesign
+breaks that freeze (see the specification, section RTL freeze), and it is
+declared again, with an outline derived from the new netlist, once the size
+reductions are made. Closed since the sign-off run: HARQ-ACK of one or two
+bits on the reserved REs of TS 38.212 clause 6.2.7, coded UCI of any size
+fetched in pieces (review case S6), review findings U1 to U11 with their
+fixes and bench cases (U5 and U6 have no case), and proofs of the two
+survivors argued equivalent before (`make proofs`, commit 953d61a).
 
 Open, each with its figure in `signoff/pending`:
 
-- Cell count. The RTL synthesizes to 256,262 cells without buffers and ties,
-  about 5 times the planned 50,000 and 1.7 times the 150,000 that sign-off
-  allows. The UCI multiplexers are 62% of the standard-cell area. An area
-  reduction of the multiplexer that merged its three streams in one stage
-  saved 12% of its area but missed timing by 225 ps (run place-5) and was
-  taken back. The outline is therefore 2.2 times the plan's area.
+- Cell count. The sign-off run counted 256,262 cells without buffers and
+  ties, 1.7 times the 150,000 that sign-off allows. The redesigned
+  multiplexer follows `LANES`, but the new RTL is still 271,684 cells at 64
+  lanes (244,263 without buffers and ties) and 220,704 at 32 lanes (run
+  synth-1). One multiplexer is 81,831 cells against its planned 20,000, with
+  the UCI fetch (13,872), its own logic (15,899), six deposit networks and
+  four pattern generators as the largest parts. An engine core is 43,836
+  cells, of which bit selection is 16,460 and the bank reader 11,440, and the
+  segmenter 9,512 against 5,000. No reduction of these has been made yet.
 - Timing after routing: setup misses by 177.8 ps at SS (184 endpoints) and
   hold by 17.3 ps at FF (362 endpoints). The global-route estimate gave wire
   delays 11 to 18% below extraction, so its repair met timing on wires that
@@ -132,18 +145,20 @@ Open, each with its figure in `signoff/pending`:
   fails on the old RTL and passes on the new, and `make function` passes.
   The new RTL is in run route-2, which had not reached sign-off.
 - Synthesis merged the divider's `toggle` into `reg_clk_phase`, so the clock
-  gate's enable also drives the port, against the RTL's intent of a copy of
-  its own.
-- Two mutants survive in all logic and two in control logic. Three of them
-  are argued equivalent and one only delays a resume, which the
-  specification does not bound (see the verification plan).
-- HARQ-ACK of one or two bits is placed like longer HARQ-ACK; the reserved
-  resource elements of TS 38.212 clause 6.2.7 are not implemented. Coded UCI
-  larger than the slot's free entries is rejected (review case S6).
+  gate's enable also drives the port. The RTL now toggles the copy from its
+  own state (see the specification, section RTL freeze); it has not been
+  through the flow's netlist checks.
+- One mutant only delays a resume. The specification now bounds the resume
+  at 512 cycles (section Preemption) and the bench checks it at 64 lanes,
+  but the bound does not scale with `LANES`.
 
-`LANES` stays at the planned 64. At 32 the engine core shrinks by about 7%
-and the multiplexer not at all, so no value in the accepted range comes near
-50,000 cells, and 64 keeps the full rate.
+`LANES` stays at the planned 64 for now. The rule of the specification picks
+32, whose count (220,704 cells) is nearer the planned 50,000, and the
+output keeps its full rate per lane there (0.501 words a cycle). At 32 lanes
+two bench runs fail, because the bench infers the width from back-to-back
+words and aims its last-word grants for one word a cycle, and the resume
+bound is not scaled (run synth-1). These are faults of the bench and the
+bound, and are fixed before the change.
 
 ## Tools
 
