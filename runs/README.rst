@@ -163,6 +163,15 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 
      - 
      - 
+   * - :doc:`place-10`
+     - e6e4e5d
+     - placement
+     - -362.4
+     - -103.6
+     - 
+     - 
+     - 
+     - 48,490
 
 .. toctree::
    :hidden:
@@ -183,3 +192,4 @@ and DRC are blank where the run did not reach the stage that measures them.
    route-1
    route-2
    synth-1
+   place-10
