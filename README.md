@@ -44,7 +44,7 @@ Sign-off figures come from `make signoff` on a clean clone of commit b29b1b9
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, mode func, SS, placed | WNS >= -62 ps (5% of the period) | -24.4 ps, TNS -0.02 ns, ideal clocks | place-9 |
+| Setup, mode func, SS, placed | WNS >= -62 ps (5% of the period) | -24.4 ps, TNS -0.02 ns, ideal clocks; new RTL -362.4 ps, TNS -103.6 ns (missed) | place-9; place-10 |
 | Setup, mode func, after the clock-tree stage | slack >= 0 | +2.47 ps at SS, +238.6 ps at FF, placement parasitics | cts-4 |
 | Hold, mode func, after the clock-tree stage | slack >= 0 | +21.7 ps at SS, +10.0 ps at FF, placement parasitics | cts-4 |
 | Setup, routed, extracted | slack >= 0 | func SS -177.8 ps, 184 of 56,293 endpoints (missed); every other mode and corner met | route-1, signoff slack |
