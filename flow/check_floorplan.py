@@ -9,7 +9,6 @@ UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.015
 HALO = 2000
 PIN_CHANNEL = 10000
-STACK_GAP = 48
 CHAINS = 8
 SIGNAL_TOP = "M7"
 SUPPLY_TOP = "M9"
@@ -65,11 +64,7 @@ print(f"Die {die.dx() / 1000:.2f} x {die.dy() / 1000:.2f} um, starting utilizati
       f"{100 * starting.getValue() if starting else 0:.1f}%, placed {100 * (cell_area + macro_area) / core_area:.1f}%")
 
 # Macro orientation, edges and pin channels
-# Pins are on the macro's west edge, so R0 and MX face west and MY and R180 face east. Each engine
-# turns its clock pins towards its logic: engine 0 hangs from the north edge at MX or R180, engine
-# 1 stands on the south edge at R0 or MY.
 engine_edge = {"0": core.yMax(), "1": core.yMin()}
-engine_orientations = {"0": ("MX", "R180"), "1": ("R0", "MY")}
 slots = {"0": [], "1": []}
 for macro in macros:
     name = macro.getName()
@@ -79,32 +74,27 @@ for macro in macros:
         fail(f"macro {name} belongs to no engine")
         continue
     engine, kind = found.groups()
-    if macro.getOrient() not in engine_orientations[engine]:
-        fail(f"macro {name} is at {macro.getOrient()}, not {' or '.join(engine_orientations[engine])}")
+    if macro.getOrient() not in ("R0", "MY"):
+        fail(f"macro {name} is at {macro.getOrient()}")
     if kind == "slot":
         slots[engine].append(box)
 
-    # Stand flush with the engine's edge, or one M4 pitch from a macro that does
+    # Stand flush with the engine's edge, or on a macro that does
     column = [other.getBBox() for other in macros
-              if other is not macro and other.getBBox().xMin() == box.xMin()
-              and other.getName().startswith(f"u_engine{engine}/")]
+              if other is not macro and other.getBBox().xMin() == box.xMin()]
     edge = box.yMax() if engine == "0" else box.yMin()
-    towards_edge = [other.yMin() - box.yMax() if engine == "0" else box.yMin() - other.yMax() for other in column]
-    away_from_edge = [box.yMin() - other.yMax() if engine == "0" else other.yMin() - box.yMax() for other in column]
-    if abs(edge - engine_edge[engine]) > 48 and STACK_GAP not in towards_edge:
-        fail(f"macro {name} is not flush with engine {engine}'s edge or stacked on a macro that is")
-    for gap in towards_edge + away_from_edge:
-        if 0 <= gap < PIN_CHANNEL and gap != STACK_GAP:
-            fail(f"macro {name} stands {gap} nm from the next macro in its column, not {STACK_GAP} nm")
+    stacked = any(other.yMin() == box.yMax() if engine == "0" else other.yMax() == box.yMin()
+                  for other in column)
+    if abs(edge - engine_edge[engine]) > 48 and not stacked:
+        fail(f"macro {name} is not flush with engine {engine}'s edge")
 
     # Face a pin channel free of other macros
-    faces_west = macro.getOrient() in ("R0", "MX")
-    pin_side = box.xMin() if faces_west else box.xMax()
+    pin_side = box.xMin() if macro.getOrient() == "R0" else box.xMax()
     for other in macros:
         other_box = other.getBBox()
         if other is macro or other_box.yMax() <= box.yMin() or other_box.yMin() >= box.yMax():
             continue
-        gap = pin_side - other_box.xMax() if faces_west else other_box.xMin() - pin_side
+        gap = pin_side - other_box.xMax() if macro.getOrient() == "R0" else other_box.xMin() - pin_side
         if 0 <= gap < PIN_CHANNEL:
             fail(f"macro {name} has {gap / 1000:.1f} um of pin channel towards {other.getName()}")
 for upper in slots["0"]:
@@ -130,10 +120,8 @@ for cell in cells:
             break
 if intruders:
     fail(f"{intruders} cells in keep-outs")
-channel_blockages = [blockage for blockage in block.getBlockages()
-                     if blockage.getBBox().xMax() < core.xMax() and blockage.getBBox().getDX() < PIN_CHANNEL + 10000]
-if len(channel_blockages) != 6:
-    fail(f"{len(channel_blockages)} channel blockages, 6 expected")
+if len(block.getBlockages()) != 6:
+    fail(f"{len(block.getBlockages())} channel blockages, 6 expected")
 
 # Pin sides
 half_x = (die.xMin() + die.xMax()) / 2
@@ -142,7 +130,7 @@ sides = [
     (r"tb_", "west", None),
     (r"(cb|cw)_", "north", lambda box: center_x(box) <= half_x),
     (r"uci_", "north", lambda box: center_x(box) >= half_x),
-    (r"mod0_", "east", lambda box: center_y(box) <= half_y),
+    (r"mod0_", "east", lambda box: center_y(box) >= half_y),
     (r"mod1_", "east", lambda box: center_y(box) <= half_y),
     (r"(grant_|s_axi_|scan_|rst_n$|reg_clk_phase$)", "south", None),
     (r"clk$", "south", lambda box: center_x(box) <= die.xMin() + 10000),

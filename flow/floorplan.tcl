@@ -56,12 +56,12 @@ odb::dbDoubleProperty_create $block starting_utilization $utilization
 # Engine macro rows
 # The engines take the east two thirds of the core. Each row holds seven macro columns: the
 # codeword pair, four interleave stacks of two banks and the context macro, with four pin
-# channels of at most 15 um. Pins are on the west edge, so the second column of a pair is mirrored
-# to face east and pairs stand back to back. The rows end at the east edge, and the engine area
-# left west of them is logic. Engine 0 runs from the codeword pair eastwards along the north edge,
-# and engine 1 puts its banks first along the south edge, so the 84 um codeword pairs never stand
-# above each other. Positions are in database units. A macro's lower edge lies on the 48 nm grid of
-# the M4 tracks that its pins use.
+# channels of at most 15 um. Pins are on the west edge, so a column at MY faces east and pairs
+# stand back to back. The rows end at the east edge, and the engine area left west of them is
+# logic. Engine 0 runs from the codeword pair eastwards along the north edge, and engine 1 puts
+# its banks first along the south edge, so the 84 um codeword pairs never stand above each other.
+# Positions are in database units. A macro's lower edge lies on the 48 nm grid of the M4 tracks
+# that its pins use.
 set pin_grid 48
 set engine_left [expr {[$core xMin] + ([$core xMax] - [$core xMin]) / 3}]
 set macro_widths 0
@@ -79,19 +79,6 @@ set columns(0) {channel {u_slot0} {u_slot1} channel {u_bank0 u_bank1} {u_bank2 u
 set columns(1) {channel {u_bank0 u_bank1} {u_bank2 u_bank3} channel {u_bank4 u_bank5}
                 {u_bank6 u_bank7} channel {u_slot0} {u_slot1} channel {u_context_store}}
 
-# Turn each clock pin towards the engine logic
-# A macro's clock pin is at the top of its pin edge. Engine 0's macros hang from the north edge and
-# are flipped (MX, or R180 to face east) so that the pin comes to their lower edge, next to the
-# engine logic and its clock tap, as engine 1's upright macros have it already.
-set orientations(0) {MX R180}
-set orientations(1) {R0 MY}
-
-# Leave one M4 pitch between stacked banks
-# A bank's lowest pin lies 48 nm inside its edge. The kit wants 72 nm between a wire and the
-# neighbouring bank's obstruction, which counts as wide metal, so abutted banks left a spacing
-# violation at every such pin.
-set stack_gap $pin_grid
-
 set channels {}
 foreach engine {0 1} {
   set x $row_left
@@ -103,7 +90,7 @@ foreach engine {0 1} {
       set pins_west 1
       continue
     }
-    set orientation [lindex $orientations($engine) [expr {!$pins_west}]]
+    set orientation [expr {$pins_west ? "R0" : "MY"}]
     set pins_west [expr {!$pins_west}]
 
     # Stack the column from the core edge inwards
@@ -123,7 +110,7 @@ foreach engine {0 1} {
       }
       place_macro -macro_name $name -orientation $orientation \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-      incr offset [expr {$height + $stack_gap}]
+      incr offset $height
     }
     incr x $width
   }
@@ -141,7 +128,7 @@ foreach inst [$block getInsts] {
 # columns is blocked over the height of a bank stack. The westmost channel opens onto the engine
 # logic and stays open.
 set halo 2.0
-set stack_height [expr {2 * [[[ord::get_db] findMaster fakeram7_128x64] getHeight] + $stack_gap}]
+set stack_height [expr {2 * [[[ord::get_db] findMaster fakeram7_128x64] getHeight]}]
 foreach entry $channels {
   lassign $entry engine left right
   if {$left == $row_left} continue
@@ -150,69 +137,7 @@ foreach entry $channels {
     [expr {double($right) / $dbu - $halo}] [expr {double($bottom + $stack_height) / $dbu}]]
 }
 
-# Keep cells within the clock's reach
-# Flops behind an engine gate meet the insertion limit only up to 280 um (Manhattan) from the
-# clock port at the south-west corner (Floorplan and clocking, section Clock reach). Beyond that
-# line the core is blocked in strips of 20 rows, each starting where its upper edge crosses the
-# line, and holds macros only, whose clock pins reach farther. An outline whose cells would fill
-# more than 60% of the free core inside the line, the placer's density, misses the limit whatever
-# the placement, so it is reported and left open.
-set clock_x 2.0
-set clock_y 0.3
-set reach 280.0
-set strip_rows 20
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-
-# Return the area of a core box that no macro covers, in um2
-proc free_area {left bottom right top} {
-  global macro_boxes dbu
-  set area [expr {double($right - $left) * ($top - $bottom)}]
-  foreach box $macro_boxes {
-    lassign $box macro_left macro_bottom macro_right macro_top
-    set width [expr {min($right, $macro_right) - max($left, $macro_left)}]
-    set height [expr {min($top, $macro_top) - max($bottom, $macro_bottom)}]
-    if {$width > 0 && $height > 0} {
-      set area [expr {$area - double($width) * $height}]
-    }
-  }
-  return [expr {$area / $dbu / $dbu}]
-}
-
-set strip_height [expr {$strip_rows * round($row_height * $dbu)}]
-set strips {}
-for {set bottom [$core yMin]} {$bottom < [$core yMax]} {incr bottom $strip_height} {
-  set top [expr {min($bottom + $strip_height, [$core yMax])}]
-  set left [expr {round(($reach + $clock_x + $clock_y) * $dbu) - $top}]
-  set left [expr {max($left, [$core xMin])}]
-  if {$left < [$core xMax]} {
-    lappend strips [list $left $bottom [$core xMax] $top]
-  }
-}
-set beyond_area 0.0
-foreach strip $strips {
-  set beyond_area [expr {$beyond_area + [free_area {*}$strip]}]
-}
-set inside_area [expr {[free_area [$core xMin] [$core yMin] [$core xMax] [$core yMax]] - $beyond_area}]
-set inside_density [expr {$cell_area / $inside_area}]
-puts [format "Farthest core corner %.1f um from the clock port, reach %.0f um: %.0f um2 of free core beyond it, cells at %.0f%% of the %.0f um2 inside" \
-  [expr {($core_right - $clock_x) + ($core_top - $clock_y)}] $reach $beyond_area \
-  [expr {100 * $inside_density}] $inside_area]
-if {$inside_density <= 0.60} {
-  foreach strip $strips {
-    create_blockage -region [lmap value $strip {expr {double($value) / $dbu}}]
-  }
-  puts "Blocked [llength $strips] strips beyond the reach"
-} else {
-  puts "The outline is beyond the clock's reach: no placement keeps the engine flops within the insertion limit"
-}
-
-# Cut the rows under the channel and reach blockages
+# Cut the rows under the channel blockages
 # The tap inserter cuts rows only around macros, and a row left under a blockage fails the
 # placement check.
 foreach blockage [$block getBlockages] {
@@ -249,29 +174,26 @@ tapcell -distance 25 \
   -halo_width_y $halo
 
 # Constrain pins to their sides
-# The port registers stay within the clock's reach, so the interfaces that face the far corners
-# keep to the near ends of their edges: the UCI pins follow the code block and codeword pins on
-# the north edge, and the modulator pins stand on the east edge just above engine 1's context
-# macro, which blocks M4 there. The south pins stay west of engine 1's macros.
+# Modulator pins stay clear of the context macros at the east edge, and the south pins stay west
+# of engine 1's macros.
 set middle_x [expr {$die_width / 2.0}]
 set middle_y [expr {$die_height / 2.0}]
 set context_height [expr {[[[ord::get_db] findMaster fakeram7_64x256] getHeight] / double($dbu)}]
+set upper_clear [expr {$core_top - $context_height - $halo}]
 set lower_clear [expr {$core_bottom + $context_height + $halo}]
-set modulator_split [expr {($lower_clear + $middle_y) / 2.0}]
-set uci_end [expr {min($die_width, max($middle_x + 20.0, $reach + $clock_x + $clock_y - $die_height))}]
 set south_end [expr {double($row_left + $channel) / $dbu}]
 set grant_end [expr {$south_end / 2.0}]
 set_io_pin_constraint -pin_names [get_ports tb_*] -region left:*
 set_io_pin_constraint -pin_names [get_ports {cb_* cw_*}] -region top:0-$middle_x
-set_io_pin_constraint -pin_names [get_ports uci_*] -region top:$middle_x-$uci_end
-set_io_pin_constraint -pin_names [get_ports mod0_*] -region right:$modulator_split-$middle_y
-set_io_pin_constraint -pin_names [get_ports mod1_*] -region right:$lower_clear-$modulator_split
+set_io_pin_constraint -pin_names [get_ports uci_*] -region top:$middle_x-$die_width
+set_io_pin_constraint -pin_names [get_ports mod0_*] -region right:$middle_y-$upper_clear
+set_io_pin_constraint -pin_names [get_ports mod1_*] -region right:$lower_clear-$middle_y
 set_io_pin_constraint -pin_names [get_ports grant_*] -region bottom:4-$grant_end
 set_io_pin_constraint -pin_names [get_ports {s_axi_* rst_n reg_clk_phase scan_*}] \
   -region bottom:$grant_end-$south_end
 
 # Place the clock at the southwest corner
-place_pin -pin_name clk -layer M5 -location [list $clock_x $clock_y] -pin_size {0.024 0.6} -force_to_die_boundary
+place_pin -pin_name clk -layer M5 -location {2.0 0.3} -pin_size {0.024 0.6} -force_to_die_boundary
 
 # Place the other pins
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
