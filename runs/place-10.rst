@@ -3,7 +3,7 @@ Placement 10: the redesigned multiplexer at 64 lanes
 
 The netlist of :doc:`synth-1` at 64 lanes (RTL of commit e6e4e5d) went
 through floorplan, power grid, scan stitching and placement with the flow
-of commit 953d61a::
+of commit 953d61a (since taken back, see below)::
 
    make place BUILD=... NUM_CORES=8
 
@@ -49,6 +49,24 @@ reserved-RE decision is taken late in the cycle and then steers every lane,
 so the fix is in the RTL: register the reserved-RE mask a stage earlier,
 where the pass is planned, rather than deriving the lane selects from it in
 stage 7. That change has not been made.
+
+The flow checks failed on this placement (``make check-flow``, 31
+failures), while the floorplan check passed and ``signoff run --early``
+passed its placement items. The macro placement of that flow stood engine
+0's macros at MX and R180 so that their clock pins face the logic, and on
+this outline it left 7 of them partly outside the core, all 11 off the M4
+track grid and their supply pins unconnected to the power grid::
+
+   FAIL macro u_engine0/u_slot0/u_macro is at MX, so its pins leave the west or east edge
+   FAIL macro u_engine0/u_slot0/u_macro lies outside the core
+   FAIL macro u_engine0/u_slot0/u_macro is off the M4 track grid
+   FAIL grid of VDD: PSM-0069
+   Flow checks in mode func: 31 failed
+
+That macro placement, the clock reach blockage and the clock-tree branches
+that came with it were taken back (commit a92856b), so the timing above is
+of a placement whose engine 0 macros were misplaced. The cell paths named
+above lie inside the multiplexers and do not depend on the macros.
 
 Not run: the clock tree, routing and the layout picture of this placement,
 since the outline is beyond the clock's reach and timing misses at
