@@ -172,6 +172,15 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 
      - 
      - 48,490
+   * - :doc:`place-11`
+     - e6e4e5d
+     - placement
+     - -339.9
+     - -94.7
+     - 
+     - 
+     - 
+     - 48,494
 
 .. toctree::
    :hidden:
@@ -193,3 +202,4 @@ and DRC are blank where the run did not reach the stage that measures them.
    route-2
    synth-1
    place-10
+   place-11

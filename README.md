@@ -34,7 +34,9 @@ fetched in pieces, and HARQ-ACK of one or two bits uses the reserved REs
 later) passes every bench run bit-exact, including the new `uci` run, but it
 synthesizes to 271,684 cells at 64 lanes (run synth-1), so the freeze of
 commit 1ea84ca and its outline no longer hold and no new freeze is declared.
-It has not been through placement, routing or sign-off. The figures in the
+Its placement (run place-11) misses setup by 339.9 ps at SS with ideal
+clocks, in the multiplexers' pipeline, and it has not been through the
+clock tree, routing or sign-off. The figures in the
 table below are those of the old RTL unless a row names a later run.
 
 ## Targets and results
@@ -44,7 +46,7 @@ Sign-off figures come from `make signoff` on a clean clone of commit b29b1b9
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, mode func, SS, placed | WNS >= -62 ps (5% of the period) | -24.4 ps, TNS -0.02 ns, ideal clocks; new RTL -362.4 ps, TNS -103.6 ns (missed) | place-9; place-10 |
+| Setup, mode func, SS, placed | WNS >= -62 ps (5% of the period) | -24.4 ps, TNS -0.02 ns, ideal clocks; new RTL -339.9 ps, TNS -94.7 ns (missed) | place-9; place-11 |
 | Setup, mode func, after the clock-tree stage | slack >= 0 | +2.47 ps at SS, +238.6 ps at FF, placement parasitics | cts-4 |
 | Hold, mode func, after the clock-tree stage | slack >= 0 | +21.7 ps at SS, +10.0 ps at FF, placement parasitics | cts-4 |
 | Setup, routed, extracted | slack >= 0 | func SS -177.8 ps, 184 of 56,293 endpoints (missed); every other mode and corner met | route-1, signoff slack |
