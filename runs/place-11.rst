@@ -33,7 +33,7 @@ ideal clocks is about as far off as in place-10::
      - -339.9 ps, -94.7 ns
 
 All 501 endpoints in the endpoint report miss by more than 62 ps, and all
-but one lie in the two multiplexers. The worst path is the one of place-10,
+lie in the two multiplexers. The worst path is the one of place-10,
 from the pass planner's ``reserve`` flop into stage 7's UL-SCH lane
 selection, so the multiplexer's pipeline is the cause and the floorplan is
 not. The outline is the one the flow derives from this netlist and is not
