@@ -426,6 +426,12 @@ reserved bits return 0.
      - ``CARRIERc_NID_CELL``
      - RW
      - [9:0] physical cell identity of carrier *c*.
+   * - 0x060
+     - ``CONFIG``
+     - RO
+     - [6:0] ``LANES``, the bits that each engine processes per cycle (32 to
+       64). An engine sends at most one word every 64 / ``LANES`` cycles on
+       average.
 
 All RW fields reset to 0. An engine reads the RNTI and nID of a context's
 carrier once, when the context starts its first code block. Later writes take
