@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Quick size of one RTL unit
 # Usage: flow/unit_size.sh MODULE [BUILD_DIR]
+# With UNIT_TIMING=1 the script also times the unit's netlist at SS without wires.
 # A flat yosys synthesis of one module onto the ASAP7 LVT cells at the slow corner. The figure
 # tracks a unit between edits, with the SRAM wrappers as black boxes. The flow's hierarchical
 # synthesis (make synth) gives the figures
@@ -40,6 +41,7 @@ yosys -q -l "$build_dir/yosys.log" -p "
   abc -D 1250 $liberty_args -dont_use *x1p* -dont_use *xp*
   opt_clean
   tee -o $build_dir/stat.txt stat $liberty_args
+  write_verilog -noattr $build_dir/netlist.v
 " > /dev/null
 
 # Report cells, flops and area
@@ -67,3 +69,21 @@ if cells == 0:
 area = area_match.group(1) if area_match else 'unknown'
 print(f'{sys.argv[2]}: {cells} cells, {cells - buffers} without buffers and ties, {flops} flops, area {area} um2')
 PY
+
+# Time the unit at SS without wires
+# Inputs and outputs get no delay, so the figure is the worst register-to-register path, which
+# the placed design makes slower by its wires and the clock tree's skew.
+if [ "${UNIT_TIMING:-0}" = 1 ]; then
+  cat > "$build_dir/timing.tcl" <<TCL
+foreach lib [glob $build_dir/*.lib] { read_liberty \$lib }
+read_verilog $build_dir/netlist.v
+link_design $module
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty 30 [get_clocks clk]
+report_checks -path_delay max -fields {fanout} -digits 1 -group_path_count 3
+report_worst_slack -max -digits 1
+report_tns -digits 1
+TCL
+  sta -no_init -exit "$build_dir/timing.tcl" > "$build_dir/timing.txt" 2>&1
+  grep -E 'worst slack|^tns' "$build_dir/timing.txt" || { echo "no timing figures in $build_dir/timing.txt"; exit 1; }
+fi
