@@ -61,6 +61,7 @@ module ulbp_regs (
   localparam logic [9:0] ADDRESS_ENGINE1_PREEMPT = 10'd5;
   localparam logic [9:0] ADDRESS_CONTEXT_ACTIVE = 10'd6;
   localparam logic [9:0] ADDRESS_CONTEXT_DONE = 10'd7;
+  localparam logic [9:0] ADDRESS_CONFIG = 10'd24;
 
   // Add an event count, holding at the top
   function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic [1:0] increment);
@@ -206,7 +207,7 @@ module ulbp_regs (
   assign read_carrier_word = read_address[3:0] - 4'd8;
 
   always_comb begin
-    write_in_map = write_address < 10'd8;
+    write_in_map = write_address < 10'd8 || write_address == ADDRESS_CONFIG;
     if (write_address >= 10'd8 && write_address < 10'd24 && write_carrier_word[1:0] != 2'd3) begin
       write_in_map = 1'b1;
     end
@@ -265,6 +266,7 @@ module ulbp_regs (
       ADDRESS_ENGINE1_PREEMPT: read_value = {preempt_count[1], 8'd0, last_preempt_latency[1]};
       ADDRESS_CONTEXT_ACTIVE: read_value = context_active;
       ADDRESS_CONTEXT_DONE: read_value = done_flags;
+      ADDRESS_CONFIG: read_value = 32'(ulbp_pkg::LANES);
       default: begin
         read_in_map = 1'b0;
         if (read_address >= 10'd8 && read_address < 10'd24) begin
