@@ -35,8 +35,12 @@ early: $(RESULTS)/4_place.odb
 
 test: model-test cases-check function four-state
 
-# Continuous integration: the tests, then the flow through global placement with its checks
-ci: test ci-flow early
+# Continuous integration: the tests beside the flow through placement with its checks
+# The two halves run side by side with about half the cores each.
+CI_CORES ?= 7
+
+ci:
+	$(MAKE) -j2 --output-sync=target test ci-flow early NUM_CORES=$(CI_CORES)
 
 # Rebuild every result from the sources and run the whole sign-off
 # The project's own scripts run beside the sign-off run under make -k -j4. SIGNOFF_FLAGS=--record
