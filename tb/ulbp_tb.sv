@@ -14,6 +14,7 @@ module ulbp_tb;
   localparam logic [11:0] CONTEXT_ACTIVE = 12'h018;
   localparam logic [11:0] CONTEXT_DONE = 12'h01C;
   localparam logic [11:0] CARRIER_BASE = 12'h020;
+  localparam logic [11:0] CONFIG = 12'h060;
   localparam logic [31:0] ID_VALUE = 32'h554C_4250;
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
@@ -22,6 +23,8 @@ module ulbp_tb;
   localparam int PREEMPT_LIMIT = 10;
   localparam int IDLE_LIMIT = 5000;
   localparam int CHECK_DELAY = 16;
+  localparam int LANES_MIN = 32;
+  localparam int LANES_MAX = 64;
 
   // Clock, resets and scan
   logic         clk;
@@ -489,6 +492,7 @@ module ulbp_tb;
     expect_register(CW_DROP_COUNT, 0, 32'hFFFF_FFFF, "CW_DROP_COUNT");
     expect_register(ENGINE0_PREEMPT, 0, 32'hFFFF_FFFF, "ENGINE0_PREEMPT");
     expect_register(ENGINE1_PREEMPT, 0, 32'hFFFF_FFFF, "ENGINE1_PREEMPT");
+    expect_register(CONFIG, lanes, 32'hFFFF_FFFF, "CONFIG");
     expect_context_done("CONTEXT_DONE after a register reset");
     for (int index = 0; index < 16; index++) begin
       if (index % 4 != 3) begin
@@ -509,6 +513,20 @@ module ulbp_tb;
     done_mask = 0;
   endfunction
 
+  // Move the trigger of a grant aimed at a context's last word to as many cycles before it as at 64 lanes
+  // The case set counts the words before the last one for an engine that sends one word a cycle. With fewer
+  // lanes each word takes 64 / LANES cycles, so the grant waits for proportionally fewer words.
+  function automatic int aimed_count(input int beat, input int job, input int count);
+    int aimed_job;
+    int words;
+    aimed_job = grant_beats[beat][167:152];
+    if (aimed_job == 16'hFFFF || aimed_job >= job_count || job_field(aimed_job, JOB_AIMED_AT) != job + 1) begin
+      return count;
+    end
+    words = job_field(job, JOB_MOD_WORDS);
+    return words - ((words - count) * lanes + 63) / 64;
+  endfunction
+
   // Evaluate a beat's trigger
   function automatic bit trigger_holds(input int beat);
     int kind;
@@ -519,7 +537,7 @@ module ulbp_tb;
     count = grant_beats[beat][223:192];
     case (kind)
       0: return 1;
-      1: return mod_beats[job] >= count;
+      1: return mod_beats[job] >= aimed_count(beat, job, count);
       2: return cw_beats[job] >= count;
       3: return cb_beats[job] >= count;
       5: begin
@@ -812,6 +830,24 @@ module ulbp_tb;
     last_transfer_cycle = cycle;
   endtask
 
+  // Read the lane count
+  // Every rate and aim of the run follows from it, so a value outside the accepted range fails the run and
+  // the run goes on at 64 lanes.
+  task automatic read_lanes();
+    logic [31:0] value;
+    logic [1:0] resp;
+    phase("configuration");
+    read_register(CONFIG, value, resp);
+    if (resp != OKAY || value[31:7] != 0 || value[6:0] < LANES_MIN || value[6:0] > LANES_MAX) begin
+      fail($sformatf("read of CONFIG: got 0x%08h response %0d, expected LANES from %0d to %0d and OKAY", value, resp,
+                     LANES_MIN, LANES_MAX));
+      lanes = LANES_MAX;
+    end else begin
+      lanes = value[6:0];
+    end
+    $display("cycle %0d: CONFIG gives %0d lanes, one word every %0d cycles", cycle, lanes, 64 / lanes);
+  endtask
+
   // Check the final registers
   task automatic check_final_registers();
     logic [31:0] value;
@@ -878,18 +914,26 @@ module ulbp_tb;
   task automatic report_resumes();
     string kinds [5];
     longint worst;
+    longint margin;
     kinds = '{"checked", "first word of a code block", "before the previous context ended",
               "codeword beats after the end", "UCI beats after the end"};
     worst = -1;
+    margin = -1;
     for (int index = 0; index < resume_count && index < 64; index++) begin
-      $display("resume of %s on mod%0d at word %0d: %0d cycles after %s ended (%s)", job_name(resume_job[index]),
-               resume_port[index], resume_word[index], resume_latency[index],
-               resume_after[index] < 0 ? "no context" : job_name(resume_after[index]), kinds[resume_kind[index]]);
+      $display("resume of %s on mod%0d at word %0d: %0d cycles after %s ended, limit %0d (%s)",
+               job_name(resume_job[index]), resume_port[index], resume_word[index], resume_latency[index],
+               resume_after[index] < 0 ? "no context" : job_name(resume_after[index]), resume_limit[index],
+               kinds[resume_kind[index]]);
       if (resume_kind[index] == RESUME_CHECKED && resume_latency[index] > worst) begin
         worst = resume_latency[index];
       end
+      if (resume_kind[index] == RESUME_CHECKED &&
+          (margin < 0 || resume_limit[index] - resume_latency[index] < margin)) begin
+        margin = resume_limit[index] - resume_latency[index];
+      end
     end
     if (worst >= 0) begin
+      $display("smallest margin of a bounded resume: %0d cycles", margin);
       $display("FIGURE resume_cycles %0d", worst);
     end
   endtask
@@ -916,6 +960,9 @@ module ulbp_tb;
                grant_cycle[job], job_name(target), last_cycle, last_cycle - grant_cycle[job],
                job_interrupted[target] ? ", preempted before it" : "");
     end
+    if (aimed > 0) begin
+      $display("aimed grants: %0d of %0d took beat 1 in the cycle before the last word of their context", hits, aimed);
+    end
     if (aimed > 0 && hits == 0) begin
       fail($sformatf("none of %0d grants aimed at the last word of a context arrived in the cycle that takes it",
                      aimed));
@@ -923,9 +970,9 @@ module ulbp_tb;
   endtask
 
   // Check the rate of marked contexts that were not preempted, from their first UL-SCH word
+  // A word needs 64 / LANES passes, and only the two words of the output queue can leave closer together,
+  // so a faster job means that CONFIG gives fewer lanes than the engines have.
   task automatic check_rates();
-    int lanes;
-    lanes = u_mod0.back_to_back || u_mod1.back_to_back ? 64 : 32;
     for (int job = 0; job < job_count; job++) begin
       int offset;
       int first;
@@ -946,6 +993,10 @@ module ulbp_tb;
       if ((last - first + 1) * 64 < span * lanes) begin
         fail($sformatf("%s sends %0d words in %0d cycles, below one word every %0d cycles", job_name(job),
                        last - first + 1, span, 64 / lanes));
+      end
+      if ((last - first - 2) * 64 > (span - 1) * lanes) begin
+        fail($sformatf("%s sends %0d words in %0d cycles, faster than %0d lanes allow", job_name(job),
+                       last - first + 1, span, lanes));
       end
     end
   endtask
@@ -1035,7 +1086,7 @@ module ulbp_tb;
     $display("lowest code-block rate of a context that was not preempted: %.3f, %s", lowest, lowest_block);
     if (!direct_only) begin
       $display("FIGURE engine_words_per_cycle %.3f", lowest);
-      $display("FIGURE lanes %0d", u_mod0.back_to_back || u_mod1.back_to_back ? 64 : 32);
+      $display("FIGURE lanes %0d", lanes);
     end
   endtask
 
@@ -1254,7 +1305,7 @@ module ulbp_tb;
     logic [31:0] value;
     logic [1:0] resp;
     logic [31:0] old_value;
-    logic [11:0] read_only [6];
+    logic [11:0] read_only [7];
     logic [11:0] outside [5];
     int read_id;
     int write_id;
@@ -1286,15 +1337,17 @@ module ulbp_tb;
     expect_register(CARRIER_BASE + 12'h004 + 12'h010, 32'h0000_0155, 32'hFFFF_FFFF, "CARRIER1_NID_DATA");
 
     // Leave read-only registers unchanged by writes
-    read_only = '{ID, REJECT_INFO, CW_DROP_COUNT, ENGINE0_PREEMPT, ENGINE1_PREEMPT, CONTEXT_ACTIVE};
+    read_only = '{ID, REJECT_INFO, CW_DROP_COUNT, ENGINE0_PREEMPT, ENGINE1_PREEMPT, CONTEXT_ACTIVE, CONFIG};
     foreach (read_only[index]) begin
       read_register(read_only[index], old_value, resp);
       write_register(read_only[index], 32'hFFFF_FFFF, 4'hF, "read-only register");
       expect_register(read_only[index], old_value, 32'hFFFF_FFFF, "read-only register after a write");
     end
+    write_register(CONFIG, 32'h0, 4'hF, "CONFIG");
+    expect_register(CONFIG, lanes, 32'hFFFF_FFFF, "CONFIG after writes of ones and zeros");
 
     // Answer addresses outside the map with SLVERR
-    outside = '{12'h02C, 12'h05C, 12'h060, 12'h800, 12'hFFC};
+    outside = '{12'h02C, 12'h05C, 12'h064, 12'h800, 12'hFFC};
     foreach (outside[index]) begin
       read_register(outside[index], value, resp);
       if (resp != SLVERR || value != 0) begin
@@ -1591,6 +1644,7 @@ module ulbp_tb;
     register_window = 0;
     unrecorded_ends = 0;
     done_unsure = 0;
+    lanes = LANES_MAX;
     clear_register_expectations();
     clear_jobs();
 
@@ -1635,6 +1689,7 @@ module ulbp_tb;
     if (error_count > 0) begin
       finish_run();
     end
+    read_lanes();
     fork
       watch_response_errors();
     join_none

@@ -21,14 +21,8 @@ module ulbp_tb_modulator
   int unsigned random_state;
   int          previous_job;
   bit          previous_last;
-  longint      previous_cycle;
-  bit          back_to_back;
   bit          waiting;
   longint      presented_cycle;
-
-  initial begin
-    back_to_back = 0;
-  end
 
   // Check a beat
   function automatic void check_beat(input int job);
@@ -92,7 +86,6 @@ module ulbp_tb_modulator
       random_state = seed_for(seed, 4 + port);
       previous_job = -1;
       previous_last = 1;
-      previous_cycle = -2;
       waiting = 0;
     end else begin
 
@@ -114,10 +107,6 @@ module ulbp_tb_modulator
         previous_job = context_job[mod_ctx];
         previous_last = mod_last;
       end
-      if (previous_cycle == cycle - 1) begin
-        back_to_back = 1;
-      end
-      previous_cycle = cycle;
     end
     random_state = next_random(random_state);
     mod_ready <= !hold && hit(random_state, ready_percent);

@@ -59,8 +59,12 @@ package ulbp_tb_pkg;
   // Field value for none
   localparam int NONE = 32'hFFFF_FFFF;
 
-  // Descriptor beat 0 of each job
+  // Descriptor beats of each job
   logic [127:0] job_beat0 [0:127];
+  logic [127:0] job_beat1 [0:127];
+
+  // Bits per engine cycle, as CONFIG gives it
+  int lanes;
 
   // Run state shared by the neighbour models
   longint cycle;
@@ -200,12 +204,16 @@ package ulbp_tb_pkg;
     $readmemh({folder, "/mod_blocks.hex"}, mod_blocks);
     $readmemh({folder, "/mod_uci.hex"}, mod_uci);
 
-    // Index beat 0 by job
+    // Index both beats by job
     for (int beat = 0; beat < grant_count; beat++) begin
       int job;
       job = grant_beats[beat][167:152];
-      if (job != 16'hFFFF && job < job_count && !grant_beats[beat][136]) begin
-        job_beat0[job] = grant_beats[beat][127:0];
+      if (job != 16'hFFFF && job < job_count) begin
+        if (grant_beats[beat][136]) begin
+          job_beat1[job] = grant_beats[beat][127:0];
+        end else begin
+          job_beat0[job] = grant_beats[beat][127:0];
+        end
       end
     end
     $display("cases: %s, %0d grant beats, %0d jobs, %0d register writes", folder, grant_count, job_count,
@@ -276,7 +284,6 @@ package ulbp_tb_pkg;
   endfunction
 
   // Resumes at the modulator ports
-  localparam int RESUME_LIMIT = 512;
   localparam int RESUME_CHECKED = 0;
   localparam int RESUME_NEW_BLOCK = 1;
   localparam int RESUME_BEFORE_END = 2;
@@ -288,7 +295,58 @@ package ulbp_tb_pkg;
   int resume_word [0:63];
   int resume_after [0:63];
   longint resume_latency [0:63];
+  int resume_limit [0:63];
   int resume_kind [0:63];
+
+  // Bound a resume by the steps of the specification's section Preemption
+  // The plan term follows the allocation's symbols and the placement levels that have bits. A direct-mode
+  // block of the word adds the lead that bit selection writes before the reader starts.
+  function automatic int resume_bound(input int job, input int word);
+    logic [127:0] beat0;
+    logic [127:0] beat1;
+    logic [31:0] indices;
+    int symbols;
+    int levels;
+    int scaled;
+    int plan;
+    int bound;
+    int qm;
+    beat0 = job_beat0[job];
+    beat1 = job_beat1[job];
+    symbols = beat1[70:67];
+    levels = 0;
+    if (beat1[35:20] != 0) begin
+      levels = 1 + (beat1[95:80] != 0);
+      scaled = 13;
+    end else begin
+      levels = beat1[95:80] != 0;
+      scaled = 0;
+    end
+    levels += (beat1[111:96] != 0) + (beat1[127:112] != 0);
+    plan = 67 + 4 * symbols + levels * (29 + lanes) + scaled;
+    bound = 54 + plan;
+
+    // Add the direct-mode lead of each block with bits in the word
+    qm = beat0[80:77];
+    indices = mod_blocks[job_field(job, JOB_MOD_OFFSET) + word];
+    if (indices[16]) begin
+      for (int block = indices[7:0]; block <= indices[15:8]; block++) begin
+        int e;
+        int row_words;
+        int lead;
+        int direct;
+        if (!block_field(job, block, BLOCK_DIRECT)) begin
+          continue;
+        end
+        e = block < beat1[47:40] ? beat1[19:0] : beat1[19:0] + (beat0[82:81] + 1) * qm;
+        row_words = (e / qm + 63) / 64;
+        lead = qm * (row_words < 32 ? row_words : 32);
+        direct = 104 + 5 * qm + lead * 64 / lanes;
+        bound = direct > bound ? direct : bound;
+      end
+    end
+    return bound;
+  endfunction
 
   // Test whether every code block of a word has bits in an earlier word
   function automatic bit blocks_started(input int job, input int word);
@@ -313,8 +371,10 @@ package ulbp_tb_pkg;
   function automatic void note_resume(input int job, input int port, input int previous, input int word,
                                       input longint presented);
     int kind;
+    int limit;
     longint latency;
     latency = -1;
+    limit = resume_bound(job, word);
     if (previous < 0 || !job_ended[previous]) begin
       kind = RESUME_BEFORE_END;
     end else begin
@@ -327,9 +387,9 @@ package ulbp_tb_pkg;
         kind = RESUME_UCI;
       end else begin
         kind = RESUME_CHECKED;
-        if (latency > RESUME_LIMIT) begin
+        if (latency > limit) begin
           fail($sformatf("mod%0d: %s resumes at word %0d %0d cycles after %s ended, limit %0d", port, job_name(job),
-                         word, latency, previous < 0 ? "none" : job_name(previous), RESUME_LIMIT));
+                         word, latency, previous < 0 ? "none" : job_name(previous), limit));
         end
       end
     end
@@ -339,6 +399,7 @@ package ulbp_tb_pkg;
       resume_word[resume_count] = word;
       resume_after[resume_count] = previous;
       resume_latency[resume_count] = latency;
+      resume_limit[resume_count] = limit;
       resume_kind[resume_count] = kind;
     end
     resume_count++;
