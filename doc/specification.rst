@@ -591,13 +591,55 @@ low with a word in the port register. The record write then follows when that
 word leaves. The new context does not wait for it, so T1 is not affected.
 
 When a displaced context resumes, its next word is in the port register
-(``modN_valid`` high) at most 512 cycles after the context that ran before it
+(``modN_valid`` high) at most R cycles after the context that ran before it
 ends, that is, after the later of that context's last word and its last
 codeword beat. The bound holds when every code block with bits in that word
 already had bits in an earlier word of the resumed context (or the word holds
 UCI only), and when no codeword or UCI beat of the resumed context arrives
 after that end. A word that starts a code block can also wait for that block
 to be loaded again and for its codeword.
+
+R is the sum of the steps of a resume. Let L be ``LANES``, S the allocation's
+symbols (``symbols``), n the number of levels of the UCI placement whose
+stream has bits (HARQ-ACK or the reserved REs, CSI part 1, CSI part 2 and,
+with reserved REs, HARQ-ACK) and h = 13 when ``g_ack_reserved`` > 0, else 0.
+Every division and shift-and-add sum below takes one cycle a bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - The engine reports the end, and the scheduler starts the resume.
+     - 4
+   * - The engine reads record words 0 and 1, derives the sizes and finds
+       the resume column with a 21-bit division.
+     - 37
+   * - The plan scans each level's symbols (1 + S a level). Each level's
+       spread symbol takes a 12-bit division, a 12-bit sum and four products,
+       then L cycles to fill its pattern (29 + L). HARQ-ACK over reserved REs
+       scales its spacing (h). Each level then locates the resume position
+       with one more 12-bit division (15 a level).
+     - P = 67 + 4 S + n (29 + L) + h
+   * - The first pass runs through the multiplexer pipeline into the port
+       register.
+     - 13
+
+The resume of a word in a bank-mode block therefore takes at most
+R = 54 + P cycles. In direct mode, bit selection rebuilds the rows of the
+resumed block while the plan runs. It sets up the Qm rows in 44 + 3 Qm cycles
+(two 21-bit divisions and three cycles a row), then writes the
+W = Qm min(32, ceil(E / (64 Qm))) row words that the reader needs ahead of it,
+one every 64 / L cycles, with at most 2 Qm extra cycles where rows cross the
+filler bits or the end of the buffer. The reader and the pipeline then take
+19 cycles. A word with bits of a direct-mode block is therefore in the port
+register within R = max(54 + P, 104 + 5 Qm + 64 W / L) cycles.
+
+For example, a context of 14 symbols with HARQ-ACK and both CSI parts in bank
+mode resumes within 456 cycles at L = 64 and 360 cycles at L = 32. A
+direct-mode block at Qm = 8 with rows of 32 words or more resumes within 400
+and 656 cycles.
 
 Code-block sequencing
 ---------------------

@@ -236,9 +236,11 @@ grant, each preemption, each rejection and each context that completes.
        ``s_axi_aresetn`` released before ``rst_n``.
    * - ``registers``
      - basic
-     - Reset values, field masks, write strobes, read-only registers,
-       SLVERR, address bits 1:0, a read and a write in one cycle, and the
-       write-1-to-clear registers with events that the bench makes.
+     - Reset values, field masks, write strobes, read-only registers
+       (``CONFIG`` among them, written with ones and with zeros), SLVERR at
+       unmapped addresses (0x064 next to ``CONFIG`` among them), address bits
+       1:0, a read and a write in one cycle, and the write-1-to-clear
+       registers with events that the bench makes.
    * - ``stalls``
      - stalls
      - Random valid and ready at 50% on every neighbour (``+seed=3`` in
@@ -265,15 +267,15 @@ grant, each preemption, each rejection and each context that completes.
        leaves CSI part 1 no RE. Two grants at Qm = 1
        puncture two and a half symbols with HARQ-ACK, 64 REs a cycle, one
        over CSI part 2 and one over UL-SCH. The second one must keep one word
-       a cycle from its first UL-SCH word. UCI of 257 slot entries is
-       accepted, and the same descriptor with Qm = 3 is rejected with cause
-       4. The 8,852 coded UCI bits of finding S6 and a grant with 52,000
+       every 64 / ``LANES`` cycles from its first UL-SCH word. UCI of 257
+       slot entries is accepted, and the same descriptor with Qm = 3 is
+       rejected with cause 4. The 8,852 coded UCI bits of finding S6 and a grant with 52,000
        coded UCI bits run at Ncb = 25,344, the second one preempted while its
        first and its third UCI refill arrive. Eight URLLC grants are swept, a
        cycle apart, across the end of a context on engine 0 while engine 1
-       holds a context that they cannot preempt. The failing cases of the
-       review of the multiplexer and UCI storage follow on engine 0 (see
-       Review findings).
+       holds a context that they cannot preempt (see Aimed preemptions). The
+       failing cases of the review of the multiplexer and UCI storage follow
+       on engine 0 (see Review findings).
 
 Checks in every run
 ^^^^^^^^^^^^^^^^^^^
@@ -286,6 +288,11 @@ Beyond the models' checks, every run checks the following.
 
    * - Check
      - Rule
+   * - Lane count
+     - Right after the reset that starts the run, the bench reads ``CONFIG``.
+       The response must be OKAY, bits 31:7 must be 0 and ``LANES`` must lie
+       from 32 to 64. The run fails otherwise and goes on at 64 lanes. Every
+       rate, resume bound and aimed grant of the run uses this ``LANES``.
    * - Valid/ready
      - On every channel, including the bench's own and the five AXI4-Lite
        channels, valid stays high with its payload unchanged until the
@@ -319,22 +326,33 @@ Beyond the models' checks, every run checks the following.
      - When a job's words continue on a port after another job's, the bench
        takes the cycle in which the next word is first presented, minus the
        end of the job before it (the later of its last word and its last
-       codeword beat). The time must be at most 512 cycles, the
-       specification's bound, when every code block of that word had bits in
-       an earlier word of the job (or the word holds UCI only) and no
-       codeword or UCI beat of the job arrived after that end. Other resumes
-       are printed with their reason and not bounded.
+       codeword beat). The time must be at most the resume bound of the
+       specification (section Preemption), which the bench computes for each
+       resume from the job's descriptor, the code blocks of that word and
+       ``LANES``. The bound applies when every code block of that word had
+       bits in an earlier word of the job (or the word holds UCI only) and no
+       codeword or UCI beat of the job arrived after that end. Other resumes are
+       printed with their reason and not bounded. Each resume is printed with
+       its bound, and each run with the smallest margin between the two.
    * - Aimed preemptions
      - For each URLLC grant that the case set aims at the last word of a
-       context, the bench prints the cycle of beat 1 and of that last word.
-       A run with such grants fails unless one of them takes beat 1 in the
+       context, the bench prints the cycle of beat 1 and of that last word,
+       and the number of grants that hit. The case set triggers the grant a
+       number of words before the last word, counted at one word a cycle.
+       The bench scales that number by ``LANES`` / 64, rounded up, so that the
+       grants sweep the same cycles before the last word at every width. A
+       run with such grants fails unless one of them takes beat 1 in the
        cycle before the last word is taken, so that T0 is the cycle in which
        the modulator takes it.
    * - Rate of marked jobs
      - In ``uci``, a job that the case set marks and that was not preempted
-       must send its words from the first one that holds UL-SCH to its last
-       in as many cycles, with 64 lanes. Words before it wait for the code
-       block, which the throughput target leaves out.
+       must send its N words from the first one that holds UL-SCH to its last
+       in at most 64 N / ``LANES`` cycles. Words before it wait for the code
+       block, which the throughput target leaves out. It must also take at
+       least 64 (N - 3) / ``LANES`` + 1 cycles, because every word takes
+       64 / ``LANES`` passes and only the port register and the output queue
+       of two words can leave closer together. A job that is faster shows a
+       ``CONFIG`` that gives fewer lanes than the engines have.
    * - Response errors
      - After every faulty answer on ``tb_`` or ``uci_``, ``STATUS.tb_error``
        or ``STATUS.uci_error`` must read 1, and 0 after the bench writes 1
@@ -420,7 +438,7 @@ Figures
        gives the two words from the block index of every modulator word.
    * - ``FIGURE lanes N``
      - ``workload``
-     - 64 when an engine sends words in two consecutive cycles, else 32.
+     - ``LANES`` as ``CONFIG`` gives it at the start of the run.
    * - ``FIGURE cycles N``
      - every run
      - Cycles from the start of the run to its end.
@@ -433,15 +451,15 @@ Figures
        read.
    * - ``FIGURE resume_cycles N``
      - runs with a bounded resume
-     - The longest resume time among those that the bound applies to.
+     - The longest resume time among those that the bound applies to. The
+       line before it gives the smallest margin to the bound.
 
-The bench cannot read ``LANES``, because it stays outside the design and a
-netlist has no parameters, so it measures the lane count from the spacing of
-the words. At 32 lanes an engine sends a word every second cycle and never
-two in a row. The locked goal takes R x 64 / N, which must be at least 1, and
-sign-off judges it. The workload run also prints the rate over each whole
-transport block, which the shared ``cw_`` port limits, and the code block with
-the lowest rate together with its longest wait between two words.
+Sign-off takes R x 64 / N as the throughput per lane, which must be at least
+1. N comes from ``CONFIG``, because the spacing of the words does not give it.
+At 32 lanes an engine still sends some words in consecutive cycles. The
+workload run also prints the rate over each whole transport block, which the
+shared ``cw_`` port limits, and the code block with the lowest rate together
+with its longest wait between two words.
 
 T0 is the cycle that begins with the transfer of beat 1 of the preempting
 descriptor. The first codeword data read is estimated as the cycle after the
@@ -729,6 +747,51 @@ cases that need UCI in pieces.
      - ``coding``
      - engine 1: code-block request in the cycle after its size changed
 
+The checks that read ``CONFIG`` and the resume bound were seen to fail on a
+copy of the repository with one statement changed, at the width named. A
+bound cut by one more than the smallest margin of its run must fail, which
+shows that the margin printed is the true one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 12 34
+
+   * - Change
+     - Lanes
+     - Run
+     - First error
+   * - ``CONFIG`` returns ``LANES`` + 64
+     - 64
+     - ``registers``
+     - read of ``CONFIG``: 0x00000080, expected ``LANES`` from 32 to 64
+   * - A write to ``CONFIG`` answered with SLVERR
+     - 64
+     - ``registers``
+     - write of a read-only register at 0x060: response 2, expected OKAY
+   * - ``CONFIG`` returns ``LANES`` / 2
+     - 64
+     - ``uci``
+     - job 23 resumes 408 cycles after job 25 ended, limit 360
+   * - ``CONFIG`` returns 2 ``LANES``
+     - 32
+     - ``uci``
+     - none of 8 aimed grants arrived in the cycle that takes the last
+       word, then job 22 sends 49 words in 97 cycles, below one word a cycle
+   * - The upper rate check's lane count replaced by 32 in the bench
+     - 64
+     - ``uci``
+     - job 22 sends 49 words in 49 cycles, faster than the lanes allow
+   * - The bank-mode bound lowered by 25 cycles, its smallest margin at 64
+       lanes plus one
+     - 64
+     - ``preempt``
+     - job 3 resumes 432 cycles after job 5 ended, limit 431
+   * - The direct-mode bound lowered by 16 cycles, its smallest margin at 32
+       lanes plus one
+     - 32
+     - ``direct``
+     - job 7 resumes 365 cycles after job 11 ended, limit 364
+
 Mutant check
 ^^^^^^^^^^^^
 
@@ -780,7 +843,10 @@ sign-off's own mutated netlist with the cases described here.
        is the same and comes later. On the RTL of commit d787b6d, the resume
        in the middle of block 4 takes 504 cycles instead of 377, and the one
        nine tenths of the way through takes 818 cycles instead of 197, over
-       the bound of 512.
+       the bound of 512 cycles that the specification then gave. On the RTL
+       of commit 28dc0c5 at 64 lanes the resume in the middle of block 4
+       takes 502 cycles against its bound of 400, so the bound that follows
+       ``LANES`` catches the mutant at that resume already.
    * - Reset value of ``remaining`` in engine 0's UCI pass
      - Equivalent. The pass reads the register only through outputs that
        enter its pipeline as valid while it runs. It starts to run only
@@ -915,6 +981,22 @@ What is not checked
   that each piece is due.
 - That an aimed grant meets exactly the cycle of the last word in every
   build. The eight grants are a cycle apart, and one of them must hit it.
+  In the ``uci`` run of commit 28dc0c5 one of the eight hits at 64 and at 32
+  lanes. The first two targets' last words wait for codewords behind engine
+  1's long context, so their grants preempt them about 880 cycles (64 lanes)
+  and 740 cycles (32 lanes) before the end, and only six sweep the end, from
+  3 cycles before the last word to 2 after it.
+- A ``CONFIG`` that gives a wrong ``LANES`` from 32 to 64 passes the register
+  checks. It is caught only through the rates, resume bounds and aimed grants
+  that follow from it (see Checking the checks).
+- A resume that is slower than it should be but within its bound. The bound
+  counts every level that has bits as spread and as locating its position
+  with a division, and in direct mode it counts 32 words of every row, so it
+  is loose for some resumes (in ``direct`` at 64 lanes, 195 cycles against
+  400 nine tenths of the way through a block). The smallest margins over the
+  runs are 24 cycles at 64 lanes (``preempt``) and 15 cycles at 32 lanes
+  (``direct``), so a design that delays every resume by more than that fails,
+  and a shorter delay can pass.
 - The checks inside the RTL in sign-off's own runs and on netlists, which
   leave them out.
 - The exact T1 - T0 in ``ENGINEn_PREEMPT``, beyond the limit of 10 cycles,
@@ -941,14 +1023,16 @@ bench case.
   has no register of its own there.
 - A URLLC grant whose beat 1 is taken in the same cycle as a context's last
   word, or up to three cycles before it, still preempts that context on the
-  RTL of commit d787b6d, and ``ENGINEn_PREEMPT`` counts it, although the
+  RTL of commit d787b6d and of commit 28dc0c5 at 64 and at 32 lanes, and ``ENGINEn_PREEMPT`` counts it, although the
   context has nothing left to send. The output is right, and the
   specification allows it, because the context has not ended.
-- On the RTL of commit d787b6d a resume in bank mode, with the next word's
-  block already in its output half, takes 113 to 232 cycles from the end of
-  the context before it, and one in direct mode up to 377 cycles (the
-  ``preempt``, ``schedule`` and ``direct`` runs). Most of it passes after the
-  multiplexer is loaded again.
+- On the RTL of commit 28dc0c5 a bounded resume in bank mode takes 129 to
+  432 cycles from the end of the context before it at 64 lanes and 130 to 337
+  cycles at 32 lanes, and one in direct mode up to 375 and 623 cycles. Most
+  of it is the multiplexer's plan, which fills the pattern of each level with
+  bits one lane a cycle, and in direct mode the 32 row words of each row that
+  bit selection writes before the reader starts, at one every 64 / ``LANES``
+  cycles.
 - No bench case reaches review findings U5 and U6. The wait of a due piece
   against the bound of 4 (L + 36) + 4 (L + 1,024) cycles, the round-robin
   order among streams and the rate of a ring stream are not checked, because
