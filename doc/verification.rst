@@ -494,6 +494,60 @@ the checks inside the RTL out, as sign-off does. ::
 The log of each run is in ``$BUILD_DIR/runs``. All eleven runs take 10 to 14 s
 together on the RTL, depending on the load of the machine.
 
+The bench reads the width from ``CONFIG``, so the same bench runs at every
+``LANES``. To run it at 32 lanes, set ``LANES`` in ``rtl/ulbp_pkg.sv`` of your
+working copy to 32 and give the script a build folder of its own::
+
+   BUILD_DIR=/tmp/bench32 tests/run_bench.sh
+
+On the RTL of commit 28dc0c5 all eleven runs pass at both widths with the
+figures below, and ``make four-state`` passes its four reset orders at both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Run
+     - 64 lanes
+     - 32 lanes
+   * - ``engine_words_per_cycle``
+     - ``workload``
+     - 1.000
+     - 0.501
+   * - ``lanes``
+     - ``workload``
+     - 64
+     - 32
+   * - Throughput per lane, R x 64 / N
+     - ``workload``
+     - 1.00
+     - 1.00
+   * - ``resume_cycles`` and smallest margin
+     - ``preempt``
+     - 432, 24
+     - 337, 23
+   * - ``resume_cycles`` and smallest margin
+     - ``direct``
+     - 375, 25
+     - 623, 15
+   * - ``resume_cycles`` and smallest margin
+     - ``uci``
+     - 421, 36
+     - 326, 35
+   * - ``resume_cycles`` and smallest margin
+     - ``schedule``
+     - 129, 48
+     - 130, 47
+   * - Aimed grants that hit
+     - ``uci``
+     - 1 of 8
+     - 1 of 8
+   * - ``preempt_cycles``
+     - every run with a preemption
+     - 8
+     - 8
+
 Checks inside the RTL
 ^^^^^^^^^^^^^^^^^^^^^
 
@@ -997,6 +1051,12 @@ What is not checked
   runs are 24 cycles at 64 lanes (``preempt``) and 15 cycles at 32 lanes
   (``direct``), so a design that delays every resume by more than that fails,
   and a shorter delay can pass.
+- The cycle counts of the resume steps in all cases. They were read from the
+  state machines of the engine, bit selection and the plan, and matched with
+  a probe of the ``direct`` and ``preempt`` runs at both widths, which is not
+  part of the bench. The runs were not searched for a resume in which both
+  engines end in one cycle, or in which the multiplexer's UCI reads hold off
+  the slot reads of bit selection in a direct-mode block.
 - The checks inside the RTL in sign-off's own runs and on netlists, which
   leave them out.
 - The exact T1 - T0 in ``ENGINEn_PREEMPT``, beyond the limit of 10 cycles,
