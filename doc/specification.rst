@@ -638,8 +638,8 @@ register within R = max(54 + P, 104 + 5 Qm + 64 W / L) cycles.
 
 For example, a context of 14 symbols with HARQ-ACK and both CSI parts in bank
 mode resumes within 456 cycles at L = 64 and 360 cycles at L = 32. A
-direct-mode block at Qm = 8 with rows of 32 words or more resumes within 400
-and 656 cycles.
+direct-mode block at Qm = 8 with rows of 32 words or more and no UCI resumes
+within 400 and 656 cycles.
 
 Code-block sequencing
 ---------------------

@@ -298,7 +298,7 @@ package ulbp_tb_pkg;
   int resume_limit [0:63];
   int resume_kind [0:63];
 
-  // Bound a resume by the steps of the specification's section Preemption
+  // Bound a resume by the sum of its steps
   // The plan term follows the allocation's symbols and the placement levels that have bits. A direct-mode
   // block of the word adds the lead that bit selection writes before the reader starts.
   function automatic int resume_bound(input int job, input int word);
@@ -314,7 +314,6 @@ package ulbp_tb_pkg;
     beat0 = job_beat0[job];
     beat1 = job_beat1[job];
     symbols = beat1[70:67];
-    levels = 0;
     if (beat1[35:20] != 0) begin
       levels = 1 + (beat1[95:80] != 0);
       scaled = 13;
