@@ -586,7 +586,8 @@ Review findings
      - ``workload``, ``uci``
      - A QPSK grant whose HARQ-ACK fills a symbol, at full speed. UCI that
        does not fit in the slot is fetched in pieces, and a grant at Qm = 1
-       whose HARQ-ACK punctures 64 REs a cycle keeps one word a cycle.
+       whose HARQ-ACK punctures 64 REs a cycle keeps one word every
+       64 / ``LANES`` cycles.
    * - R3
      - ``coding``
      - A = 3,824 (CRC16) and 3,840 (CRC24A), C = 1 and C = 36, checked on
