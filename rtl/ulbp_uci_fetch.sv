@@ -27,24 +27,28 @@ module ulbp_uci_fetch (
   input  logic [127:0]     rd_data
 );
 
-  // Four entries a stream hide about six cycles of slot read latency at full rate
-  localparam int DEPTH = 4;
+  localparam int LANES = ulbp_pkg::LANES;
+
+  // A stream takes at most LANES bits a pass, so three entries cover the refill at 32 lanes and four at 64
+  localparam int DEPTH = (LANES > 32) ? 4 : 3;
+
+  // Reads chosen and not yet returned
+  localparam int READS = 4;
 
   logic [2:0][DEPTH-1:0][127:0] entry;
   logic [2:0][1:0] head;
   logic [2:0][1:0] tail;
   logic [2:0][2:0] filled;
-  logic [2:0][2:0] pending;
+  logic [2:0][2:0] space;
   logic [2:0][6:0] offset;
   logic [2:0][9:0] next_index;
 
   // Streams of the reads in flight, in order
-  logic [15:0][1:0] order;
-  logic [3:0]  order_head;
-  logic [3:0]  order_tail;
-  logic [4:0]  discard;
-  logic [4:0]  in_flight;
-  logic [1:0]  request_stream;
+  logic [READS-1:0][1:0] order;
+  logic [1:0]  order_head;
+  logic [1:0]  order_tail;
+  logic [2:0]  outstanding;
+  logic [2:0]  discard;
   logic [1:0]  turn;
 
   logic [2:0]  wants;
@@ -56,51 +60,45 @@ module ulbp_uci_fetch (
   logic        accepted;
   logic        returned;
   logic [1:0]  return_stream;
-  logic [2:0][7:0] need_total;
+  logic [2:0]  freed;
+  logic [2:0]  arrived;
+  logic [2:0]  requested;
   logic [2:0][2:0] filled_next;
   logic [2:0][6:0] offset_next;
   logic [2:0]  next_available;
-  logic [2:0][63:0] low_half;
-  logic [2:0][63:0] high_half;
 
-  // Take 64 bits from a pair at an offset, largest step first so that unused bits fall away
-  function automatic logic [63:0] take_window(input logic [127:0] pair, input logic [5:0] amount);
-    logic [127:0] result;
+  // Shift a stream's two lowest entries right by the offset, largest step first so that unused bits fall away
+  function automatic logic [LANES-1:0] take_window(input logic [126+LANES:0] pair, input logic [6:0] amount);
+    logic [126+LANES:0] result;
     result = pair;
-    for (int k = 5; k >= 0; k--) begin
-      for (int i = 0; i < 128; i++) begin
-        if (amount[k]) begin
-          result[i] = (i + (1 << k) < 128) ? result[(i + (1 << k)) % 128] : 1'b0;
-        end
+    for (int k = 6; k >= 0; k--) begin
+      if (amount[k]) begin
+        result = result >> (1 << k);
       end
     end
-    return result[63:0];
+    return result[LANES-1:0];
   endfunction
 
-  // Extract each stream's next 64 bits from the two halves at the offset
-  // Copy each stream's entries and offset before a select, because Icarus rejects a variable index followed by a second select.
+  // Take each stream's next LANES bits from its head entry and the one after it
+  // Copy each stream's entries before a select, because Icarus rejects a variable index followed by a second select.
   always_comb begin
     for (int s = 0; s < 3; s++) begin
       logic [DEPTH-1:0][127:0] stream_entry;
       logic [127:0] head_entry;
+      /* verilator lint_off UNUSEDSIGNAL */
       logic [127:0] following_entry;
-      logic [6:0] stream_offset;
+      /* verilator lint_on UNUSEDSIGNAL */
       stream_entry = entry[s];
       head_entry = stream_entry[head[s]];
-      following_entry = stream_entry[head[s] + 2'd1];
-      stream_offset = offset[s];
-      low_half[s] = stream_offset[6] ? head_entry[127:64] : head_entry[63:0];
-      high_half[s] = stream_offset[6] ? following_entry[63:0] : head_entry[127:64];
-      window[s] = take_window({high_half[s], low_half[s]}, stream_offset[5:0]);
-      need_total[s] = 8'(offset[s]) + 8'(consume_bits[s]);
+      following_entry = stream_entry[(32'(head[s]) + 1) % DEPTH];
+      window[s] = 64'(take_window({following_entry[LANES-2:0], head_entry}, offset[s]));
     end
   end
-
 
   // Pick a stream with room whose next entry is in the slot, round robin
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      wants[s] = run && (filled[s] + pending[s] < 3'(DEPTH)) && next_index[s] < written[s];
+      wants[s] = run && space[s] != 3'd0 && next_index[s] < written[s];
     end
     chosen_valid = 1'b0;
     chosen = 2'd0;
@@ -117,19 +115,20 @@ module ulbp_uci_fetch (
   assign chosen_address = ring_base[chosen] + (ring ? {4'd0, chosen_index[3:0]} : chosen_index[7:0]);
 
   assign accepted = rd_valid && rd_ready;
-  assign choose = (!rd_valid || rd_ready) && chosen_valid && !clear && !init;
-  assign returned = rd_data_valid && discard == 5'd0;
+  assign choose = (!rd_valid || rd_ready) && chosen_valid && outstanding != 3'(READS) && !clear && !init;
+  assign returned = rd_data_valid && discard == 3'd0;
   assign return_stream = order[order_head];
 
-  // Check a cycle ahead that the next pass finds its bits, from the next entry counts and offsets
+  // Count entries and offsets, and check a cycle ahead that the next pass finds its bits
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      logic freed;
-      logic arrived;
-      freed = consume && need_total[s] >= 8'd128;
-      arrived = returned && return_stream == 2'(s);
-      filled_next[s] = filled[s] + (arrived ? 3'd1 : 3'd0) - (freed ? 3'd1 : 3'd0);
-      offset_next[s] = consume ? 7'(need_total[s]) : offset[s];
+      logic [7:0] total;
+      total = 8'(offset[s]) + 8'(consume_bits[s]);
+      freed[s] = consume && total[7];
+      arrived[s] = returned && return_stream == 2'(s);
+      requested[s] = choose && chosen == 2'(s);
+      filled_next[s] = filled[s] + (arrived[s] ? 3'd1 : 3'd0) - (freed[s] ? 3'd1 : 3'd0);
+      offset_next[s] = consume ? total[6:0] : offset[s];
       next_available[s] = next_bits[s] == 7'd0 || {1'b0, filled_next[s], 7'd0} >= 11'(8'(offset_next[s]) + 8'(next_bits[s]));
     end
   end
@@ -139,30 +138,30 @@ module ulbp_uci_fetch (
       head <= '0;
       tail <= '0;
       filled <= '0;
-      pending <= '0;
+      space <= {3{3'(DEPTH)}};
       offset <= '0;
       next_index <= '0;
-      order_head <= 4'd0;
-      order_tail <= 4'd0;
-      discard <= 5'd0;
-      in_flight <= 5'd0;
+      order_head <= 2'd0;
+      order_tail <= 2'd0;
+      outstanding <= 3'd0;
+      discard <= 3'd0;
       rd_valid <= 1'b0;
       rd_addr <= 8'd0;
-      request_stream <= 2'd0;
       turn <= 2'd0;
       available <= 1'b0;
     end else if (clear || init) begin
       available <= 1'b0;
+
       // Drop the buffers and discard the returns of reads already accepted
-      discard <= discard + in_flight + (accepted ? 5'd1 : 5'd0) - (rd_data_valid ? 5'd1 : 5'd0);
-      in_flight <= 5'd0;
-      order_head <= 4'd0;
-      order_tail <= 4'd0;
+      discard <= discard + outstanding - ((rd_valid && !rd_ready) ? 3'd1 : 3'd0) - (rd_data_valid ? 3'd1 : 3'd0);
+      outstanding <= 3'd0;
+      order_head <= 2'd0;
+      order_tail <= 2'd0;
       rd_valid <= 1'b0;
       head <= '0;
       tail <= '0;
       filled <= '0;
-      pending <= '0;
+      space <= {3{3'(DEPTH)}};
       turn <= 2'd0;
       if (init) begin
         offset <= first_offset;
@@ -177,56 +176,49 @@ module ulbp_uci_fetch (
       if (choose) begin
         rd_valid <= 1'b1;
         rd_addr <= chosen_address;
-        request_stream <= chosen;
         next_index[chosen] <= chosen_index + 10'd1;
+        order[order_tail] <= chosen;
+        order_tail <= order_tail + 2'd1;
         turn <= (chosen == 2'd2) ? 2'd0 : chosen + 2'd1;
       end else if (accepted) begin
         rd_valid <= 1'b0;
       end
 
-      if (accepted) begin
-        order_tail <= order_tail + 4'd1;
-      end
-
-      if (rd_data_valid && discard != 5'd0) begin
-        discard <= discard - 5'd1;
+      if (rd_data_valid && discard != 3'd0) begin
+        discard <= discard - 3'd1;
       end
 
       if (returned) begin
-        order_head <= order_head + 4'd1;
-        tail[return_stream] <= tail[return_stream] + 2'd1;
+        order_head <= order_head + 2'd1;
       end
-
-      in_flight <= in_flight + (accepted ? 5'd1 : 5'd0) - (returned ? 5'd1 : 5'd0);
+      outstanding <= outstanding + (choose ? 3'd1 : 3'd0) - (returned ? 3'd1 : 3'd0);
 
       // Account entries per stream
       for (int s = 0; s < 3; s++) begin
-        logic requested;
-        requested = choose && chosen == 2'(s);
         filled[s] <= filled_next[s];
-        pending[s] <= pending[s] + (requested ? 3'd1 : 3'd0) - (returned && return_stream == 2'(s) ? 3'd1 : 3'd0);
+        space[s] <= space[s] + (freed[s] ? 3'd1 : 3'd0) - (requested[s] ? 3'd1 : 3'd0);
         offset[s] <= offset_next[s];
-        if (consume && need_total[s] >= 8'd128) begin
-          head[s] <= head[s] + 2'd1;
+        if (arrived[s]) begin
+          tail[s] <= (tail[s] == 2'(DEPTH - 1)) ? 2'd0 : tail[s] + 2'd1;
+        end
+        if (freed[s]) begin
+          head[s] <= (head[s] == 2'(DEPTH - 1)) ? 2'd0 : head[s] + 2'd1;
         end
       end
     end
   end
 
-  // Write returned entries and the order of reads, read only where counted valid
+  // Write a returned entry at its stream's tail, read only where counted valid
   always_ff @(posedge clk) begin
     for (int s = 0; s < 3; s++) begin
       logic [DEPTH-1:0][127:0] stream_entry;
       stream_entry = entry[s];
       for (int e = 0; e < DEPTH; e++) begin
-        if (returned && return_stream == 2'(s) && tail[s] == 2'(e)) begin
+        if (arrived[s] && tail[s] == 2'(e)) begin
           stream_entry[e] = rd_data;
         end
       end
       entry[s] <= stream_entry;
-    end
-    if (accepted) begin
-      order[order_tail] <= request_stream;
     end
   end
 
