@@ -43,8 +43,7 @@ module ulbp_uci_port (
   logic        choice;
   logic        request_taken;
   logic        beat_taken;
-  logic [11:0] beat_index;
-  logic [11:0] next_index;
+  logic [11:0] remaining;
   logic        beat_in_range;
   logic        beat_final;
 
@@ -66,17 +65,16 @@ module ulbp_uci_port (
   assign uci_ready = rst_n && state == PORT_RESPONSE;
   assign beat_taken = uci_valid && uci_ready;
 
-  // Count beats against the requested word count
-  assign next_index = beat_index + 12'd1;
-  assign beat_in_range = beat_index < uci_req_data;
-  assign beat_final = next_index == uci_req_data;
+  // Count down the requested words, and stay at zero through an overlong response
+  assign beat_in_range = remaining != 12'd0;
+  assign beat_final = remaining == 12'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= PORT_IDLE;
       owner <= 1'b0;
       last_owner <= 1'b1;
-      beat_index <= '0;
+      remaining <= '0;
       uci_error <= 1'b0;
     end else begin
       uci_error <= 1'b0;
@@ -89,14 +87,16 @@ module ulbp_uci_port (
           end
         end
         PORT_REQUEST: begin
-          beat_index <= '0;
+          remaining <= uci_req_data;
           if (uci_req_ready) begin
             state <= PORT_RESPONSE;
           end
         end
         PORT_RESPONSE: begin
+          if (beat_taken && beat_in_range) begin
+            remaining <= remaining - 12'd1;
+          end
           if (beat_taken) begin
-            beat_index <= next_index;
             if (uci_ctx != uci_req_ctx || (uci_last && !beat_final) || (!beat_in_range && !uci_last)) begin
               uci_error <= 1'b1;
             end
@@ -108,7 +108,7 @@ module ulbp_uci_port (
           end
         end
         PORT_FILL: begin
-          beat_index <= next_index;
+          remaining <= remaining - 12'd1;
           if (beat_final) begin
             state <= PORT_IDLE;
           end
