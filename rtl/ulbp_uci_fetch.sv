@@ -29,8 +29,8 @@ module ulbp_uci_fetch (
 
   localparam int LANES = ulbp_pkg::LANES;
 
-  // A stream takes at most LANES bits a pass, so three entries cover the refill at 32 lanes and four at 64
-  localparam int DEPTH = (LANES > 32) ? 4 : 3;
+  // Entries a stream, two at 32 lanes and three at 64
+  localparam int DEPTH = (LANES > 32) ? 3 : 2;
 
   // Reads chosen and not yet returned
   localparam int READS = 4;
@@ -39,9 +39,11 @@ module ulbp_uci_fetch (
   logic [2:0][1:0] head;
   logic [2:0][1:0] tail;
   logic [2:0][2:0] filled;
-  logic [2:0][2:0] space;
+  logic [2:0][2:0] pending;
+  logic [2:0]      hold;
   logic [2:0][6:0] offset;
   logic [2:0][9:0] next_index;
+  logic [2:0]      near_end;
 
   // Streams of the reads in flight, in order
   logic [READS-1:0][1:0] order;
@@ -54,7 +56,7 @@ module ulbp_uci_fetch (
   logic [2:0]  wants;
   logic        choose;
   logic [1:0]  chosen;
-  logic [9:0]  chosen_index;
+  logic [7:0]  chosen_index;
   logic [7:0]  chosen_address;
   logic        chosen_valid;
   logic        accepted;
@@ -62,10 +64,12 @@ module ulbp_uci_fetch (
   logic [1:0]  return_stream;
   logic [2:0]  freed;
   logic [2:0]  arrived;
+  logic [2:0]  dropped;
   logic [2:0]  requested;
   logic [2:0][2:0] filled_next;
   logic [2:0][6:0] offset_next;
   logic [2:0]  next_available;
+  logic [2:0]  next_near_end;
 
   // Shift a stream's two lowest entries right by the offset, largest step first so that unused bits fall away
   function automatic logic [LANES-1:0] take_window(input logic [126+LANES:0] pair, input logic [6:0] amount);
@@ -95,10 +99,31 @@ module ulbp_uci_fetch (
     end
   end
 
-  // Pick a stream with room whose next entry is in the slot, round robin
+  // Count entries and offsets, and check a cycle ahead that the next pass finds its bits
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      wants[s] = run && space[s] != 3'd0 && next_index[s] < written[s];
+      logic [7:0] total;
+      total = 8'(offset[s]) + 8'(consume_bits[s]);
+      freed[s] = consume && total[7];
+      arrived[s] = returned && return_stream == 2'(s) && filled[s] != 3'(DEPTH);
+      dropped[s] = returned && return_stream == 2'(s) && filled[s] == 3'(DEPTH);
+      filled_next[s] = filled[s] + (arrived[s] ? 3'd1 : 3'd0) - (freed[s] ? 3'd1 : 3'd0);
+      offset_next[s] = consume ? total[6:0] : offset[s];
+      next_available[s] = next_bits[s] == 7'd0 || {1'b0, filled_next[s], 7'd0} >= 11'(8'(offset_next[s]) + 8'(next_bits[s]));
+      next_near_end[s] = 9'(offset_next[s]) + 9'(next_bits[s]) + 9'(LANES) >= 9'd128;
+    end
+  end
+
+  // Pick a stream with room whose next entry is in the slot, round robin
+  // A stream whose entries are all taken may read one entry ahead once the pass at take leaves its head
+  // entry within LANES bits of the end. The read then lands in the cycle after the next pass frees the
+  // head. If the head is still in use when the entry returns, the entry is dropped and read again after
+  // the head is freed, because the slot still holds it.
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      logic [2:0] taken;
+      taken = filled[s] + pending[s];
+      wants[s] = run && next_index[s] < written[s] && (taken < 3'(DEPTH) || (taken == 3'(DEPTH) && near_end[s] && !hold[s]));
     end
     chosen_valid = 1'b0;
     chosen = 2'd0;
@@ -111,25 +136,17 @@ module ulbp_uci_fetch (
   end
 
   // Place the chosen stream's entry in its ring
-  assign chosen_index = next_index[chosen];
-  assign chosen_address = ring_base[chosen] + (ring ? {4'd0, chosen_index[3:0]} : chosen_index[7:0]);
+  assign chosen_index = 8'(next_index[chosen]);
+  assign chosen_address = ring_base[chosen] + (ring ? {4'd0, chosen_index[3:0]} : chosen_index);
 
   assign accepted = rd_valid && rd_ready;
   assign choose = (!rd_valid || rd_ready) && chosen_valid && outstanding != 3'(READS) && !clear && !init;
   assign returned = rd_data_valid && discard == 3'd0;
   assign return_stream = order[order_head];
 
-  // Count entries and offsets, and check a cycle ahead that the next pass finds its bits
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      logic [7:0] total;
-      total = 8'(offset[s]) + 8'(consume_bits[s]);
-      freed[s] = consume && total[7];
-      arrived[s] = returned && return_stream == 2'(s);
       requested[s] = choose && chosen == 2'(s);
-      filled_next[s] = filled[s] + (arrived[s] ? 3'd1 : 3'd0) - (freed[s] ? 3'd1 : 3'd0);
-      offset_next[s] = consume ? total[6:0] : offset[s];
-      next_available[s] = next_bits[s] == 7'd0 || {1'b0, filled_next[s], 7'd0} >= 11'(8'(offset_next[s]) + 8'(next_bits[s]));
     end
   end
 
@@ -138,7 +155,8 @@ module ulbp_uci_fetch (
       head <= '0;
       tail <= '0;
       filled <= '0;
-      space <= {3{3'(DEPTH)}};
+      pending <= '0;
+      hold <= '0;
       offset <= '0;
       next_index <= '0;
       order_head <= 2'd0;
@@ -149,8 +167,10 @@ module ulbp_uci_fetch (
       rd_addr <= 8'd0;
       turn <= 2'd0;
       available <= 1'b0;
+      near_end <= '0;
     end else if (clear || init) begin
       available <= 1'b0;
+      near_end <= '0;
 
       // Drop the buffers and discard the returns of reads already accepted
       discard <= discard + outstanding - ((rd_valid && !rd_ready) ? 3'd1 : 3'd0) - (rd_data_valid ? 3'd1 : 3'd0);
@@ -161,7 +181,8 @@ module ulbp_uci_fetch (
       head <= '0;
       tail <= '0;
       filled <= '0;
-      space <= {3{3'(DEPTH)}};
+      pending <= '0;
+      hold <= '0;
       turn <= 2'd0;
       if (init) begin
         offset <= first_offset;
@@ -171,12 +192,12 @@ module ulbp_uci_fetch (
       end
     end else begin
       available <= &next_available;
+      near_end <= next_near_end;
 
       // Issue a read
       if (choose) begin
         rd_valid <= 1'b1;
         rd_addr <= chosen_address;
-        next_index[chosen] <= chosen_index + 10'd1;
         order[order_tail] <= chosen;
         order_tail <= order_tail + 2'd1;
         turn <= (chosen == 2'd2) ? 2'd0 : chosen + 2'd1;
@@ -194,10 +215,21 @@ module ulbp_uci_fetch (
       outstanding <= outstanding + (choose ? 3'd1 : 3'd0) - (returned ? 3'd1 : 3'd0);
 
       // Account entries per stream
+      // A stream never reads in the cycle in which it drops an entry, because all its entries are taken then.
       for (int s = 0; s < 3; s++) begin
         filled[s] <= filled_next[s];
-        space[s] <= space[s] + (freed[s] ? 3'd1 : 3'd0) - (requested[s] ? 3'd1 : 3'd0);
+        pending[s] <= pending[s] + (requested[s] ? 3'd1 : 3'd0) - ((arrived[s] || dropped[s]) ? 3'd1 : 3'd0);
         offset[s] <= offset_next[s];
+        if (requested[s]) begin
+          next_index[s] <= next_index[s] + 10'd1;
+        end else if (dropped[s]) begin
+          next_index[s] <= next_index[s] - 10'd1;
+        end
+        if (freed[s]) begin
+          hold[s] <= 1'b0;
+        end else if (dropped[s]) begin
+          hold[s] <= 1'b1;
+        end
         if (arrived[s]) begin
           tail[s] <= (tail[s] == 2'(DEPTH - 1)) ? 2'd0 : tail[s] + 2'd1;
         end
