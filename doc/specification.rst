@@ -103,6 +103,26 @@ U is at most 198, so the three rings of 16 entries (2,048 bits each) always
 fit. The whole layout is the usual case. Its streams are in the slot before
 the multiplexer starts, so the throughput target holds.
 
+The multiplexer reads the stream entries from the slot into a buffer of two
+entries a stream when ``LANES`` is 32, and three when it is larger. A pass
+takes at most ``LANES`` bits of a stream, from the stream's first entry in the
+buffer and the one after it, and frees the first entry once its last bit is
+used. A stream reads its next entry as soon as a place in its buffer is free.
+When every place holds an entry or awaits one, the stream reads one entry more
+once the pass at take leaves at most ``LANES`` bits in the first entry, and
+that entry takes the place that the first entry frees. If it returns while the
+first entry is still in use, it is dropped and read again after the first
+entry is freed. A stream that uses its bits slowly can therefore read an entry
+twice.
+
+A read returns three cycles after the multiplexer decides on it, or four when
+a write takes the slot port first. Codeword writes come every other cycle at
+most, and in the whole layout no UCI write goes to the running slot. A stream
+at full rate first needs the new entry in the pass taken five cycles after the
+decision, so one cycle of delay, from a write or from a read of another
+stream, does not stop the multiplexer. Two such delays for one read stop it
+for a cycle.
+
 Pieces and refill
 ^^^^^^^^^^^^^^^^^
 

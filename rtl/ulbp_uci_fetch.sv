@@ -29,7 +29,7 @@ module ulbp_uci_fetch (
 
   localparam int LANES = ulbp_pkg::LANES;
 
-  // Entries a stream, two at 32 lanes and three at 64
+  // Entries a stream, which hold full rate with the read ahead below
   localparam int DEPTH = (LANES > 32) ? 3 : 2;
 
   // Reads chosen and not yet returned
@@ -71,7 +71,7 @@ module ulbp_uci_fetch (
   logic [2:0]  next_available;
   logic [2:0]  next_near_end;
 
-  // Shift a stream's two lowest entries right by the offset, largest step first so that unused bits fall away
+  // Shift a pair of entries right by the offset, largest step first so that unused bits fall away
   function automatic logic [LANES-1:0] take_window(input logic [126+LANES:0] pair, input logic [6:0] amount);
     logic [126+LANES:0] result;
     result = pair;
@@ -115,10 +115,9 @@ module ulbp_uci_fetch (
   end
 
   // Pick a stream with room whose next entry is in the slot, round robin
-  // A stream whose entries are all taken may read one entry ahead once the pass at take leaves its head
-  // entry within LANES bits of the end. The read then lands in the cycle after the next pass frees the
-  // head. If the head is still in use when the entry returns, the entry is dropped and read again after
-  // the head is freed, because the slot still holds it.
+  // A stream with every place taken reads one entry ahead once the pass at take leaves at most LANES bits
+  // in its head entry, so that the entry arrives a cycle sooner after the head is freed. An entry that
+  // returns before the head is freed is dropped and read again after it, as the slot still holds it.
   always_comb begin
     for (int s = 0; s < 3; s++) begin
       logic [2:0] taken;
