@@ -77,13 +77,10 @@ module ulbp_segmenter (
   logic        final_block;
   logic [13:0] payload;
   logic [21:0] tb_remaining;
-  logic [15:0] process_end;
   logic [13:0] tb_bits;
   logic [7:0]  word_count;
   logic [14:0] fetch_end;
   logic [7:0]  fetch_count;
-  logic [7:0]  process_count;
-  logic [2:0]  tail_bytes;
   logic        fetch_pending;
 
   // Per-slot progress through the transport block
@@ -118,19 +115,18 @@ module ulbp_segmenter (
   logic [13:0] tb_left;
   logic [6:0]  tb_step;
   logic        emit;
+  logic [7:0]  shift_bytes;
+  logic [7:0]  shift_bits;
+  logic [127:0] joined;
+  logic [70:0] byte_shifted;
   logic [63:0] aligned;
   logic [63:0] tb_mask;
 
-  // Transport-block CRC over whole words, bytes for the last one
+  // Transport-block CRC24A
   logic [23:0] tb_remainder;
   logic [23:0] tb_word_next;
   logic [23:0] tb_byte_next;
-  logic        tb_word_process;
-  logic        tb_tail_start;
-  logic [2:0]  tb_tail_left;
-  logic [2:0]  tb_tail_index;
-  logic [7:0]  tb_tail_byte;
-  logic        tb_crc_final;
+  logic [23:0] tb_bit_next;
 
   // Word stage: code-block CRC and parity bits
   logic        word_valid;
@@ -148,7 +144,7 @@ module ulbp_segmenter (
   logic        word_accept;
   logic        data_left;
   logic        parity_phase;
-  logic        parity_ready;
+  logic        block_crc;
   logic        byte_aligned;
   logic        parity_crc;
   logic        step_byte;
@@ -214,12 +210,11 @@ module ulbp_segmenter (
     end
     if (state == SEGMENT_SIZE) begin
       lifting_k <= bg ? ({5'd0, zc} * 14'd10) : ({5'd0, zc} * 14'd22);
-      short_crc <= tbs <= 21'd3824;
+      short_crc <= tbs <= 21'd3824 && cb_count <= 8'd1;
       multiple <= cb_count > 8'd1;
       final_block <= {1'b0, block_index} + 9'd1 >= {1'b0, cb_count};
       payload <= cb_count > 8'd1 ? k_prime - 14'd24 : k_prime;
       tb_remaining <= {1'b0, tbs} > position ? {1'b0, tbs} - position : 22'd0;
-      process_end <= 16'((position + {8'd0, k_prime} - (cb_count > 8'd1 ? 22'd24 : 22'd0)) >> 6);
     end
   end
 
@@ -238,8 +233,6 @@ module ulbp_segmenter (
     if (state == SEGMENT_PLAN) begin
       word_count <= 8'(({1'b0, lifting_k} + 15'd63) >> 6);
       fetch_count <= tb_bits == 14'd0 ? 8'd0 : 8'(fetch_end >> 6) + 8'd1;
-      process_count <= 8'(process_end - position[21:6]);
-      tail_bytes <= tbs[5:3];
     end
   end
 
@@ -421,16 +414,32 @@ module ulbp_segmenter (
     end
   end
 
-  // Shift the raw word in whether or not it is taken
-  // Once the fetched words are used up, the block's last bits lie in held, and the mask clears
-  // whatever the shift brings in from raw_data.
-  assign aligned = 64'({raw_data, held} >> position[5:0]);
-
-  always_comb begin
-    for (int index = 0; index < 64; index++) begin
-      tb_mask[index] = index < tb_step;
+  // Decode the block's bit offset into one-hot byte and bit selects
+  always_ff @(posedge clk) begin
+    if (state == SEGMENT_SIZE) begin
+      shift_bytes <= 8'd1 << position[5:3];
+      shift_bits <= 8'd1 << position[2:0];
     end
   end
+
+  // Shift the raw word in whether or not it is taken, by bytes and then by bits
+  // Once the fetched words are used up, the block's last bits lie in held, and the mask clears
+  // whatever the shift brings in from raw_data.
+  assign joined = {raw_data, held};
+
+  always_comb begin
+    byte_shifted = '0;
+    for (int step = 0; step < 8; step++) begin
+      byte_shifted = byte_shifted | ({71{shift_bytes[step]}} & joined[8 * step +: 71]);
+    end
+    aligned = '0;
+    for (int step = 0; step < 8; step++) begin
+      aligned = aligned | ({64{shift_bits[step]}} & byte_shifted[step +: 64]);
+    end
+  end
+
+  // Keep whole words, and the first bits of the last one
+  assign tb_mask = {64{tb_left[13:6] != 8'd0}} | ~(64'hFFFF_FFFF_FFFF_FFFF << tb_left[5:0]);
 
   always_ff @(posedge clk) begin
     if (state == SEGMENT_PLAN) begin
@@ -451,68 +460,13 @@ module ulbp_segmenter (
     end
   end
 
-  // Run the transport-block CRC over each word once. A word that runs into
-  // the next code block is fetched again for it and counted there.
-  assign tb_word_process = raw_take && (final_block || raw_consumed < process_count)
-                        && !(final_block && raw_consumed + 8'd1 == fetch_count && tail_bytes != 3'd0);
-  assign tb_tail_start = raw_take && final_block && raw_consumed + 8'd1 == fetch_count && tail_bytes != 3'd0;
-  assign tb_tail_byte = held[{tb_tail_index, 3'd0} +: 8];
-
-  ulbp_crc_step #(
-    .STEP             (64),
-    .LONG_POLYNOMIAL  (24'h864CFB),
-    .SHORT_POLYNOMIAL (16'h1021)
-  ) u_tb_word_crc (
-    .remainder      (tb_remainder),
-    .data           (raw_data),
-    .short_select   (short_crc),
-    .next_remainder (tb_word_next)
-  );
-
-  ulbp_crc_step #(
-    .STEP             (8),
-    .LONG_POLYNOMIAL  (24'h864CFB),
-    .SHORT_POLYNOMIAL (16'h1021)
-  ) u_tb_byte_crc (
-    .remainder      (tb_remainder),
-    .data           (tb_tail_byte),
-    .short_select   (short_crc),
-    .next_remainder (tb_byte_next)
-  );
-
-  always_ff @(posedge clk) begin
-    if (request_taken) begin
-      tb_remainder <= request_first[choice] ? 24'd0 : slot_remainder[{choice, request_slot[choice]}];
-    end else if (tb_word_process) begin
-      tb_remainder <= tb_word_next;
-    end else if (tb_tail_left != 3'd0) begin
-      tb_remainder <= tb_byte_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || state == SEGMENT_PLAN) begin
-      tb_tail_left <= '0;
-      tb_tail_index <= '0;
-    end else if (tb_tail_start) begin
-      tb_tail_left <= tail_bytes;
-      tb_tail_index <= '0;
-    end else if (tb_tail_left != 3'd0) begin
-      tb_tail_left <= tb_tail_left - 3'd1;
-      tb_tail_index <= tb_tail_index + 3'd1;
-    end
-  end
-
-  assign tb_crc_final = raw_consumed == fetch_count && tb_tail_left == 3'd0;
-
   // Walk the bits after the last whole data word of the block. The rest of
-  // the data goes through CRC24B in bytes and bits, then each parity field
+  // the data goes through the CRCs in bytes and bits, then each parity field
   // is written after it.
   assign word_full = cursor == 7'd0 && word_tb_bits == 7'd64;
   assign data_left = cursor < word_tb_bits;
   assign parity_phase = !data_left && (tail_phase == TAIL_TB_PARITY || tail_phase == TAIL_CB_PARITY);
-  assign parity_ready = tail_phase == TAIL_CB_PARITY || tb_crc_final;
-  assign parity_stream = parity_bits(tail_phase == TAIL_TB_PARITY ? tb_remainder : cb_remainder);
+  assign parity_stream = parity_bits(tail_phase == TAIL_TB_PARITY && !short_crc ? tb_remainder : cb_remainder);
   assign parity_crc = tail_phase == TAIL_TB_PARITY && multiple;
   assign byte_aligned = cursor[2:0] == 3'd0 && !cursor[6];
   assign cursor_lane = cursor[5:3];
@@ -529,11 +483,11 @@ module ulbp_segmenter (
       word_leave = word_full || cursor == 7'd64 || (!data_left && tail_phase == TAIL_DONE);
     end
     if (word_valid && !word_full && cursor != 7'd64) begin
-      if (data_left && multiple) begin
+      if (data_left) begin
         step_byte = byte_aligned && word_tb_bits - cursor >= 7'd8;
         step_bit = !step_byte;
       end
-      if (parity_phase && parity_ready) begin
+      if (parity_phase) begin
         step_byte = byte_aligned && parity_index[2:0] == 3'd0 && parity_length - parity_index >= 5'd8;
         step_bit = !step_byte;
         step_byte_data = parity_stream[parity_index +: 8];
@@ -555,9 +509,6 @@ module ulbp_segmenter (
       word_last <= word_index + 8'd1 == word_count;
       cursor <= '0;
     end else begin
-      if (data_left && !multiple) begin
-        cursor <= word_tb_bits;
-      end
       if (step_byte) begin
         cursor <= cursor + 7'd8;
       end
@@ -611,44 +562,96 @@ module ulbp_segmenter (
 
   assign parity_length = tail_phase == TAIL_TB_PARITY && short_crc ? 5'd16 : 5'd24;
 
-  // Run CRC24B over the code block's share of b
+  // Run CRC24A over the transport-block bits of every block
+  ulbp_crc_step #(
+    .STEP             (64),
+    .LONG_POLYNOMIAL  (24'h864CFB),
+    .SHORT_POLYNOMIAL (16'h0000)
+  ) u_tb_word_crc (
+    .remainder      (tb_remainder),
+    .data           (word_data),
+    .short_select   (1'b0),
+    .next_remainder (tb_word_next)
+  );
+
+  ulbp_crc_step #(
+    .STEP             (8),
+    .LONG_POLYNOMIAL  (24'h864CFB),
+    .SHORT_POLYNOMIAL (16'h0000)
+  ) u_tb_byte_crc (
+    .remainder      (tb_remainder),
+    .data           (step_byte_data),
+    .short_select   (1'b0),
+    .next_remainder (tb_byte_next)
+  );
+
+  ulbp_crc_step #(
+    .STEP             (1),
+    .LONG_POLYNOMIAL  (24'h864CFB),
+    .SHORT_POLYNOMIAL (16'h0000)
+  ) u_tb_bit_crc (
+    .remainder      (tb_remainder),
+    .data           (step_bit_data),
+    .short_select   (1'b0),
+    .next_remainder (tb_bit_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (request_taken) begin
+      tb_remainder <= request_first[choice] ? 24'd0 : slot_remainder[{choice, request_slot[choice]}];
+    end else if (data_left) begin
+      if (word_leave && word_full) begin
+        tb_remainder <= tb_word_next;
+      end else if (step_byte) begin
+        tb_remainder <= tb_byte_next;
+      end else if (step_bit) begin
+        tb_remainder <= tb_bit_next;
+      end
+    end
+  end
+
+  // Run CRC24B over the code block's share of b, or CRC16 over a single block
+  // CRC16 goes with C = 1 alone, where the block has no CRC24B, so this network
+  // serves both and the transport-block network needs only CRC24A.
+  assign block_crc = multiple || short_crc;
+
   ulbp_crc_step #(
     .STEP             (64),
     .LONG_POLYNOMIAL  (24'h800063),
-    .SHORT_POLYNOMIAL (16'h0000)
+    .SHORT_POLYNOMIAL (16'h1021)
   ) u_cb_word_crc (
     .remainder      (cb_remainder),
     .data           (word_data),
-    .short_select   (1'b0),
+    .short_select   (short_crc),
     .next_remainder (cb_word_next)
   );
 
   ulbp_crc_step #(
     .STEP             (8),
     .LONG_POLYNOMIAL  (24'h800063),
-    .SHORT_POLYNOMIAL (16'h0000)
+    .SHORT_POLYNOMIAL (16'h1021)
   ) u_cb_byte_crc (
     .remainder      (cb_remainder),
     .data           (step_byte_data),
-    .short_select   (1'b0),
+    .short_select   (short_crc),
     .next_remainder (cb_byte_next)
   );
 
   ulbp_crc_step #(
     .STEP             (1),
     .LONG_POLYNOMIAL  (24'h800063),
-    .SHORT_POLYNOMIAL (16'h0000)
+    .SHORT_POLYNOMIAL (16'h1021)
   ) u_cb_bit_crc (
     .remainder      (cb_remainder),
     .data           (step_bit_data),
-    .short_select   (1'b0),
+    .short_select   (short_crc),
     .next_remainder (cb_bit_next)
   );
 
   always_ff @(posedge clk) begin
     if (state == SEGMENT_PLAN) begin
       cb_remainder <= '0;
-    end else if (multiple && (data_left || parity_crc)) begin
+    end else if (block_crc && (data_left || parity_crc)) begin
       if (word_leave && word_full) begin
         cb_remainder <= cb_word_next;
       end else if (step_byte) begin
