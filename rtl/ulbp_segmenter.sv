@@ -71,6 +71,10 @@ module ulbp_segmenter (
   logic        bg;
   logic [7:0]  block_index;
   logic [21:0] position;
+  logic [3:0]  size_step;
+  logic        size_done;
+  logic [22:0] tb_difference;
+  logic [6:0]  offset_round;
   logic [13:0] lifting_k;
   logic        short_crc;
   logic        multiple;
@@ -85,7 +89,6 @@ module ulbp_segmenter (
 
   // Per-slot progress through the transport block
   logic [7:0]  slot_block [4];
-  logic [21:0] slot_position [4];
   logic [23:0] slot_remainder [4];
 
   // Response receiver
@@ -122,7 +125,7 @@ module ulbp_segmenter (
   logic [63:0] aligned;
   logic [63:0] tb_mask;
 
-  // Transport-block CRC24A
+  // Transport-block CRC
   logic [23:0] tb_remainder;
   logic [23:0] tb_word_next;
   logic [23:0] tb_byte_next;
@@ -144,7 +147,6 @@ module ulbp_segmenter (
   logic        word_accept;
   logic        data_left;
   logic        parity_phase;
-  logic        block_crc;
   logic        byte_aligned;
   logic        parity_crc;
   logic        step_byte;
@@ -206,15 +208,34 @@ module ulbp_segmenter (
       zc <= request_zc[choice];
       bg <= request_bg[choice];
       block_index <= request_first[choice] ? 8'd0 : slot_block[{choice, request_slot[choice]}];
-      position <= request_first[choice] ? 22'd0 : slot_position[{choice, request_slot[choice]}];
+      position <= '0;
     end
-    if (state == SEGMENT_SIZE) begin
-      lifting_k <= bg ? ({5'd0, zc} * 14'd10) : ({5'd0, zc} * 14'd22);
-      short_crc <= tbs <= 21'd3824 && cb_count <= 8'd1;
+    if (state == SEGMENT_SIZE && size_step != 4'd0 && size_step != 4'd9) begin
+      position <= {position[20:0], 1'b0} + (block_index[3'(4'd8 - size_step)] ? {8'd0, payload} : 22'd0);
+    end
+    if (state == SEGMENT_SIZE && size_step == 4'd0) begin
+      lifting_k <= ({5'd0, zc} << 1) + (bg ? {5'd0, zc} << 3 : ({5'd0, zc} << 4) + ({5'd0, zc} << 2));
+      short_crc <= tbs <= 21'd3824;
       multiple <= cb_count > 8'd1;
       final_block <= {1'b0, block_index} + 9'd1 >= {1'b0, cb_count};
       payload <= cb_count > 8'd1 ? k_prime - 14'd24 : k_prime;
-      tb_remaining <= {1'b0, tbs} > position ? {1'b0, tbs} - position : 22'd0;
+    end
+    if (state == SEGMENT_SIZE) begin
+      tb_remaining <= tb_difference[22] ? 22'd0 : tb_difference[21:0];
+    end
+  end
+
+  // Find the block's start in b as r (K' - 24), one bit of r a cycle, highest first
+  // Sizing takes one cycle for block 0 and ten for any other block, which is far shorter than
+  // the block's codeword on the cw_ port.
+  assign size_done = size_step == 4'd9 || (size_step == 4'd0 && block_index == 8'd0);
+  assign tb_difference = {2'b0, tbs} - {1'b0, position};
+
+  always_ff @(posedge clk) begin
+    if (state != SEGMENT_SIZE) begin
+      size_step <= '0;
+    end else begin
+      size_step <= size_step + 4'd1;
     end
   end
 
@@ -227,12 +248,13 @@ module ulbp_segmenter (
     end
   end
 
-  assign fetch_end = {9'd0, position[5:0]} + {1'b0, tb_bits} - 15'd1;
+  assign offset_round = {1'b0, position[5:0]} + 7'd63;
+  assign fetch_end = {1'b0, tb_bits} + {8'd0, offset_round};
 
   always_ff @(posedge clk) begin
     if (state == SEGMENT_PLAN) begin
       word_count <= 8'(({1'b0, lifting_k} + 15'd63) >> 6);
-      fetch_count <= tb_bits == 14'd0 ? 8'd0 : 8'(fetch_end >> 6) + 8'd1;
+      fetch_count <= tb_bits == 14'd0 ? 8'd0 : 8'(fetch_end >> 6);
     end
   end
 
@@ -251,7 +273,9 @@ module ulbp_segmenter (
           end
         end
         SEGMENT_SIZE: begin
-          state <= SEGMENT_PLAN;
+          if (size_done) begin
+            state <= SEGMENT_PLAN;
+          end
         end
         SEGMENT_PLAN: begin
           state <= SEGMENT_RUN;
@@ -275,12 +299,10 @@ module ulbp_segmenter (
     if (!rst_n) begin
       for (int slot = 0; slot < 4; slot++) begin
         slot_block[slot] <= '0;
-        slot_position[slot] <= '0;
         slot_remainder[slot] <= '0;
       end
     end else if (state == SEGMENT_RUN && word_leave && word_last) begin
       slot_block[slot_index] <= block_index + 8'd1;
-      slot_position[slot_index] <= position + {8'd0, payload};
       slot_remainder[slot_index] <= tb_remainder;
     end
   end
@@ -466,7 +488,7 @@ module ulbp_segmenter (
   assign word_full = cursor == 7'd0 && word_tb_bits == 7'd64;
   assign data_left = cursor < word_tb_bits;
   assign parity_phase = !data_left && (tail_phase == TAIL_TB_PARITY || tail_phase == TAIL_CB_PARITY);
-  assign parity_stream = parity_bits(tail_phase == TAIL_TB_PARITY && !short_crc ? tb_remainder : cb_remainder);
+  assign parity_stream = parity_bits(tail_phase == TAIL_TB_PARITY ? tb_remainder : cb_remainder);
   assign parity_crc = tail_phase == TAIL_TB_PARITY && multiple;
   assign byte_aligned = cursor[2:0] == 3'd0 && !cursor[6];
   assign cursor_lane = cursor[5:3];
@@ -562,37 +584,37 @@ module ulbp_segmenter (
 
   assign parity_length = tail_phase == TAIL_TB_PARITY && short_crc ? 5'd16 : 5'd24;
 
-  // Run CRC24A over the transport-block bits of every block
+  // Run CRC24A or CRC16 over the transport-block bits of every block
   ulbp_crc_step #(
     .STEP             (64),
     .LONG_POLYNOMIAL  (24'h864CFB),
-    .SHORT_POLYNOMIAL (16'h0000)
+    .SHORT_POLYNOMIAL (16'h1021)
   ) u_tb_word_crc (
     .remainder      (tb_remainder),
     .data           (word_data),
-    .short_select   (1'b0),
+    .short_select   (short_crc),
     .next_remainder (tb_word_next)
   );
 
   ulbp_crc_step #(
     .STEP             (8),
     .LONG_POLYNOMIAL  (24'h864CFB),
-    .SHORT_POLYNOMIAL (16'h0000)
+    .SHORT_POLYNOMIAL (16'h1021)
   ) u_tb_byte_crc (
     .remainder      (tb_remainder),
     .data           (step_byte_data),
-    .short_select   (1'b0),
+    .short_select   (short_crc),
     .next_remainder (tb_byte_next)
   );
 
   ulbp_crc_step #(
     .STEP             (1),
     .LONG_POLYNOMIAL  (24'h864CFB),
-    .SHORT_POLYNOMIAL (16'h0000)
+    .SHORT_POLYNOMIAL (16'h1021)
   ) u_tb_bit_crc (
     .remainder      (tb_remainder),
     .data           (step_bit_data),
-    .short_select   (1'b0),
+    .short_select   (short_crc),
     .next_remainder (tb_bit_next)
   );
 
@@ -610,48 +632,45 @@ module ulbp_segmenter (
     end
   end
 
-  // Run CRC24B over the code block's share of b, or CRC16 over a single block
-  // CRC16 goes with C = 1 alone, where the block has no CRC24B, so this network
-  // serves both and the transport-block network needs only CRC24A.
-  assign block_crc = multiple || short_crc;
+  // Run CRC24B over the code block's share of b
 
   ulbp_crc_step #(
     .STEP             (64),
     .LONG_POLYNOMIAL  (24'h800063),
-    .SHORT_POLYNOMIAL (16'h1021)
+    .SHORT_POLYNOMIAL (16'h0000)
   ) u_cb_word_crc (
     .remainder      (cb_remainder),
     .data           (word_data),
-    .short_select   (short_crc),
+    .short_select   (1'b0),
     .next_remainder (cb_word_next)
   );
 
   ulbp_crc_step #(
     .STEP             (8),
     .LONG_POLYNOMIAL  (24'h800063),
-    .SHORT_POLYNOMIAL (16'h1021)
+    .SHORT_POLYNOMIAL (16'h0000)
   ) u_cb_byte_crc (
     .remainder      (cb_remainder),
     .data           (step_byte_data),
-    .short_select   (short_crc),
+    .short_select   (1'b0),
     .next_remainder (cb_byte_next)
   );
 
   ulbp_crc_step #(
     .STEP             (1),
     .LONG_POLYNOMIAL  (24'h800063),
-    .SHORT_POLYNOMIAL (16'h1021)
+    .SHORT_POLYNOMIAL (16'h0000)
   ) u_cb_bit_crc (
     .remainder      (cb_remainder),
     .data           (step_bit_data),
-    .short_select   (short_crc),
+    .short_select   (1'b0),
     .next_remainder (cb_bit_next)
   );
 
   always_ff @(posedge clk) begin
     if (state == SEGMENT_PLAN) begin
       cb_remainder <= '0;
-    end else if (block_crc && (data_left || parity_crc)) begin
+    end else if (multiple && (data_left || parity_crc)) begin
       if (word_leave && word_full) begin
         cb_remainder <= cb_word_next;
       end else if (step_byte) begin
