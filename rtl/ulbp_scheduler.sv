@@ -57,14 +57,15 @@ module ulbp_scheduler
   } candidate_t;
 
   // Earlier deadline wins, the lower context number on a tie
-  function automatic candidate_t earliest(input candidate_t first, input candidate_t second);
+  function automatic logic replaces(input candidate_t first, input candidate_t second);
     logic second_first;
     second_first = deadline_beats(second.deadline, first.deadline)
                 || (second.deadline == first.deadline && second.ctx < first.ctx);
-    if (second.valid && (!first.valid || second_first)) begin
-      return second;
-    end
-    return first;
+    return second.valid && (!first.valid || second_first);
+  endfunction
+
+  function automatic candidate_t earliest(input candidate_t first, input candidate_t second);
+    return replaces(first, second) ? second : first;
   endfunction
 
   // Grant input register
@@ -114,6 +115,8 @@ module ulbp_scheduler
   logic              group_best_valid;
   candidate_t        search_best;
   candidate_t        search_merged;
+  logic              group_replaces;
+  logic              arriving_replaces;
   logic              searching;
   logic [15:0]       search_select;
   logic              search_reading;
@@ -138,12 +141,14 @@ module ulbp_scheduler
   assign grant_taken = grant_valid && grant_ready;
   assign descriptor = {beat1_data, beat0_data};
 
+  // Take beat 1 on grant_last without grant_valid, which keeps the two wide enables apart. A
+  // value taken without valid is replaced by the real beat 1, in the cycle that ends the wait.
   always_ff @(posedge clk) begin
     if (grant_taken && !grant_last) begin
       beat0_data <= grant_data;
       beat0_ctx <= grant_ctx;
     end
-    if (grant_taken && grant_last) begin
+    if (grant_ready && grant_last) begin
       beat1_data <= grant_data;
       beat1_ctx <= grant_ctx;
     end
@@ -315,12 +320,16 @@ module ulbp_scheduler
       odd_entry = odd_entry | ({$bits(candidate_t){search_select[group]}}
                 & {waiting[2 * group + 1], waiting_urllc[2 * group + 1], waiting_deadline[2 * group + 1], 5'(2 * group + 1)});
     end
-    search_merged = search_best;
-    if (group_best_valid) begin
-      search_merged = earliest(search_merged, group_best);
+    // Compare the three candidates in pairs at once, rather than in a chain
+    group_replaces = group_best_valid && replaces(search_best, group_best);
+    if (group_replaces) begin
+      arriving_replaces = replaces(group_best, arriving);
+    end else begin
+      arriving_replaces = replaces(search_best, arriving);
     end
-    if (table_insert) begin
-      search_merged = earliest(search_merged, arriving);
+    search_merged = group_replaces ? group_best : search_best;
+    if (table_insert && arriving_replaces) begin
+      search_merged = arriving;
     end
   end
 
