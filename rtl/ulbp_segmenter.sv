@@ -115,6 +115,8 @@ module ulbp_segmenter (
   logic [63:0] held;
   logic        held_valid;
   logic [7:0]  raw_consumed;
+  logic        raw_pending;
+  logic        tb_done;
   logic [13:0] tb_left;
   logic [6:0]  tb_step;
   logic        emit;
@@ -142,6 +144,10 @@ module ulbp_segmenter (
   logic [4:0]  parity_index;
   logic [4:0]  parity_length;
   logic [23:0] parity_stream;
+  logic [6:0]  cursor_next;
+  tail_phase_t phase_next;
+  logic [4:0]  index_next;
+  logic        leave_ready;
   logic        word_full;
   logic        word_leave;
   logic        word_accept;
@@ -423,11 +429,11 @@ module ulbp_segmenter (
     raw_take = 1'b0;
     emit = 1'b0;
     if (state == SEGMENT_RUN && word_accept && word_index < word_count) begin
-      if (tb_left == 14'd0) begin
+      if (tb_done) begin
         emit = 1'b1;
       end else if (!held_valid) begin
         raw_take = raw_valid;
-      end else if (raw_consumed < fetch_count) begin
+      end else if (raw_pending) begin
         raw_take = raw_valid;
         emit = raw_valid;
       end else begin
@@ -463,21 +469,26 @@ module ulbp_segmenter (
   // Keep whole words, and the first bits of the last one
   assign tb_mask = {64{tb_left[13:6] != 8'd0}} | ~(64'hFFFF_FFFF_FFFF_FFFF << tb_left[5:0]);
 
+  // Keep the ends of the fetched words and of the block's bits as flags, off the accept path
   always_ff @(posedge clk) begin
     if (state == SEGMENT_PLAN) begin
       word_index <= '0;
       held_valid <= 1'b0;
       raw_consumed <= '0;
+      raw_pending <= tb_bits != 14'd0;
       tb_left <= tb_bits;
+      tb_done <= tb_bits == 14'd0;
     end else begin
       if (raw_take) begin
         held <= raw_data;
         held_valid <= 1'b1;
         raw_consumed <= raw_consumed + 8'd1;
+        raw_pending <= raw_consumed + 8'd1 < fetch_count;
       end
       if (emit) begin
         word_index <= word_index + 8'd1;
         tb_left <= tb_left - {7'd0, tb_step};
+        tb_done <= tb_left <= 14'd64;
       end
     end
   end
@@ -502,7 +513,7 @@ module ulbp_segmenter (
     step_byte_data = data_byte;
     step_bit_data = data_bit;
     if (word_valid && !queue_full) begin
-      word_leave = word_full || cursor == 7'd64 || (!data_left && tail_phase == TAIL_DONE);
+      word_leave = leave_ready;
     end
     if (word_valid && !word_full && cursor != 7'd64) begin
       if (data_left) begin
@@ -529,14 +540,7 @@ module ulbp_segmenter (
       word_data <= aligned & tb_mask;
       word_tb_bits <= tb_step;
       word_last <= word_index + 8'd1 == word_count;
-      cursor <= '0;
     end else begin
-      if (step_byte) begin
-        cursor <= cursor + 7'd8;
-      end
-      if (step_bit) begin
-        cursor <= cursor + 7'd1;
-      end
       // Write a parity byte through a fixed lane select. Yosys writes a
       // part-select at a variable base out as one that starts below bit 0,
       // which Verilator reads as zero for every lane above the first.
@@ -552,33 +556,55 @@ module ulbp_segmenter (
   end
 
   // Move to the parity fields once the data of the block has ended
-  always_ff @(posedge clk) begin
+  always_comb begin
+    cursor_next = cursor;
+    phase_next = tail_phase;
+    index_next = parity_index;
+    if (word_accept) begin
+      cursor_next = '0;
+    end else if (step_byte) begin
+      cursor_next = cursor + 7'd8;
+    end else if (step_bit) begin
+      cursor_next = cursor + 7'd1;
+    end
     if (state == SEGMENT_PLAN) begin
-      tail_phase <= TAIL_DATA;
-      parity_index <= '0;
+      phase_next = TAIL_DATA;
+      index_next = '0;
     end else if (word_valid && !word_accept) begin
       if (tail_phase == TAIL_DATA && !data_left) begin
         if (final_block) begin
-          tail_phase <= TAIL_TB_PARITY;
+          phase_next = TAIL_TB_PARITY;
         end else if (multiple) begin
-          tail_phase <= TAIL_CB_PARITY;
+          phase_next = TAIL_CB_PARITY;
         end else begin
-          tail_phase <= TAIL_DONE;
+          phase_next = TAIL_DONE;
         end
-        parity_index <= '0;
+        index_next = '0;
       end
       if (parity_phase && (step_byte || step_bit)) begin
         if (parity_index + (step_byte ? 5'd8 : 5'd1) == parity_length) begin
           if (tail_phase == TAIL_TB_PARITY && multiple) begin
-            tail_phase <= TAIL_CB_PARITY;
+            phase_next = TAIL_CB_PARITY;
           end else begin
-            tail_phase <= TAIL_DONE;
+            phase_next = TAIL_DONE;
           end
-          parity_index <= '0;
+          index_next = '0;
         end else begin
-          parity_index <= parity_index + (step_byte ? 5'd8 : 5'd1);
+          index_next = parity_index + (step_byte ? 5'd8 : 5'd1);
         end
       end
+    end
+  end
+
+  // Decide a cycle ahead whether the word is complete and can leave
+  always_ff @(posedge clk) begin
+    cursor <= cursor_next;
+    tail_phase <= phase_next;
+    parity_index <= index_next;
+    if (word_accept) begin
+      leave_ready <= tb_step == 7'd64 || (tb_step == 7'd0 && tail_phase == TAIL_DONE);
+    end else begin
+      leave_ready <= word_full || cursor_next == 7'd64 || (cursor_next >= word_tb_bits && phase_next == TAIL_DONE);
     end
   end
 
