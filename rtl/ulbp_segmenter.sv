@@ -301,13 +301,15 @@ module ulbp_segmenter (
   end
 
   // Record where the next block of the slot starts
+  // The record is written in every cycle that the block's last word is held, so its enable comes
+  // from registers. The write in the cycle that the word leaves is the one that stays.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int slot = 0; slot < 4; slot++) begin
         slot_block[slot] <= '0;
         slot_remainder[slot] <= '0;
       end
-    end else if (state == SEGMENT_RUN && word_leave && word_last) begin
+    end else if (state == SEGMENT_RUN && word_valid && word_last) begin
       slot_block[slot_index] <= block_index + 8'd1;
       slot_remainder[slot_index] <= tb_remainder;
     end
@@ -404,19 +406,22 @@ module ulbp_segmenter (
       raw_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else if (raw_free) begin
-      if (spare_valid) begin
-        raw_valid <= 1'b1;
-        raw_data <= spare_data;
-        spare_valid <= raw_push;
-        spare_data <= raw_push_data;
-      end else if (raw_push) begin
-        raw_valid <= 1'b1;
-        raw_data <= raw_push_data;
-      end else begin
-        raw_valid <= 1'b0;
-      end
+      raw_valid <= spare_valid || raw_push;
+      spare_valid <= spare_valid && raw_push;
     end else if (raw_push) begin
       spare_valid <= 1'b1;
+    end
+  end
+
+  // Move the data apart from the flags, with registers alone in the wide enables
+  // A beat can arrive only while the spare register is empty, so the empty spare register takes
+  // the port's data in every cycle, and the raw register takes the spare or the beat whenever it
+  // is free. What they take without a beat is never marked valid.
+  always_ff @(posedge clk) begin
+    if (raw_free) begin
+      raw_data <= spare_valid ? spare_data : raw_push_data;
+    end
+    if (!spare_valid) begin
       spare_data <= raw_push_data;
     end
   end
@@ -727,8 +732,10 @@ module ulbp_segmenter (
     end
   end
 
+  // Write the held word into the free entry in every cycle, so that word_leave stays off the
+  // wide enable. The pointer moves only when the word leaves.
   always_ff @(posedge clk) begin
-    if (word_leave) begin
+    if (!queue_full) begin
       queue_data[queue_write_pointer] <= word_data;
     end
   end
