@@ -144,6 +144,7 @@ module ulbp_segmenter (
   logic [4:0]  parity_index;
   logic [4:0]  parity_length;
   logic [23:0] parity_stream;
+  logic [63:0] parity_write;
   logic [6:0]  cursor_next;
   tail_phase_t phase_next;
   logic [4:0]  index_next;
@@ -534,6 +535,23 @@ module ulbp_segmenter (
     end
   end
 
+  // Add parity bits by OR, because every bit from the cursor up is still zero
+  // The byte goes through a fixed lane select. Yosys writes a part-select at a variable base out
+  // as one that starts below bit 0, which Verilator reads as zero for every lane above the first.
+  always_comb begin
+    parity_write = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (step_byte && cursor_lane == lane[2:0]) begin
+        parity_write[8 * lane +: 8] = step_byte_data;
+      end
+    end
+    for (int index = 0; index < 64; index++) begin
+      if (step_bit && cursor[5:0] == index[5:0]) begin
+        parity_write[index] = step_bit_data;
+      end
+    end
+  end
+
   // Accept a generated word when the stage is empty or its word leaves
   assign word_accept = !word_valid || word_leave;
 
@@ -545,18 +563,8 @@ module ulbp_segmenter (
       word_data <= aligned & tb_mask;
       word_tb_bits <= tb_step;
       word_last <= word_index + 8'd1 == word_count;
-    end else begin
-      // Write a parity byte through a fixed lane select. Yosys writes a
-      // part-select at a variable base out as one that starts below bit 0,
-      // which Verilator reads as zero for every lane above the first.
-      for (int lane = 0; lane < 8; lane++) begin
-        if (parity_phase && step_byte && cursor_lane == lane[2:0]) begin
-          word_data[8 * lane +: 8] <= step_byte_data;
-        end
-      end
-      if (parity_phase && step_bit) begin
-        word_data[cursor[5:0]] <= step_bit_data;
-      end
+    end else if (parity_phase) begin
+      word_data <= word_data | parity_write;
     end
   end
 
