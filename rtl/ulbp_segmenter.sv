@@ -529,7 +529,7 @@ module ulbp_segmenter (
       if (parity_phase) begin
         step_byte = byte_aligned && parity_index[2:0] == 3'd0 && parity_length - parity_index >= 5'd8;
         step_bit = !step_byte;
-        step_byte_data = parity_stream[parity_index +: 8];
+        step_byte_data = parity_stream[{parity_index[4:3], 3'd0} +: 8];
         step_bit_data = parity_stream[parity_index];
       end
     end
