@@ -49,9 +49,16 @@ Let A be ``tbs`` and a\ :sub:`0` to a\ :sub:`A-1` the transport block.
 
 The segmenter requests exactly the words that hold the code block's
 transport-block bits (the last code block's CRC bits come from the segmenter).
+It aligns the words to the block's first bit and runs the transport-block CRC
+and CRC24B over the aligned block, 64 bits a cycle, then the block's last
+bits in bytes and single bits. Each bit of the transport block therefore
+enters the transport-block CRC once, in the code block that carries it.
+
 The segmenter keeps, for each of the four codeword slots, the context's next
-code-block index, its position in b and its running transport-block CRC
-remainder. A displaced context keeps its slot, so a code block that finishes
+code-block index and its running transport-block CRC remainder. Code block
+*r* starts at bit *r* (K' - 24) of b. The segmenter computes this start from
+one bit of *r* a cycle, so sizing takes one cycle for block 0 and ten for any
+later block. A displaced context keeps its slot, so a code block that finishes
 after its context was displaced updates the right state, and the context
 continues from it when it resumes.
 
