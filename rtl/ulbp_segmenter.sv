@@ -217,6 +217,7 @@ module ulbp_segmenter (
       block_index <= request_first[choice] ? 8'd0 : slot_block[{choice, request_slot[choice]}];
       position <= '0;
     end
+    // Add r (K' - 24) into the position, one bit of r a cycle, highest first
     if (state == SEGMENT_SIZE && size_step != 4'd0 && size_step != 4'd9) begin
       position <= {position[20:0], 1'b0} + (block_index[3'(4'd8 - size_step)] ? {8'd0, payload} : 22'd0);
     end
@@ -232,7 +233,7 @@ module ulbp_segmenter (
     end
   end
 
-  // Find the block's start in b as r (K' - 24), one bit of r a cycle, highest first
+  // Count the sizing steps
   // Sizing takes one cycle for block 0 and ten for any other block, which is far shorter than
   // the block's codeword on the cw_ port.
   assign size_done = size_step == 4'd9 || (size_step == 4'd0 && block_index == 8'd0);
@@ -672,7 +673,6 @@ module ulbp_segmenter (
   end
 
   // Run CRC24B over the code block's share of b
-
   ulbp_crc_step #(
     .STEP             (64),
     .LONG_POLYNOMIAL  (24'h800063),
