@@ -71,24 +71,24 @@ module ulbp_segmenter (
   logic        bg;
   logic [7:0]  block_index;
   logic [21:0] position;
+  logic [3:0]  size_step;
+  logic        size_done;
+  logic [22:0] tb_difference;
+  logic [6:0]  offset_round;
   logic [13:0] lifting_k;
   logic        short_crc;
   logic        multiple;
   logic        final_block;
   logic [13:0] payload;
   logic [21:0] tb_remaining;
-  logic [15:0] process_end;
   logic [13:0] tb_bits;
   logic [7:0]  word_count;
   logic [14:0] fetch_end;
   logic [7:0]  fetch_count;
-  logic [7:0]  process_count;
-  logic [2:0]  tail_bytes;
   logic        fetch_pending;
 
   // Per-slot progress through the transport block
   logic [7:0]  slot_block [4];
-  logic [21:0] slot_position [4];
   logic [23:0] slot_remainder [4];
 
   // Response receiver
@@ -115,22 +115,23 @@ module ulbp_segmenter (
   logic [63:0] held;
   logic        held_valid;
   logic [7:0]  raw_consumed;
+  logic        raw_pending;
+  logic        tb_done;
   logic [13:0] tb_left;
   logic [6:0]  tb_step;
   logic        emit;
+  logic [7:0]  shift_bytes;
+  logic [7:0]  shift_bits;
+  logic [127:0] joined;
+  logic [70:0] byte_shifted;
   logic [63:0] aligned;
   logic [63:0] tb_mask;
 
-  // Transport-block CRC over whole words, bytes for the last one
+  // Transport-block CRC
   logic [23:0] tb_remainder;
   logic [23:0] tb_word_next;
   logic [23:0] tb_byte_next;
-  logic        tb_word_process;
-  logic        tb_tail_start;
-  logic [2:0]  tb_tail_left;
-  logic [2:0]  tb_tail_index;
-  logic [7:0]  tb_tail_byte;
-  logic        tb_crc_final;
+  logic [23:0] tb_bit_next;
 
   // Word stage: code-block CRC and parity bits
   logic        word_valid;
@@ -143,12 +144,16 @@ module ulbp_segmenter (
   logic [4:0]  parity_index;
   logic [4:0]  parity_length;
   logic [23:0] parity_stream;
+  logic [63:0] parity_write;
+  logic [6:0]  cursor_next;
+  tail_phase_t phase_next;
+  logic [4:0]  index_next;
+  logic        leave_ready;
   logic        word_full;
   logic        word_leave;
   logic        word_accept;
   logic        data_left;
   logic        parity_phase;
-  logic        parity_ready;
   logic        byte_aligned;
   logic        parity_crc;
   logic        step_byte;
@@ -210,16 +215,35 @@ module ulbp_segmenter (
       zc <= request_zc[choice];
       bg <= request_bg[choice];
       block_index <= request_first[choice] ? 8'd0 : slot_block[{choice, request_slot[choice]}];
-      position <= request_first[choice] ? 22'd0 : slot_position[{choice, request_slot[choice]}];
+      position <= '0;
     end
-    if (state == SEGMENT_SIZE) begin
-      lifting_k <= bg ? ({5'd0, zc} * 14'd10) : ({5'd0, zc} * 14'd22);
+    // Add r (K' - 24) into the position, one bit of r a cycle, highest first
+    if (state == SEGMENT_SIZE && size_step != 4'd0 && size_step != 4'd9) begin
+      position <= {position[20:0], 1'b0} + (block_index[3'(4'd8 - size_step)] ? {8'd0, payload} : 22'd0);
+    end
+    if (state == SEGMENT_SIZE && size_step == 4'd0) begin
+      lifting_k <= ({5'd0, zc} << 1) + (bg ? {5'd0, zc} << 3 : ({5'd0, zc} << 4) + ({5'd0, zc} << 2));
       short_crc <= tbs <= 21'd3824;
       multiple <= cb_count > 8'd1;
       final_block <= {1'b0, block_index} + 9'd1 >= {1'b0, cb_count};
       payload <= cb_count > 8'd1 ? k_prime - 14'd24 : k_prime;
-      tb_remaining <= {1'b0, tbs} > position ? {1'b0, tbs} - position : 22'd0;
-      process_end <= 16'((position + {8'd0, k_prime} - (cb_count > 8'd1 ? 22'd24 : 22'd0)) >> 6);
+    end
+    if (state == SEGMENT_SIZE) begin
+      tb_remaining <= tb_difference[22] ? 22'd0 : tb_difference[21:0];
+    end
+  end
+
+  // Count the sizing steps
+  // Sizing takes one cycle for block 0 and ten for any other block, which is far shorter than
+  // the block's codeword on the cw_ port.
+  assign size_done = size_step == 4'd9 || (size_step == 4'd0 && block_index == 8'd0);
+  assign tb_difference = {2'b0, tbs} - {1'b0, position};
+
+  always_ff @(posedge clk) begin
+    if (state != SEGMENT_SIZE) begin
+      size_step <= '0;
+    end else begin
+      size_step <= size_step + 4'd1;
     end
   end
 
@@ -232,14 +256,13 @@ module ulbp_segmenter (
     end
   end
 
-  assign fetch_end = {9'd0, position[5:0]} + {1'b0, tb_bits} - 15'd1;
+  assign offset_round = {1'b0, position[5:0]} + 7'd63;
+  assign fetch_end = {1'b0, tb_bits} + {8'd0, offset_round};
 
   always_ff @(posedge clk) begin
     if (state == SEGMENT_PLAN) begin
       word_count <= 8'(({1'b0, lifting_k} + 15'd63) >> 6);
-      fetch_count <= tb_bits == 14'd0 ? 8'd0 : 8'(fetch_end >> 6) + 8'd1;
-      process_count <= 8'(process_end - position[21:6]);
-      tail_bytes <= tbs[5:3];
+      fetch_count <= tb_bits == 14'd0 ? 8'd0 : 8'(fetch_end >> 6);
     end
   end
 
@@ -258,7 +281,9 @@ module ulbp_segmenter (
           end
         end
         SEGMENT_SIZE: begin
-          state <= SEGMENT_PLAN;
+          if (size_done) begin
+            state <= SEGMENT_PLAN;
+          end
         end
         SEGMENT_PLAN: begin
           state <= SEGMENT_RUN;
@@ -278,16 +303,16 @@ module ulbp_segmenter (
   end
 
   // Record where the next block of the slot starts
+  // The record is written in every cycle that the block's last word is held, so its enable comes
+  // from registers. The write in the cycle that the word leaves is the one that stays.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int slot = 0; slot < 4; slot++) begin
         slot_block[slot] <= '0;
-        slot_position[slot] <= '0;
         slot_remainder[slot] <= '0;
       end
-    end else if (state == SEGMENT_RUN && word_leave && word_last) begin
+    end else if (state == SEGMENT_RUN && word_valid && word_last) begin
       slot_block[slot_index] <= block_index + 8'd1;
-      slot_position[slot_index] <= position + {8'd0, payload};
       slot_remainder[slot_index] <= tb_remainder;
     end
   end
@@ -383,19 +408,22 @@ module ulbp_segmenter (
       raw_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else if (raw_free) begin
-      if (spare_valid) begin
-        raw_valid <= 1'b1;
-        raw_data <= spare_data;
-        spare_valid <= raw_push;
-        spare_data <= raw_push_data;
-      end else if (raw_push) begin
-        raw_valid <= 1'b1;
-        raw_data <= raw_push_data;
-      end else begin
-        raw_valid <= 1'b0;
-      end
+      raw_valid <= spare_valid || raw_push;
+      spare_valid <= spare_valid && raw_push;
     end else if (raw_push) begin
       spare_valid <= 1'b1;
+    end
+  end
+
+  // Move the data apart from the flags, with registers alone in the wide enables
+  // A beat can arrive only while the spare register is empty, so the empty spare register takes
+  // the port's data in every cycle, and the raw register takes the spare or the beat whenever it
+  // is free. What they take without a beat is never marked valid.
+  always_ff @(posedge clk) begin
+    if (raw_free) begin
+      raw_data <= spare_valid ? spare_data : raw_push_data;
+    end
+    if (!spare_valid) begin
       spare_data <= raw_push_data;
     end
   end
@@ -408,11 +436,11 @@ module ulbp_segmenter (
     raw_take = 1'b0;
     emit = 1'b0;
     if (state == SEGMENT_RUN && word_accept && word_index < word_count) begin
-      if (tb_left == 14'd0) begin
+      if (tb_done) begin
         emit = 1'b1;
       end else if (!held_valid) begin
         raw_take = raw_valid;
-      end else if (raw_consumed < fetch_count) begin
+      end else if (raw_pending) begin
         raw_take = raw_valid;
         emit = raw_valid;
       end else begin
@@ -421,97 +449,63 @@ module ulbp_segmenter (
     end
   end
 
-  // Shift the raw word in whether or not it is taken
-  // Once the fetched words are used up, the block's last bits lie in held, and the mask clears
-  // whatever the shift brings in from raw_data.
-  assign aligned = 64'({raw_data, held} >> position[5:0]);
-
-  always_comb begin
-    for (int index = 0; index < 64; index++) begin
-      tb_mask[index] = index < tb_step;
+  // Decode the block's bit offset into one-hot byte and bit selects
+  always_ff @(posedge clk) begin
+    if (state == SEGMENT_SIZE) begin
+      shift_bytes <= 8'd1 << position[5:3];
+      shift_bits <= 8'd1 << position[2:0];
     end
   end
 
+  // Shift the raw word in whether or not it is taken, by bytes and then by bits
+  // Once the fetched words are used up, the block's last bits lie in held, and the mask clears
+  // whatever the shift brings in from raw_data.
+  assign joined = {raw_data, held};
+
+  always_comb begin
+    byte_shifted = '0;
+    for (int step = 0; step < 8; step++) begin
+      byte_shifted = byte_shifted | ({71{shift_bytes[step]}} & joined[8 * step +: 71]);
+    end
+    aligned = '0;
+    for (int step = 0; step < 8; step++) begin
+      aligned = aligned | ({64{shift_bits[step]}} & byte_shifted[step +: 64]);
+    end
+  end
+
+  // Keep whole words, and the first bits of the last one
+  assign tb_mask = {64{tb_left[13:6] != 8'd0}} | ~(64'hFFFF_FFFF_FFFF_FFFF << tb_left[5:0]);
+
+  // Keep the ends of the fetched words and of the block's bits as flags, off the accept path
   always_ff @(posedge clk) begin
     if (state == SEGMENT_PLAN) begin
       word_index <= '0;
       held_valid <= 1'b0;
       raw_consumed <= '0;
+      raw_pending <= tb_bits != 14'd0;
       tb_left <= tb_bits;
+      tb_done <= tb_bits == 14'd0;
     end else begin
       if (raw_take) begin
         held <= raw_data;
         held_valid <= 1'b1;
         raw_consumed <= raw_consumed + 8'd1;
+        raw_pending <= raw_consumed + 8'd1 < fetch_count;
       end
       if (emit) begin
         word_index <= word_index + 8'd1;
         tb_left <= tb_left - {7'd0, tb_step};
+        tb_done <= tb_left <= 14'd64;
       end
     end
   end
 
-  // Run the transport-block CRC over each word once. A word that runs into
-  // the next code block is fetched again for it and counted there.
-  assign tb_word_process = raw_take && (final_block || raw_consumed < process_count)
-                        && !(final_block && raw_consumed + 8'd1 == fetch_count && tail_bytes != 3'd0);
-  assign tb_tail_start = raw_take && final_block && raw_consumed + 8'd1 == fetch_count && tail_bytes != 3'd0;
-  assign tb_tail_byte = held[{tb_tail_index, 3'd0} +: 8];
-
-  ulbp_crc_step #(
-    .STEP             (64),
-    .LONG_POLYNOMIAL  (24'h864CFB),
-    .SHORT_POLYNOMIAL (16'h1021)
-  ) u_tb_word_crc (
-    .remainder      (tb_remainder),
-    .data           (raw_data),
-    .short_select   (short_crc),
-    .next_remainder (tb_word_next)
-  );
-
-  ulbp_crc_step #(
-    .STEP             (8),
-    .LONG_POLYNOMIAL  (24'h864CFB),
-    .SHORT_POLYNOMIAL (16'h1021)
-  ) u_tb_byte_crc (
-    .remainder      (tb_remainder),
-    .data           (tb_tail_byte),
-    .short_select   (short_crc),
-    .next_remainder (tb_byte_next)
-  );
-
-  always_ff @(posedge clk) begin
-    if (request_taken) begin
-      tb_remainder <= request_first[choice] ? 24'd0 : slot_remainder[{choice, request_slot[choice]}];
-    end else if (tb_word_process) begin
-      tb_remainder <= tb_word_next;
-    end else if (tb_tail_left != 3'd0) begin
-      tb_remainder <= tb_byte_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || state == SEGMENT_PLAN) begin
-      tb_tail_left <= '0;
-      tb_tail_index <= '0;
-    end else if (tb_tail_start) begin
-      tb_tail_left <= tail_bytes;
-      tb_tail_index <= '0;
-    end else if (tb_tail_left != 3'd0) begin
-      tb_tail_left <= tb_tail_left - 3'd1;
-      tb_tail_index <= tb_tail_index + 3'd1;
-    end
-  end
-
-  assign tb_crc_final = raw_consumed == fetch_count && tb_tail_left == 3'd0;
-
   // Walk the bits after the last whole data word of the block. The rest of
-  // the data goes through CRC24B in bytes and bits, then each parity field
+  // the data goes through the CRCs in bytes and bits, then each parity field
   // is written after it.
   assign word_full = cursor == 7'd0 && word_tb_bits == 7'd64;
   assign data_left = cursor < word_tb_bits;
   assign parity_phase = !data_left && (tail_phase == TAIL_TB_PARITY || tail_phase == TAIL_CB_PARITY);
-  assign parity_ready = tail_phase == TAIL_CB_PARITY || tb_crc_final;
   assign parity_stream = parity_bits(tail_phase == TAIL_TB_PARITY ? tb_remainder : cb_remainder);
   assign parity_crc = tail_phase == TAIL_TB_PARITY && multiple;
   assign byte_aligned = cursor[2:0] == 3'd0 && !cursor[6];
@@ -526,18 +520,35 @@ module ulbp_segmenter (
     step_byte_data = data_byte;
     step_bit_data = data_bit;
     if (word_valid && !queue_full) begin
-      word_leave = word_full || cursor == 7'd64 || (!data_left && tail_phase == TAIL_DONE);
+      word_leave = leave_ready;
     end
     if (word_valid && !word_full && cursor != 7'd64) begin
-      if (data_left && multiple) begin
+      if (data_left) begin
         step_byte = byte_aligned && word_tb_bits - cursor >= 7'd8;
         step_bit = !step_byte;
       end
-      if (parity_phase && parity_ready) begin
+      if (parity_phase) begin
         step_byte = byte_aligned && parity_index[2:0] == 3'd0 && parity_length - parity_index >= 5'd8;
         step_bit = !step_byte;
-        step_byte_data = parity_stream[parity_index +: 8];
+        step_byte_data = parity_stream[{parity_index[4:3], 3'd0} +: 8];
         step_bit_data = parity_stream[parity_index];
+      end
+    end
+  end
+
+  // Add parity bits by OR, because every bit from the cursor up is still zero
+  // The byte goes through a fixed lane select. Yosys writes a part-select at a variable base out
+  // as one that starts below bit 0, which Verilator reads as zero for every lane above the first.
+  always_comb begin
+    parity_write = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (step_byte && cursor_lane == lane[2:0]) begin
+        parity_write[8 * lane +: 8] = step_byte_data;
+      end
+    end
+    for (int index = 0; index < 64; index++) begin
+      if (step_bit && cursor[5:0] == index[5:0]) begin
+        parity_write[index] = step_bit_data;
       end
     end
   end
@@ -553,63 +564,113 @@ module ulbp_segmenter (
       word_data <= aligned & tb_mask;
       word_tb_bits <= tb_step;
       word_last <= word_index + 8'd1 == word_count;
-      cursor <= '0;
-    end else begin
-      if (data_left && !multiple) begin
-        cursor <= word_tb_bits;
-      end
-      if (step_byte) begin
-        cursor <= cursor + 7'd8;
-      end
-      if (step_bit) begin
-        cursor <= cursor + 7'd1;
-      end
-      // Write a parity byte through a fixed lane select. Yosys writes a
-      // part-select at a variable base out as one that starts below bit 0,
-      // which Verilator reads as zero for every lane above the first.
-      for (int lane = 0; lane < 8; lane++) begin
-        if (parity_phase && step_byte && cursor_lane == lane[2:0]) begin
-          word_data[8 * lane +: 8] <= step_byte_data;
-        end
-      end
-      if (parity_phase && step_bit) begin
-        word_data[cursor[5:0]] <= step_bit_data;
-      end
+    end else if (parity_phase) begin
+      word_data <= word_data | parity_write;
     end
   end
 
   // Move to the parity fields once the data of the block has ended
-  always_ff @(posedge clk) begin
+  always_comb begin
+    cursor_next = cursor;
+    phase_next = tail_phase;
+    index_next = parity_index;
+    if (word_accept) begin
+      cursor_next = '0;
+    end else if (step_byte) begin
+      cursor_next = cursor + 7'd8;
+    end else if (step_bit) begin
+      cursor_next = cursor + 7'd1;
+    end
     if (state == SEGMENT_PLAN) begin
-      tail_phase <= TAIL_DATA;
-      parity_index <= '0;
+      phase_next = TAIL_DATA;
+      index_next = '0;
     end else if (word_valid && !word_accept) begin
       if (tail_phase == TAIL_DATA && !data_left) begin
         if (final_block) begin
-          tail_phase <= TAIL_TB_PARITY;
+          phase_next = TAIL_TB_PARITY;
         end else if (multiple) begin
-          tail_phase <= TAIL_CB_PARITY;
+          phase_next = TAIL_CB_PARITY;
         end else begin
-          tail_phase <= TAIL_DONE;
+          phase_next = TAIL_DONE;
         end
-        parity_index <= '0;
+        index_next = '0;
       end
       if (parity_phase && (step_byte || step_bit)) begin
         if (parity_index + (step_byte ? 5'd8 : 5'd1) == parity_length) begin
           if (tail_phase == TAIL_TB_PARITY && multiple) begin
-            tail_phase <= TAIL_CB_PARITY;
+            phase_next = TAIL_CB_PARITY;
           end else begin
-            tail_phase <= TAIL_DONE;
+            phase_next = TAIL_DONE;
           end
-          parity_index <= '0;
+          index_next = '0;
         end else begin
-          parity_index <= parity_index + (step_byte ? 5'd8 : 5'd1);
+          index_next = parity_index + (step_byte ? 5'd8 : 5'd1);
         end
       end
     end
   end
 
+  // Decide a cycle ahead whether the word is complete and can leave
+  always_ff @(posedge clk) begin
+    cursor <= cursor_next;
+    tail_phase <= phase_next;
+    parity_index <= index_next;
+    if (word_accept) begin
+      leave_ready <= tb_step == 7'd64 || (tb_step == 7'd0 && tail_phase == TAIL_DONE);
+    end else begin
+      leave_ready <= word_full || cursor_next == 7'd64 || (cursor_next >= word_tb_bits && phase_next == TAIL_DONE);
+    end
+  end
+
   assign parity_length = tail_phase == TAIL_TB_PARITY && short_crc ? 5'd16 : 5'd24;
+
+  // Run CRC24A or CRC16 over the transport-block bits of every block
+  ulbp_crc_step #(
+    .STEP             (64),
+    .LONG_POLYNOMIAL  (24'h864CFB),
+    .SHORT_POLYNOMIAL (16'h1021)
+  ) u_tb_word_crc (
+    .remainder      (tb_remainder),
+    .data           (word_data),
+    .short_select   (short_crc),
+    .next_remainder (tb_word_next)
+  );
+
+  ulbp_crc_step #(
+    .STEP             (8),
+    .LONG_POLYNOMIAL  (24'h864CFB),
+    .SHORT_POLYNOMIAL (16'h1021)
+  ) u_tb_byte_crc (
+    .remainder      (tb_remainder),
+    .data           (step_byte_data),
+    .short_select   (short_crc),
+    .next_remainder (tb_byte_next)
+  );
+
+  ulbp_crc_step #(
+    .STEP             (1),
+    .LONG_POLYNOMIAL  (24'h864CFB),
+    .SHORT_POLYNOMIAL (16'h1021)
+  ) u_tb_bit_crc (
+    .remainder      (tb_remainder),
+    .data           (step_bit_data),
+    .short_select   (short_crc),
+    .next_remainder (tb_bit_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (request_taken) begin
+      tb_remainder <= request_first[choice] ? 24'd0 : slot_remainder[{choice, request_slot[choice]}];
+    end else if (data_left) begin
+      if (word_leave && word_full) begin
+        tb_remainder <= tb_word_next;
+      end else if (step_byte) begin
+        tb_remainder <= tb_byte_next;
+      end else if (step_bit) begin
+        tb_remainder <= tb_bit_next;
+      end
+    end
+  end
 
   // Run CRC24B over the code block's share of b
   ulbp_crc_step #(
@@ -679,8 +740,10 @@ module ulbp_segmenter (
     end
   end
 
+  // Write the held word into the free entry in every cycle, so that word_leave stays off the
+  // wide enable. The pointer moves only when the word leaves.
   always_ff @(posedge clk) begin
-    if (word_leave) begin
+    if (!queue_full) begin
       queue_data[queue_write_pointer] <= word_data;
     end
   end
