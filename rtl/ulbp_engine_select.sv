@@ -56,8 +56,9 @@ module ulbp_engine_select #(
   output logic [14:0]  direct_written
 );
 
-  localparam int DEPTH = 8;
-  localparam int LEAD = 32;
+  localparam int DEPTH = (LANES >= 64) ? 8 : 4;
+  localparam int FILL = 32;
+  localparam int LEAD = 48;
   localparam int INDEX_W = $clog2(DEPTH);
 
   typedef enum logic [2:0] {
@@ -106,6 +107,8 @@ module ulbp_engine_select #(
   logic [14:0] current_word;
   logic [6:0]  fill_level;
   logic [6:0]  word_left;
+  logic [14:0] run_word;
+  logic        run_offset;
   logic [INDEX_W:0] reserved;
 
   // Issue stage
@@ -120,6 +123,7 @@ module ulbp_engine_select #(
   logic        next_segment;
   logic        last_row;
   logic        last_word;
+  logic        run_end;
   logic        block_end;
   logic [2:0]  word_bank;
   logic [14:0] word_index;
@@ -134,7 +138,6 @@ module ulbp_engine_select #(
   logic [1:0]  read_stage_level;
   logic        read_stage_head;
   logic        read_stage_tail;
-  logic [2:0]  stage_slot [2];
   logic [14:0] stage_position [2];
   logic [6:0]  stage_count [2];
   logic [6:0]  stage_fill [2];
@@ -146,6 +149,8 @@ module ulbp_engine_select #(
   logic        stage_word_end [2];
   logic        stage_hit [2];
   logic        stage_straddle [2];
+  logic        stage_tail [2];
+  logic [2:0]  stage_slot [2];
   logic        read_stage_hit;
   logic        read_stage_straddle;
   logic        read_stage_filled;
@@ -155,8 +160,8 @@ module ulbp_engine_select #(
   logic [7:0]  issue_reach;
   logic        issue_straddle;
   logic        issue_hit;
+  logic        issue_tail;
   logic        read_stage_valid;
-  logic [2:0]  read_stage_slot;
   logic [14:0] read_stage_position;
   logic [6:0]  read_stage_count;
   logic [6:0]  read_stage_fill;
@@ -172,16 +177,18 @@ module ulbp_engine_select #(
   logic        prefill;
   logic        read_stage_pass;
   logic [7:0]  cached;
+  logic [2:0]  cached_row;
 
   // Macro stage
   logic        macro_valid;
   logic        macro_data;
-  logic [2:0]  macro_slot;
   logic [6:0]  macro_offset;
   logic [6:0]  macro_count;
   logic [6:0]  macro_fill;
   logic        macro_complete;
   logic        macro_low_new;
+  logic        macro_tail;
+  logic [2:0]  macro_slot;
   logic        macro_replace;
   logic [2:0]  macro_bank;
   logic [6:0]  macro_address;
@@ -192,19 +199,22 @@ module ulbp_engine_select #(
   // Funnel stage
   logic        funnel_valid;
   logic        funnel_data;
-  logic [2:0]  funnel_slot;
   logic [6:0]  funnel_offset;
   logic [6:0]  funnel_count;
   logic [6:0]  funnel_fill;
   logic        funnel_complete;
   logic        funnel_low_new;
+  logic        funnel_tail;
+  logic [2:0]  funnel_slot;
   logic        funnel_replace;
   logic [2:0]  funnel_bank;
   logic [6:0]  funnel_address;
   logic        funnel_direct;
   logic        funnel_last;
   logic        funnel_word_end;
-  logic [127:0] cache [8];
+  logic [127:0] cache;
+  logic [LANES-1:0] tail [8];
+  logic [127:0] low_entry;
   logic [255:0] source;
   logic [LANES+126:0] shift_64;
   logic [LANES+62:0] shift_32;
@@ -293,7 +303,8 @@ module ulbp_engine_select #(
   assign issue_fire = issue_active && row_ready[issue_slot] && (fill_level != '0 || reserved < (INDEX_W + 1)'(DEPTH)) && read_stage_level != 2'd2 && lead_open;
 
   // Keep direct-mode words within reach of the reader
-  // Bank entries are reused every 64 words of a row, so the lead stays below that.
+  // Bank entries are reused every 64 words of a row, so the lead stays below that. The reader
+  // starts at FILL words, and the further lead lets bit selection catch up after bank stalls.
   assign lead_limit = (reader_direct ? reader_word : direct_base) + 15'(LEAD);
   assign lead_open = !direct || current_word < lead_limit;
 
@@ -330,11 +341,13 @@ module ulbp_engine_select #(
 
   assign issue_reach = {1'b0, issue_position[6:0]} + (run_ends ? {1'b0, issue_run[6:0]} : {1'b0, take_limit});
   assign issue_straddle = issue_reach > 8'd128;
-  assign issue_hit = cached[issue_slot];
+  assign issue_tail = issue_slot != cached_row;
+  assign issue_hit = cached[issue_slot] && (!issue_tail || issue_straddle);
 
   // Place the row word in the banks
   assign last_row = current_row == 3'(qm - 4'd1);
   assign last_word = current_word == words - 15'd1;
+  assign run_end = last_word || run_offset;
   assign block_end = last_row && last_word;
   assign word_index = current_word >> bank_shift;
   assign word_bank = qm6 ? current_row : ((current_row << bank_shift) | (current_word[2:0] & ((3'd1 << bank_shift) - 3'd1)));
@@ -381,6 +394,8 @@ module ulbp_engine_select #(
         issue_active <= 1'b1;
         current_row <= '0;
         current_word <= block_direct ? block_first_word : '0;
+        run_word <= block_first_word;
+        run_offset <= '0;
         fill_level <= '0;
         if (block_direct && block_first_word != '0) begin
           word_left <= (block_first_word == block_words - 15'd1) ? ((block_row_length[5:0] == '0) ? 7'd64 : {1'b0, block_row_length[5:0]}) : 7'd64;
@@ -434,13 +449,26 @@ module ulbp_engine_select #(
           if (block_end) begin
             issue_active <= 1'b0;
           end
+          // Take direct-mode rows in runs of two words, each row in turn over the same words
+          // The second take of a run mostly hits the cached entry, so the slot sees about three
+          // reads in four takes. Longer runs send more words in a row to one bank, whose reads
+          // then hold back the writes, and bit selection falls behind the reader.
           if (direct) begin
-            current_row <= last_row ? 3'd0 : current_row + 3'd1;
-            if (last_row) begin
+            if (!run_end) begin
               current_word <= following_word;
+              run_offset <= 1'b1;
               word_left <= (following_word == words - 15'd1) ? last_length : 7'd64;
+            end else if (!last_row) begin
+              current_row <= current_row + 3'd1;
+              current_word <= run_word;
+              run_offset <= '0;
+              word_left <= (run_word == words - 15'd1) ? last_length : 7'd64;
             end else begin
-              word_left <= (current_word == words - 15'd1) ? last_length : 7'd64;
+              current_row <= '0;
+              current_word <= following_word;
+              run_word <= following_word;
+              run_offset <= '0;
+              word_left <= (following_word == words - 15'd1) ? last_length : 7'd64;
             end
           end else begin
             current_word <= following_word;
@@ -480,7 +508,6 @@ module ulbp_engine_select #(
 
   // Present the oldest take
   assign read_stage_valid = read_stage_level != '0;
-  assign read_stage_slot = stage_slot[read_stage_head];
   assign read_stage_position = stage_position[read_stage_head];
   assign read_stage_count = stage_count[read_stage_head];
   assign read_stage_fill = stage_fill[read_stage_head];
@@ -541,8 +568,13 @@ module ulbp_engine_select #(
       end
 
       // Note cache hits for the next take
+      // The cached entry is the last one that the previous take read. A take of another row has
+      // only the top LANES bits of its row's entry in the tails, which serve a take that straddles
+      // into the next entry, so it reads that entry alone. A take that does not straddle reads its
+      // own entry again.
       if (issue_fire) begin
         cached[issue_slot] <= !run_ends && issue_reach[6:0] != '0;
+        cached_row <= issue_slot;
       end
 
       // Pass the take or an entry fill to the macro stage
@@ -552,12 +584,13 @@ module ulbp_engine_select #(
   end
 
   always_ff @(posedge clk) begin
-    macro_slot <= read_stage_slot;
     macro_offset <= entry_offset;
     macro_count <= read_stage_count;
     macro_fill <= read_stage_fill;
     macro_complete <= read_stage_complete;
     macro_low_new <= !read_stage_hit && !read_stage_filled;
+    macro_tail <= stage_tail[read_stage_head];
+    macro_slot <= stage_slot[read_stage_head];
     macro_replace <= read_grant && read_valid;
     macro_bank <= read_stage_bank;
     macro_address <= read_stage_address;
@@ -568,7 +601,14 @@ module ulbp_engine_select #(
 
   // Cut the piece out of the cached and the new entry
   // Shift from the widest step down, so each step keeps only the bits a piece can still use.
-  assign source = {read_data, funnel_low_new ? read_data : cache[funnel_slot]};
+  always_comb begin
+    low_entry = funnel_low_new ? read_data : cache;
+    if (!funnel_low_new && funnel_tail) begin
+      low_entry[127 -: LANES] = tail[funnel_slot];
+    end
+  end
+
+  assign source = {read_data, low_entry};
   assign shift_64 = source[LANES+126:0];
   assign shift_32 = funnel_offset[6] ? shift_64[64 +: LANES+63] : shift_64[LANES+62:0];
   assign shift_16 = funnel_offset[5] ? shift_32[32 +: LANES+31] : shift_32[LANES+30:0];
@@ -593,12 +633,13 @@ module ulbp_engine_select #(
   end
 
   always_ff @(posedge clk) begin
-    funnel_slot <= macro_slot;
     funnel_offset <= macro_offset;
     funnel_count <= macro_count;
     funnel_fill <= macro_fill;
     funnel_complete <= macro_complete;
     funnel_low_new <= macro_low_new;
+    funnel_tail <= macro_tail;
+    funnel_slot <= macro_slot;
     funnel_replace <= macro_replace;
     funnel_bank <= macro_bank;
     funnel_address <= macro_address;
@@ -618,7 +659,6 @@ module ulbp_engine_select #(
   // Hold takes until their data can be read
   always_ff @(posedge clk) begin
     if (issue_fire) begin
-      stage_slot[read_stage_tail] <= issue_slot;
       stage_position[read_stage_tail] <= issue_position;
       stage_count[read_stage_tail] <= take;
       stage_fill[read_stage_tail] <= fill_level;
@@ -630,13 +670,16 @@ module ulbp_engine_select #(
       stage_word_end[read_stage_tail] <= direct && last_row && take_completes;
       stage_hit[read_stage_tail] <= issue_hit;
       stage_straddle[read_stage_tail] <= issue_straddle;
+      stage_tail[read_stage_tail] <= issue_tail;
+      stage_slot[read_stage_tail] <= issue_slot;
     end
   end
 
-  // Keep the entry each row reads from
+  // Keep the last entry read, and the top of each row's last entry
   always_ff @(posedge clk) begin
     if (funnel_valid && funnel_replace) begin
-      cache[funnel_slot] <= read_data;
+      cache <= read_data;
+      tail[funnel_slot] <= read_data[127 -: LANES];
     end
   end
 
@@ -692,7 +735,7 @@ module ulbp_engine_select #(
   // Count a word when its last row leaves the bank write stage, because the reader may read it
   // from the next cycle. Keep the full flag registered beside the count, because the reader's
   // block start waits on it. The block start needs an idle reader, so the reader's word never
-  // enters this lead limit. The reach keeps only its bits from bit 5 up, because LEAD is a
+  // enters this fill limit. The reach keeps only its bits from bit 5 up, because FILL is a
   // multiple of 32 and its low bits are those of direct_base.
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -700,8 +743,8 @@ module ulbp_engine_select #(
       lead_reached <= 1'b0;
     end else if (block_valid && block_ready) begin
       direct_written <= block_first_word;
-      reach_high <= block_first_word[14:5] + 10'(LEAD >> 5);
-      lead_reached <= block_first_word >= 15'(-LEAD);
+      reach_high <= block_first_word[14:5] + 10'(FILL >> 5);
+      lead_reached <= block_first_word >= 15'(-FILL);
     end else if (written_word_end) begin
       direct_written <= direct_written + 15'd1;
       lead_reached <= direct_written + 15'd1 >= {reach_high, direct_base[4:0]};
