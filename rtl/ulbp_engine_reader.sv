@@ -172,14 +172,14 @@ module ulbp_engine_reader #(
   logic [63:0] front [8];
   logic [7:0]  queue_pop;
 
-  // Bank write stage, one for each bank pair
-  logic [3:0]  stage_valid;
-  logic [3:0]  stage_high;
-  logic [3:0]  stage_loaded;
-  logic [3:0]  stage_counted;
-  logic [6:0]  stage_address [4];
-  logic [63:0] stage_data [4];
-  logic [3:0]  stage_hold;
+  // Bank write stage
+  logic        stage_valid;
+  logic [2:0]  stage_bank;
+  logic        stage_loaded;
+  logic        stage_counted;
+  logic [6:0]  stage_address;
+  logic [63:0] stage_data;
+  logic        stage_hold;
   logic [7:0]  write_now;
 
   // Column take
@@ -369,58 +369,45 @@ module ulbp_engine_reader #(
 
   // Hold a staged row word while its bank can be read
   // A word end that could start a read blocks the write, which keeps the take out of the write path.
-  always_comb begin
-    for (int pair = 0; pair < 4; pair++) begin
-      stage_hold[pair] = stage_valid[pair] && (stage_high[pair] ? read_possible[2 * pair + 1] : read_possible[2 * pair]);
-    end
-  end
+  assign stage_hold = stage_valid && read_possible[stage_bank];
 
-  // Stage row words beside their bank pair
-  // At most one word is staged at a time, because the queue moves only while no stage holds. The
-  // banks then take the words in queue order.
-  assign deposit_ready = stage_hold == 4'd0;
+  // Stage one row word ahead of the banks
+  // The queue moves only while the staged word is free to go, so the banks take the words in
+  // queue order.
+  assign deposit_ready = !stage_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      stage_valid <= '0;
-      stage_high <= '0;
-      stage_loaded <= '0;
-      stage_counted <= '0;
+      stage_valid <= 1'b0;
     end else begin
-      for (int pair = 0; pair < 4; pair++) begin
-        stage_valid[pair] <= stage_hold[pair] || (deposit_valid && deposit_ready && deposit_bank[2:1] == 2'(pair));
-        if (!stage_hold[pair]) begin
-          stage_high[pair] <= deposit_bank[0];
-          stage_loaded[pair] <= deposit_loaded;
-          stage_counted[pair] <= deposit_counted;
-        end
-      end
+      stage_valid <= stage_hold || (deposit_valid && deposit_ready);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int pair = 0; pair < 4; pair++) begin
-      if (!stage_hold[pair]) begin
-        stage_address[pair] <= deposit_address;
-        stage_data[pair] <= deposit_data;
-      end
+    if (!stage_hold) begin
+      stage_bank <= deposit_bank;
+      stage_loaded <= deposit_loaded;
+      stage_counted <= deposit_counted;
+      stage_address <= deposit_address;
+      stage_data <= deposit_data;
     end
   end
 
   // Write a staged word where no read can go
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      write_now[bank] = stage_valid[bank / 2] && stage_high[bank / 2] == 1'(bank % 2) && !read_possible[bank];
+      write_now[bank] = stage_valid && stage_bank == 3'(bank) && !read_possible[bank];
       bank_enable[bank] = read_now[bank] || write_now[bank];
       bank_write[bank] = write_now[bank];
-      bank_address[bank] = write_now[bank] ? stage_address[bank / 2] : {half, 6'(issue_word[bank] >> bank_shift)};
-      bank_write_data[bank] = stage_data[bank / 2];
+      bank_address[bank] = write_now[bank] ? stage_address : {half, 6'(issue_word[bank] >> bank_shift)};
+      bank_write_data[bank] = stage_data;
     end
   end
 
   // Report the last word of a block and of a direct-mode column once written
-  assign written_loaded = (stage_valid & ~stage_hold & stage_loaded) != 4'd0;
-  assign written_counted = (stage_valid & ~stage_hold & stage_counted) != 4'd0;
+  assign written_loaded = stage_valid && !stage_hold && stage_loaded;
+  assign written_counted = stage_valid && !stage_hold && stage_counted;
 
   // Size the take
   // Takes always start on a take boundary, also after a resume.
