@@ -56,7 +56,10 @@ module ulbp_engine_select #(
   output logic [14:0]  direct_written
 );
 
-  localparam int DEPTH = (LANES >= 64) ? 8 : 4;
+  // Size the row-word queue to its reservation loop
+  // A place is reserved at a word's first take and comes free six cycles later, when the word
+  // leaves for the banks, so six places keep one word a cycle. At 32 lanes a word takes two takes.
+  localparam int DEPTH = (LANES >= 64) ? 6 : 4;
   localparam int FILL = 32;
   localparam int LEAD = 48;
   localparam int INDEX_W = $clog2(DEPTH);
@@ -706,11 +709,11 @@ module ulbp_engine_select #(
       queue_count <= '0;
     end else begin
       if (push) begin
-        queue_write <= queue_write + 1'b1;
+        queue_write <= (queue_write == INDEX_W'(DEPTH - 1)) ? '0 : queue_write + 1'b1;
       end
       if (pop) begin
-        queue_read <= queue_read + 1'b1;
-        queue_read_inverse <= queue_read_inverse - 1'b1;
+        queue_read <= (queue_read == INDEX_W'(DEPTH - 1)) ? '0 : queue_read + 1'b1;
+        queue_read_inverse <= (queue_read_inverse == ~INDEX_W'(DEPTH - 1)) ? '1 : queue_read_inverse - 1'b1;
       end
       if (push && !pop) begin
         queue_count <= queue_count + 1'b1;
