@@ -160,15 +160,17 @@ module ulbp_engine_reader #(
   logic        direct;
   logic [14:0] words;
   logic        issue_active;
+  logic [2:0]  issue_mask;
+  logic [3:0]  issue_ahead [8];
   logic [14:0] issue_word [8];
-  logic [3:0]  issue_step;
+  logic [14:0] words_left;
+  logic [14:0] words_written;
   logic [2:0]  word_mask;
   logic [7:0]  read_now;
   logic [7:0]  present;
   logic [7:0]  issue_left;
   logic [7:0]  issue_open;
   logic [7:0]  read_possible;
-  logic [14:0] first_word;
   logic [63:0] front [8];
   logic [7:0]  queue_pop;
 
@@ -304,10 +306,9 @@ module ulbp_engine_reader #(
   end
 
   // Plan the reads of each bank
-  // A bank holds every (word_mask + 1)-th word of its row, so its first word of the block lies
-  // fewer than eight words after the block's first word.
-  assign first_word = 15'(block_first_column >> 6);
-
+  // A bank holds every (issue_mask + 1)-th word of its row and reads its words in order, so the
+  // next word that it reads follows from the reader's word: the bank's first word at or after it,
+  // one step further while that word waits at the macro output.
   always_comb begin
     case (qm)
       4'd1: word_mask = 3'd7;
@@ -328,35 +329,26 @@ module ulbp_engine_reader #(
         issue_active <= 1'b1;
         direct <= block_direct;
         words <= block_words;
-
-        // Start each bank at its first word of the block
-        issue_step <= {1'b0, word_mask} + 4'd1;
-        for (int bank = 0; bank < 8; bank++) begin
-          if (qm == 4'd6) begin
-            issue_word[bank] <= (bank < 6) ? first_word : block_words;
-          end else begin
-            issue_word[bank] <= first_word + 15'((3'(bank) - first_word[2:0]) & word_mask);
-          end
-        end
-      end else begin
-        for (int bank = 0; bank < 8; bank++) begin
-          if (read_now[bank]) begin
-            issue_word[bank] <= issue_word[bank] + 15'(issue_step);
-          end
-        end
-        if (issue_left == '0) begin
-          issue_active <= 1'b0;
-        end
+        issue_mask <= word_mask;
+      end else if (issue_left == '0) begin
+        issue_active <= 1'b0;
       end
     end
   end
 
   // Read a bank once its word is free at the macro output
-  // A direct-mode word is read only after bit selection has written it.
+  // A direct-mode word is read only after bit selection has written it. Every bank reads less
+  // than 16 words ahead of the reader's word, so the limits are compared as distances from it.
+  // The reader's word never passes the block's word count or, in direct mode, the written count.
+  assign words_left = words - word;
+  assign words_written = direct_written - word;
+
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      issue_left[bank] = issue_word[bank] < words;
-      issue_open[bank] = !direct || issue_word[bank] < direct_written;
+      issue_ahead[bank] = 4'((3'(bank) - word[2:0]) & issue_mask) + (present[bank] ? {1'b0, issue_mask} + 4'd1 : 4'd0);
+      issue_word[bank] = word + 15'(issue_ahead[bank]);
+      issue_left[bank] = (!qm6 || bank < 6) && (words_left[14:4] != '0 || words_left[3:0] > issue_ahead[bank]);
+      issue_open[bank] = !direct || words_written[14:4] != '0 || words_written[3:0] > issue_ahead[bank];
       read_possible[bank] = issue_active && issue_left[bank] && issue_open[bank] && (!present[bank] || (needed[bank] && word_end));
       read_now[bank] = read_possible[bank] && (!present[bank] || queue_pop[bank]);
       front[bank] = bank_read_data[bank];
