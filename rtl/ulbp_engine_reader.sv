@@ -638,7 +638,10 @@ module ulbp_engine_reader #(
   always_comb begin
     window_shift[0] = {window_data, window};
     for (int step = 0; step < 7; step++) begin
-      window_shift[step + 1] = window_count[6 - step] ? window_shift[step] >> (64 >> step) : window_shift[step];
+      window_shift[step + 1] = window_shift[step];
+      if ((64 >> step) <= LANES && window_count[6 - step]) begin
+        window_shift[step + 1] = window_shift[step] >> (64 >> step);
+      end
     end
   end
 
