@@ -270,20 +270,27 @@ words, 64 in each half. Word *w* of row *i* in half *h* is placed as follows.
      - *i*
      - 64 *h* + *w*
 
-A row word leaves bit selection into the write register of its bank pair
-(banks 0 and 1, 2 and 3, 4 and 5, 6 and 7) and is written from there, at the
-earliest in the next cycle. Reads have priority. The staged word is written in
-the first cycle in which its bank has no read that could start, so the reader
-never waits for a write. Bit selection stages a new word only while no staged
-word waits, so at most one word is staged and the banks take the words in the
+A row word leaves bit selection into the banks' write register and is written
+from there, at the earliest in the next cycle. Reads have priority. The staged
+word is written in the first cycle in which its bank has no read that could
+start, so the reader never waits for a write. Bit selection stages a new word
+only once the staged word is free to go, so the banks take the words in the
 order in which bit selection made them.
 
 A code block counts as loaded once its last row word is written, and only then
 can the reader start on it. While the reader works through one half, the next
 code block is loaded into the other half, and its words wait only for reads of
-their own bank. In direct mode the banks hold the row words a short way ahead
-of the reader, which reads a column from the cycle after the column's last row
-word is written.
+their own bank.
+
+In direct mode the banks hold the row words a short way ahead of the reader.
+Bit selection makes them in runs of two words per row: words *w* and *w* + 1
+of row 0, then of row 1, and so on to row Qm - 1, then words *w* + 2 and
+*w* + 3. The reader starts a direct-mode block once 32 words of every row are
+written, or once bit selection has made the whole block, and reads a column
+from the cycle after the column's last row word is written. Bit selection
+makes no row word 48 or more words ahead of the reader's word. A bank entry
+is reused only by a word at least 64 words later, so it is always read before
+it is written again.
 
 A preemption or the end of a context drops the staged word together with the
 rest of bit selection. The block that was loading is loaded again when the
