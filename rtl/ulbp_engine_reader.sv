@@ -281,9 +281,11 @@ module ulbp_engine_reader #(
         carry_pending <= !carry_last;
         carry_second <= !carry_last;
       end
+      // Step by the full take also on the last one, which keeps the shortened take out of the
+      // adders. The column and the count are not read again before the next block loads them.
       if (take_fire) begin
-        column <= column + 20'(take_columns);
-        remaining <= remaining - 20'(take_columns);
+        column <= column + 20'(full_take);
+        remaining <= remaining - 20'(full_take);
         skip_pending <= '0;
         if (take_last) begin
           active <= 1'b0;
