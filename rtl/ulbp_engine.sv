@@ -155,8 +155,8 @@ module ulbp_engine
   logic         generate_small;
   logic         consume_small;
   logic         pushed_small;
-  logic [19:0]  locate_size_last;
-  logic [19:0]  locate_size_previous;
+  logic         locate_small_last;
+  logic         locate_small_previous;
   logic [6:0]   resume_columns;
   logic [6:0]   resume_bits;
   logic         direct_small;
@@ -921,8 +921,8 @@ module ulbp_engine
       locate_direct_previous <= 1'b0;
       locate_mux_started <= 1'b0;
       locate_pieces <= '0;
-      locate_size_last <= '0;
-      locate_size_previous <= '0;
+      locate_small_last <= 1'b0;
+      locate_small_previous <= 1'b0;
       resume_first <= 1'b0;
       resume_carry_pending <= 1'b0;
       request_next <= '0;
@@ -1240,16 +1240,16 @@ module ulbp_engine
             load_state <= LOAD_RESUME_SIZES;
           end
           LOAD_RESUME_SIZES: begin
-            locate_size_last <= ((locate_request - 8'd1) < descriptor.c0) ? descriptor.e_small : e_large;
-            locate_size_previous <= ((locate_request - 8'd2) < descriptor.c0) ? descriptor.e_small : e_large;
+            locate_small_last <= (locate_request - 8'd1) < descriptor.c0;
+            locate_small_previous <= (locate_request - 8'd2) < descriptor.c0;
             locate_direct_last <= ((locate_request - 8'd1) < descriptor.c0) ? direct_small : direct_large;
             locate_direct_previous <= ((locate_request - 8'd2) < descriptor.c0) ? direct_small : direct_large;
             request_small <= locate_request < descriptor.c0;
             load_state <= LOAD_RESUME_LOCATE;
           end
           LOAD_RESUME_LOCATE: begin
-            locate_end_last <= (locate_request == '0) ? 24'd0 : locate_start_last + 24'(locate_size_last);
-            locate_start_previous <= (locate_request < 8'd2) ? 24'd0 : locate_start_last - 24'(locate_size_previous);
+            locate_end_last <= (locate_request == '0) ? 24'd0 : locate_start_last + 24'(locate_small_last ? descriptor.e_small : e_large);
+            locate_start_previous <= (locate_request < 8'd2) ? 24'd0 : locate_start_last - 24'(locate_small_previous ? descriptor.e_small : e_large);
             last_direct <= locate_direct_last;
             previous_direct <= locate_direct_previous;
             load_state <= LOAD_RESUME_POSITION;
