@@ -160,26 +160,28 @@ module ulbp_engine_reader #(
   logic        direct;
   logic [14:0] words;
   logic        issue_active;
+  logic [2:0]  issue_mask;
+  logic [3:0]  issue_ahead [8];
   logic [14:0] issue_word [8];
-  logic [3:0]  issue_step;
+  logic [14:0] words_left;
+  logic [14:0] words_written;
   logic [2:0]  word_mask;
   logic [7:0]  read_now;
   logic [7:0]  present;
   logic [7:0]  issue_left;
   logic [7:0]  issue_open;
   logic [7:0]  read_possible;
-  logic [14:0] first_word;
   logic [63:0] front [8];
   logic [7:0]  queue_pop;
 
-  // Bank write stage, one for each bank pair
-  logic [3:0]  stage_valid;
-  logic [3:0]  stage_high;
-  logic [3:0]  stage_loaded;
-  logic [3:0]  stage_counted;
-  logic [6:0]  stage_address [4];
-  logic [63:0] stage_data [4];
-  logic [3:0]  stage_hold;
+  // Bank write stage
+  logic        stage_valid;
+  logic [2:0]  stage_bank;
+  logic        stage_loaded;
+  logic        stage_counted;
+  logic [6:0]  stage_address;
+  logic [63:0] stage_data;
+  logic        stage_hold;
   logic [7:0]  write_now;
 
   // Column take
@@ -279,9 +281,11 @@ module ulbp_engine_reader #(
         carry_pending <= !carry_last;
         carry_second <= !carry_last;
       end
+      // Step by the full take also on the last one, which keeps the shortened take out of the
+      // adders. The column and the count are not read again before the next block loads them.
       if (take_fire) begin
-        column <= column + 20'(take_columns);
-        remaining <= remaining - 20'(take_columns);
+        column <= column + 20'(full_take);
+        remaining <= remaining - 20'(full_take);
         skip_pending <= '0;
         if (take_last) begin
           active <= 1'b0;
@@ -304,10 +308,9 @@ module ulbp_engine_reader #(
   end
 
   // Plan the reads of each bank
-  // A bank holds every (word_mask + 1)-th word of its row, so its first word of the block lies
-  // fewer than eight words after the block's first word.
-  assign first_word = 15'(block_first_column >> 6);
-
+  // A bank holds every (issue_mask + 1)-th word of its row and reads its words in order, so the
+  // next word that it reads follows from the reader's word: the bank's first word at or after it,
+  // one step further while that word waits at the macro output.
   always_comb begin
     case (qm)
       4'd1: word_mask = 3'd7;
@@ -328,35 +331,26 @@ module ulbp_engine_reader #(
         issue_active <= 1'b1;
         direct <= block_direct;
         words <= block_words;
-
-        // Start each bank at its first word of the block
-        issue_step <= {1'b0, word_mask} + 4'd1;
-        for (int bank = 0; bank < 8; bank++) begin
-          if (qm == 4'd6) begin
-            issue_word[bank] <= (bank < 6) ? first_word : block_words;
-          end else begin
-            issue_word[bank] <= first_word + 15'((3'(bank) - first_word[2:0]) & word_mask);
-          end
-        end
-      end else begin
-        for (int bank = 0; bank < 8; bank++) begin
-          if (read_now[bank]) begin
-            issue_word[bank] <= issue_word[bank] + 15'(issue_step);
-          end
-        end
-        if (issue_left == '0) begin
-          issue_active <= 1'b0;
-        end
+        issue_mask <= word_mask;
+      end else if (issue_left == '0) begin
+        issue_active <= 1'b0;
       end
     end
   end
 
   // Read a bank once its word is free at the macro output
-  // A direct-mode word is read only after bit selection has written it.
+  // A direct-mode word is read only after bit selection has written it. Every bank reads less
+  // than 16 words ahead of the reader's word, so the limits are compared as distances from it.
+  // The reader's word never passes the block's word count or, in direct mode, the written count.
+  assign words_left = words - word;
+  assign words_written = direct_written - word;
+
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      issue_left[bank] = issue_word[bank] < words;
-      issue_open[bank] = !direct || issue_word[bank] < direct_written;
+      issue_ahead[bank] = 4'((3'(bank) - word[2:0]) & issue_mask) + (present[bank] ? {1'b0, issue_mask} + 4'd1 : 4'd0);
+      issue_word[bank] = word + 15'(issue_ahead[bank]);
+      issue_left[bank] = (!qm6 || bank < 6) && (words_left[14:4] != '0 || words_left[3:0] > issue_ahead[bank]);
+      issue_open[bank] = !direct || words_written[14:4] != '0 || words_written[3:0] > issue_ahead[bank];
       read_possible[bank] = issue_active && issue_left[bank] && issue_open[bank] && (!present[bank] || (needed[bank] && word_end));
       read_now[bank] = read_possible[bank] && (!present[bank] || queue_pop[bank]);
       front[bank] = bank_read_data[bank];
@@ -369,58 +363,45 @@ module ulbp_engine_reader #(
 
   // Hold a staged row word while its bank can be read
   // A word end that could start a read blocks the write, which keeps the take out of the write path.
-  always_comb begin
-    for (int pair = 0; pair < 4; pair++) begin
-      stage_hold[pair] = stage_valid[pair] && (stage_high[pair] ? read_possible[2 * pair + 1] : read_possible[2 * pair]);
-    end
-  end
+  assign stage_hold = stage_valid && read_possible[stage_bank];
 
-  // Stage row words beside their bank pair
-  // At most one word is staged at a time, because the queue moves only while no stage holds. The
-  // banks then take the words in queue order.
-  assign deposit_ready = stage_hold == 4'd0;
+  // Stage one row word ahead of the banks
+  // The queue moves only while the staged word is free to go, so the banks take the words in
+  // queue order.
+  assign deposit_ready = !stage_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      stage_valid <= '0;
-      stage_high <= '0;
-      stage_loaded <= '0;
-      stage_counted <= '0;
+      stage_valid <= 1'b0;
     end else begin
-      for (int pair = 0; pair < 4; pair++) begin
-        stage_valid[pair] <= stage_hold[pair] || (deposit_valid && deposit_ready && deposit_bank[2:1] == 2'(pair));
-        if (!stage_hold[pair]) begin
-          stage_high[pair] <= deposit_bank[0];
-          stage_loaded[pair] <= deposit_loaded;
-          stage_counted[pair] <= deposit_counted;
-        end
-      end
+      stage_valid <= stage_hold || (deposit_valid && deposit_ready);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int pair = 0; pair < 4; pair++) begin
-      if (!stage_hold[pair]) begin
-        stage_address[pair] <= deposit_address;
-        stage_data[pair] <= deposit_data;
-      end
+    if (!stage_hold) begin
+      stage_bank <= deposit_bank;
+      stage_loaded <= deposit_loaded;
+      stage_counted <= deposit_counted;
+      stage_address <= deposit_address;
+      stage_data <= deposit_data;
     end
   end
 
   // Write a staged word where no read can go
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      write_now[bank] = stage_valid[bank / 2] && stage_high[bank / 2] == 1'(bank % 2) && !read_possible[bank];
+      write_now[bank] = stage_valid && stage_bank == 3'(bank) && !read_possible[bank];
       bank_enable[bank] = read_now[bank] || write_now[bank];
       bank_write[bank] = write_now[bank];
-      bank_address[bank] = write_now[bank] ? stage_address[bank / 2] : {half, 6'(issue_word[bank] >> bank_shift)};
-      bank_write_data[bank] = stage_data[bank / 2];
+      bank_address[bank] = write_now[bank] ? stage_address : {half, 6'(issue_word[bank] >> bank_shift)};
+      bank_write_data[bank] = stage_data;
     end
   end
 
   // Report the last word of a block and of a direct-mode column once written
-  assign written_loaded = (stage_valid & ~stage_hold & stage_loaded) != 4'd0;
-  assign written_counted = (stage_valid & ~stage_hold & stage_counted) != 4'd0;
+  assign written_loaded = stage_valid && !stage_hold && stage_loaded;
+  assign written_counted = stage_valid && !stage_hold && stage_counted;
 
   // Size the take
   // Takes always start on a take boundary, also after a resume.
@@ -659,7 +640,10 @@ module ulbp_engine_reader #(
   always_comb begin
     window_shift[0] = {window_data, window};
     for (int step = 0; step < 7; step++) begin
-      window_shift[step + 1] = window_count[6 - step] ? window_shift[step] >> (64 >> step) : window_shift[step];
+      window_shift[step + 1] = window_shift[step];
+      if ((64 >> step) <= LANES && window_count[6 - step]) begin
+        window_shift[step + 1] = window_shift[step] >> (64 >> step);
+      end
     end
   end
 
