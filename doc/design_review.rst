@@ -157,9 +157,9 @@ you change a fix, run the test in its row again.
        code block. On resume, its transport-block CRC went on from a
        remainder that did not match the bits already sent.
      - high
-     - The segmenter keeps the next block index, the position in the
-       transport block and the CRC remainder for each of the four codeword
-       slots.
+     - The segmenter keeps the next block index and the CRC remainder for
+       each of the four codeword slots, and computes the block's position in
+       the transport block from its index.
      - ``preempt``
    * - S3
      - In direct mode, a preemption between code blocks lost up to 63 bits
