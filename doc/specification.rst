@@ -690,6 +690,12 @@ keeps.
 Throughput
 ----------
 
+``LANES`` is 32. The requirements accept 32 to 64 lanes with the throughput
+scaling with them, and of the two ends the design at 32 lanes synthesizes
+nearest the planned 50,000 cells: 171,544 cells without buffers and ties,
+against 232,371 at 64 lanes (run synth-2). Software reads the width from the
+``CONFIG`` register.
+
 Each engine sends one 64-bit word a cycle once a code block is loaded, with
 the modulator ready, at ``LANES`` = 64. With ``LANES`` = 32 it sends a word
 every second cycle. The rate of a code block is counted from its first output

@@ -3,7 +3,7 @@
 package ulbp_pkg;
 
   // Sizing
-  localparam int LANES = 64;
+  localparam int LANES = 32;
   localparam int CONTEXTS = 32;
   localparam int ENGINES = 2;
 
