@@ -181,6 +181,15 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 
      - 
      - 48,494
+   * - :doc:`synth-2`
+     - 93ef97d
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 .. toctree::
    :hidden:
@@ -203,3 +212,4 @@ and DRC are blank where the run did not reach the stage that measures them.
    synth-1
    place-10
    place-11
+   synth-2
