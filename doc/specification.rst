@@ -779,3 +779,12 @@ Changes after the freeze:
   This change breaks the freeze: the outline above no longer follows from
   the netlist, and the freeze is declared again, with a new outline, once
   the size reductions of run synth-1's table are made.
+- UCI fetch, segmenter, scheduler, engine core and registers: the UCI
+  stream buffers and window follow ``LANES`` and read one entry ahead, the
+  segmenter aligns in two steps and runs both CRCs on the aligned word, bit
+  selection caches one slot entry with a ``LANES``-bit tail per row, the bank
+  reader has one write register, the scheduler compares its head candidates
+  in pairs, ``LANES`` is 32, and a read-only ``CONFIG`` register gives
+  ``LANES``. Reason: run synth-1 counted each of these units over its
+  estimate, and the bench inferred the width from the output rate, so it
+  could not judge a width other than 64 (run synth-2).
