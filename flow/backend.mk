@@ -1,6 +1,6 @@
 # ULBP clock tree, routing and final views
 
-.PHONY: cts global-route route eco finish clock-report wire-correlation
+.PHONY: cts global-route route eco finish clock-report wire-correlation measure-trunk
 
 # The final views come from the routed database, or with ECO=1 from the ECO stage's.
 # The ECO stage repairs the last timing misses on the routed database. Run route-1 left setup
@@ -116,3 +116,12 @@ wire-correlation:
 	  $(OPENROAD) flow/sample_wires.tcl > $(RESULTS)/reports/wires_5_route.log
 	python3 flow/compare_wires.py $(RESULTS)/reports/wires_5_1_grt_$(WIRE_RC).log \
 	  $(RESULTS)/reports/wires_5_route.log | tee $(RESULTS)/reports/wires_$(WIRE_RC).rpt
+
+# Measure the clock trunk, the clock gates and balanced trees at SS on the floorplan
+# MEASURE_STAGE names the database, 2_floorplan unless given.
+MEASURE_STAGE ?= 2_floorplan
+
+measure-trunk:
+	@test -f $(RESULTS)/$(MEASURE_STAGE).odb || { echo "no $(RESULTS)/$(MEASURE_STAGE).odb"; exit 1; }
+	MEASURE_DB=$(RESULTS)/$(MEASURE_STAGE).odb $(OPENROAD) flow/measure_trunk.tcl 2>&1 | \
+	  tee $(RESULTS)/reports/measure_trunk_$(MEASURE_STAGE).log
