@@ -184,6 +184,13 @@ foreach name {u_engine0_gate/u_icg u_engine1_gate/u_icg u_clock_divider/u_gate/u
   lappend gates $inst
 }
 lassign $gates engine0_gate engine1_gate divider_gate
+
+# Swap the clock gates for the SLVT gate of twice the drive
+# The netlist's ICGx1 RVT takes 37.4 ps at SS to drive the first tree buffer and ICGx2 SLVT
+# 19.7 ps (make measure-trunk). The cell and its pins do the same, so only the master changes.
+foreach gate $gates {
+  $gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+}
 set port_net [[$block findBTerm clk] getNet]
 
 # Detach the macro clock pins
@@ -261,10 +268,14 @@ set root_point [list [expr {max([um $port_x], $core_left + 1.0)}] [expr {$core_b
 set root_net [add_clock_buffer clock_root BUFx16f_ASAP7_75t_SL $port_net $root_point]
 
 # Build the trunk to the engine tap
-# Buffers stand at most 130 um apart along the line from the root to the tap. Each stage of a
-# BUFx16f costs about 27 ps at SS whatever its wire, so fewer, longer segments on the wide M6 and
-# M7 rule are faster. The last buffer stands at the tap and drives both gates.
-set trunk_step 130.0
+# Buffers stand at most 100 um apart along the line from the root to the tap. A BUFx12f SLVT every
+# 100 um costs 37.4 ps/100um at SS with 48 ps of slew, against 39.6 ps for a BUFx16f and 44.2 ps
+# for a BUFx24, because a larger buffer loads the stage before it more than it speeds its own.
+# Spacings of 150 um save 1 ps/100um more at 84 ps of slew, which leaves no room for a segment
+# routed round a macro (make measure-trunk). The last buffer stands at the tap and drives both
+# gates.
+set trunk_step 100.0
+set trunk_master BUFx12f_ASAP7_75t_SL
 lassign $root_point root_x root_y
 lassign $engine_tap tap_x tap_y
 set trunk_length [expr {abs($tap_x - $root_x) + abs($tap_y - $root_y)}]
@@ -274,7 +285,7 @@ set net $root_net
 for {set i 1} {$i <= $segments} {incr i} {
   set point [list [expr {$root_x + ($tap_x - $root_x) * $i / $segments}] \
                   [expr {$root_y + ($tap_y - $root_y) * $i / $segments}]]
-  set net [add_clock_buffer clock_trunk_$i BUFx16f_ASAP7_75t_SL $net $point]
+  set net [add_clock_buffer clock_trunk_$i $trunk_master $net $point]
   lappend trunk_nets $net
 }
 puts [format "Trunk of %.0f um in %d segments" $trunk_length $segments]
@@ -304,7 +315,7 @@ set net $root_net
 for {set i 1} {$i <= $segments} {incr i} {
   set point [list [expr {$root_x + ($shared_x - $root_x) * $i / $segments}] \
                   [expr {$root_y + ($shared_y - $root_y) * $i / $segments}]]
-  set net [add_clock_buffer clock_branch_$i BUFx16f_ASAP7_75t_SL $net $point]
+  set net [add_clock_buffer clock_branch_$i $trunk_master $net $point]
   lappend branch_nets $net
 }
 set branch_end $net
@@ -368,7 +379,7 @@ clock_tree_synthesis -clk_nets $leaf_nets \
   -repair_clock_nets
 
 # Bring each tree's first buffer to its gate
-# The tree builder puts the first buffer at the middle of the sinks, which leaves a weak ICGx1 to
+# The tree builder puts the first buffer at the middle of the sinks, which leaves the small gate to
 # drive the wire there. The buffer moves beside the gate and drives that wire itself.
 foreach gate [list $engine0_gate $engine1_gate $divider_gate] {
   set loads [lsearch -all -inline -not [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -489,7 +500,7 @@ pad_clock $divider_clock $register_flops $engine_mean $pad_point
 # Each macro gets a buffer beside its clock pin, fed from the tree net whose arrival brings the
 # macro about 60 ps ahead of its engine's flops. That lead covers the macros' hold at SS without
 # hold buffers and gives the read paths the same time. The gate output itself is left out,
-# because an ICGx1 loses about 15 ps for each further buffer that it drives. A pick predicts
+# because the gate loses about 15 ps for each further buffer that it drives. A pick predicts
 # 0.4 ps/um for the wire to the buffer. The clock pins sit at the macros' corners by the core
 # edge and behind blocked channels, so the lead that the tree can give is reported with each
 # macro.
@@ -535,8 +546,8 @@ foreach entry $macro_pins {
   set feed_net [add_clock_buffer ${name}_feed BUFx12f_ASAP7_75t_SL $engine_net $point]
   $pin connect [add_clock_buffer $name BUFx12f_ASAP7_75t_SL $feed_net $point]
   set target [expr {$flop_mean - $macro_lead}]
-  lappend macro_buffers [list [$block findInst $name] [$block findInst ${name}_feed] $pin $target \
-                           $candidates 45.0]
+  lappend macro_buffers [list [$block findInst $name] [$block findInst ${name}_feed] [list $pin] \
+                           $target $candidates 45.0]
 }
 
 # Legalize the macro buffers before picking, so that the picks see where they stand
@@ -546,33 +557,196 @@ foreach entry $macro_buffers {
 }
 
 # Pick, measure and pick again
-# The buffer and the wire from it to the pin, which may run down a blocked channel, are learned
-# from each measurement.
-foreach pass {1 2 3} {
-  set picked {}
-  foreach entry $macro_buffers {
-    lassign $entry buffer feed pin target candidates correction
-    lassign [pick_clock_net $buffer $target $candidates $correction] net predicted
-    set input [$feed findITerm A]
-    $input disconnect
-    $input connect $net
-    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-    move_to $feed [list [um $driver_x] [expr {[um $driver_y] + 1.0}]]
-    lappend picked [list $buffer $feed $pin $target $candidates $correction $predicted]
+# The buffer and the wire from it to its pins, which may run down a blocked channel, are learned
+# from each measurement. Each entry holds a buffer, its feed, the pins that it clocks, their
+# target and candidate nets and the learned correction.
+proc pick_feeds {entries} {
+  foreach pass {1 2 3} {
+    set picked {}
+    foreach entry $entries {
+      lassign $entry buffer feed pins target candidates correction
+      lassign [pick_clock_net $buffer $target $candidates $correction] net predicted
+      set input [$feed findITerm A]
+      $input disconnect
+      $input connect $net
+      lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+      move_to $feed [list [um $driver_x] [expr {[um $driver_y] + 1.0}]]
+      lappend picked [list $buffer $feed $pins $target $candidates $correction $predicted]
+    }
+    estimate_parasitics -placement
+    set entries {}
+    foreach entry $picked {
+      lassign $entry buffer feed pins target candidates correction predicted
+      set correction [expr {$correction + [mean_arrival $pins] - $predicted}]
+      lappend entries [list $buffer $feed $pins $target $candidates $correction]
+    }
   }
-  estimate_parasitics -placement
-  set macro_buffers {}
-  foreach entry $picked {
-    lassign $entry buffer feed pin target candidates correction predicted
-    set correction [expr {$correction + [arrival_of $pin] - $predicted}]
-    lappend macro_buffers [list $buffer $feed $pin $target $candidates $correction]
+  return $entries
+}
+
+set macro_buffers [pick_feeds $macro_buffers]
+foreach entry $macro_buffers {
+  lassign $entry buffer feed pins target
+  set arrival [mean_arrival $pins]
+  puts [format "%-34s %6.1f ps, %5.1f ps ahead of its engine's flops" \
+    [[[lindex $pins 0] getInst] getName] $arrival [expr {$target + $macro_lead - $arrival}]]
+}
+
+# Find the registers on port paths
+# Sign-off holds each of them within 62.5 ps of its clock's mean arrival at SS, so they are taken
+# off their units' trees and clocked from buffers of their own. The scan and reset ports are left
+# out, because their paths are timed in mode shift or end at the reset synchronizer.
+# The registers are found by tracing the combinational cones from the data ports in the netlist.
+proc port_registers_of {patterns} {
+  set registers [dict create]
+  set seen [dict create]
+  set pending {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {$matched && [$bterm getNet] ne "NULL"} {
+      lappend pending [list [$bterm getNet] [$bterm getIoType]]
+    }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net direction
+    set forward [expr {$direction eq "INPUT"}]
+    foreach iterm [$net getITerms] {
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $seen $inst]} continue
+      dict set seen $inst 1
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+      if {[$master isSequential]} {
+        dict set registers [$inst getName] [$inst findITerm CLK]
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {[$next getNet] eq "NULL" || [$next isSpecial]} continue
+        if {$forward ? [$next isOutputSignal] : [$next isInputSignal]} {
+          lappend pending [list [$next getNet] $direction]
+        }
+      }
+    }
+  }
+  return $registers
+}
+set port_registers [port_registers_of {tb_* cb_* cw_* uci_* mod0_* mod1_* grant_* reg_clk_phase s_axi_*}]
+puts "Found [dict size $port_registers] port registers"
+
+# Sort the port registers by the tree that clocks them
+set domain_sinks [dict create \
+  engine0 [tree_sinks [tree_nets $engine0_net]] \
+  engine1 [tree_sinks [tree_nets $engine1_net]] \
+  shared [concat [tree_sinks [tree_nets $shared_net]] \
+            [expr {[llength $east_sinks] ? [tree_sinks [tree_nets $east_net]] : {}}]] \
+  register [tree_sinks [tree_nets $register_net]]]
+set domain_of [dict create]
+dict for {domain sinks} $domain_sinks {
+  foreach iterm $sinks {
+    dict set domain_of [[$iterm getInst] getName] $domain
   }
 }
-foreach entry $macro_buffers {
-  lassign $entry buffer feed pin target
-  set arrival [arrival_of $pin]
-  puts [format "%-34s %6.1f ps, %5.1f ps ahead of its engine's flops" \
-    [[$pin getInst] getName] $arrival [expr {$target + $macro_lead - $arrival}]]
+set port_groups [dict create]
+dict for {name pin} $port_registers {
+  if {![dict exists $domain_of $name]} {
+    error "port register $name hangs on no leaf tree"
+  }
+  dict lappend port_groups [dict get $domain_of $name] $pin
+}
+dict for {domain pins} $port_groups {
+  puts "Port registers on the $domain tree: [llength $pins]"
+}
+
+# Aim each clock's port registers at its mean flop arrival
+set core_flops {}
+foreach iterm [concat [dict get $domain_sinks engine0] [dict get $domain_sinks engine1] \
+                 [dict get $domain_sinks shared]] {
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    lappend core_flops $iterm
+  }
+}
+set targets [dict create core [mean_arrival $core_flops] register [mean_arrival $register_flops]]
+puts [format "Port register targets: core_clk %.1f ps, reg_clk %.1f ps" \
+  [dict get $targets core] [dict get $targets register]]
+
+# Return the candidate nets of a domain's trees, with their arrival and driver location
+# The gate outputs and the nets of the macro, pad and port buffers are left out.
+proc tree_candidates {nets} {
+  set candidates {}
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+    if {[regexp {^clock_(u_|pad_|port_)} [[$driver getInst] getName]]} continue
+    lappend candidates [list $net [arrival_of $driver] [[$driver getInst] getLocation]]
+  }
+  return $candidates
+}
+
+# Cluster the port registers and give each cluster a buffer and a feed
+# Registers of one domain within a 40 um square share a buffer, 30 at most, as in the leaf trees.
+set port_buffers {}
+set cluster_count 0
+dict for {domain pins} $port_groups {
+  switch $domain {
+    engine0 {set nets [tree_nets $engine0_net]}
+    engine1 {set nets [tree_nets $engine1_net]}
+    shared {set nets [concat [tree_nets $shared_net] [expr {[llength $east_sinks] ? [tree_nets $east_net] : {}}]]}
+    register {set nets [tree_nets $register_net]}
+  }
+  set candidates [tree_candidates $nets]
+  set target [dict get $targets [expr {$domain eq "register" ? "register" : "core"}]]
+  set bins [dict create]
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    dict lappend bins [expr {int([um $x] / 40.0)}],[expr {int([um $y] / 40.0)}] $pin
+  }
+  dict for {bin members} $bins {
+    for {set first 0} {$first < [llength $members]} {incr first 30} {
+      set cluster [lrange $members $first [expr {$first + 29}]]
+      set name clock_port_[incr cluster_count]
+      set point [median_of $cluster]
+      set feed_net [add_clock_buffer ${name}_feed BUFx12f_ASAP7_75t_SL [lindex $candidates 0 0] $point]
+      set cluster_net [add_clock_buffer $name BUFx12f_ASAP7_75t_SL $feed_net $point]
+      foreach pin $cluster {
+        $pin disconnect
+        $pin connect $cluster_net
+      }
+      lappend port_buffers [list [$block findInst $name] [$block findInst ${name}_feed] $cluster \
+                              $target $candidates 45.0]
+    }
+  }
+}
+puts "Port registers in $cluster_count clusters"
+
+# Legalize the port buffers before picking
+detailed_placement
+foreach entry $port_buffers {
+  [lindex $entry 0] setPlacementStatus FIRM
+}
+set port_buffers [pick_feeds $port_buffers]
+
+# Report the port registers' spread against their clock's mean
+foreach clock {core register} {
+  set arrivals {}
+  foreach entry $port_buffers {
+    lassign $entry buffer feed pins target
+    if {$target != [dict get $targets $clock]} continue
+    foreach pin $pins {
+      lappend arrivals [arrival_of $pin]
+    }
+  }
+  if {![llength $arrivals]} continue
+  set arrivals [lsort -real $arrivals]
+  set target [dict get $targets $clock]
+  puts [format "Port registers of %s: %d from %.1f to %.1f ps against a target of %.1f ps" \
+    $clock [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $target]
 }
 
 # Legalize the clock cells
