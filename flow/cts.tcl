@@ -546,8 +546,8 @@ foreach entry $macro_pins {
   set feed_net [add_clock_buffer ${name}_feed BUFx12f_ASAP7_75t_SL $engine_net $point]
   $pin connect [add_clock_buffer $name BUFx12f_ASAP7_75t_SL $feed_net $point]
   set target [expr {$flop_mean - $macro_lead}]
-  lappend macro_buffers [list [$block findInst $name] [$block findInst ${name}_feed] [list $pin] \
-                           $target $candidates 45.0]
+  lappend macro_buffers [list [$block findInst $name] [$block findInst ${name}_feed] $pin $target \
+                           $candidates 45.0]
 }
 
 # Legalize the macro buffers before picking, so that the picks see where they stand
@@ -557,196 +557,33 @@ foreach entry $macro_buffers {
 }
 
 # Pick, measure and pick again
-# The buffer and the wire from it to its pins, which may run down a blocked channel, are learned
-# from each measurement. Each entry holds a buffer, its feed, the pins that it clocks, their
-# target and candidate nets and the learned correction.
-proc pick_feeds {entries} {
-  foreach pass {1 2 3} {
-    set picked {}
-    foreach entry $entries {
-      lassign $entry buffer feed pins target candidates correction
-      lassign [pick_clock_net $buffer $target $candidates $correction] net predicted
-      set input [$feed findITerm A]
-      $input disconnect
-      $input connect $net
-      lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-      move_to $feed [list [um $driver_x] [expr {[um $driver_y] + 1.0}]]
-      lappend picked [list $buffer $feed $pins $target $candidates $correction $predicted]
-    }
-    estimate_parasitics -placement
-    set entries {}
-    foreach entry $picked {
-      lassign $entry buffer feed pins target candidates correction predicted
-      set correction [expr {$correction + [mean_arrival $pins] - $predicted}]
-      lappend entries [list $buffer $feed $pins $target $candidates $correction]
-    }
+# The buffer and the wire from it to the pin, which may run down a blocked channel, are learned
+# from each measurement.
+foreach pass {1 2 3} {
+  set picked {}
+  foreach entry $macro_buffers {
+    lassign $entry buffer feed pin target candidates correction
+    lassign [pick_clock_net $buffer $target $candidates $correction] net predicted
+    set input [$feed findITerm A]
+    $input disconnect
+    $input connect $net
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    move_to $feed [list [um $driver_x] [expr {[um $driver_y] + 1.0}]]
+    lappend picked [list $buffer $feed $pin $target $candidates $correction $predicted]
   }
-  return $entries
+  estimate_parasitics -placement
+  set macro_buffers {}
+  foreach entry $picked {
+    lassign $entry buffer feed pin target candidates correction predicted
+    set correction [expr {$correction + [arrival_of $pin] - $predicted}]
+    lappend macro_buffers [list $buffer $feed $pin $target $candidates $correction]
+  }
 }
-
-set macro_buffers [pick_feeds $macro_buffers]
 foreach entry $macro_buffers {
-  lassign $entry buffer feed pins target
-  set arrival [mean_arrival $pins]
+  lassign $entry buffer feed pin target
+  set arrival [arrival_of $pin]
   puts [format "%-34s %6.1f ps, %5.1f ps ahead of its engine's flops" \
-    [[[lindex $pins 0] getInst] getName] $arrival [expr {$target + $macro_lead - $arrival}]]
-}
-
-# Find the registers on port paths
-# Sign-off holds each of them within 62.5 ps of its clock's mean arrival at SS, so they are taken
-# off their units' trees and clocked from buffers of their own. The scan and reset ports are left
-# out, because their paths are timed in mode shift or end at the reset synchronizer.
-# The registers are found by tracing the combinational cones from the data ports in the netlist.
-proc port_registers_of {patterns} {
-  set registers [dict create]
-  set seen [dict create]
-  set pending {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set matched 0
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        set matched 1
-      }
-    }
-    if {$matched && [$bterm getNet] ne "NULL"} {
-      lappend pending [list [$bterm getNet] [$bterm getIoType]]
-    }
-  }
-  while {[llength $pending]} {
-    set pending [lassign $pending entry]
-    lassign $entry net direction
-    set forward [expr {$direction eq "INPUT"}]
-    foreach iterm [$net getITerms] {
-      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[dict exists $seen $inst]} continue
-      dict set seen $inst 1
-      set master [$inst getMaster]
-      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-      if {[$master isSequential]} {
-        dict set registers [$inst getName] [$inst findITerm CLK]
-        continue
-      }
-      foreach next [$inst getITerms] {
-        if {[$next getNet] eq "NULL" || [$next isSpecial]} continue
-        if {$forward ? [$next isOutputSignal] : [$next isInputSignal]} {
-          lappend pending [list [$next getNet] $direction]
-        }
-      }
-    }
-  }
-  return $registers
-}
-set port_registers [port_registers_of {tb_* cb_* cw_* uci_* mod0_* mod1_* grant_* reg_clk_phase s_axi_*}]
-puts "Found [dict size $port_registers] port registers"
-
-# Sort the port registers by the tree that clocks them
-set domain_sinks [dict create \
-  engine0 [tree_sinks [tree_nets $engine0_net]] \
-  engine1 [tree_sinks [tree_nets $engine1_net]] \
-  shared [concat [tree_sinks [tree_nets $shared_net]] \
-            [expr {[llength $east_sinks] ? [tree_sinks [tree_nets $east_net]] : {}}]] \
-  register [tree_sinks [tree_nets $register_net]]]
-set domain_of [dict create]
-dict for {domain sinks} $domain_sinks {
-  foreach iterm $sinks {
-    dict set domain_of [[$iterm getInst] getName] $domain
-  }
-}
-set port_groups [dict create]
-dict for {name pin} $port_registers {
-  if {![dict exists $domain_of $name]} {
-    error "port register $name hangs on no leaf tree"
-  }
-  dict lappend port_groups [dict get $domain_of $name] $pin
-}
-dict for {domain pins} $port_groups {
-  puts "Port registers on the $domain tree: [llength $pins]"
-}
-
-# Aim each clock's port registers at its mean flop arrival
-set core_flops {}
-foreach iterm [concat [dict get $domain_sinks engine0] [dict get $domain_sinks engine1] \
-                 [dict get $domain_sinks shared]] {
-  if {![[[$iterm getInst] getMaster] isBlock]} {
-    lappend core_flops $iterm
-  }
-}
-set targets [dict create core [mean_arrival $core_flops] register [mean_arrival $register_flops]]
-puts [format "Port register targets: core_clk %.1f ps, reg_clk %.1f ps" \
-  [dict get $targets core] [dict get $targets register]]
-
-# Return the candidate nets of a domain's trees, with their arrival and driver location
-# The gate outputs and the nets of the macro, pad and port buffers are left out.
-proc tree_candidates {nets} {
-  set candidates {}
-  foreach net $nets {
-    set driver [$net getFirstOutput]
-    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} continue
-    if {[regexp {^clock_(u_|pad_|port_)} [[$driver getInst] getName]]} continue
-    lappend candidates [list $net [arrival_of $driver] [[$driver getInst] getLocation]]
-  }
-  return $candidates
-}
-
-# Cluster the port registers and give each cluster a buffer and a feed
-# Registers of one domain within a 40 um square share a buffer, 30 at most, as in the leaf trees.
-set port_buffers {}
-set cluster_count 0
-dict for {domain pins} $port_groups {
-  switch $domain {
-    engine0 {set nets [tree_nets $engine0_net]}
-    engine1 {set nets [tree_nets $engine1_net]}
-    shared {set nets [concat [tree_nets $shared_net] [expr {[llength $east_sinks] ? [tree_nets $east_net] : {}}]]}
-    register {set nets [tree_nets $register_net]}
-  }
-  set candidates [tree_candidates $nets]
-  set target [dict get $targets [expr {$domain eq "register" ? "register" : "core"}]]
-  set bins [dict create]
-  foreach pin $pins {
-    lassign [[$pin getInst] getLocation] x y
-    dict lappend bins [expr {int([um $x] / 40.0)}],[expr {int([um $y] / 40.0)}] $pin
-  }
-  dict for {bin members} $bins {
-    for {set first 0} {$first < [llength $members]} {incr first 30} {
-      set cluster [lrange $members $first [expr {$first + 29}]]
-      set name clock_port_[incr cluster_count]
-      set point [median_of $cluster]
-      set feed_net [add_clock_buffer ${name}_feed BUFx12f_ASAP7_75t_SL [lindex $candidates 0 0] $point]
-      set cluster_net [add_clock_buffer $name BUFx12f_ASAP7_75t_SL $feed_net $point]
-      foreach pin $cluster {
-        $pin disconnect
-        $pin connect $cluster_net
-      }
-      lappend port_buffers [list [$block findInst $name] [$block findInst ${name}_feed] $cluster \
-                              $target $candidates 45.0]
-    }
-  }
-}
-puts "Port registers in $cluster_count clusters"
-
-# Legalize the port buffers before picking
-detailed_placement
-foreach entry $port_buffers {
-  [lindex $entry 0] setPlacementStatus FIRM
-}
-set port_buffers [pick_feeds $port_buffers]
-
-# Report the port registers' spread against their clock's mean
-foreach clock {core register} {
-  set arrivals {}
-  foreach entry $port_buffers {
-    lassign $entry buffer feed pins target
-    if {$target != [dict get $targets $clock]} continue
-    foreach pin $pins {
-      lappend arrivals [arrival_of $pin]
-    }
-  }
-  if {![llength $arrivals]} continue
-  set arrivals [lsort -real $arrivals]
-  set target [dict get $targets $clock]
-  puts [format "Port registers of %s: %d from %.1f to %.1f ps against a target of %.1f ps" \
-    $clock [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $target]
+    [[$pin getInst] getName] $arrival [expr {$target + $macro_lead - $arrival}]]
 }
 
 # Legalize the clock cells
