@@ -284,26 +284,41 @@ Clock plan
 ----------
 
 The clock enters at ``clk`` in the south-west corner, where the clock source
-sits on the modem die, while most sinks lie east. A root buffer at the port
-drives a trunk of large SLVT buffers on M7 and M6 to the engine tap in the
-middle of the engine area, at about x = 193 and y = 72, just east of engine
-1's codeword pair. The trunk is about 265 um long and costs about 130 ps at
-0.5 ps/um.
+sits on the modem die, while most sinks lie east. A root buffer (BUFx16f SLVT)
+at the port drives a trunk on M7 and M6 to the engine tap, the middle of the
+engines' clock sinks. The trunk has a BUFx12f SLVT every 100 um and runs with
+a rule of 0.16 um width at 0.064 um spacing.
 
 Both engine clock gates (``u_engine0_gate`` and ``u_engine1_gate``) sit at the
 tap, each at the root of its own engine's subtree, so a closed gate stops the
-whole subtree and every sink of an engine sees the same gate delay. Each
-subtree is balanced from the tap, not from the port. Its farthest sinks are
-the corners of the engine area, 168 um from the tap, and three levels of
-buffers reach them.
+whole subtree and every sink of an engine sees the same gate delay. The
+clock-tree stage puts an ICGx2 SLVT in place of each gate's ICGx1 RVT, which
+halves the gate's delay. Each subtree is balanced from the tap, not from the
+port, and reaches the farthest corner of its engine's half of the engine area.
 
 The shared units and the divider take their own branch from the root near the
-corner, to a tap in the middle of the west third, about 120 um away. That
-branch is padded so that its flops are clocked with the engines' flops. This
-keeps the skew across all flops within 80 ps and gives the crossings between
-``core_clk`` and ``reg_clk`` balanced edges. ``reg_clk`` is the output of the
-divider's clock gate (``u_clock_divider/u_gate``), and its generated clock is
-defined on that pin, never on the toggle flop.
+corner, to a tap in the middle of the west third. That branch is padded so
+that its flops are clocked with the engines' flops. This keeps the skew across
+all flops within 80 ps and gives the crossings between ``core_clk`` and
+``reg_clk`` balanced edges. ``reg_clk`` is the output of the divider's clock
+gate (``u_clock_divider/u_gate``), and its generated clock is defined on that
+pin, never on the toggle flop.
+
+The port registers are balanced as a group of their own. Sign-off counts the
+port budgets from the mean clock arrival at the registers on port paths, and
+at every corner each of them must lie within 62.5 ps of that mean (5% of the
+period). In run route-1, 226 of the 1,187 port registers were up to 82.4 ps
+from the mean, because they sit at all four edges and the units' trees reach
+the edges at different times. The port registers' branch takes each cluster
+of neighbouring port registers behind the same gate (30 at most within a
+40 um square) off its tree and clocks it from a buffer of its own, fed from
+the net of its domain's tree whose arrival brings the cluster to its clock's
+mean flop arrival. In run trunk-1 that branch held the port registers within
+38.3 ps of their mean at SS, but it widened the skew across all flops from
+69.5 to 86.6 ps, while the trees without it already held them within 35.2 ps
+at SS and 46.1 ps at FF. The clock-tree stage therefore leaves the port
+registers on their trees, and the branch is for a tree whose routed figures
+show them beyond 62.5 ps.
 
 The macros' clock pins hang on their engine's register tree, about 60 ps ahead
 of the flops that feed them, and not on a tree of their own. At SS the lead
@@ -314,55 +329,160 @@ still have most of the 1.25 ns cycle after the macro's 50 ps setup.
 Every clock gate has its test enable on ``scan_en``, so in scan shift every
 register, the register domain included, is clocked from ``clk``.
 
+Stage delays
+~~~~~~~~~~~~
+
+``make measure-trunk`` builds the trunk, the gates and the trees of this plan
+on the floorplan database and times them at SS with the flow's wire values
+(the layer values of ``flow/wire_rc.tcl``, averaged over M6 and M7:
+15.2 ohm/um and 0.145 fF/um). It places probe cells on the real core and
+never writes the database. Run trunk-1 gave the figures on this page, on the
+core of 417.42 x 207.63 um.
+
+.. list-table:: Trunk delay per 100 um at SS, with the input slew of each buffer
+   :header-rows: 1
+
+   * - Buffer
+     - Every 50 um
+     - Every 75 um
+     - Every 100 um
+     - Every 150 um
+   * - BUFx12f SLVT
+     - 48.2 ps, 25 ps
+     - 40.2 ps, 35 ps
+     - 37.4 ps, 48 ps
+     - 36.5 ps, 84 ps
+   * - BUFx16f SLVT
+     - 52.2 ps, 25 ps
+     - 43.0 ps, 34 ps
+     - 39.6 ps, 47 ps
+     - 38.0 ps, 82 ps
+   * - BUFx24 SLVT
+     - 60.7 ps, 26 ps
+     - 49.0 ps, 35 ps
+     - 44.2 ps, 47 ps
+     - 41.6 ps, 82 ps
+
+The smallest of the three buffers is the fastest, because a larger buffer
+loads the stage before it more than it speeds its own. Beyond 100 um the
+delay falls by only 1 ps per 100 um while the slew grows from 48 to 84 ps,
+and a segment routed round a macro is longer than its spacing.
+The trunk therefore takes the BUFx12f every 100 um, the fastest choice whose
+slew stays under 60 ps.
+
+The trunk rule gains less than its width suggests. Extraction with the
+platform's rules, which hold one width per layer, gives a 0.16 um wire on M6
+the resistance of a minimum-width one (11.9 ohm/um), and the rule's spacing
+lowers its capacitance from 0.267 to 0.159 fF/um. With those values the trunk
+costs 1 to 2 ps per 100 um less than with the flow's values above, so the flow's
+values are kept for the budget.
+
+A balanced tree over the farthest corner of an engine's half is built in two
+ways. The three levels of the first plan leave 178 flops on each of 64 leaf
+buffers, and a tree that splits the area in two and then in fours, with a
+buffer on every branch longer than 100 um, needs five levels to get down to
+23 flops a leaf. The two take the same time over 121.5 um, and the split
+tree is 30 ps faster over 243 um. Its flops also see a quarter of the clock
+slew.
+
+.. list-table:: Tree delay from the first buffer to the farthest flop at SS
+   :header-rows: 1
+
+   * - Span from the tap
+     - Three levels
+     - Split tree, five levels
+   * - 121.5 um
+     - 150.9 ps, slew 89 ps
+     - 150.4 ps, slew 21 ps
+   * - 182.2 um
+     - 183.1 ps, slew 99 ps
+     - 169.6 ps, slew 24 ps
+   * - 243.0 um
+     - 218.6 ps, slew 108 ps
+     - 188.5 ps, slew 27 ps
+
+The split tree costs 112.4 ps plus 31.3 ps per 100 um of span. The stages add
+up as follows on this core, where the tap in the middle of the engine area
+lies 380.6 um from the root and 243 um from the farthest flop.
+
 .. list-table:: Insertion budget at SS, in ps
    :header-rows: 1
-   :widths: 32 17 17 17 17
+   :widths: 40 35 25
 
    * - Stage
-     - Engine flops
-     - Engine macro pins
-     - Shared units
-     - Register domain
+     - Cells
+     - Delay
    * - Port and root buffer
-     - 25
-     - 25
-     - 25
-     - 25
-   * - Trunk or branch
-     - 130
-     - 130
-     - 60
-     - 60
+     - BUFx16f
+     - 27.6
+   * - Trunk, 380.6 um
+     - BUFx12f every 100 um
+     - 148.8
    * - Clock gate
-     - 40
-     - 40
-     - 0
-     - 40
-   * - Padding
-     - 0
-     - 0
-     - 110
-     - 70
-   * - Tree to the sinks
-     - 110
-     - 50
-     - 110
-     - 110
-   * - Total
-     - 305
-     - 245
-     - 305
-     - 305
+     - ICGx2 SLVT (ICGx1 RVT 37.4)
+     - 19.7
+   * - Tree, 243 um span
+     - Split tree, five levels
+     - 188.5
+   * - Total to the farthest engine flop
+     -
+     - 384.6
    * - Limit
+     -
      - 350
-     - 350
-     - 350
-     - 420
-   * - Margin
-     - 45
-     - 105
-     - 45
-     - 115
+
+Clock reach and core size
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a 2:1 core of width W, the engine tap in the middle of the engine area
+lies 11W/12 from the corner, and the farthest engine flop lies 7W/12 beyond
+it. The trunk is counted at the 39.1 ps per 100 um of the built trunk above,
+whose first and shorter segments cost more than a long chain. The insertion
+to the farthest flop is then 159.7 ps plus 0.541 ps per um of W, which meets
+350 ps at W = 351.7 um, with the farthest flop 527.5 um from the port. The
+shared units, the divider and the port registers have nearer sinks and are
+padded to the engines' arrival, and the macros are clocked 60 ps ahead of
+the flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Outline of run trunk-1
+     - Largest core within reach
+   * - Core
+     - 417.42 x 207.63 um
+     - 351.7 x 175.8 um
+   * - Core area
+     - 86,669 um2
+     - 61,829 um2
+   * - Insertion to the farthest engine flop
+     - 384.6 ps
+     - 350 ps
+   * - Synthesized cell area at 53%
+     - 31,366 um2
+     - 18,268 um2
+   * - Cells
+     - 272,066
+     - about 158,000
+
+That core is the 53% outline of a netlist whose synthesized cells take at
+most 18,268 um2 beside the 14,509 um2 of macros. At the current netlist's
+mean of 0.115 um2 a cell, buffers included, that is about 158,000 cells,
+which is the size goal. Each picosecond of margin kept below 350 ps costs
+1.85 um of core width, or about 3,000 cells. The core of 351.7 x 175.8 um
+still holds the macro rows, which need 193.6 um of the 234.5 um engine area
+and 84 + 43.2 um of the height.
+
+The figures are on placement estimates with no margin for routing, and they
+assume that each engine's flops lie in its own half of the engine area, that
+an engine has 11,356 flops, and that the clock-tree stage builds the split
+tree. In run trunk-1 neither the first nor the last holds. Its clock-tree stage
+found the middle of the engines' sinks at x = 200.5 um instead of the
+279.4 um of the engine area's middle, because placement spreads engine logic
+into the west third, and it builds the engine trees with the tool's own
+builder (eight levels, 401.1 ps to the latest engine flop on this core).
 
 Hold and SLVT budgets
 ---------------------
@@ -403,11 +523,12 @@ Risks
        differently from flops, so the codeword-read and interleave paths and
        the hold between macros and their neighbour flops fight the insertion
        cap.
-     - The SLVT trunk reaches the engine tap in about 130 ps, and each engine
-       subtree is balanced from the tap over at most 168 um. Macro clock pins
-       hang on the register tree 60 ps early, and codeword read data is
-       registered at the macro. The shared units are padded to the engines'
-       arrival. The budget is 305 ps of 350 ps at SS.
+     - The trunk of BUFx12f SLVT buffers costs 37.4 ps per 100 um at SS, and
+       each engine subtree is balanced from the tap. Macro clock pins hang on
+       the register tree 60 ps early, and codeword read data is registered at
+       the macro. The shared units are padded to the engines' arrival. The
+       stages meet 350 ps on a 2:1 core of at most 351.7 um width, which the
+       netlist reaches at about 158,000 cells.
    * - Each engine moves a 256-bit state bus, two words per record, to and
        from its context macro.
      - The context macro stands at the east end of its row, beside the state

@@ -425,11 +425,12 @@ estimate_parasitics -placement
 # Measure the stages
 set root_delay [pin_figure path_root/Y arrival_max_rise]
 set tap_arrival [pin_figure plan_1_0_gate/CLK arrival_max_rise]
+set path_delay [expr {100.0 * ($tap_arrival - $root_delay) / $trunk_length}]
 puts ""
 puts [format "Port and root buffer %.1f ps" $root_delay]
 puts [format "Trunk %.1f ps over %.1f um, %.1f ps/100um, slew at the tap %.1f ps" \
-  [expr {$tap_arrival - $root_delay}] $trunk_length \
-  [expr {100.0 * ($tap_arrival - $root_delay) / $trunk_length}] [pin_figure plan_1_0_gate/CLK slew_max_rise]]
+  [expr {$tap_arrival - $root_delay}] $trunk_length $path_delay \
+  [pin_figure plan_1_0_gate/CLK slew_max_rise]]
 set gate_ps {}
 foreach gate_master $gates {
   set name gate_[string map {_ASAP7_75t ""} $gate_master]
@@ -485,10 +486,11 @@ puts "Reach taken with tree $tree_kind and gate $gate_master_chosen"
 
 # Find the largest 2:1 core within the insertion limit
 # With the tap in the middle of the engine area, a core W wide has a trunk of 11W/12 and a span
-# of 7W/12 from the tap to the farthest flop.
+# of 7W/12 from the tap to the farthest flop. The trunk is taken at the delay per length of the
+# built trunk, which its first segment and its shorter segments make slower than a long chain.
 set limit 350.0
 set fixed [expr {$root_delay + $gate_ps + $tree_offset}]
-set per_width [expr {$trunk_delay / 100.0 * 11.0 / 12.0 + $tree_slope * 7.0 / 12.0}]
+set per_width [expr {$path_delay / 100.0 * 11.0 / 12.0 + $tree_slope * 7.0 / 12.0}]
 set width [expr {($limit - $fixed) / $per_width}]
 set macro_area 0.0
 foreach inst [$block getInsts] {
