@@ -478,11 +478,12 @@ and 84 + 43.2 um of the height.
 The figures are on placement estimates with no margin for routing, and they
 assume that each engine's flops lie in its own half of the engine area, that
 an engine has 11,356 flops, and that the clock-tree stage builds the split
-tree. In run trunk-1 neither the first nor the last holds. Its clock-tree stage
-found the middle of the engines' sinks at x = 200.5 um instead of the
-279.4 um of the engine area's middle, because placement spreads engine logic
-into the west third, and it builds the engine trees with the tool's own
-builder (eight levels, 401.1 ps to the latest engine flop on this core).
+tree. In run trunk-1 neither the first nor the last holds. Placement puts
+5,237 of engine 0's and 5,954 of engine 1's 11,356 flops west of the engine
+area, so the clock-tree stage found the middle of the engines' sinks at
+x = 200.5 um instead of the 279.4 um of the engine area's middle. It builds
+the engine trees with the tool's own builder (eight levels, 401.1 ps to the
+latest engine flop on this core).
 
 Hold and SLVT budgets
 ---------------------
