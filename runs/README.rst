@@ -181,6 +181,15 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 
      - 
      - 48,494
+   * - :doc:`trunk-1`
+     - 28dc0c5
+     - clock tree
+     - -383.0
+     - -130.5
+     - +10.0
+     - 
+     - 
+     - 34,622
 
 .. toctree::
    :hidden:
@@ -203,3 +212,4 @@ and DRC are blank where the run did not reach the stage that measures them.
    synth-1
    place-10
    place-11
+   trunk-1
