@@ -184,6 +184,13 @@ foreach name {u_engine0_gate/u_icg u_engine1_gate/u_icg u_clock_divider/u_gate/u
   lappend gates $inst
 }
 lassign $gates engine0_gate engine1_gate divider_gate
+
+# Swap the clock gates for the SLVT gate of twice the drive
+# The netlist's ICGx1 RVT takes 37.4 ps at SS to drive the first tree buffer and ICGx2 SLVT
+# 19.7 ps (make measure-trunk). The cell and its pins do the same, so only the master changes.
+foreach gate $gates {
+  $gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+}
 set port_net [[$block findBTerm clk] getNet]
 
 # Detach the macro clock pins
@@ -261,10 +268,14 @@ set root_point [list [expr {max([um $port_x], $core_left + 1.0)}] [expr {$core_b
 set root_net [add_clock_buffer clock_root BUFx16f_ASAP7_75t_SL $port_net $root_point]
 
 # Build the trunk to the engine tap
-# Buffers stand at most 130 um apart along the line from the root to the tap. Each stage of a
-# BUFx16f costs about 27 ps at SS whatever its wire, so fewer, longer segments on the wide M6 and
-# M7 rule are faster. The last buffer stands at the tap and drives both gates.
-set trunk_step 130.0
+# Buffers stand at most 100 um apart along the line from the root to the tap. A BUFx12f SLVT every
+# 100 um costs 37.4 ps/100um at SS with 48 ps of slew, against 39.6 ps for a BUFx16f and 44.2 ps
+# for a BUFx24, because a larger buffer loads the stage before it more than it speeds its own.
+# Spacings of 150 um save 1 ps/100um more at 84 ps of slew, which leaves no room for a segment
+# routed round a macro (make measure-trunk). The last buffer stands at the tap and drives both
+# gates.
+set trunk_step 100.0
+set trunk_master BUFx12f_ASAP7_75t_SL
 lassign $root_point root_x root_y
 lassign $engine_tap tap_x tap_y
 set trunk_length [expr {abs($tap_x - $root_x) + abs($tap_y - $root_y)}]
@@ -274,7 +285,7 @@ set net $root_net
 for {set i 1} {$i <= $segments} {incr i} {
   set point [list [expr {$root_x + ($tap_x - $root_x) * $i / $segments}] \
                   [expr {$root_y + ($tap_y - $root_y) * $i / $segments}]]
-  set net [add_clock_buffer clock_trunk_$i BUFx16f_ASAP7_75t_SL $net $point]
+  set net [add_clock_buffer clock_trunk_$i $trunk_master $net $point]
   lappend trunk_nets $net
 }
 puts [format "Trunk of %.0f um in %d segments" $trunk_length $segments]
@@ -304,7 +315,7 @@ set net $root_net
 for {set i 1} {$i <= $segments} {incr i} {
   set point [list [expr {$root_x + ($shared_x - $root_x) * $i / $segments}] \
                   [expr {$root_y + ($shared_y - $root_y) * $i / $segments}]]
-  set net [add_clock_buffer clock_branch_$i BUFx16f_ASAP7_75t_SL $net $point]
+  set net [add_clock_buffer clock_branch_$i $trunk_master $net $point]
   lappend branch_nets $net
 }
 set branch_end $net
@@ -368,7 +379,7 @@ clock_tree_synthesis -clk_nets $leaf_nets \
   -repair_clock_nets
 
 # Bring each tree's first buffer to its gate
-# The tree builder puts the first buffer at the middle of the sinks, which leaves a weak ICGx1 to
+# The tree builder puts the first buffer at the middle of the sinks, which leaves the small gate to
 # drive the wire there. The buffer moves beside the gate and drives that wire itself.
 foreach gate [list $engine0_gate $engine1_gate $divider_gate] {
   set loads [lsearch -all -inline -not [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -489,7 +500,7 @@ pad_clock $divider_clock $register_flops $engine_mean $pad_point
 # Each macro gets a buffer beside its clock pin, fed from the tree net whose arrival brings the
 # macro about 60 ps ahead of its engine's flops. That lead covers the macros' hold at SS without
 # hold buffers and gives the read paths the same time. The gate output itself is left out,
-# because an ICGx1 loses about 15 ps for each further buffer that it drives. A pick predicts
+# because the gate loses about 15 ps for each further buffer that it drives. A pick predicts
 # 0.4 ps/um for the wire to the buffer. The clock pins sit at the macros' corners by the core
 # edge and behind blocked channels, so the lead that the tree can give is reported with each
 # macro.

@@ -181,6 +181,15 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 
      - 
      - 48,494
+   * - :doc:`trunk-1`
+     - 28dc0c5
+     - clock tree
+     - -383.0
+     - -130.5
+     - +10.0
+     - 
+     - 
+     - 34,622
    * - :doc:`synth-2`
      - 93ef97d
      - synthesis
@@ -212,4 +221,5 @@ and DRC are blank where the run did not reach the stage that measures them.
    synth-1
    place-10
    place-11
+   trunk-1
    synth-2
