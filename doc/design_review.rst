@@ -112,12 +112,15 @@ you change a fix, run the test in its row again.
        units arrived last and took ``reg_clk`` to 421 ps, against 420 ps.
      - high
      - The shared units and the divider branch off near the corner and are
-       padded to the engines' arrival. The trunk is SLVT on M7 and M6, and
-       the stage budget is 305 ps (see :doc:`floorplan`).
+       padded to the engines' arrival. The trunk is SLVT on M7 and M6. Its
+       measured stage delays (run trunk-1) meet 350 ps on a 2:1 core of at
+       most 351.7 um wide (see :doc:`floorplan`).
      - Clock-tree run with the insertion and skew script at SS and FF: run
        cts-4 (placement parasitics) gives 400.1 to 406.1 ps through the
        divider (met) but 460.2 ps to engine flops and 109.8 ps of skew at SS
-       (missed, still open; cts-2 gave 471.2 and 119.2 ps)
+       (missed, still open; cts-2 gave 471.2 and 119.2 ps). Run trunk-1,
+       with the measured trunk and stronger gates, gives 398.6 ps to engine
+       flops and 69.5 ps of skew on the netlist of synth-1 (missed)
    * - R11
      - At Qm = 6, 64/6 columns a cycle is not a whole number, so reading
        whole columns gives 60 bits (rate 0.94) or 66 bits.

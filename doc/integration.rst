@@ -16,8 +16,9 @@ Clock
 Drive ``clk`` at 800 MHz in functional operation and at 100 MHz in scan
 shift. Inside the block the clock reaches every flop and every macro clock pin
 within 350 ps of the pin at SS, and the register domain within 420 ps through
-the divider. The budget is 305 ps to the flops (see :doc:`floorplan`), and the
-insertion at SS and FF is not yet measured.
+the divider. The stage delays measured on the floorplan (run trunk-1) meet
+this on a 2:1 core of at most 351.7 um wide (see :doc:`floorplan`). The
+routed insertion at SS and FF of the current design is not yet measured.
 
 The port budgets below count from the mean arrival of the clock at the
 block's registers, not from ``clk``. A neighbour therefore clocks its own
