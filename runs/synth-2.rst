@@ -65,3 +65,23 @@ The width in the accepted range whose count comes nearest the planned
 design is still 171,544 cells without buffers and ties against the 150,000
 that sign-off allows, and the multiplexer's own timing repair was not yet in
 this RTL.
+
+Placement at 32 lanes
+---------------------
+
+The 32-lane netlist was placed with the flow of commit 93ef97d
+(``make place NUM_CORES=8``, about 20 minutes)::
+
+   Core 373.68 x 185.76 um, starting utilization 52.9%
+   Design area 37898 um^2 55% utilization.
+   wns max -168.96
+   tns max -14730.73
+
+The die is 375.84 x 187.92 um (70,627 um2), within the outline goal of
+90,764 um2 but 22 um wider than the 351.7 um core that run trunk-1 found
+the clock can reach. All 114 endpoints that miss by more than 62 ps lie in
+the two multiplexers, on paths from the pass registers of stages 1, 3 and 5
+into the pattern generators' ``distance`` and ``remaining`` registers (worst
+-151.8 ps in engine 0). Outside the multiplexers every listed endpoint
+meets, the nearest being ``mod0_ready`` into engine 0's committed state at
++8.9 ps. The multiplexer's own timing repair was not in this RTL.
