@@ -146,6 +146,10 @@ module ulbp_uci_mux #(
   pass_t       stage5_pass;
   pass_t       stage6_pass;
   pass_t       stage7_pass;
+  logic [1:0][1:0] stage1_top_mode;
+  logic [1:0][1:0] stage3_first_mode;
+  logic [1:0][1:0] stage5_second_mode;
+  logic [1:0][1:0] stage5_ack_mode;
   logic [LANES-1:0] top_mask;
   logic [LANES-1:0] stage2_top;
   logic [LANES-1:0] stage3_top;
@@ -168,6 +172,7 @@ module ulbp_uci_mux #(
   logic [CW-1:0] first_count;
   logic [CW-1:0] first_before;
   logic [LANES-1:0] first_free;
+  logic [LANES-1:0] stage4_free;
   logic [LANES-1:0] first_placed;
   logic [LANES-1:0] stage5_first;
   logic [LANES-1:0] stage6_first;
@@ -184,13 +189,13 @@ module ulbp_uci_mux #(
   logic [CW-1:0] second_count;
   logic [CW-1:0] ack_count;
   logic [LANES-1:0] second_free;
+  logic [LANES-1:0] stage6_free;
   logic [LANES-1:0] second_placed;
   logic [LANES-1:0] stage7_second;
   logic [LANES-1:0] stage7_ulsch;
   counts_t     stage6_counts;
   counts_t     stage7_counts;
   counts_t     next_counts;
-  logic [LANES-1:0] stage6_span;
 
   // Back stages
   logic        back_enable;
@@ -200,6 +205,7 @@ module ulbp_uci_mux #(
   pass_t       stage9_pass;
   counts_t     stage8_counts;
   counts_t     stage9_counts;
+  logic [3:0][LANES-1:0] stage7_masks;
   logic [3:0][LANES-1:0] stage8_masks;
   logic [3:0][LANES-1:0] stage8_windows;
   logic [3:0][LANES-1:0] deposited;
@@ -489,8 +495,8 @@ module ulbp_uci_mux #(
     .length        (stage1_pass.finish),
     .boundary      (stage1_pass.boundary),
     .kind          (stage1_pass.kind),
-    .current_mode  (mode[0][stage1_pass.current_symbol]),
-    .next_mode     (mode[0][stage1_pass.next_symbol]),
+    .current_mode  (stage1_top_mode[0]),
+    .next_mode     (stage1_top_mode[1]),
     .bits_per_re   (bits_per_re),
     .period        (period[0]),
     .run_end       (run_end[0]),
@@ -526,8 +532,8 @@ module ulbp_uci_mux #(
     .length        (stage3_length),
     .boundary      (stage3_boundary),
     .kind          (stage3_pass.kind),
-    .current_mode  (mode[1][stage3_pass.current_symbol]),
-    .next_mode     (mode[1][stage3_pass.next_symbol]),
+    .current_mode  (stage3_first_mode[0]),
+    .next_mode     (stage3_first_mode[1]),
     .bits_per_re   (bits_per_re),
     .period        (period[1]),
     .run_end       (run_end[1]),
@@ -550,13 +556,17 @@ module ulbp_uci_mux #(
     .count (first_before)
   );
 
-  assign first_free = below(stage4_pass.finish) & ~below(stage4_pass.origin) & ~stage4_top;
+  // Find level 1 a stage ahead of its placement
+  assign first_free = below(stage3_pass.finish) & ~below(stage3_pass.origin) & ~stage3_top;
 
   ulbp_uci_deposit #(
     .LANES (LANES)
   ) u_first_place (
+    .clk       (clk),
+    .load      (front_enable),
+    .next_mask (first_free),
     .source    (stage4_first),
-    .mask      (first_free),
+    .mask      (stage4_free),
     .deposited (first_placed)
   );
 
@@ -573,8 +583,8 @@ module ulbp_uci_mux #(
     .length        (stage5_length),
     .boundary      (stage5_boundary),
     .kind          (stage5_pass.kind),
-    .current_mode  (mode[2][stage5_pass.current_symbol]),
-    .next_mode     (mode[2][stage5_pass.next_symbol]),
+    .current_mode  (stage5_second_mode[0]),
+    .next_mode     (stage5_second_mode[1]),
     .bits_per_re   (bits_per_re),
     .period        (period[2]),
     .run_end       (run_end[2]),
@@ -594,8 +604,8 @@ module ulbp_uci_mux #(
     .length        (stage5_pass.finish),
     .boundary      (stage5_pass.boundary),
     .kind          (stage5_pass.kind),
-    .current_mode  (mode[3][stage5_pass.current_symbol]),
-    .next_mode     (mode[3][stage5_pass.next_symbol]),
+    .current_mode  (stage5_ack_mode[0]),
+    .next_mode     (stage5_ack_mode[1]),
     .bits_per_re   (bits_per_re),
     .period        (period[3]),
     .run_end       (run_end[3]),
@@ -618,14 +628,17 @@ module ulbp_uci_mux #(
     .count (ack_count)
   );
 
-  assign stage6_span = below(stage6_pass.finish) & ~below(stage6_pass.origin);
-  assign second_free = stage6_span & ~stage6_first & (reserve ? '1 : ~stage6_top);
+  // Find level 2 a stage ahead of its placement
+  assign second_free = below(stage5_pass.finish) & ~below(stage5_pass.origin) & ~stage5_first & (reserve ? '1 : ~stage5_top);
 
   ulbp_uci_deposit #(
     .LANES (LANES)
   ) u_second_place (
+    .clk       (clk),
+    .load      (front_enable),
+    .next_mask (second_free),
     .source    (stage6_second),
-    .mask      (second_free),
+    .mask      (stage6_free),
     .deposited (second_placed)
   );
 
@@ -664,15 +677,18 @@ module ulbp_uci_mux #(
 
   // Step the front data, read only under its valid
   // Level 1 has the lanes that level 0 left, and level 2 what CSI part 1 left of level 1, or of
-  // all lanes of the pass when REs are reserved.
+  // all lanes of the pass when REs are reserved. Each level's modes of the pass's two symbols are
+  // looked up a stage ahead, to keep the look-up out of the pattern generator's loop.
   always_ff @(posedge clk) begin
     if (front_enable) begin
       stage1_pass <= pass_next;
+      stage1_top_mode <= {mode[0][pass_next.next_symbol], mode[0][pass_next.current_symbol]};
 
       stage2_pass <= stage1_pass;
       stage2_top <= top_mask;
 
       stage3_pass <= stage2_pass;
+      stage3_first_mode <= {mode[1][stage2_pass.next_symbol], mode[1][stage2_pass.current_symbol]};
       stage3_top <= stage2_top;
       stage3_top_count <= top_count;
       stage3_length <= stage2_pass.finish - stage2_pass.origin - top_count;
@@ -680,12 +696,15 @@ module ulbp_uci_mux #(
 
       stage4_pass <= stage3_pass;
       stage4_top <= stage3_top;
+      stage4_free <= first_free;
       stage4_top_count <= stage3_top_count;
       stage4_first <= first_mask;
       stage4_length <= stage3_length;
       stage4_boundary <= stage3_boundary;
 
       stage5_pass <= stage4_pass;
+      stage5_second_mode <= {mode[2][stage4_pass.next_symbol], mode[2][stage4_pass.current_symbol]};
+      stage5_ack_mode <= {mode[3][stage4_pass.next_symbol], mode[3][stage4_pass.current_symbol]};
       stage5_top <= stage4_top;
       stage5_top_count <= stage4_top_count;
       stage5_first <= first_placed;
@@ -700,13 +719,14 @@ module ulbp_uci_mux #(
       stage6_first_count <= stage5_first_count;
       stage6_second <= second_mask;
       stage6_ack <= ack_mask;
+      stage6_free <= second_free;
       stage6_length <= stage5_length;
 
       stage7_pass <= stage6_pass;
       stage7_top <= reserve ? stage6_ack : stage6_top;
       stage7_first <= stage6_first;
       stage7_second <= second_placed;
-      stage7_ulsch <= second_free & ~second_placed;
+      stage7_ulsch <= stage6_free & ~second_placed;
       stage7_counts <= stage6_counts;
     end
   end
@@ -774,6 +794,8 @@ module ulbp_uci_mux #(
     .window       (ulsch_window)
   );
 
+  assign stage7_masks = {stage7_ulsch, stage7_second, stage7_first, stage7_top};
+
   // Step the back valids
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -790,7 +812,7 @@ module ulbp_uci_mux #(
     if (back_enable) begin
       stage8_pass <= stage7_pass;
       stage8_counts <= stage7_counts;
-      stage8_masks <= {stage7_ulsch, stage7_second, stage7_first, stage7_top};
+      stage8_masks <= stage7_masks;
       stage8_windows <= {ulsch_window[LANES-1:0], uci_window[2][LANES-1:0], uci_window[1][LANES-1:0], uci_window[0][LANES-1:0]};
     end
   end
@@ -800,6 +822,9 @@ module ulbp_uci_mux #(
     ulbp_uci_deposit #(
       .LANES (LANES)
     ) u_deposit (
+      .clk       (clk),
+      .load      (back_enable),
+      .next_mask (stage7_masks[s]),
       .source    (stage8_windows[s]),
       .mask      (stage8_masks[s]),
       .deposited (deposited[s])
