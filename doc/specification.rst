@@ -430,9 +430,11 @@ Each stream's next bits are then deposited in its lanes, in order. A deposit
 network has log2(``LANES``) levels of halves. Each half of a part takes the
 stream's bits from where the lower half's lanes end, so it is steered by the
 number of picked lanes in each half, quarter and so on, and no lane needs a
-count of its own. The two placements use the same network on the pattern
-bits. A lane's placeholder marks follow from its stream and from its position
-in the word.
+count of its own. The counts that steer the parts of 16 lanes or more are
+taken in the stage before, from the same mask, and registered with it, because
+a count of 32 lanes ahead of the network's multiplexers does not fit in one
+cycle. The two placements use the same network on the pattern bits. A lane's
+placeholder marks follow from its stream and from its position in the word.
 
 With reserved REs, a HARQ-ACK lane takes the HARQ-ACK bit in place of the CSI
 part 2 or UL-SCH bit that was deposited there, and that bit is used up with
@@ -455,20 +457,23 @@ Pipeline
      - Work
    * - pass
      - The pass sequencer gives the lanes *o* to *f* - 1, the symbol
-       boundary and the symbols of the next pass.
+       boundary and the symbols of the next pass. Level 0 looks up its modes
+       of the two symbols.
    * - 1, 2
      - Level 0 marks its lanes, and they are counted before the symbol
-       boundary and in all, which gives the list of level 1.
+       boundary and in all, which gives the list of level 1. CSI part 1 looks
+       up its modes.
    * - 3, 4
-     - CSI part 1 marks its list and is counted for the list of level 2. Its
-       marks are placed in the lanes.
+     - The lanes of level 1 are found and counted. CSI part 1 marks its list
+       and is counted for the list of level 2. Its marks are placed in the
+       lanes. CSI part 2 and HARQ-ACK look up their modes.
    * - 5, 6
-     - CSI part 2 marks its list and is counted, and with reserved REs
-       HARQ-ACK marks its lanes and is counted. The CSI part 2 marks are
-       placed in the lanes.
+     - The lanes of level 2 are found and counted. CSI part 2 marks its list
+       and is counted, and with reserved REs HARQ-ACK marks its lanes and is
+       counted. The CSI part 2 marks are placed in the lanes.
    * - take
      - The pass's counts are checked against the sources, which then give
-       their next bits.
+       their next bits. Each stream's lanes are counted for its deposit.
    * - deposit
      - Each stream's bits are deposited in its lanes.
    * - word
