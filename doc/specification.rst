@@ -413,8 +413,10 @@ mark its runs in the current symbol's part of its list, marks that part whole
 where the stream takes all of the symbol, places the next symbol's pattern
 from its start behind the symbol boundary, and ends the marks at the end of
 the last run. It then steps its position by the length of its list in the
-pass. The next run start is the first run start in the pattern at or past that
-length, so no RE needs a division.
+pass. When the pass ends beyond the next run start, the bits from that start to
+the end of the pass are rounded up to the next run start of the unshifted
+pattern register (to P when P is ``LANES`` or more), so no RE needs a division
+and the shift stays out of the step.
 
 Lanes and data
 """"""""""""""

@@ -50,6 +50,8 @@ module ulbp_uci_pattern #(
   logic [LANES-1:0] below_length;
   logic [LANES-1:0] starts;
   logic [LANES-1:0] later;
+  logic             ahead;
+  logic [CW-1:0]    gap;
   logic [CW-1:0]    used;
   logic [CW-1:0]    used_next;
   logic [CW-1:0]    consumed;
@@ -144,26 +146,31 @@ module ulbp_uci_pattern #(
   assign mask = (((runs_current || runs_next) ? runs_part : '0) | whole_part) & below_length;
 
   // Find the next run start past the pass
-  // With a period of LANES or more the window holds one run start at most, so the next one follows
-  // by one addition. A shorter period repeats in the window, and the first start at or past the
-  // end of the pass, or the last start plus the period, is the next one.
-  assign starts = shifted & ~(shifted << 1);
-  assign later = starts & ~below_length;
+  // Run starts lie at the phase plus multiples of P. Where the pass ends past the phase, the gap
+  // from the phase to the end of the pass is rounded up to a multiple of P: to P with a period of
+  // LANES or more, otherwise to the first start of the unshifted pattern at or past the gap, or to
+  // its last start plus P. The pattern's shifter stays out of this loop.
+  assign starts = pattern & ~(pattern << 1);
   assign used = length - origin;
   assign used_next = length - boundary;
   assign consumed = runs_current ? used : used_next;
   assign phase = runs_current ? distance : '0;
+  assign ahead = phase >= 17'(consumed);
+  assign gap = consumed - CW'(phase);
+  assign later = starts & ~below(gap);
 
   always_comb begin
     if (period == 17'(bits_per_re)) begin
       // Runs that touch (d = 1) have no gap, and any phase places them alike
       moved = '0;
+    end else if (ahead) begin
+      moved = phase - 17'(consumed);
     end else if (long_period) begin
-      moved = (phase >= 17'(consumed)) ? phase - 17'(consumed) : phase + period - 17'(consumed);
+      moved = period - 17'(gap);
     end else if (later != '0) begin
-      moved = 17'(lowest_set(later) - (CW-1)'(length));
+      moved = 17'(CW'(lowest_set(later)) - gap);
     end else begin
-      moved = 17'(CW'(highest_set(starts)) + CW'(period) - length);
+      moved = 17'(highest_set(starts)) + period - 17'(gap);
     end
   end
 

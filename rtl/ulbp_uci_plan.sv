@@ -121,7 +121,6 @@ module ulbp_uci_plan #(
   logic [1:0]  located_mode;
   logic [17:0] rounded;
   logic [13:0][1:0] stream_mode;
-  logic [LANES-1:0] stream_pattern;
   logic [13:0][1:0] top_mode;
   logic [13:0][1:0] first_mode;
   logic        copy_top;
@@ -253,9 +252,6 @@ module ulbp_uci_plan #(
 
   assign stream_mode = mode[stream];
 
-  // Copy the stream's pattern before a select, because Icarus rejects a variable index followed by a second select.
-  assign stream_pattern = pattern[stream];
-
   // Fill a pattern one lane a cycle: runs of Q every P from lane 0
   assign fill_bit = fill_phase < 17'(bits_per_re);
 
@@ -333,7 +329,7 @@ module ulbp_uci_plan #(
                 mode[stream] <= set_mode(stream_mode, symbol, RUNS);
                 period[stream] <= period[0];
                 run_end[stream] <= run_end[0];
-                pattern[stream] <= pattern[0];
+                pattern[3] <= pattern[0];
               end else begin
                 mode[stream] <= set_mode(stream_mode, symbol, WHOLE);
               end
@@ -472,7 +468,12 @@ module ulbp_uci_plan #(
 
           // Shift the pattern in from the top, so that lane 0 ends in bit 0
           PATTERN: begin
-            pattern[stream] <= {fill_bit, stream_pattern[LANES-1:1]};
+            case (stream)
+              2'd0: pattern[0] <= {fill_bit, pattern[0][LANES-1:1]};
+              2'd1: pattern[1] <= {fill_bit, pattern[1][LANES-1:1]};
+              2'd2: pattern[2] <= {fill_bit, pattern[2][LANES-1:1]};
+              default: pattern[3] <= {fill_bit, pattern[3][LANES-1:1]};
+            endcase
             fill_phase <= (fill_phase + 17'd1 == period[stream]) ? 17'd0 : fill_phase + 17'd1;
             fill_count <= fill_count + 1'b1;
             if (fill_count == '1) begin
