@@ -74,7 +74,7 @@ module ulbp_uci_plan #(
   logic [11:0] spacing;
   logic [11:0] reserved_spacing;
   logic [11:0] resources;
-  logic [11:0] multiplier;
+  logic [23:0] addend;
   logic [23:0] span;
   logic [16:0] position;
   logic [16:0] fill_phase;
@@ -387,13 +387,13 @@ module ulbp_uci_plan #(
           SETUP: begin
             spacing <= divide_quotient;
             span <= 24'd0;
+            addend <= {12'd0, divide_quotient};
             count <= 4'd11;
             if (stream == 2'd0) begin
               reserved_spacing <= divide_quotient;
             end
             if (copy_top) begin
               resources <= reserved_spacing;
-              multiplier <= divide_quotient;
               step <= SCALE;
             end else begin
               resources <= count_quotient - 12'd1;
@@ -404,8 +404,9 @@ module ulbp_uci_plan #(
           // Multiply HARQ-ACK's spacing by the reserved spacing, by shift and add
           SCALE: begin
             if (resources[0]) begin
-              span <= span + ({12'd0, multiplier} << (4'd11 - count));
+              span <= span + addend;
             end
+            addend <= addend << 1;
             resources <= resources >> 1;
             count <= count - 4'd1;
             if (count == 4'd0) begin
@@ -417,6 +418,7 @@ module ulbp_uci_plan #(
             spacing <= span[11:0];
             resources <= count_quotient - 12'd1;
             span <= 24'd0;
+            addend <= {12'd0, span[11:0]};
             count <= 4'd11;
             step <= SPAN;
           end
@@ -424,8 +426,9 @@ module ulbp_uci_plan #(
           // Sum the span before the last run, (m - 1) x d, by shift and add
           SPAN: begin
             if (resources[0]) begin
-              span <= span + ({12'd0, spacing} << (4'd11 - count));
+              span <= span + addend;
             end
+            addend <= addend << 1;
             resources <= resources >> 1;
             count <= count - 4'd1;
             if (count == 4'd0) begin
