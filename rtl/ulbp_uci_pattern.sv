@@ -36,7 +36,7 @@ module ulbp_uci_pattern #(
   logic             long_period;
   logic [CW:0]      shift;
   logic [LANES-1:0] shifted;
-  logic [17:0]      tail_sum;
+  logic [16:0]      run_gap;
   logic [CW-1:0]    tail;
   logic [CW-1:0]    near_remaining;
   logic [CW-1:0]    near_end;
@@ -125,8 +125,7 @@ module ulbp_uci_pattern #(
   assign shifted = shift[CW] || shift[CW-1:0] >= CW'(LANES) ? '0 : pattern << shift[CW-2:0];
 
   // Finish a run that started before the pass, which is short of Q bits
-  assign tail_sum = {1'b0, distance} + 18'(bits_per_re);
-  assign tail = (tail_sum > {1'b0, period}) ? CW'(tail_sum - {1'b0, period}) : '0;
+  assign tail = (distance > run_gap) ? CW'(distance - run_gap) : '0;
 
   // Bound the runs to the current symbol's part up to the end of its last run, or to the next
   // symbol's part up to the end of its last run
@@ -187,6 +186,13 @@ module ulbp_uci_pattern #(
         next_remaining = run_end;
       end
     endcase
+  end
+
+  // Keep the gap between runs, P - Q, in a register to take the subtraction off the mask path
+  // P and Q stay fixed from the plan to the end of the walk, so the register holds the gap from
+  // the cycle after the plan writes P.
+  always_ff @(posedge clk) begin
+    run_gap <= period - 17'(bits_per_re);
   end
 
   always_ff @(posedge clk) begin

@@ -181,15 +181,19 @@ module ulbp_uci_plan #(
       RUNS: reserved_take = top_taken;
       default: reserved_take = 17'd0;
     endcase
-    case (first_mode[sized_symbol])
-      WHOLE: first_take = sized_bits - reserved_take;
-      RUNS: first_take = first_taken;
-      default: first_take = 17'd0;
-    endcase
+    first_take = (first_mode[sized_symbol] == RUNS) ? first_taken : 17'd0;
     case (stream)
       2'd0: symbol_capacity = sized_bits;
       2'd1: symbol_capacity = sized_bits - reserved_take;
-      2'd2: symbol_capacity = sized_bits - first_take - (reserve ? 17'd0 : reserved_take);
+      2'd2: begin
+        // Take the whole-symbol case of CSI part 1 apart, which leaves only the reserved REs, so
+        // that no subtraction follows another
+        if (first_mode[sized_symbol] == WHOLE) begin
+          symbol_capacity = reserve ? reserved_take : 17'd0;
+        end else begin
+          symbol_capacity = sized_bits - first_take - (reserve ? 17'd0 : reserved_take);
+        end
+      end
       default: symbol_capacity = reserved_take;
     endcase
   end
