@@ -74,7 +74,7 @@ module ulbp_uci_plan #(
   logic [11:0] spacing;
   logic [11:0] reserved_spacing;
   logic [11:0] resources;
-  logic [11:0] multiplier;
+  logic [23:0] addend;
   logic [23:0] span;
   logic [16:0] position;
   logic [16:0] fill_phase;
@@ -121,7 +121,6 @@ module ulbp_uci_plan #(
   logic [1:0]  located_mode;
   logic [17:0] rounded;
   logic [13:0][1:0] stream_mode;
-  logic [LANES-1:0] stream_pattern;
   logic [13:0][1:0] top_mode;
   logic [13:0][1:0] first_mode;
   logic        copy_top;
@@ -182,15 +181,19 @@ module ulbp_uci_plan #(
       RUNS: reserved_take = top_taken;
       default: reserved_take = 17'd0;
     endcase
-    case (first_mode[sized_symbol])
-      WHOLE: first_take = sized_bits - reserved_take;
-      RUNS: first_take = first_taken;
-      default: first_take = 17'd0;
-    endcase
+    first_take = (first_mode[sized_symbol] == RUNS) ? first_taken : 17'd0;
     case (stream)
       2'd0: symbol_capacity = sized_bits;
       2'd1: symbol_capacity = sized_bits - reserved_take;
-      2'd2: symbol_capacity = sized_bits - first_take - (reserve ? 17'd0 : reserved_take);
+      2'd2: begin
+        // Take the whole-symbol case of CSI part 1 apart, which leaves only the reserved REs, so
+        // that no subtraction follows another
+        if (first_mode[sized_symbol] == WHOLE) begin
+          symbol_capacity = reserve ? reserved_take : 17'd0;
+        end else begin
+          symbol_capacity = sized_bits - first_take - (reserve ? 17'd0 : reserved_take);
+        end
+      end
       default: symbol_capacity = reserved_take;
     endcase
   end
@@ -252,9 +255,6 @@ module ulbp_uci_plan #(
   end
 
   assign stream_mode = mode[stream];
-
-  // Copy the stream's pattern before a select, because Icarus rejects a variable index followed by a second select.
-  assign stream_pattern = pattern[stream];
 
   // Fill a pattern one lane a cycle: runs of Q every P from lane 0
   assign fill_bit = fill_phase < 17'(bits_per_re);
@@ -333,7 +333,7 @@ module ulbp_uci_plan #(
                 mode[stream] <= set_mode(stream_mode, symbol, RUNS);
                 period[stream] <= period[0];
                 run_end[stream] <= run_end[0];
-                pattern[stream] <= pattern[0];
+                pattern[3] <= pattern[0];
               end else begin
                 mode[stream] <= set_mode(stream_mode, symbol, WHOLE);
               end
@@ -391,13 +391,13 @@ module ulbp_uci_plan #(
           SETUP: begin
             spacing <= divide_quotient;
             span <= 24'd0;
+            addend <= {12'd0, divide_quotient};
             count <= 4'd11;
             if (stream == 2'd0) begin
               reserved_spacing <= divide_quotient;
             end
             if (copy_top) begin
               resources <= reserved_spacing;
-              multiplier <= divide_quotient;
               step <= SCALE;
             end else begin
               resources <= count_quotient - 12'd1;
@@ -408,8 +408,9 @@ module ulbp_uci_plan #(
           // Multiply HARQ-ACK's spacing by the reserved spacing, by shift and add
           SCALE: begin
             if (resources[0]) begin
-              span <= span + ({12'd0, multiplier} << (4'd11 - count));
+              span <= span + addend;
             end
+            addend <= addend << 1;
             resources <= resources >> 1;
             count <= count - 4'd1;
             if (count == 4'd0) begin
@@ -421,6 +422,7 @@ module ulbp_uci_plan #(
             spacing <= span[11:0];
             resources <= count_quotient - 12'd1;
             span <= 24'd0;
+            addend <= {12'd0, span[11:0]};
             count <= 4'd11;
             step <= SPAN;
           end
@@ -428,8 +430,9 @@ module ulbp_uci_plan #(
           // Sum the span before the last run, (m - 1) x d, by shift and add
           SPAN: begin
             if (resources[0]) begin
-              span <= span + ({12'd0, spacing} << (4'd11 - count));
+              span <= span + addend;
             end
+            addend <= addend << 1;
             resources <= resources >> 1;
             count <= count - 4'd1;
             if (count == 4'd0) begin
@@ -472,7 +475,12 @@ module ulbp_uci_plan #(
 
           // Shift the pattern in from the top, so that lane 0 ends in bit 0
           PATTERN: begin
-            pattern[stream] <= {fill_bit, stream_pattern[LANES-1:1]};
+            case (stream)
+              2'd0: pattern[0] <= {fill_bit, pattern[0][LANES-1:1]};
+              2'd1: pattern[1] <= {fill_bit, pattern[1][LANES-1:1]};
+              2'd2: pattern[2] <= {fill_bit, pattern[2][LANES-1:1]};
+              default: pattern[3] <= {fill_bit, pattern[3][LANES-1:1]};
+            endcase
             fill_phase <= (fill_phase + 17'd1 == period[stream]) ? 17'd0 : fill_phase + 17'd1;
             fill_count <= fill_count + 1'b1;
             if (fill_count == '1) begin
