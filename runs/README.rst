@@ -199,6 +199,15 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 
      - 
      - 
+   * - :doc:`place-13`
+     - 944b331
+     - placement
+     - +9.0
+     - 0
+     - +12.1
+     - 
+     - 
+     - 37,621
 
 .. toctree::
    :hidden:
@@ -223,3 +232,4 @@ and DRC are blank where the run did not reach the stage that measures them.
    place-11
    trunk-1
    synth-2
+   place-13
