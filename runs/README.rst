@@ -208,6 +208,15 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 
      - 
      - 37,621
+   * - :doc:`cts-6`
+     - 944b331
+     - clock tree
+     - +0.8
+     - 0
+     - +10.0
+     - 
+     - 
+     - 23,516
 
 .. toctree::
    :hidden:
@@ -233,3 +242,4 @@ and DRC are blank where the run did not reach the stage that measures them.
    trunk-1
    synth-2
    place-13
+   cts-6
