@@ -216,7 +216,7 @@ and DRC are blank where the run did not reach the stage that measures them.
      - +10.0
      - 
      - 
-     - 23,516
+     - 38,025
 
 .. toctree::
    :hidden:
