@@ -529,6 +529,28 @@ def coding_cases():
               trigger=cases.when_idle(), engine=0, note="UCI partial symbols over 4,096 bits")
     cases.add(1, grant(**wide, qm=4, layers=2, carrier=1, g_ack=4400, g_csi1=5200, g_csi2=7200, csi1_ph=1),
               engine=1, note="UCI partial symbols over 4,096 bits, two layers")
+
+    # Two sizes of E at Qm = 6, whose larger row length of 360 carries into bit 7 in the set-up
+    cases.add(2, grant(tbs=4000, prbs=5, qm=6, dmrs_mask=TYPE_A, base_graph=2, carrier=2, deadline=deadline,
+                       ulsch_shortfall=6), trigger=cases.when_idle(), engine=0,
+              note="Qm = 6, E = 2,154 and 2,160, row length carries into bit 7")
+
+    # A stream spread in the allocation's last symbol, then the next stream from symbol 0 of a type A grant
+    # Symbol 0 carries data here, unlike the allocations of the uci run that end the same way.
+    short_type_a = dict(prbs=1, qm=2, symbols=4, dmrs_mask=TYPE_A, base_graph=2)
+    spread_last = dict(short_type_a, g_ack=8, g_csi1=30, g_csi2=10, ack_ph=1)
+    cases.add(3, grant(**spread_last, tbs=fitting_tbs(spread_last, 0.4), carrier=3, deadline=deadline),
+              engine=1, note="HARQ-ACK spread in the last of 4 symbols, CSI part 1 from symbol 0")
+
+    # Two blocks at Qm = 1, the first of E = 2,159, so that the second enters the UL-SCH buffer at 7 modulo 8
+    # Hold mod0_ready low in the second block, so that the buffer fills past 128 bits at that offset
+    two_blocks = cases.add(4, grant(tbs=3900, prbs=30, qm=1, dmrs_mask=TYPE_A, base_graph=2, carrier=0,
+                                    deadline=deadline, ulsch_shortfall=2),
+                           trigger=cases.when_idle(), engine=0, note="Qm = 1, two blocks of E = 2,159")
+    reserved_last = dict(short_type_a, g_ack=4, g_ack_reserved=6, g_csi1=40, g_csi2=6, ack_ph=2)
+    cases.add(5, grant(**reserved_last, tbs=fitting_tbs(reserved_last, 0.4), carrier=1, deadline=deadline),
+              trigger=cases.after_mod_beats(two_blocks, 40, flags=HOLD_MOD0), engine=1,
+              note="reserved REs spread in the last of 4 symbols, CSI part 1 from symbol 0")
     return cases
 
 
