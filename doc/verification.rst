@@ -186,7 +186,16 @@ grant, each preemption, each rejection and each context that completes.
        symbol, and CSI part 2 across a symbol boundary with steps 3 to 9.
        The same eight run again on 5 PRBs on engine 1 while a long context
        holds engine 0. Two grants on 100 PRBs, one on each engine, leave
-       more than 4,096 bits of every stream for its partial symbol.
+       more than 4,096 bits of every stream for its partial symbol. Two
+       grants follow on engine 0. One has Qm = 6 and E of 2,154 and 2,160,
+       whose larger row length of 360 carries into bit 7 in the set-up. The
+       other has two blocks of E = 2,159 at Qm = 1, so that the second
+       block enters the UL-SCH buffer at offsets of 7 modulo 8, and
+       ``mod0_ready`` is held low from its 40th word to 20 cycles after the
+       next grant is taken, which fills that buffer. Beside each of them,
+       engine 1 runs a type A grant of four symbols on 1 PRB whose
+       HARQ-ACK or reserved REs end spread in the last symbol, so that
+       CSI part 1 then starts in symbol 0.
    * - ``direct``
      - direct
      - Direct-mode blocks, among them E = 85,176 at Qm = 2, and a URLLC grant
@@ -491,8 +500,9 @@ the checks inside the RTL out, as sign-off does. ::
    tests/run_bench.sh stalls +seed=7
    BUILD_DIR=/tmp/bench tests/run_bench.sh coding
 
-The log of each run is in ``$BUILD_DIR/runs``. All eleven runs take 10 to 14 s
-together on the RTL, depending on the load of the machine.
+The log of each run is in ``$BUILD_DIR/runs``. All eleven runs took 15.8 s
+together on the RTL at 32 lanes, on a machine also running other jobs, and
+the time depends on that load.
 
 The bench reads the width from ``CONFIG``, so the same bench runs at every
 ``LANES``. To run it at 32 lanes, set ``LANES`` in ``rtl/ulbp_pkg.sv`` of your
@@ -869,13 +879,7 @@ The sign-off mutant check was run with the cases and bench described here::
      - 18 of 20
 
 The RTL was edited between the two runs, so some mutants of the draw moved.
-A later run on the current RTL caught 28 of the 34 mutants over all modules
-and 17 of the 22 in control logic, judged 5 equivalent and set one aside,
-and left five survivors. One of them is caught by a case added to the
-``direct`` run. Each survivor was also applied by hand to a copy of the RTL,
-on the named engine only where the module has an engine number, and all ten
-runs were repeated on it. The other four also pass all ten runs on the
-sign-off's own mutated netlist with the cases described here.
+Later draws left the survivors below, which are caught or proved.
 
 .. list-table::
    :header-rows: 1
@@ -902,15 +906,86 @@ sign-off's own mutated netlist with the cases described here.
        of commit 28dc0c5 at 64 lanes the resume in the middle of block 4
        takes 502 cycles against its bound of 400, so the bound that follows
        ``LANES`` catches the mutant at that resume already.
-   * - Reset value of ``remaining`` in engine 0's UCI pass
-     - Equivalent. The pass reads the register only through outputs that
-       enter its pipeline as valid while it runs. It starts to run only
-       through its init, which loads the register, and a core reset stops it
-       in the same edge. All ten runs pass with the mutant in the UCI pass of
-       both engines.
-   * - ``locate_start_last`` of engine 1 also written when a finishing or
-       resuming context is preempted
-     - Proved equivalent by ``make proofs`` on commit 953d61a, with
+   * - ``word_count`` of the segmenter loaded in every cycle
+     - Proved equivalent by ``make proofs`` (see `Mutant proofs`_). All ten
+       runs of that time pass on the mutant.
+
+Survivors at 32 lanes
+"""""""""""""""""""""
+
+``make function`` on the RTL of commit 944b331 at 32 lanes caught 27 of the
+30 mutants drawn over all modules and 18 of the 20 in control logic, judged
+2 of those equivalent and set one aside, which meets both bars of 90%. The
+five survivors are listed below. For each one that can change an output, a
+grant was added to the ``coding`` run. Its sign-off run was then repeated
+from this checkout on sign-off's own mutated netlist, as
+``mutants/runs/N.log.cmd`` gives it but with ``+test=coding``, and fails
+as shown. The same bench without a mutant (``+signoff_mutant`` left out)
+passes ``coding``, and all eleven runs pass in ``tests/run_bench.sh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Number
+     - Mutant
+     - Verdict and test
+   * - 0
+     - In engine 1's UCI plan, ``last_symbol`` read as 0 by the step register
+       at the end of the pattern step
+     - Changes the output. When a stream ends spread in the allocation's
+       last symbol, the plan advances the stream and goes to the scan
+       without the sizing step. The scan then judges symbol 0 of the next
+       stream by the capacity sized in the pattern step for the symbol past
+       the last one, which is 0, so that stream skips symbol 0. The earlier
+       cases end a stream this way only in type B allocations, whose
+       symbol 0 is DMRS. Caught by ``coding`` through job 39 (8 bits of
+       HARQ-ACK spread in symbol 3 of a four-symbol type A grant, 30 bits of
+       CSI part 1 from symbol 0). First error: ``mod1``, word 0 of 2 of
+       job 39.
+   * - 2
+     - Bit 4 of the reset value of ``remaining`` in engine 0's UCI pass
+       inverted (16 instead of 0)
+     - Equivalent, argued and not proved. ``remaining`` is loaded by every
+       init, and the pass issues only while ``running``, which only an init
+       sets and a core reset clears in the same edge as ``remaining``. Until
+       the first init the register reaches only the pass outputs, which
+       enter stage 1 of the multiplexer with ``stage1_valid`` low. The
+       pattern generators step only under that valid, and the state saved
+       for a displaced context comes from committed words. A proof would
+       need a miter of the whole multiplexer with its stage data related
+       under each valid, which was not written. The mutant passes every
+       sign-off run and the new ``coding`` cases.
+   * - 6
+     - In engine 0's UL-SCH buffer, the term of ``below`` that gives lane 6
+       at step k = 2 stuck at 0, in the write mask's ``below(write_offset)``
+       only
+     - Changes the output. With a write offset of 7 modulo 8, the mask
+       also takes the lane below the offset, and because ``wrapped_lane``
+       is right, the write goes to that lane of the following bank, 63 bits
+       ahead of the write position. At 32 lanes that lane is input padding,
+       so a 0 is written. It hits data when 129 bits or more stay in the
+       buffer after the cycle's read. Offsets of 7 modulo 8 need an odd
+       count, which only Qm = 1 on one layer gives, in a block after the
+       first. Every earlier Qm = 1 grant had one block. Caught by
+       ``coding`` through job 40 (two blocks of E = 2,159, ``mod0_ready``
+       held low in the second). First error: ``mod0``, word 44 of 68 of
+       job 40, one bit, then three more words.
+   * - 101
+     - In engine 0, ``third_carry_large`` not written in
+       ``LOAD_SETUP_SIZES``
+     - Changes the output. The carry into bit 7 of the row length at
+       Qm = 6 then comes from the previous set-up, so a larger E whose
+       carry differs gives a wrong row length to every block past
+       ``c0``. No earlier grant had Qm = 6 with two sizes of E. Caught by
+       ``coding`` through job 38 (E = 2,154 and 2,160, row length 360 with a
+       carry of 1, after contexts whose carry out of bit 12 is 0). First
+       error: the watchdog. Engine 0 stops after word 33 of 68 of job 38,
+       in its second block.
+   * - 105
+     - ``locate_start_last`` of engine 1 also written when a finishing or
+       resuming context is preempted (102 in the previous draw)
+     - Proved equivalent by ``make proofs`` (engine survivor), with
        k-induction of length 4 (sby, smtbmc, yices), for every input
        sequence of the engine in which no resume arrives while the engine's
        record save is pending (``save_pending``). Without that rule the
@@ -918,18 +993,15 @@ sign-off's own mutated netlist with the cases described here.
        resuming context, writes the mutant's value into the saved record.
        The rule is argued under `Mutant proofs`_ and not proved. The
        ``direct`` run stops engine 1 once and ``preempt`` twice while a
-       context resumes, so the mutant overwrites the register there, and all
-       ten runs pass on it.
-   * - ``word_count`` of the segmenter loaded in every cycle
-     - Proved equivalent by ``make proofs`` on commit 953d61a, with
-       k-induction of length 4 (sby, smtbmc, yices), for every input
-       sequence. All ten runs pass on the mutant.
+       context resumes, so the mutant overwrites the register there, and
+       every run passes on it.
 
 Mutant proofs
 ^^^^^^^^^^^^^
 
-``make proofs`` runs ``tests/proofs/mutant_proof.py``, which proves the two
-mutants above equivalent to the RTL and then checks that each proof finds a
+``make proofs`` runs ``tests/proofs/mutant_proof.py``, which proves two
+mutants equivalent to the RTL, survivor 105 of engine 1 and the segmenter's
+``word_count`` of an earlier draw, and then checks that each proof finds a
 mutation that does change behaviour. It writes the mutated module into the
 build folder, by moving the one assignment out of its condition, and builds a
 miter from the wrapper in ``tests/proofs``. The miter holds the original and
@@ -966,8 +1038,9 @@ of its preemption is part of that argument (see `Weaknesses found in the
 RTL`_).
 
 Both proofs ran on the segmenter and on engine 1 (``ENGINE`` = 1) in
-``make proofs`` on commit 953d61a, with the results below. A time is that of
-the sby run alone, and the whole target took 176 s, so it stays out of CI. The bad mutations are searched from reset by
+``make proofs`` on the RTL of commit 944b331, with the results below. A time
+is the one that the script prints for each proof, and the whole target took
+60 s. It stays out of CI. The bad mutations are searched from reset by
 bounded model checking, so their depth only needs to reach the first
 difference.
 
@@ -979,22 +1052,22 @@ difference.
      - Mutation
      - Result
      - Time
-   * - Segmenter, survivor 108
+   * - Segmenter, ``word_count``
      - survivor
      - proved equal by k-induction (PASS)
-     - 7 s
+     - 3 s
    * - Segmenter, bad mutation
      - bad
      - differs at step 4 (FAIL, as expected)
-     - 7 s
-   * - Engine 1, survivor 102
+     - 3 s
+   * - Engine 1, survivor 105
      - survivor
      - proved equal by k-induction (PASS)
-     - 49 s
+     - 16 s
    * - Engine 1, bad mutation
      - bad
      - differs at step 3 (FAIL, as expected)
-     - 55 s
+     - 19 s
 
 The bad mutation of the segmenter removes the load of ``word_count``. Its
 first difference is at step 4, in the next state of ``word_index`` and
@@ -1064,6 +1137,13 @@ What is not checked
   because the specification gives no exact value.
 - The resume rule that the engine mutant proof assumes, that engine 1 gets no
   resume while its record save is pending (see `Mutant proofs`_).
+- The equivalence of mutant 2, the reset value of ``remaining`` in the UCI
+  pass, which is argued and not proved (see `Survivors at 32 lanes`_).
+- Mutants 0, 6 and 101 were repeated on the new cases in ``coding`` only, at
+  32 lanes. The other runs, and the cases at 64 lanes with a mutant, were
+  not repeated. Mutant 6 hits data only where the overwritten bit is 1, so
+  its catch rests on the data of job 40, and mutant 101 is caught by the
+  watchdog, not by a word compare.
 - Unknown values in the mutant proofs. A select past the end of a vector or
   an array gives 0 in both copies there, where the RTL leaves it unknown.
 
