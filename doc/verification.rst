@@ -951,8 +951,11 @@ passes ``coding``, and all eleven runs pass in ``tests/run_bench.sh``.
        sets and a core reset clears in the same edge as ``remaining``. Until
        the first init the register reaches only the pass outputs, which
        enter stage 1 of the multiplexer with ``stage1_valid`` low. The
-       pattern generators step only under that valid, and the state saved
-       for a displaced context comes from committed words. A proof would
+       pattern generators step only under that valid. The ``available``
+       flags of the two sources are registered from the counts of the pass
+       that stage 7 holds next, and are read only while stage 7 is valid,
+       so they come from a valid pass. The state saved for a displaced
+       context comes from committed words. A proof would
        need a miter of the whole multiplexer with its stage data related
        under each valid, which was not written. The mutant passes every
        sign-off run and the new ``coding`` cases.
