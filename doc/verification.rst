@@ -946,19 +946,19 @@ passes ``coding``, and all eleven runs pass in ``tests/run_bench.sh``.
    * - 2
      - Bit 4 of the reset value of ``remaining`` in engine 0's UCI pass
        inverted (16 instead of 0)
-     - Equivalent, argued and not proved. ``remaining`` is loaded by every
-       init, and the pass issues only while ``running``, which only an init
-       sets and a core reset clears in the same edge as ``remaining``. Until
-       the first init the register reaches only the pass outputs, which
-       enter stage 1 of the multiplexer with ``stage1_valid`` low. The
-       pattern generators step only under that valid. The ``available``
-       flags of the two sources are registered from the counts of the pass
-       that stage 7 holds next, and are read only while stage 7 is valid,
-       so they come from a valid pass. The state saved for a displaced
-       context comes from committed words. A proof would
-       need a miter of the whole multiplexer with its stage data related
-       under each valid, which was not written. The mutant passes every
-       sign-off run and the new ``coding`` cases.
+     - Equivalent. ``remaining`` is loaded by every init, and the pass
+       issues only while ``running``, which only an init sets and a core
+       reset clears in the same edge as ``remaining``. ``make proofs`` (pass
+       survivor) proves that the pass gives the same ``issue`` and symbols
+       in every cycle, and the same pass in every cycle that issues it.
+       That the multiplexer reads nothing else is argued and not proved.
+       The pass outputs enter stage 1 with ``issue`` as ``stage1_valid``,
+       and the pattern generators step only under that valid. The
+       ``available`` flags of the two sources are registered from the
+       counts of the pass that stage 7 holds next, and are read only while
+       stage 7 is valid, so they come from an issued pass. The state saved
+       for a displaced context comes from committed words. The mutant
+       passes every sign-off run and the new ``coding`` cases.
    * - 6
      - In engine 0's UL-SCH buffer, the term of ``below`` that gives lane 6
        at step k = 2 stuck at 0, in the write mask's ``below(write_offset)``
@@ -1021,12 +1021,13 @@ above explains.
 Mutant proofs
 ^^^^^^^^^^^^^
 
-``make proofs`` runs ``tests/proofs/mutant_proof.py``, which proves two
-mutants equivalent to the RTL, survivor 105 of engine 1 and the segmenter's
-``word_count`` of an earlier draw, and then checks that each proof finds a
-mutation that does change behaviour. It writes the mutated module into the
-build folder, by moving the one assignment out of its condition, and builds a
-miter from the wrapper in ``tests/proofs``. The miter holds the original and
+``make proofs`` runs ``tests/proofs/mutant_proof.py``, which proves three
+mutants equivalent to the RTL, survivors 105 of engine 1 and 2 of the UCI
+pass, and the segmenter's ``word_count`` of an earlier draw. It then checks
+that each proof finds a mutation that does change behaviour. It writes the
+mutated module into the build folder, by moving the one assignment out of
+its condition or, for the reset value of the pass, by changing it, and
+builds a miter from the wrapper in ``tests/proofs``. The miter holds the original and
 the mutant with the same inputs, starts both in one state with the reset
 asserted, and compares every output in every cycle. In the engine it also
 compares every command to the eleven macros, whose read data is left free in
@@ -1046,6 +1047,13 @@ while a save is pending or ready, after a preemption that took a snapshot,
 and through the resume steps and the first resumed block, and the locate
 registers agree one and two cycles after the block starts.
 
+The pass proof is narrower, because the mutant changes the pass outputs
+while no pass is issued. Its miter compares ``issue``, ``current_symbol``
+and ``next_symbol`` in every cycle and the other outputs only in a cycle
+with ``issue`` high, and relates the two ``remaining`` registers while the
+pass runs. The multiplexer around it is left out (see `Survivors at 32
+lanes`_).
+
 The engine proof assumes that no resume arrives while ``save_pending`` is
 set. The scheduler resumes a displaced context only after the preempting
 context has ended, and the engine loads the preempting context's multiplexer
@@ -1059,10 +1067,10 @@ invariants were not completed. The case in which a context ends in the cycle
 of its preemption is part of that argument (see `Weaknesses found in the
 RTL`_).
 
-Both proofs ran on the segmenter and on engine 1 (``ENGINE`` = 1) in
-``make proofs`` on the RTL of commit 944b331, with the results below. A time
-is the one that the script prints for each proof, and the whole target took
-60 s. It stays out of CI. The bad mutations are searched from reset by
+The proofs ran on the segmenter, on engine 1 (``ENGINE`` = 1) and on the
+UCI pass at 32 lanes in ``make proofs`` on the RTL of commit 944b331, with
+the results below. A time is the one that the script prints for each proof,
+and the whole target took 65 s. It stays out of CI. The bad mutations are searched from reset by
 bounded model checking, so their depth only needs to reach the first
 difference.
 
@@ -1077,7 +1085,7 @@ difference.
    * - Segmenter, ``word_count``
      - survivor
      - proved equal by k-induction (PASS)
-     - 3 s
+     - 2 s
    * - Segmenter, bad mutation
      - bad
      - differs at step 4 (FAIL, as expected)
@@ -1085,11 +1093,19 @@ difference.
    * - Engine 1, survivor 105
      - survivor
      - proved equal by k-induction (PASS)
-     - 16 s
+     - 19 s
    * - Engine 1, bad mutation
      - bad
      - differs at step 3 (FAIL, as expected)
      - 19 s
+   * - UCI pass, survivor 2
+     - survivor
+     - proved equal by k-induction of length 2 (PASS)
+     - 1 s
+   * - UCI pass, bad mutation
+     - bad
+     - differs at step 2 (FAIL, as expected)
+     - 1 s
 
 The bad mutation of the segmenter removes the load of ``word_count``. Its
 first difference is at step 4, in the next state of ``word_index`` and
@@ -1097,7 +1113,9 @@ first difference is at step 4, in the next state of ``word_index`` and
 unloaded count. The bad mutation of the engine writes ``end_last`` in place
 of ``request_fire ? end_last : start_last``. Its first difference is at
 step 3, in the data of the record that the save writes into the context
-store.
+store. The bad mutation of the pass leaves ``remaining`` out of the init.
+Its first difference is at step 2, in ``boundary`` and ``finish`` of the
+first pass issued after an init.
 
 What is not checked
 -------------------
@@ -1159,8 +1177,9 @@ What is not checked
   because the specification gives no exact value.
 - The resume rule that the engine mutant proof assumes, that engine 1 gets no
   resume while its record save is pending (see `Mutant proofs`_).
-- The equivalence of mutant 2, the reset value of ``remaining`` in the UCI
-  pass, which is argued and not proved (see `Survivors at 32 lanes`_).
+- That the multiplexer reads the pass outputs only under ``issue``, on
+  which the equivalence of mutant 2 rests. It is argued and not proved (see
+  `Survivors at 32 lanes`_).
 - Mutants 0, 6 and 101 were repeated on the new cases in ``coding`` only, at
   32 lanes. The other runs, and the cases at 64 lanes with a mutant, were
   not repeated. Mutant 6 hits data only where the overwritten bit is 1, so

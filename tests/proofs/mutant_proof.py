@@ -16,7 +16,8 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 
 # Each proof names the mutated register's assignment, the condition around it, the registers that
 # the wrapper relates by its own invariants, the input that stands for the module's clock gate,
-# and the k-induction length.
+# and the k-induction length. A survivor with a replacement changes the assignment in place, and
+# a bad mutation with an assignment of its own removes or replaces that one.
 PROOFS = {
     "segmenter": {
         "module": "ulbp_segmenter",
@@ -43,6 +44,20 @@ PROOFS = {
         "depth": 4,
         "bad_depth": 24,
     },
+    "pass": {
+        "module": "ulbp_uci_pass",
+        "top": "pass_miter",
+        "wrapper": "pass_miter.sv",
+        "assignment": "remaining <= 17'd0;",
+        "condition": "if (!rst_n) begin",
+        "replacement": "remaining <= 17'd16;",
+        "related": ["remaining"],
+        "bad_assignment": "remaining <= symbol_length(init_symbol) - init_position;",
+        "bad": None,
+        "enable": None,
+        "depth": 2,
+        "bad_depth": 8,
+    },
 }
 
 FLOP_TYPES = {"$dff", "$dffe", "$sdff", "$sdffe", "$sdffce", "$adff", "$adffe", "$aldff", "$aldffe",
@@ -60,13 +75,15 @@ def run(command, cwd, log):
     return result.returncode
 
 
-# Move the assignment out of its condition (stuck at 1), or for a bad mutation delete it
-# (stuck at 0) or replace it
+# Move the assignment out of its condition (stuck at 1) or replace it, or for a bad mutation delete
+# it (stuck at 0) or replace it
 def mutate(text, proof, variant):
     lines = text.split("\n")
-    found = [index for index, line in enumerate(lines) if line.strip() == proof["assignment"]]
+    own_bad = variant == "bad" and "bad_assignment" in proof
+    target = proof["bad_assignment"] if own_bad else proof["assignment"]
+    found = [index for index, line in enumerate(lines) if line.strip() == target]
     if len(found) != 1:
-        fail(f"{proof['module']}: the assignment '{proof['assignment']}' occurs {len(found)} times")
+        fail(f"{proof['module']}: the assignment '{target}' occurs {len(found)} times")
     line_index = found[0]
     indent = len(lines[line_index]) - len(lines[line_index].lstrip())
     condition_index = None
@@ -77,10 +94,12 @@ def mutate(text, proof, variant):
             if stripped == proof["condition"]:
                 condition_index = index
             break
-    if condition_index is None:
+    if condition_index is None and not own_bad:
         fail(f"{proof['module']}: the assignment is not directly under '{proof['condition']}'")
     assignment = lines.pop(line_index)
-    if variant == "survivor":
+    if variant == "survivor" and "replacement" in proof:
+        lines.insert(line_index, " " * indent + proof["replacement"])
+    elif variant == "survivor":
         condition_indent = len(lines[condition_index]) - len(lines[condition_index].lstrip())
         lines.insert(condition_index, " " * condition_indent + assignment.strip())
     elif proof["bad"] is not None:
@@ -227,12 +246,16 @@ def run_proof(name, variant, rtl, build_root, timeout):
         handle.write(mutate(original, proof, variant))
     subprocess.run(["diff", "-u", f"{proof['module']}.sv", mutant_file], cwd=build,
                    stdout=open(os.path.join(build, "mutation.diff"), "w"))
-    if variant == "survivor":
+    bad_target = proof.get("bad_assignment", proof["assignment"])
+    if variant == "survivor" and "replacement" in proof:
+        print(f"[{label}] mutation: '{proof['assignment']}' under '{proof['condition']}' replaced by "
+              f"'{proof['replacement']}'", flush=True)
+    elif variant == "survivor":
         print(f"[{label}] mutation: '{proof['assignment']}' moved out of '{proof['condition']}'", flush=True)
     elif proof["bad"] is None:
-        print(f"[{label}] bad mutation: '{proof['assignment']}' removed", flush=True)
+        print(f"[{label}] bad mutation: '{bad_target}' removed", flush=True)
     else:
-        print(f"[{label}] bad mutation: '{proof['assignment']}' replaced by '{proof['bad']}'", flush=True)
+        print(f"[{label}] bad mutation: '{bad_target}' replaced by '{proof['bad']}'", flush=True)
 
     # Flatten the miter and share the state that the mutation leaves alone
     files = sources + ["proof_macros.sv", mutant_file, proof["wrapper"]]
