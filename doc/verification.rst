@@ -968,7 +968,9 @@ passes ``coding``, and all eleven runs pass in ``tests/run_bench.sh``.
        is right, the write goes to that lane of the following bank, 63 bits
        ahead of the write position. At 32 lanes that lane is input padding,
        so a 0 is written. It hits data when 129 bits or more stay in the
-       buffer after the cycle's read. Offsets of 7 modulo 8 need an odd
+       buffer after the cycle's read. At 64 lanes the buffer takes input
+       only while at most 128 bits stay, so there the mutant changes no
+       output. Offsets of 7 modulo 8 need an odd
        count, which only Qm = 1 on one layer gives, in a block after the
        first. Every earlier Qm = 1 grant had one block. Caught by
        ``coding`` through job 40 (two blocks of E = 2,159, ``mod0_ready``
@@ -1181,8 +1183,8 @@ What is not checked
   which the equivalence of mutant 2 rests. It is argued and not proved (see
   `Survivors at 32 lanes`_).
 - Mutants 0, 6 and 101 were repeated on the new cases in ``coding`` only, at
-  32 lanes. The other runs, and the cases at 64 lanes with a mutant, were
-  not repeated. Mutant 6 hits data only where the overwritten bit is 1, so
+  32 lanes. The other runs, and mutants 0 and 101 at 64 lanes, were not
+  repeated. The new cases pass ``coding`` at 64 lanes. Mutant 6 hits data only where the overwritten bit is 1, so
   its catch rests on the data of job 40, and mutant 101 is caught by the
   watchdog, not by a word compare.
 - Unknown values in the mutant proofs. A select past the end of a vector or
