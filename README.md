@@ -62,8 +62,8 @@ from place-13 on, and of the old RTL otherwise.
 | Outline | 2:1 at 53% starting utilization | die 375.84 x 187.92 um, core 373.68 x 185.76 um, 52.9%; not frozen | place-13 |
 | Bench runs | all pass | 11 of 11 at 32 and at 64 lanes | `tests/run_bench.sh`, commit 944b331 |
 | Gate-level bench | every run from 3 random starts and all ones | old RTL: synthesized netlist fails from random start 2 (missed); not run on the current RTL | route-1, signoff gatesim |
-| Coverage | 90% lines and branches | 98.5% lines, 96.6% branches | make function, commit 944b331 |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 90%; survivors 0, 2, 6, 101 and 105 | make function, commit 944b331 |
+| Coverage | 90% lines and branches | 98.6% lines, 96.6% branches | make function, commit 702ec6e's bench |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20; survivors 2 and 105, both proved equivalent (`make proofs`) | make function, commit 702ec6e's bench |
 | Four-state reset simulation | no unknown control output | passes, 4 reset orders | make four-state, commit 944b331 |
 | Scan, 8 chains | every chain shifts a pattern through | old RTL: passes on the final netlist; current placement stitches chains of 2,438 and 2,439 flops | route-1; place-13 |
 
@@ -91,8 +91,9 @@ from a clean clone on the old RTL (run route-1). Since then:
   BUFx12f SLVT every 100 um, run trunk-1), the clock gates are ICGx2 SLVT,
   and the floorplan document derives the core that the clock reaches
   (351.7 um wide). Skew now meets (71.3 ps, run cts-6).
-- Proofs of the two survivors argued equivalent before (`make proofs`,
-  60 s on commit 944b331).
+- Surviving mutants: three new grants of the `coding` run catch survivors
+  0, 6 and 101, and `make proofs` (65 s) proves survivors 2 and 105
+  equivalent to the RTL.
 - CI runs the tests beside the flow and took 21.5 minutes (see below).
 
 Open, each with its figure in `signoff/pending`:
@@ -115,7 +116,8 @@ Open, each with its figure in `signoff/pending`:
   synthesizes without FSM recoding and implicit memories), and the
   gate-level bench from one random start (fixed in the RTL by commit
   0f0bc42, not yet through the flow).
-- Surviving mutants 0, 2, 6 and 101 have no test or proof yet.
+- Mutant 2's proof covers the UCI pass sequencer alone, and the resume rule
+  that the proof of mutant 105 assumes is argued, not proved.
 
 ## Tools
 
