@@ -62,8 +62,8 @@ from place-13 on, and of the old RTL otherwise.
 | Outline | 2:1 at 53% starting utilization | die 375.84 x 187.92 um, core 373.68 x 185.76 um, 52.9%; not frozen | place-13 |
 | Bench runs | all pass | 11 of 11 at 32 and at 64 lanes | `tests/run_bench.sh`, commit 944b331 |
 | Gate-level bench | every run from 3 random starts and all ones | old RTL: synthesized netlist fails from random start 2 (missed); not run on the current RTL | route-1, signoff gatesim |
-| Coverage | 90% lines and branches | 98.6% lines, 96.6% branches | make function, commit 702ec6e's bench |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20; survivors 2 and 105, both proved equivalent (`make proofs`) | make function, commit 702ec6e's bench |
+| Coverage | 90% lines and branches | 98.6% lines, 96.6% branches | make function, commit 7296b99 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20; survivors 2 and 105, both proved equivalent (`make proofs`) | make function, commit 7296b99 |
 | Four-state reset simulation | no unknown control output | passes, 4 reset orders | make four-state, commit 944b331 |
 | Scan, 8 chains | every chain shifts a pattern through | old RTL: passes on the final netlist; current placement stitches chains of 2,438 and 2,439 flops | route-1; place-13 |
 
