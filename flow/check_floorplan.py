@@ -9,6 +9,7 @@ UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.015
 HALO = 2000
 PIN_CHANNEL = 10000
+FENCE_MARGIN = 2000
 CHAINS = 8
 SIGNAL_TOP = "M7"
 SUPPLY_TOP = "M9"
@@ -122,6 +123,28 @@ if intruders:
     fail(f"{intruders} cells in keep-outs")
 if len(block.getBlockages()) != 6:
     fail(f"{len(block.getBlockages())} channel blockages, 6 expected")
+
+# Engine fences
+# Placement records each engine's fence as a block property when it removes the fences before
+# legalization. A cell may stand outside its fence by the legalizer's move from the fence's edge.
+# Buffers and tie cells are added after global placement, outside every group, and those on nets
+# that leave an engine stand outside its fence, so they are left out.
+for engine in ("0", "1"):
+    name = f"engine{engine}"
+    fence = odb.dbStringProperty.find(block, f"fence_{name}")
+    if fence is None:
+        fail(f"the placed design records no fence {name}")
+        continue
+    left, bottom, right, top = (int(value) for value in fence.getValue().split())
+    left, bottom, right, top = left - FENCE_MARGIN, bottom - FENCE_MARGIN, right + FENCE_MARGIN, top + FENCE_MARGIN
+    members = [inst for inst in cells if inst.getName().startswith(f"u_engine{engine}/")
+               and not inst.getMaster().getName().startswith(("BUF", "TIE"))]
+    outside = [inst for inst in members
+               if not (left <= inst.getBBox().xMin() and bottom <= inst.getBBox().yMin()
+                       and inst.getBBox().xMax() <= right and inst.getBBox().yMax() <= top)]
+    print(f"Fence {name}: {len(members)} cells without buffers and ties, {len(outside)} beyond {FENCE_MARGIN / 1000:.1f} um of the fence")
+    if outside:
+        fail(f"{len(outside)} cells of {name} lie outside its fence, such as {outside[0].getName()}")
 
 # Pin sides
 half_x = (die.xMin() + die.xMax()) / 2

@@ -227,4 +227,89 @@ puts "Swapped $swapped flops for scan flops"
 # Remove synthesis buffers
 remove_buffers
 
+# Fence each engine in its half of the engine area
+# Placement otherwise spreads half of each engine's flops into the west third, which moves the
+# engine tap west and makes the engine trees span most of the core. Each engine's cells and
+# macros form a group in a fence that runs from the core's east edge to the fence's west edge,
+# between the core edge along the engine's macro row and a channel at the middle of the core.
+# The channel holds the trunk end, the engine clock gates and buffers on nets that join no
+# group. The east two thirds hold fewer free sites than the engines need, so the west edge
+# starts at the engine area and moves west until the rows in each fence hold that engine's
+# cells at the fill below, which leaves room for repair, the clock tree and hold buffers.
+set fence_fill 0.55
+set channel_rows 8
+set row_pitch [expr {round($row_height * $dbu)}]
+set middle [expr {[$core yMin] + ([$core dy] / $row_pitch / 2) * $row_pitch}]
+set fence_bottom(0) [expr {$middle + $channel_rows / 2 * $row_pitch}]
+set fence_top(0) [$core yMax]
+set fence_bottom(1) [$core yMin]
+set fence_top(1) [expr {$middle - $channel_rows / 2 * $row_pitch}]
+
+# Measure each engine's cells
+set engine_area(0) 0.0
+set engine_area(1) 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![regexp {^u_engine([01])/} [$inst getName] -> engine]} continue
+  set engine_area($engine) [expr {$engine_area($engine) + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Return the row area in um2 inside a box
+set row_boxes [lmap row [$block getRows] {
+  set box [$row getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+proc row_area {left bottom right top} {
+  global row_boxes dbu
+  set area 0
+  foreach box $row_boxes {
+    lassign $box row_left row_bottom row_right row_top
+    if {$row_bottom < $bottom || $row_top > $top} continue
+    set width [expr {min($row_right, $right) - max($row_left, $left)}]
+    if {$width > 0} {
+      incr area [expr {$width * ($row_top - $row_bottom)}]
+    }
+  }
+  return [expr {double($area) / $dbu / $dbu}]
+}
+
+# Move the west edge by 10 sites at a time until both fences hold their engines
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set fence_left $engine_left
+set fence_left [expr {[$core xMin] + ($fence_left - [$core xMin]) / $site_width * $site_width}]
+while 1 {
+  set short 0
+  foreach engine {0 1} {
+    set free($engine) [row_area $fence_left $fence_bottom($engine) [$core xMax] $fence_top($engine)]
+    if {$free($engine) * $fence_fill < $engine_area($engine)} {
+      set short 1
+    }
+  }
+  if {!$short} break
+  incr fence_left [expr {-10 * $site_width}]
+  if {$fence_left <= [$core xMin]} {
+    error "the core holds the engines' cells at no fence"
+  }
+}
+
+# Create the fences and their groups
+foreach engine {0 1} {
+  set region [odb::dbRegion_create $block engine$engine]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $fence_left $fence_bottom($engine) [$core xMax] $fence_top($engine)
+  set fence_group($engine) [odb::dbGroup_create $region engine$engine]
+  puts [format "Fence engine%d: x %.3f to %.3f um, y %.3f to %.3f um, %.0f um2 of cells in %.0f um2 of rows, %.1f%%" \
+    $engine [expr {double($fence_left) / $dbu}] [expr {double([$core xMax]) / $dbu}] \
+    [expr {double($fence_bottom($engine)) / $dbu}] [expr {double($fence_top($engine)) / $dbu}] \
+    $engine_area($engine) $free($engine) [expr {100.0 * $engine_area($engine) / $free($engine)}]]
+}
+set members {0 0}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_engine([01])/} [$inst getName] -> engine]} {
+    $fence_group($engine) addInst $inst
+    lset members $engine [expr {[lindex $members $engine] + 1}]
+  }
+}
+puts "Fenced [lindex $members 0] and [lindex $members 1] instances of engine0 and engine1"
+
 write_db $results/2_floorplan.odb

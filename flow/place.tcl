@@ -20,7 +20,31 @@ buffer_ports -inputs
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
+
+# Buffer every net again for timing
+# Global placement keeps none of its own repair, so repair_design buffers the high-fanout enables
+# here, and alone it strung up to 30 buffers in a row on the multiplexers' enables (-1,039 ps,
+# run place-12). The resizer's full rebuffering, the step that follows repair_design inside timing-
+# driven global placement, builds trees for timing instead. It is reached only through a test
+# command of the resizer, given no pin so that it takes every net.
+rsz::fully_rebuffer NULL
 global_connect
+
+# Record the engine fences and remove them
+# The legalizer swaps the cells of a group at random, a hundred times their number, and copies the
+# group's list of cells at every swap, so on groups of 78,000 cells it had not finished after 17
+# minutes (run place-12). Global placement has put every engine cell in its fence, so the cells
+# are legalized without the fences, and the boxes are kept as block properties for the checks.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  odb::dbStringProperty_create $block fence_[$region getName] \
+    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 # Legalize
 # Cells drawn to the pins at the end of a blocked channel may have to move 40 um to a row, beyond
