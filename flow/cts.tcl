@@ -15,6 +15,8 @@ if {[info exists ::env(REPAIR_CORNER)]} {
   source $::env(FLOW_DIR)/corners.tcl
   read_db $results/$input.odb
   set_design_rules
+  source $::env(FLOW_DIR)/wire_rc.tcl
+  set_wire_rc -clock -layers {M6 M7}
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   source $::env(FLOW_DIR)/release_scan_en.tcl
@@ -54,6 +56,12 @@ set corners {WC BC}
 source $::env(FLOW_DIR)/corners.tcl
 read_db $results/4_place.odb
 set_design_rules
+
+# Estimate clock wires with the corrected layer values
+# The corrected values of M6 and M7 average 15.2 ohm/um and 0.145 fF/um, against the platform's
+# 12.2 ohm/um and 0.161 fF/um, and they are what the trunk and trees were measured with.
+source $::env(FLOW_DIR)/wire_rc.tcl
+set_wire_rc -clock -layers {M6 M7}
 read_sdc $::env(SDC_FILE)
 
 # Release scan_en as in placement
@@ -330,12 +338,147 @@ foreach iterm $west_sinks {
 }
 puts "Port net [$port_net getName] now drives [llength [$port_net getITerms]] pin"
 
+# Build each engine's tree as a split tree
+# The tool's own builder gave the engine trees seven and eight levels, 232 ps from the gate
+# outputs. This tree is the split tree of the insertion budget: a buffer beside the gate, then a
+# buffer at the middle of each half of the engine's flops, then of each quarter of a box, down to
+# boxes of at most 32 flops, with a repeater on every branch longer than 100 um. Every branch
+# gets the same number of levels, whatever its flop count, so that the leaves arrive together.
+# Each flop moves to the leaf buffer of its box, and the tool builds nothing below the gates.
+set leaf_flops 32
+
+# Return the parts of a box in um, halves across its width at the first level and quarters below
+proc split_box {box level} {
+  lassign $box left bottom right top
+  set middle_x [expr {($left + $right) / 2.0}]
+  set middle_y [expr {($bottom + $top) / 2.0}]
+  if {$level == 0} {
+    return [list [list $left $bottom $middle_x $top] [list $middle_x $bottom $right $top]]
+  }
+  return [list [list $left $bottom $middle_x $middle_y] [list $middle_x $bottom $right $middle_y] \
+               [list $left $middle_y $middle_x $top] [list $middle_x $middle_y $right $top]]
+}
+
+# Return the sinks whose cells stand in a box in um
+proc sinks_in {sinks box} {
+  lassign $box left bottom right top
+  set inside {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    set x [um $x]
+    set y [um $y]
+    if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+      lappend inside $iterm
+    }
+  }
+  return $inside
+}
+
+# Build a branch from a point to the middle of a box, and the branches below it to the last level
+# The nets of the first level and their repeaters run tens of um and take the trunk's rule.
+proc build_branch {name input_net from box sinks level last_level} {
+  global trunk_step trunk_master split_nets split_cells
+  lassign $box left bottom right top
+  lassign $from from_x from_y
+  set centre_x [expr {($left + $right) / 2.0}]
+  set centre_y [expr {($bottom + $top) / 2.0}]
+  set distance [expr {abs($centre_x - $from_x) + abs($centre_y - $from_y)}]
+  set repeaters [expr {int(ceil($distance / $trunk_step)) - 1}]
+  set net $input_net
+  for {set i 1} {$i <= $repeaters} {incr i} {
+    set fraction [expr {double($i) / ($repeaters + 1)}]
+    set net [add_clock_buffer ${name}_repeat_$i $trunk_master $net \
+      [list [expr {$from_x + ($centre_x - $from_x) * $fraction}] [expr {$from_y + ($centre_y - $from_y) * $fraction}]]]
+    lappend split_nets $net
+    lappend split_cells [[$net getFirstOutput] getInst]
+  }
+  set net [add_clock_buffer $name $trunk_master $net [list $centre_x $centre_y]]
+  set buffer [[$net getFirstOutput] getInst]
+  lappend split_cells $buffer
+  if {$level == $last_level} {
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    return 1
+  }
+  if {$level == 1} {
+    lappend split_nets $net
+  }
+  lassign [$buffer getLocation] x y
+  set point [list [um $x] [um $y]]
+  set leaves 0
+  set index 0
+  foreach part [split_box $box $level] {
+    set part_sinks [sinks_in $sinks $part]
+    if {[llength $part_sinks]} {
+      incr leaves [build_branch ${name}_$index $net $point $part $part_sinks [expr {$level + 1}] $last_level]
+    }
+    incr index
+  }
+  return $leaves
+}
+
+set split_nets {}
+set split_cells {}
+foreach gate [list $engine0_gate $engine1_gate] engine {0 1} {
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  set xs {}
+  set ys {}
+  foreach iterm [$gate_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend sinks $iterm
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs [um $x]
+    lappend ys [um $y]
+  }
+  set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                [expr {[tcl::mathfunc::max {*}$xs] + 0.01}] [expr {[tcl::mathfunc::max {*}$ys] + 0.01}]]
+
+  # Count the levels: halves, then quarters until a box holds the leaf's share
+  set last_level 1
+  set share [expr {[llength $sinks] / 2.0}]
+  while {$share > $leaf_flops} {
+    set share [expr {$share / 4.0}]
+    incr last_level
+  }
+
+  # Drive both halves from a buffer beside the gate
+  set gate_box [box_um [$gate getBBox]]
+  set first_net [add_clock_buffer clock_engine$engine BUFx16f_ASAP7_75t_SL $gate_net \
+    [list [expr {[lindex $gate_box 2] + 0.5}] [lindex $gate_box 1]]]
+  set first [[$first_net getFirstOutput] getInst]
+  lappend split_nets $first_net
+  lappend split_cells $first
+  lassign [$first getLocation] x y
+  set index 0
+  set leaves 0
+  foreach half [split_box $box 0] {
+    set half_sinks [sinks_in $sinks $half]
+    if {[llength $half_sinks]} {
+      incr leaves [build_branch clock_engine${engine}_$index $first_net [list [um $x] [um $y]] \
+        $half $half_sinks 1 $last_level]
+    }
+    incr index
+  }
+  set loads 0
+  foreach iterm [$gate_net getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  if {$loads != 1} {
+    error "[$gate getName] drives $loads cells after the split tree, one expected"
+  }
+  puts [format "Engine %d split tree over %.1f %.1f to %.1f %.1f um: %d flops on %d leaf buffers, %d levels below the gate" \
+    $engine {*}$box [llength $sinks] $leaves [expr {$last_level + 1}]]
+}
+
 # Legalize the trunk and hold it in place
 # The gates and trunk buffers land in dense logic, and a later legalization would push them tens
 # of um away from the taps, so they are fixed before the leaf trees are built.
 detailed_placement
 set trunk_cells [list $engine0_gate $engine1_gate [$block findInst clock_root] \
-                       [$block findInst clock_shared] [$block findInst clock_shared_east]]
+                       [$block findInst clock_shared] [$block findInst clock_shared_east] {*}$split_cells]
 foreach net [concat $trunk_nets $branch_nets] {
   lappend trunk_cells [[$net getFirstOutput] getInst]
 }
@@ -343,22 +486,22 @@ foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
 }
 
-# Rule for the trunk and branch
+# Rule for the trunk, the branch and the upper levels of the engine trees
 # Twice the minimum width, 64 nm, is an even multiple that the kit's M6.W.3 and M7.W.3 forbid,
 # so the trunk takes the next width in the layers' width table, 160 nm, at double spacing.
 create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.064}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
-foreach net [concat [list $root_net] $trunk_nets $branch_nets] {
+foreach net [concat [list $root_net] $trunk_nets $branch_nets $split_nets] {
   $net setNonDefaultRule $trunk_rule
 }
 
-# Build the leaf trees from the taps
-# Only the listed nets get a tree, so the trunk stays as built.
+# Build the shared and register trees from their taps
+# Only the listed nets get a tree, so the trunk and the engine trees stay as built.
 set engine0_net [[$engine0_gate findITerm GCLK] getNet]
 set engine1_net [[$engine1_gate findITerm GCLK] getNet]
 set register_net [[$divider_gate findITerm GCLK] getNet]
 set leaf_nets {}
-foreach net [list $shared_net $east_net $engine0_net $engine1_net $register_net] {
+foreach net [list $shared_net $east_net $register_net] {
   if {[llength [$net getITerms]] > 1} {
     lappend leaf_nets [$net getName]
   }
@@ -378,18 +521,17 @@ clock_tree_synthesis -clk_nets $leaf_nets \
   -apply_ndr none \
   -repair_clock_nets
 
-# Bring each tree's first buffer to its gate
+# Bring the register tree's first buffer to the divider gate
 # The tree builder puts the first buffer at the middle of the sinks, which leaves the small gate to
-# drive the wire there. The buffer moves beside the gate and drives that wire itself.
-foreach gate [list $engine0_gate $engine1_gate $divider_gate] {
-  set loads [lsearch -all -inline -not [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    expr {[$iterm isInputSignal] ? [$iterm getInst] : ""}}] {}]
-  if {[llength $loads] != 1} {
-    error "[$gate getName] drives [llength $loads] cells after the tree, one expected"
-  }
-  set box [$gate getBBox]
-  move_to [lindex $loads 0] [list [expr {[um [$box xMax]] + 0.5}] [um [$box yMin]]]
+# drive the wire there. The buffer moves beside the gate and drives that wire itself. The engine
+# gates already drive the first buffers of their split trees beside them.
+set loads [lsearch -all -inline -not [lmap iterm [$register_net getITerms] {
+  expr {[$iterm isInputSignal] ? [$iterm getInst] : ""}}] {}]
+if {[llength $loads] != 1} {
+  error "[$divider_gate getName] drives [llength $loads] cells after the tree, one expected"
 }
+set box [$divider_gate getBBox]
+move_to [lindex $loads 0] [list [expr {[um [$box xMax]] + 0.5}] [um [$box yMin]]]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
