@@ -189,6 +189,66 @@ M1 to M4, wires can also leave over the macros on M5 to M7.
      - 46.8 um
      - 56%
 
+Placement fences
+----------------
+
+Each engine's cells are placed inside a fence of their own, so that the
+engine's flops stay in its half of the engine area and its clock tree spans
+only that half. Without fences, placement spreads about half of each
+engine's flops into the west third among the shared units. ``flow/floorplan.tcl``
+creates a region and a group for each engine (``engine0`` and ``engine1``)
+and puts into the group every instance whose name starts with
+``u_engine0/`` or ``u_engine1/``, macros included. Global placement keeps the
+members of a group inside its fence and every other cell outside both
+fences.
+
+A fence runs from the core's east edge westwards, and from the core edge
+along its engine's macro row to a channel of 8 rows (2.16 um) at the middle
+of the core. Engine 0 takes the north fence and engine 1 the south fence. The
+channel stays open for the trunk end, the engine clock gates and the cells on
+nets between the engines and the shared units.
+
+The engines hold 89% of the cell area after the scan swap, which the east two
+thirds of the core cannot hold at a density that leaves room for repair. The
+fences' west edge therefore starts at the engine area's west edge, a third of
+the core width, and moves west by ten sites at a time until the rows inside
+each fence hold its engine's cells at 55%, so that repair, the clock tree and
+hold buffers still find room. The shared units keep the core west of the
+fences, at under 20% density.
+
+.. list-table:: Fences of run place-12
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Fence
+     - x (um)
+     - y (um)
+     - Cells in rows of the fence
+   * - ``engine0``
+     - 72.14 to 374.76
+     - 95.04 to 186.84
+     - 9,843 um2 in 18,009 um2, 54.7%
+   * - ``engine1``
+     - 72.14 to 374.76
+     - 1.08 to 92.88
+     - 9,886 um2 in 18,009 um2, 54.9%
+
+Cells that the flow adds after the floorplan, such as port buffers, tie
+cells, repair buffers and clock buffers, belong to no group. Global placement
+therefore runs its timing repair only to weight the nets and keeps none of
+its buffers, because it would place them outside the fences. Placement repairs
+the nets after global placement and then rebuffers every net for timing.
+
+The fences serve global placement only. The legalizer treats a group's cells
+by random swaps whose run time grows with the square of the group's size, and
+on groups of 78,000 cells it did not finish. Placement therefore writes each
+fence's box as a block property (``fence_engine0``, ``fence_engine1``),
+removes the fences and legalizes without them. In run place-12 the cells
+moved by 0.5 um on average, and no engine flop left its fence. ``make
+check-floorplan`` fails if a cell of an engine lies more than 2 um outside its
+fence. Buffers and tie cells are left out of that check, because those on
+nets that leave an engine stand outside its fence.
+
 Pins
 ----
 
@@ -294,7 +354,25 @@ tap, each at the root of its own engine's subtree, so a closed gate stops the
 whole subtree and every sink of an engine sees the same gate delay. The
 clock-tree stage puts an ICGx2 SLVT in place of each gate's ICGx1 RVT, which
 halves the gate's delay. Each subtree is balanced from the tap, not from the
-port, and reaches the farthest corner of its engine's half of the engine area.
+port, and reaches the farthest corner of its engine's fence.
+
+The clock-tree stage builds each engine's tree itself, as the split tree whose
+delays are measured below. A BUFx16f SLVT beside the gate drives a BUFx12f
+SLVT at the middle of each half of the engine's flops. Each box is then split
+in quarters, with a BUFx12f SLVT at its middle, until a box holds 32 flops or
+fewer on average, and a branch longer than 100 um gets a repeater. For 8,153
+flops that is five levels below the first buffer. Every branch has the same
+number of levels, whatever its own flop count, so that the leaves arrive
+together, and each leaf buffer drives the flops of its box directly. The nets
+of the first buffer and of the halves take the trunk's rule. The tool's tree
+builder builds only the shared trees and the register tree, because its own
+engine trees had seven and eight levels and took 232 ps from the gate outputs
+(run trunk-1).
+
+The stage estimates clock wires with the corrected layer values of
+``flow/wire_rc.tcl``, which average 15.2 ohm/um and 0.145 fF/um over M6 and
+M7, against the platform's 12.2 ohm/um and 0.161 fF/um. ``make clock-report``
+still reads the platform's values.
 
 The shared units and the divider take their own branch from the root near the
 corner, to a tap in the middle of the west third. That branch is padded so
@@ -478,12 +556,39 @@ and 84 + 43.2 um of the height.
 The figures are on placement estimates with no margin for routing, and they
 assume that each engine's flops lie in its own half of the engine area, that
 an engine has 11,356 flops, and that the clock-tree stage builds the split
-tree. In run trunk-1 neither the first nor the last holds. Placement puts
-5,237 of engine 0's and 5,954 of engine 1's 11,356 flops west of the engine
-area, so the clock-tree stage found the middle of the engines' sinks at
-x = 200.5 um instead of the 279.4 um of the engine area's middle. It builds
-the engine trees with the tool's own builder (eight levels, 401.1 ps to the
-latest engine flop on this core).
+tree. In run cts-5, on the netlist of 32 lanes (8,153 flops an engine) and
+the 373.68 um core, the fences hold every engine flop in its own half and
+the stage builds the split tree. The fences reach west to x = 72.1 um,
+however, because the engine cells need more rows than the east two thirds
+hold, so the tree spans 243 um from the tap instead of 7W/12 (218 um). The
+measured parts add up to 358 ps for that span, and the clock report gave
+365.2 ps at the latest engine flop and 366.7 ps at the latest shared flop.
+
+.. list-table:: Engine 0's latest flop in run cts-5 at SS, late arrival
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stage
+     - Reach model
+     - Run cts-5
+   * - Port, root buffer and trunk to the gate
+     - 150.0 (313 um)
+     - 156.1
+   * - Clock gate
+     - 19.7
+     - 18.0
+   * - Split tree, 243 um span
+     - 188.5
+     - 219.7
+   * - Total
+     - 358.2
+     - 393.8
+
+The split tree is 31 ps slower than measured. Its upper levels also drive
+the macros' feed buffers, its fullest leaf drives 50 flops instead of 23,
+and legalization moves its buffers into dense logic. The clock report takes
+the mean of early and late arrival, 365.2 ps here, while this table takes
+the late arrival.
 
 Hold and SLVT budgets
 ---------------------

@@ -199,6 +199,24 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 
      - 
      - 
+   * - :doc:`place-12`
+     - c8f97a2
+     - placement
+     - -61.0
+     - -1.97
+     - 
+     - 
+     - 
+     - 38,115
+   * - :doc:`cts-5`
+     - c8f97a2
+     - clock tree
+     - +1.2
+     - 0
+     - +10.0
+     - 
+     - 
+     - 38,622
 
 .. toctree::
    :hidden:
@@ -223,3 +241,5 @@ and DRC are blank where the run did not reach the stage that measures them.
    place-11
    trunk-1
    synth-2
+   place-12
+   cts-5
