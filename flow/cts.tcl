@@ -341,9 +341,10 @@ puts "Port net [$port_net getName] now drives [llength [$port_net getITerms]] pi
 # Build each engine's tree as a split tree
 # The tool's own builder gave the engine trees seven and eight levels, 232 ps from the gate
 # outputs. This tree is the split tree of the insertion budget: a buffer beside the gate, then a
-# buffer at the middle of each half of the engine's flops, then of each quarter of a box, down to
-# boxes of at most 32 flops, with a repeater on every branch longer than 100 um. Every branch
-# gets the same number of levels, whatever its flop count, so that the leaves arrive together.
+# buffer at the middle of each half of the engine's flops, then of each quarter of a box, until a
+# box holds 32 flops or fewer on average, with a repeater on every branch longer than 100 um. Every
+# branch gets the same number of levels, whatever its flop count, so that the leaves arrive
+# together.
 # Each flop moves to the leaf buffer of its box, and the tool builds nothing below the gates.
 set leaf_flops 32
 

@@ -7,8 +7,8 @@ tool's own builder made the engine trees seven and eight levels deep. Run
 :doc:`place-12` fences each engine in its half of the core. This run builds
 each engine's tree as the split tree of *Floorplan and clocking*, section
 Clock plan, and estimates clock wires with the corrected values of
-``flow/wire_rc.tcl``. The flow is that of commit 47d8381, on the database of
-place-12::
+``flow/wire_rc.tcl``. The flow is that of commit 47d8381 (a later commit changes only a comment in
+``flow/cts.tcl``), on the database of place-12::
 
    make cts BUILD=... NUM_CORES=4 SETUP_REPAIR_TNS=5
    make clock-report CLOCK_STAGE=4_cts BUILD=... NUM_CORES=4
@@ -159,9 +159,13 @@ three visible causes: the macro feed buffers hang on the upper levels (the
 first buffer, the repeater and the half buffer drive 2, 4 and 3 of them
 beside their tree loads), the latest flop's leaf drives 50 flops where the
 measurement spread 23, and the legalizer moved the tree's buffers by up to
-10.5 um into dense logic. The trunk reaches the gate input at 156.1 ps, which
-is the measured 27.6 ps plus 39.1 ps per 100 um over 313 um (150 ps) and
-6 ps more.
+10.5 um into dense logic. A trial that left the first buffer, the repeaters
+and the half buffers out of the macros' picks was stopped after the picks,
+because it put the macros between 5.7 ps behind and 39.0 ps ahead of their
+engine's flops instead of about 60 ps ahead.
+
+The trunk reaches the gate input at 156.1 ps, which is the measured 27.6 ps
+plus 39.1 ps per 100 um over 313 um (150 ps) and 6 ps more.
 
 Not run or not met
 ------------------
