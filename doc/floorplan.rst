@@ -208,8 +208,9 @@ of the core. Engine 0 takes the north fence and engine 1 the south fence. The
 channel stays open for the trunk end, the engine clock gates and the cells on
 nets between the engines and the shared units.
 
-The engines hold 89% of the cell area after the scan swap, which the east two
-thirds of the core cannot hold at a density that leaves room for repair. The
+In run place-12 the engines hold 89% of the cell area after the scan swap,
+which the east two thirds of the core cannot hold at a density that leaves
+room for repair. The
 fences' west edge therefore starts at the engine area's west edge, a third of
 the core width, and moves west by ten sites at a time until the rows inside
 each fence hold its engine's cells at 55%, so that repair, the clock tree and
@@ -241,7 +242,8 @@ the nets after global placement and then rebuffers every net for timing.
 
 The fences serve global placement only. The legalizer treats a group's cells
 by random swaps whose run time grows with the square of the group's size, and
-on groups of 78,000 cells it did not finish. Placement therefore writes each
+on groups of 78,000 cells it did not finish (run place-12). Placement
+therefore writes each
 fence's box as a block property (``fence_engine0``, ``fence_engine1``),
 removes the fences and legalizes without them. In run place-12 the cells
 moved by 0.5 um on average, and no engine flop left its fence. ``make

@@ -7,8 +7,8 @@ tool's own builder made the engine trees seven and eight levels deep. Run
 :doc:`place-12` fences each engine in its half of the core. This run builds
 each engine's tree as the split tree of *Floorplan and clocking*, section
 Clock plan, and estimates clock wires with the corrected values of
-``flow/wire_rc.tcl``. The flow is that of commit 47d8381 (a later commit changes only a comment in
-``flow/cts.tcl``), on the database of place-12::
+``flow/wire_rc.tcl``. The flow is that of commit 47d8381, on the database of
+place-12 (a later commit changes only a comment in ``flow/cts.tcl``)::
 
    make cts BUILD=... NUM_CORES=4 SETUP_REPAIR_TNS=5
    make clock-report CLOCK_STAGE=4_cts BUILD=... NUM_CORES=4
