@@ -123,9 +123,10 @@ other 47 paths were not read.
 Not run or not met:
 
 - The layout picture of this placement was not drawn.
-- About 250 repair buffers and tie cells of the engines stand outside their
-  fences, up to 49 um, on nets that leave the engine. The fence check leaves
-  buffers and ties out.
+- 217 repair buffers and tie cells of the engines stand outside their
+  fences, up to 49.1 um, on nets that leave the engine, and 37 other engine
+  cells by at most 0.54 um. The fence check leaves buffers and ties out, and
+  allows 2 um.
 - The global placement script still joins cells to the fences after
   placement, which has no effect once placement removes the fences.
 - ``rsz::fully_rebuffer`` is a test command of the resizer, not a documented
