@@ -199,6 +199,24 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 
      - 
      - 
+   * - :doc:`place-12`
+     - c8f97a2
+     - placement
+     - -61.0
+     - -1.97
+     - 
+     - 
+     - 
+     - 38,115
+   * - :doc:`cts-5`
+     - c8f97a2
+     - clock tree
+     - +1.2
+     - 0
+     - +10.0
+     - 
+     - 
+     - 38,622
    * - :doc:`place-13`
      - 944b331
      - placement
@@ -241,5 +259,7 @@ and DRC are blank where the run did not reach the stage that measures them.
    place-11
    trunk-1
    synth-2
+   place-12
+   cts-5
    place-13
    cts-6
