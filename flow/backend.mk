@@ -16,7 +16,7 @@ route: $(RESULTS)/5_route.odb
 eco: $(RESULTS)/5_eco.odb
 finish: $(RESULTS)/6_final.gds $(RESULTS)/ulbp_WC.lib $(RESULTS)/ulbp_BC.lib
 
-$(RESULTS)/4_cts.inputs: $(RESULTS)/4_place.odb flow/cts.tcl flow/corners.tcl flow/release_scan_en.tcl constraints/ulbp_func.sdc FORCE
+$(RESULTS)/4_cts.inputs: $(RESULTS)/4_place.odb flow/cts.tcl flow/wire_rc.tcl flow/corners.tcl flow/release_scan_en.tcl constraints/ulbp_func.sdc FORCE
 	$(fingerprint)
 $(RESULTS)/5_1_grt.inputs: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/wire_rc.tcl flow/corners.tcl flow/release_scan_en.tcl constraints/ulbp_func.sdc FORCE
 	$(fingerprint)

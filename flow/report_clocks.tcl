@@ -24,6 +24,8 @@ set slvt_limit [limit MAX_SLVT_PCT 35]
 # PARASITICS is placement, global_routing or a SPEF file of this corner.
 set parasitics $::env(PARASITICS)
 if {$parasitics in {placement global_routing}} {
+  source $::env(FLOW_DIR)/wire_rc.tcl
+  set_wire_rc -clock -layers {M6 M7}
   estimate_parasitics -$parasitics
 } else {
   read_spef $parasitics
