@@ -228,11 +228,11 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 37,621
    * - :doc:`cts-6`
      - 944b331
-     - clock tree
+     - global route, stopped
      - +0.8
      - 0
      - +10.0
-     - 
+     - not removed
      - 
      - 38,025
 

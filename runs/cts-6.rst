@@ -74,5 +74,15 @@ the engine tap west. These three causes are the next work: confine each
 engine's cells to its area, build the engine trees as split trees from the
 tap, and reduce the cell count so that the outline shrinks.
 
-Not run: routing of this tree, and sign-off's clocks check, which needs the
+Global routing of this database (``make global-route NUM_CORES=8``) was
+stopped after 42 minutes. The router left overflow after its first pass,
+ran 50 extra iterations without removing it, then took the double-width
+rule off the trunk net (``GRT-0273 Disabled NDR (to reduce congestion) for
+net: clock_trunk_2_out``) and began another 50. The congestion report is
+written only at the end, so where the overflow lay was not read. The
+placement that follows (engine fences, run place-12's flow) packs each
+engine into its fence, so its routability must be judged at global route
+before any detailed routing.
+
+Not run: detailed routing, and sign-off's clocks check, which needs the
 routed design. Insertion and skew here rest on placement parasitics.
