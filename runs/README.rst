@@ -235,6 +235,15 @@ and DRC are blank where the run did not reach the stage that measures them.
      - not removed
      - 
      - 38,025
+   * - :doc:`place-14`
+     - 944b331
+     - placement
+     - -22.7
+     - -0.21
+     - +18.5
+     - 
+     - 
+     - 37,720
 
 .. toctree::
    :hidden:
@@ -263,3 +272,4 @@ and DRC are blank where the run did not reach the stage that measures them.
    cts-5
    place-13
    cts-6
+   place-14
