@@ -244,6 +244,15 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 
      - 
      - 37,720
+   * - :doc:`cts-7`
+     - 944b331
+     - clock tree
+     - +1.6
+     - 0
+     - +10.0
+     - 
+     - 
+     - 38,061
 
 .. toctree::
    :hidden:
@@ -273,3 +282,4 @@ and DRC are blank where the run did not reach the stage that measures them.
    place-13
    cts-6
    place-14
+   cts-7
