@@ -32,28 +32,30 @@ engine core are reduced, and `LANES` is 32.
 
 The current RTL (commit 944b331 and later) passes every bench run
 bit-exact at 32 and at 64 lanes. It synthesizes to 190,616 cells (171,095
-without buffers and ties), meets setup at placement with ideal clocks
-(run place-13), and its clock tree meets skew and timing at SS and FF but
-misses insertion by 24 ps (run cts-6). It has not been routed or through
-sign-off, and no new freeze is declared, because the outline that this
-netlist sets is 22 um wider than the clock reaches (run trunk-1). The
-figures in the table are those of the current RTL where a row names a run
-from place-13 on, and of the old RTL otherwise.
+without buffers and ties) and meets the placed setup target with each
+engine fenced in its half of the core (run place-14). Its clock tree, with
+split engine trees, meets skew and timing at SS and FF but misses insertion
+by 13 ps at the engine flops and 30 ps at the shared flops (run cts-7). It
+has not been routed or through sign-off, and no new freeze is declared,
+because the outline that this netlist sets is 22 um wider than the clock
+reaches (run trunk-1). The figures in the table are those of the current
+RTL where a row names a run from place-13 on, and of the old RTL
+otherwise.
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, mode func, SS, placed | WNS >= -62 ps (5% of the period) | +9.0 ps, TNS 0, ideal clocks | place-13 |
-| Setup, mode func, after the clock-tree stage | slack >= 0 | +0.8 ps at SS, +266.0 ps at FF, placement parasitics | cts-6 |
-| Hold, mode func, after the clock-tree stage | slack >= 0 | +14.2 ps at SS, +10.0 ps at FF, placement parasitics | cts-6 |
+| Setup, mode func, SS, placed | WNS >= -62 ps (5% of the period) | -22.7 ps, TNS -0.21 ns, ideal clocks, engine fences (+9.0 ps without fences, place-13) | place-14 |
+| Setup, mode func, after the clock-tree stage | slack >= 0 | +1.6 ps at SS, placement parasitics | cts-7 |
+| Hold, mode func, after the clock-tree stage | slack >= 0 | +21.4 ps at SS, +10.0 ps at FF, placement parasitics | cts-7 |
 | Setup, routed, extracted | slack >= 0 | old RTL: func SS -177.8 ps, 184 endpoints (missed); not yet routed on the current RTL | route-1, signoff slack |
 | Hold, routed, extracted | slack >= 0 | old RTL: func FF and shift FF -17.3 ps (missed); not yet routed on the current RTL | route-1, signoff slack |
-| Clock skew across flops | <= 80 ps | 71.3 ps at SS, 60.6 ps at FF, placement parasitics | cts-6 |
-| Insertion to every flop and macro clock pin | <= 350 ps | 373.7 ps at SS to engine 1 flops (missed), macros 291.4 ps, placement parasitics | cts-6 |
-| Insertion through the divider | <= 420 ps | 329.4 ps at SS | cts-6 |
-| Hold buffers | < 10% of cell area | 3,997 cells, 1.24% | cts-6 |
-| SLVT cells | <= 35% of cells | 17.45% | cts-6 |
+| Clock skew across flops | <= 80 ps | 53.4 ps at SS, 43.1 ps at FF, placement parasitics | cts-7 |
+| Insertion to every flop and macro clock pin | <= 350 ps | 363.2 ps at SS to engine 0 flops and 379.5 ps to shared flops (missed), macros 315.0 ps, placement parasitics | cts-7 |
+| Insertion through the divider | <= 420 ps | 362.0 ps at SS | cts-7 |
+| Hold buffers | < 10% of cell area | 2,623 cells, 0.81% | cts-7 |
+| SLVT cells | <= 35% of cells | 17.54% | cts-7 |
 | Static IR drop per rail | <= 3% | old RTL: VDD 1.30%, VSS 2.27%, at 133 mW | route-1, signoff ir |
 | Detailed routing | no violation | old RTL: 8 M4 spacing violations at bank macro pins (missed) | route-1, signoff routing |
 | Engine throughput | 1 word per cycle per engine at 64 lanes, scaled by LANES | 0.501 words a cycle at 32 lanes, 1.00 per lane | make function, commit 944b331 |
@@ -104,11 +106,17 @@ Open, each with its figure in `signoff/pending`:
   networks and four pattern generators in the multiplexer, the planner
   (7,872), the UCI fetch (6,582), bit selection (9,635) and the bank reader
   (6,903) (run synth-2). The segmenter is 6,863 and the scheduler 6,257.
-- Insertion: 373.7 ps at SS against 350 ps (run cts-6). The outline is
-  22 um wider than the clock reaches, the engine trees are the tool's own,
-  seven levels deep, and engine flops spread into the west third. The
-  freeze waits for a netlist whose outline the clock reaches, about 18%
-  fewer cell area.
+- Insertion: 363.2 ps at the engine flops and 379.5 ps at the shared flops
+  at SS against 350 ps (run cts-7). The outline is 22 um wider than the
+  clock reaches, and the shared branch's padding overshoots the engines'
+  arrival by 16 ps. The freeze waits for a netlist whose outline the clock
+  reaches, about 18% less cell area.
+- Routability: global routing of the unfenced placement did not remove its
+  overflow in 50 extra iterations (run cts-6) and was stopped. The fenced
+  placement has not been routed.
+- Placement rebuffers for timing with `rsz::fully_rebuffer`, a command of
+  the resizer's test interface, and 217 engine buffers and ties stand
+  outside their fences after legalization (run place-12).
 - Routing, extraction and sign-off of the current RTL have not been run.
   On the old RTL: setup -177.8 ps and hold -17.3 ps after extraction, 428
   pins over 320 ps of slew, 8 M4 spacing violations at the lowest read-data
