@@ -92,7 +92,9 @@ from a clean clone on the old RTL (run route-1). Since then:
 - Clock trunk: its delay was measured at SS (39.1 ps per 100 um with a
   BUFx12f SLVT every 100 um, run trunk-1), the clock gates are ICGx2 SLVT,
   and the floorplan document derives the core that the clock reaches
-  (351.7 um wide). Skew now meets (71.3 ps, run cts-6).
+  (351.7 um wide). Each engine is fenced in its half of the core for global
+  placement, and the clock-tree stage builds the engine trees as split
+  trees from the tap. Skew now meets (53.4 ps, run cts-7).
 - Surviving mutants: three new grants of the `coding` run catch survivors
   0, 6 and 101, and `make proofs` (65 s) proves survivors 2 and 105
   equivalent to the RTL.
