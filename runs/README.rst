@@ -246,11 +246,11 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 37,720
    * - :doc:`cts-7`
      - 944b331
-     - clock tree
+     - global route, stopped
      - +1.6
      - 0
      - +10.0
-     - 
+     - 5,685 after 2 iterations
      - 
      - 38,061
 

@@ -60,5 +60,30 @@ of :doc:`trunk-1`: the fences start at x = 71.6 um, so each tree spans
 243 um, and the core is 22 um wider than the 351.7 um that the trunk and a
 split tree reach within 350 ps.
 
-Not run: global routing and detailed routing of this tree, and sign-off's
-clocks check. Insertion and skew rest on placement parasitics.
+Global route
+------------
+
+``make global-route NUM_CORES=12`` on this database left overflow after its
+first pass and was stopped in its 21st extra iteration, after 50 minutes,
+at the session's end, so whether it converges is not known. A scratch
+session with the stage's layer adjustments and two congestion iterations
+(``global_route -allow_congestion -congestion_iterations 2``) gave the
+overflow and its report::
+
+   M2             1451935        696978           48.00%             4 /  0 / 550
+   M4             1683151        755190           44.87%             5 /  0 / 1228
+   M6             1482878        506217           34.14%             3 /  1 / 3814
+   M7             1504436         46501            3.09%             1 /  2 / 89
+   Total          9864651       3015728           30.57%            13 /  4 / 5685
+
+Of the 5,301 overflowed tracks in its report, 4,436 lie in engine 0's fence
+between x = 150 and 250 um, where engine 0's codeword slot macros stand, and
+most of the nets there are the slot write and read data, the bank write data
+and the multiplexer's nets. Engine 1's half holds 865. The layers are not
+full on average (M6 at 34%), so the cause is local: the fence packs
+engine 0's logic against its slot macros, whose buses meet it from both
+sides. The next step is to give the slot pair and its buses room (a channel
+or a lower fill beside the slot macros), judged at global route.
+
+Not run: detailed routing, and sign-off's clocks check. Insertion and skew
+rest on placement parasitics.

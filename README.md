@@ -115,7 +115,9 @@ Open, each with its figure in `signoff/pending`:
   reaches, about 18% less cell area.
 - Routability: global routing of the unfenced placement did not remove its
   overflow in 50 extra iterations (run cts-6) and was stopped. The fenced
-  placement has not been routed.
+  placement overflows too, 5,685 tracks after two congestion iterations,
+  most of it on M6 and M4 beside engine 0's codeword slot macros (run
+  cts-7).
 - Placement rebuffers for timing with `rsz::fully_rebuffer`, a command of
   the resizer's test interface, and 217 engine buffers and ties stand
   outside their fences after legalization (run place-12).
