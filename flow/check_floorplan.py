@@ -109,7 +109,7 @@ for macro in macros:
     box = macro.getBBox()
     keep_outs.append((macro.getName(), (box.xMin() - HALO, box.yMin() - HALO, box.xMax() + HALO, box.yMax() + HALO)))
 for blockage in block.getBlockages():
-    keep_outs.append(("channel blockage", corners(blockage.getBBox())))
+    keep_outs.append(("channel or mouth blockage", corners(blockage.getBBox())))
 intruders = 0
 for cell in cells:
     box = corners(cell.getBBox())
@@ -121,9 +121,9 @@ for cell in cells:
             break
 if intruders:
     fail(f"{intruders} cells in keep-outs")
-# Each engine row has two channels between macro columns
-if len(block.getBlockages()) != 4:
-    fail(f"{len(block.getBlockages())} channel blockages, 4 expected")
+# Each engine row has two channels between macro columns, each blocked with its mouth
+if len(block.getBlockages()) != 8:
+    fail(f"{len(block.getBlockages())} channel and mouth blockages, 8 expected")
 
 # Engine fences
 # Placement records each engine's fence as a block property when it removes the fences before

@@ -522,6 +522,58 @@ clock_tree_synthesis -clk_nets $leaf_nets \
   -apply_ndr none \
   -repair_clock_nets
 
+# Move stray sinks to the nearest leaf of their tree
+# The tree builder's clustering leaves a few sinks on a leaf far from the rest: in run route-3 a
+# leaf buffer of the east shared tree drove 30 flops within 40 um and one 100 um away, and its
+# flops' clock pins reached 90 ps of slew at TT against sign-off's 60 ps. A sink more than
+# stray_reach from its leaf buffer moves to the nearest leaf buffer of the same tree, if that one
+# is at most half as far.
+set stray_reach 40.0
+proc leaf_drivers {} {
+  set drivers [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] x y
+    dict lappend drivers $tree [list $net [um $x] [um $y]]
+  }
+  return $drivers
+}
+set moved_sinks 0
+dict for {tree leaves} [leaf_drivers] {
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      set sink_x [um $sink_x]
+      set sink_y [um $sink_y]
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$distance <= $stray_reach} continue
+      set best {}
+      foreach other $leaves {
+        lassign $other other_net other_x other_y
+        if {$other_net eq $net} continue
+        set other_distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
+        if {$best eq "" || $other_distance < [lindex $best 1]} {
+          set best [list $other_net $other_distance]
+        }
+      }
+      if {$best eq "" || [lindex $best 1] > $distance / 2.0} {
+        puts [format "Stray sink %s stays %.1f um from its leaf %s" [[$iterm getInst] getName] $distance [$net getName]]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [lindex $best 0]
+      incr moved_sinks
+      puts [format "Moved stray sink %s from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+        [$net getName] $distance [[lindex $best 0] getName] [lindex $best 1]]
+    }
+  }
+}
+puts "Moved $moved_sinks stray sinks to nearer leaves"
+
 # Bring the register tree's first buffer to the divider gate
 # The tree builder puts the first buffer at the middle of the sinks, which leaves the small gate to
 # drive the wire there. The buffer moves beside the gate and drives that wire itself. The engine

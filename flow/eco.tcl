@@ -63,9 +63,13 @@ if {$step eq "apply"} {
   puts "ECO: [llength $touched_nets] nets touched, $destroyed wires removed"
 
   # Route globally again for new guides, with the global-route stage's layer reserves
+  # The router starts afresh here, and the full design needed 49 extra iterations and the removal
+  # of a clock rule to end without overflow in the global-route stage (run route-3), while this
+  # session only wants guides for the touched nets. A few tracks of overflow are therefore
+  # accepted, and the detailed router keeps every untouched wire.
   set_global_routing_layer_adjustment M2-M3 0.25
   set_global_routing_layer_adjustment M4-M7 0.10
-  global_route -congestion_report_file $reports/5_eco_congestion.rpt
+  global_route -allow_congestion -congestion_report_file $reports/5_eco_congestion.rpt
   detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter 8 -verbose 1
   puts "ECO detailed route left [detailed_route_num_drvs] violations"
   write_db $results/5_eco.odb

@@ -175,18 +175,45 @@ foreach engine {0 1} {
   }
 }
 
-# Block the channels between macro pairs
+# Block the channels between macro pairs, and their mouths
 # Cells in a channel would take the tracks that the macro pins need. A channel between two macro
-# columns is blocked over the height of a bank stack. The westmost channel of a row opens onto the
+# columns is blocked from the core edge to the inner edge of the deeper macro beside it, which is
+# the context macro's for the channel next to it. The westmost channel of a row opens onto the
 # engine logic and stays open.
+# A blocked channel carries the wires of up to four banks, or two banks and the context macro,
+# about 550 to 800 nets, out through its 15 um mouth. Run route-3 placed the readers' cells at up
+# to 100% in the rows just outside the mouths (cell area over row area, 2.5 um bins), where global
+# placement had left 40 to 60%, and detailed routing left 3,192 violations there and nowhere else.
+# A blockage over the mouth keeps cells out of the rows where the bundle turns onto the
+# horizontal layers: it spans the channel and the macros' halos beside it and reaches mouth_depth
+# beyond the deeper macro's inner edge.
 set halo 2.0
+set mouth_depth 8.0
 set stack_height [expr {2 * [[[ord::get_db] findMaster fakeram7_128x64] getHeight]}]
 foreach entry $channels {
   lassign $entry engine left right
   if {$left == $row_left($engine)} continue
-  set bottom [expr {$engine == 0 ? [$core yMax] - $stack_height : [$core yMin]}]
-  create_blockage -region [list [expr {double($left) / $dbu + $halo}] [expr {double($bottom) / $dbu}] \
-    [expr {double($right) / $dbu - $halo}] [expr {double($bottom + $stack_height) / $dbu}]]
+  set depth $stack_height
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match u_engine$engine/* [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] != $left && [$box xMin] != $right} continue
+    set inner [expr {$engine == 0 ? [$core yMax] - [$box yMin] : [$box yMax] - [$core yMin]}]
+    set depth [expr {max($depth, $inner)}]
+  }
+  set depth [expr {double($depth) / $dbu}]
+  set edge [expr {double($engine == 0 ? [$core yMax] : [$core yMin]) / $dbu}]
+  set sign [expr {$engine == 0 ? -1 : 1}]
+  set channel_end [expr {$edge + $sign * $depth}]
+  set mouth_end [expr {$channel_end + $sign * $mouth_depth}]
+  set left_um [expr {double($left) / $dbu}]
+  set right_um [expr {double($right) / $dbu}]
+  create_blockage -region [list [expr {$left_um + $halo}] [expr {min($edge, $channel_end)}] \
+    [expr {$right_um - $halo}] [expr {max($edge, $channel_end)}]]
+  create_blockage -region [list [expr {$left_um - $halo}] [expr {min($channel_end, $mouth_end)}] \
+    [expr {$right_um + $halo}] [expr {max($channel_end, $mouth_end)}]]
+  puts [format "Channel of engine%d at x %.3f to %.3f um blocked to %.2f um deep, mouth to %.2f um" \
+    $engine $left_um $right_um $depth [expr {$depth + $mouth_depth}]]
 }
 
 # Size the fences

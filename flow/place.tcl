@@ -17,6 +17,35 @@ source $::env(FLOW_DIR)/release_scan_en.tcl
 # Buffer the scan inputs, which had no load before stitching
 buffer_ports -inputs
 
+# Bring the port buffers to their ports
+# Global placement draws each port buffer towards its loads, and the wire from the port to the
+# buffer is then driven from outside through the port's driving cell: in run route-3 the buffers of
+# s_axi_awaddr[10] and [11] stood 156 um from their ports, and their inputs reached 439 ps of slew
+# at SS against 320 ps. Each buffer on a port's net moves to the nearest free point 1 um inside the
+# core from its pin, so that repair buffers the long wire from the buffer's own output or input.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set inset [expr {round(1.0 * $dbu)}]
+set moved_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  if {!$found} {
+    error "port [$bterm getName] has no placed pin"
+  }
+  set x [expr {min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match {BUF*} [[$inst getMaster] getName]] || [$inst isFixed]} continue
+    $inst setLocation $x $y
+    incr moved_ports
+  }
+}
+puts "Moved $moved_ports port buffers to their ports"
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
@@ -45,6 +74,58 @@ foreach region [$block getRegions] {
   }
   odb::dbRegion_destroy $region
 }
+
+# Pad the cells beside the bank stacks
+# In run route-3 legalization packed the rows just outside the channel mouths to 85 to 100% of
+# their area, where global placement had left 40 to 60%, and detailed routing then found no room
+# for pin access there. Cells within pad_reach of the channel and mouth blockages' bounding box of
+# each engine, towards the core's middle and west, get one site of padding on each side for
+# legalization, which keeps a row there at about three quarters of its sites at most. The padding
+# lives only in this session: later stages legalize their new cells around the placed ones.
+set pad_reach 10.0
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach engine {0 1} {
+  set band($engine) {}
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set engine [expr {[$box yMin] > $middle_y ? 0 : 1}]
+  set reach [expr {round($pad_reach * $dbu)}]
+  set grown [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [$core xMax] [expr {[$box yMax] + $reach}]]
+  if {$band($engine) eq {}} {
+    set band($engine) $grown
+  } else {
+    lassign $band($engine) x0 y0 x1 y1
+    lassign $grown g0 h0 g1 h1
+    set band($engine) [list [expr {min($x0, $g0)}] [expr {min($y0, $h0)}] [expr {max($x1, $g1)}] [expr {max($y1, $h1)}]]
+  }
+}
+set padded 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach engine {0 1} {
+    if {$band($engine) eq {}} continue
+    lassign $band($engine) x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      dpl::set_padding_inst $inst 1 1
+      incr padded
+      break
+    }
+  }
+}
+foreach engine {0 1} {
+  if {$band($engine) eq {}} {
+    error "no channel blockage found in engine$engine's half"
+  }
+  puts [format "Padding band of engine%d: x %.2f to %.2f um, y %.2f to %.2f um" $engine \
+    {*}[lmap v $band($engine) {expr {double($v) / $dbu}}]]
+}
+puts "Padded $padded cells beside the bank stacks"
 
 # Legalize
 # Cells drawn to the pins at the end of a blocked channel may have to move 40 um to a row, beyond
