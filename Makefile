@@ -102,3 +102,18 @@ unit-table: $(RESULTS)/1_synth.v
 	python3 flow/unit_table.py $(RESULTS)/reports/1_synth_stat.txt | tee $(RESULTS)/reports/unit_table.txt
 
 .PHONY: unit-table
+
+# Check the element names of unpacked-array flops in the synthesized netlist
+# The frontend reads the RTL with the synthesis settings of flow/config.mk. NAMES_NETLIST and
+# NAMES_CANONICAL can point at another build's netlist and canonicalized design.
+NAMES_NETLIST ?= $(RESULTS)/1_synth.v
+NAMES_CANONICAL ?= $(ORFS_RESULTS)/1_1_yosys_canonicalize.rtlil
+NAMES_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+SLANG_ARGS = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f flow/config.mk --eval 'slang-args: ; @echo $$(SYNTH_SLANG_ARGS)' slang-args)
+
+check-names:
+	python3 flow/check_names.py --netlist $(NAMES_NETLIST) --canonical $(NAMES_CANONICAL) --top ulbp \
+	  $(foreach lib,$(NAMES_LIBS),--liberty $(lib)) -- $(SLANG_ARGS) $(RTL)
+
+.PHONY: check-names
