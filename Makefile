@@ -73,7 +73,7 @@ check-flow: $(RESULTS)/4_place.odb
 check-floorplan: $(RESULTS)/4_place.odb
 	openroad -python -exit flow/check_floorplan.py $<
 
-ci-flow: check-flow check-floorplan
+ci-flow: check-flow check-floorplan check-names
 
 FORCE:
 
@@ -112,7 +112,7 @@ NAMES_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_
   $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 SLANG_ARGS = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f flow/config.mk --eval 'slang-args: ; @echo $$(SYNTH_SLANG_ARGS)' slang-args)
 
-check-names:
+check-names: $(NAMES_NETLIST)
 	python3 flow/check_names.py --netlist $(NAMES_NETLIST) --canonical $(NAMES_CANONICAL) --top ulbp \
 	  $(foreach lib,$(NAMES_LIBS),--liberty $(lib)) -- $(SLANG_ARGS) $(RTL)
 

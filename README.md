@@ -172,8 +172,10 @@ the placed database, `make eco` (or `ECO=1` for the final views) runs the
 timing ECO stage on the routed database, `make views` and `make check-views`
 write and check the hand-off views, `make clock-report CLOCK_STAGE=4_cts`
 measures a clock tree, `make timing-report TIMING_STAGE=4_cts` reports its
-timing one corner a session, and `make wire-correlation` compares the
-global-route estimate of wires with the ECO stage's extraction.
+timing one corner a session, `make wire-correlation` compares the
+global-route estimate of wires with the ECO stage's extraction, and
+`make check-names` checks that the flops of unpacked arrays in the
+synthesized netlist are named by element (run synth-4; it also runs in CI).
 
 On this machine (15 cores, 47 GB) the stages of run route-3 took: synthesis
 6 minutes, placement 15 (6 threads), the clock-tree stage 32 (6 threads),
