@@ -316,6 +316,15 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 0
      - 3,192
      - 36,589
+   * - :doc:`synth-4`
+     - 79b7013
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 .. toctree::
    :hidden:
@@ -353,3 +362,4 @@ and DRC are blank where the run did not reach the stage that measures them.
    place-17
    cts-9
    route-3
+   synth-4
