@@ -113,6 +113,7 @@ NAMES_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_
 SLANG_ARGS = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f flow/config.mk --eval 'slang-args: ; @echo $$(SYNTH_SLANG_ARGS)' slang-args)
 
 check-names: $(NAMES_NETLIST)
+	@test -n '$(SLANG_ARGS)' || { echo 'check-names: SYNTH_SLANG_ARGS not read from flow/config.mk'; exit 1; }
 	python3 flow/check_names.py --netlist $(NAMES_NETLIST) --canonical $(NAMES_CANONICAL) --top ulbp \
 	  $(foreach lib,$(NAMES_LIBS),--liberty $(lib)) -- $(SLANG_ARGS) $(RTL)
 
