@@ -342,11 +342,15 @@ puts "Port net [$port_net getName] now drives [llength [$port_net getITerms]] pi
 # The tool's own builder gave the engine trees seven and eight levels, 232 ps from the gate
 # outputs. This tree is the split tree of the insertion budget: a buffer beside the gate, then a
 # buffer at the middle of each half of the engine's flops, then of each quarter of a box, until a
-# box holds 32 flops or fewer on average, with a repeater on every branch longer than 100 um. Every
+# box holds 64 flops or fewer on average, with a repeater on every branch longer than 100 um. Every
 # branch gets the same number of levels, whatever its flop count, so that the leaves arrive
-# together.
+# together. A last box with more than leaf_load flops gets as many leaf buffers side by side, each
+# at the middle of its share of the flops, so that no leaf drives more than leaf_load.
+# Boxes of 32 flops took one level more, and the latest engine 0 flop was 351.5 ps from the clock
+# port at SS after the tree (run route-4, placement parasitics), against 350 ps.
 # Each flop moves to the leaf buffer of its box, and the tool builds nothing below the gates.
-set leaf_flops 32
+set leaf_flops 64
+set leaf_load 40
 
 # Return the parts of a box in um, halves across its width at the first level and quarters below
 proc split_box {box level} {
@@ -378,7 +382,7 @@ proc sinks_in {sinks box} {
 # Build a branch from a point to the middle of a box, and the branches below it to the last level
 # The nets of the first level and their repeaters run tens of um and take the trunk's rule.
 proc build_branch {name input_net from box sinks level last_level} {
-  global trunk_step trunk_master split_nets split_cells
+  global trunk_step trunk_master split_nets split_cells leaf_load
   lassign $box left bottom right top
   lassign $from from_x from_y
   set centre_x [expr {($left + $right) / 2.0}]
@@ -393,16 +397,32 @@ proc build_branch {name input_net from box sinks level last_level} {
     lappend split_nets $net
     lappend split_cells [[$net getFirstOutput] getInst]
   }
+  if {$level == $last_level} {
+    set count [expr {int(ceil([llength $sinks] / double($leaf_load)))}]
+    set wide [expr {$right - $left >= $top - $bottom}]
+    set ordered [lsort -real -index 0 [lmap iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      list [um [expr {$wide ? $x : $y}]] $iterm
+    }]]
+    set share [expr {int(ceil([llength $ordered] / double($count)))}]
+    for {set part 0} {$part < $count} {incr part} {
+      set members [lmap entry [lrange $ordered [expr {$part * $share}] [expr {($part + 1) * $share - 1}]] {
+        lindex $entry 1
+      }]
+      if {![llength $members]} continue
+      set leaf_name [expr {$count == 1 ? $name : "${name}_leaf_$part"}]
+      set leaf_net [add_clock_buffer $leaf_name $trunk_master $net [middle_of $members]]
+      lappend split_cells [[$leaf_net getFirstOutput] getInst]
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+    }
+    return $count
+  }
   set net [add_clock_buffer $name $trunk_master $net [list $centre_x $centre_y]]
   set buffer [[$net getFirstOutput] getInst]
   lappend split_cells $buffer
-  if {$level == $last_level} {
-    foreach iterm $sinks {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    return 1
-  }
   if {$level == 1} {
     lappend split_nets $net
   }
@@ -523,36 +543,47 @@ clock_tree_synthesis -clk_nets $leaf_nets \
   -repair_clock_nets
 
 # Move stray sinks to the nearest leaf of their tree
-# The tree builder's clustering leaves a few sinks on a leaf far from the rest: in run route-3 a
-# leaf buffer of the east shared tree drove 30 flops within 40 um and one 100 um away, and its
-# flops' clock pins reached 90 ps of slew at TT against sign-off's 60 ps. A sink more than
-# stray_reach from its leaf buffer moves to the nearest leaf buffer of the same tree, if that one
-# is at most half as far.
+# The tree builder's clustering leaves a few sinks on a leaf far from the rest, and its wire repair
+# then buffers the long wire: in run route-3 a leaf buffer of the east shared tree drove a flop
+# 97 um away (90 ps of clock slew at TT against 60 ps), and in run route-4 a leaf at x = 142 um fed
+# a wire buffer with two flops at x = 205 and 307 um, one 377 ps from the clock port at SS. Every
+# flop below a leaf, behind such buffers too, that stands more than stray_reach from the leaf
+# buffer moves to the nearest leaf buffer of the same tree, if that one is at most half as far.
+# A wire buffer left without loads is removed with its net.
 set stray_reach 40.0
-proc leaf_drivers {} {
-  set drivers [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [[$driver getInst] getLocation] x y
-    dict lappend drivers $tree [list $net [um $x] [um $y]]
+proc flops_below {net} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend flops $iterm
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend flops {*}[flops_below [[$inst findITerm Y] getNet]]
+    }
   }
-  return $drivers
+  return $flops
+}
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] x y
+  dict lappend leaves $tree [list $net [um $x] [um $y]]
 }
 set moved_sinks 0
-dict for {tree leaves} [leaf_drivers] {
-  foreach leaf $leaves {
+dict for {tree tree_leaves} $leaves {
+  foreach leaf $tree_leaves {
     lassign $leaf net x y
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
+    foreach iterm [flops_below $net] {
       lassign [[$iterm getInst] getLocation] sink_x sink_y
       set sink_x [um $sink_x]
       set sink_y [um $sink_y]
       set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
       if {$distance <= $stray_reach} continue
       set best {}
-      foreach other $leaves {
+      foreach other $tree_leaves {
         lassign $other other_net other_x other_y
         if {$other_net eq $net} continue
         set other_distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
@@ -564,15 +595,36 @@ dict for {tree leaves} [leaf_drivers] {
         puts [format "Stray sink %s stays %.1f um from its leaf %s" [[$iterm getInst] getName] $distance [$net getName]]
         continue
       }
+      set old_net [$iterm getNet]
       $iterm disconnect
       $iterm connect [lindex $best 0]
       incr moved_sinks
-      puts [format "Moved stray sink %s from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
-        [$net getName] $distance [[lindex $best 0] getName] [lindex $best 1]]
+      puts [format "Moved stray sink %s from %s (%.1f um from its leaf) to %s (%.1f um)" \
+        [[$iterm getInst] getName] [$old_net getName] $distance [[lindex $best 0] getName] [lindex $best 1]]
     }
   }
 }
 puts "Moved $moved_sinks stray sinks to nearer leaves"
+
+# Remove the wire buffers that drive nothing now
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set loads 0
+    foreach iterm [$output getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads || [llength [$output getBTerms]]} continue
+    puts "Removed clock buffer [$inst getName], which drives nothing"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    set removed 1
+  }
+}
 
 # Bring the register tree's first buffer to the divider gate
 # The tree builder puts the first buffer at the middle of the sinks, which leaves the small gate to

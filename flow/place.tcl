@@ -122,8 +122,8 @@ foreach engine {0 1} {
   if {$band($engine) eq {}} {
     error "no channel blockage found in engine$engine's half"
   }
-  puts [format "Padding band of engine%d: x %.2f to %.2f um, y %.2f to %.2f um" $engine \
-    {*}[lmap v $band($engine) {expr {double($v) / $dbu}}]]
+  lassign [lmap v $band($engine) {expr {double($v) / $dbu}}] x0 y0 x1 y1
+  puts [format "Padding band of engine%d: x %.2f to %.2f um, y %.2f to %.2f um" $engine $x0 $x1 $y0 $y1]
 }
 puts "Padded $padded cells beside the bank stacks"
 
