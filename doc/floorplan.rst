@@ -273,6 +273,41 @@ pins share it with the last bank stack. Its wires can also leave over the
 macros on M5 to M7, and the global route of run place-16, with the same
 channels, overflowed by one track in the whole core.
 
+Channel mouths
+~~~~~~~~~~~~~~
+
+Each blocked channel ends in a mouth, where its wires leave the bank row for
+the readers' cells. In run route-3 legalization packed the rows just
+outside the mouths to 85 to 104% of their area (cell area in 2.5 um bins),
+where global placement had left 40 to 60%, and detailed routing left its
+3,192 violations there and nowhere else. Global routing showed no overflow
+in those rows, because the fault is pin access under a bundle of several
+hundred wires that turn onto the horizontal layers.
+
+Three changes keep the mouths open:
+
+- A second hard blockage over each mouth spans the channel and the 2 um
+  halos beside it, from the inner edge of the deeper macro beside the
+  channel to 8 um beyond it (``mouth_depth`` in ``flow/floorplan.tcl``).
+  The blocked channel itself now reaches the inner edge of that macro, the
+  context macro's in the east channel, so the 3.6 um beside the context
+  macro's lowest pins holds no cells either.
+- Placement pads every cell within 10 um of an engine's channel and mouth
+  blockages, towards the middle and the west of the core, by one site on
+  each side while it legalizes. A packed row there then keeps about a
+  quarter of its sites free for pin access.
+- Stacked banks stand 0.48 um apart (ten M4 tracks). Abutted, the wire from
+  the upper bank's lowest read-data pin ran too close to the lower bank's M4
+  obstruction, which gave the 8 M4 spacing violations of runs route-1,
+  route-3 and route-4.
+
+The blockages take about 700 um2 of rows, so the fence sizing moves the
+fences 4.3 um further west than in run place-17 (engine 0 from
+x = 72.90 um, engine 1 from 24.41 um in run route-5). With the first two
+changes, detailed routing of run route-4 ended after 40 minutes with 26
+violations, against 3,192 in route-3: 8 at the stacked banks, and 18 at
+the corners of two mouths. The stack gap came after that run.
+
 Placement fences
 ----------------
 
@@ -384,6 +419,14 @@ that it connects. The placed pins are listed in :doc:`integration`.
 The context macros block M4 at the east edge, so the modulator pins stay
 between them with 2 um of halo. The south pins stay west of engine 1's first
 bank stack at x = 235.45 um, with the grants on the west half of that span.
+
+Every port has a buffer, which placement moves to 1 um inside the core from
+its pin before it repairs the design. Global placement draws the buffers
+towards their loads, and the long wire from the pin was then driven through
+the port's assumed driving cell: in run route-3 the buffers of
+``s_axi_awaddr[10]`` and ``[11]`` stood 156 um from their pins, with 439 ps
+of input slew at SS against 320 ps. At the pin, the buffer drives that wire
+itself and repair buffers it.
 
 Routing layers
 --------------

@@ -10,6 +10,7 @@ UTILIZATION_TOLERANCE = 0.015
 HALO = 2000
 PIN_CHANNEL = 10000
 FENCE_MARGIN = 2000
+STACK_GAP = 528
 CHAINS = 8
 SIGNAL_TOP = "M7"
 SUPPLY_TOP = "M9"
@@ -84,7 +85,7 @@ for macro in macros:
     column = [other.getBBox() for other in macros
               if other is not macro and other.getBBox().xMin() == box.xMin()]
     edge = box.yMax() if engine == "0" else box.yMin()
-    stacked = any(other.yMin() == box.yMax() if engine == "0" else other.yMax() == box.yMin()
+    stacked = any(0 <= (other.yMin() - box.yMax() if engine == "0" else box.yMin() - other.yMax()) <= STACK_GAP
                   for other in column)
     if abs(edge - engine_edge[engine]) > 48 and not stacked:
         fail(f"macro {name} is not flush with engine {engine}'s edge")

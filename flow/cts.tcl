@@ -352,6 +352,13 @@ puts "Port net [$port_net getName] now drives [llength [$port_net getITerms]] pi
 set leaf_flops 64
 set leaf_load 40
 
+# Repeat an engine branch only beyond 140 um
+# The first branches run 103 to 131 um from the buffer beside the gate to the middle of each half.
+# At the trunk's 100 um spacing each took a repeater of 32 to 34 ps, and the latest flop was
+# 347.7 ps from the clock port at SS (run route-5, placement parasitics). Unrepeated, the wire
+# costs less than the repeater, and the branches keep the same count of stages.
+set branch_step 140.0
+
 # Return the parts of a box in um, halves across its width at the first level and quarters below
 proc split_box {box level} {
   lassign $box left bottom right top
@@ -382,13 +389,13 @@ proc sinks_in {sinks box} {
 # Build a branch from a point to the middle of a box, and the branches below it to the last level
 # The nets of the first level and their repeaters run tens of um and take the trunk's rule.
 proc build_branch {name input_net from box sinks level last_level} {
-  global trunk_step trunk_master split_nets split_cells leaf_load
+  global branch_step trunk_master split_nets split_cells leaf_load
   lassign $box left bottom right top
   lassign $from from_x from_y
   set centre_x [expr {($left + $right) / 2.0}]
   set centre_y [expr {($bottom + $top) / 2.0}]
   set distance [expr {abs($centre_x - $from_x) + abs($centre_y - $from_y)}]
-  set repeaters [expr {int(ceil($distance / $trunk_step)) - 1}]
+  set repeaters [expr {int(ceil($distance / $branch_step)) - 1}]
   set net $input_net
   for {set i 1} {$i <= $repeaters} {incr i} {
     set fraction [expr {double($i) / ($repeaters + 1)}]

@@ -141,8 +141,12 @@ puts [format "Engine area from x = %.3f um, macro rows from x = %.3f and %.3f um
   [expr {double($row_left(1)) / $dbu}] [expr {double($channel) / $dbu}]]
 
 # Stack a column of macros from the core edge inwards
+# Stacked banks stand stack_gap apart. Abutted, the wire from the upper bank's lowest read-data
+# pin ran too close to the lower bank's M4 obstruction, 8 M4 spacing violations that detailed
+# routing could not remove in runs route-1, route-3 and route-4.
+set stack_gap [expr {10 * $pin_grid}]
 proc place_column {engine column x orientation} {
-  global core pin_grid dbu
+  global core pin_grid dbu stack_gap
   set offset 0
   foreach wrapper $column {
     set inst [engine_macro $engine $wrapper]
@@ -154,7 +158,7 @@ proc place_column {engine column x orientation} {
     }
     place_macro -macro_name [$inst getName] -orientation $orientation \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    incr offset $height
+    incr offset [expr {$height + $stack_gap}]
   }
   return [[[engine_macro $engine [lindex $column 0]] getMaster] getWidth]
 }
@@ -189,7 +193,7 @@ foreach engine {0 1} {
 # beyond the deeper macro's inner edge.
 set halo 2.0
 set mouth_depth 8.0
-set stack_height [expr {2 * [[[ord::get_db] findMaster fakeram7_128x64] getHeight]}]
+set stack_height [expr {2 * [[[ord::get_db] findMaster fakeram7_128x64] getHeight] + $stack_gap}]
 foreach entry $channels {
   lassign $entry engine left right
   if {$left == $row_left($engine)} continue
