@@ -142,13 +142,13 @@ of the limit with the late arrival.
      - 58.9 ps
      - 45.8 ps
 
-On extracted parasitics (run route-3, the project's clock report at SS) the
-engine flops arrive from 295.3 to 354.5 ps, the shared flops from 273.7 to
-336.8 ps, the macro clock pins from 239.3 to 293.0 ps and the register flops
-from 307.8 to 319.5 ps, with 80.8 ps of skew across ``core_clk`` flops. At FF
-the engine flops arrive by 254.1 ps. The latest engine flop misses the
-350 ps target by 4.5 ps, which is listed with the other open items of the
-block. Each Liberty view carries the insertion of its
+On extracted parasitics (run route-4, the project's clock report at SS) the
+engine flops arrive from 303.2 to 347.7 ps, the shared flops from 261.0 to
+329.4 ps, the macro clock pins from 235.3 to 286.7 ps and the register flops
+from 307.0 to 316.8 ps, with 86.7 ps of skew across ``core_clk`` flops. At FF
+the engine flops arrive by 244.1 ps. The skew misses its 80 ps target by
+6.7 ps, which is listed with the other open items of the block; the tree of
+run route-5 reads 34.9 ps before routing. Each Liberty view carries the insertion of its
 corner as the shortest and the longest clock tree path.
 
 The port budgets below count from the mean arrival of the clock at the

@@ -2,12 +2,12 @@
 
 .PHONY: cts global-route route eco finish views check-views clock-report wire-correlation measure-trunk
 
-# The final views come from the routed database, or with ECO=1 from the ECO stage's.
-# The ECO stage repairs the last timing misses on the routed database. Run route-1 left setup
-# misses of up to 178 ps, hold misses of up to 18 ps and 428 slew violations after extraction,
-# most from clock arrivals later than the clock-tree stage estimated, which belong in that stage
-# rather than in an ECO; the stage is therefore left out by default until the tree is mended.
-ECO ?= 0
+# The final views come from the ECO stage's database, or with ECO=0 from the detailed router's.
+# The ECO stage repairs the timing, slew and capacitance misses that extraction of the routed
+# database shows, and routes the nets that it touched. In run route-4 it took setup from -17.5 to
+# +7.6 ps and hold from -6.4 to +5.0 ps on its own estimate, and its routing left only the 8
+# violations at the stacked banks.
+ECO ?= 1
 ROUTED_DB := $(if $(filter 1,$(ECO)),5_eco,5_route)
 
 cts: $(RESULTS)/4_cts.odb

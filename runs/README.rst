@@ -325,6 +325,24 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 
      - 
      - 
+   * - :doc:`route-4`
+     - 79b7013
+     - sign-off
+     - -4.4
+     - -0.01
+     - +3.1
+     - 0
+     - 8
+     - 36,562
+   * - :doc:`route-5`
+     - 79b7013
+     - global route
+     - +2.2
+     - 
+     - +17.4
+     - 
+     - 
+     - 36,049
 
 .. toctree::
    :hidden:
@@ -363,3 +381,5 @@ and DRC are blank where the run did not reach the stage that measures them.
    cts-9
    route-3
    synth-4
+   route-4
+   route-5
