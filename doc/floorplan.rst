@@ -486,7 +486,9 @@ The clock enters at ``clk`` in the south-west corner, where the clock source
 sits on the modem die, while most sinks lie east. A root buffer (BUFx16f SLVT)
 at the port drives a trunk on M7 and M6 to the engine tap, the median of the
 engines' clock sinks. The trunk has a BUFx12f SLVT every 100 um and runs with
-a rule of 0.16 um width at 0.064 um spacing. In run cts-9 the tap stood at
+a rule of 0.16 um width at 0.072 um spacing, the spacing that the LEF's
+spacing table asks beside a wire wider than 33 nm (the 0.064 um of runs up
+to route-5 left 4 M6 spacing violations in route-4). In run cts-9 the tap stood at
 (203.9, 91.4) in the channel between the fences, at the end of 292 um of
 trunk in three segments.
 

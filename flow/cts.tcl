@@ -516,8 +516,11 @@ foreach inst $trunk_cells {
 
 # Rule for the trunk, the branch and the upper levels of the engine trees
 # Twice the minimum width, 64 nm, is an even multiple that the kit's M6.W.3 and M7.W.3 forbid,
-# so the trunk takes the next width in the layers' width table, 160 nm, at double spacing.
-create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.064}
+# so the trunk takes the next width in the layers' width table, 160 nm. The LEF's spacing table
+# asks 72 nm beside any M6 or M7 wire wider than 33 nm, and the detailed router holds a rule's
+# nets to the rule's spacing alone: at 64 nm (double spacing) run route-4 left 4 M6 spacing
+# violations beside engine 1's branch wires. The rule's spacing is therefore the table's 72 nm.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 foreach net [concat [list $root_net] $trunk_nets $branch_nets $split_nets] {
   $net setNonDefaultRule $trunk_rule

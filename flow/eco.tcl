@@ -153,13 +153,18 @@ foreach inst [$block getInsts] {
 # Repair slew, capacitance and fanout first: the routed wires load some drivers more than the
 # global-route estimate did (run route-1: 428 pins over the slew limit at SS after extraction,
 # none on the estimate). Clock nets are left to the clock-tree stage.
+# The repaired nets are estimated from their placement, and routed they load their drivers more:
+# in run route-4 sign-off still found 5 pins up to 334 ps against 320 ps after this repair, so it
+# keeps a 10% margin on slew and capacitance.
 if {$electrical_misses > 0} {
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
 }
 if {$setup_miss} {
   repair_timing -setup -skip_buffer_removal
 }
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+# In run route-4 this session estimated +5.0 ps of hold after the repair where sign-off read
+# -0.5 ps at FF (mod0_ready to mod_valid), so hold is repaired to a 10 ps margin.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 
 # Legalize only the new and resized cells
 foreach inst [$block getInsts] {

@@ -44,12 +44,12 @@ puts [format "Engine flops %d and %d, %d cells of %.4f um2 on average" \
 
 # Extract pieces of M6 and M7 wire
 # Each piece is 100 um long with neighbours on both sides at the spacing of its rule, once at the
-# minimum width and once at the trunk's rule of 0.16 um at 0.064 um spacing. The nets get no
+# minimum width and once at the trunk's rule of 0.16 um at 0.072 um spacing. The nets get no
 # pins, so the extractor's warning that they start nowhere is silenced, as is the rule's for the
 # layers that it leaves at their defaults.
 suppress_message RCX 114
 suppress_message ODB 1003
-create_ndr -name probe_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.064}
+create_ndr -name probe_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 set trunk_rule [$block findNonDefaultRule probe_trunk]
 set pieces {}
 set offset [expr {[$core yMin] + 20 * $dbu}]
