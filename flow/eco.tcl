@@ -76,10 +76,19 @@ if {$step eq "apply"} {
   exit
 }
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $::env(FLOW_DIR)/release_scan_en.tcl
-set_propagated_clock [all_clocks]
+# Read the constraints once the parasitics are loaded
+# The SDC sets each port budget against the register whose clock arrives at the mean
+# (at_mean_arrival), and it picks that register from the timing of the moment. Read before the
+# parasitics, it picked a register that arrives 20.2 ps later at SS on route-4's final parasitics
+# than the one that sign-off picks, which read port paths 20 ps apart from sign-off's: setup
+# -4.4 ps from mod1_ready where sign-off passed, and hold +5.0 ps from mod0_ready where sign-off
+# read -0.5 ps.
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  source $::env(FLOW_DIR)/release_scan_en.tcl
+  set_propagated_clock [all_clocks]
+}
 
 # Report functional timing with scan_en held low, as sign-off does, then release it again
 proc report_slack {label} {
@@ -101,6 +110,7 @@ if {$step eq "measure"} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $results/5_route.spef
   read_spef $results/5_route.spef
+  read_constraints
   report_slack "Routed"
   puts [format "Routed worst slack with scan_en released: setup %.2f, hold %.2f" \
     [worst_slack -max] [worst_slack -min]]
@@ -111,6 +121,7 @@ if {$step eq "measure"} {
 # its extracted parasitics
 estimate_parasitics -placement
 read_spef $results/5_route.spef
+read_constraints
 set setup_miss [expr {[worst_slack -max] < 0.0}]
 set hold_miss [expr {[worst_slack -min] < 0.0}]
 # The fanout count is left out: sta::max_fanout_violation_count stopped OpenROAD with signal 11
@@ -163,7 +174,9 @@ if {$setup_miss} {
   repair_timing -setup -skip_buffer_removal
 }
 # In run route-4 this session estimated +5.0 ps of hold after the repair where sign-off read
-# -0.5 ps at FF (mod0_ready to mod_valid), so hold is repaired to a 10 ps margin.
+# -0.5 ps at FF (mod0_ready to mod_valid). Reading the constraints after the parasitics removes
+# the port paths' part of that difference, but the nets that the ECO reroutes are judged on
+# placement estimates, so hold is repaired to a 10 ps margin.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 
 # Legalize only the new and resized cells

@@ -5,9 +5,6 @@ set corners [list $corner]
 source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(CLOCK_DB)
 set_design_rules
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 # Return a limit of the specification, or the tighter one given in the environment
 proc limit {name default} {
@@ -30,6 +27,12 @@ if {$parasitics in {placement global_routing}} {
 } else {
   read_spef $parasitics
 }
+
+# Read the constraints after the parasitics, since the SDC picks its port budgets' reference
+# register from the timing of the moment (at_mean_arrival), as sign-off does
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 puts "Clock report at $corner on [file tail $::env(CLOCK_DB)] with $parasitics parasitics"
 
 set block [ord::get_db_block]

@@ -5,9 +5,6 @@ set corners [list $corner]
 source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(TIMING_DB)
 set_design_rules
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 # Load the parasitics
 # PARASITICS is placement, global_routing or a SPEF file of this corner.
@@ -19,6 +16,12 @@ if {$parasitics in {placement global_routing}} {
 } else {
   read_spef $parasitics
 }
+
+# Read the constraints after the parasitics, since the SDC picks its port budgets' reference
+# register from the timing of the moment (at_mean_arrival), as sign-off does
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 set name [file rootname [file tail $::env(TIMING_DB)]]_$corner
 puts "Timing at $corner on [file tail $::env(TIMING_DB)] with $parasitics parasitics, scan_en held low"
 

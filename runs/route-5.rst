@@ -3,8 +3,10 @@ Route 5: element names, a stack gap and a shallower clock tree
 
 This run takes the netlist of :doc:`synth-4`, whose unpacked-array flops
 carry the RTL's element names, through the flow of commit 0785e37. It
-reached global routing when this record was written; detailed routing, the
-ECO stage and sign-off have not run.
+ended at detailed routing: the ECO stage and sign-off were not run on it,
+because run :doc:`route-6`, the release run, took its flow with the clock
+rule and ECO fixes that its predecessor's sign-off called for, and the two
+routers do not fit in memory side by side.
 
 ::
 
@@ -12,6 +14,7 @@ ECO stage and sign-off have not run.
    make check-floorplan
    make cts NUM_CORES=6
    make global-route NUM_CORES=4
+   make route NUM_CORES=13
 
 Placement
 ---------
@@ -102,3 +105,17 @@ FF (``codeword_data``), which the ECO stage repairs on extracted parasitics,
 as in route-4. Detailed routing waits for memory: with the sign-off run
 beside it, route-3's trial of the router was stopped by the machine's
 memory limit.
+
+Detailed routing
+----------------
+
+``make route NUM_CORES=13`` took 39 minutes with a peak of 26.9 GB. The
+router's passes left 51,752, 11,838, 9,322, 520, 128, 39, 24, 7 and 3
+violations (route-4: 70,103 to 26). The 3 left are on M3 at about
+(263, 132) um in engine 0's half, two rechecks of one net and one spacing
+to a VSS rail, away from the banks. None is at a stacked bank, where
+route-4's router left its 8 M4 violations at the lowest read-data pins: the
+0.48 um stack gap removed them. The M6 clock wires are not judged here,
+since the router holds a rule's nets to the rule's own spacing; sign-off
+holds them to the LEF's, which asks 72 nm beside wide wires, and route-6
+gives the rule that spacing.
