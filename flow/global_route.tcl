@@ -26,6 +26,15 @@ set_global_routing_layer_adjustment M4-M7 0.10
 pin_access
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Read the constraints again on the routed estimate
+# The SDC sets the port budgets against the register at the mean clock arrival, picked from the
+# timing of the moment; read before the global-route parasitics, it picks one by arrivals without
+# wires. In route-4 the project's final report, which read the SDC before the parasitics,
+# counted from a register that arrived 20.2 ps later than the one that sign-off picks.
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/release_scan_en.tcl
+set_propagated_clock [all_clocks]
 puts "After global route"
 report_worst_slack -max
 report_worst_slack -min
