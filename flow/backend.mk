@@ -41,13 +41,24 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_route.inputs
 
 # Extract the routed design, and repair the timing misses that it shows by an ECO
 # Three sessions: extraction and timing, repair on a copy without wires, and the edits on the
-# routed database with the routing of the nets that they touch. If that routing stops with an
-# error, the edits are made again and the whole design is routed anew.
+# routed database with the routing of the nets that they touch. If that routing stops with
+# DRT-1231 (a pin without an access point, on a net that the edits did not touch), the edits are
+# made again with that pin's net rerouted too, up to three times; in run route-6 one such stop
+# sent the ECO to the whole design's routing, which took about 45 minutes. Any other stop, or a
+# fourth, makes the edits again and routes the whole design anew.
 $(RESULTS)/5_eco.odb: $(RESULTS)/5_eco.inputs
 	ECO_STEP=measure $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/logs/5_2_eco_measure.log
 	ECO_STEP=repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/logs/5_2_eco_repair.log
-	ECO_STEP=apply $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/logs/5_2_eco_apply.log || \
-	  ECO_STEP=apply ECO_REROUTE_ALL=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/logs/5_2_eco_apply_all.log
+	@pins=""; \
+	for attempt in 1 2 3 4; do \
+	  log=$(RESULTS)/logs/5_2_eco_apply_$$attempt.log; \
+	  if ECO_STEP=apply ECO_RETRY_PINS="$$pins" $(OPENROAD) flow/eco.tcl 2>&1 | tee $$log; then exit 0; fi; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | tail -1); \
+	  if [ -z "$$pin" ] || [ $$attempt -eq 4 ]; then break; fi; \
+	  echo "ECO: $$pin has no access point, routed again with its net"; \
+	  pins="$$pins $$pin"; \
+	done; \
+	ECO_STEP=apply ECO_REROUTE_ALL=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/logs/5_2_eco_apply_all.log
 
 # Fill and write the layout, netlist, abstract and parasitics
 $(RESULTS)/6_final.odb: $(RESULTS)/6_final.inputs

@@ -48,6 +48,27 @@ if {$step eq "apply"} {
     }
     puts "ECO: every signal and clock net is routed again"
   }
+  # ECO_RETRY_PINS names pins that the router found without an access point in an earlier
+  # attempt (DRT-1231); their nets are routed again with the touched ones.
+  if {[info exists ::env(ECO_RETRY_PINS)]} {
+    # The names keep the database's backslashes, so they are split on spaces, not as a list.
+    foreach pin_name [regexp -all -inline {\S+} $::env(ECO_RETRY_PINS)] {
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      set iterm NULL
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+      }
+      if {$iterm eq "NULL"} {
+        error "ECO: no pin $pin_name to route again"
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend touched_nets [$net getName]
+        puts "ECO: [$net getName] on $pin_name is routed again"
+      }
+    }
+  }
   set destroyed 0
   foreach name $touched_nets {
     set net [$block findNet $name]
