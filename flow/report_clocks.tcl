@@ -160,6 +160,75 @@ foreach {clock members} {core_clk {engine0_flops engine1_flops shared_flops}
   dict set skews $clock [list [llength $pins] $latest $earliest $mean $skew]
 }
 
+# Find the port registers
+# A port register here samples an input port at its D pin or drives an output port, directly or
+# through buffers and inverters only; registers behind logic are not counted. They also stand in
+# the groups above, and this line shows them apart, with the hold buffers that stand between an
+# input port and its register. Their insertion is printed for the record, and sign-off judges
+# their distance from the mean arrival.
+set port_clock_pins [dict create]
+set port_hold_count 0
+set port_hold_area 0.0
+proc is_repeater {master} {
+  return [regexp {^(BUF|INV|HB)} [$master getName]]
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "clk"} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    set pending [list $net]
+    set seen [dict create]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        if {[$master isSequential] && ![$master isBlock]} {
+          # Only a data input makes a port register: scan_en and scan_in reach the scan pins.
+          if {[[$iterm getMTerm] getName] ne "D"} continue
+          set clock [$inst findITerm CLK]
+          if {$clock ne "NULL"} {
+            dict set port_clock_pins [$inst getName] $clock
+          }
+        } elseif {[is_repeater $master]} {
+          if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+            incr port_hold_count
+            set port_hold_area [expr {$port_hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+          }
+          lappend pending [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+  } elseif {[$bterm getIoType] eq "OUTPUT"} {
+    while {1} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} break
+      set master [$driver getMaster]
+      if {[$master isSequential] && ![$master isBlock]} {
+        set clock [$driver findITerm CLK]
+        if {$clock ne "NULL"} {
+          dict set port_clock_pins [$driver getName] $clock
+        }
+        break
+      }
+      if {![is_repeater $master]} break
+      set net [[$driver findITerm A] getNet]
+      if {$net eq "NULL"} break
+    }
+  }
+}
+if {![dict size $port_clock_pins]} {
+  lappend failures "no port register found"
+}
+
 # Return the group of the nearest clocked sink that a cell feeds, or other
 # The search runs forward through the logic and stops at 500 cells, so a buffer that reaches only
 # ports is charged to other.
@@ -253,6 +322,18 @@ puts ""
 puts [format "Hold buffers %d, %.2f um2 of %.2f um2 cell area (%.2f%%)" \
   [tcl::mathop::+ 0 {*}[dict values $hold_count]] $hold_total $cell_area $hold_pct]
 puts [format "SLVT cells %d of %d (%.2f%%)" $slvt_count $cell_count $slvt_pct]
+if {[dict size $port_clock_pins]} {
+  lassign [spread_of [dict values $port_clock_pins]] latest earliest mean
+  set core_mean [lindex [dict get $skews core_clk] 3]
+  set farthest 0.0
+  foreach pin [dict values $port_clock_pins] {
+    set farthest [expr {max($farthest, abs([arrival_of $pin] - $core_mean))}]
+  }
+  puts ""
+  puts [format "Port registers (through buffers only) %d: insertion %.1f to %.1f ps, mean %.1f ps, at most %.1f ps from the core_clk flops' mean %.1f ps" \
+    [dict size $port_clock_pins] $earliest $latest $mean $farthest $core_mean]
+  puts [format "Hold buffers between input ports and their registers %d, %.2f um2" $port_hold_count $port_hold_area]
+}
 
 # Report timing at this corner
 # These figures are printed for the record and judged by sign-off, not here.
