@@ -33,7 +33,7 @@ define fingerprint
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(RESULTS)/1_synth.inputs: $(RTL) flow/config.mk flow/array_names.tcl flow/unpacked_arrays.py FORCE
+$(RESULTS)/1_synth.inputs: $(RTL) flow/config.mk flow/canonicalize.tcl flow/array_names.tcl flow/unpacked_arrays.py FORCE
 	$(fingerprint)
 $(RESULTS)/2_floorplan.inputs: $(RESULTS)/1_synth.v flow/floorplan.tcl flow/platform.tcl constraints/ulbp_func.sdc FORCE
 	$(fingerprint)

@@ -40,7 +40,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 # netlist's registers no longer paired with the RTL's in sign-off's rtl check.
 export SYNTH_SLANG_ARGS = --no-implicit-memories
 
-# Name the flops of unpacked-array registers by element (out_count[0][3])
+# Name the flops of unpacked-array registers by element (out_count[0][3]), and recode no state
+# register (flow/canonicalize.tcl)
 # The frontend flattens each array into one vector, and the flops would otherwise be named by the
-# flat bit (out_count[10]), which pairs with no RTL register in sign-off's rtl check.
-export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/flow/array_names.tcl
+# flat bit (out_count[10]), which pairs with no RTL register in sign-off's rtl check; a recoded
+# state register pairs with none either.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/flow/canonicalize.tcl
