@@ -765,6 +765,85 @@ buffers were 2,466 cells and 0.82% of the cell area (179.77 of
 +27.2 ps at SS and +10.0 ps at FF. The routed figures come from the routed
 run, which has not been made on the current floorplan.
 
+Clock report on final parasitics
+--------------------------------
+
+``make clock-report CLOCK_STAGE=6_final`` on release 1.0 (run route-6),
+one corner a session, on the final extraction. Insertion is the mean of the
+early and the late arrival at each clock pin, from ``clk``; hold buffers are
+charged to the group of the nearest clocked sink that they feed.
+
+.. list-table:: Insertion and hold buffers by group, run route-6
+   :header-rows: 1
+   :widths: 28 10 22 22 18
+
+   * - Group
+     - Sinks
+     - SS, min to max (ps)
+     - FF, min to max (ps)
+     - Hold buffers (um2)
+   * - Engine 0 codeword slots
+     - 2
+     - 251.5 to 265.6
+     - 177.5 to 189.3
+     - 119 (8.68)
+   * - Engine 0 interleave banks
+     - 8
+     - 226.6 to 292.3
+     - 155.1 to 217.9
+     - 72 (5.25)
+   * - Engine 0 context store
+     - 1
+     - 290.5
+     - 217.2
+     - 32 (2.33)
+   * - Engine 0 flops
+     - 7,590
+     - 287.6 to 341.7
+     - 197.9 to 243.6
+     - 634 (46.22)
+   * - Engine 1 codeword slots
+     - 2
+     - 250.4 to 259.3
+     - 175.9 to 183.7
+     - 0
+   * - Engine 1 interleave banks
+     - 8
+     - 227.5 to 278.1
+     - 155.7 to 193.3
+     - 46 (3.35)
+   * - Engine 1 context store
+     - 1
+     - 262.5
+     - 186.8
+     - 0
+   * - Engine 1 flops
+     - 7,590
+     - 292.6 to 336.5
+     - 201.3 to 238.9
+     - 446 (32.51)
+   * - Shared flops
+     - 2,393
+     - 296.7 to 324.4
+     - 201.1 to 222.5
+     - 932 (67.94)
+   * - Register-clock flops (through the divider)
+     - 354
+     - 306.6 to 314.5
+     - 204.4 to 212.6
+     - 1,234 (89.96)
+   * - Port registers, behind buffers only (also in the groups above)
+     - 343
+     - 296.7 to 327.0
+     - 201.1 to 231.5
+     - 353 (25.73) between input ports and their registers
+
+Skew across ``core_clk`` flops is 54.2 ps at SS and 45.8 ps at FF, across
+``reg_clk`` flops 7.9 and 8.2 ps. Hold buffers are 3,515 cells, 1.17% of the
+cell area, and SLVT cells 18.29%. The clock report passes at both corners.
+The port-register row comes from the same database with the report of
+commit 404b0ff, which added it after the release.
+
 Risks
 -----
 

@@ -142,13 +142,14 @@ of the limit with the late arrival.
      - 58.9 ps
      - 45.8 ps
 
-On extracted parasitics (run route-4, the project's clock report at SS) the
-engine flops arrive from 303.2 to 347.7 ps, the shared flops from 261.0 to
-329.4 ps, the macro clock pins from 235.3 to 286.7 ps and the register flops
-from 307.0 to 316.8 ps, with 86.7 ps of skew across ``core_clk`` flops. At FF
-the engine flops arrive by 244.1 ps. The skew misses its 80 ps target by
-6.7 ps, which is listed with the other open items of the block; the tree of
-run route-5 reads 34.9 ps before routing. Each Liberty view carries the insertion of its
+On extracted parasitics (run route-6, release 1.0, the project's clock
+report at SS) the engine flops arrive from 287.6 to 341.7 ps, the shared
+flops from 296.7 to 324.4 ps, the macro clock pins from 226.6 to 292.3 ps and
+the register flops from 306.6 to 314.5 ps, with 54.2 ps of skew across
+``core_clk`` flops. At FF the engine flops arrive from 197.9 to 243.6 ps,
+with 45.8 ps of skew. The 343 registers that sample an input or drive an
+output through buffers only arrive from 296.7 to 327.0 ps at SS, at most
+17.0 ps from the flops' mean of 310.0 ps. Each Liberty view carries the insertion of its
 corner as the shortest and the longest clock tree path.
 
 The port budgets below count from the mean arrival of the clock at the
@@ -391,3 +392,21 @@ the test patterns must allow for it. The chains are stitched by location
 during placement. In run place-17 seven chains hold 2,241 flops and one
 holds 2,240, 17,927 in all (the placement log). The order of the flops
 changes with every placement until the layout is frozen.
+
+Known misses
+------------
+
+Release 1.0 (commit 4171909, run route-6) is not signed off. What the chip
+team should know of its misses, from that run's sign-off:
+
+- Setup at SS misses by 12.4 ps on one register path inside engine 0's bank
+  reader. No port path misses: every ``func`` and ``shift`` port path meets
+  setup and hold at SS, TT and FF against the budgets below.
+- Signal slew exceeds 320 ps at 13 pins at SS (up to 359.2 ps) and 3 at TT,
+  and one internal output drives 25.65 fF against its 23.04 fF limit, all
+  inside engine 0.
+- The routed layout has violations that the router left and 5 shorts in
+  engine 0 that the connectivity check finds; a layout with shorts is not
+  for tape-out.
+- The block holds 158,020 logic cells against 150,000, on the frozen outline
+  of 366.66 x 183.33 um.

@@ -336,13 +336,31 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 36,562
    * - :doc:`route-5`
      - 79b7013
-     - global route
-     - +2.2
+     - detailed route
+     - +7.0
      - 
-     - +17.4
+     - -5.2
+     - 0
+     - 3
+     - 36,478
+   * - :doc:`route-6`
+     - 79b7013
+     - sign-off (release 1.0)
+     - -12.4
+     - -0.01
+     - +3.6
+     - 0
+     - 9
+     - 36,478
+   * - :doc:`synth-5`
+     - 79b7013
+     - synthesis
      - 
      - 
-     - 36,049
+     - 
+     - 
+     - 
+     - 
 
 .. toctree::
    :hidden:
@@ -383,3 +401,5 @@ and DRC are blank where the run did not reach the stage that measures them.
    synth-4
    route-4
    route-5
+   route-6
+   synth-5
