@@ -408,5 +408,5 @@ team should know of its misses, from that run's sign-off:
 - The routed layout has violations that the router left and 5 shorts in
   engine 0 that the connectivity check finds; a layout with shorts is not
   for tape-out.
-- The block holds 158,020 logic cells against 150,000, on the frozen outline
+- The block holds 158,024 logic cells against 150,000, on the frozen outline
   of 366.66 x 183.33 um.

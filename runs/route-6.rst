@@ -144,3 +144,34 @@ against +6.97 and -5.15 ps: the port budgets now count from another
 register, and the miss left is again the ``cw_`` port register
 ``codeword_data[31]``, clocked 47 ps after the reference at FF, which the
 ECO repairs. Its later stages have not run.
+
+Sign-off
+--------
+
+``make signoff``'s ``signoff run`` (10 jobs) and ``signoff run
+signoff/ulbp.toml --release -j 4 --out build/signoff/release`` ran side by
+side on the same build. The first was stopped by the machine's memory limit
+(OOM kill of its 14.6 GB process) in its routing check, after 23 checks had
+reported; it wrote no verdict and no ``runs/signoff.csv``. The release run
+finished::
+
+   SIGNOFF FAIL ulbp (not signed off): 21 passed; failed: size, rtl,
+   routing, lvs, slack, clocks, electrical, record
+
+- size: 158,024 logic cells against 150,000.
+- rtl: 1,950 of 18,066 next states and 143 of 2,270 macro inputs differ;
+  38 RTL and 26 netlist registers unpaired, the UCI planners' recoded step
+  registers (run :doc:`synth-5`).
+- routing: 9 violations, 4 M2 and 1 M3 shorts and 4 M3 spacing to the rails,
+  all in engine 0 between (255, 131) and (314, 136) um; lvs: the 5 shorts.
+- slack: setup func SS -12.4 ps on one endpoint; hold passes everywhere.
+- electrical: 13 slew pins at SS up to 359.2 ps, 3 at TT, one output at
+  25.65 fF against 23.04 fF.
+- clocks: only the stale pending row (clock slew now passes).
+- record: power 115.03 mW and setup -12.4 ps against route-4's recorded
+  117.5 mW and +15.9 ps.
+
+Passed: lock, design, bench, coverage, mutants, gatesim, structure, equiv,
+crossings, placement, drc (141 windows), lvs apart from the shorts, power,
+IR drop (1.29%), parasitics, corners, grid, macros, SDC, constrained and
+exceptions.
