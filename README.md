@@ -216,7 +216,7 @@ threads: synthesis 6 minutes, placement 16, the clock-tree stage 13, global
 routing and repair 19, detailed routing 47 (26.4 GB at its peak), the ECO
 stage 74 (its fallback routing of the whole design 50 of them; route-4's
 took 30 without the fallback), the final stage 2 and the views about 10. The release
-run's `signoff run --release` took 101 minutes at 4 jobs beside the
+run's `signoff run --release` took 111 minutes at 4 jobs beside the
 `make signoff` run's, whose routing check the memory limit then stopped.
 Detailed routing and a sign-off run together exceed the memory, and so do
 two sign-off runs.
