@@ -191,8 +191,10 @@ foreach inst [$block getInsts] {
 if {$electrical_misses > 0} {
   repair_design -slew_margin 10 -cap_margin 10
 }
+# Setup is repaired to a 10 ps margin for the same reason: in run route-6 this session estimated
+# +2.02 ps after repair and the final extraction read -12.4 ps (after the whole design's routing).
 if {$setup_miss} {
-  repair_timing -setup -skip_buffer_removal
+  repair_timing -setup -setup_margin 10 -skip_buffer_removal
 }
 # In run route-4 this session estimated +5.0 ps of hold after the repair where sign-off read
 # -0.5 ps at FF (mod0_ready to mod_valid). Reading the constraints after the parasitics removes

@@ -42,10 +42,14 @@ report_tns
 
 # Repair on global-route parasitics at both corners
 # SETUP_REPAIR_TNS works as in the clock tree stage.
+# Detailed routing loads some nets more than this estimate: in run route-6 global route read setup
+# +6.97 ps, and extraction of the routed design -97.20 ps on the bank reader chains, whose routed
+# nets carried 18 to 21 fF at 150 to 230 ps of slew. Slew, capacitance and setup are therefore
+# repaired here with the ECO stage's 10% and 10 ps of margin.
 set setup_share [expr {[info exists ::env(SETUP_REPAIR_TNS)] ? $::env(SETUP_REPAIR_TNS) : 100}]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 if {$setup_share > 0} {
-  repair_timing -setup -repair_tns $setup_share -skip_buffer_removal
+  repair_timing -setup -setup_margin 10 -repair_tns $setup_share -skip_buffer_removal
 }
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 global_route -start_incremental
