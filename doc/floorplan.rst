@@ -31,9 +31,11 @@ The outline is a 2:1 rectangle at 53% starting utilization, where
 utilization counts the macros and the synthesized cells over the core area.
 ``flow/floorplan.tcl`` takes the fewest rows of 0.27 um that hold them. With
 n rows the core is 0.27n um high and 0.54n + 2.16 um wide, so the die is
-2:1. The RTL freeze of commit 79b7013 fixes the outline at the 671 rows
-that its netlist gives, and the script stops if a later netlist needs
-more. Scan flops, the clock tree, well taps and timing repair add area
+2:1. The RTL freeze of commit 79b7013 fixes the outline at the rows that
+its netlist gives, and the script stops if a later netlist needs more. That
+netlist gave 671 rows while synthesis recoded state registers one-hot, and
+gives 672 since it keeps their RTL encoding (run synth-5, 20,568 um2 of
+cells), so the outline is 672 rows from run route-7 on. Scan flops, the clock tree, well taps and timing repair add area
 after synthesis, so utilization at sign-off will be above 53% inside the
 same outline.
 
@@ -43,25 +45,25 @@ same outline.
 
    * - Figure
      - Plan
-     - Run place-17 (RTL 79b7013)
+     - Run place-17 (RTL 79b7013); run route-7 in brackets
    * - Cells
      - 50,000
-     - 175,663, of which 158,046 without buffers and ties (run synth-3)
+     - 175,663, of which 158,046 without buffers and ties (run synth-3); 176,940 (run synth-5)
    * - Synthesized cell area
      - 7,500 um2, at an estimated 0.15 um2 a cell
-     - 20,454 um2
+     - 20,454 um2 (20,568 um2)
    * - Macros
      - 14,509 um2
      - 4 x 16.72 x 84.0, 16 x 16.72 x 21.6 and 2 x 33.25 x 46.8 um
    * - Core
      - 288 x 144 um (41,500 um2)
-     - 364.50 x 181.17 um (66,036 um2), 671 rows
+     - 364.50 x 181.17 um (66,036 um2), 671 rows (365.04 x 181.44 um, 66,233 um2, 672 rows)
    * - Die
      -
-     - 366.66 x 183.33 um
+     - 366.66 x 183.33 um (367.20 x 183.60 um)
    * - Starting utilization
      - 53%
-     - 52.9%
+     - 52.9% (53.0%)
 
 Macro placement
 ---------------
