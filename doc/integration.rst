@@ -10,8 +10,10 @@ grant source, the register master and the scan ports. The chip routes no
 signal over the block, because the block uses M1 to M7 for its signals and
 M8 and M9 for its grid.
 
-The die is 366.66 x 183.33 um (run place-17), frozen with the RTL of commit
-79b7013. The pin positions below are those of run route-3. :doc:`floorplan`
+The die is 367.20 x 183.60 um (672 rows, run route-7), the outline that the
+netlist of the RTL frozen at commit 79b7013 needs since synthesis keeps the
+RTL's state encoding; release 1.0 (run route-6) had 366.66 x 183.33 um. The
+pin positions below are those of run route-7's final database. :doc:`floorplan`
 gives how the outline is derived.
 
 Pins
@@ -23,8 +25,8 @@ and west edges on M4. VDD and VSS are block pins on M9 over the whole block,
 interface, the pin placer puts the pins near the cells that they connect,
 at least two tracks apart.
 
-The table was read from the clock-tree database of run cts-9 with
-``openroad -python -exit flow/report_macros.py build/ulbp/4_cts.odb``.
+The table was read from the final database of run route-7 with
+``openroad -python -exit flow/report_macros.py build/ulbp/6_final.odb``.
 Positions are the centres of the pins, in um along the edge from the die's
 south-west corner, x on the north and south edges and y on the east and west
 edges.
@@ -42,62 +44,62 @@ edges.
      - M4
      - ``tb_req_``
      - 31
-     - 87.32 to 96.54
+     - 87.13 to 96.64
    * - West
      - M4
      - ``tb_``
      - 72
-     - 86.75 to 95.77
+     - 86.94 to 96.73
    * - North
      - M5
      - ``cb_``
      - 82
-     - 168.64 to 182.65
+     - 168.83 to 182.84
    * - North
      - M5
      - ``cw_``
      - 72
-     - 169.12 to 183.32
+     - 169.31 to 183.52
    * - North
      - M5
      - ``uci_req_``
      - 32
-     - 187.07 to 190.04
+     - 187.26 to 190.24
    * - North
      - M5
      - ``uci_``
      - 40
-     - 183.42 to 190.24
+     - 183.61 to 190.43
    * - East
      - M4
      - ``mod0_``
      - 76
-     - 91.74 to 98.94
+     - 91.84 to 99.04
    * - East
      - M4
      - ``mod1_``
      - 76
-     - 84.44 to 91.64
+     - 84.54 to 91.74
    * - South
      - M5
      - ``grant_``
      - 136
-     - 104.70 to 117.66
+     - 104.99 to 117.95
    * - South
      - M5
      - ``s_axi_``
      - 107
-     - 117.76 to 188.70
+     - 118.04 to 188.99
    * - South
      - M5
      - ``scan_in``, ``scan_out``, ``scan_en``
      - 17
-     - 118.14 to 188.51
+     - 118.43 to 187.74
    * - South
      - M5
      - ``rst_n``, ``reg_clk_phase``
      - 2
-     - 183.32 and 188.80
+     - 188.51 and 178.14
    * - South
      - M5
      - ``clk``
@@ -142,14 +144,15 @@ of the limit with the late arrival.
      - 58.9 ps
      - 45.8 ps
 
-On extracted parasitics (run route-6, release 1.0, the project's clock
-report at SS) the engine flops arrive from 287.6 to 341.7 ps, the shared
-flops from 296.7 to 324.4 ps, the macro clock pins from 226.6 to 292.3 ps and
-the register flops from 306.6 to 314.5 ps, with 54.2 ps of skew across
-``core_clk`` flops. At FF the engine flops arrive from 197.9 to 243.6 ps,
-with 45.8 ps of skew. The 343 registers that sample an input or drive an
-output through buffers only arrive from 296.7 to 327.0 ps at SS, at most
-17.0 ps from the flops' mean of 310.0 ps. Each Liberty view carries the insertion of its
+On extracted parasitics (run route-7, release 1.1, the project's clock
+report at SS) the engine flops arrive from 285.1 to 346.4 ps, the shared
+flops from 280.0 to 320.3 ps, the macro clock pins from 227.3 to 297.4 ps and
+the register flops from 283.5 to 297.7 ps, with 66.3 ps of skew across
+``core_clk`` flops. At FF the engine flops arrive from 195.1 to 250.2 ps,
+with 61.8 ps of skew. The 344 registers that sample an input or drive an
+output through buffers only arrive from 285.5 to 333.8 ps at SS, at most
+24.5 ps from the flops' mean of 310.0 ps. Release 1.0 (run route-6) read
+287.6 to 341.7 ps for the engine flops and 54.2 ps of skew. Each Liberty view carries the insertion of its
 corner as the shortest and the longest clock tree path.
 
 The port budgets below count from the mean arrival of the clock at the
@@ -396,17 +399,22 @@ changes with every placement until the layout is frozen.
 Known misses
 ------------
 
-Release 1.0 (commit 4171909, run route-6) is not signed off. What the chip
+Release 1.1 (commit a5e4140, run route-7) is not signed off. What the chip
 team should know of its misses, from that run's sign-off:
 
-- Setup at SS misses by 12.4 ps on one register path inside engine 0's bank
-  reader. No port path misses: every ``func`` and ``shift`` port path meets
-  setup and hold at SS, TT and FF against the budgets below.
-- Signal slew exceeds 320 ps at 13 pins at SS (up to 359.2 ps) and 3 at TT,
-  and one internal output drives 25.65 fF against its 23.04 fF limit, all
-  inside engine 0.
-- The routed layout has violations that the router left and 5 shorts in
-  engine 0 that the connectivity check finds; a layout with shorts is not
-  for tape-out.
-- The block holds 158,024 logic cells against 150,000, on the frozen outline
-  of 366.66 x 183.33 um.
+- Setup at SS misses by up to 185.9 ps on 8 register paths inside engine
+  0's bank reader (0.51 ns in all), and hold at FF by 4.0 ps on two scan
+  paths into engine 0's multiplexer, in both modes. Every other endpoint
+  meets, so no port path misses at SS, TT or FF against the budgets below.
+- Signal slew exceeds 320 ps at 24 pins at SS (up to 457.7 ps) and at 1 pin
+  at TT (333.7 ps), all inside engine 0's bank reader.
+- The routed layout has 41 metal spacing violations on M6 and M7 between
+  the wide clock branch wires of the engines and signal wires 32 nm away,
+  where the LEF asks 72 nm. The connectivity check finds no short.
+- The block holds 159,122 logic cells against 150,000, on the outline of
+  367.20 x 183.60 um.
+
+Release 1.0 (commit 4171909, run route-6) had setup -12.4 ps on one reader
+path, hold met, 13 slew pins up to 359.2 ps and one capacitance miss, 9
+routing violations with 5 shorts in engine 0, and 158,024 logic cells on the
+366.66 x 183.33 um outline.

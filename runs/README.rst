@@ -361,6 +361,15 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 
      - 
      - 
+   * - :doc:`route-7`
+     - 79b7013
+     - sign-off (release 1.1)
+     - -185.9
+     - -0.51
+     - -4.0
+     - 0
+     - 41
+     - 36,456
 
 .. toctree::
    :hidden:
@@ -403,3 +412,4 @@ and DRC are blank where the run did not reach the stage that measures them.
    route-5
    route-6
    synth-5
+   route-7
