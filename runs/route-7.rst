@@ -151,7 +151,17 @@ jobs, alone on the machine) wrote ``runs/signoff.csv`` and ended::
 - electrical: slew over 320 ps at 24 pins at SS, worst 457.7 ps at
   ``u_engine0/u_reader/_10231_/A2``, and 1 at TT (333.7 ps).
 
-Passed: lock, structure, bench, design, crossings, equiv, coverage,
+The release run on the same build at commit a5e4140 (86 minutes, 12 jobs,
+alone) ended::
+
+   SIGNOFF FAIL ulbp (not signed off): 24 passed; failed: size, rtl,
+   routing, slack, electrical; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+
+with lvs passing (its row removed) and the record check passing against
+the figures that the ``--record`` run wrote.
+
+Passed in the ``--record`` run: lock, structure, bench, design, crossings, equiv, coverage,
 placement, gatesim, mutants, drc (141 of 703 windows), parasitics, corners,
 exceptions, clocks, constrained, sdc, grid, macros, power (115.13 mW), ir
 and goals. Recorded figures: setup -0.185872 ns, hold -0.004043 ns, power

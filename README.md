@@ -12,84 +12,90 @@ clocked at 800 MHz at the slow corner.
 
 ![Routed ULBP: signal and clock wires on M2 to M7, power nets hidden](doc/images/ulbp_routed.png)
 
-The picture is the routed design of run route-6, the release run: signal and
+The picture is the routed design of run route-7, release 1.1: signal and
 clock wires on M2 to M7 with the power nets hidden. The shared units take the
 west of the core, each engine's codeword pair stands at the west edge of its
 half, and the interleave banks and context stores line the north and south
-edges to the east. The placed design is in `doc/images/ulbp_placed.png` (run
-place-17, `make picture`).
+edges to the east. The placed design with its density map is in
+`doc/images/ulbp_placed.png` (run route-7, `make picture`).
 
-**The design is not signed off.** The figures below come from run route-6:
-`make signoff` of release 1.0 (commit 4171909) from a fresh clone with an
-empty build folder, on the frozen RTL of commit 79b7013. The commits after
-the release carry fixes that have not been through layout; they are listed
-under "What is closed and what is open".
+**The design is not signed off.** The figures below come from run route-7:
+`make signoff` from a fresh clone with an empty build folder, on the frozen
+RTL of commit 79b7013, and the release run on the same build (release 1.1,
+commit a5e4140).
 
-## Release 1.0
+## Release 1.1
 
 | | |
 |---|---|
-| Version | 1.0 |
-| Commit | 4171909 |
-| Run | route-6: `make -k -j4 signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` in a fresh clone, then `signoff run signoff/ulbp.toml --release -j 4 --out build/signoff/release` on the same build |
-| `make signoff` verdict | none: its `signoff run` was stopped by the machine's memory limit in the routing check, after 23 checks had reported, because the `--release` run ran beside it |
-| `--release` verdict | **SIGNOFF FAIL**, 21 checks passed; failed: size, rtl, routing, lvs, slack, clocks, electrical, record |
+| Version | 1.1 |
+| Commit | a5e4140 |
+| Run | route-7: `make -k -j4 signoff NUM_CORES=12` in a fresh clone, its `signoff-run` with `SIGNOFF_FLAGS=--record`, then `signoff run signoff/ulbp.toml --release -j 12 --out build/signoff/release` on the same build |
+| `make signoff` verdict | **SIGNOFF FAIL**, 22 checks passed; failed: lvs (only its stale pending row); open: size, rtl, routing, slack, electrical |
+| `--release` verdict | **SIGNOFF FAIL**, 24 checks passed (lvs and record among them); failed: size, rtl, routing, slack, electrical; 86 minutes at 12 jobs, alone |
 | Signed off | no |
 
-The clone was made at commit 3c77f16 and fast-forwarded to 4171909 while
-detailed routing ran, before the ECO stage. The two commits differ only in
-the ECO and report scripts and in run records, none an input of an earlier
-stage, so the build is the one that a clean checkout of 4171909 makes. The
-`make signoff` run had no lock folder beside the clone, so its lock check
-read N/A; `signoff lock` in the same clone then passed, and the `--release`
-run's lock check passed.
+The clone was made at commit 0b34992 and fast-forwarded to e534834 during
+placement, before the global-route stage that its change feeds, then to
+a5e4140 before the release run. a5e4140 changes only notes and
+`signoff/pending` after e534834, so the build is the one that a clean
+checkout of a5e4140 makes. `signoff run` refuses `--record` together with
+`--release` ("write it in a run of your own"), so the first `make signoff`
+call, which passed both, ran every other target (clock and timing reports,
+scan shift, four-state simulation, views and view checks, all passed) and
+its `signoff-run` was run again with `--record` alone; it wrote
+`runs/signoff.csv`.
 
-The `make signoff` run reported size, rtl, slack and electrical as open
-(each with its row in `signoff/pending`), lvs as failed (5 shorts, now with
-a row), clocks as failed only on its stale pending row (now removed, since
-clock slew passes), and bench, structure, design, coverage, equiv, gatesim,
-mutants, crossings, placement, drc, power, parasitics, corners, grid,
-exceptions, constrained, sdc, ir and macros as passed. It wrote no verdict
-and no `runs/signoff.csv`, which still holds route-4's figures; the
-release run's record check failed on two of them against route-4's (power
-115.03 against 117.5 mW, setup -12.4 against +15.9 ps). The release run
-judged every check; its routing check found 9 violations. The scan shift,
-four-state, clock report, views and view checks of `make signoff` passed.
+What is open in release 1.1, each with its row in `signoff/pending`: setup
+-185.9 ps at SS on 8 paths in engine 0's bank reader and hold -4.0 ps at FF
+on two scan paths; slew over 320 ps at 24 pins at SS in the same reader;
+41 M6 and M7 spacing violations beside the clock branch wires; 159,122
+logic cells against 150,000; rtl with 36 unpaired registers. The routing
+has no short (lvs passes) and detailed routing left no violation of its own
+check.
+
+Release 1.0 (commit 4171909, run route-6) stands as recorded: its
+`--release` run ended SIGNOFF FAIL with 21 passed (size, rtl, routing, lvs,
+slack, clocks, electrical and record failed), and its `make signoff` run's
+sign-off was stopped by the machine's memory limit, beside the release run,
+before its verdict. It read setup -12.4 ps on one path, met hold, and had 9
+routing violations and 5 shorts.
 
 The hand-off views (GDS with fill, netlists, LEF abstract, Liberty at SS, TT
 and FF, SPEF per corner, SDC per mode and the boundary SDC) are built into
 `build/ulbp/` by `make views`, which `make signoff` includes, and their
-checks passed (Liberty check at each corner, abstract check). Integration
-notes are in `doc/integration.rst`.
+checks passed (Liberty check at each corner, abstract check). The
+integration notes (document Integration) give the pin map, the clock and
+the known misses of release 1.1.
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, mode func, SS, placed | WNS >= -62 ps (5% of the period) | -65.4 ps on 3 bank reader endpoints, ideal clocks (missed; 0.0 ps in route-4 before the stack gap and the padding) | route-6 |
-| Setup and hold after the clock-tree stage | slack >= 0 | setup +2.2 ps, hold +17.4 ps at SS, placement parasitics | route-6 |
-| Setup, routed, extracted | slack >= 0 | sign-off: -12.4 ps at SS on one endpoint in engine 0's bank reader (missed), passes at TT and FF; the project's report reads the same -12.4 ps; -97.2 ps before the ECO | route-6, signoff slack |
-| Hold, routed, extracted | slack >= 0 | sign-off passes at SS, TT and FF in both modes; the project's report +3.6 ps at FF | route-6, signoff slack |
-| Clock skew across flops | <= 80 ps | 54.2 ps at SS, 45.8 ps at FF, final parasitics (route-4: 86.7 ps) | route-6 |
-| Insertion to every flop and macro clock pin | <= 350 ps | 341.7 ps at SS to engine 0 flops, engine 1 336.5 ps, shared flops 324.4 ps, macros at most 292.3 ps, final parasitics | route-6 |
-| Insertion through the divider | <= 420 ps | 314.5 ps at SS, final parasitics | route-6 |
-| Hold buffers | < 10% of cell area | 3,515 cells, 1.17% | route-6 |
-| SLVT cells | <= 35% of cells | 18.29% | route-6 |
-| Clock pin slew | <= 60 ps at TT | passes (signoff clocks) | route-6 |
-| Detailed routing and DRC | no violation | sign-off routing: 9 violations in engine 0, 5 M2 and M3 shorts and 4 M3 spacing to the rails, left by the ECO's routing of the whole design (missed; route-4: 12); DRC passes on 141 windows; LVS finds 5 shorts in engine 0 (missed) | route-6, signoff routing, drc, lvs |
-| Static IR drop per rail | <= 3% | passes (signoff ir) | route-6 |
-| Signal slew and capacitance | <= 320 ps | 13 pins over at SS up to 359.2 ps, 3 at TT up to 323.7 ps, one output at 25.65 fF against 23.04 fF (missed) | route-6, signoff electrical |
-| Engine throughput | 1 word per cycle per engine at 64 lanes, scaled by LANES | 0.501 words a cycle at 32 lanes, 1.00 per lane | signoff bench, route-6 |
-| Preempt latency T1 - T0 | <= 10 cycles | 8 cycles | signoff bench, route-6 |
-| Cells | about 50,000, ceiling 100,000 (sign-off allows 150,000) | 158,024 without buffers and ties (missed); 217,059 at 64 lanes (synth-3) | route-6, signoff size |
-| Outline | 2:1 at 53% starting utilization, die at most 90,764 um2 | die 366.66 x 183.33 um (67,220 um2), core 364.50 x 181.17 um, 52.9%, frozen with the RTL of commit 79b7013 | place-17 |
-| Bench runs | all pass | 14 of 14 under sign-off; 11 of 11 at 32 and 64 lanes in `tests/run_bench.sh` | route-6, commit 79b7013 |
-| Gate-level bench | every run from 3 random starts and all ones | passes on the synthesized and the final netlist | route-6, signoff gatesim |
-| Coverage | 90% lines and branches | 98.57% lines, 96.83% branches | route-6, signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 19 of 20; survivors 2, 30 and 106 proved equivalent (`make proofs`) | route-6, signoff mutants |
-| Four-state reset simulation | no unknown control output | passes, 4 reset orders | route-6 |
-| Scan, 8 chains | every chain shifts a pattern through | passes on the final netlist, 17,927 flops | route-6 |
-| Hand-off views | Liberty and LEF agree with the database | Liberty check at SS, TT and FF and abstract check pass | route-6, `make check-views` |
+| Setup, mode func, SS, placed | WNS >= -62 ps (5% of the period) | -149.3 ps on 3 bank reader endpoints, ideal clocks (missed; route-6: -65.4 ps) | route-7 |
+| Setup and hold after the clock-tree stage | slack >= 0 | setup +2.1 ps, hold +22.4 ps at SS, +10.0 ps at FF, placement parasitics | route-7 |
+| Setup, routed, extracted | slack >= 0 | sign-off: -185.9 ps at SS on 8 endpoints in engine 0's bank reader (missed; route-6: -12.4 ps), passes at TT and FF; -126.1 ps before the ECO, +19.1 ps on the global-route estimate | route-7, signoff slack |
+| Hold, routed, extracted | slack >= 0 | sign-off: -4.0 ps at FF on 2 scan paths into engine 0's multiplexer, both modes (missed; route-6 met) | route-7, signoff slack |
+| Clock skew across flops | <= 80 ps | 66.3 ps at SS, 61.8 ps at FF, final parasitics (route-6: 54.2 ps) | route-7 |
+| Insertion to every flop and macro clock pin | <= 350 ps | 346.4 ps at SS to engine 0 flops, engine 1 332.6 ps, shared flops 320.3 ps, macros at most 297.4 ps, final parasitics | route-7 |
+| Insertion through the divider | <= 420 ps | 297.7 ps at SS, final parasitics | route-7 |
+| Hold buffers | < 10% of cell area | 3,352 cells, 1.11% | route-7 |
+| SLVT cells | <= 35% of cells | 18.49% | route-7 |
+| Clock pin slew | <= 60 ps at TT | passes (signoff clocks) | route-7 |
+| Detailed routing and DRC | no violation | detailed routing and the ECO's routing: 0 left; sign-off routing: 41 M6 and M7 spacing violations beside the clock branch wires (missed; route-6: 9 in engine 0); LVS passes, no short (route-6: 5 shorts); DRC passes on 141 windows | route-7, signoff routing, lvs, drc |
+| Static IR drop per rail | <= 3% | passes (signoff ir) | route-7 |
+| Signal slew and capacitance | <= 320 ps | 24 pins over at SS up to 457.7 ps, 1 at TT at 333.7 ps, all in engine 0's bank reader; capacitance passes (missed) | route-7, signoff electrical |
+| Engine throughput | 1 word per cycle per engine at 64 lanes, scaled by LANES | 0.501 words a cycle at 32 lanes, 1.002 per lane | signoff bench, route-7 |
+| Preempt latency T1 - T0 | <= 10 cycles | 8 cycles | signoff bench, route-7 |
+| Cells | about 50,000, ceiling 100,000 (sign-off allows 150,000) | 159,122 without buffers and ties (missed); 217,059 at 64 lanes (synth-3) | route-7, signoff size |
+| Outline | 2:1 at 53% starting utilization, die at most 90,764 um2 | die 367.20 x 183.60 um (67,418 um2), core 365.04 x 181.44 um, 672 rows, 53.0%, for the netlist of the RTL frozen at commit 79b7013 | route-7 |
+| Bench runs | all pass | 14 of 14 under sign-off; 11 of 11 at 32 and 64 lanes in `tests/run_bench.sh` | route-7, commit 79b7013 |
+| Gate-level bench | every run from 3 random starts and all ones | passes on the synthesized and the final netlist | route-7, signoff gatesim |
+| Coverage | 90% lines and branches | 98.57% lines, 96.83% branches | route-7, signoff coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 19 of 20; survivors 2, 30 and 106 proved equivalent (`make proofs`) | route-7, signoff mutants |
+| Four-state reset simulation | no unknown control output | passes, 4 reset orders | route-7 |
+| Scan, 8 chains | every chain shifts a pattern through | passes on the final netlist, 17,901 flops | route-7 |
+| Hand-off views | Liberty and LEF agree with the database | Liberty check at SS, TT and FF and abstract check pass | route-7, `make check-views` |
 
 ## What is closed and what is open
 
@@ -97,59 +103,48 @@ Closed: the specification and review table, the reference model and its
 cases, the RTL with every bench run passing bit-exact against the model at
 32 and 64 lanes, the constraints for both modes, and the whole flow from
 synthesis to GDS and the hand-off views, which ran end to end from a fresh
-clone (run route-6). Earlier work reduced the size without any function cut
-(run synth-3, specification section Size), froze the RTL and its outline at
+clone (runs route-6 and route-7). Earlier work reduced the size without any
+function cut (run synth-3, specification section Size), froze the RTL at
 commit 79b7013 (specification, section RTL freeze), placed each engine's
-codeword pair at its fence's west edge, and blocked and padded the mouths of
-the bank-stack channels (route-4). In this work:
+codeword pair at its fence's west edge, blocked and padded the mouths of the
+bank-stack channels (route-4), balanced the clock tree to 54.2 ps of skew
+and met hold (route-6). In run route-7:
 
-- Clock tree. Skew on final parasitics fell from 86.7 ps (route-4) to
-  54.2 ps, and the latest flop from 347.7 to 341.7 ps: flops more than
-  40 um from their leaf move to the nearest leaf, behind the tree builder's
-  wire buffers too, and the engine trees lost a level and their first-branch
-  repeaters. The clock pin slew miss of route-4 (93.0 ps at TT) is gone.
-  The clock report now also shows the port registers apart: 343 registers
-  within 17.0 ps of the mean at SS.
-- Hold passes at every corner and mode (route-4: -0.5 ps at FF). The ECO,
-  the timing report and the clock report read the constraints after the
-  parasitics, since the SDC picks the port budgets' reference register from
-  the timing of the moment: read before them, it picked one that arrives
-  20.2 ps later than the one that sign-off picks. The project's final
-  timing report now equals sign-off's (-12.4 ps on the same endpoint).
-- Routing at the stacked banks. A 0.48 um gap between stacked banks removed
-  route-4's 8 M4 violations at the lowest read-data pins (route-5's router
-  left none there), and the clock rule's spacing of 72 nm, as the LEF's
-  spacing table asks beside wide wires, removed route-4's 4 M6 violations
-  beside engine 1's clock branches.
-- Synthesis names the flops of unpacked arrays by element (run synth-4), and
-  the rtl check's unpaired registers fell from 1,687 and 1,667 to 38 and 26.
+- Synthesis keeps the RTL's state encoding (commit 17383df, run synth-5), so
+  the UCI planners' step registers pair in the rtl check, and the differing
+  next states fell from 1,950 to 235. The netlist needs one row more, and
+  the outline is 672 rows (specification, section RTL freeze).
+- The ECO's routing ran on the touched nets alone, without DRT-1231, and
+  cleared detailed routing's 48 violations too: nothing left by the router,
+  and the LVS check finds no short (route-6: 9 violations, 5 shorts, after
+  its fallback to the whole design's routing).
+- Global routing reads the constraints again on its parasitics and repairs
+  with margins (10% slew and capacitance, 10 ps setup).
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup -12.4 ps at SS on one endpoint in engine 0's bank reader
-  (`u_reader/column[5]` to `held_data[4]`). The ECO repaired it on its
-  estimate, then fell back to routing the whole design after the router
-  stopped with DRT-1231 on a pin that the edits did not touch.
-- Signal slew over 320 ps at 13 pins at SS (up to 359.2 ps) and 3 at TT, and
-  one output over its capacitance limit, after that fallback.
-- Routing and LVS: 9 routing violations in engine 0, 5 of them shorts that
-  the LVS check finds, left by the ECO's routing of the whole design.
-- rtl: 1,950 next states differ, from the UCI planners' state register,
-  which the flow's first synth pass recoded one-hot. Commit 17383df
-  synthesizes without FSM recoding (run synth-5); not yet through layout.
-- Cell count: 158,024 cells without buffers and ties against the 150,000
+- Setup -185.9 ps at SS on 8 endpoints of engine 0's bank reader, and slew
+  over 320 ps at 24 pins of the same reader. The reader's and-or chain of
+  each `held_data` bit crosses five times between the bank 0 and 1 read
+  pins and the channel between banks 3 and 4, about 85 um apart; extraction
+  gives those nets about 1.3 times the estimates that global route and the
+  ECO repair on, and the ECO's rerouting lengthened them (run route-7,
+  section "Why the ECO made setup worse"). Placed setup, -149.3 ps against
+  the -62 ps target, shows the same chains. The cause lies in the chain's
+  shape and the placement density beside the banks; the repair margins of
+  commit e534834 did not reach it.
+- Hold -4.0 ps at FF on two scan paths into engine 0's multiplexer, after
+  the ECO's hold repair on its estimate.
+- Routing: 41 M6 and M7 spacing violations between the 160 nm clock branch
+  wires and signal wires 32 nm away, which the detailed router's own check
+  does not report; not yet traced.
+- rtl: 36 RTL registers without a partner (the multiplexers' `stage9_only`
+  even bits, merged by synthesis with the odd ones, `scrambled_last_bit`
+  and the readers' `last_offset[5]`) and 235 differing next states; not yet
+  traced.
+- Cell count: 159,122 cells without buffers and ties against the 150,000
   that sign-off allows. Each multiplexer is about 44,000 and each engine core
   about 27,000.
-- Placed setup -65.4 ps on 3 bank reader endpoints with ideal clocks, against
-  the -62 ps target, because the padding lengthens the reader's and-or
-  chains; the tree stage repairs it to +2.2 ps.
-
-After the release, not yet through layout: global routing reads the
-constraints again on its parasitics (commit 4d1fb78; tried on route-5's tree:
-setup +10.07 ps, hold -6.49 ps after repair), the ECO routes a DRT-1231 pin's
-net again before it falls back to the whole design (commit 62c4dd1, not yet
-run), the clock report's port-register line (commit 404b0ff), and synthesis
-without FSM recoding (commit 17383df, run synth-5).
 
 Weaknesses, found and left:
 
@@ -167,10 +162,12 @@ Weaknesses, found and left:
   registers' mean clock arrival, which only a comment states.
 - In the netlist before synth-4 the flops of one-bit-element arrays were
   named in reverse element order (`row_segment[0]` held element 7).
-- The ECO repairs the nets that it changes on placement estimates, and its
-  whole-design fallback routes every net again; route-6 shows both costs
-  (setup and slew misses after the ECO).
-- The clock report's port registers are those behind buffers only (343);
+- The ECO repairs the nets that it changes on placement estimates, which
+  route-7 found about 1.3 times short on the bank readers' long nets; its
+  whole-design fallback, which route-6 took, routes every net again.
+- The ECO touches the clock nets of every cell that its legalization moves
+  (127 clock nets in route-7) and routes them again with the signal nets.
+- The clock report's port registers are those behind buffers only (344);
   registers behind logic are not counted there.
 - The DRC check ran on 141 of the die's 703 windows.
 
@@ -211,15 +208,16 @@ global-route estimate of wires with the ECO stage's extraction, and
 `make check-names` checks that the flops of unpacked arrays in the
 synthesized netlist are named by element (run synth-4; it also runs in CI).
 
-On this machine (15 cores, 47 GB) the stages of run route-6 took, at 10
-threads: synthesis 6 minutes, placement 16, the clock-tree stage 13, global
-routing and repair 19, detailed routing 47 (26.4 GB at its peak), the ECO
-stage 74 (its fallback routing of the whole design 50 of them; route-4's
-took 30 without the fallback), the final stage 2 and the views about 10. The release
-run's `signoff run --release` took 111 minutes at 4 jobs beside the
-`make signoff` run's, whose routing check the memory limit then stopped.
-Detailed routing and a sign-off run together exceed the memory, and so do
-two sign-off runs.
+On this machine (15 cores, 47 GB) the stages of run route-7 took, at 12
+threads: synthesis 9 minutes, floorplan and power grid 1, placement 18, the
+clock-tree stage 15, global routing and repair 21, detailed routing 55
+(27.0 GB at its peak), the ECO stage 28 (its routing of the touched nets 20,
+28.7 GB at its peak), the final stage 2 and the views about 10. Its
+`signoff run --record` took 80 minutes at 12 jobs, alone on the machine.
+Route-6's ECO took 74 minutes, 50 of them in its fallback routing of the
+whole design. Detailed routing and a sign-off run together exceed the
+memory, and so do two sign-off runs (route-6's `make signoff` run was
+stopped that way).
 
 ## Layout
 
