@@ -558,7 +558,9 @@ clock_tree_synthesis -clk_nets $leaf_nets \
 # 97 um away (90 ps of clock slew at TT against 60 ps), and in run route-4 a leaf at x = 142 um fed
 # a wire buffer with two flops at x = 205 and 307 um, one 377 ps from the clock port at SS. Every
 # flop below a leaf, behind such buffers too, that stands more than stray_reach from the leaf
-# buffer moves to the nearest leaf buffer of the same tree, if that one is at most half as far.
+# buffer moves to the nearest leaf buffer of the same tree, if that one is within stray_reach or
+# at most half as far. In run route-8 the half rule alone left a flop 76 um from its leaf, with
+# another leaf 38.2 um away, and its clock pin read 63.7 ps of slew at TT against 60 ps.
 # A wire buffer left without loads is removed with its net.
 set stray_reach 40.0
 proc flops_below {net} {
@@ -601,7 +603,7 @@ dict for {tree tree_leaves} $leaves {
           set best [list $other_net $other_distance]
         }
       }
-      if {$best eq "" || [lindex $best 1] > $distance / 2.0} {
+      if {$best eq "" || [lindex $best 1] > max($stray_reach, $distance / 2.0)} {
         puts [format "Stray sink %s stays %.1f um from its leaf %s" [[$iterm getInst] getName] $distance [$net getName]]
         continue
       }
