@@ -853,6 +853,19 @@ Changes since that freeze:
   registers. The old and new multiplexer were proved equal with Yosys
   (``equiv_simple`` and ``equiv_induct``, 28,606 points, every one proved).
 
+- Segmenter (``ulbp_segmenter``): ``tb_req_valid`` is the request register
+  (now ``fetch_request``) gated by the unit's reset, as every other core valid
+  and ready already was. Reason: sign-off's gate-level simulation of the final
+  netlist of run route-9 failed every bench run from its third random start,
+  with ``tb_req_valid`` high after the first edge of the core reset. The
+  unit's reset comes through a register stage, so the request register clears
+  one edge after the stage does, and the interface holds the port low from the
+  first edge (document Interface, section Resets). The four-state simulation
+  now checks every core valid and ready from that edge and fails on the old
+  RTL. The old and new segmenter were proved equal with Yosys
+  (``equiv_simple`` and ``equiv_induct``, every point), with the port left out
+  of the match and the old register paired with the new one.
+
 The RTL was first frozen at commit 1ea84ca, with a die of 426.06 x 213.03 um
 (runs place-8 and place-9). The changes below broke that freeze, and the
 last of them led to the freeze above.

@@ -60,6 +60,7 @@ module ulbp_segmenter (
   logic        choice;
   logic        last_engine;
   logic        request_taken;
+  logic        fetch_request;
 
   // Block parameters
   logic [1:0]  slot_index;
@@ -290,7 +291,7 @@ module ulbp_segmenter (
           fetch_pending <= tb_bits != 14'd0;
         end
         SEGMENT_RUN: begin
-          if (fetch_pending && !tb_req_valid && !response_due) begin
+          if (fetch_pending && !fetch_request && !response_due) begin
             fetch_pending <= 1'b0;
           end
           if (word_leave && word_last) begin
@@ -320,17 +321,22 @@ module ulbp_segmenter (
   // Request the words that hold the block's transport-block bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tb_req_valid <= 1'b0;
-    end else if (tb_req_valid) begin
+      fetch_request <= 1'b0;
+    end else if (fetch_request) begin
       if (tb_req_ready) begin
-        tb_req_valid <= 1'b0;
+        fetch_request <= 1'b0;
       end
     end else if (state == SEGMENT_RUN && fetch_pending && !response_due) begin
-      tb_req_valid <= 1'b1;
+      fetch_request <= 1'b1;
       tb_req_ctx <= ctx;
       tb_req_data <= {fetch_count, position[21:6]};
     end
   end
+
+  // Hold the request low from the first edge of a core reset
+  // The unit's reset comes through a register stage, so the request register clears one edge
+  // after the reset stage does, and it may power up set.
+  assign tb_req_valid = rst_n && fetch_request;
 
   // Take response beats, drop extra ones and fill missing ones with zeros
   // A beat goes to the spare register when the raw word is still held, so that tb_ready comes
@@ -354,7 +360,7 @@ module ulbp_segmenter (
   always_comb begin
     total_next = response_total;
     received_next = response_received;
-    if (tb_req_valid && tb_req_ready) begin
+    if (fetch_request && tb_req_ready) begin
       total_next = tb_req_data[23:16];
       received_next = '0;
     end
@@ -376,7 +382,7 @@ module ulbp_segmenter (
       response_received <= received_next;
       response_total <= total_next;
       response_complete <= received_next >= total_next;
-      if (tb_req_valid && tb_req_ready) begin
+      if (fetch_request && tb_req_ready) begin
         response_due <= 1'b1;
         response_ctx <= tb_req_ctx;
       end

@@ -74,4 +74,4 @@ done
 if [ $failed -ne 0 ]; then
   fail "$failed of 4 reset orders"
 fi
-echo "four-state simulation PASS: 4 reset orders, no unknown control output, response valids low during reset"
+echo "four-state simulation PASS: 4 reset orders, no unknown control output, response valids low during reset, core ports low from the first edge of core reset"

@@ -243,6 +243,24 @@ module ulbp_four_state_tb;
     end
   end
 
+  // Check that the core ports are idle from the first rising edge of clk with rst_n low
+  // The interface holds every core valid and ready low from that edge until rst_n is released,
+  // whatever state the registers powered up in.
+  bit core_port_checking;
+  int core_port_errors;
+  wire [8:0] core_ports = {grant_ready, tb_req_valid, tb_ready, cb_valid, cw_ready, uci_req_valid, uci_ready,
+                           mod0_valid, mod1_valid};
+  always @(negedge clk) begin
+    if (core_port_checking && core_ports !== 9'b0) begin
+      errors++;
+      core_port_errors++;
+      if (core_port_errors <= ERROR_PRINT_LIMIT) begin
+        $display("  error at %0t ps: core ports %b in core reset (grant_ready, tb_req_valid, tb_ready, cb_valid, cw_ready, uci_req_valid, uci_ready, mod0_valid, mod1_valid)",
+                 $time, core_ports);
+      end
+    end
+  end
+
   // Set the power-up state in which both resets stop reg_clk before its first edge
   // The core reset stage is low, the divider's toggle is 0 and the sampled register reset is 1, so
   // reg_clk stays stopped from the first edge of clk, and both response registers power up set.
@@ -264,14 +282,18 @@ module ulbp_four_state_tb;
       stopped_power_up();
       order = "together";
     end
-    cycles(2);
+    cycles(1);
+    core_port_checking = 1'b1;
+    cycles(1);
     response_checking = 1'b1;
     cycles(RESET_CYCLES - 2);
     if (order == "together") begin
+      core_port_checking = 1'b0;
       rst_n = 1'b1;
       s_axi_aresetn = 1'b1;
       checking = 1'b1;
     end else if (order == "core_first") begin
+      core_port_checking = 1'b0;
       rst_n = 1'b1;
       checking = 1'b1;
       cycles(3);
@@ -280,13 +302,15 @@ module ulbp_four_state_tb;
       s_axi_aresetn = 1'b1;
       checking = 1'b1;
       cycles(3);
+      core_port_checking = 1'b0;
       rst_n = 1'b1;
     end else begin
       $display("unknown reset order %s", order);
       errors++;
     end
     response_checking = 1'b0;
-    $display("  during the power-up reset: %0d cycles with a response valid not low", response_errors);
+    $display("  during the power-up reset: %0d cycles with a response valid not low, %0d with a core port not low",
+             response_errors, core_port_errors);
 
     // Expect reg_clk to have restarted a few cycles after the last release
     cycles(RESTART_CYCLES);
@@ -298,8 +322,13 @@ module ulbp_four_state_tb;
     $display("resetting the core domain alone for %0d cycles", RESET_CYCLES);
     rst_n = 1'b0;
     phase_toggles = 0;
-    cycles(RESET_CYCLES);
-    $display("  during the core reset: reg_clk_phase toggled %0d times", phase_toggles);
+    core_port_errors = 0;
+    cycles(1);
+    core_port_checking = 1'b1;
+    cycles(RESET_CYCLES - 1);
+    core_port_checking = 1'b0;
+    $display("  during the core reset: reg_clk_phase toggled %0d times, %0d cycles with a core port not low",
+             phase_toggles, core_port_errors);
     rst_n = 1'b1;
     watch("after the core reset", 1'b1);
   endtask
@@ -335,6 +364,8 @@ module ulbp_four_state_tb;
     phase_checking = 1'b0;
     response_checking = 1'b0;
     response_errors = 0;
+    core_port_checking = 1'b0;
+    core_port_errors = 0;
     errors = 0;
     power_up(order);
     core_reset();

@@ -87,6 +87,29 @@ equiv_status
 YOSYS
 prove uci_mux ""
 
+# Segmenter
+# The request register is renamed and the port is gated by the unit's reset, so the port is left
+# out of the match and the frozen register is paired with the new one by hand.
+printf '%s\n' tb_req_valid > "$build_dir/segmenter.blacklist"
+cat > "$build_dir/segmenter.ys" <<YOSYS
+read_slang --no-implicit-memories --top ulbp_segmenter --top frozen_segmenter $rtl_dir/ulbp_pkg.sv $rtl_dir/ulbp_crc_step.sv $rtl_dir/ulbp_segmenter.sv tests/proofs/frozen/ulbp_segmenter.sv
+proc
+setattr -mod -unset top
+flatten
+memory
+opt_clean
+async2sync
+equiv_make -blacklist $build_dir/segmenter.blacklist frozen_segmenter ulbp_segmenter eq
+hierarchy -top eq
+cd eq
+equiv_add tb_req_valid_gold fetch_request_gate
+cd
+equiv_simple -seq 2
+equiv_induct -seq 2
+equiv_status
+YOSYS
+prove segmenter ""
+
 if [ "$failed" != 0 ]; then
   echo "change proofs FAIL"
   exit 1
