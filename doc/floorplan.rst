@@ -538,6 +538,15 @@ gives the crossings between ``core_clk`` and ``reg_clk`` balanced edges.
 (``u_clock_divider/u_gate``), and its generated clock is defined on that pin,
 never on the toggle flop.
 
+The shared sinks at the engine tap are scattered over the engine area, and
+the tree builder's clustering leaves some of them on a leaf far from the
+rest. Once the trees are built, every flop more than 40 um from its leaf
+buffer moves to the nearest leaf of the same tree, if that leaf is within
+40 um or at most half as far. With the second rule alone, run route-8 left
+one flop 76 um from its leaf while another leaf stood 38.2 um away, and its
+clock pin read 63.7 ps of slew at TT against 60 ps. In run route-9, 26 flops
+moved, none stayed, and the farthest ended 38.3 um from its new leaf.
+
 The port registers are balanced as a group of their own. Sign-off counts the
 port budgets from the mean clock arrival at the registers on port paths, and
 at every corner each of them must lie within 62.5 ps of that mean (5% of the

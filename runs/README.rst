@@ -379,6 +379,15 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 0
      - 0
      - 36,593
+   * - :doc:`route-9`
+     - 79b7013 and two changes
+     - sign-off (record)
+     - +15.8
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 36,580
 
 .. toctree::
    :hidden:
@@ -423,3 +432,4 @@ and DRC are blank where the run did not reach the stage that measures them.
    synth-5
    route-7
    route-8
+   route-9

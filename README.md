@@ -12,44 +12,47 @@ clocked at 800 MHz at the slow corner.
 
 ![Routed ULBP: signal and clock wires on M2 to M7, power nets hidden](doc/images/ulbp_routed.png)
 
-The picture is the routed design of run route-8: signal and clock wires on
+The picture is the routed design of run route-9: signal and clock wires on
 M2 to M7 with the power nets hidden. The shared units take the west of the
 core, each engine's codeword pair stands at the west edge of its half, and
 the interleave banks and context stores line the north and south edges to
 the east. The placed design with its density map is in
-`doc/images/ulbp_placed.png` (run route-8, drawn by `make picture`'s
+`doc/images/ulbp_placed.png` (run route-9, drawn by `make picture`'s
 commands).
 
-**The design is not signed off.** The figures below come from run route-8:
-`make signoff` with `SIGNOFF_FLAGS=--record` in a fresh clone with an empty
-build folder, at commit b4afb74 (RTL frozen at commit 79b7013 with the two
-changes after the freeze that the specification lists). Release 1.1
-(commit a5e4140, run route-7) is still the latest release; route-8 had no
-`--release` run.
+**The design is not signed off.** The figures below come from run route-9:
+`make signoff` with `SIGNOFF_FLAGS=--record`, restarted at the clock-tree
+stage on route-8's build, at commit 3339279 (RTL frozen at commit 79b7013
+with the two changes after the freeze that the specification lists). Commit
+cfe69e6 then fixed the segmenter's `tb_req_valid` in reset, which route-9's
+gate-level simulation found; that RTL has been through the bench, the
+four-state simulation and the change proofs, but not yet through the flow
+and sign-off. Release 1.1 (commit a5e4140, run route-7) is still the latest
+release.
 
-## Run route-8
+## Run route-9
 
 | | |
 |---|---|
-| Commit | b4afb74 (stage inputs; later commits change notes, `signoff/pending` and the README only) |
-| Run | route-8: `make -k -j4 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` in a fresh clone, restarted from the stage whose inputs changed (runs/route-8) |
-| Verdict | **SIGNOFF FAIL**, 22 checks passed; failed: clocks (one clock pin slew), and rtl, routing, slack and electrical only on their stale pending rows, removed since; open: size |
+| Commit | 3339279 (stage inputs; later commits change the segmenter's RTL, its checks, notes, `signoff/pending` and the README) |
+| Run | route-9: `make -k -j4 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` in a clone, from the clock-tree stage on route-8's build (runs/route-9) |
+| Verdict | **SIGNOFF FAIL**, 25 checks passed; failed: gatesim (the final netlist from its third random start) and clocks (only on its stale pending row, removed since); open: size |
 | Signed off | no |
 
-Route-8 closes setup, hold and signal slew on extracted parasitics for the
-first time: sign-off's slack, electrical, rtl and routing checks find
-nothing under their pending rows, which are removed after the run. The bank reader's select
-(setup -185.9 ps in route-7) now meets with its share units, and the rtl
-check pairs every register once the two registers that synthesis removed
-as unread are gone from the RTL. Clock insertion is at most 324.7 ps at SS
-(route-7: 346.4 ps) and skew 44.2 ps.
+Route-9 closes the clock pin slew: the clock-tree stage now moves a stray
+flop to the nearest leaf of its tree when that leaf is within 40 um, and the
+worst clock pin reads 55.9 ps at TT (route-8: 63.7 ps). Setup, hold, signal
+slew, routing and rtl pass as in route-8.
 
-What is still open, each with its row in `signoff/pending`: the cell count
-(160,110 against the 150,000 that sign-off allows), one clock pin whose slew
-is 63.7 ps at TT against 60 ps (a flop 69 um from its leaf buffer). Routing, rtl, slack and electrical
-found nothing under their pending rows; the ECO's patches cleared the 41
-M6 and M7 spacing violations of route-7, and sign-off's routing check reads
-no violation, open or short.
+Its gate-level simulation of the final netlist failed every run from the
+third random start: `tb_req_valid` stayed high one edge into the core reset,
+since the segmenter's request register was the one core valid that its
+unit's reset stage did not gate. The RTL is fixed in commit cfe69e6
+(specification, section RTL freeze), and the four-state simulation now
+checks every core valid and ready from the first edge of a core reset and
+fails on the old RTL. What is still open, with its row in
+`signoff/pending`: the cell count (160,110 against the 150,000 that
+sign-off allows).
 
 Release 1.1 (commit a5e4140, run route-7) stands as recorded: its
 `--release` run ended SIGNOFF FAIL with 24 passed (size, rtl, routing,
@@ -59,7 +62,7 @@ ended SIGNOFF FAIL with 21 passed.
 The hand-off views (GDS with fill, netlists, LEF abstract, Liberty at SS, TT
 and FF, SPEF per corner, SDC per mode and the boundary SDC) are built into
 `build/ulbp/` by `make views`, which `make signoff` includes, and their
-checks passed in route-8 (Liberty check at each corner, abstract check). The
+checks passed in route-9 (Liberty check at each corner, abstract check). The
 integration notes (document Integration) give the pin map of route-8, the
 clock and the known misses of release 1.1.
 
@@ -68,29 +71,29 @@ clock and the known misses of release 1.1.
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Setup, mode func, SS, placed | WNS >= -62 ps (5% of the period) | +53.6 ps, ideal clocks, on port paths from `mod0_ready` (route-7: -149.3 ps) | route-8 |
-| Setup and hold after the clock-tree stage | slack >= 0 | setup +23.6 ps, hold +20.4 ps at SS, +10.0 ps at FF, placement parasitics | route-8 |
-| Setup, routed, extracted | slack >= 0 | sign-off: +15.2 ps at SS (`mod1_ready` to engine 1's `locate_committed[8]`), +170.8 ps at TT, +233.9 ps at FF; -113.9 ps before the ECO (route-7: -185.9 ps) | route-8, signoff slack |
-| Hold, routed, extracted | slack >= 0 | sign-off: +4.5 ps at FF, +14.0 ps at TT, +28.8 ps at SS, both modes (route-7: -4.0 ps) | route-8, signoff slack |
-| Clock skew across flops | <= 80 ps | 44.2 ps at SS, 39.6 ps at FF, final parasitics | route-8 |
-| Insertion to every flop and macro clock pin | <= 350 ps | 324.7 ps at SS to engine 1 flops, engine 0 323.8 ps, shared flops 320.0 ps, macros at most 287.5 ps (route-7: 346.4 ps) | route-8 |
-| Insertion through the divider | <= 420 ps | 316.8 ps at SS | route-8 |
-| Hold buffers | < 10% of cell area | 3,608 cells, 1.19% | route-8 |
-| SLVT cells | <= 35% of cells | 19.21% | route-8 |
-| Clock pin slew | <= 60 ps at TT | 63.7 ps at 1 of 17,901 pins, `u_scheduler/beat1_data[7]` (missed; route-7 passed) | route-8, signoff clocks |
-| Detailed routing and DRC | no violation | ECO's routing: 0 left; sign-off routing: 0 violations, opens and shorts (route-7: 41 M6 and M7 spacing); LVS passes; DRC passes on 141 windows | route-8, signoff routing, lvs, drc |
-| Static IR drop per rail | <= 3% | passes (signoff ir) | route-8 |
-| Signal slew and capacitance | <= 320 ps | worst 312.2 ps at SS, capacitance worst 18.8 of 23.0 fF (route-7: 24 pins over) | route-8, signoff electrical |
-| Engine throughput | 1 word per cycle per engine at 64 lanes, scaled by LANES | 0.501 words a cycle at 32 lanes, 1.002 per lane | signoff bench, route-8 |
-| Preempt latency T1 - T0 | <= 10 cycles | 8 cycles | signoff bench, route-8 |
-| Cells | about 50,000, ceiling 100,000 (sign-off allows 150,000) | 160,110 without buffers and ties (missed); 217,059 at 64 lanes (synth-3) | route-8, signoff size |
+| Setup and hold after the clock-tree stage | slack >= 0 | setup +23.6 ps, hold +20.4 ps at SS, placement parasitics | route-9 |
+| Setup, routed, extracted | slack >= 0 | sign-off: +15.8 ps at SS (`tb_valid` to the segmenter's `response_complete`), +159.1 ps at TT, +223.2 ps at FF; -15.5 ps before the ECO, -37.2 ps after it and +15.8 ps after the swap (route-8: +15.2 ps) | route-9, signoff slack |
+| Hold, routed, extracted | slack >= 0 | sign-off: +2.6 ps at FF, +12.9 ps at TT, +27.3 ps at SS, both modes (route-8: +4.5 ps) | route-9, signoff slack |
+| Clock skew across flops | <= 80 ps | 50.8 ps at SS, 46.2 ps at FF, final parasitics (route-8: 44.2 ps) | route-9 |
+| Insertion to every flop and macro clock pin | <= 350 ps | 329.6 ps at SS to engine 0 flops, engine 1 322.2 ps, shared flops 315.1 ps, macros at most 280.6 ps (route-8: 324.7 ps) | route-9 |
+| Insertion through the divider | <= 420 ps | 315.2 ps at SS | route-9 |
+| Hold buffers | < 10% of cell area | 3,414 cells, 1.13% | route-9 |
+| SLVT cells | <= 35% of cells | 19.25% | route-9 |
+| Clock pin slew | <= 60 ps at TT | 55.9 ps, 0 of 17,901 pins over (route-8: 63.7 ps at 1 pin) | route-9, signoff clocks |
+| Detailed routing and DRC | no violation | detailed routing and the ECO's routing: 0 left; sign-off routing: 0 violations, opens and shorts; LVS passes; DRC passes on 141 windows | route-9, signoff routing, lvs, drc |
+| Static IR drop per rail | <= 3% | passes (signoff ir) | route-9 |
+| Signal slew and capacitance | <= 320 ps | worst 309.5 ps at SS, capacitance worst 19.0 of 23.0 fF | route-9, signoff electrical |
+| Engine throughput | 1 word per cycle per engine at 64 lanes, scaled by LANES | 0.501 words a cycle at 32 lanes, 1.002 per lane | signoff bench, route-9 |
+| Preempt latency T1 - T0 | <= 10 cycles | 8 cycles | signoff bench, route-9 |
+| Cells | about 50,000, ceiling 100,000 (sign-off allows 150,000) | 160,110 without buffers and ties (missed); 217,059 at 64 lanes (synth-3) | route-9, signoff size |
 | Outline | 2:1 at 53% starting utilization, die at most 90,764 um2 | die 368.28 x 184.14 um (67,815 um2), core 366.12 x 181.98 um, 674 rows, 53.0% | route-8 |
-| Bench runs | all pass | 15 of 15 under sign-off; 12 of 12 at 32 and 64 lanes in `tests/run_bench.sh` | route-8, commit 251042a |
-| Gate-level bench | every run from 3 random starts and all ones | passes on the synthesized and the final netlist | route-8, signoff gatesim |
-| Coverage | 90% lines and branches | 98.90% lines, 97.06% branches | route-8, signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20; survivors 2 and 106 proved equivalent (`make proofs`, run on the RTL of commit 79b7013; neither unit changed since) | route-8, signoff mutants |
-| Four-state reset simulation | no unknown control output | passes, 4 reset orders | route-8 |
-| Scan, 8 chains | every chain shifts a pattern through | passes on the final netlist, 17,901 flops | route-8 |
-| Hand-off views | Liberty and LEF agree with the database | Liberty check at SS, TT and FF and abstract check pass | route-8, `make check-views` |
+| Bench runs | all pass | 15 of 15 under sign-off; 12 of 12 at 32 and 64 lanes in `tests/run_bench.sh` | route-9, commit 251042a |
+| Gate-level bench | every run from 3 random starts and all ones | synthesized netlist passes; final netlist fails all 12 runs from its third random start (`tb_req_valid` high in reset; RTL fixed in cfe69e6, not yet through the flow) | route-9, signoff gatesim |
+| Coverage | 90% lines and branches | 98.90% lines, 97.06% branches | route-9, signoff coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20; survivors 2 and 106 proved equivalent (`make proofs`, run on the RTL of commit 79b7013; neither unit changed since) | route-9, signoff mutants |
+| Four-state reset simulation | no unknown control output | passes, 4 reset orders (route-9); since cfe69e6 it also holds every core valid and ready low from the first edge of a core reset, and fails on the RTL of route-9 | route-9, commit cfe69e6 |
+| Scan, 8 chains | every chain shifts a pattern through | passes on the final netlist, 17,901 flops | route-9 |
+| Hand-off views | Liberty and LEF agree with the database | Liberty check at SS, TT and FF and abstract check pass | route-9, `make check-views` |
 
 ## What is closed and what is open
 
@@ -98,7 +101,7 @@ Closed: the specification and review table, the reference model and its
 cases, the RTL with every bench run passing bit-exact against the model at
 32 and 64 lanes, the constraints for both modes, and the whole flow from
 synthesis to GDS and the hand-off views, which ran end to end from a fresh
-clone (runs route-6, route-7 and route-8). Earlier work reduced the size
+clone (runs route-6 to route-9). Earlier work reduced the size
 without any function cut (run synth-3, specification section Size), froze
 the RTL at commit 79b7013 (specification, section RTL freeze), placed each
 engine's codeword pair at its fence's west edge, blocked and padded the
@@ -125,15 +128,32 @@ In run route-8:
 - The outline is 674 rows (die 368.28 x 184.14 um), since the netlist with
   both changes needs it at 53% starting utilization.
 
+In run route-9:
+
+- The clock pin slew meets: a stray flop of a tree moves to the nearest
+  leaf within 40 um, as well as to one at most half as far. 26 flops moved,
+  none stayed, and the worst clock pin reads 55.9 ps at TT (document
+  Floorplan and clocking, and runs/route-9).
+- The swap stage took the ECO's extracted setup from -37.2 to +15.8 ps with
+  18 cells.
+- The segmenter's `tb_req_valid` is gated by its unit's reset, as the other
+  core valids and readies are (commit cfe69e6, after route-9's gate-level
+  simulation failed on it). The four-state simulation checks those ports
+  from the first edge of a core reset, and `make change-proofs` proves the
+  segmenter equal to its frozen copy.
+
 Open, each with its figure in `signoff/pending`:
 
 - Cell count: 160,110 cells without buffers and ties against the 150,000
   that sign-off allows. Each multiplexer is about 44,000 and each engine core
   about 27,000.
-- Clock pin slew 63.7 ps at TT against 60 ps at one flop,
-  `u_scheduler/beat1_data[7]`, whose leaf buffer at x = 171 um drives six
-  flops spread from x = 102 to 209 um. Why the clock-tree stage's stray-sink
-  step left it there is not yet traced.
+
+Not yet signed off:
+
+- The RTL of commit cfe69e6 (the segmenter fix) has not been through the
+  flow and sign-off. Route-9's final netlist fails the gate-level bench from
+  its third random start on the old RTL.
+
 Weaknesses, found and left:
 
 - Placement rebuffers for timing with `rsz::fully_rebuffer`, a command of
@@ -156,8 +176,8 @@ Weaknesses, found and left:
   and -113.9 ps on the extracted routing before the ECO. The ECO's repair
   closed it on this run; the swap stage is the scripted step for what an ECO
   leaves.
-- The ECO's hold repair at a 10 ps margin left +4.5 ps at FF (the project's
-  clock report); route-7 read -4.0 ps at a 10 ps margin, and a 20 ps margin
+- The ECO's hold repair at a 10 ps margin left +4.5 ps at FF in route-8 and
+  +2.6 ps in route-9 (sign-off); route-7 read -4.0 ps at a 10 ps margin, and a 20 ps margin
   needed more buffers than the repair may insert.
 - The ECO's patches over the clock-rule wires stay in the database and the
   DEF as RECT entries, which count in the database's wire length
@@ -165,8 +185,13 @@ Weaknesses, found and left:
   (checked on route-7's routed database).
 - The clock report's port registers are those behind buffers only (344);
   registers behind logic are not counted there.
-- The DRC check ran on 141 of the die's 703 windows in route-7; route-8's
-  count is in its record.
+- The DRC check ran on 141 of the die's 703 windows in route-7 and
+  route-9; the rest were not checked.
+- The gate-level bench draws each netlist's power-up values at random, so a
+  fault that needs a rare power-up state shows only on some netlists: the
+  `tb_req_valid` fault passed every random start of route-8 and of route-9's
+  synthesized netlist. The four-state simulation now covers the reset ports
+  for any power-up state.
 
 ## Tools
 
@@ -215,7 +240,8 @@ clock-tree stage 15, global routing and repair 21, detailed routing 55
 28.7 GB at its peak), the final stage 2 and the views about 10. Its
 `signoff run --record` took 80 minutes at 12 jobs, alone on the machine.
 In route-8 detailed routing took 48 minutes (26.8 GB at its peak), the
-swap stage 8 minutes, and the ECO's routing stopped once with DRT-1231 and
+swap stage 8 minutes; in route-9 detailed routing took 49 minutes (26.9 GB),
+the ECO 26 and sign-off 74, and the ECO's routing stopped once with DRT-1231 and
 ran clean on its second attempt. Route-6's ECO took 74 minutes, 50 of them in its fallback routing of the
 whole design. Detailed routing and a sign-off run together exceed the
 memory, and so do two sign-off runs (route-6's `make signoff` run was
