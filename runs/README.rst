@@ -388,6 +388,15 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 0
      - 0
      - 36,580
+   * - :doc:`synth-6`
+     - 3339279, changes not applied
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 .. toctree::
    :hidden:
@@ -433,3 +442,4 @@ and DRC are blank where the run did not reach the stage that measures them.
    route-7
    route-8
    route-9
+   synth-6

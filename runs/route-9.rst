@@ -113,5 +113,5 @@ What was not run
 
 - No release run: the gate-level simulation of this build fails.
 - The fixed RTL of commit cfe69e6 has not been through sign-off. Its bench
-  (12 of 12 at 32 lanes), four-state simulation (4 orders) and change proofs
-  pass; it was not run at 64 lanes.
+  (12 of 12 at 32 and at 64 lanes), four-state simulation (4 orders at both
+  widths) and change proofs pass.

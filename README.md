@@ -146,7 +146,10 @@ Open, each with its figure in `signoff/pending`:
 
 - Cell count: 160,110 cells without buffers and ties against the 150,000
   that sign-off allows. Each multiplexer is about 44,000 and each engine core
-  about 27,000.
+  about 27,000. Run synth-6 measured register-level reductions across the
+  engine core, the multiplexer and the shared units: about 2,000 cells in
+  all, not applied. The miss needs a different UCI fetch buffer or
+  multiplexer pipeline.
 
 Not yet signed off:
 
