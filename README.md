@@ -156,7 +156,7 @@ Not yet signed off:
 - The RTL of commit cfe69e6 (the segmenter fix) has not been through
   sign-off. Route-9's final netlist fails the gate-level bench from its third
   random start on the old RTL. A build of cfe69e6 from synthesis
-  (`make views NUM_CORES=12` in a clone) reached the swap stage: 159,506
+  (`make views NUM_CORES=12` in a clone) ran through the views: 159,506
   cells without buffers in synthesis's unit table (673 rows needed, 674
   frozen), no global-route overflow, 32 violations after detailed routing
   and 0 after the ECO's routing, and on the flow's own extraction setup
