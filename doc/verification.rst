@@ -236,8 +236,9 @@ grant, each preemption, each rejection and each context that completes.
        fills 256 slot entries.
    * - ``core_reset``
      - basic
-     - ``rst_n`` alone in mid-traffic during an AXI4-Lite read, then all
-       traffic again (see Reset runs).
+     - ``rst_n`` alone with a transport-block request waiting, then in
+       mid-traffic during an AXI4-Lite read, then all traffic again (see
+       Reset runs).
    * - ``reg_reset``
      - basic
      - ``s_axi_aresetn`` alone in mid-traffic across the end of a context.
@@ -406,15 +407,20 @@ expected and received value where there is one.
 Reset runs
 ^^^^^^^^^^
 
-``core_reset`` presents every grant and waits until a codeword beat is on
-``cw_`` after 64 modulator words. It then starts a read of
-``CARRIER0_RNTI`` and asserts ``rst_n`` for 32 cycles. The LDPC stand-in
-keeps its beat on ``cw_`` and the grant source presents beat 0 of the first
-descriptor throughout the reset. The read must return the value written
-before the reset, ``CONTEXT_ACTIVE`` must read 0 during and after the reset,
-both held beats must transfer in the first cycle after the reset, and the
-codeword beat, whose context no longer exists, must raise ``CW_DROP_COUNT`` by
-one. All traffic then runs again from the first descriptor.
+``core_reset`` first holds ``tb_req_ready`` low, presents the first
+descriptor and asserts ``rst_n`` for 16 cycles once ``tb_req_valid`` is high.
+The request is still waiting at the first rising edge of the reset, and the
+core reset check requires ``tb_req_valid`` to be low in the cycle after that
+edge. The run then writes the carrier registers, presents every grant and
+waits until a codeword beat is on ``cw_`` after 64 modulator words. There it
+starts a read of ``CARRIER0_RNTI`` and asserts ``rst_n`` for 32 cycles. The
+LDPC stand-in keeps its beat on ``cw_`` and the grant source presents beat 0
+of the first descriptor throughout the reset. The read must return the value
+written before the reset, ``CONTEXT_ACTIVE`` must read 0 during and after the
+reset, both held beats must transfer in the first cycle after the reset, and
+the codeword beat, whose context no longer exists, must raise
+``CW_DROP_COUNT`` by one. All traffic then runs again from the first
+descriptor.
 
 ``reg_reset`` grants two descriptors, so that no context waits for an engine,
 and asserts ``s_axi_aresetn`` when a context is 20 to 40 words from its last.
@@ -1188,6 +1194,39 @@ survive, and ``make proofs`` proves each of them equivalent to the RTL (see
      - ``locate_start_last`` of engine 1 also written when a finishing or
        resuming context is preempted, mutant 105 of the draw above
      - Equivalent (engine survivor), under the resume rule given there.
+
+Survivor of the segmenter fix
+"""""""""""""""""""""""""""""
+
+The sign-off mutant draw on commit cfe69e6 left survivor 101 below. With the
+bench of that commit the mutant passes all twelve runs at 32 lanes, because
+no run held a transport-block request into a core reset and the core reset
+check never saw ``tb_req_valid`` in the first cycle of a reset. The first
+reset of ``core_reset`` now holds one (see `Reset runs`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Number
+     - Mutant
+     - Verdict and test
+   * - 101
+     - ``rtl/ulbp_segmenter.sv``: ``u_segmenter.rst_n`` stuck at 1 in
+       ``rst_n && fetch_request``
+     - Changes the output. ``tb_req_valid`` then follows the request
+       register alone, which the segmenter's reset stage clears one edge
+       after the first edge of a core reset. A request that waits at that
+       edge stays high in the first cycle of the reset, where
+       :doc:`interface` (section Resets) requires it low. Caught by
+       ``core_reset`` through its first reset. First error: ``core reset:
+       high in reset: tb_req_valid``. The other eleven runs pass.
+
+The mutation was made by hand in a copy of the RTL and run with
+``tests/run_bench.sh`` at 32 lanes. The sign-off mutant check was not run
+again with this bench. On the unchanged RTL of commit cfe69e6 all twelve runs
+pass at 32 and at 64 lanes. At 32 lanes the bench lines of the eleven other
+runs are the same as with the bench before this change.
 
 Mutant proofs
 ^^^^^^^^^^^^^

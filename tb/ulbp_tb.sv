@@ -131,6 +131,7 @@ module ulbp_tb;
   int   mod_end_gap;
   logic uci_hold;
   int   uci_hold_releases;
+  logic mac_hold;
   logic keep_codeword_beat;
   int   stray_requests;
   logic [4:0] stray_context;
@@ -166,6 +167,7 @@ module ulbp_tb;
     .ready_percent (mac_ready_percent),
     .valid_percent (mac_valid_percent),
     .latency       (mac_latency),
+    .hold          (mac_hold),
     .tb_req_valid, .tb_req_ready, .tb_req_ctx, .tb_req_data,
     .tb_valid, .tb_ready, .tb_data, .tb_ctx, .tb_last
   );
@@ -1190,6 +1192,28 @@ module ulbp_tb;
     logic [31:0] rnti;
     logic [1:0] rnti_resp;
     int read_id;
+
+    // Reset with a transport-block request held
+    // Hold tb_req_ready low until a request waits, so that the reset check sees tb_req_valid in the first cycle
+    // of the reset.
+    phase("core reset with a transport-block request held");
+    mac_hold = 1;
+    present_grants(0, 2, 0);
+    while (!tb_req_valid) begin
+      @(posedge clk);
+    end
+    $display("cycle %0d: tb_req_valid high for context %0d with tb_req_ready held low", cycle, tb_req_ctx);
+    drive_resets(0, 1);
+    reset_cycle = cycle;
+    @(posedge clk);
+    clear_jobs();
+    while (cycle < reset_cycle + 16) begin
+      @(posedge clk);
+    end
+    drive_resets(1, 1);
+    mac_hold = 0;
+    $display("cycle %0d: rst_n released", cycle);
+
     run_traffic_until_codeword();
 
     // Reset during a read
@@ -1677,6 +1701,7 @@ module ulbp_tb;
     mod_end_window = 0;
     mod_end_gap = 1;
     uci_hold = 0;
+    mac_hold = 0;
     keep_codeword_beat = 0;
     stray_requests = 0;
     stray_context = 0;

@@ -9,6 +9,7 @@ module ulbp_tb_mac_buffer
   input  int          ready_percent,
   input  int          valid_percent,
   input  int          latency,
+  input  logic        hold,
 
   input  logic        tb_req_valid,
   output logic        tb_req_ready,
@@ -161,7 +162,7 @@ module ulbp_tb_mac_buffer
         end
       end
       random_state = next_random(random_state);
-      tb_req_ready <= hit(random_state, ready_percent);
+      tb_req_ready <= !hold && hit(random_state, ready_percent);
     end
   end
 
