@@ -397,6 +397,15 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 
      - 
      - 
+   * - :doc:`route-10`
+     - cfe69e6
+     - sign-off (record)
+     - +14.1
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 36,471
 
 .. toctree::
    :hidden:
@@ -443,3 +452,4 @@ and DRC are blank where the run did not reach the stage that measures them.
    route-8
    route-9
    synth-6
+   route-10

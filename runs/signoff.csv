@@ -5,16 +5,16 @@ ulbp,bench_lanes,32
 ulbp,bench_preempt_cycles,8
 ulbp,bench_preempt_full_cycles,501
 ulbp,bench_resume_cycles,615
-ulbp,cell_area_um2,22070.5
+ulbp,cell_area_um2,21961.7
 ulbp,core_area_um2,66626.5
 ulbp,die_area_um2,67815.1
 ulbp,excepted_endpoints,0
 ulbp,exceptions,2
-ulbp,hold_slack_ns,0.002555
+ulbp,hold_slack_ns,0.005589
 ulbp,period_ns,1.25
-ulbp,power_mw,115.236
-ulbp,setup_slack_ns,0.015764
-ulbp,synth_cells,177856
+ulbp,power_mw,115.155
+ulbp,setup_slack_ns,0.014061
+ulbp,synth_cells,177130
 ulbp,throughput_per_lane,1.002
 ulbp,timed_endpoints,76794
-ulbp,wire_length_um,1.39734e+06
+ulbp,wire_length_um,1.38191e+06
