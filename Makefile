@@ -97,9 +97,22 @@ picture-routed: $(RESULTS)/6_final.odb
 
 .PHONY: picture picture-routed
 
-# Tabulate cells and flops per unit from the hierarchical synthesis report
-unit-table: $(RESULTS)/1_synth.v
-	python3 flow/unit_table.py $(RESULTS)/reports/1_synth_stat.txt | tee $(RESULTS)/reports/unit_table.txt
+# Tabulate cells and flops per unit from a synthesis that keeps every module
+# The flow's own netlist is flat, so this measure runs apart from it and counts the units before
+# the optimizations across their boundaries.
+UNIT_WORK := $(abspath $(BUILD))/unit_table
+$(UNIT_WORK)/synth_stat.txt: $(RESULTS)/1_synth.inputs
+	rm -rf $(UNIT_WORK)
+	mkdir -p $(UNIT_WORK)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(UNIT_WORK) \
+	  NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
+	  SYNTH_HIERARCHICAL=1 \
+	  $(UNIT_WORK)/results/asap7/ulbp/base/1_2_yosys.v > $(UNIT_WORK)/synth.log 2>&1
+	cp $(UNIT_WORK)/reports/asap7/ulbp/base/synth_stat.txt $@
+
+unit-table: $(UNIT_WORK)/synth_stat.txt
+	mkdir -p $(RESULTS)/reports
+	python3 flow/unit_table.py $< | tee $(RESULTS)/reports/unit_table.txt
 
 .PHONY: unit-table
 

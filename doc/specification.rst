@@ -739,10 +739,10 @@ at high code rates the rate over a whole transport block is set by ``cw_``
 Size
 ----
 
-The plan gave the block about 50,000 cells, 17,000 for each engine. The
-design synthesizes to the counts below at ``LANES`` = 32 (run synth-3, cells
-without buffers and ties), and these replace the plan's as the design's
-size. Sign-off allows 150,000, which the design misses by 8,046.
+The plan gave the block about 50,000 cells, 17,000 for each engine. With
+every module kept, the design synthesizes to the counts below at ``LANES`` =
+32 (``make unit-table`` on the RTL of commit cfe69e6, cells without buffers
+and ties), and these replace the plan's as the design's size.
 
 .. list-table::
    :header-rows: 1
@@ -751,34 +751,41 @@ size. Sign-off allows 150,000, which the design misses by 8,046.
      - Cells
      - Flops
    * - UCI multiplexer, engine 0 and engine 1
-     - 43,987 and 44,061
-     - 4,426 each
+     - 44,072 and 44,052
+     - 4,414 each
    * - Engine core without the multiplexer, engine 0 and engine 1
-     - 26,879 and 27,114
+     - 27,778 and 27,536
      - 3,164 each
    * - SRAM macros
      - 22
      - 0
    * - Segmenter
-     - 6,863
+     - 6,769
      - 862
    * - Grant scheduler
-     - 6,257
+     - 6,407
      - 1,297
    * - Registers
      - 2,241
      - 422
    * - UCI port, resets, clock divider and top level
-     - 622
-     - 166
+     - 629
+     - 164
    * - Whole design
-     - 158,046
-     - 17,927
+     - 159,506
+     - 17,901
 
-In a multiplexer the largest parts are its own pipeline (10,082 cells), the
-planner (6,864), the UCI fetch (6,582), the UL-SCH gather (2,990), four
+In a multiplexer the largest parts are its own pipeline (10,044 cells), the
+planner (7,200), the UCI fetch (6,582), the UL-SCH gather (2,973), four
 pattern generators and six deposit networks of about 1,000 each. In an
-engine core, bit selection has 8,127 cells and the bank reader 5,724.
+engine core, bit selection has 8,151 cells and the bank reader 6,473.
+
+The flow's synthesis flattens the units inside each engine and at the top
+level, so that constants, equal registers and shared terms cross the unit
+boundaries. It keeps the engines, the reset stages, the clock gates, the
+divider, the UCI port and the SRAM wrappers as modules. The netlist then
+has 147,097 cells without buffers and 17,885 flops (run synth-7), against
+the 150,000 that sign-off allows. Each engine loses about 6,000 cells.
 
 Resets
 ------

@@ -20,18 +20,21 @@ INDICES = re.compile(r'^((?:\[\d+\])+)$')
 
 
 def netlist_flops(path):
-    """Return register names per module, from the flop instances of a netlist."""
+    """Return register names per instance path, from the flop instances of a netlist."""
     flops = defaultdict(list)
-    module = None
+    module_path = None
     with open(path) as netlist:
         for line in netlist:
             match = MODULE.match(line)
             if match:
-                module = match.group(1)
+                module_path = match.group(1).split('$', 1)[-1]
                 continue
             match = INSTANCE.match(line)
-            if match and module and FLOP_TYPE.match(match.group(1)):
-                flops[module].append(FLOP_SUFFIX.sub('', match.group(2)))
+            if match and module_path and FLOP_TYPE.match(match.group(1)):
+                # Take the unit's path from a flattened name (u_select/base in an engine)
+                prefix, _, name = FLOP_SUFFIX.sub('', match.group(2)).rpartition('/')
+                unit = module_path + ('.' + prefix.replace('/', '.') if prefix else '')
+                flops[unit].append(name)
     return flops
 
 
@@ -106,7 +109,7 @@ def main():
 
     # Read the flops of the netlist
     flops = netlist_flops(args.netlist)
-    print(f'netlist: {sum(len(names) for names in flops.values())} flops in {len(flops)} modules '
+    print(f'netlist: {sum(len(names) for names in flops.values())} flops in {len(flops)} units '
           f'of {args.netlist}')
     if not flops:
         sys.exit('FAIL: no flop found in the netlist')
@@ -118,7 +121,7 @@ def main():
     totals = defaultdict(int)
     for module, wire, width, ranges in arrays:
         path = module.split('$', 1)[-1]
-        names = [name for name in flops.get(module, []) if name.startswith(wire + '[')]
+        names = [name for name in flops.get(path, []) if name.startswith(wire + '[')]
         good, flat, other = check_names(wire, width, ranges, names)
         checked, wrong = check_drivers(module, wire, width, ranges, drivers)
         problems = []

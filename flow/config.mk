@@ -22,9 +22,13 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
-# Keep every module, so that instance names follow the RTL hierarchy that the constraints and
-# scripts query
-export SYNTH_HIERARCHICAL = 1
+# Flatten the units inside each engine and at the top level, joining levels with /
+# Kept apart, every unit saw its inputs as free, and run synth-7 measured the cells that only a
+# flat netlist removes (constant fields, equal registers and shared terms across units). The
+# engines, reset stages, clock gates, divider, UCI port and SRAM wrappers stay modules
+# (flow/canonicalize.tcl), and the floorplan gives every flattened name its path again.
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_HIER_SEPARATOR = /
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # SRAM macros

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-"""Per-unit cell and flop counts from the flow's hierarchical synthesis report."""
+"""Per-unit cell and flop counts from a synthesis report that keeps every module."""
 import re
 import sys
 from collections import defaultdict
 
-# Usage: flow/unit_table.py BUILD/ulbp/reports/1_synth_stat.txt
+# Usage: flow/unit_table.py BUILD/unit_table/synth_stat.txt (make unit-table)
 
 
 def unit_of(path):
