@@ -20,39 +20,27 @@ the east. The placed design with its density map is in
 `doc/images/ulbp_placed.png` (run route-9, drawn by `make picture`'s
 commands).
 
-**The design is not signed off.** The figures below come from run route-9:
-`make signoff` with `SIGNOFF_FLAGS=--record`, restarted at the clock-tree
-stage on route-8's build, at commit 3339279 (RTL frozen at commit 79b7013
-with the two changes after the freeze that the specification lists). Commit
-cfe69e6 then fixed the segmenter's `tb_req_valid` in reset, which route-9's
-gate-level simulation found; that RTL has been through the bench, the
-four-state simulation and the change proofs, but not yet through the flow
-and sign-off. Release 1.1 (commit a5e4140, run route-7) is still the latest
-release.
+**The design is not signed off.** The figures below come from run route-10:
+`make signoff` with `SIGNOFF_FLAGS=--record` of commit cfe69e6 from
+synthesis (RTL frozen at commit 79b7013 with the three changes after the
+freeze that the specification lists). Every check passes but size, which is
+open under its pending row. Release 1.1 (commit a5e4140, run route-7) is
+still the latest release.
 
-## Run route-9
+## Run route-10
 
 | | |
 |---|---|
-| Commit | 3339279 (stage inputs; later commits change the segmenter's RTL, its checks, notes, `signoff/pending` and the README) |
-| Run | route-9: `make -k -j4 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` in a clone, from the clock-tree stage on route-8's build (runs/route-9) |
-| Verdict | **SIGNOFF FAIL**, 25 checks passed; failed: gatesim (the final netlist from its third random start) and clocks (only on its stale pending row, removed since); open: size |
+| Commit | cfe69e6 (stage inputs; commit 5bd384e at sign-off, which changes only documents) |
+| Run | route-10: `make views NUM_CORES=12`, then `make -k -j4 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`, in a clone (runs/route-10) |
+| Verdict | **SIGNOFF OPEN**, 27 checks passed; open: size |
 | Signed off | no |
 
-Route-9 closes the clock pin slew: the clock-tree stage now moves a stray
-flop to the nearest leaf of its tree when that leaf is within 40 um, and the
-worst clock pin reads 55.9 ps at TT (route-8: 63.7 ps). Setup, hold, signal
-slew, routing and rtl pass as in route-8.
-
-Its gate-level simulation of the final netlist failed every run from the
-third random start: `tb_req_valid` stayed high one edge into the core reset,
-since the segmenter's request register was the one core valid that its
-unit's reset stage did not gate. The RTL is fixed in commit cfe69e6
-(specification, section RTL freeze), and the four-state simulation now
-checks every core valid and ready from the first edge of a core reset and
-fails on the old RTL. What is still open, with its row in
-`signoff/pending`: the cell count (160,110 against the 150,000 that
-sign-off allows).
+Route-10 takes the segmenter fix through the flow. The gate-level bench now
+passes on both netlists from every random start, and setup, hold, the clock
+pin slew, signal slew, routing, rtl and the views pass. What is still open,
+with its row in `signoff/pending`: the cell count (159,484 against the
+150,000 that sign-off allows).
 
 Release 1.1 (commit a5e4140, run route-7) stands as recorded: its
 `--release` run ended SIGNOFF FAIL with 24 passed (size, rtl, routing,
@@ -62,7 +50,7 @@ ended SIGNOFF FAIL with 21 passed.
 The hand-off views (GDS with fill, netlists, LEF abstract, Liberty at SS, TT
 and FF, SPEF per corner, SDC per mode and the boundary SDC) are built into
 `build/ulbp/` by `make views`, which `make signoff` includes, and their
-checks passed in route-9 (Liberty check at each corner, abstract check). The
+checks passed in route-10 (Liberty check at each corner, abstract check). The
 integration notes (document Integration) give the pin map of route-8, the
 clock and the known misses of release 1.1.
 
@@ -71,29 +59,29 @@ clock and the known misses of release 1.1.
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Setup, mode func, SS, placed | WNS >= -62 ps (5% of the period) | +53.6 ps, ideal clocks, on port paths from `mod0_ready` (route-7: -149.3 ps) | route-8 |
-| Setup and hold after the clock-tree stage | slack >= 0 | setup +23.6 ps, hold +20.4 ps at SS, placement parasitics | route-9 |
-| Setup, routed, extracted | slack >= 0 | sign-off: +15.8 ps at SS (`tb_valid` to the segmenter's `response_complete`), +159.1 ps at TT, +223.2 ps at FF; -15.5 ps before the ECO, -37.2 ps after it and +15.8 ps after the swap (route-8: +15.2 ps) | route-9, signoff slack |
-| Hold, routed, extracted | slack >= 0 | sign-off: +2.6 ps at FF, +12.9 ps at TT, +27.3 ps at SS, both modes (route-8: +4.5 ps) | route-9, signoff slack |
-| Clock skew across flops | <= 80 ps | 50.8 ps at SS, 46.2 ps at FF, final parasitics (route-8: 44.2 ps) | route-9 |
-| Insertion to every flop and macro clock pin | <= 350 ps | 329.6 ps at SS to engine 0 flops, engine 1 322.2 ps, shared flops 315.1 ps, macros at most 280.6 ps (route-8: 324.7 ps) | route-9 |
-| Insertion through the divider | <= 420 ps | 315.2 ps at SS | route-9 |
-| Hold buffers | < 10% of cell area | 3,414 cells, 1.13% | route-9 |
-| SLVT cells | <= 35% of cells | 19.25% | route-9 |
-| Clock pin slew | <= 60 ps at TT | 55.9 ps, 0 of 17,901 pins over (route-8: 63.7 ps at 1 pin) | route-9, signoff clocks |
-| Detailed routing and DRC | no violation | detailed routing and the ECO's routing: 0 left; sign-off routing: 0 violations, opens and shorts; LVS passes; DRC passes on 141 windows | route-9, signoff routing, lvs, drc |
-| Static IR drop per rail | <= 3% | passes (signoff ir) | route-9 |
-| Signal slew and capacitance | <= 320 ps | worst 309.5 ps at SS, capacitance worst 19.0 of 23.0 fF | route-9, signoff electrical |
-| Engine throughput | 1 word per cycle per engine at 64 lanes, scaled by LANES | 0.501 words a cycle at 32 lanes, 1.002 per lane | signoff bench, route-9 |
-| Preempt latency T1 - T0 | <= 10 cycles | 8 cycles | signoff bench, route-9 |
-| Cells | about 50,000, ceiling 100,000 (sign-off allows 150,000) | 160,110 without buffers and ties (missed); 217,059 at 64 lanes (synth-3) | route-9, signoff size |
-| Outline | 2:1 at 53% starting utilization, die at most 90,764 um2 | die 368.28 x 184.14 um (67,815 um2), core 366.12 x 181.98 um, 674 rows, 53.0% | route-8 |
-| Bench runs | all pass | 15 of 15 under sign-off; 12 of 12 at 32 and 64 lanes in `tests/run_bench.sh` | route-9, commit 251042a |
-| Gate-level bench | every run from 3 random starts and all ones | synthesized netlist passes; final netlist fails all 12 runs from its third random start (`tb_req_valid` high in reset; RTL fixed in cfe69e6, not yet through the flow) | route-9, signoff gatesim |
-| Coverage | 90% lines and branches | 98.90% lines, 97.06% branches | route-9, signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20; survivors 2 and 106 proved equivalent (`make proofs`, run on the RTL of commit 79b7013; neither unit changed since) | route-9, signoff mutants |
-| Four-state reset simulation | no unknown control output | passes, 4 reset orders (route-9); since cfe69e6 it also holds every core valid and ready low from the first edge of a core reset, and fails on the RTL of route-9 | route-9, commit cfe69e6 |
-| Scan, 8 chains | every chain shifts a pattern through | passes on the final netlist, 17,901 flops | route-9 |
-| Hand-off views | Liberty and LEF agree with the database | Liberty check at SS, TT and FF and abstract check pass | route-9, `make check-views` |
+| Setup and hold after the clock-tree stage | slack >= 0 | setup +12.9 ps, hold +9.8 ps at SS, placement parasitics (route-9: +23.6 and +20.4 ps) | route-10 |
+| Setup, routed, extracted | slack >= 0 | sign-off: +14.1 ps at SS (`mod0_ready` to engine 0's `locate_start_previous[5]`), +183.4 ps at TT, +246.8 ps at FF; flow extraction -150.9 ps before the ECO, -15.2 ps after it and +13.7 ps after the swap (route-9: +15.8 ps) | route-10, signoff slack |
+| Hold, routed, extracted | slack >= 0 | sign-off: +5.6 ps at FF, +16.6 ps at TT, +29.3 ps at SS, both modes (route-9: +2.6 ps) | route-10, signoff slack |
+| Clock skew across flops | <= 80 ps | 53.0 ps at SS, 45.1 ps at FF, final parasitics (route-9: 50.8 ps) | route-10 |
+| Insertion to every flop and macro clock pin | <= 350 ps | 326.8 ps at SS to engine 0 flops, engine 1 317.6 ps, shared flops 318.2 ps, macros at most 295.3 ps (route-9: 329.6 ps) | route-10 |
+| Insertion through the divider | <= 420 ps | 296.4 ps at SS | route-10 |
+| Hold buffers | < 10% of cell area | 3,360 cells, 1.12% | route-10 |
+| SLVT cells | <= 35% of cells | 19.25% | route-10 |
+| Clock pin slew | <= 60 ps at TT | 59.1 ps at the divider's `hold_count[0]`, 0 of 17,901 pins over (route-9: 55.9 ps) | route-10, signoff clocks |
+| Detailed routing and DRC | no violation | detailed routing 32, the ECO's routing 0 left; sign-off routing: 0 violations, opens and shorts; LVS passes; DRC passes on 141 windows | route-10, signoff routing, lvs, drc |
+| Static IR drop per rail | <= 3% | 1.22% (signoff ir) | route-10 |
+| Signal slew and capacitance | <= 320 ps | worst 305.1 ps at SS, capacitance worst 17.8 of 23.0 fF | route-10, signoff electrical |
+| Engine throughput | 1 word per cycle per engine at 64 lanes, scaled by LANES | 0.501 words a cycle at 32 lanes, 1.002 per lane | signoff bench, route-10 |
+| Preempt latency T1 - T0 | <= 10 cycles | 8 cycles | signoff bench, route-10 |
+| Cells | about 50,000, ceiling 100,000 (sign-off allows 150,000) | 159,484 without buffers and ties (missed); the flow's flattened synthesis of commit 94fecda gives 147,097 (synth-7), not yet signed off; 217,059 at 64 lanes (synth-3) | route-10, signoff size |
+| Outline | 2:1 at 53% starting utilization, die at most 90,764 um2 | die 368.28 x 184.14 um (67,815 um2), core 366.12 x 181.98 um, 674 rows, 53.0% (route-8; frozen since) | route-8 |
+| Bench runs | all pass | 15 of 15 under sign-off; 12 of 12 at 32 and 64 lanes in `tests/run_bench.sh` (commit 4153336) | route-10 |
+| Gate-level bench | every run from 3 random starts and all ones | both netlists pass every run from every start (route-9's final netlist failed from its third start; RTL fixed in cfe69e6) | route-10, signoff gatesim |
+| Coverage | 90% lines and branches | 98.90% lines, 97.06% branches | route-10, signoff coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20; survivors 2 and 107 (106 of earlier draws) proved equivalent (`make proofs`, run on the RTL of commit 79b7013; neither unit changed since); survivor 101 (`tb_req_valid` without its reset gate) fails `core_reset` since commit 4153336, not yet under sign-off | route-10, signoff mutants |
+| Four-state reset simulation | no unknown control output | passes, 4 reset orders; holds every core valid and ready low from the first edge of a core reset, and fails on the RTL of route-9 | route-10 |
+| Scan, 8 chains | every chain shifts a pattern through | passes on the final netlist, 17,901 flops | route-10 |
+| Hand-off views | Liberty and LEF agree with the database | Liberty check at SS, TT and FF and abstract check pass | route-10, `make check-views` |
 
 ## What is closed and what is open
 
@@ -101,7 +89,7 @@ Closed: the specification and review table, the reference model and its
 cases, the RTL with every bench run passing bit-exact against the model at
 32 and 64 lanes, the constraints for both modes, and the whole flow from
 synthesis to GDS and the hand-off views, which ran end to end from a fresh
-clone (runs route-6 to route-9). Earlier work reduced the size
+clone (runs route-6 to route-10). Earlier work reduced the size
 without any function cut (run synth-3, specification section Size), froze
 the RTL at commit 79b7013 (specification, section RTL freeze), placed each
 engine's codeword pair at its fence's west edge, blocked and padded the
@@ -142,26 +130,25 @@ In run route-9:
   from the first edge of a core reset, and `make change-proofs` proves the
   segmenter equal to its frozen copy.
 
+In run route-10:
+
+- The segmenter fix went through the flow from synthesis. The gate-level
+  bench passes on both netlists from every random start, and every check
+  but size passes (runs/route-10).
+- Sign-off's mutant draw left one new survivor, `tb_req_valid` without its
+  reset gate, since no bench run held a request into a core reset. The
+  first reset of `core_reset` now does, and the mutant fails it (commit
+  4153336, verification document, section Survivor of the segmenter fix).
+
 Open, each with its figure in `signoff/pending`:
 
-- Cell count: 160,110 cells without buffers and ties against the 150,000
-  that sign-off allows. Each multiplexer is about 44,000 and each engine core
-  about 27,000. Run synth-6 measured register-level reductions across the
-  engine core, the multiplexer and the shared units: about 2,000 cells in
-  all, not applied. The miss needs a different UCI fetch buffer or
-  multiplexer pipeline.
-
-Not yet signed off:
-
-- The RTL of commit cfe69e6 (the segmenter fix) has not been through
-  sign-off. Route-9's final netlist fails the gate-level bench from its third
-  random start on the old RTL. A build of cfe69e6 from synthesis
-  (`make views NUM_CORES=12` in a clone) ran through the views: 159,506
-  cells without buffers in synthesis's unit table (673 rows needed, 674
-  frozen), no global-route overflow, 32 violations after detailed routing
-  and 0 after the ECO's routing, and on the flow's own extraction setup
-  -150.9 ps before the ECO, -15.2 ps after it and +13.7 ps after the swap
-  at SS, hold +5.6 ps at FF. Sign-off was not run on it.
+- Cell count: 159,484 cells without buffers and ties against the 150,000
+  that sign-off allows (route-10). With every module kept, each multiplexer
+  is about 44,000 and each engine core about 27,000. Run synth-6 measured
+  register-level reductions of about 2,000 cells in all, not applied. Run
+  synth-7 found that the flow's synthesis, once it flattens the units inside
+  each engine and at the top level, gives 147,097 cells (commit 94fecda).
+  That netlist has not been through sign-off.
 
 Weaknesses, found and left:
 
@@ -185,17 +172,20 @@ Weaknesses, found and left:
   and -113.9 ps on the extracted routing before the ECO. The ECO's repair
   closed it on this run; the swap stage is the scripted step for what an ECO
   leaves.
-- The ECO's hold repair at a 10 ps margin left +4.5 ps at FF in route-8 and
-  +2.6 ps in route-9 (sign-off); route-7 read -4.0 ps at a 10 ps margin, and a 20 ps margin
-  needed more buffers than the repair may insert.
+- The ECO's hold repair at a 10 ps margin left +4.5 ps at FF in route-8,
+  +2.6 ps in route-9 and +5.6 ps in route-10 (sign-off); route-7 read
+  -4.0 ps at a 10 ps margin, and a 20 ps margin needed more buffers than the
+  repair may insert.
+- The clock pin slew read 59.1 ps at TT in route-10, 0.9 ps under the
+  limit, at the divider's `hold_count[0]`.
 - The ECO's patches over the clock-rule wires stay in the database and the
   DEF as RECT entries, which count in the database's wire length
   (about 1,550 um, 0.1%); extraction and the merged GDS do not change
   (checked on route-7's routed database).
 - The clock report's port registers are those behind buffers only (344);
   registers behind logic are not counted there.
-- The DRC check ran on 141 of the die's 703 windows in route-7 and
-  route-9; the rest were not checked.
+- The DRC check ran on 141 of the die's 703 windows in route-7, route-9
+  and route-10; the rest were not checked.
 - The gate-level bench draws each netlist's power-up values at random, so a
   fault that needs a rare power-up state shows only on some netlists: the
   `tb_req_valid` fault passed every random start of route-8 and of route-9's
@@ -240,7 +230,9 @@ measures a clock tree, `make timing-report TIMING_STAGE=4_cts` reports its
 timing one corner a session, `make wire-correlation` compares the
 global-route estimate of wires with the ECO stage's extraction, and
 `make check-names` checks that the flops of unpacked arrays in the
-synthesized netlist are named by element (run synth-4; it also runs in CI).
+synthesized netlist are named by element (run synth-4; it also runs in CI),
+and `make unit-table` counts cells and flops per unit in a synthesis of its
+own that keeps every module (run synth-7).
 
 On this machine (15 cores, 47 GB) the stages of run route-7 took, at 12
 threads: synthesis 9 minutes, floorplan and power grid 1, placement 18, the
@@ -250,7 +242,7 @@ clock-tree stage 15, global routing and repair 21, detailed routing 55
 `signoff run --record` took 80 minutes at 12 jobs, alone on the machine.
 In route-8 detailed routing took 48 minutes (26.8 GB at its peak), the
 swap stage 8 minutes; in route-9 detailed routing took 49 minutes (26.9 GB),
-the ECO 26 and sign-off 74, and the ECO's routing stopped once with DRT-1231 and
+the ECO 26 and sign-off 74; route-10's sign-off took 89 minutes; in route-9 the ECO's routing stopped once with DRT-1231 and
 ran clean on its second attempt. Route-6's ECO took 74 minutes, 50 of them in its fallback routing of the
 whole design. Detailed routing and a sign-off run together exceed the
 memory, and so do two sign-off runs (route-6's `make signoff` run was
