@@ -37,7 +37,11 @@ netlist gave 671 rows while synthesis recoded state registers one-hot, and
 gives 672 since it keeps their RTL encoding (run synth-5, 20,568 um2 of
 cells), so the outline was 672 rows in run route-7. The changes after the
 freeze (specification, section RTL freeze) bring the netlist to 20,706 um2
-and 674 rows, the outline from run route-8 on.
+and 674 rows, the outline of runs route-8 to route-10. Synthesis that
+flattens the units inside each engine and at the top level (run synth-7)
+gives 19,250 um2 of cells, which needs 659 rows (die 360.18 x 180.09 um),
+and the outline follows that netlist from run route-12 on, so that the
+starting utilization stays at 53%.
 Scan flops, the clock tree, well taps and timing repair add area
 after synthesis, so utilization at sign-off will be above 53% inside the
 same outline.

@@ -15,7 +15,9 @@ netlist of the RTL frozen at commit 79b7013, with the two changes after the
 freeze, needs; release 1.1 (run route-7) had 367.20 x 183.60 um and release
 1.0 (run route-6) 366.66 x 183.33 um. The pin positions below are those of
 run route-8's final database. :doc:`floorplan`
-gives how the outline is derived.
+gives how the outline is derived. The flattened synthesis of commit 94fecda
+needs 659 rows (die 360.18 x 180.09 um, run route-12), which moves the pins
+with the edges; the map below is not yet redrawn for it.
 
 Pins
 ----

@@ -52,14 +52,15 @@ puts [format "Synthesized cells %.0f um2, macros %.0f um2" $cell_area $macro_are
 # Outline
 # The die is 2:1 with the core 1.08 um inside it, so with n rows of 0.27 um the core is
 # 0.27 n high and 0.54 n + 2.16 um wide, a whole number of 0.054 um sites. Take the fewest rows
-# that hold the synthesized cells and macros at 53% starting utilization. The RTL freeze fixes
-# the outline at the rows that its netlist gave, so a later netlist that needs more stops here.
+# that hold the synthesized cells and macros at 53% starting utilization. The outline is frozen
+# at the rows that the frozen netlist gave, so a later netlist that needs more stops here.
 # The frozen RTL's netlist gave 671 rows with state registers recoded one-hot and 672 without
-# (run synth-5). The RTL changes after the freeze (bank reader, UCI multiplexer) need 674 (run route-8).
+# (run synth-5), and 674 with the bank reader and UCI multiplexer changes (run route-8). The
+# flattened synthesis of run synth-7 needs 659, and the outline follows it.
 set target_utilization 0.53
 set row_height 0.27
 set margin 1.08
-set frozen_rows 674
+set frozen_rows 659
 set needed_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set needed_rows [expr {int(ceil((-0.5832 + sqrt(0.5832 * 0.5832 + 4 * 0.1458 * $needed_area)) / (2 * 0.1458)))}]
 puts "Rows for 53% starting utilization: $needed_rows, frozen outline: $frozen_rows"
