@@ -26,7 +26,7 @@ export SYNTH_ARGS = -noabc
 # Kept apart, every unit saw its inputs as free, and run synth-7 measured the cells that only a
 # flat netlist removes (constant fields, equal registers and shared terms across units). The
 # engines, reset stages, clock gates, divider, UCI port and SRAM wrappers stay modules
-# (flow/canonicalize.tcl), and the floorplan gives every flattened name its path again.
+# (flow/canonicalize.tcl), so every engine cell is still named under u_engine0/ or u_engine1/.
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_HIER_SEPARATOR = /
 export SYNTH_MINIMUM_KEEP_SIZE = 0

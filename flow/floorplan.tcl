@@ -6,33 +6,8 @@ set results $::env(RESULTS_DIR)
 # Read the netlist
 read_verilog $results/1_synth.v
 link_design ulbp
-set block [ord::get_db_block]
-
-# Join the levels of flattened names with a plain /
-# Synthesis writes a name from a flattened unit as one escaped identifier (u_engine0/u_select\/base),
-# while the flow's scripts look cells up by their path (u_engine0/u_select/base), as in a netlist
-# that kept the unit.
-set renamed_insts 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string first "\\/" $name] < 0} continue
-  if {![$inst rename [string map {"\\/" "/"} $name]]} {
-    error "floorplan: instance $name cannot take its path name"
-  }
-  incr renamed_insts
-}
-set renamed_nets 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[string first "\\/" $name] < 0} continue
-  if {![$net rename [string map {"\\/" "/"} $name]]} {
-    error "floorplan: net $name cannot take its path name"
-  }
-  incr renamed_nets
-}
-puts "Renamed $renamed_insts instances and $renamed_nets nets to their path names"
-
 read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Measure the synthesized area
