@@ -406,6 +406,24 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 0
      - 0
      - 36,471
+   * - :doc:`synth-7`
+     - cfe69e6, flow settings
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`route-11`
+     - cfe69e6, flattened
+     - swap stage
+     - +11.9
+     - 0
+     - -15.0
+     - 0
+     - 0
+     - 
 
 .. toctree::
    :hidden:
@@ -453,3 +471,5 @@ and DRC are blank where the run did not reach the stage that measures them.
    route-9
    synth-6
    route-10
+   synth-7
+   route-11

@@ -72,10 +72,12 @@ against the fully flat netlist.
 
 A name from a flattened unit is one escaped identifier in the netlist
 (``\u_select/direct_base[3]`` inside ``u_engine0``), which OpenROAD reads
-as ``u_engine0/u_select\/direct_base[3]``. The floorplan stage now gives
-every such instance and net its path name (``u_engine0/u_select/direct_base[3]``),
-as a netlist that kept the unit gives it, so the fences, the clock-tree
-script and the reports find the cells as before. ``make check-names``
+as ``u_engine0/u_select\/direct_base[3]``. Since the engines stay modules,
+every engine cell is still named under ``u_engine0/`` or ``u_engine1/``, so
+the fences, the clock-tree script and the reports find the cells as before.
+(Commit 94fecda also renamed such names to their paths in the floorplan,
+which broke the reading of the routed parasitics in :doc:`route-11`; commit
+18d8d43 removes the rename.) ``make check-names``
 reads the unit's path from such a name; it passed on this netlist (2,584
 flops named by element, 184 of 184 element drivers right, 42 arrays) and
 failed on a copy in which one flop of ``u_reader.out_count`` was named by
@@ -92,4 +94,4 @@ module (``make unit-table``), since the flow's netlist no longer has the
 units.
 
 Not measured here: timing. The placement and routing of this netlist are
-in :doc:`route-11`.
+in :doc:`route-11` and :doc:`route-12`.
