@@ -415,6 +415,15 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 
      - 
      - 
+   * - :doc:`synth-8`
+     - 5bd384e, changes not applied
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - :doc:`route-11`
      - cfe69e6, flattened
      - swap stage
@@ -472,4 +481,5 @@ and DRC are blank where the run did not reach the stage that measures them.
    synth-6
    route-10
    synth-7
+   synth-8
    route-11
