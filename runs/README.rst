@@ -433,6 +433,15 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 0
      - 0
      - 
+   * - :doc:`route-12`
+     - cfe69e6, flattened, 659 rows
+     - global route
+     - +2.7
+     - 0
+     - -4.4
+     - 0
+     - 
+     - 35,534
 
 .. toctree::
    :hidden:
@@ -483,3 +492,4 @@ and DRC are blank where the run did not reach the stage that measures them.
    synth-7
    synth-8
    route-11
+   route-12

@@ -17,8 +17,8 @@ M2 to M7 with the power nets hidden. The shared units take the west of the
 core, each engine's codeword pair stands at the west edge of its half, and
 the interleave banks and context stores line the north and south edges to
 the east. The placed design with its density map is in
-`doc/images/ulbp_placed.png` (run route-9, drawn by `make picture`'s
-commands).
+`doc/images/ulbp_placed.png`, now of run route-12 (the flattened netlist on
+the 659-row outline, drawn by `make picture`).
 
 **The design is not signed off.** The figures below come from run route-10:
 `make signoff` with `SIGNOFF_FLAGS=--record` of commit cfe69e6 from
@@ -26,6 +26,16 @@ synthesis (RTL frozen at commit 79b7013 with the three changes after the
 freeze that the specification lists). Every check passes but size, which is
 open under its pending row. Release 1.1 (commit a5e4140, run route-7) is
 still the latest release.
+
+Since route-10 the flow's synthesis flattens the units inside each engine
+and at the top level (commit 94fecda, run synth-7), which brings the count
+to 147,097 cells without buffers, under the 150,000 that sign-off allows,
+and the outline follows that netlist at 659 rows (commit 76ce0d4). Run
+route-11 took the flattened netlist through the swap stage on the old
+outline and found two faults, fixed in commits 76ce0d4 and 18d8d43. Run
+route-12, the flattened netlist on the 659-row outline with the names kept,
+reached global route without overflow at setup +2.7 ps and hold -4.4 ps
+(runs/route-12). Neither has been through sign-off.
 
 ## Run route-10
 
@@ -74,7 +84,7 @@ clock and the known misses of release 1.1.
 | Engine throughput | 1 word per cycle per engine at 64 lanes, scaled by LANES | 0.501 words a cycle at 32 lanes, 1.002 per lane | signoff bench, route-10 |
 | Preempt latency T1 - T0 | <= 10 cycles | 8 cycles | signoff bench, route-10 |
 | Cells | about 50,000, ceiling 100,000 (sign-off allows 150,000) | 159,484 without buffers and ties (missed); the flow's flattened synthesis of commit 94fecda gives 147,097 (synth-7), not yet signed off; 217,059 at 64 lanes (synth-3) | route-10, signoff size |
-| Outline | 2:1 at 53% starting utilization, die at most 90,764 um2 | die 368.28 x 184.14 um (67,815 um2), core 366.12 x 181.98 um, 674 rows, 53.0% (route-8; frozen since) | route-8 |
+| Outline | 2:1 at 53% starting utilization, die at most 90,764 um2 | die 368.28 x 184.14 um (67,815 um2), core 366.12 x 181.98 um, 674 rows, 53.0% (route-8 to route-10); since commit 76ce0d4 die 360.18 x 180.09 um (64,865 um2), 659 rows, for the flattened netlist (route-12, not yet signed off) | route-8, route-12 |
 | Bench runs | all pass | 15 of 15 under sign-off; 12 of 12 at 32 and 64 lanes in `tests/run_bench.sh` (commit 4153336) | route-10 |
 | Gate-level bench | every run from 3 random starts and all ones | both netlists pass every run from every start (route-9's final netlist failed from its third start; RTL fixed in cfe69e6) | route-10, signoff gatesim |
 | Coverage | 90% lines and branches | 98.90% lines, 97.06% branches | route-10, signoff coverage |
@@ -147,8 +157,13 @@ Open, each with its figure in `signoff/pending`:
   is about 44,000 and each engine core about 27,000. Run synth-6 measured
   register-level reductions of about 2,000 cells in all, not applied. Run
   synth-7 found that the flow's synthesis, once it flattens the units inside
-  each engine and at the top level, gives 147,097 cells (commit 94fecda).
-  That netlist has not been through sign-off.
+  each engine and at the top level, gives 147,097 cells (commit 94fecda),
+  and the flow now does so. That netlist has not been through sign-off; its
+  run route-12 reached global route, and its ECO, views and sign-off are
+  still to run.
+- The outline: 659 rows (die 360.18 x 180.09 um) since commit 76ce0d4, for
+  the flattened netlist. The pin map in the integration notes is still that
+  of route-8.
 
 Weaknesses, found and left:
 
@@ -178,6 +193,13 @@ Weaknesses, found and left:
   repair may insert.
 - The clock pin slew read 59.1 ps at TT in route-10, 0.9 ps under the
   limit, at the divider's `hold_count[0]`.
+- The flattened netlist places with less setup slack on the bank reader's
+  paths from `qm` (route-11: -106.2 ps at placement on the 674-row
+  outline, route-10: met), and the clock-tree stage's repair leaves it thin
+  (+2.8 ps). Its ECO left hold -15.0 ps at FF on scan shift hops in route-11,
+  while reading incomplete parasitics (runs/route-11).
+- Reductions of the RTL itself were measured and not applied (runs synth-6
+  and synth-8); they stay available if the flattened netlist cannot close.
 - The ECO's patches over the clock-rule wires stay in the database and the
   DEF as RECT entries, which count in the database's wire length
   (about 1,550 um, 0.1%); extraction and the merged GDS do not change
@@ -218,7 +240,9 @@ link to a folder elsewhere.
 
 `make ci CI_CORES=5` took 21.5 minutes from a fresh clone of commit
 db15584 with an empty HOME and passed, against an aim of 20 minutes (the
-apt step of `.ci/run` was not part of that run). Synthesis and placement
+apt step of `.ci/run` was not part of that run). `make ci CI_CORES=2` took
+27.4 minutes on a fresh clone of commit 18d8d43, beside a flow run, and
+passed. Synthesis and placement
 (about 20 minutes) set the time, and the tests, with mutants at about 12
 minutes, run beside them. `make cts global-route route finish` continue from
 the placed database, `make eco` runs the timing ECO stage on
