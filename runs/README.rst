@@ -435,12 +435,12 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 
    * - :doc:`route-12`
      - cfe69e6, flattened, 659 rows
-     - global route
+     - detailed route
      - +2.7
      - 0
      - -4.4
      - 0
-     - 
+     - 0
      - 35,534
 
 .. toctree::

@@ -57,11 +57,12 @@ the engine's Qm decoding into the reader. One stray clock sink,
 ``codeword_valid``, stays 41.5 um from its leaf (route-9's clock pin slew
 miss was at 76 um).
 
-Detailed routing started at about 20:55 on the global-route database.
+Detailed routing took 47 minutes (26.2 GB at its peak) and left 0
+violations, against 32 in route-10 and 27 in route-11.
 
 What was not run
 ----------------
 
-The ECO, the swap stage, the final stage, the views and sign-off have not
-run on this netlist. The count is 147,097 cells without buffers in the
+Extraction, the ECO, the swap stage, the final stage, the views and sign-off
+have not run on this netlist. The count is 147,097 cells without buffers in the
 flow's own synthesis report; sign-off's size check has not counted it.

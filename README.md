@@ -34,8 +34,9 @@ and the outline follows that netlist at 659 rows (commit 76ce0d4). Run
 route-11 took the flattened netlist through the swap stage on the old
 outline and found two faults, fixed in commits 76ce0d4 and 18d8d43. Run
 route-12, the flattened netlist on the 659-row outline with the names kept,
-reached global route without overflow at setup +2.7 ps and hold -4.4 ps
-(runs/route-12). Neither has been through sign-off.
+reached global route without overflow at setup +2.7 ps and hold -4.4 ps,
+and its detailed routing left 0 violations (runs/route-12). Neither has been
+through sign-off.
 
 ## Run route-10
 
@@ -159,8 +160,8 @@ Open, each with its figure in `signoff/pending`:
   synth-7 found that the flow's synthesis, once it flattens the units inside
   each engine and at the top level, gives 147,097 cells (commit 94fecda),
   and the flow now does so. That netlist has not been through sign-off; its
-  run route-12 reached global route, and its ECO, views and sign-off are
-  still to run.
+  run route-12 is routed with 0 violations, and its extraction, ECO, views
+  and sign-off are still to run.
 - The outline: 659 rows (die 360.18 x 180.09 um) since commit 76ce0d4, for
   the flattened netlist. The pin map in the integration notes is still that
   of route-8.
