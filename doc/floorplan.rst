@@ -27,21 +27,15 @@ every side.
 Outline
 -------
 
-The outline is a 2:1 rectangle at 53% starting utilization, where
-utilization counts the macros and the synthesized cells over the core area.
-``flow/floorplan.tcl`` takes the fewest rows of 0.27 um that hold them. With
-n rows the core is 0.27n um high and 0.54n + 2.16 um wide, so the die is
-2:1. The RTL freeze of commit 79b7013 fixes the outline at the rows that
-its netlist gives, and the script stops if a later netlist needs more. That
-netlist gave 671 rows while synthesis recoded state registers one-hot, and
-gives 672 since it keeps their RTL encoding (run synth-5, 20,568 um2 of
-cells), so the outline was 672 rows in run route-7. The changes after the
-freeze (specification, section RTL freeze) bring the netlist to 20,706 um2
-and 674 rows, the outline of runs route-8 to route-10. Synthesis that
-flattens the units inside each engine and at the top level (run synth-7)
-gives 19,250 um2 of cells, which needs 659 rows (die 360.18 x 180.09 um),
-and the outline follows that netlist from run route-12 on, so that the
-starting utilization stays at 53%.
+The outline is a 2:1 rectangle fixed at RTL freeze (commit 79b7013): 674
+rows of 0.27 um, a core of 366.12 x 181.98 um and a die of 368.28 x 184.14
+um. With n rows the core is 0.27n um high and 0.54n + 2.16 um wide, so the
+die is 2:1. The freeze took the fewest rows that held that netlist's macros
+and synthesized cells at 53% starting utilization, where utilization counts
+both over the core area. ``flow/floorplan.tcl`` builds exactly that outline
+and stops if a netlist needs more rows at 53%, and the floorplan check fails
+on any other die. The flattened synthesis of run synth-7 (19,250 um2 of
+cells) starts at 50.7% in it.
 Scan flops, the clock tree, well taps and timing repair add area
 after synthesis, so utilization at sign-off will be above 53% inside the
 same outline.

@@ -835,11 +835,8 @@ change of the RTL or of synthesis that does not fit it.
 
 Synthesis that flattens the units inside each engine and at the top level
 (run synth-7) leaves the RTL as it is and gives 19,250 um2 of cells, which
-at 53% starting utilization needs 659 rows. The outline follows that
-netlist, since 674 rows would start it at 50.7%:
-
-- die 360.18 x 180.09 um (64,865 um2), from (0, 0), 659 rows;
-- core 358.02 x 177.93 um, 1.08 um inside the die on every side.
+fits the frozen outline at 50.7% starting utilization, so the outline stays
+at 674 rows. The floorplan script and the floorplan check hold the die to it.
 
 Changes since that freeze:
 

@@ -5,6 +5,8 @@ import sys
 
 import odb
 
+DIE_WIDTH = 368280
+DIE_HEIGHT = 184140
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.015
 HALO = 2000
@@ -49,14 +51,16 @@ core = block.getCoreArea()
 print(f"Checking {sys.argv[1]}")
 
 # Outline and utilization
-aspect = die.dx() / die.dy()
-if abs(aspect - 2.0) > 0.01:
-    fail(f"die is {die.dx() / 1000:.2f} x {die.dy() / 1000:.2f} um, not 2:1")
+# The die is the outline fixed at RTL freeze, and the netlist must fit it at the target utilization.
+if die.xMin() != 0 or die.yMin() != 0 or die.dx() != DIE_WIDTH or die.dy() != DIE_HEIGHT:
+    fail(f"die is {die.dx() / 1000:.2f} x {die.dy() / 1000:.2f} um, not the frozen "
+         f"{DIE_WIDTH / 1000:.2f} x {DIE_HEIGHT / 1000:.2f} um")
 starting = odb.dbDoubleProperty.find(block, "starting_utilization")
 if starting is None:
     fail("the floorplan recorded no starting utilization")
-elif abs(starting.getValue() - UTILIZATION) > UTILIZATION_TOLERANCE:
-    fail(f"starting utilization {100 * starting.getValue():.1f}%, target {100 * UTILIZATION:.0f}%")
+elif starting.getValue() > UTILIZATION + UTILIZATION_TOLERANCE:
+    fail(f"starting utilization {100 * starting.getValue():.1f}%, above the {100 * UTILIZATION:.0f}% "
+         "that the frozen outline allows")
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 macro_area = sum(inst.getBBox().getDX() * inst.getBBox().getDY() for inst in macros)

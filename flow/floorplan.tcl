@@ -25,24 +25,19 @@ foreach inst [$block getInsts] {
 puts [format "Synthesized cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
 # Outline
-# The die is 2:1 with the core 1.08 um inside it, so with n rows of 0.27 um the core is
-# 0.27 n high and 0.54 n + 2.16 um wide, a whole number of 0.054 um sites. Take the fewest rows
-# that hold the synthesized cells and macros at 53% starting utilization. The outline is frozen
-# at the rows that the frozen netlist gave, so a later netlist that needs more stops here.
-# The frozen RTL's netlist gave 671 rows with state registers recoded one-hot and 672 without
-# (run synth-5), and 674 with the bank reader and UCI multiplexer changes (run route-8). The
-# flattened synthesis of run synth-7 needs 659, and the outline follows it.
+# The outline was fixed at RTL freeze (commit 79b7013): 674 rows of 0.27 um, with the core 1.08 um
+# inside a 2:1 die of 368.28 x 184.14 um. A netlist that needs more rows at 53% starting
+# utilization does not fit it and stops here, and a smaller one keeps it.
 set target_utilization 0.53
 set row_height 0.27
 set margin 1.08
-set frozen_rows 659
+set rows 674
 set needed_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set needed_rows [expr {int(ceil((-0.5832 + sqrt(0.5832 * 0.5832 + 4 * 0.1458 * $needed_area)) / (2 * 0.1458)))}]
-puts "Rows for 53% starting utilization: $needed_rows, frozen outline: $frozen_rows"
-if {$needed_rows > $frozen_rows} {
-  error "the netlist needs $needed_rows rows, more than the frozen outline's $frozen_rows"
+puts "Rows for 53% starting utilization: $needed_rows, frozen outline: $rows"
+if {$needed_rows > $rows} {
+  error "the netlist needs $needed_rows rows, more than the frozen outline's $rows"
 }
-set rows $frozen_rows
 set die_height [expr {$rows * $row_height + 2 * $margin}]
 set die_width [expr {2 * $die_height}]
 initialize_floorplan -site asap7sc7p5t \

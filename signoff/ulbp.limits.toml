@@ -102,7 +102,13 @@ figure = "throughput_per_lane"
 value = "bench_engine_words_per_cycle * 64 / bench_lanes"
 min = 1.0
 
-# Outline at RTL freeze: at most the die of commit 1ea84ca (426.06 x 213.03 um)
+# Outline fixed at RTL freeze (commit 79b7013): die 368.28 x 184.14 um, 674 rows
 [[goal]]
-figure = "die_area_um2"
-max = 90764
+figure = "die_width_um"
+min = 368.27
+max = 368.29
+
+[[goal]]
+figure = "die_height_um"
+min = 184.13
+max = 184.15
