@@ -20,8 +20,8 @@ set typical_only [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64 */fakeram7_
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
-# Hold scan_en high, because this mode times the chains alone and every clock gate then passes scan_clk.
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free, so that its paths to every scan flop and clock gate are timed against
+# scan_clk within the port budget below. Every clock gate passes scan_clk as a clock either way.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -10,14 +10,9 @@ grant source, the register master and the scan ports. The chip routes no
 signal over the block, because the block uses M1 to M7 for its signals and
 M8 and M9 for its grid.
 
-The die is 368.28 x 184.14 um (674 rows, run route-8), the outline that the
-netlist of the RTL frozen at commit 79b7013, with the two changes after the
-freeze, needs; release 1.1 (run route-7) had 367.20 x 183.60 um and release
-1.0 (run route-6) 366.66 x 183.33 um. The pin positions below are those of
-run route-8's final database. :doc:`floorplan`
-gives how the outline is derived. The flattened synthesis of commit 94fecda
-needs 659 rows (die 360.18 x 180.09 um, run route-12), which moves the pins
-with the edges; the map below is not yet redrawn for it.
+The die is 368.28 x 184.14 um (674 rows), the outline fixed at RTL freeze.
+The pin positions below are those of run route-8's final database on that
+outline. :doc:`floorplan` gives how the outline is derived.
 
 Pins
 ----
@@ -202,9 +197,13 @@ it would lose the whole insertion delay, up to 350 ps of the 500 ps.
      - Register master
      - 550 ps
      - ``core_clk``
-   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``rst_n``, ``scan_in``, ``scan_out``
      - Reset and test control
      - 600 ps, 4 ns in shift
+     - ``core_clk``
+   * - ``scan_en``
+     - Test control
+     - 4 ns in shift, held low in functional mode
      - ``core_clk``
 
 Each budget is the time left to the neighbour, given as input and output
@@ -390,7 +389,11 @@ The block has full scan in 8 chains, from ``scan_in[7:0]`` to
 ``clk``, with 4 ns of input and output budget. Every clock gate passes the
 clock while ``scan_en`` is high, the divider's gate included, so the whole
 block shifts on ``clk``. Capture cycles run with ``scan_en`` low and are timed
-by the ``func`` constraints. ``scan_en`` must be low in functional operation.
+by the ``func`` constraints. ``scan_en`` itself is timed in the ``shift``
+mode: it can change up to 4 ns after an edge of ``clk`` and reaches every scan
+flop and clock gate before the next edge at the 10 ns shift period, so give it
+one shift period to settle before a capture edge. ``scan_en`` must be low in
+functional operation.
 
 ASAP7's scan flop (``SDFHx1_ASAP7_75t_R``) has only an inverted output, so a
 chain stitched from that output inverts the shifted data at every stage, and
