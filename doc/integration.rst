@@ -221,7 +221,8 @@ AXI4-Lite outputs, and changes its own AXI4-Lite outputs and
 ``s_axi_aresetn``, only at those edges, so every signal holds for a whole
 ``reg_clk`` period of 2.5 ns. Follow ``reg_clk_phase`` in every cycle rather
 than counting cycles, because the phase can change when both resets are
-asserted together.
+asserted together. While both resets hold ``reg_clk`` stopped, no edge is
+marked, so ``s_axi_aresetn`` may then change at any edge of ``clk``.
 
 Resets
 ------
@@ -355,11 +356,8 @@ budgets count from the mean clock arrival at the block's registers. Against
 the clock at ``clk``, add the midpoint of the Liberty view's shortest and
 longest clock tree path.
 
-The views of the current netlist have not been written. The scripts were
-run and checked on a stand-in, the clock-tree database of commit 8d42b15 on
-estimated wires (``VIEW_STAGE=4_cts``), as the verification guide describes
-in its section Hand-off views. That stand-in had the same 744 signal pins on
-the same edges and layers as the table above.
+``make signoff`` writes and checks the views of the database that it signs
+off. The README names the run whose views are the current ones.
 
 Power and IR drop
 -----------------

@@ -288,8 +288,9 @@ The MAC buffer answers with ``count`` beats in order, ``tb_last`` on the final
 one and ``tb_ctx`` equal to the request's context. ``tb_ready`` is high only
 while a response is due. The block takes beats until ``tb_last``. If the
 response is shorter than ``count``, the missing words count as 0. Beats after
-``count`` are taken and dropped. A short or long response, or a beat whose
-``tb_ctx`` differs from the request's, sets ``STATUS.tb_error``.
+``count`` are taken and dropped. A beat whose ``tb_ctx`` differs from the
+request's is used as the next word all the same. A short or long response, or
+such a beat, sets ``STATUS.tb_error``.
 
 Code-block port
 ---------------
@@ -408,12 +409,14 @@ reserved bits return 0.
    * - 0x018
      - ``CONTEXT_ACTIVE``
      - RO
-     - Bit *n*: context *n* is waiting, running or displaced.
+     - Bit *n*: context *n* is waiting, running or displaced in the core. It
+       follows the core also during and after a register reset.
    * - 0x01C
      - ``CONTEXT_DONE``
      - W1C
      - Bit *n*: context *n* has ended (see :doc:`specification`, contexts and
-       scheduling). Cleared by writing 1.
+       scheduling). Cleared by writing 1. Accepting a new descriptor for
+       context *n* leaves the bit as it is.
    * - 0x020 + 0x10 c
      - ``CARRIERc_RNTI``
      - RW
@@ -439,6 +442,8 @@ effect for contexts that start after them.
 
 When an event sets a W1C bit in the same cycle as a write of 1 clears it, the
 bit ends set. When two events meet on one counter in one cycle, both count.
+An event in the core shows in its register, and a register write takes effect
+in the core, within 16 cycles of ``clk``.
 
 Resets
 ------
@@ -450,19 +455,24 @@ and ``modN_valid`` are low, from the first rising edge of ``clk`` with
 ``rst_n`` low until the first edge with ``rst_n`` high. The register domain
 keeps its contents, ``reg_clk`` keeps running at 400 MHz with its phase, and
 AXI4-Lite transfers go on. ``CONTEXT_ACTIVE`` reads 0 during and after the
-reset. The MAC, the LDPC encoder and the UCI encoder should drop responses
+reset. The block records a context's end about two cycles after its last beat,
+so a context that ends less than 4 cycles of ``clk`` before the first edge of
+the reset can be dropped with the others, and its ``CONTEXT_DONE`` bit then
+stays clear. The MAC, the LDPC encoder and the UCI encoder should drop responses
 that were due at the reset. A codeword beat that arrives after the reset for a
 context from before it is dropped and counted.
 
-``s_axi_aresetn`` alone resets the register domain: every register to its
-reset value, and ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+``s_axi_aresetn`` alone resets the register domain: every register but
+``CONTEXT_ACTIVE``, which goes on showing the core's contexts, to its reset
+value, and ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
 ``s_axi_bvalid`` and ``s_axi_rvalid`` low, from the first rising edge of
 ``reg_clk`` with the reset low until the first edge with it high. The core
 domain goes on. Contexts that have started keep their scrambling
 initialisation, and events during the reset are not recorded.
 
-With both resets low, the divider stops ``reg_clk``. When ``rst_n`` rises,
-``reg_clk`` restarts, and the register domain stays in reset for its first two
+With both resets low, the divider stops ``reg_clk`` within 4 cycles of
+``clk``. Within 4 cycles of ``clk`` after ``rst_n`` rises, ``reg_clk``
+restarts, and the register domain stays in reset for its first two
 rising edges, so that it is reset even if both resets rise in the same cycle.
 Its first AXI4-Lite transfer can be taken at the third rising edge of
 ``reg_clk``. If ``s_axi_aresetn`` rises first, ``reg_clk`` stays stopped and

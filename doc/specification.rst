@@ -164,7 +164,9 @@ replaces on a reserved RE counts as used, although it is not sent. Piece
 of piece *j* - 2 has been used, and never earlier. A ring entry is therefore
 written again only after the last bit that it held can no longer be needed,
 even by a context that is displaced and resumes from the state of its port
-register.
+register. A piece that becomes due while the context's last words are on
+their way to the modulator may or may not be requested, and none of its bits
+is sent. The context ends once every piece that was requested has arrived.
 
 The engine has one request on the port at a time. It first requests the
 streams of a starting context in the order HARQ-ACK, CSI part 1, CSI part 2,
@@ -619,8 +621,10 @@ Contexts in flight must lie within 2\ :sup:`19` slots of each other.
   D resumes.
 - A context ends when the modulator has taken its last beat and every
   codeword requested for it has arrived up to its ``cw_last``. Its context
-  number can then be used again, and no late beat of the old context can
-  reach the new one's slot.
+  number can be used again once ``CONTEXT_DONE`` shows the end, and no late
+  beat of the old context can reach the new one's slot.
+- A context whose allocation has no resource element sends no beat, and ends
+  once the codewords requested for it have arrived.
 
 Preemption
 ----------
@@ -654,8 +658,8 @@ word leaves. The new context does not wait for it, so T1 is not affected.
 
 When a displaced context resumes, its next word is in the port register
 (``modN_valid`` high) at most R cycles after the context that ran before it
-ends, that is, after the later of that context's last word and its last
-codeword beat. The bound holds when every code block with bits in that word
+ends, that is, after the latest of that context's last word, its last
+codeword beat and its last UCI beat. The bound holds when every code block with bits in that word
 already had bits in an earlier word of the resumed context (or the word holds
 UCI only), and when no codeword or UCI beat of the resumed context arrives
 after that end. A word that starts a code block can also wait for that block
