@@ -880,6 +880,11 @@ Changes since that freeze:
   RTL. The old and new segmenter were proved equal with Yosys
   (``equiv_simple`` and ``equiv_induct``, every point), with the port left out
   of the match and the old register paired with the new one.
+- Engine core (``ulbp_engine``): a preempt start that finds the running
+  context ended in that cycle is taken as a plain start, and a displaced
+  context ends only while another context runs. Reason: the scheduler counted
+  that end and kept no displaced context while the engine kept one, so a later
+  resume on that engine read the wrong bank half and sent wrong UL-SCH bits.
 
 The RTL was first frozen at commit 1ea84ca, with a die of 426.06 x 213.03 um
 (runs place-8 and place-9). The changes below broke that freeze, and the

@@ -1002,6 +1002,8 @@ module ulbp_engine
 
       // End a context once its last beat is sent and its codewords are in
       // After a stop, the last beat of the displaced context can still leave the port register.
+      // A displaced context ends only beside a running one. On an idle engine the scheduler resumes
+      // it instead, and it then ends as the running context, so its end never meets that resume.
       if (mux_done && save_pending) begin
         displaced_ending <= 1'b1;
         save_pending <= 1'b0;
@@ -1017,7 +1019,7 @@ module ulbp_engine
         running <= 1'b0;
         ending <= 1'b0;
         owned[run_slot] <= 1'b0;
-      end else if (displaced_ending && outstanding[displaced_slot] == '0 && !fetch_holds[displaced_slot]) begin
+      end else if (displaced_ending && running && outstanding[displaced_slot] == '0 && !fetch_holds[displaced_slot]) begin
         done_valid <= 1'b1;
         done_ctx <= displaced_ctx;
         displaced <= 1'b0;
@@ -1057,23 +1059,29 @@ module ulbp_engine
             slot_take_over[!run_slot] <= 1'b1;
             uci_ready_slot[!run_slot] <= 1'b0;
             uci_started[!run_slot] <= 1'b0;
-            single_half <= 1'b1;
-            displaced <= 1'b1;
-            displaced_ctx <= running_ctx;
-            displaced_slot <= run_slot;
+            single_half <= running;
             mux_loaded <= 1'b0;
             base_half <= 1'b0;
             ending <= 1'b0;
-            displaced_ending <= finishing;
+
+            // Take a preemption whose victim ended in this cycle as a plain start
+            // The scheduler counts that end and keeps no displaced context, so the engine keeps none
+            // either.
+            if (running) begin
+              displaced <= 1'b1;
+              displaced_ctx <= running_ctx;
+              displaced_slot <= run_slot;
+              displaced_ending <= finishing;
+            end
             if (finishing) begin
               displaced_kept <= 1'b0;
             end
 
             // Keep the stored record of a context stopped before its resume loaded the multiplexer,
             // because nothing of it has been sent since.
-            save_pending <= !finishing && !resuming;
-            snapshot_taken <= !finishing && !resuming;
-            if (!finishing && !resuming) begin
+            save_pending <= running && !finishing && !resuming;
+            snapshot_taken <= running && !finishing && !resuming;
+            if (running && !finishing && !resuming) begin
               locate_mux_started <= mux_loaded;
               locate_request <= request_next + 8'(request_fire);
               locate_start_previous <= request_fire ? start_last : start_previous;
