@@ -885,6 +885,12 @@ Changes since that freeze:
   context ends only while another context runs. Reason: the scheduler counted
   that end and kept no displaced context while the engine kept one, so a later
   resume on that engine read the wrong bank half and sent wrong UL-SCH bits.
+- Engine core (``ulbp_engine``): until the multiplexer is loaded, the
+  code-block request compares the context's own committed UL-SCH count, 0
+  for a new context and the saved count for a resumed one. Reason: it
+  compared the previous context's count, which let code block 2 be requested
+  before any bit of code block 0 had entered the port register, and a
+  preemption then lost code block 1.
 
 The RTL was first frozen at commit 1ea84ca, with a die of 426.06 x 213.03 um
 (runs place-8 and place-9). The changes below broke that freeze, and the

@@ -747,14 +747,15 @@ module ulbp_engine
   // Take the committed count a cycle late for the request decision
   // The multiplexer's count comes through an adder, and the compares behind it do not fit in the
   // same cycle. The count only grows during a run, so the late copy can hold a request back by a
-  // cycle but never lets one out early. The one exception is the cycle in which a multiplexer load
-  // brings a new count (two cycles after mux_load), and no request is taken in that cycle.
+  // cycle but never lets one out early. Until the multiplexer is loaded its count still belongs to
+  // the context that ran before, so the copy takes the context's own count then, which is 0 for a
+  // new context and the saved count for a resumed one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       committed_held <= '0;
       load_delay <= '0;
     end else begin
-      committed_held <= committed;
+      committed_held <= mux_loaded ? committed : (kind == 2'd2 ? locate_committed : 24'd0);
       load_delay <= {load_delay[0], mux_load};
     end
   end
@@ -767,8 +768,6 @@ module ulbp_engine
     if (run_active && request_next < descriptor.cb_count) begin
       if (request_next == '0) begin
         request_allowed = 1'b1;
-      end else if (load_delay[1]) begin
-        request_allowed = 1'b0;
       end else if (last_direct) begin
         request_allowed = pushed_next == request_next && left_last < 24'd64;
       end else begin
