@@ -306,6 +306,12 @@ words, 64 in each half. Word *w* of row *i* in half *h* is placed as follows.
      - *i*
      - 64 *h* + *w*
 
+A context with short code blocks (see Code-block sequencing) places every
+block in one half *H*, the half of its even code blocks or, beside a displaced
+context, its fixed half. Each row is one row word (*w* = 0), and code block
+*r* takes address 64 *H* + (*r* mod 64) in the banks of the table, so the
+half holds up to 64 loaded blocks and a displaced context keeps them all.
+
 A row word leaves bit selection into the banks' write register and is written
 from there, at the earliest in the next cycle. Reads have priority. The staged
 word is written in the first cycle in which its bank has no read that could
@@ -676,8 +682,11 @@ Every division and shift-and-add sum below takes one cycle a bit.
    * - The engine reports the end, and the scheduler starts the resume.
      - 4
    * - The engine reads record words 0 and 1, derives the sizes and finds
-       the resume column with a 21-bit division.
-     - 37
+       the resume column with a 21-bit division. With short code blocks
+       (see Code-block sequencing) it first steps back from the last
+       requested block to the one that holds the first unsent bit, one block
+       a cycle (*k* blocks, at most 62).
+     - 37, or 38 + *k* with short code blocks
    * - The plan scans each level's symbols (1 + S a level). Each level's
        spread symbol takes a 12-bit division, a 12-bit sum and four products,
        then L cycles to fill its pattern (29 + L). HARQ-ACK over reserved REs
@@ -688,15 +697,16 @@ Every division and shift-and-add sum below takes one cycle a bit.
        register.
      - 13
 
-The resume of a word in a bank-mode block therefore takes at most
-R = 54 + P cycles. In direct mode, bit selection rebuilds the rows of the
-resumed block while the plan runs. It sets up the Qm rows in 44 + 3 Qm cycles
-(two 21-bit divisions and three cycles a row), then writes the
-W = Qm min(32, ceil(E / (64 Qm))) row words that the reader needs ahead of it,
-one every 64 / L cycles, with at most 2 Qm extra cycles where rows cross the
-filler bits or the end of the buffer. The reader and the pipeline then take
-19 cycles. A word with bits of a direct-mode block is therefore in the port
-register within R = max(54 + P, 104 + 5 Qm + 64 W / L) cycles.
+The resume of a word in a bank-mode block therefore takes at most R = 54 + P
+cycles, and R = 117 + P with short code blocks. In direct mode, bit selection
+rebuilds the rows of the resumed block while the plan runs. It sets up the Qm
+rows in 44 + 3 Qm cycles (two 21-bit divisions and three cycles a row), then
+writes the W = Qm min(32, ceil(E / (64 Qm))) row words that the reader needs
+ahead of it, one every 64 / L cycles, with at most 2 Qm extra cycles where
+rows cross the filler bits or the end of the buffer. The reader and the
+pipeline then take 19 cycles. A word with bits of a direct-mode block is
+therefore in the port register within R = max(54 + P, 104 + 5 Qm + 64 W / L)
+cycles.
 
 For example, a context of 14 symbols with HARQ-ACK and both CSI parts in bank
 mode resumes within 456 cycles at L = 64 and 360 cycles at L = 32. A
@@ -708,14 +718,30 @@ Code-block sequencing
 
 An engine requests code block *r* + 1 of a context only when code block *r*
 is loaded into the banks and every bit of the code blocks before *r* has
-entered the port register. The slot then never holds a code block that a
-preemption could still need to reload. In direct mode code block *r* + 1 is
-requested once every bit of code block *r* has entered the port register but
-for those of the word that straddles into block *r* + 1. Block *r* has then
-been written to the banks in full, and its half is not written again until
-block *r* + 2 is made. A context displaced with its first unsent bit in block
-*r* keeps that half, and on resume the reader takes the bits of the straddling
-word from it (see Interleave banks).
+entered the port register, unless the context has short code blocks. The
+slot then never holds a code block that a preemption could still need to
+reload.
+
+A context whose rows hold at most 64 bits (E / Qm <= 64 for its larger E)
+has short code blocks, and a word can hold bits of three or more of them.
+Such a context keeps every block in one bank half (see Interleave banks),
+and its engine requests code block *r* + 1 once code block *r* is loaded
+and the first UL-SCH bit that has not entered the port register lies at
+most 62 bits before the first bit of code block *r*. Every code block that
+starts in the first word not yet in the port register can then be
+requested, so the context never waits for a block that this rule holds
+back. From the block that holds the first unsent bit to the last requested
+block there are at most 64 blocks, all in that half but the last requested
+one, which is in the slot. Every context whose E allows a word with bits of
+three code blocks has short code blocks, since such a word needs a block of
+at most 62 bits.
+
+In direct mode code block *r* + 1 is requested once every bit of code block
+*r* has entered the port register but for those of the word that straddles
+into block *r* + 1. Block *r* has then been written to the banks in full, and
+its half is not written again until block *r* + 2 is made. A context displaced
+with its first unsent bit in block *r* keeps that half, and on resume the
+reader takes the bits of the straddling word from it (see Interleave banks).
 
 Throughput
 ----------
@@ -891,6 +917,13 @@ Changes since that freeze:
   compared the previous context's count, which let code block 2 be requested
   before any bit of code block 0 had entered the port register, and a
   preemption then lost code block 1.
+- Engine core (``ulbp_engine``): a context whose rows hold at most 64 bits
+  keeps its code blocks in one bank half at addresses set by the block index,
+  requests code block *r* + 1 once block *r* is loaded and starts at most 62
+  bits after the first unsent UL-SCH bit, and on resume steps back to the
+  block of that bit. Reason: a word with bits of three code blocks waited for
+  a block that the old rule held back, so an E below 64 deadlocked the
+  engine.
 
 The RTL was first frozen at commit 1ea84ca, with a die of 426.06 x 213.03 um
 (runs place-8 and place-9). The changes below broke that freeze, and the

@@ -110,6 +110,7 @@ module ulbp_engine
     LOAD_RESUME_BOUNDS,
     LOAD_RESUME_SIZES,
     LOAD_RESUME_LOCATE,
+    LOAD_RESUME_SEARCH,
     LOAD_RESUME_POSITION,
     LOAD_RESUME_OFFSET,
     LOAD_RESUME_DIVIDE_START,
@@ -155,6 +156,9 @@ module ulbp_engine
   logic         consume_small;
   logic         locate_small_last;
   logic         locate_small_previous;
+  logic         short_blocks;
+  logic         short_half;
+  logic [7:0]   reading_block;
   logic [6:0]   resume_columns;
   logic [6:0]   resume_bits;
   logic         direct_small;
@@ -214,6 +218,10 @@ module ulbp_engine
   logic [23:0]  locate_block_start;
   logic [19:0]  locate_offset;
   logic         locate_kept;
+  logic         locate_short;
+  logic [7:0]   search_block;
+  logic [23:0]  search_start;
+  logic         search_small;
   logic         displaced_kept;
   logic         displaced_half;
   logic [19:0]  resume_column;
@@ -262,6 +270,7 @@ module ulbp_engine
   logic [7:0]        bank_enable;
   logic [7:0]        bank_write;
   logic [7:0][6:0]   bank_address;
+  logic [7:0][6:0]   reader_address;
   logic [7:0][63:0]  bank_write_data;
   logic [7:0][63:0]  bank_read_data;
 
@@ -627,7 +636,7 @@ module ulbp_engine
     .written_counted    (written_counted),
     .bank_enable        (bank_enable),
     .bank_write         (bank_write),
-    .bank_address       (bank_address),
+    .bank_address       (reader_address),
     .bank_write_data    (bank_write_data),
     .bank_read_data     (bank_read_data),
     .ulsch_valid        (ulsch_valid),
@@ -770,6 +779,8 @@ module ulbp_engine
         request_allowed = 1'b1;
       end else if (last_direct) begin
         request_allowed = pushed_next == request_next && left_last < 24'd64;
+      end else if (short_blocks) begin
+        request_allowed = loaded_next == request_next && committed_held + 24'd62 >= start_last;
       end else begin
         request_allowed = loaded_next == request_next && committed_held >= start_last;
       end
@@ -844,9 +855,10 @@ module ulbp_engine
       locate_kept <= !locate_direct_last && locate_loaded_last;
     end else begin
       // A block whose successor was requested was written in full, in direct mode too, so its last
-      // row words stay in its half until the block two on is made.
-      locate_block <= locate_request - 8'd2;
-      locate_block_start <= locate_start_previous;
+      // row words stay in its half until the block two on is made. Short blocks can lie further back,
+      // where the resume search finds them.
+      locate_block <= locate_short ? search_block : locate_request - 8'd2;
+      locate_block_start <= locate_short ? search_start : locate_start_previous;
       locate_kept <= 1'b1;
     end
     locate_offset <= 20'(locate_committed - locate_block_start);
@@ -953,6 +965,7 @@ module ulbp_engine
         end
         if (consume_fire) begin
           consume_next <= consume_next + 8'd1;
+          reading_block <= consume_next;
           consume_small <= (consume_next + 8'd1) < descriptor.c0;
           resume_first <= 1'b0;
         end
@@ -1081,6 +1094,7 @@ module ulbp_engine
             save_pending <= running && !finishing && !resuming;
             snapshot_taken <= running && !finishing && !resuming;
             if (running && !finishing && !resuming) begin
+              locate_short <= short_blocks;
               locate_mux_started <= mux_loaded;
               locate_request <= request_next + 8'(request_fire);
               locate_start_previous <= request_fire ? start_last : start_previous;
@@ -1184,8 +1198,8 @@ module ulbp_engine
             end else begin
               if (kind == 2'd1 && snapshot_taken) begin
                 displaced_kept <= locate_kept;
-                displaced_half <= locate_base ^ locate_block[0];
-                fixed_half <= (locate_kept && displaced) ? !(locate_base ^ locate_block[0]) : 1'b0;
+                displaced_half <= locate_short ? locate_base : locate_base ^ locate_block[0];
+                fixed_half <= (locate_kept && displaced) ? !(locate_short ? locate_base : locate_base ^ locate_block[0]) : 1'b0;
               end else if (kind == 2'd1) begin
                 fixed_half <= (displaced_kept && displaced) ? !displaced_half : 1'b0;
               end
@@ -1207,6 +1221,7 @@ module ulbp_engine
             locate_small_last <= (locate_request - 8'd1) < descriptor.c0;
             locate_small_previous <= (locate_request - 8'd2) < descriptor.c0;
             locate_direct_last <= ((locate_request - 8'd1) < descriptor.c0) ? direct_small : direct_large;
+            locate_short <= short_blocks;
             request_small <= locate_request < descriptor.c0;
             load_state <= LOAD_RESUME_LOCATE;
           end
@@ -1214,7 +1229,21 @@ module ulbp_engine
             locate_end_last <= (locate_request == '0) ? 24'd0 : locate_start_last + 24'(locate_small_last ? descriptor.e_small : e_large);
             locate_start_previous <= (locate_request < 8'd2) ? 24'd0 : locate_start_last - 24'(locate_small_previous ? descriptor.e_small : e_large);
             last_direct <= locate_direct_last;
-            load_state <= LOAD_RESUME_POSITION;
+            search_block <= locate_request - 8'd2;
+            search_start <= (locate_request < 8'd2) ? 24'd0 : locate_start_last - 24'(locate_small_previous ? descriptor.e_small : e_large);
+            search_small <= (locate_request - 8'd3) < descriptor.c0;
+            load_state <= load_t'(locate_short ? LOAD_RESUME_SEARCH : LOAD_RESUME_POSITION);
+          end
+
+          // Step back to the short block that holds the first unsent bit, one block a cycle
+          LOAD_RESUME_SEARCH: begin
+            if (search_block == '0 || locate_committed >= search_start) begin
+              load_state <= LOAD_RESUME_POSITION;
+            end else begin
+              search_block <= search_block - 8'd1;
+              search_start <= search_start - 24'(search_small ? descriptor.e_small : e_large);
+              search_small <= (search_block - 8'd2) < descriptor.c0;
+            end
           end
           LOAD_RESUME_POSITION: begin
             load_state <= LOAD_RESUME_OFFSET;
@@ -1267,6 +1296,13 @@ module ulbp_engine
               generate_next <= locate_block;
               generated_next <= locate_block;
               loaded_next <= locate_block;
+            end else if (locate_kept && locate_short) begin
+              // Every short block from the located one to the last requested one is in the half, the
+              // last requested one only once it was loaded
+              generate_next <= locate_request - 8'(!locate_loaded_last);
+              generate_small <= (locate_request - 8'(!locate_loaded_last)) < descriptor.c0;
+              generated_next <= locate_request - 8'(!locate_loaded_last);
+              loaded_next <= locate_request - 8'(!locate_loaded_last);
             end else if (locate_kept) begin
               generate_next <= locate_block + 8'd1;
               generate_small <= (locate_block + 8'd1) < descriptor.c0;
@@ -1292,6 +1328,28 @@ module ulbp_engine
       // Take the displaced context's UCI pieces before the new context's fetch job replaces them
       if (load_state == LOAD_SETUP_SIZES && kind == 2'd1 && snapshot_taken) begin
         locate_pieces <= fetch_pieces;
+      end
+    end
+  end
+
+  // Note short blocks, whose rows fit in one row word
+  always_ff @(posedge clk) begin
+    short_blocks <= row_large <= 20'd64;
+  end
+
+  // Place short blocks by index in one half
+  // Every row word of a short block has address 0 in its half, so the low address bits are free to
+  // keep up to 64 blocks apart. A write belongs to the block being loaded and a read to the block
+  // being read, since the banks take row words in order and the reader takes a block only after
+  // the last read of the one before.
+  assign short_half = single_half ? fixed_half : base_half;
+
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      if (short_blocks) begin
+        bank_address[bank] = {short_half, 6'(bank_write[bank] ? loaded_next : reading_block)};
+      end else begin
+        bank_address[bank] = reader_address[bank];
       end
     end
   end

@@ -65,7 +65,7 @@ bind ulbp_engine ulbp_engine_kept_check #(.ENGINE(ENGINE)) u_kept_check (
   .kept_take      (consume_fire && resume_first && locate_kept),
   .direct         (direct_consume),
   .first_take     (consume_fire && resume_first),
-  .kept_half      (locate_base ^ locate_block[0]),
+  .kept_half      (locate_short ? locate_base : locate_base ^ locate_block[0]),
   .displaced_kept,
   .displaced_half,
   .bank_write,
