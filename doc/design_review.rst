@@ -153,7 +153,8 @@ you change a fix, run the test in its row again.
      - high
      - Code-block sequencing rule: block *r* + 1 is requested only when block
        *r* is loaded and every bit before block *r* has entered the port
-       register.
+       register. Short code blocks (rows of at most 64 bits) stay in the
+       kept half by index, so they may be requested ahead by up to one word.
      - ``preempt``
    * - S2
      - A context was displaced while the segmenter was part way through its
