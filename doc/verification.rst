@@ -212,8 +212,13 @@ grant, each preemption, each rejection and each context that completes.
        which sets bit 19 of E and far exceeds their allocation of 1,560 bits,
        so the block must send the first 1,560 bits of their single code
        block. The one on engine 0 has C0 = 0 and takes the larger E, the one
-       on engine 1 has C0 = 1 and takes the smaller. Prints the rate of every
-       direct-mode code block.
+       on engine 1 has C0 = 1 and takes the smaller. Four single-block
+       contexts without UCI are measured for rate, each running alone on its
+       engine: Qm = 4 on three layers with E = 519,048, Ncb = 2,683 and
+       k0 = 640, Qm = 6 with E = 195,372 and Ncb = 12,800, Qm = 8 with
+       Ncb = 2,250 and k0 = 1,024, and Qm = 6 with E = 265,356, Ncb = 4,500
+       and k0 = 1,920. Each has filler bits and rows that cross the end of
+       the circular buffer. Prints the rate of every direct-mode code block.
    * - ``preempt``
      - preempt
      - Four URLLC grants that are meant to preempt engine 0, with the
@@ -462,6 +467,11 @@ Figures
        that holds a bit of the block to the last one that holds no bit of a
        later block, over the cycles between them, both counted. The case set
        gives the two words from the block index of every modulator word.
+   * - ``FIGURE direct_words_per_cycle R``
+     - ``direct``
+     - The same lowest rate over the direct-mode code blocks of contexts
+       that were not preempted, with ``mod0_ready`` and ``mod1_ready`` held
+       high. It is a measurement, and the run does not fail on it.
    * - ``FIGURE lanes N``
      - ``workload``
      - ``LANES`` as ``CONFIG`` gives it at the start of the run.

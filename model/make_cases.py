@@ -628,6 +628,21 @@ def direct_cases():
               trigger=cases.when_idle(), engine=0, note="E = 524,800 at order 1, past the allocation")
     cases.add(16, descriptor=replace(oversized, carrier=2, e_small=(1 << 19) + 512, c0=1),
               engine=1, note="E = 524,800 at order 1 in the smaller size")
+
+    # Measure the rate of rows that cross the filler bits and the end of the circular buffer
+    cases.add(20, grant(tbs=480, prbs=267, qm=4, layers=3, rv=1, tbs_lbrm=1789, dmrs_mask=TYPE_A_SINGLE,
+                        dmrs_data=1, base_graph=2, carrier=0, deadline=304),
+              trigger=cases.when_idle(), engine=0, note="rate, Qm = 4, Ncb = 2,683, k0 = 640")
+    rows_qm6 = cases.add(21, grant(tbs=2472, prbs=201, qm=6, dmrs_mask=TYPE_A_SINGLE, dmrs_data=1, base_graph=2,
+                                   carrier=1, deadline=305),
+                         engine=1, note="rate, Qm = 6, Ncb = 12,800")
+    cases.add(22, grant(tbs=1224, prbs=100, qm=8, rv=2, tbs_lbrm=1500, dmrs_mask=TYPE_A_SINGLE, base_graph=2,
+                        carrier=2, deadline=306),
+              trigger=cases.after_mod_beats(rows_qm6, rows_qm6.mod_count), engine=1,
+              note="rate, Qm = 8, Ncb = 2,250, k0 = 1,024")
+    cases.add(23, grant(tbs=3752, prbs=273, qm=6, rv=2, tbs_lbrm=3000, dmrs_mask=TYPE_A_SINGLE, dmrs_data=1,
+                        base_graph=2, carrier=3, deadline=307),
+              trigger=cases.when_idle(), engine=0, note="rate, Qm = 6, Ncb = 4,500, k0 = 1,920")
     return cases
 
 

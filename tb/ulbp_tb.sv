@@ -1071,8 +1071,9 @@ module ulbp_tb;
         span = mod_cycle[offset + last] - mod_cycle[offset + first] + 1;
         rate = real'(last - first + 1) / real'(span);
         if (direct_only) begin
-          $display("rate of direct-mode code block %0d of %s: %0d words in %0d cycles, %.3f words per cycle%s", block,
-                   job_name(job), last - first + 1, span, rate, preempted_note(job));
+          $display("rate of direct-mode code block %0d of %s: %0d words in %0d cycles, %.3f words per cycle, %s%s",
+                   block, job_name(job), last - first + 1, span, rate,
+                   $sformatf("%.3f of the target", rate * 64.0 / real'(lanes)), preempted_note(job));
         end
         if (rate < lowest && !job_interrupted[job]) begin
           int gap;
@@ -1098,6 +1099,10 @@ module ulbp_tb;
     if (!direct_only) begin
       $display("FIGURE engine_words_per_cycle %.3f", lowest);
       $display("FIGURE lanes %0d", lanes);
+    end else if (lowest_block == "none") begin
+      fail("no direct-mode code block of a context that was not preempted was measured");
+    end else begin
+      $display("FIGURE direct_words_per_cycle %.3f", lowest);
     end
   endtask
 
