@@ -1102,7 +1102,7 @@ module ulbp_tb;
     end else if (lowest_block == "none") begin
       fail("no direct-mode code block of a context that was not preempted was measured");
     end else begin
-      $display("FIGURE direct_words_per_cycle %.3f", lowest);
+      $display("FIGURE direct_words_per_cycle %.4f", lowest);
     end
   endtask
 
