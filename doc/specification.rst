@@ -762,6 +762,16 @@ every second cycle. The rate of a code block is counted from its first output
 word to its last word that holds no bit of a later code block, because the
 straddling word waits for the next code block.
 
+Direct-mode blocks are sent at the same rate except where a row word crosses
+the filler bits or the end of the circular buffer. Bit selection makes such a
+word in two takes, and in mostly three at ``LANES`` = 32, and the reader's
+head start of 32 words covers only some of those takes. A block with many
+such words therefore falls short of the rate. The lowest block that the
+bench's direct run measures (Qm 4 on three layers, E 519,048, Ncb 2,683,
+k0 640) sends 8,111 words in 16,366 cycles at 32 lanes, 0.991 of the rate,
+and sign-off lists that figure as a miss. Every other direct-mode block of
+the run sends at the full rate.
+
 The LDPC return port is shared by both engines and carries 64 bits a cycle, so
 at high code rates the rate over a whole transport block is set by ``cw_``
 (396 beats for a base-graph-1 codeword at Zc = 384), not by the engines.

@@ -51,3 +51,9 @@ reason = "addresses are byte addresses of 32-bit words and the port ignores addr
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Throughput of direct-mode code blocks, measured by the direct run (specification, section Throughput)
+[[goal]]
+figure = "direct_throughput_per_lane"
+value = "bench_direct_words_per_cycle * 64 / bench_lanes"
+min = 1.0
