@@ -611,12 +611,15 @@ Contexts in flight must lie within 2\ :sup:`19` slots of each other.
   whose deadline beats the running context of an engine that holds no
   displaced context, preempts, unless an engine is free (no running and no
   displaced context). A free engine takes the grant from the waiting table
-  instead. Among such engines it takes the one whose
+  instead. Among the engines it can preempt it takes the one whose
   running context has the latest deadline, engine 0 on a tie. Otherwise it
   waits in deadline order.
+- In the cycle in which the descriptor is checked, an engine that takes a
+  waiting context counts as busy, and an engine whose only context ends
+  counts as free when no other context waits.
 - When a context ends on an engine that holds a displaced context D, the
-  earliest waiting context W starts there if W is URLLC and beats D. Otherwise
-  D resumes.
+  earliest waiting context W starts there if W is URLLC, beats D, and the
+  other engine is not free. Otherwise D resumes.
 - A context ends when the modulator has taken its last beat and every
   codeword requested for it has arrived up to its ``cw_last``. Its context
   number can then be used again, and no late beat of the old context can
@@ -880,6 +883,12 @@ Changes since that freeze:
   RTL. The old and new segmenter were proved equal with Yosys
   (``equiv_simple`` and ``equiv_induct``, every point), with the port left out
   of the match and the old register paired with the new one.
+- Scheduler (``ulbp_scheduler``): a URLLC grant preempts only while no
+  engine is free, and a free engine takes it from the waiting table. A
+  displaced context also resumes when its engine's context ends while the
+  other engine is free. Reason: a URLLC grant that arrived while one engine
+  held nothing displaced the other engine's context and left the free
+  engine idle.
 
 The RTL was first frozen at commit 1ea84ca, with a die of 426.06 x 213.03 um
 (runs place-8 and place-9). The changes below broke that freeze, and the

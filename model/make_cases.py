@@ -599,7 +599,10 @@ def direct_cases():
               preempts=MUST_PREEMPT, note="URLLC in the middle of block 2")
 
     # Resume a direct-mode context of five blocks on engine 1 in the middle of block 4
-    cases.add(12, grant(tbs=3824, prbs=273, qm=8, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=0, deadline=10),
+    # The context on engine 0 has two layers, so that engine 0 still runs it when the URLLC grant
+    # arrives. A free engine would take the grant, and engine 1 would not be preempted.
+    cases.add(12, grant(tbs=3824, prbs=273, qm=8, layers=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=0,
+                        deadline=10),
               trigger=cases.when_idle(), engine=0, note="holds engine 0, direct")
     target = cases.add(13, grant(tbs=16016, prbs=200, qm=8, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=2,
                                  deadline=1000),
@@ -610,7 +613,8 @@ def direct_cases():
               preempts=MUST_PREEMPT, note="URLLC in the middle of block 4")
 
     # Resume block 4 of five direct-mode blocks near its end, the longest way into its rows
-    cases.add(17, grant(tbs=3824, prbs=273, qm=8, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=1, deadline=10),
+    cases.add(17, grant(tbs=3824, prbs=273, qm=8, layers=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=1,
+                        deadline=10),
               trigger=cases.when_idle(), engine=0, note="holds engine 0, direct")
     target = cases.add(18, grant(tbs=16016, prbs=200, qm=8, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=3,
                                  deadline=1000),

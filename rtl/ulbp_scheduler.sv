@@ -95,6 +95,7 @@ module ulbp_scheduler
   logic          preempt;
   logic          preempt_engine;
   logic          preempted;
+  logic [1:0]    staying_free;
 
   // Engines as the scheduler has started them
   logic [1:0]        running;
@@ -207,7 +208,17 @@ module ulbp_scheduler
     end
   end
 
-  assign preempt = accept && descriptor.urllc && eligible != 2'b00;
+  // Leave the grant to an engine that holds nothing after this cycle, which takes it from the
+  // waiting table. An engine that takes the head now is not free, and one whose only context ends
+  // now is free when no other context waits.
+  always_comb begin
+    for (int engine = 0; engine < 2; engine++) begin
+      staying_free[engine] = (free[engine] && !take_head[engine])
+                          || (running[engine] && !displaced[engine] && done_valid[engine] && waiting == 32'd0);
+    end
+  end
+
+  assign preempt = accept && descriptor.urllc && eligible != 2'b00 && staying_free == 2'b00;
   assign preempt_engine = eligible[1] && (!eligible[0] || deadline_beats(running_deadline[0], running_deadline[1]));
 
   // Step the grant register through check and record writes
@@ -379,15 +390,16 @@ module ulbp_scheduler
     for (int engine = 0; engine < 2; engine++) begin
       head_beats_displaced[engine] = head.valid && head.urllc && deadline_beats(head.deadline, displaced_deadline[engine]);
     end
+    // Resume a displaced context while the other engine is free, which takes the head instead
     if (settled) begin
       if (ending[0]) begin
-        take_head[0] = head_beats_displaced[0];
-        resume[0] = !head_beats_displaced[0];
+        take_head[0] = head_beats_displaced[0] && !free[1];
+        resume[0] = !take_head[0];
       end else if (free[0] && head.valid) begin
         take_head[0] = 1'b1;
       end else if (ending[1]) begin
-        take_head[1] = head_beats_displaced[1];
-        resume[1] = !head_beats_displaced[1];
+        take_head[1] = head_beats_displaced[1] && !free[0];
+        resume[1] = !take_head[1];
       end else if (free[1] && head.valid) begin
         take_head[1] = 1'b1;
       end
