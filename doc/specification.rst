@@ -889,6 +889,10 @@ Changes since that freeze:
   other engine is free. Reason: a URLLC grant that arrived while one engine
   held nothing displaced the other engine's context and left the free
   engine idle.
+- Scheduler (``ulbp_scheduler``): reject cause 4 also covers Ncb > N, with
+  N formed as 66 Zc or 50 Zc from shifts in the beat-0 check. Reason: the
+  check compared Ncb with 25,344 only, so a descriptor with Ncb > N was
+  accepted and its context ran.
 
 The RTL was first frozen at commit 1ea84ca, with a die of 426.06 x 213.03 um
 (runs place-8 and place-9). The changes below broke that freeze, and the

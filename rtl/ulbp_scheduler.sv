@@ -83,6 +83,7 @@ module ulbp_scheduler
   // Checks
   logic          beat0_field_error;
   logic [14:0]   lifting_k;
+  logic [15:0]   buffer_length;
   logic          qm_error;
   logic          in_use;
   logic          framing_error;
@@ -158,6 +159,10 @@ module ulbp_scheduler
   // Check the beat-0 fields in the cycle after beat 0
   assign lifting_k = descriptor.bg ? ({6'd0, descriptor.zc} * 15'd10) : ({6'd0, descriptor.zc} * 15'd22);
 
+  // Form N (66 Zc or 50 Zc) from shifts with one three-input add
+  assign buffer_length = ({7'd0, descriptor.zc} << 1) + ({7'd0, descriptor.zc} << 5)
+                       + (descriptor.bg ? {7'd0, descriptor.zc} << 4 : {7'd0, descriptor.zc} << 5);
+
   always_comb begin
     case (descriptor.qm)
       4'd1, 4'd2, 4'd4, 4'd6, 4'd8: qm_error = 1'b0;
@@ -171,6 +176,7 @@ module ulbp_scheduler
                       || descriptor.zc == 9'd0
                       || descriptor.ncb == 15'd0
                       || descriptor.ncb > 15'd25344
+                      || {1'b0, descriptor.ncb} > buffer_length
                       || descriptor.k0 >= descriptor.ncb
                       || {1'b0, descriptor.k_prime} > lifting_k;
   end
