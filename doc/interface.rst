@@ -52,8 +52,9 @@ Ports
    * - ``reg_clk_phase``
      - out
      - 1
-     - High in the ``clk`` cycle that ends with a rising edge of ``reg_clk``.
-       The register master samples and drives the AXI4-Lite port on those edges.
+     - High in the ``clk`` cycle that ends with a rising edge of ``reg_clk``,
+       from the second rising edge of ``clk`` after power-up. The register
+       master samples and drives the AXI4-Lite port on those edges.
    * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, in, out
      - 1, 8, 8

@@ -893,6 +893,13 @@ Changes since that freeze:
   N formed as 66 Zc or 50 Zc from shifts in the beat-0 check. Reason: the
   check compared Ncb with 25,344 only, so a descriptor with Ncb > N was
   accepted and its context ran.
+- Clock divider (``ulbp_clock_divider``): ``reg_clk_phase`` takes the
+  toggle's next value ANDed with its own inverted state, which equals the
+  toggle from the second rising edge of ``clk`` after power-up and keeps a
+  flop that synthesis does not merge with the clock gate's enable. Reason:
+  from about half of the power-up states, resets that were never asserted
+  together left ``reg_clk_phase`` one ``clk`` cycle off ``reg_clk``, and a
+  register master that followed it saw one read answered twice.
 
 The RTL was first frozen at commit 1ea84ca, with a die of 426.06 x 213.03 um
 (runs place-8 and place-9). The changes below broke that freeze, and the
@@ -924,12 +931,11 @@ Changes after the freeze:
   estimate (engine core about 41,700 cells against 17,000 for the whole
   engine), and the equivalence check paired registers that synthesis had
   merged (``start_ctx``, the reach's low bits) with nothing.
-- Clock divider (``ulbp_clock_divider``): ``reg_clk_phase`` toggles from its
+- Clock divider (``ulbp_clock_divider``): ``reg_clk_phase`` toggled from its
   own state instead of taking the toggle's next value. Reason: synthesis
   merged the two flops, so the port was driven by the enable of the register
-  clock gate. The copy follows the toggle only after a reset in which both resets are
-  asserted together, which every reset order of the four-state simulation
-  has, and a register reset alone leaves the two in the phase they held.
+  clock gate. That copy followed the toggle only after a reset in which both
+  resets were asserted together.
 - UCI multiplexer (``ulbp_uci_mux`` and its units), UCI fetch and
   scheduler: the multiplexer is redesigned with running RE patterns per
   stream and deposit networks whose width follows ``LANES``, HARQ-ACK of one

@@ -25,12 +25,13 @@ module ulbp_clock_divider (
     toggle <= toggle_next;
   end
 
-  // Toggle a copy for the port, so the gate enable drives nothing else
-  // The copy toggles from its own state, because synthesis merged a copy that took toggle_next
-  // with the toggle, and the port then hung on the gate enable. Both clear while both resets are
-  // asserted, as at power-up, and stay equal from then on.
+  // Copy the toggle for the port, so the gate enable drives nothing else
+  // The copy takes toggle_next with its own state as an extra term, because synthesis merges a
+  // copy of toggle_next alone with the toggle, and the port then hangs on the gate enable. The
+  // term changes nothing while the two agree, and from any power-up state it brings the copy into
+  // line with the toggle within two cycles, whatever the resets do.
   always_ff @(posedge clk) begin
-    reg_clk_phase <= !both_reset && !reg_clk_phase;
+    reg_clk_phase <= toggle_next && !reg_clk_phase;
   end
 
   // Gate every second clk pulse through to reg_clk
