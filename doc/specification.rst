@@ -619,12 +619,15 @@ Contexts in flight must lie within 2\ :sup:`19` slots of each other.
   whose deadline beats the running context of an engine that holds no
   displaced context, preempts, unless an engine is free (no running and no
   displaced context). A free engine takes the grant from the waiting table
-  instead. Among such engines it takes the one whose
+  instead. Among the engines it can preempt it takes the one whose
   running context has the latest deadline, engine 0 on a tie. Otherwise it
   waits in deadline order.
+- In the cycle in which the descriptor is checked, an engine that takes a
+  waiting context counts as busy, and an engine whose only context ends
+  counts as free when no other context waits.
 - When a context ends on an engine that holds a displaced context D, the
-  earliest waiting context W starts there if W is URLLC and beats D. Otherwise
-  D resumes.
+  earliest waiting context W starts there if W is URLLC, beats D, and the
+  other engine is not free. Otherwise D resumes.
 - A context ends when the modulator has taken its last beat and every
   codeword requested for it has arrived up to its ``cw_last``. Its context
   number can be used again once ``CONTEXT_DONE`` shows the end, and no late
@@ -935,6 +938,23 @@ Changes since that freeze:
   block of that bit. Reason: a word with bits of three code blocks waited for
   a block that the old rule held back, so an E below 64 deadlocked the
   engine.
+- Scheduler (``ulbp_scheduler``): a URLLC grant preempts only while no
+  engine is free, and a free engine takes it from the waiting table. A
+  displaced context also resumes when its engine's context ends while the
+  other engine is free. Reason: a URLLC grant that arrived while one engine
+  held nothing displaced the other engine's context and left the free
+  engine idle.
+- Scheduler (``ulbp_scheduler``): reject cause 4 also covers Ncb > N, with
+  N formed as 66 Zc or 50 Zc from shifts in the beat-0 check. Reason: the
+  check compared Ncb with 25,344 only, so a descriptor with Ncb > N was
+  accepted and its context ran.
+- Clock divider (``ulbp_clock_divider``): ``reg_clk_phase`` takes the
+  toggle's next value ANDed with its own inverted state, which equals the
+  toggle from the second rising edge of ``clk`` after power-up and keeps a
+  flop that synthesis does not merge with the clock gate's enable. Reason:
+  from about half of the power-up states, resets that were never asserted
+  together left ``reg_clk_phase`` one ``clk`` cycle off ``reg_clk``, and a
+  register master that followed it saw one read answered twice.
 
 The RTL was first frozen at commit 1ea84ca, with a die of 426.06 x 213.03 um
 (runs place-8 and place-9). The changes below broke that freeze, and the
@@ -966,12 +986,11 @@ Changes after the freeze:
   estimate (engine core about 41,700 cells against 17,000 for the whole
   engine), and the equivalence check paired registers that synthesis had
   merged (``start_ctx``, the reach's low bits) with nothing.
-- Clock divider (``ulbp_clock_divider``): ``reg_clk_phase`` toggles from its
+- Clock divider (``ulbp_clock_divider``): ``reg_clk_phase`` toggled from its
   own state instead of taking the toggle's next value. Reason: synthesis
   merged the two flops, so the port was driven by the enable of the register
-  clock gate. The copy follows the toggle only after a reset in which both resets are
-  asserted together, which every reset order of the four-state simulation
-  has, and a register reset alone leaves the two in the phase they held.
+  clock gate. That copy followed the toggle only after a reset in which both
+  resets were asserted together.
 - UCI multiplexer (``ulbp_uci_mux`` and its units), UCI fetch and
   scheduler: the multiplexer is redesigned with running RE patterns per
   stream and deposit networks whose width follows ``LANES``, HARQ-ACK of one
