@@ -73,6 +73,10 @@ words of the job's transport block, ``tb_last`` on the final one. It checks
 that the requests of each code block cover exactly the words that the case
 set gives for it, once and in order, that no request is issued while a
 response is due, and that ``tb_ready`` is high only while a response is due.
+When a job asks for the first words of code block *r* >= 2, every word that
+holds a bit of a block before *r* - 1 and no bit of block *r* must have been
+presented on its modulator port, in that cycle or before.
+
 
 The LDPC encoder stand-in compares every ``cb_`` beat with the expected code
 block of its job, in block order, with ``cb_last`` on the last beat only and
@@ -101,7 +105,10 @@ request against the layouts of the codeword slot map:
 
 It also checks that ``uci_ready`` is high only while a response is due. The
 encoder counts the pieces of each job, and a piece requested after the job's
-first modulator word is a refill.
+first modulator word is a refill. A job of the case set can have every one of
+its requests answered a given number of cycles late, in place of the run's
+latency.
+
 
 A job of the case set can ask the MAC buffer to answer its first request
 short or long by a number of words, or with a first beat whose ``tb_ctx``
@@ -118,6 +125,12 @@ the rate figures, and reports a preemption when a job's beats stop before its
 last and another job's beats follow. It also times every resume, from the end
 of the job that ran before on the port to the cycle in which the resumed
 job's next word is first presented (see Checks in every run).
+
+For a job that the case set marks, a modulator holds ``modN_ready`` low from
+the job's first word until another job has ended, which keeps its engine
+occupied. For a grant beat that is timed against the last word of a job, it
+holds that word in the port register and takes it in the cycle that the grant
+source asks for (see Checks in every run).
 
 Every model draws its ready and valid from its own generator, seeded from
 ``+seed=N`` (1 when not given). A response starts after the model's latency.
@@ -195,7 +208,16 @@ grant, each preemption, each rejection and each context that completes.
        next grant is taken, which fills that buffer. Beside each of them,
        engine 1 runs a type A grant of four symbols on 1 PRB whose
        HARQ-ACK or reserved REs end spread in the last symbol, so that
-       CSI part 1 then starts in symbol 0.
+       CSI part 1 then starts in symbol 0. Last, engine 0 runs a context of
+       13,824 UL-SCH bits and then, right after it, one of C = 4 at Qm = 8,
+       while engine 1 holds a context whose port stops after one word. The
+       same follows with C = 3 at Qm = 4. Both have all three UCI streams in
+       the whole layout, and the UCI encoder answers each of their requests
+       400 cycles late, so that their code blocks 0 and 1 are loaded long
+       before their first word. The request of code block 2 must wait for the
+       words of code block 0 (see Neighbour models). A URLLC grant preempts
+       the context of C = 3 200 cycles after its third UCI request, before
+       its first word, and the context must resume bit-exact.
    * - ``direct``
      - direct
      - Direct-mode blocks, among them E = 85,176 at Qm = 2, and a URLLC grant
@@ -227,6 +249,14 @@ grant, each preemption, each rejection and each context that completes.
        URLLC grants test the deadline compare in bit 10 and across the
        modular wrap: 0x00400 must not preempt contexts with 0x00100 and
        0x00200, and must preempt one with 0x80200 but not one with 0xC0000.
+       Last, while engine 0 holds a context whose port stops after one word,
+       engine 1 runs three times a context of a few words whose last word is
+       held in the port register, and beat 1 of a URLLC grant that beats it
+       transfers one cycle before, in the cycle of and one cycle after that
+       last word (see Timed grants). After each, a context of 21 words
+       (C = 1, Qm = 4, E = 1,296, Ncb = 3,200, k0 = 1,600) runs on engine 1,
+       is preempted by another URLLC grant after its 15th word and must
+       resume bit-exact.
    * - ``schedule``
      - schedule
      - Deadline order across the modular wrap, a grant taken while engine 1
@@ -296,7 +326,10 @@ grant, each preemption, each rejection and each context that completes.
        cycle apart, across the end of a context on engine 0 while engine 1
        holds a context that they cannot preempt (see Aimed preemptions). The
        failing cases of the review of the multiplexer and UCI storage follow
-       on engine 0 (see Review findings).
+       on engine 0 (see Review findings). The last context has E = 38 and 40
+       (C = 5, Qm = 2, 4 PRBs, HARQ-ACK and CSI part 1), so that its word 4
+       of 6 holds UL-SCH bits of code blocks 1, 2 and 3. It must end
+       bit-exact, and the watchdog fails the run if it stalls.
 
 Checks in every run
 ^^^^^^^^^^^^^^^^^^^
@@ -365,6 +398,14 @@ Beyond the models' checks, every run checks the following.
        run with such grants fails unless one of them takes beat 1 in the
        cycle before the last word is taken, so that T0 is the cycle in which
        the modulator takes it.
+   * - Timed grants
+     - For a grant beat that the case set times against the last word of a
+       job, the modulator holds that word in the port register once the job
+       has sent the others. When the word waits and ``grant_ready`` is high,
+       the bench releases the port for one cycle and drives the beat, so
+       that the beat transfers a given number of cycles before the word is
+       taken (-1, 0 or 1). The run fails when the two transfers are not that
+       far apart.
    * - Rate of marked jobs
      - In ``uci``, a job that the case set marks and that was not preempted
        must send its N words from the first one that holds UL-SCH to its last

@@ -43,7 +43,8 @@ TYPE_A_SINGLE = 1 << 2
 TYPE_B_AT_8 = 1 << 8
 
 # Trigger kinds of a grant beat
-AT_ONCE, AFTER_MOD_BEATS, AFTER_CW_BEATS, AFTER_CB_BEATS, WHEN_IDLE, IN_UCI_REFILL, AFTER_UCI_PIECES = range(7)
+(AT_ONCE, AFTER_MOD_BEATS, AFTER_CW_BEATS, AFTER_CB_BEATS, WHEN_IDLE, IN_UCI_REFILL, AFTER_UCI_PIECES,
+ WITH_LAST_WORD) = range(8)
 
 # Flags of a grant beat: hold mod0_ready, mod1_ready or uci_req_ready low
 HOLD_MOD0, HOLD_MOD1, HOLD_UCI_REQUESTS = 1, 2, 4
@@ -102,6 +103,8 @@ class Job:
     preempts: int = 0
     aimed_at: int = 0
     rate_check: int = 0
+    uci_delay: int = 0
+    hold_until: int = 0
 
 
 def grant(**parameters):
@@ -156,10 +159,14 @@ class CaseSet:
     def after_uci_pieces(self, job, count, gap=0, flags=0):
         return Trigger(AFTER_UCI_PIECES, job.index, count, gap, flags)
 
+    def with_last_word(self, job, offset=0):
+        return Trigger(WITH_LAST_WORD, job.index, offset & 0xFFFFFFFF)
+
     # Descriptors
 
     def add(self, ctx, parameters=None, descriptor=None, trigger=None, engine=None, follows=None,
-            note="", framing=None, decoy_beat0=None, tb_fault=(0, 0), uci_fault=(0, 0, 0), preempts=0):
+            note="", framing=None, decoy_beat0=None, tb_fault=(0, 0), uci_fault=(0, 0, 0), preempts=0,
+            beat1_trigger=None):
         # Add one descriptor as grant beats and, when it is accepted, its data
         trigger = trigger or self.at_once()
         if trigger.kind == WHEN_IDLE:
@@ -188,7 +195,7 @@ class CaseSet:
             beat0_ctx = (ctx + 1) % 32 if framing == "split" else ctx
             beats.append(Beat(beat0, beat0_ctx, 0, 0xFF, job.index, trigger))
             trigger = self.at_once()
-        beats.append(Beat(beat1, ctx, 1, 0, job.index, trigger))
+        beats.append(Beat(beat1, ctx, 1, 0, job.index, beat1_trigger or trigger))
 
         # Frame them as the grant port does and find the outcome
         for beat in beats:
@@ -362,7 +369,7 @@ class CaseSet:
             int(job.shortfall > 0),
             job.tb_fault[0] | (job.tb_fault[1] << 8),
             job.uci_fault[0] | (job.uci_fault[1] << 4) | (job.uci_fault[2] << 8),
-            job.preempts, job.aimed_at, job.rate_check,
+            job.preempts, job.aimed_at, job.rate_check, job.uci_delay | (job.hold_until << 16),
         ]
         return line + [0] * (32 - len(line))
 
@@ -551,6 +558,33 @@ def coding_cases():
     cases.add(5, grant(**reserved_last, tbs=fitting_tbs(reserved_last, 0.4), carrier=1, deadline=deadline),
               trigger=cases.after_mod_beats(two_blocks, 40, flags=HOLD_MOD0), engine=1,
               note="reserved REs spread in the last of 4 symbols, CSI part 1 from symbol 0")
+
+    # Start contexts of three and four blocks right after a longer one on engine 0, with their UCI 400 cycles late
+    # Engine 1 stays occupied, with its port stopped after one word, until the last of them ends.
+    longer = dict(tbs=8456, prbs=24, qm=4, dmrs_mask=TYPE_A, base_graph=1)
+    several = (dict(tbs=27144, prbs=30, qm=8, dmrs_mask=TYPE_A, base_graph=1, g_ack=80, g_csi1=400, g_csi2=800,
+                    ack_ph=1),
+               dict(tbs=20496, prbs=40, qm=4, dmrs_mask=TYPE_A, base_graph=1, g_ack=40, g_csi1=200, g_csi2=400,
+                    ack_ph=1))
+    previous = cases.add(6, grant(**longer, carrier=0, deadline=deadline), trigger=cases.when_idle(), engine=0,
+                         note="13,824 UL-SCH bits before a context of several blocks")
+    stalled = cases.add(7, grant(tbs=1224, prbs=10, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=1,
+                                 deadline=5), engine=1, note="holds engine 1, port stopped after one word")
+    for number, parameters in enumerate(several):
+        ctx = 8 + 3 * number
+        if number > 0:
+            previous = cases.add(ctx, grant(**longer, carrier=2, deadline=deadline),
+                                 trigger=cases.after_mod_beats(target, target.mod_count), engine=0,
+                                 note="13,824 UL-SCH bits before a context of several blocks")
+        target = cases.add(ctx + 1, grant(**parameters, carrier=3, deadline=deadline),
+                           trigger=cases.after_mod_beats(previous, previous.mod_count - 20), engine=0,
+                           follows=None if number > 0 else previous)
+        target.note = f"C = {target.descriptor.cb_count}, UCI answered 400 cycles late"
+        target.uci_delay = 400
+    cases.add(10, grant(tbs=1224, prbs=10, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=0, deadline=100,
+                        urllc=1), trigger=cases.after_uci_pieces(target, 3, gap=200), engine=0,
+              preempts=MUST_PREEMPT, note="URLLC before the first word of C = 3")
+    stalled.hold_until = target.index + 1
     return cases
 
 
@@ -696,6 +730,30 @@ def preempt_cases():
                         trigger=cases.after_cb_beats(wrap_holder, 1), engine=1, note="runs on engine 1")
     cases.add(29, grant(**dict(preempting, deadline=0x00400), carrier=1), trigger=cases.after_mod_beats(running, 20),
               engine=1, preempts=MUST_PREEMPT, note="deadline 0x00400 beats 0x80200 across the wrap")
+
+    # Check a URLLC grant as its victim's last word leaves, then preempt and resume a later context there
+    # Beat 1 transfers one cycle before, with and after the victim's last word. Engine 0 stays occupied, with its
+    # port stopped after one word, until the last resumed context ends.
+    stalled = cases.add(30, grant(**dict(holder, tbs=1224, prbs=10, qm=2), carrier=0), trigger=cases.when_idle(),
+                        engine=0, note="holds engine 0, port stopped after one word")
+    victim = dict(tbs=1224, prbs=4, qm=4, dmrs_mask=TYPE_A_SINGLE, base_graph=2, deadline=1000)
+    resumed = dict(tbs=552, prbs=3, qm=4, first_symbol=1, symbols=11, dmrs_mask=TYPE_A, base_graph=2, deadline=1000,
+                   rv=2)
+    trigger = cases.after_cb_beats(stalled, 1)
+    for number, offset in enumerate((-1, 0, 1)):
+        ctx = 4 * number
+        ending = cases.add(ctx, grant(**victim, carrier=number % 4), trigger=trigger, engine=1,
+                           note="ends as a URLLC grant is checked")
+        urgent = cases.add(ctx + 1, grant(**preempting, carrier=(number + 1) % 4, rv=number),
+                           trigger=cases.after_mod_beats(ending, 1), beat1_trigger=cases.with_last_word(ending, offset),
+                           engine=1, note=f"beat 1 {offset} cycles from the last word of job {ending.index}")
+        later = cases.add(ctx + 2, grant(**resumed, carrier=number % 4),
+                          trigger=cases.after_mod_beats(urgent, urgent.mod_count, gap=20), engine=1,
+                          note="C = 1, 21 words, resumed at word 15")
+        cases.add(ctx + 3, grant(**preempting, carrier=(number + 2) % 4), trigger=cases.after_mod_beats(later, 15),
+                  engine=1, preempts=MUST_PREEMPT, note="preempts at word 15")
+        trigger = cases.after_mod_beats(later, later.mod_count, gap=20)
+    stalled.hold_until = later.index + 1
     return cases
 
 
@@ -752,6 +810,7 @@ def schedule_cases():
     for offset, (name, value) in enumerate(out_of_range):
         cases.add(17 + offset, descriptor=replace(good, **{name: value}), trigger=cases.at_once(64),
                   note=f"cause 4, {name} = {value}")
+
     return cases
 
 
@@ -934,6 +993,13 @@ def uci_cases():
         previous = target
 
     add_review_cases(cases, urgent)
+
+    # Word 4 of 6 holds UL-SCH bits of code blocks 1, 2 and 3, with E of 38 and 40
+    spread = cases.add(23, grant(tbs=16016, prbs=4, qm=2, first_symbol=1, symbols=12, dmrs_mask=0x18BF, base_graph=2,
+                                 carrier=1, deadline=1000, g_ack=120, g_csi1=66, csi1_ph=1),
+                       trigger=cases.when_idle(gap=20), note="E = 38 and 40, a word with bits of three code blocks")
+    if (spread.mod_count, spread.blocks[1][4], spread.blocks[3][2]) != (6, 4, 4):
+        raise ValueError("word 4 of the E = 38 case must hold bits of code blocks 1 to 3")
     return cases
 
 

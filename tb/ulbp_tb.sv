@@ -25,6 +25,7 @@ module ulbp_tb;
   localparam int CHECK_DELAY = 16;
   localparam int LANES_MIN = 32;
   localparam int LANES_MAX = 64;
+  localparam int WITH_LAST_WORD = 7;
 
   // Clock, resets and scan
   logic         clk;
@@ -560,6 +561,7 @@ module ulbp_tb;
         return uci_refills[job] > count || (uci_refills[job] == count && refill_beats[job] >= 1);
       end
       6: return uci_pieces[job] >= count;
+      WITH_LAST_WORD: return 1;
       4: begin
         for (int index = 0; index < job_count; index++) begin
           if (job_accepted[index] && !job_ended[index]) begin
@@ -742,6 +744,69 @@ module ulbp_tb;
     end
   endtask
 
+  // Hold a context's last word in its port register and time a grant beat against its transfer
+  // The beat is driven at the falling edge on return. The port is released so that the modulator takes the word
+  // the trigger count of cycles after the beat transfers, which can be 0 or negative.
+  task automatic align_with_last_word(input int beat);
+    int victim;
+    int offset;
+    int port;
+    int release_wait;
+    victim = grant_beats[beat][191:176];
+    offset = int'($signed(grant_beats[beat][223:192]));
+    port = job_port[victim];
+    if (port < 0 || mod_beats[victim] >= job_field(victim, JOB_MOD_WORDS) - 1) begin
+      fail($sformatf("grant beat %0d: %s had sent %0d of %0d words when its last word was to be held", beat,
+                     job_name(victim), mod_beats[victim], job_field(victim, JOB_MOD_WORDS)));
+      return;
+    end
+
+    // Wait for the held word and a free grant register
+    hold_last_job[port] = victim;
+    while (presented_words[victim] < job_field(victim, JOB_MOD_WORDS)) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    while (!grant_ready) begin
+      @(negedge clk);
+    end
+
+    // Release the word and wait for the beat's cycle
+    release_wait = (offset > 1 ? offset : 1) - 1;
+    fork
+      begin
+        repeat (release_wait) @(negedge clk);
+        release_last[port] = 1;
+        @(negedge clk);
+        release_last[port] = 0;
+        hold_last_job[port] = -1;
+      end
+    join_none
+    repeat (release_wait + 1 - offset) @(negedge clk);
+  endtask
+
+  // Compare the transfer of a timed beat with the last word it was timed against
+  task automatic check_last_word_timing(input int beat, input longint transfer);
+    int victim;
+    int offset;
+    longint taken;
+    pending_checks++;
+    victim = grant_beats[beat][191:176];
+    offset = int'($signed(grant_beats[beat][223:192]));
+    while (!job_finished[victim]) begin
+      @(posedge clk);
+    end
+    taken = mod_cycle[job_field(victim, JOB_MOD_OFFSET) + job_field(victim, JOB_MOD_WORDS) - 1];
+    if (taken - transfer != offset) begin
+      fail($sformatf("grant beat %0d transferred at cycle %0d and the last word of %s at cycle %0d, the case needs %0d cycles between them",
+                     beat, transfer, job_name(victim), taken, offset));
+    end else begin
+      $display("cycle %0d: grant beat %0d transferred at cycle %0d, the last word of %s at cycle %0d", cycle, beat,
+               transfer, job_name(victim), taken);
+    end
+    pending_checks--;
+  endtask
+
   // Present grant beats
   //
   // Sequences drive the block's inputs on the falling edge of clk. Verilator applies a nonblocking assignment
@@ -753,7 +818,10 @@ module ulbp_tb;
       flags = grant_beats[beat][247:240];
 
       // Wait for the trigger and gap
-      if (!(at_once && beat == first) && (!trigger_holds(beat) || grant_beats[beat][239:224] != 0 || flags != 0)) begin
+      if (grant_beats[beat][175:168] == WITH_LAST_WORD) begin
+        grant_valid = 0;
+        align_with_last_word(beat);
+      end else if (!(at_once && beat == first) && (!trigger_holds(beat) || grant_beats[beat][239:224] != 0 || flags != 0)) begin
         grant_valid = 0;
         while (!trigger_holds(beat)) begin
           @(posedge clk);
@@ -789,6 +857,11 @@ module ulbp_tb;
       do @(posedge clk); while (!(grant_ready && rst_n));
       grant_transfer_cycle = cycle;
       last_transfer_cycle = cycle;
+      if (grant_beats[beat][175:168] == WITH_LAST_WORD) begin
+        fork
+          check_last_word_timing(beat, grant_transfer_cycle);
+        join_none
+      end
       @(negedge clk);
 
       if (grant_beats[beat][136]) begin

@@ -36,6 +36,12 @@ module ulbp_tb_mac_buffer
   bit          fetch_started [0:127];
   int          fetch_block [0:127];
   int          fetch_word [0:127];
+  int          order_job;
+  int          order_block;
+
+  initial begin
+    order_job = -1;
+  end
 
   // Advance to the next block
   function automatic void advance_block(input int job_number, input int block);
@@ -57,6 +63,11 @@ module ulbp_tb_mac_buffer
       advance_block(job_number, 0);
     end
     block = fetch_block[job_number];
+    if (block >= 2 && block < job_field(job_number, JOB_BLOCKS) && word == block_field(job_number, block, BLOCK_TB_WORD) &&
+        word == fetch_word[job_number]) begin
+      order_job = job_number;
+      order_block = block;
+    end
     if (count < 1) begin
       fail($sformatf("tb_req: %s asks for 0 words", job_name(job_number)));
     end else if (block >= job_field(job_number, JOB_BLOCKS)) begin
@@ -77,6 +88,34 @@ module ulbp_tb_mac_buffer
       end
     end
   endfunction
+
+  // Check that a code block is requested only once the port register has taken every word that holds a bit of
+  // a block two or more before it, but for words that also hold a bit of the requested block
+  function automatic void check_block_order(input int job_number, input int block);
+    int offset;
+    int needed;
+    offset = job_field(job_number, JOB_MOD_OFFSET);
+    needed = 0;
+    for (int word = 0; word < job_field(job_number, JOB_MOD_WORDS); word++) begin
+      logic [31:0] indices;
+      indices = mod_blocks[offset + word];
+      if (indices[16] && indices[7:0] <= block - 2 && indices[15:8] < block) begin
+        needed = word + 1;
+      end
+    end
+    if (presented_words[job_number] < needed) begin
+      fail($sformatf("tb_req: %s requests code block %0d with %0d words in the port register so far, the bits of code block %0d run to word %0d",
+                     job_name(job_number), block, presented_words[job_number], block - 2, needed - 1));
+    end
+  endfunction
+
+  // Check request order after the rising edge, once the modulator models have counted its words
+  always @(negedge clk) begin
+    if (order_job >= 0) begin
+      check_block_order(order_job, order_block);
+      order_job = -1;
+    end
+  end
 
   // Answer requests
   always @(posedge clk) begin

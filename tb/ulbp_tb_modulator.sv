@@ -102,6 +102,22 @@ module ulbp_tb_modulator
     end
   endfunction
 
+  // Hold the port for the case: ahead of a last word that a grant is timed against, or while a stopped
+  // context waits for the end of another one
+  function automatic bit held_by_case();
+    int victim;
+    int awaited;
+    victim = hold_last_job[port];
+    if (victim >= 0 && !job_finished[victim] && mod_beats[victim] == job_field(victim, JOB_MOD_WORDS) - 1) begin
+      return 1;
+    end
+    if (previous_job < 0 || job_finished[previous_job]) begin
+      return 0;
+    end
+    awaited = port_held_until(previous_job);
+    return awaited >= 0 && !job_ended[awaited];
+  endfunction
+
   // Take beats with random ready
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -137,7 +153,11 @@ module ulbp_tb_modulator
       end
     end
     random_state = next_random(random_state);
-    if (throttle_left > 0) begin
+    if (release_last[port]) begin
+      mod_ready <= 1;
+    end else if (rst_n && held_by_case()) begin
+      mod_ready <= 0;
+    end else if (throttle_left > 0) begin
       mod_ready <= !hold && throttle_left % end_gap == 0;
     end else begin
       mod_ready <= !hold && hit(random_state, ready_percent);

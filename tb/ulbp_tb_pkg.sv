@@ -43,6 +43,7 @@ package ulbp_tb_pkg;
   localparam int JOB_PREEMPTS = 28;
   localparam int JOB_AIMED_AT = 29;
   localparam int JOB_RATE_CHECK = 30;
+  localparam int JOB_HOLDS = 31;
 
   // Faulty responses and preemption expectations
   localparam int SHORT = 1;
@@ -99,6 +100,10 @@ package ulbp_tb_pkg;
   int uci_writes_held_by_other_slot;
   int tb_faults;
   int uci_faults;
+
+  // Last words that the modulator ports hold for a timed grant, and their release
+  int hold_last_job [0:1];
+  bit release_last [0:1];
 
   // CONTEXT_DONE as expected, with the bits that a register reset leaves open
   logic [31:0] done_mask;
@@ -231,6 +236,16 @@ package ulbp_tb_pkg;
     return job_table[32 * job + field];
   endfunction
 
+  // Read the cycles by which the UCI encoder delays each answer to a job, 0 for the run's latency
+  function automatic int uci_delay(input int job);
+    return job_field(job, JOB_HOLDS) & 32'hFFFF;
+  endfunction
+
+  // Read the job until whose end a job's port stays stopped after its first word, -1 for none
+  function automatic int port_held_until(input int job);
+    return (job_field(job, JOB_HOLDS) >> 16) - 1;
+  endfunction
+
   // Read a block field
   function automatic int block_field(input int job, input int block, input int field);
     return block_table[8 * (job_field(job, JOB_FIRST_BLOCK) + block) + field];
@@ -260,6 +275,8 @@ package ulbp_tb_pkg;
       uci_beat_cycle[job] = -1;
       cw_last_cycle[job] = -1;
     end
+    hold_last_job = '{-1, -1};
+    release_last = '{0, 0};
     port_preemptions = 0;
     resume_count = 0;
     tb_faults = 0;

@@ -199,7 +199,7 @@ module ulbp_tb_uci_encoder
                      mistag_next ? ", the first one mistagged" : "");
           end
           busy = words_left > 0;
-          wait_cycles = latency;
+          wait_cycles = uci_delay(job) > 0 ? uci_delay(job) : latency;
         end
       end
       random_state = next_random(random_state);
