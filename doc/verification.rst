@@ -55,9 +55,10 @@ Clocks and resets
 register clock of its own. The AXI4-Lite master acts only on the rising edges
 of ``clk`` that end a cycle with ``reg_clk_phase`` high, which are the rising
 edges of ``reg_clk``, so it drives and samples the port as a master clocked by
-``reg_clk`` would. Every run starts with both resets low for 16 cycles and
-releases them in the same cycle. A run changes ``s_axi_aresetn`` alone only
-after a rising edge of ``reg_clk``.
+``reg_clk`` would. Every run but ``reg_reset`` starts with both resets low
+for 16 cycles and releases them in the same cycle. ``reg_reset`` keeps them
+apart from power-up (see Reset runs). A run changes ``s_axi_aresetn`` alone
+only after a rising edge of ``reg_clk``.
 
 The sequences of a run drive ``grant_``, ``rst_n`` and ``s_axi_aresetn`` on
 the falling edge of ``clk``, and the models drive their outputs from clocked
@@ -76,7 +77,6 @@ response is due, and that ``tb_ready`` is high only while a response is due.
 When a job asks for the first words of code block *r* >= 2, every word that
 holds a bit of a block before *r* - 1 and no bit of block *r* must have been
 presented on its modulator port, in that cycle or before.
-
 
 The LDPC encoder stand-in compares every ``cb_`` beat with the expected code
 block of its job, in block order, with ``cb_last`` on the last beat only and
@@ -108,7 +108,6 @@ encoder counts the pieces of each job, and a piece requested after the job's
 first modulator word is a refill. A job of the case set can have every one of
 its requests answered a given number of cycles late, in place of the run's
 latency.
-
 
 A job of the case set can ask the MAC buffer to answer its first request
 short or long by a number of words, or with a first beat whose ``tb_ctx``
@@ -263,7 +262,14 @@ grant, each preemption, each rejection and each context that completes.
        is idle and later run there, preemption among engines without a
        displaced context, a waiting URLLC context that starts before the
        displaced one resumes, rejection causes 1, 3 and 4, and UCI that
-       fills 256 slot entries.
+       fills 256 slot entries. Cause 4 is also given for Ncb = N + 1 in base
+       graph 2 (Zc = 7, Ncb = 351) and in base graph 1 (Zc = 192,
+       Ncb = 12,673), and the same descriptors with Ncb = N are accepted and
+       run. A URLLC grant that beats the context running on engine 0 arrives
+       0, 4, 10, 20 and 40 cycles after that context's beat 1 while engine 1
+       is free, and 10, 20 and 40 cycles after engine 0 has ended its context
+       while engine 1 runs one. It must preempt nothing, and from 10 cycles on
+       it must run on the free engine.
    * - ``core_reset``
      - basic
      - ``rst_n`` alone with a transport-block request waiting, then in
@@ -271,7 +277,9 @@ grant, each preemption, each rejection and each context that completes.
        Reset runs).
    * - ``reg_reset``
      - basic
-     - ``s_axi_aresetn`` alone in mid-traffic across the end of a context.
+     - ``rst_n`` and then ``s_axi_aresetn`` alone from power-up, with reads
+       of ``ID``, then ``s_axi_aresetn`` alone in mid-traffic across the end
+       of a context.
    * - ``both_reset``
      - basic
      - Both resets low together and released in the same cycle, then
@@ -350,7 +358,8 @@ Beyond the models' checks, every run checks the following.
    * - Valid/ready
      - On every channel, including the bench's own and the five AXI4-Lite
        channels, valid stays high with its payload unchanged until the
-       transfer, except across a reset of the port's domain.
+       transfer, except across a reset of the port's domain. The check starts
+       with the first reset of the domain.
    * - Core reset
      - In each cycle after a rising edge that samples ``rst_n`` low,
        ``grant_ready``, ``tb_ready``, ``cw_ready``, ``uci_ready``,
@@ -362,9 +371,14 @@ Beyond the models' checks, every run checks the following.
        resets, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
        ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A response never comes
        before its request has been taken.
+   * - Register outputs
+     - From the first cycle with ``s_axi_aresetn`` low on, the AXI4-Lite
+       outputs of the block change only after the rising edges of ``clk``
+       that ``reg_clk_phase`` marks.
    * - ``reg_clk_phase``
-     - It alternates in every cycle while ``reg_clk`` runs. From the third
-       cycle with both resets low until ``rst_n`` rises, it is low.
+     - From the first release of ``rst_n`` on, it alternates in every cycle
+       while ``reg_clk`` runs. From the third cycle with both resets low
+       until ``rst_n`` rises, it is low.
    * - Rejections
      - After each rejected descriptor, ``REJECT_INFO`` holds the cause, the
        context of beat 1 and the count, and ``STATUS.grant_rejected`` is set.
@@ -463,7 +477,17 @@ the codeword beat, whose context no longer exists, must raise
 ``CW_DROP_COUNT`` by one. All traffic then runs again from the first
 descriptor.
 
-``reg_reset`` grants two descriptors, so that no context waits for an engine,
+``reg_reset`` starts with ``rst_n`` low and ``s_axi_aresetn`` high. It
+releases ``rst_n`` after 8 cycles, holds ``s_axi_aresetn`` low for 8 cycles
+from a ``reg_clk`` edge 8 cycles later, and reads ``ID`` eight times from the
+third ``reg_clk`` edge after that. The two resets are never low together, so
+``reg_clk`` never stops and the block cannot take its power-up phase from a
+restart. Every read must return the ``ID`` value, and the register outputs
+must change only after the edges that ``reg_clk_phase`` marks. In Verilator
+the flops power up as 0 unless you add ``+verilator+rand+reset+2`` and
+``+verilator+seed+N`` to the run, which gives each flop a value drawn from N.
+
+The run then grants two descriptors, so that no context waits for an engine,
 and asserts ``s_axi_aresetn`` when a context is 20 to 40 words from its last.
 The reset lasts until that context has ended, so the run fails unless a
 context ends while the register domain is in reset, and that context's

@@ -811,6 +811,37 @@ def schedule_cases():
         cases.add(17 + offset, descriptor=replace(good, **{name: value}), trigger=cases.at_once(64),
                   note=f"cause 4, {name} = {value}")
 
+    # Ncb one above N in both base graphs, rejected, and Ncb = N, accepted
+    smallest = model.make_descriptor(grant(tbs=24, prbs=2, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, deadline=203))
+    graph_one = model.make_descriptor(grant(tbs=4000, prbs=20, qm=4, dmrs_mask=TYPE_A_SINGLE, base_graph=1,
+                                            carrier=1, deadline=204))
+    if (smallest.zc, smallest.ncb) != (7, 350) or graph_one.ncb != 66 * graph_one.zc:
+        raise ValueError("the Ncb cases need Zc = 7 in base graph 2 and Ncb = N in base graph 1")
+    cases.add(29, descriptor=replace(smallest, ncb=351), trigger=cases.at_once(64), note="cause 4, Ncb 351 > N 350")
+    cases.add(30, descriptor=replace(graph_one, ncb=graph_one.ncb + 1), trigger=cases.at_once(64),
+              note=f"cause 4, Ncb {graph_one.ncb + 1} > N {graph_one.ncb}")
+    cases.add(29, descriptor=smallest, trigger=cases.at_once(64), note="Ncb = N = 350, accepted")
+    cases.add(30, descriptor=graph_one, trigger=cases.at_once(64), note=f"Ncb = N = {graph_one.ncb}, accepted")
+
+    # A URLLC grant that beats the one running context while the other engine is free takes the free engine
+    # Below 10 cycles the running context may still wait when the grant is checked, so its engine is left open.
+    running = dict(tbs=3824, prbs=20, qm=4, dmrs_mask=TYPE_A_SINGLE, base_graph=2, deadline=900)
+    urgent_small = dict(tbs=1224, prbs=6, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, deadline=300, urllc=1)
+    for number, gap in enumerate((0, 4, 10, 20, 40)):
+        settled = gap >= 10
+        cases.add(2 * number, grant(**running, carrier=number % 4), trigger=cases.when_idle(gap=20),
+                  engine=0 if settled else None, note="runs on engine 0, engine 1 free")
+        cases.add(2 * number + 1, grant(**urgent_small, carrier=(number + 1) % 4), trigger=cases.at_once(gap),
+                  engine=1 if settled else None, preempts=MUST_WAIT,
+                  note=f"URLLC {gap} cycles later, takes the free engine")
+    for number, gap in enumerate((10, 20, 40)):
+        ctx = 10 + 3 * number
+        first = cases.add(ctx, grant(**dict(urgent_small, urllc=0, deadline=100), carrier=number % 4),
+                          trigger=cases.when_idle(gap=20), engine=0, note="engine 0, ends first")
+        cases.add(ctx + 1, grant(**running, carrier=(number + 1) % 4), engine=1, note="runs on engine 1")
+        cases.add(ctx + 2, grant(**urgent_small, carrier=(number + 2) % 4),
+                  trigger=cases.after_mod_beats(first, first.mod_count, gap=gap), engine=0, preempts=MUST_WAIT,
+                  note=f"URLLC {gap} cycles after engine 0 ends, takes it")
     return cases
 
 

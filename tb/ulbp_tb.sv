@@ -654,7 +654,7 @@ module ulbp_tb;
       fail($sformatf("%s preempted engine %0d, expected engine %0d", job_name(job), preempted,
                      job_field(job, JOB_ENGINE)));
     end else if (job_field(job, JOB_PREEMPTS) == MUST_WAIT && preempted >= 0) begin
-      fail($sformatf("%s preempted engine %0d, its deadline beats no running context", job_name(job), preempted));
+      fail($sformatf("%s preempted engine %0d, the case expects no preemption", job_name(job), preempted));
     end
     pending_checks--;
   endtask
@@ -908,10 +908,39 @@ module ulbp_tb;
     phase("reset");
     load_cases({"tests/cases/", folder});
     cycle_limit = 20000 + 3 * (run_info[7] + run_info[9]);
-    wait_cycles(16);
-    drive_resets(1, 1);
+    if (test == "reg_reset") begin
+      power_up_resets_apart();
+    end else begin
+      wait_cycles(16);
+      drive_resets(1, 1);
+    end
     traffic_expected = 1;
     last_transfer_cycle = cycle;
+  endtask
+
+  // Power up with the resets apart, rst_n first, and read ID
+  // reg_clk runs throughout, so reg_clk_phase must follow it from the state that the block powered up in.
+  task automatic power_up_resets_apart();
+    phase("power-up with the resets apart");
+    wait_cycles(8);
+    drive_resets(1, 1);
+    $display("cycle %0d: rst_n released, s_axi_aresetn not asserted since power-up", cycle);
+    wait_cycles(8);
+    wait_reg_edge();
+    drive_resets(1, 0);
+    wait_cycles(8);
+    wait_reg_edge();
+    drive_resets(1, 1);
+    $display("cycle %0d: s_axi_aresetn released after 8 cycles", cycle);
+
+    // Read ID at the marked edges, under the watchdog
+    traffic_expected = 1;
+    last_transfer_cycle = cycle;
+    repeat (3) wait_reg_edge();
+    for (int read = 0; read < 8; read++) begin
+      expect_register(ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the resets apart");
+    end
+    $display("cycle %0d: 8 reads of ID after the resets apart", cycle);
   endtask
 
   // Read the lane count
@@ -1762,7 +1791,7 @@ module ulbp_tb;
 
     // Quiet every input
     rst_n = 0;
-    s_axi_aresetn = 0;
+    s_axi_aresetn = test == "reg_reset";
     scan_en = 0;
     scan_in = 0;
     grant_valid = 0;

@@ -62,6 +62,11 @@ module ulbp_tb_axi_master
   int          address_write_edge;
   int          data_write_edge;
 
+  // Block outputs at the previous clk edge
+  logic [40:0] outputs_before;
+  logic        phase_before;
+  bit          watching;
+
   initial begin
     reg_edges = 0;
     release_edge = 0;
@@ -80,6 +85,24 @@ module ulbp_tb_axi_master
     s_axi_arvalid = 0;
     s_axi_bready = 0;
     s_axi_rready = 0;
+    watching = 0;
+  end
+
+  // Check that the block's outputs change only after the clk edges that reg_clk_phase marks, from the first
+  // register reset on
+  always @(posedge clk) begin
+    logic [40:0] outputs;
+    outputs = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_bresp, s_axi_rvalid, s_axi_rresp,
+               s_axi_rdata};
+    if (watching && outputs != outputs_before && !phase_before) begin
+      fail($sformatf("s_axi: outputs changed after a clk edge that reg_clk_phase does not mark (aw %0d w %0d ar %0d b %0d r %0d)",
+                     s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+    end
+    outputs_before = outputs;
+    phase_before = reg_clk_phase;
+    if (!s_axi_aresetn) begin
+      watching = 1;
+    end
   end
 
   // Read a register
@@ -137,7 +160,7 @@ module ulbp_tb_axi_master
       s_axi_wvalid <= 0;
       s_axi_arvalid <= 0;
     end
-    if (reg_clk_phase) begin
+    if (reg_clk_phase && watching) begin
       reg_edges++;
 
       // Check outputs in reset

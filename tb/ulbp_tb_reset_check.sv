@@ -24,8 +24,12 @@ module ulbp_tb_reset_check
   bit   stopped;
   int   stopped_edges;
   int   running_edges;
+  bit   core_released;
 
+  // Check reg_clk_phase from the first release of rst_n on, because a register reset that powers up asserted
+  // stops reg_clk until then
   initial begin
+    core_released = 0;
     edges = 0;
     stopped = 0;
     stopped_edges = 0;
@@ -58,14 +62,17 @@ module ulbp_tb_reset_check
     end
 
     // Check reg_clk_phase, which stops with both resets low until rst_n rises
-    if (running_edges >= 4 && reg_clk_phase == phase_before) begin
+    if (core_released && running_edges >= 4 && reg_clk_phase == phase_before) begin
       fail("reg_clk_phase did not alternate while reg_clk ran");
     end
-    if (stopped_edges >= 3 && reg_clk_phase) begin
+    if (core_released && stopped_edges >= 3 && reg_clk_phase) begin
       fail("reg_clk_phase high while reg_clk was stopped");
     end
 
-    if (!rst_n && !s_axi_aresetn) begin
+    if (rst_n) begin
+      core_released = 1;
+    end
+    if (!rst_n && !s_axi_aresetn || !core_released) begin
       stopped = 1;
     end else if (rst_n) begin
       stopped = 0;

@@ -14,6 +14,12 @@ module ulbp_tb_stream_check
 
   logic         waiting;
   logic [255:0] held_payload;
+  bit           armed;
+
+  // Check from the first reset on, because the ports hold power-up values until then
+  initial begin
+    armed = 0;
+  end
 
   // Name the checked port
   function automatic string port_name(input logic [7:0] number);
@@ -39,8 +45,9 @@ module ulbp_tb_stream_check
   // Check held beats
   always @(posedge clk) begin
     if (!active) begin
+      armed = 1;
       waiting <= 0;
-    end else if (sample) begin
+    end else if (sample && armed) begin
       if (waiting && !valid) begin
         fail($sformatf("%s: valid fell before a transfer", port_name(port)));
       end else if (waiting && payload != held_payload) begin
