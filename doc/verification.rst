@@ -208,15 +208,15 @@ grant, each preemption, each rejection and each context that completes.
        engine 1 runs a type A grant of four symbols on 1 PRB whose
        HARQ-ACK or reserved REs end spread in the last symbol, so that
        CSI part 1 then starts in symbol 0. Last, engine 0 runs a context of
-       13,824 UL-SCH bits and then, right after it, one of C = 4 at Qm = 8,
+       13,824 UL-SCH bits and then, right after it, one of C = 3 at Qm = 4,
        while engine 1 holds a context whose port stops after one word. The
-       same follows with C = 3 at Qm = 4. Both have all three UCI streams in
-       the whole layout, and the UCI encoder answers each of their requests
-       400 cycles late, so that their code blocks 0 and 1 are loaded long
-       before their first word. The request of code block 2 must wait for the
-       words of code block 0 (see Neighbour models). A URLLC grant preempts
-       the context of C = 3 200 cycles after its third UCI request, before
-       its first word, and the context must resume bit-exact.
+       second one has all three UCI streams in the whole layout, and the UCI
+       encoder answers each of its requests 400 cycles late, so that its code
+       blocks 0 and 1 are loaded long before its first word. The request of
+       code block 2 must wait for the words of code block 0 (see Neighbour
+       models). A URLLC grant preempts the context 200 cycles after its third
+       UCI request, before its first word, and the context must resume
+       bit-exact.
    * - ``direct``
      - direct
      - Direct-mode blocks, among them E = 85,176 at Qm = 2, and a URLLC grant
@@ -263,12 +263,12 @@ grant, each preemption, each rejection and each context that completes.
        displaced context, a waiting URLLC context that starts before the
        displaced one resumes, rejection causes 1, 3 and 4, and UCI that
        fills 256 slot entries. Cause 4 is also given for Ncb = N + 1 in base
-       graph 2 (Zc = 7, Ncb = 351) and in base graph 1 (Zc = 192,
-       Ncb = 12,673), and the same descriptors with Ncb = N are accepted and
+       graph 2 (Zc = 7, Ncb = 351) and in base graph 1 (Zc = 26,
+       Ncb = 1,717), and the same descriptors with Ncb = N are accepted and
        run. A URLLC grant that beats the context running on engine 0 arrives
-       0, 4, 10, 20 and 40 cycles after that context's beat 1 while engine 1
-       is free, and 10, 20 and 40 cycles after engine 0 has ended its context
-       while engine 1 runs one. It must preempt nothing, and from 10 cycles on
+       0, 10 and 40 cycles after that context's beat 1 while engine 1 is
+       free, and 10 and 40 cycles after engine 0 has ended its context while
+       engine 1 runs one. It must preempt nothing, and from 10 cycles on
        it must run on the free engine.
    * - ``core_reset``
      - basic

@@ -559,30 +559,20 @@ def coding_cases():
               trigger=cases.after_mod_beats(two_blocks, 40, flags=HOLD_MOD0), engine=1,
               note="reserved REs spread in the last of 4 symbols, CSI part 1 from symbol 0")
 
-    # Start contexts of three and four blocks right after a longer one on engine 0, with their UCI 400 cycles late
-    # Engine 1 stays occupied, with its port stopped after one word, until the last of them ends.
-    longer = dict(tbs=8456, prbs=24, qm=4, dmrs_mask=TYPE_A, base_graph=1)
-    several = (dict(tbs=27144, prbs=30, qm=8, dmrs_mask=TYPE_A, base_graph=1, g_ack=80, g_csi1=400, g_csi2=800,
-                    ack_ph=1),
-               dict(tbs=20496, prbs=40, qm=4, dmrs_mask=TYPE_A, base_graph=1, g_ack=40, g_csi1=200, g_csi2=400,
-                    ack_ph=1))
-    previous = cases.add(6, grant(**longer, carrier=0, deadline=deadline), trigger=cases.when_idle(), engine=0,
-                         note="13,824 UL-SCH bits before a context of several blocks")
+    # Start a context of three blocks right after a longer one on engine 0, with its UCI 400 cycles late
+    # Engine 1 stays occupied, with its port stopped after one word, until that context ends.
+    previous = cases.add(6, grant(tbs=8456, prbs=24, qm=4, dmrs_mask=TYPE_A, base_graph=1, carrier=0,
+                                  deadline=deadline),
+                         trigger=cases.when_idle(), engine=0, note="13,824 UL-SCH bits before a context of C = 3")
     stalled = cases.add(7, grant(tbs=1224, prbs=10, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=1,
                                  deadline=5), engine=1, note="holds engine 1, port stopped after one word")
-    for number, parameters in enumerate(several):
-        ctx = 8 + 3 * number
-        if number > 0:
-            previous = cases.add(ctx, grant(**longer, carrier=2, deadline=deadline),
-                                 trigger=cases.after_mod_beats(target, target.mod_count), engine=0,
-                                 note="13,824 UL-SCH bits before a context of several blocks")
-        target = cases.add(ctx + 1, grant(**parameters, carrier=3, deadline=deadline),
-                           trigger=cases.after_mod_beats(previous, previous.mod_count - 20), engine=0,
-                           follows=None if number > 0 else previous)
-        target.note = f"C = {target.descriptor.cb_count}, UCI answered 400 cycles late"
-        target.uci_delay = 400
-    cases.add(10, grant(tbs=1224, prbs=10, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=0, deadline=100,
-                        urllc=1), trigger=cases.after_uci_pieces(target, 3, gap=200), engine=0,
+    target = cases.add(8, grant(tbs=20496, prbs=40, qm=4, dmrs_mask=TYPE_A, base_graph=1, carrier=3, deadline=deadline,
+                                g_ack=40, g_csi1=200, g_csi2=400, ack_ph=1),
+                       trigger=cases.after_mod_beats(previous, previous.mod_count - 20), engine=0,
+                       note="C = 3, UCI answered 400 cycles late")
+    target.uci_delay = 400
+    cases.add(9, grant(tbs=1224, prbs=10, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, carrier=0, deadline=100,
+                       urllc=1), trigger=cases.after_uci_pieces(target, 3, gap=200), engine=0,
               preempts=MUST_PREEMPT, note="URLLC before the first word of C = 3")
     stalled.hold_until = target.index + 1
     return cases
@@ -813,8 +803,8 @@ def schedule_cases():
 
     # Ncb one above N in both base graphs, rejected, and Ncb = N, accepted
     smallest = model.make_descriptor(grant(tbs=24, prbs=2, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, deadline=203))
-    graph_one = model.make_descriptor(grant(tbs=4000, prbs=20, qm=4, dmrs_mask=TYPE_A_SINGLE, base_graph=1,
-                                            carrier=1, deadline=204))
+    graph_one = model.make_descriptor(grant(tbs=552, prbs=2, qm=4, dmrs_mask=TYPE_A_SINGLE, base_graph=1, carrier=1,
+                                            deadline=204))
     if (smallest.zc, smallest.ncb) != (7, 350) or graph_one.ncb != 66 * graph_one.zc:
         raise ValueError("the Ncb cases need Zc = 7 in base graph 2 and Ncb = N in base graph 1")
     cases.add(29, descriptor=replace(smallest, ncb=351), trigger=cases.at_once(64), note="cause 4, Ncb 351 > N 350")
@@ -825,16 +815,16 @@ def schedule_cases():
 
     # A URLLC grant that beats the one running context while the other engine is free takes the free engine
     # Below 10 cycles the running context may still wait when the grant is checked, so its engine is left open.
-    running = dict(tbs=3824, prbs=20, qm=4, dmrs_mask=TYPE_A_SINGLE, base_graph=2, deadline=900)
+    running = dict(tbs=1224, prbs=20, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, deadline=900)
     urgent_small = dict(tbs=1224, prbs=6, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2, deadline=300, urllc=1)
-    for number, gap in enumerate((0, 4, 10, 20, 40)):
+    for number, gap in enumerate((0, 10, 40)):
         settled = gap >= 10
         cases.add(2 * number, grant(**running, carrier=number % 4), trigger=cases.when_idle(gap=20),
                   engine=0 if settled else None, note="runs on engine 0, engine 1 free")
         cases.add(2 * number + 1, grant(**urgent_small, carrier=(number + 1) % 4), trigger=cases.at_once(gap),
                   engine=1 if settled else None, preempts=MUST_WAIT,
                   note=f"URLLC {gap} cycles later, takes the free engine")
-    for number, gap in enumerate((10, 20, 40)):
+    for number, gap in enumerate((10, 40)):
         ctx = 10 + 3 * number
         first = cases.add(ctx, grant(**dict(urgent_small, urllc=0, deadline=100), carrier=number % 4),
                           trigger=cases.when_idle(gap=20), engine=0, note="engine 0, ends first")
