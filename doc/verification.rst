@@ -372,7 +372,7 @@ Beyond the models' checks, every run checks the following.
        ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A response never comes
        before its request has been taken.
    * - Register outputs
-     - From the first cycle with ``s_axi_aresetn`` low on, the AXI4-Lite
+     - From the first release of ``s_axi_aresetn`` on, the AXI4-Lite
        outputs of the block change only after the rising edges of ``clk``
        that ``reg_clk_phase`` marks.
    * - ``reg_clk_phase``

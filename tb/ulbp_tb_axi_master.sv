@@ -65,6 +65,7 @@ module ulbp_tb_axi_master
   // Block outputs at the previous clk edge
   logic [40:0] outputs_before;
   logic        phase_before;
+  bit          register_reset_seen;
   bit          watching;
 
   initial begin
@@ -85,11 +86,12 @@ module ulbp_tb_axi_master
     s_axi_arvalid = 0;
     s_axi_bready = 0;
     s_axi_rready = 0;
+    register_reset_seen = 0;
     watching = 0;
   end
 
-  // Check that the block's outputs change only after the clk edges that reg_clk_phase marks, from the first
-  // register reset on
+  // Check that the block's outputs change only after the clk edges that reg_clk_phase marks, from the release
+  // of the first register reset on, because the phase can settle during that reset
   always @(posedge clk) begin
     logic [40:0] outputs;
     outputs = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_bresp, s_axi_rvalid, s_axi_rresp,
@@ -101,6 +103,8 @@ module ulbp_tb_axi_master
     outputs_before = outputs;
     phase_before = reg_clk_phase;
     if (!s_axi_aresetn) begin
+      register_reset_seen = 1;
+    end else if (register_reset_seen) begin
       watching = 1;
     end
   end
@@ -160,7 +164,7 @@ module ulbp_tb_axi_master
       s_axi_wvalid <= 0;
       s_axi_arvalid <= 0;
     end
-    if (reg_clk_phase && watching) begin
+    if (reg_clk_phase && register_reset_seen) begin
       reg_edges++;
 
       // Check outputs in reset
