@@ -55,9 +55,10 @@ Clocks and resets
 register clock of its own. The AXI4-Lite master acts only on the rising edges
 of ``clk`` that end a cycle with ``reg_clk_phase`` high, which are the rising
 edges of ``reg_clk``, so it drives and samples the port as a master clocked by
-``reg_clk`` would. Every run starts with both resets low for 16 cycles and
-releases them in the same cycle. A run changes ``s_axi_aresetn`` alone only
-after a rising edge of ``reg_clk``.
+``reg_clk`` would. Every run but ``reg_reset`` starts with both resets low
+for 16 cycles and releases them in the same cycle. ``reg_reset`` keeps them
+apart from power-up (see Reset runs). A run changes ``s_axi_aresetn`` alone
+only after a rising edge of ``reg_clk``.
 
 The sequences of a run drive ``grant_``, ``rst_n`` and ``s_axi_aresetn`` on
 the falling edge of ``clk``, and the models drive their outputs from clocked
@@ -73,6 +74,9 @@ words of the job's transport block, ``tb_last`` on the final one. It checks
 that the requests of each code block cover exactly the words that the case
 set gives for it, once and in order, that no request is issued while a
 response is due, and that ``tb_ready`` is high only while a response is due.
+When a job asks for the first words of code block *r* >= 2, every word that
+holds a bit of a block before *r* - 1 and no bit of block *r* must have been
+presented on its modulator port, in that cycle or before.
 
 The LDPC encoder stand-in compares every ``cb_`` beat with the expected code
 block of its job, in block order, with ``cb_last`` on the last beat only and
@@ -101,7 +105,9 @@ request against the layouts of the codeword slot map:
 
 It also checks that ``uci_ready`` is high only while a response is due. The
 encoder counts the pieces of each job, and a piece requested after the job's
-first modulator word is a refill.
+first modulator word is a refill. A job of the case set can have every one of
+its requests answered a given number of cycles late, in place of the run's
+latency.
 
 A job of the case set can ask the MAC buffer to answer its first request
 short or long by a number of words, or with a first beat whose ``tb_ctx``
@@ -118,6 +124,12 @@ the rate figures, and reports a preemption when a job's beats stop before its
 last and another job's beats follow. It also times every resume, from the end
 of the job that ran before on the port to the cycle in which the resumed
 job's next word is first presented (see Checks in every run).
+
+For a job that the case set marks, a modulator holds ``modN_ready`` low from
+the job's first word until another job has ended, which keeps its engine
+occupied. For a grant beat that is timed against the last word of a job, it
+holds that word in the port register and takes it in the cycle that the grant
+source asks for (see Checks in every run).
 
 Every model draws its ready and valid from its own generator, seeded from
 ``+seed=N`` (1 when not given). A response starts after the model's latency.
@@ -195,7 +207,16 @@ grant, each preemption, each rejection and each context that completes.
        next grant is taken, which fills that buffer. Beside each of them,
        engine 1 runs a type A grant of four symbols on 1 PRB whose
        HARQ-ACK or reserved REs end spread in the last symbol, so that
-       CSI part 1 then starts in symbol 0.
+       CSI part 1 then starts in symbol 0. Last, engine 0 runs a context of
+       13,824 UL-SCH bits and then, right after it, one of C = 3 at Qm = 4,
+       while engine 1 holds a context whose port stops after one word. The
+       second one has all three UCI streams in the whole layout, and the UCI
+       encoder answers each of its requests 400 cycles late, so that its code
+       blocks 0 and 1 are loaded long before its first word. The request of
+       code block 2 must wait for the words of code block 0 (see Neighbour
+       models). A URLLC grant preempts the context 200 cycles after its third
+       UCI request, before its first word, and the context must resume
+       bit-exact.
    * - ``direct``
      - direct
      - Direct-mode blocks, among them E = 85,176 at Qm = 2, and a URLLC grant
@@ -232,13 +253,28 @@ grant, each preemption, each rejection and each context that completes.
        URLLC grants test the deadline compare in bit 10 and across the
        modular wrap: 0x00400 must not preempt contexts with 0x00100 and
        0x00200, and must preempt one with 0x80200 but not one with 0xC0000.
+       Last, while engine 0 holds a context whose port stops after one word,
+       engine 1 runs three times a context of a few words whose last word is
+       held in the port register, and beat 1 of a URLLC grant that beats it
+       transfers one cycle before, in the cycle of and one cycle after that
+       last word (see Timed grants). After each, a context of 21 words
+       (C = 1, Qm = 4, E = 1,296, Ncb = 3,200, k0 = 1,600) runs on engine 1,
+       is preempted by another URLLC grant after its 15th word and must
+       resume bit-exact.
    * - ``schedule``
      - schedule
      - Deadline order across the modular wrap, a grant taken while engine 1
        is idle and later run there, preemption among engines without a
        displaced context, a waiting URLLC context that starts before the
        displaced one resumes, rejection causes 1, 3 and 4, and UCI that
-       fills 256 slot entries.
+       fills 256 slot entries. Cause 4 is also given for Ncb = N + 1 in base
+       graph 2 (Zc = 7, Ncb = 351) and in base graph 1 (Zc = 26,
+       Ncb = 1,717), and the same descriptors with Ncb = N are accepted and
+       run. A URLLC grant that beats the context running on engine 0 arrives
+       0, 10 and 40 cycles after that context's beat 1 while engine 1 is
+       free, and 10 and 40 cycles after engine 0 has ended its context while
+       engine 1 runs one. It must preempt nothing, and from 10 cycles on
+       it must run on the free engine.
    * - ``core_reset``
      - basic
      - ``rst_n`` alone with a transport-block request waiting, then in
@@ -246,7 +282,9 @@ grant, each preemption, each rejection and each context that completes.
        Reset runs).
    * - ``reg_reset``
      - basic
-     - ``s_axi_aresetn`` alone in mid-traffic across the end of a context.
+     - ``rst_n`` and then ``s_axi_aresetn`` alone from power-up, with reads
+       of ``ID``, then ``s_axi_aresetn`` alone in mid-traffic across the end
+       of a context.
    * - ``both_reset``
      - basic
      - Both resets low together and released in the same cycle, then
@@ -301,7 +339,10 @@ grant, each preemption, each rejection and each context that completes.
        cycle apart, across the end of a context on engine 0 while engine 1
        holds a context that they cannot preempt (see Aimed preemptions). The
        failing cases of the review of the multiplexer and UCI storage follow
-       on engine 0 (see Review findings).
+       on engine 0 (see Review findings). The last context has E = 38 and 40
+       (C = 5, Qm = 2, 4 PRBs, HARQ-ACK and CSI part 1), so that its word 4
+       of 6 holds UL-SCH bits of code blocks 1, 2 and 3. It must end
+       bit-exact, and the watchdog fails the run if it stalls.
 
 Checks in every run
 ^^^^^^^^^^^^^^^^^^^
@@ -322,7 +363,8 @@ Beyond the models' checks, every run checks the following.
    * - Valid/ready
      - On every channel, including the bench's own and the five AXI4-Lite
        channels, valid stays high with its payload unchanged until the
-       transfer, except across a reset of the port's domain.
+       transfer, except across a reset of the port's domain. The check starts
+       with the first reset of the domain.
    * - Core reset
      - In each cycle after a rising edge that samples ``rst_n`` low,
        ``grant_ready``, ``tb_ready``, ``cw_ready``, ``uci_ready``,
@@ -334,9 +376,14 @@ Beyond the models' checks, every run checks the following.
        resets, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
        ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A response never comes
        before its request has been taken.
+   * - Register outputs
+     - From the first release of ``s_axi_aresetn`` on, the AXI4-Lite
+       outputs of the block change only after the rising edges of ``clk``
+       that ``reg_clk_phase`` marks.
    * - ``reg_clk_phase``
-     - It alternates in every cycle while ``reg_clk`` runs. From the third
-       cycle with both resets low until ``rst_n`` rises, it is low.
+     - From the first release of ``rst_n`` on, it alternates in every cycle
+       while ``reg_clk`` runs. From the third cycle with both resets low
+       until ``rst_n`` rises, it is low.
    * - Rejections
      - After each rejected descriptor, ``REJECT_INFO`` holds the cause, the
        context of beat 1 and the count, and ``STATUS.grant_rejected`` is set.
@@ -370,6 +417,14 @@ Beyond the models' checks, every run checks the following.
        run with such grants fails unless one of them takes beat 1 in the
        cycle before the last word is taken, so that T0 is the cycle in which
        the modulator takes it.
+   * - Timed grants
+     - For a grant beat that the case set times against the last word of a
+       job, the modulator holds that word in the port register once the job
+       has sent the others. When the word waits and ``grant_ready`` is high,
+       the bench releases the port for one cycle and drives the beat, so
+       that the beat transfers a given number of cycles before the word is
+       taken (-1, 0 or 1). The run fails when the two transfers are not that
+       far apart.
    * - Rate of marked jobs
      - In ``uci``, a job that the case set marks and that was not preempted
        must send its N words from the first one that holds UL-SCH to its last
@@ -427,7 +482,17 @@ the codeword beat, whose context no longer exists, must raise
 ``CW_DROP_COUNT`` by one. All traffic then runs again from the first
 descriptor.
 
-``reg_reset`` grants two descriptors, so that no context waits for an engine,
+``reg_reset`` starts with ``rst_n`` low and ``s_axi_aresetn`` high. It
+releases ``rst_n`` after 8 cycles, holds ``s_axi_aresetn`` low for 8 cycles
+from a ``reg_clk`` edge 8 cycles later, and reads ``ID`` eight times from the
+third ``reg_clk`` edge after that. The two resets are never low together, so
+``reg_clk`` never stops and the block cannot take its power-up phase from a
+restart. Every read must return the ``ID`` value, and the register outputs
+must change only after the edges that ``reg_clk_phase`` marks. In Verilator
+the flops power up as 0 unless you add ``+verilator+rand+reset+2`` and
+``+verilator+seed+N`` to the run, which gives each flop a value drawn from N.
+
+The run then grants two descriptors, so that no context waits for an engine,
 and asserts ``s_axi_aresetn`` when a context is 20 to 40 words from its last.
 The reset lasts until that context has ended, so the run fails unless a
 context ends while the register domain is in reset, and that context's

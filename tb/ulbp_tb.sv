@@ -25,6 +25,7 @@ module ulbp_tb;
   localparam int CHECK_DELAY = 16;
   localparam int LANES_MIN = 32;
   localparam int LANES_MAX = 64;
+  localparam int WITH_LAST_WORD = 7;
 
   // Clock, resets and scan
   logic         clk;
@@ -560,6 +561,7 @@ module ulbp_tb;
         return uci_refills[job] > count || (uci_refills[job] == count && refill_beats[job] >= 1);
       end
       6: return uci_pieces[job] >= count;
+      WITH_LAST_WORD: return 1;
       4: begin
         for (int index = 0; index < job_count; index++) begin
           if (job_accepted[index] && !job_ended[index]) begin
@@ -652,7 +654,7 @@ module ulbp_tb;
       fail($sformatf("%s preempted engine %0d, expected engine %0d", job_name(job), preempted,
                      job_field(job, JOB_ENGINE)));
     end else if (job_field(job, JOB_PREEMPTS) == MUST_WAIT && preempted >= 0) begin
-      fail($sformatf("%s preempted engine %0d, its deadline beats no running context", job_name(job), preempted));
+      fail($sformatf("%s preempted engine %0d, the case expects no preemption", job_name(job), preempted));
     end
     pending_checks--;
   endtask
@@ -742,6 +744,69 @@ module ulbp_tb;
     end
   endtask
 
+  // Hold a context's last word in its port register and time a grant beat against its transfer
+  // The beat is driven at the falling edge on return. The port is released so that the modulator takes the word
+  // the trigger count of cycles after the beat transfers, which can be 0 or negative.
+  task automatic align_with_last_word(input int beat);
+    int victim;
+    int offset;
+    int port;
+    int release_wait;
+    victim = grant_beats[beat][191:176];
+    offset = int'($signed(grant_beats[beat][223:192]));
+    port = job_port[victim];
+    if (port < 0 || mod_beats[victim] >= job_field(victim, JOB_MOD_WORDS) - 1) begin
+      fail($sformatf("grant beat %0d: %s had sent %0d of %0d words when its last word was to be held", beat,
+                     job_name(victim), mod_beats[victim], job_field(victim, JOB_MOD_WORDS)));
+      return;
+    end
+
+    // Wait for the held word and a free grant register
+    hold_last_job[port] = victim;
+    while (presented_words[victim] < job_field(victim, JOB_MOD_WORDS)) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    while (!grant_ready) begin
+      @(negedge clk);
+    end
+
+    // Release the word and wait for the beat's cycle
+    release_wait = (offset > 1 ? offset : 1) - 1;
+    fork
+      begin
+        repeat (release_wait) @(negedge clk);
+        release_last[port] = 1;
+        @(negedge clk);
+        release_last[port] = 0;
+        hold_last_job[port] = -1;
+      end
+    join_none
+    repeat (release_wait + 1 - offset) @(negedge clk);
+  endtask
+
+  // Compare the transfer of a timed beat with the last word it was timed against
+  task automatic check_last_word_timing(input int beat, input longint transfer);
+    int victim;
+    int offset;
+    longint taken;
+    pending_checks++;
+    victim = grant_beats[beat][191:176];
+    offset = int'($signed(grant_beats[beat][223:192]));
+    while (!job_finished[victim]) begin
+      @(posedge clk);
+    end
+    taken = mod_cycle[job_field(victim, JOB_MOD_OFFSET) + job_field(victim, JOB_MOD_WORDS) - 1];
+    if (taken - transfer != offset) begin
+      fail($sformatf("grant beat %0d transferred at cycle %0d and the last word of %s at cycle %0d, the case needs %0d cycles between them",
+                     beat, transfer, job_name(victim), taken, offset));
+    end else begin
+      $display("cycle %0d: grant beat %0d transferred at cycle %0d, the last word of %s at cycle %0d", cycle, beat,
+               transfer, job_name(victim), taken);
+    end
+    pending_checks--;
+  endtask
+
   // Present grant beats
   //
   // Sequences drive the block's inputs on the falling edge of clk. Verilator applies a nonblocking assignment
@@ -753,7 +818,10 @@ module ulbp_tb;
       flags = grant_beats[beat][247:240];
 
       // Wait for the trigger and gap
-      if (!(at_once && beat == first) && (!trigger_holds(beat) || grant_beats[beat][239:224] != 0 || flags != 0)) begin
+      if (grant_beats[beat][175:168] == WITH_LAST_WORD) begin
+        grant_valid = 0;
+        align_with_last_word(beat);
+      end else if (!(at_once && beat == first) && (!trigger_holds(beat) || grant_beats[beat][239:224] != 0 || flags != 0)) begin
         grant_valid = 0;
         while (!trigger_holds(beat)) begin
           @(posedge clk);
@@ -789,6 +857,11 @@ module ulbp_tb;
       do @(posedge clk); while (!(grant_ready && rst_n));
       grant_transfer_cycle = cycle;
       last_transfer_cycle = cycle;
+      if (grant_beats[beat][175:168] == WITH_LAST_WORD) begin
+        fork
+          check_last_word_timing(beat, grant_transfer_cycle);
+        join_none
+      end
       @(negedge clk);
 
       if (grant_beats[beat][136]) begin
@@ -835,10 +908,39 @@ module ulbp_tb;
     phase("reset");
     load_cases({"tests/cases/", folder});
     cycle_limit = 20000 + 3 * (run_info[7] + run_info[9]);
-    wait_cycles(16);
-    drive_resets(1, 1);
+    if (test == "reg_reset") begin
+      power_up_resets_apart();
+    end else begin
+      wait_cycles(16);
+      drive_resets(1, 1);
+    end
     traffic_expected = 1;
     last_transfer_cycle = cycle;
+  endtask
+
+  // Power up with the resets apart, rst_n first, and read ID
+  // reg_clk runs throughout, so reg_clk_phase must follow it from the state that the block powered up in.
+  task automatic power_up_resets_apart();
+    phase("power-up with the resets apart");
+    wait_cycles(8);
+    drive_resets(1, 1);
+    $display("cycle %0d: rst_n released, s_axi_aresetn not asserted since power-up", cycle);
+    wait_cycles(8);
+    wait_reg_edge();
+    drive_resets(1, 0);
+    wait_cycles(8);
+    wait_reg_edge();
+    drive_resets(1, 1);
+    $display("cycle %0d: s_axi_aresetn released after 8 cycles", cycle);
+
+    // Read ID at the marked edges, under the watchdog
+    traffic_expected = 1;
+    last_transfer_cycle = cycle;
+    repeat (3) wait_reg_edge();
+    for (int read = 0; read < 8; read++) begin
+      expect_register(ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the resets apart");
+    end
+    $display("cycle %0d: 8 reads of ID after the resets apart", cycle);
   endtask
 
   // Read the lane count
@@ -1694,7 +1796,7 @@ module ulbp_tb;
 
     // Quiet every input
     rst_n = 0;
-    s_axi_aresetn = 0;
+    s_axi_aresetn = test == "reg_reset";
     scan_en = 0;
     scan_in = 0;
     grant_valid = 0;
