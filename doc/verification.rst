@@ -592,10 +592,10 @@ the checks inside the RTL out, as sign-off does. ::
    tests/run_bench.sh stalls +seed=7
    BUILD_DIR=/tmp/bench tests/run_bench.sh coding
 
-The log of each run is in ``$BUILD_DIR/runs``. All twelve runs took 19.0 s
-together on the RTL of commit 251042a (the frozen RTL with the changes after
-the freeze) at 32 lanes with the checks inside the RTL, on a machine also
-running other jobs, and the time depends on that load.
+The log of each run is in ``$BUILD_DIR/runs``. All twelve runs took 27.7 s
+together on the RTL of commit ffc31c0 at 32 lanes with the checks inside the
+RTL, on a machine also running other jobs, and the time depends on that
+load.
 
 The bench reads the width from ``CONFIG``, so the same bench runs at every
 ``LANES``. To run it at 64 lanes, set ``LANES`` in ``rtl/ulbp_pkg.sv`` of your
