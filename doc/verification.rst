@@ -456,9 +456,10 @@ every codeword before a job can end, so ``CW_DROP_COUNT`` must count exactly
 the beats that the bench sends for a context without a slot, which only the
 ``core_reset`` and ``registers`` runs do. Register reads that follow an event
 wait 16 cycles, and ``CONTEXT_DONE`` bits of jobs that ended within 16 cycles
-of the read are left open. A grant beat whose trigger waits for the end of
-every earlier job waits for that end, not only for the last word, so that a
-context number is never granted again while it is still in use.
+of the read are left open. A grant beat whose trigger waits for the end of one
+job, or of every earlier job, waits for that end and not only for the last
+word. A context number is then never granted again while it is still in use,
+and a grant timed from an end finds that engine free.
 
 After the first error a run goes on for 200 cycles and then stops. It prints
 the first 50 errors, each with the job, its context, the word index, and the

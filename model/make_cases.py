@@ -44,7 +44,7 @@ TYPE_B_AT_8 = 1 << 8
 
 # Trigger kinds of a grant beat
 (AT_ONCE, AFTER_MOD_BEATS, AFTER_CW_BEATS, AFTER_CB_BEATS, WHEN_IDLE, IN_UCI_REFILL, AFTER_UCI_PIECES,
- WITH_LAST_WORD) = range(8)
+ WITH_LAST_WORD, AFTER_END) = range(9)
 
 # Flags of a grant beat: hold mod0_ready, mod1_ready or uci_req_ready low
 HOLD_MOD0, HOLD_MOD1, HOLD_UCI_REQUESTS = 1, 2, 4
@@ -162,6 +162,9 @@ class CaseSet:
     def with_last_word(self, job, offset=0):
         return Trigger(WITH_LAST_WORD, job.index, offset & 0xFFFFFFFF)
 
+    def after_end(self, job, gap=0):
+        return Trigger(AFTER_END, job.index, 0, gap)
+
     # Descriptors
 
     def add(self, ctx, parameters=None, descriptor=None, trigger=None, engine=None, follows=None,
@@ -172,6 +175,8 @@ class CaseSet:
         if trigger.kind == WHEN_IDLE:
             self.in_use.clear()
         elif trigger.kind == AFTER_MOD_BEATS and trigger.count == self.jobs[trigger.job].mod_count:
+            self.in_use.discard(self.jobs[trigger.job].ctx)
+        elif trigger.kind == AFTER_END:
             self.in_use.discard(self.jobs[trigger.job].ctx)
 
         if descriptor is None:
@@ -843,13 +848,15 @@ def schedule_cases():
         cases.add(2 * number + 1, grant(**urgent_small, carrier=(number + 1) % 4), trigger=cases.at_once(gap),
                   engine=1 if settled else None, preempts=MUST_WAIT,
                   note=f"URLLC {gap} cycles later, takes the free engine")
+    # Time the grant from the end of engine 0's context rather than its last word, because at 64 lanes its last
+    # codeword can arrive after that word.
     for number, gap in enumerate((10, 40)):
         ctx = 10 + 3 * number
         first = cases.add(ctx, grant(**dict(urgent_small, urllc=0, deadline=100), carrier=number % 4),
                           trigger=cases.when_idle(gap=20), engine=0, note="engine 0, ends first")
         cases.add(ctx + 1, grant(**running, carrier=(number + 1) % 4), engine=1, note="runs on engine 1")
         cases.add(ctx + 2, grant(**urgent_small, carrier=(number + 2) % 4),
-                  trigger=cases.after_mod_beats(first, first.mod_count, gap=gap), engine=0, preempts=MUST_WAIT,
+                  trigger=cases.after_end(first, gap=gap), engine=0, preempts=MUST_WAIT,
                   note=f"URLLC {gap} cycles after engine 0 ends, takes it")
     return cases
 

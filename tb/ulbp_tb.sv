@@ -26,6 +26,7 @@ module ulbp_tb;
   localparam int LANES_MIN = 32;
   localparam int LANES_MAX = 64;
   localparam int WITH_LAST_WORD = 7;
+  localparam int AFTER_END = 8;
 
   // Clock, resets and scan
   logic         clk;
@@ -562,6 +563,7 @@ module ulbp_tb;
       end
       6: return uci_pieces[job] >= count;
       WITH_LAST_WORD: return 1;
+      AFTER_END: return job_ended[job];
       4: begin
         for (int index = 0; index < job_count; index++) begin
           if (job_accepted[index] && !job_ended[index]) begin
