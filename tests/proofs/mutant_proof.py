@@ -36,7 +36,7 @@ PROOFS = {
         "top": "engine_miter",
         "wrapper": "engine_miter.sv",
         "assignment": "locate_start_last <= request_fire ? end_last : start_last;",
-        "condition": "if (!finishing && !resuming) begin",
+        "condition": "if (running && !finishing && !resuming) begin",
         "related": ["locate_start_last", "locate_block", "locate_block_start", "locate_offset",
                     "locate_kept"],
         "bad": "locate_start_last <= end_last;",
