@@ -1433,6 +1433,15 @@ mutation of the pass leaves ``remaining`` out of the init. Its first
 difference is at step 2, in ``boundary`` and ``finish`` of the first pass
 issued after an init.
 
+On the mended RTL of commit 31ef05b, ``make proofs`` fails. The segmenter,
+first-read and pass proofs pass and their bad mutations fail as expected,
+but the engine survivor proof ends undecided: its base case passes, and
+induction fails in 44 s on the wrapper's invariant ``original.load_state <=
+LOAD_RUN`` (``engine_miter.sv`` line 456), which the wrapper was not
+brought to the mended engine to keep. That mutant is not a survivor of
+sign-off's draw on this RTL, which catches 20 of 20 control mutants and
+leaves only survivor 2 of the UCI pass, whose proof passes.
+
 Hand-off views
 --------------
 
