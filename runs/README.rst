@@ -442,6 +442,15 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 0
      - 0
      - 35,534
+   * - :doc:`route-13`
+     - ffc31c0, mended, 674 rows
+     - ECO stage
+     - -305.5
+     - -3.60
+     - -7.9
+     - 0
+     - 202
+     - 35,448
 
 .. toctree::
    :hidden:
@@ -493,3 +502,4 @@ and DRC are blank where the run did not reach the stage that measures them.
    synth-8
    route-11
    route-12
+   route-13

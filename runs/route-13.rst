@@ -86,3 +86,35 @@ nets were routed again:
 Detailed routing started from that database, so that the ECO stage repairs
 on extracted parasitics. A new run from the clock-tree stage did not fit in
 the time left.
+
+Detailed routing and extraction
+-------------------------------
+
+Detailed routing took 98 minutes (26.2 GB at its peak), against 47 in
+route-12, and stopped after its eighth pass with 202 violations left
+(90 end-of-line keep-out, 55 shorts, 23 end-of-line spacing, 22 metal
+spacing, 12 cut spacing; 111 on M2, 48 on M3, 31 on M4). 173 of them lie
+in one 20 x 10 um window at x = 220 to 240 um, y = 170 to 180 um, by the
+west side of engine 0's bank stack at the north edge.
+
+The ECO stage's extraction of that routing read setup -305.5 ps and hold
+-7.9 ps at SS with ``scan_en`` released (TNS -3.60 ns, 59 endpoints). With
+``scan_en`` held low the report of the same parasitics
+(``flow/report_timing.tcl``) reads setup -305.5 ps and hold +12.8 ps. The
+extracted clock of bank 6 arrives at 329.9 ps, not the 434.4 ps of the
+global-route estimate, so the six hold buffers that global-route repair put
+on each of its address and enable pins are not needed, and their last two
+drive 19 to 25 fF each:
+
+.. code-block:: text
+
+   Endpoint                                         Required  Actual   Slack
+   u_engine0/u_bank6/u_macro/addr_in[3]               1525.1  1830.7  -305.5
+   u_engine0/u_bank6/u_macro/ce_in                    1525.1  1776.7  -251.6
+   u_engine0/u_bank6/u_macro/we_in                    1525.1  1761.5  -236.4
+   u_engine0/u_reader/held_data[28]$_DFFE_PP_/D       1529.0  1677.7  -148.8
+   u_engine1/u_reader/held_data[21]$_DFFE_PP_/D       1504.8  1593.5   -88.7
+
+The ECO's repair, on its estimate, resized 110 cells and inserted 17
+buffers for setup, leaving one endpoint (engine 0's ``held_data[34]``)
+short of its 10 ps margin, and inserted 202 hold buffers.
