@@ -118,3 +118,18 @@ drive 19 to 25 fF each:
 The ECO's repair, on its estimate, resized 110 cells and inserted 17
 buffers for setup, leaving one endpoint (engine 0's ``held_data[34]``)
 short of its 10 ps margin, and inserted 202 hold buffers.
+
+The ECO stage then took the wires off 2,883 of the 3,229 nets that its edits
+touched and routed them again. Its detailed routing started from 20,123
+violations and was still running when this record was written, so the
+slack and the violations after the ECO are not known.
+
+What was not run
+----------------
+
+The ECO stage's routing did not finish in the session, and the swap stage,
+the final stage, the views, the project's scripts on the final database and
+sign-off have not run on route-13. The 202 violations and the setup miss on
+bank 6's pins are the next run's work: hold at the macro pins must be
+repaired on extracted clocks rather than on the global-route estimate, and
+the window by engine 0's bank stack needs room before detailed routing.

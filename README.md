@@ -12,87 +12,97 @@ clocked at 800 MHz at the slow corner.
 
 ![Routed ULBP: signal and clock wires on M2 to M7, power nets hidden](doc/images/ulbp_routed.png)
 
-The picture is the routed design of run route-9: signal and clock wires on
+The picture is the routed design of run route-13 after detailed routing, before the ECO stage: signal and clock wires on
 M2 to M7 with the power nets hidden. The shared units take the west of the
 core, each engine's codeword pair stands at the west edge of its half, and
 the interleave banks and context stores line the north and south edges to
 the east. The placed design with its density map is in
-`doc/images/ulbp_placed.png`, now of run route-12 (the flattened netlist on
-the 659-row outline, drawn by `make picture`).
+`doc/images/ulbp_placed.png`, of run route-13 (drawn by `make picture`).
 
-**The design is not signed off.** The figures below come from run route-10:
-`make signoff` with `SIGNOFF_FLAGS=--record` of commit cfe69e6 from
-synthesis (RTL frozen at commit 79b7013 with the three changes after the
-freeze that the specification lists). Every check passes but size, which is
-open under its pending row. Release 1.1 (commit a5e4140, run route-7) is
-still the latest release.
+**The design is not signed off.** Run route-13 took the mended RTL of
+commit ffc31c0 through the flow on the outline fixed at RTL freeze, and
+sign-off has not run on it. Its detailed routing left 202 violations, and
+its extracted setup read -305.5 ps before the ECO stage (runs/route-13).
+The last sign-off run is route-10 (commit cfe69e6, the RTL before the
+mends, on the same outline): SIGNOFF OPEN with 27 checks passed and size
+open. Every figure below names its run: route-13's layout figures come from
+commit ffc31c0, and the bench, coverage and mutant figures from sign-off's
+function checks on commit d5723f1, whose RTL is that of ffc31c0.
 
-Since route-10 the flow's synthesis flattens the units inside each engine
-and at the top level (commit 94fecda, run synth-7), which brings the count
-to 147,097 cells without buffers, under the 150,000 that sign-off allows,
-and the outline follows that netlist at 659 rows (commit 76ce0d4). Run
-route-11 took the flattened netlist through the swap stage on the old
-outline and found two faults, fixed in commits 76ce0d4 and 18d8d43. Run
-route-12, the flattened netlist on the 659-row outline with the names kept,
-reached global route without overflow at setup +2.7 ps and hold -4.4 ps,
-and its detailed routing left 0 violations (runs/route-12). Neither has been
-through sign-off.
-
-## Run route-10
+## Run route-13
 
 | | |
 |---|---|
-| Commit | cfe69e6 (stage inputs; commit 5bd384e at sign-off, which changes only documents) |
-| Run | route-10: `make views NUM_CORES=12`, then `make -k -j4 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`, in a clone (runs/route-10) |
-| Verdict | **SIGNOFF OPEN**, 27 checks passed; open: size |
+| Commit | ffc31c0 (stage inputs) |
+| Run | route-13: `make views NUM_CORES=12` in a clone, recorded through the ECO stage's repair (runs/route-13) |
+| Verdict | not run |
 | Signed off | no |
 
-Route-10 takes the segmenter fix through the flow. The gate-level bench now
-passes on both netlists from every random start, and setup, hold, the clock
-pin slew, signal slew, routing, rtl and the views pass. What is still open,
-with its row in `signoff/pending`: the cell count (159,484 against the
-150,000 that sign-off allows).
+Route-13 takes six RTL mends, the timing of `scan_en` in shift mode and the
+outline fixed at RTL freeze through the flow from synthesis. The
+flattened netlist of commit ffc31c0 counts 149,534 cells without buffers and
+ties, and sign-off's size check, run alone on that synthesis, passes it
+against the 150,000 that it allows.
+Placement missed the placed-setup target on four paths into engine 1's
+bank reader (-224.9 ps), which the clock-tree stage's repair closed (+1.4
+ps setup, +19.9 ps hold). Global routing cleared its overflow only after
+the router took the double spacing off engine 0's clock root net, and its
+estimate then put one of engine 0's bank clocks at 434.4 ps. Repair
+buffered that bank's address and enable pins for hold against that
+estimate, and detailed routing, which took 98 minutes and left 202
+violations by engine 0's bank stack, gave those buffered pins setup -305.5
+ps once extracted, with the bank clock at 329.9 ps.
+The ECO stage's repair, on its estimate, closed those paths to one
+endpoint short of its 10 ps margin with 110 resized cells, 17 buffers and
+202 hold buffers; its routing of the 3,229 touched nets was still running
+when this was recorded, so no slack after the ECO is known.
 
-Release 1.1 (commit a5e4140, run route-7) stands as recorded: its
-`--release` run ended SIGNOFF FAIL with 24 passed (size, rtl, routing,
-slack and electrical failed). Release 1.0 (commit 4171909, run route-6)
-ended SIGNOFF FAIL with 21 passed.
+Release 1.1 (commit a5e4140, run route-7) is still the latest release. Its
+`--release` run ended SIGNOFF FAIL with 24 passed (size, rtl, routing, slack
+and electrical failed). Release 1.0 (commit 4171909, run route-6) ended
+SIGNOFF FAIL with 21 passed.
 
 The hand-off views (GDS with fill, netlists, LEF abstract, Liberty at SS, TT
 and FF, SPEF per corner, SDC per mode and the boundary SDC) are built into
-`build/ulbp/` by `make views`, which `make signoff` includes, and their
-checks passed in route-10 (Liberty check at each corner, abstract check). The
-integration notes (document Integration) give the pin map of route-8, the
-clock and the known misses of release 1.1.
+`build/ulbp/` by `make views`, which `make signoff` includes. Route-10 built and checked them for commit cfe69e6; route-13 has not reached them. The
+integration notes (document Integration) give the pin map of route-8, on the
+same outline and pin constraints, the clock and the known misses of release
+1.1.
 
 ## Targets and results
 
+Each figure names the run that made it. Route-13 has not been through
+sign-off, so its routed figures come from the flow's own extraction and
+clock report; the sign-off figures are those of route-10 (commit cfe69e6,
+the RTL before the mends, on the same outline).
+
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, mode func, SS, placed | WNS >= -62 ps (5% of the period) | +53.6 ps, ideal clocks, on port paths from `mod0_ready` (route-7: -149.3 ps) | route-8 |
-| Setup and hold after the clock-tree stage | slack >= 0 | setup +12.9 ps, hold +9.8 ps at SS, placement parasitics (route-9: +23.6 and +20.4 ps) | route-10 |
-| Setup, routed, extracted | slack >= 0 | sign-off: +14.1 ps at SS (`mod0_ready` to engine 0's `locate_start_previous[5]`), +183.4 ps at TT, +246.8 ps at FF; flow extraction -150.9 ps before the ECO, -15.2 ps after it and +13.7 ps after the swap (route-9: +15.8 ps) | route-10, signoff slack |
-| Hold, routed, extracted | slack >= 0 | sign-off: +5.6 ps at FF, +16.6 ps at TT, +29.3 ps at SS, both modes (route-9: +2.6 ps) | route-10, signoff slack |
-| Clock skew across flops | <= 80 ps | 53.0 ps at SS, 45.1 ps at FF, final parasitics (route-9: 50.8 ps) | route-10 |
-| Insertion to every flop and macro clock pin | <= 350 ps | 326.8 ps at SS to engine 0 flops, engine 1 317.6 ps, shared flops 318.2 ps, macros at most 295.3 ps (route-9: 329.6 ps) | route-10 |
-| Insertion through the divider | <= 420 ps | 296.4 ps at SS | route-10 |
-| Hold buffers | < 10% of cell area | 3,360 cells, 1.12% | route-10 |
-| SLVT cells | <= 35% of cells | 19.25% | route-10 |
-| Clock pin slew | <= 60 ps at TT | 59.1 ps at the divider's `hold_count[0]`, 0 of 17,901 pins over (route-9: 55.9 ps) | route-10, signoff clocks |
-| Detailed routing and DRC | no violation | detailed routing 32, the ECO's routing 0 left; sign-off routing: 0 violations, opens and shorts; LVS passes; DRC passes on 141 windows | route-10, signoff routing, lvs, drc |
-| Static IR drop per rail | <= 3% | 1.22% (signoff ir) | route-10 |
-| Signal slew and capacitance | <= 320 ps | worst 305.1 ps at SS, capacitance worst 17.8 of 23.0 fF | route-10, signoff electrical |
-| Engine throughput | 1 word per cycle per engine at 64 lanes, scaled by LANES | 0.501 words a cycle at 32 lanes, 1.002 per lane | signoff bench, route-10 |
-| Preempt latency T1 - T0 | <= 10 cycles | 8 cycles | signoff bench, route-10 |
-| Cells | about 50,000, ceiling 100,000 (sign-off allows 150,000) | 159,484 without buffers and ties (missed); the flow's flattened synthesis of commit 94fecda gives 147,097 (synth-7), not yet signed off; 217,059 at 64 lanes (synth-3) | route-10, signoff size |
-| Outline | 2:1 at 53% starting utilization, die at most 90,764 um2 | die 368.28 x 184.14 um (67,815 um2), core 366.12 x 181.98 um, 674 rows, 53.0% (route-8 to route-10); since commit 76ce0d4 die 360.18 x 180.09 um (64,865 um2), 659 rows, for the flattened netlist (route-12, not yet signed off) | route-8, route-12 |
-| Bench runs | all pass | 15 of 15 under sign-off; 12 of 12 at 32 and 64 lanes in `tests/run_bench.sh` (commit 4153336) | route-10 |
-| Gate-level bench | every run from 3 random starts and all ones | both netlists pass every run from every start (route-9's final netlist failed from its third start; RTL fixed in cfe69e6) | route-10, signoff gatesim |
-| Coverage | 90% lines and branches | 98.90% lines, 97.06% branches | route-10, signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20; survivors 2 and 107 (106 of earlier draws) proved equivalent (`make proofs`, run on the RTL of commit 79b7013; neither unit changed since); survivor 101 (`tb_req_valid` without its reset gate) fails `core_reset` since commit 4153336, not yet under sign-off | route-10, signoff mutants |
-| Four-state reset simulation | no unknown control output | passes, 4 reset orders; holds every core valid and ready low from the first edge of a core reset, and fails on the RTL of route-9 | route-10 |
-| Scan, 8 chains | every chain shifts a pattern through | passes on the final netlist, 17,901 flops | route-10 |
-| Hand-off views | Liberty and LEF agree with the database | Liberty check at SS, TT and FF and abstract check pass | route-10, `make check-views` |
+| Setup, mode func, SS, placed | WNS >= -62 ps (5% of the period) | -224.9 ps, ideal clocks, on four paths from engine 1's `qm` into its bank reader (missed; the clock-tree stage's repair closes them); route-8: +53.6 ps | route-13 |
+| Setup and hold after the clock-tree stage | slack >= 0 | setup +1.4 ps, hold +19.9 ps at SS, placement parasitics | route-13 |
+| Setup, routed, extracted | slack >= 0 | route-13, flow extraction: -305.5 ps at SS before the ECO (engine 0 bank 6 address and enable pins); after the ECO not measured; sign-off of route-10: +14.1 ps at SS, +183.4 ps at TT, +246.8 ps at FF | route-13, route-10 |
+| Hold, routed, extracted | slack >= 0 | route-13, flow extraction: +12.8 ps at SS with `scan_en` held low, -7.9 ps with it released, before the ECO; after the ECO not measured; sign-off of route-10: +5.6 ps at FF, both modes | route-13, route-10 |
+| Clock skew across flops | <= 80 ps | route-13 at global route: 62.6 ps at SS on the estimate; sign-off of route-10: 53.0 ps at SS | route-13 (`make clock-report CLOCK_STAGE=5_1_grt`), route-10 |
+| Insertion to every flop and macro clock pin | <= 350 ps | route-13 at global route: flops at most 323.0 ps; one bank clock of engine 0 at 434.4 ps on the estimate, 329.9 ps in the ECO stage's extraction; route-10: 326.8 ps at SS | route-13, route-10 |
+| Insertion through the divider | <= 420 ps | route-10: 296.4 ps at SS | route-10 |
+| Hold buffers | < 10% of cell area | route-13 at global route: 3,587 cells, 1.23%; route-10 at sign-off: 3,360 cells, 1.12% | route-13, route-10 |
+| SLVT cells | <= 35% of cells | route-13 at global route: 10.67%; route-10: 19.25% | route-13, route-10 |
+| Clock pin slew | <= 60 ps at TT | route-10: 59.1 ps at the divider's `hold_count[0]`, 0 of 17,901 pins over | route-10, signoff clocks |
+| Detailed routing and DRC | no violation | route-13: detailed routing left 202 violations; the ECO's routing was not finished; sign-off of route-10: 0 violations, opens and shorts, LVS passes, DRC passes on 141 windows | route-13, route-10 |
+| Static IR drop per rail | <= 3% | route-10: 1.22% (signoff ir) | route-10 |
+| Signal slew and capacitance | <= 320 ps | route-10: worst 305.1 ps at SS, capacitance worst 17.8 of 23.0 fF | route-10, signoff electrical |
+| Engine throughput, bank mode | 1 word per cycle per engine at 64 lanes, scaled by LANES | 0.501 words a cycle at 32 lanes, 1.002 per lane; 1.000 at 64 lanes (`tests/run_bench.sh`) | signoff bench of commit d5723f1 |
+| Engine throughput, direct mode | the same | 0.4956 words a cycle at 32 lanes, 0.991 per lane (missed, pending); 0.8865 at 64 lanes | signoff bench of commit d5723f1 |
+| Preempt latency T1 - T0 | <= 10 cycles | 8 cycles | signoff bench of commit d5723f1 |
+| Cells | about 50,000, ceiling 100,000 (sign-off allows 150,000) | 149,534 without buffers and ties, 17,967 flops (passes sign-off's bar of 150,000; over the plan's ceiling, specification section Size) | route-13, signoff size |
+| Outline | fixed at RTL freeze: die 368.28 x 184.14 um | die 368.28 x 184.14 um (67,815 um2), core 366.12 x 181.98 um, 674 rows, 51.1% starting utilization | route-13 |
+| Bench runs | all pass | 15 of 15 items under sign-off; 12 of 12 at 32 and 64 lanes in `tests/run_bench.sh` (commit c22b28e) | signoff bench of commit d5723f1 |
+| Gate-level bench | every run from 3 random starts and all ones | route-10: both netlists pass every run from every start; not run on route-13 | route-10, signoff gatesim |
+| Coverage | 90% lines and branches | 98.51% lines, 96.53% branches | signoff coverage of commit d5723f1 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20; survivor 2 of the UCI pass is proved equivalent by `make proofs`, which itself fails on the engine proof of an earlier draw's survivor (undecided on the mended RTL, document Verification, section Mutant proofs) | signoff mutants of commit d5723f1 |
+| Four-state reset simulation | no unknown control output | passes, 4 reset orders (commit ffc31c0) | `make four-state` |
+| Scan, 8 chains | every chain shifts a pattern through | route-10: passes on the final netlist, 17,901 flops; not run on route-13 | route-10 |
+| Hand-off views | Liberty and LEF agree with the database | route-10: Liberty check at SS, TT and FF and abstract check pass; not built for route-13 | route-10 |
 
 ## What is closed and what is open
 
@@ -100,120 +110,93 @@ Closed: the specification and review table, the reference model and its
 cases, the RTL with every bench run passing bit-exact against the model at
 32 and 64 lanes, the constraints for both modes, and the whole flow from
 synthesis to GDS and the hand-off views, which ran end to end from a fresh
-clone (runs route-6 to route-10). Earlier work reduced the size
-without any function cut (run synth-3, specification section Size), froze
-the RTL at commit 79b7013 (specification, section RTL freeze), placed each
-engine's codeword pair at its fence's west edge, blocked and padded the
-mouths of the bank-stack channels (route-4), balanced the clock tree and met
-hold (route-6), and made the rtl check pair the state registers (route-7).
-In run route-8:
+clone (runs route-6 to route-13). The runs before route-13 are recorded in
+`runs/` with what each changed (runs/README).
 
-- Setup, hold and signal slew meet on extracted parasitics at every corner.
-  The bank reader forms each bank's share of a take in a unit beside the
-  bank, so its select is no longer a serial chain across the banks. Placed
-  setup went from -149.3 to +53.6 ps, and sign-off's slack and electrical
-  checks pass (specification, section RTL freeze, and runs/route-8).
-- The rtl check pairs every register: the reader's last-take offset bit and
-  the UCI multiplexer's even y marks and lane-0 bit, which synthesis removed
-  as unread, are gone from the RTL. `make change-proofs` proves both units
-  equal to their frozen copies.
-- The bench run `straddles` kills the reader mutant that survived every
-  earlier run (survivor 8 of `make function` at commit 251042a).
-- The ECO gives the kept clock-rule wires patches of their full width before
-  it routes, against the 41 M6 and M7 spacing violations of route-7, whose
-  cause was the router reading those wires at 32 nm.
-- A threshold-voltage swap stage follows the ECO (`make swap`). In route-8
-  extraction read +14.9 ps after the ECO and the stage changed no cell.
-- The outline is 674 rows (die 368.28 x 184.14 um), since the netlist with
-  both changes needs it at 53% starting utilization.
+Mended at commit ffc31c0 and laid out in route-13, each with a bench case
+that fails on the RTL before the mend (specification, section RTL freeze,
+and document Verification, bench cases):
 
-In run route-9:
-
-- The clock pin slew meets: a stray flop of a tree moves to the nearest
-  leaf within 40 um, as well as to one at most half as far. 26 flops moved,
-  none stayed, and the worst clock pin reads 55.9 ps at TT (document
-  Floorplan and clocking, and runs/route-9).
-- The swap stage took the ECO's extracted setup from -37.2 to +15.8 ps with
-  18 cells.
-- The segmenter's `tb_req_valid` is gated by its unit's reset, as the other
-  core valids and readies are (commit cfe69e6, after route-9's gate-level
-  simulation failed on it). The four-state simulation checks those ports
-  from the first edge of a core reset, and `make change-proofs` proves the
-  segmenter equal to its frozen copy.
-
-In run route-10:
-
-- The segmenter fix went through the flow from synthesis. The gate-level
-  bench passes on both netlists from every random start, and every check
-  but size passes (runs/route-10).
-- Sign-off's mutant draw left one new survivor, `tb_req_valid` without its
-  reset gate, since no bench run held a request into a core reset. The
-  first reset of `core_reset` now does, and the mutant fails it (commit
-  4153336, verification document, section Survivor of the segmenter fix).
+- A preempt start that finds its victim ended in the same cycle runs as a
+  plain start, and a displaced context ends only while another context
+  runs. A later resume on that engine sent wrong UL-SCH bits (`preempt`).
+- Code-block requests compare the context's own committed count until the
+  multiplexer is loaded, so code block 2 is no longer requested on the
+  previous context's count (`coding`).
+- Short code blocks, whose rows hold at most 64 bits, stay in one bank half
+  by index and may be requested up to one word ahead, so no legal E
+  deadlocks the engine (`uci`). The resume bound for such contexts is
+  117 + P cycles (specification, sections Code-block sequencing and
+  Preemption).
+- A URLLC grant preempts only while no engine is free (`schedule`).
+- Cause 4 rejects Ncb > N as well as Ncb > 25,344 (`schedule`).
+- `reg_clk_phase` follows the divider's toggle from any power-up state, as
+  a flop of its own. The bench case (`reg_reset`) fails on the old RTL only
+  from random power-up values (`+verilator+rand+reset+2`, seeds 1, 14, 17
+  and 21 of 24), which the gate-level runs use and the RTL runs do not.
+- Shift mode leaves `scan_en` free, so sign-off times its paths to every
+  scan flop and clock gate against the 10 ns shift clock and the 4 ns port
+  budget of the integration notes.
+- The outline is the one fixed at RTL freeze again (674 rows, die 368.28 x
+  184.14 um). The floorplan script builds exactly that die, and the
+  floorplan check fails on any other (it failed on a copy shrunk by 2.16 x
+  1.08 um).
+- The documents answer thirteen points that a reader had to guess, and the
+  hand-off views paragraph of the integration notes, which was false, is
+  replaced.
 
 Open, each with its figure in `signoff/pending`:
 
-- Cell count: 159,484 cells without buffers and ties against the 150,000
-  that sign-off allows (route-10). With every module kept, each multiplexer
-  is about 44,000 and each engine core about 27,000. Run synth-6 measured
-  register-level reductions of about 2,000 cells in all, not applied. Run
-  synth-7 found that the flow's synthesis, once it flattens the units inside
-  each engine and at the top level, gives 147,097 cells (commit 94fecda),
-  and the flow now does so. That netlist has not been through sign-off; its
-  run route-12 is routed with 0 violations, and its extraction, ECO, views
-  and sign-off are still to run.
-- The outline: 659 rows (die 360.18 x 180.09 um) since commit 76ce0d4, for
-  the flattened netlist. The pin map in the integration notes is still that
-  of route-8.
+- Direct-mode throughput: 0.991 of the target rate at 32 lanes for a Qm 4
+  block on three layers whose rows cross the filler bits and the end of the
+  circular buffer 402 times (bench run `direct`, figure
+  `direct_words_per_cycle` 0.4956). Bit selection makes such a row word in
+  two or three takes. Every other direct-mode block of the run sends at the
+  full rate (specification, section Throughput). A spare write register in
+  the bank reader, measured and not applied, brings Qm 6 and 8 to the full
+  rate at 64 lanes but changes nothing at 32 lanes.
+- Route-13 is not signed off. Its detailed routing left 202 violations in
+  one window by the west side of engine 0's bank stack, and the hold
+  buffers that global-route repair put on bank 6's pins against an estimated
+  bank clock 104.5 ps later than the extracted one cost 305.5 ps of setup
+  (runs/route-13). The next run must repair hold at the macro pins on
+  extracted clocks only, relieve that window, and then run the ECO stage,
+  views and `make signoff --record`.
+- `make proofs` fails: the engine survivor proof of earlier draws ends
+  undecided on the mended RTL, on a wrapper invariant that was not brought
+  to the mended engine (document Verification, section Mutant proofs).
 
 Weaknesses, found and left:
 
+- The twelve bench runs took 36.9 s of simulation in sign-off's bench of
+  commit d5723f1 on the shared machine, against the 40 s that sign-off
+  allows.
+- The pin map in the integration notes is that of route-8. Route-13 has the
+  same outline and pin constraints, and its pins were not compared.
+- The bench times some grants from a context's last word rather than its
+  end (cases in the `direct`, `preempt` and `uci` runs). Each passes at 32
+  and 64 lanes, but under other timing such a grant can meet a context that
+  has not ended yet.
+- Whether a URLLC grant checked in the cycle of its victim's end counts in
+  `ENGINEn_PREEMPT` is not specified; it counts one now.
+- If an engine becomes free during a table search while a URLLC grant's
+  record write is delayed, the free engine can take an older waiting
+  context first, and the grant waits.
+- The cases of the item-1 race depend on the victim's size: with a 20-word
+  victim the race is still hit and the old RTL passes.
 - Placement rebuffers for timing with `rsz::fully_rebuffer`, a command of
   the resizer's test interface.
 - Mutant 106's proof assumes a resume rule that is argued, not proved.
-- The kept-half check counts writes to the half but does not compare data;
-  no run takes a queued word into the port register in a load cycle; the
-  branches for a block request in the cycle of a preemption
-  (`rtl/ulbp_engine.sv`) are never covered.
-- The `straddles` run kills the reader mutant only while the next block
-  loads within the modulator's 200-cycle throttle; its check shows that the
-  throttle happened, not that the losing state was reached.
-- Engine 1's pin channel west of its codeword pair holds none of its cells
-  (run place-17).
 - The Liberty views give setup and hold at one input slew and output delays
   exact only at the assumed load; the boundary SDC's budgets count from the
   registers' mean clock arrival, which only a comment states.
-- Global routing and the ECO repair on wire estimates that extraction reads
-  heavier on the bank readers' nets: route-8 read +24.9 ps at global route
-  and -113.9 ps on the extracted routing before the ECO. The ECO's repair
-  closed it on this run; the swap stage is the scripted step for what an ECO
-  leaves.
-- The ECO's hold repair at a 10 ps margin left +4.5 ps at FF in route-8,
-  +2.6 ps in route-9 and +5.6 ps in route-10 (sign-off); route-7 read
-  -4.0 ps at a 10 ps margin, and a 20 ps margin needed more buffers than the
-  repair may insert.
-- The clock pin slew read 59.1 ps at TT in route-10, 0.9 ps under the
-  limit, at the divider's `hold_count[0]`.
-- The flattened netlist places with less setup slack on the bank reader's
-  paths from `qm` (route-11: -106.2 ps at placement on the 674-row
-  outline, route-10: met), and the clock-tree stage's repair leaves it thin
-  (+2.8 ps). Its ECO left hold -15.0 ps at FF on scan shift hops in route-11,
-  while reading incomplete parasitics (runs/route-11).
-- Reductions of the RTL itself were measured and not applied (runs synth-6
-  and synth-8); they stay available if the flattened netlist cannot close.
-- The ECO's patches over the clock-rule wires stay in the database and the
-  DEF as RECT entries, which count in the database's wire length
-  (about 1,550 um, 0.1%); extraction and the merged GDS do not change
-  (checked on route-7's routed database).
-- The clock report's port registers are those behind buffers only (344);
-  registers behind logic are not counted there.
-- The DRC check ran on 141 of the die's 703 windows in route-7, route-9
-  and route-10; the rest were not checked.
+- The clock report's port registers are those behind buffers only; registers
+  behind logic are not counted there.
+- The DRC check ran on 141 of the die's 703 windows; the rest were not
+  checked.
 - The gate-level bench draws each netlist's power-up values at random, so a
-  fault that needs a rare power-up state shows only on some netlists: the
-  `tb_req_valid` fault passed every random start of route-8 and of route-9's
-  synthesized netlist. The four-state simulation now covers the reset ports
-  for any power-up state.
+  fault that needs a rare power-up state shows only on some netlists. The
+  four-state simulation covers the reset ports for any power-up state.
 
 ## Tools
 
@@ -267,7 +250,7 @@ clock-tree stage 15, global routing and repair 21, detailed routing 55
 `signoff run --record` took 80 minutes at 12 jobs, alone on the machine.
 In route-8 detailed routing took 48 minutes (26.8 GB at its peak), the
 swap stage 8 minutes; in route-9 detailed routing took 49 minutes (26.9 GB),
-the ECO 26 and sign-off 74; route-10's sign-off took 89 minutes; in route-9 the ECO's routing stopped once with DRT-1231 and
+the ECO 26 and sign-off 74; route-10's sign-off took 89 minutes; route-13's detailed routing took 98 minutes (26.2 GB) and left 202 violations; in route-9 the ECO's routing stopped once with DRT-1231 and
 ran clean on its second attempt. Route-6's ECO took 74 minutes, 50 of them in its fallback routing of the
 whole design. Detailed routing and a sign-off run together exceed the
 memory, and so do two sign-off runs (route-6's `make signoff` run was
