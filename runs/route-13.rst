@@ -1,17 +1,17 @@
 Route 13: the mended RTL on the frozen outline
 ==============================================
 
-This run takes the mended RTL of commit ffc31c0 through the whole flow on
-the outline fixed at RTL freeze (674 rows, die 368.28 x 184.14 um) and signs
-it off. The RTL carries the mends of the preempt start at a victim's end, the
-code-block requests before the multiplexer's load, short code blocks, the
+This run takes the mended RTL of commit ffc31c0 through the flow on the
+outline fixed at RTL freeze (674 rows, die 368.28 x 184.14 um). The RTL
+carries the mends of the preempt start at a victim's end, the code-block
+requests before the multiplexer's load, short code blocks, the
 URLLC grant beside a free engine, the Ncb > N check and the register clock
 phase (specification, section RTL freeze). Shift mode now times ``scan_en``::
 
-   cd /var/cache/ulbp-work/rel8/ulbp                  # clone of commit ffc31c0
-   make views NUM_CORES=12
-   git pull                                           # documents, bench cases and signoff/ only
-   make -k -j4 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record
+   cd /var/cache/ulbp-work/rel8                       # clone of commit ffc31c0
+   make views NUM_CORES=12                            # stopped in the ECO stage's routing
+
+Sign-off follows once the run reaches the views, which it did not.
 
 Trial on the previous RTL
 -------------------------
