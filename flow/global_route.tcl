@@ -51,7 +51,29 @@ repair_design -slew_margin 10 -cap_margin 10
 if {$setup_share > 0} {
   repair_timing -setup -setup_margin 10 -repair_tns $setup_share -skip_buffer_removal
 }
+# Hold at the macros' inputs is left out of this repair and kept to the clock-tree stage's and the
+# ECO stage's. The global-route estimate of a macro's clock follows the jogs of its routing
+# guides: in run route-13 it put engine 0's bank 6 clock at 434.4 ps where extraction of the
+# routed design read 329.9 ps, and the six hold buffers that this repair then put on each of the
+# bank's address and enable pins made a setup miss of -305.5 ps there once routed. The exception
+# lives only around this repair; the reports below time those pins again.
+set macro_inputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -quiet [$inst getName]/*] {
+      if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]} {
+        lappend macro_inputs $pin
+      }
+    }
+  }
+}
+if {[llength $macro_inputs] == 0} {
+  error "no macro input pins found"
+}
+puts "Hold repair leaves out [llength $macro_inputs] macro input pins"
+set_false_path -hold -to $macro_inputs
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+unset_path_exceptions -hold -to $macro_inputs
 global_route -start_incremental
 detailed_placement -max_displacement {50 50}
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt

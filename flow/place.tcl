@@ -82,6 +82,10 @@ foreach region [$block getRegions] {
 # each engine, towards the core's middle and west, get one site of padding on each side for
 # legalization, which keeps a row there at about three quarters of its sites at most. The padding
 # lives only in this session: later stages legalize their new cells around the placed ones.
+# The bank macros' boxes count too, so that the band reaches pad_reach into the open channel in
+# front of the westmost bank column's pins. Without them, run route-13 placed cells there at 78 to
+# 90% of the row area (5 um bins at x = 230 to 235 um, beside bank 0 of engine 0), and all 202
+# violations that detailed routing left lay at x = 228.4 to 234.4 um, within 9 um of those pins.
 set pad_reach 10.0
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -89,8 +93,16 @@ set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach engine {0 1} {
   set band($engine) {}
 }
+set seeds {}
 foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
+  lappend seeds [$blockage getBBox]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_engine?/u_bank*/u_macro [$inst getName]]} {
+    lappend seeds [$inst getBBox]
+  }
+}
+foreach box $seeds {
   set engine [expr {[$box yMin] > $middle_y ? 0 : 1}]
   set reach [expr {round($pad_reach * $dbu)}]
   set grown [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [$core xMax] [expr {[$box yMax] + $reach}]]
