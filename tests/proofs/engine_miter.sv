@@ -429,14 +429,14 @@ module engine_miter
   // locate registers follow it one cycle later, and the offset two cycles later. A pending save
   // belongs to a preemption in which both copies wrote the block start, and it holds off both
   // a resume and the end of the preempting context. The load states are numbered as the
-  // engine's enumeration numbers them.
+  // engine's enumeration numbers them, which the proof script checks.
   localparam logic [4:0] LOAD_SETUP_FILLERS = 5'd5;
   localparam logic [4:0] LOAD_SETUP_BUFFER = 5'd6;
   localparam logic [4:0] LOAD_RESUME_SIZES = 5'd8;
   localparam logic [4:0] LOAD_RESUME_LOCATE = 5'd9;
-  localparam logic [4:0] LOAD_RESUME_POSITION = 5'd10;
-  localparam logic [4:0] LOAD_RESUME_COUNTERS = 5'd15;
-  localparam logic [4:0] LOAD_RUN = 5'd16;
+  localparam logic [4:0] LOAD_RESUME_POSITION = 5'd11;
+  localparam logic [4:0] LOAD_RESUME_COUNTERS = 5'd16;
+  localparam logic [4:0] LOAD_RUN = 5'd17;
 
   logic start_equal;
   logic start_equal_before;

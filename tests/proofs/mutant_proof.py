@@ -263,6 +263,25 @@ def check_free_reads(netlist_path, top, label):
     print(f"[{label}] {len(reads)} macro read values free in every cycle", flush=True)
 
 
+# Check that every state number in the wrapper matches the module's enumeration
+# The Yosys slang frontend cannot read an enumeration member through a hierarchical name, so the
+# wrapper numbers the states itself, and a state added to the module would shift them silently.
+def check_state_numbers(rtl_text, wrapper_text, label):
+    members = {}
+    for body in re.findall(r"typedef\s+enum\s+logic\s*\[[^\]]*\]\s*\{([^}]*)\}", rtl_text):
+        for position, member in enumerate(item.strip() for item in body.split(",")):
+            if "=" in member:
+                fail(f"{label}: enumeration member '{member}' has a value of its own")
+            members[member] = position
+    numbered = re.findall(r"localparam\s+logic\s*\[[^\]]*\]\s*(\w+)\s*=\s*\d+'d(\d+)\s*;", wrapper_text)
+    for state, number in numbered:
+        if state not in members:
+            fail(f"{label}: wrapper state {state} is not in the module's enumerations")
+        if int(number) != members[state]:
+            fail(f"{label}: wrapper numbers {state} as {number}, the module as {members[state]}")
+    print(f"[{label}] {len(numbered)} wrapper state numbers match the module", flush=True)
+
+
 def run_proof(name, variant, rtl, build_root, timeout):
     proof = PROOFS[name]
     build = os.path.join(build_root, f"{name}_{variant}")
@@ -284,6 +303,8 @@ def run_proof(name, variant, rtl, build_root, timeout):
     shutil.copy(os.path.join(HERE, proof["wrapper"]), build)
     with open(os.path.join(rtl, proof["module"] + ".sv")) as handle:
         original = handle.read()
+    with open(os.path.join(HERE, proof["wrapper"])) as handle:
+        check_state_numbers(original, handle.read(), label)
     mutant_file = f"{proof['module']}_mutant.sv"
     with open(os.path.join(build, mutant_file), "w") as handle:
         handle.write(mutate(original, proof, variant))
