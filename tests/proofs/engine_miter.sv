@@ -428,8 +428,10 @@ module engine_miter
   // preemption that took a snapshot, and in the resume steps and the first resumed block. The
   // locate registers follow it one cycle later, and the offset two cycles later. A pending save
   // belongs to a preemption in which both copies wrote the block start, and it holds off both
-  // a resume and the end of the preempting context. The load states are numbered as the
-  // engine's enumeration numbers them, which the proof script checks.
+  // a resume and the end of the preempting context, so the engine keeps running until the save.
+  // A preempt start on an idle engine, where only the mutant writes the block start, therefore
+  // never meets a pending save. The load states are numbered as the engine's enumeration numbers
+  // them, which the proof script checks.
   localparam logic [4:0] LOAD_SETUP_FILLERS = 5'd5;
   localparam logic [4:0] LOAD_SETUP_BUFFER = 5'd6;
   localparam logic [4:0] LOAD_RESUME_SIZES = 5'd8;
@@ -455,6 +457,7 @@ module engine_miter
     if (!initial_cycle) begin
       assert (original.load_state <= LOAD_RUN);
       if (original.save_pending) begin
+        assert (original.running);
         assert (!original.ending);
         assert (original.kind != 2'd2);
       end
