@@ -1331,12 +1331,26 @@ the original holds the count of the lifting size, and the last flags agree
 while the word stage holds a word. In the engine the two block starts agree
 while a save is pending or ready, after a preemption that took a snapshot,
 and through the resume steps and the first resumed block, and the locate
-registers agree one and two cycles after the block starts. The first-read
+registers agree one and two cycles after the block starts. The engine takes
+a snapshot only at a preemption of a running context that is neither
+finishing nor resuming (``running && !finishing && !resuming``), and moving
+the assignment out of that condition makes the mutant also write the block
+start at a preempt start that finds its victim ended in that cycle. The
+wrapper therefore asserts that the engine keeps a running context while a
+save is pending, so such a start never meets a pending save. The first-read
 proof uses the same engine miter with ``RELATE_FIRST_READ`` defined. Its
 wrapper keeps a flag that is set in reset and cleared by a start, and asserts
 that the two ``first_read_armed`` registers differ only while that flag is
 set, and that the engine then has no running context and bit selection holds
 no block and no take.
+
+A wrapper gives the states that it tests as numbers (``SEGMENT_RUN``,
+``LOAD_RUN``), because the Yosys slang frontend cannot read an enumeration
+member through a hierarchical name (``original.LOAD_RUN``). Before it builds
+a miter, the script compares every state number of the wrapper with the
+member's position in the module's enumeration, and stops when one differs. On the wrapper of
+commit 7ab2e94, whose numbers predate ``LOAD_RESUME_SEARCH``, it stops with
+``wrapper numbers LOAD_RESUME_POSITION as 10, the module as 11``.
 
 The pass proof is narrower, because the mutant changes the pass outputs
 while no pass is issued. Its miter compares ``issue``, ``current_symbol``
@@ -1368,14 +1382,15 @@ The script now makes the read values free, and the check fails on the
 earlier script line (``mutant.u_bank0.u_macro.read_value is not free in
 every cycle``).
 
-On commit 79b7013 as merged, ``make proofs`` stopped at the engine proof,
-because its wrapper named ``locate_direct``, which the kept-half change
-removed. The proofs then ran on the segmenter, on engine 1 (``ENGINE`` = 1)
-and on the UCI pass at 32 lanes in ``make proofs`` on the RTL of commit
-79b7013, with the results below. A time is the one that the script prints
-for each proof. The target stays out of CI. The bad mutations are searched
-from reset by bounded model checking, so their depth only needs to reach
-the first difference.
+``make proofs`` passes on commit 7d1ecf9, whose RTL is that of commit
+ffc31c0, at 32 lanes. The engine proofs run on engine 1 (``ENGINE`` = 1).
+The results are below, and a time is the one that the script prints for
+each proof. The engine survivor is survivor 106 of the draw on commit
+2aa4189. It is not a survivor of the sign-off mutant check on commit
+d5723f1, whose RTL is also that of commit ffc31c0, which catches 20 of 20
+control mutants and leaves only survivor 2 of the UCI pass. The target
+stays out of CI. The bad mutations are searched from reset by bounded model
+checking, so their depth only needs to reach the first difference.
 
 .. list-table::
    :header-rows: 1
@@ -1388,27 +1403,27 @@ the first difference.
    * - Segmenter, ``word_count``
      - survivor
      - proved equal by k-induction (PASS)
-     - 4 s
+     - 5 s
    * - Segmenter, bad mutation
      - bad
      - differs at step 4 (FAIL, as expected)
-     - 3 s
+     - 6 s
    * - Engine 1, survivor 106
      - survivor
      - proved equal by k-induction (PASS)
-     - 17 s
+     - 29 s
    * - Engine 1, bad mutation
      - bad
-     - differs at step 3 (FAIL, as expected)
-     - 19 s
+     - differs at step 9 (FAIL, as expected)
+     - 103 s
    * - Engine 1, survivor 30
      - survivor
      - proved equal by k-induction of length 2 (PASS)
-     - 16 s
+     - 31 s
    * - Engine 1, first-read bad mutation
      - bad
      - differs at step 10 (FAIL, as expected)
-     - 27 s
+     - 54 s
    * - UCI pass, survivor 2
      - survivor
      - proved equal by k-induction of length 2 (PASS)
@@ -1423,8 +1438,9 @@ first difference is at step 4, in the next state of ``word_index`` and
 ``word_valid``, when the first word of a block is taken against the
 unloaded count. The bad mutation of the engine writes ``end_last`` in place
 of ``request_fire ? end_last : start_last``. Its first difference is at
-step 3, in the data of the record that the save writes into the context
-store. The first-read bad mutation arms ``first_read_armed`` for every
+step 9, in the data of the record that the save writes into the context
+store, after a start, a block request and a preemption of that running
+context. The first-read bad mutation arms ``first_read_armed`` for every
 context, not only a preempting one. Its first difference is at step 10, in
 ``first_read`` at the first slot read of a context that was started without
 a preemption. With the read data tied to 0 that context's descriptor had no
@@ -1432,15 +1448,6 @@ code block, and the search found no difference in 48 steps. The bad
 mutation of the pass leaves ``remaining`` out of the init. Its first
 difference is at step 2, in ``boundary`` and ``finish`` of the first pass
 issued after an init.
-
-On the mended RTL of commit 31ef05b, ``make proofs`` fails. The segmenter,
-first-read and pass proofs pass and their bad mutations fail as expected,
-but the engine survivor proof ends undecided: its base case passes, and
-induction fails in 44 s on the wrapper's invariant ``original.load_state <=
-LOAD_RUN`` (``engine_miter.sv`` line 456), which the wrapper was not
-brought to the mended engine to keep. That mutant is not a survivor of
-sign-off's draw on this RTL, which catches 20 of 20 control mutants and
-leaves only survivor 2 of the UCI pass, whose proof passes.
 
 Hand-off views
 --------------
