@@ -99,7 +99,7 @@ the RTL before the mends, on the same outline).
 | Bench runs | all pass | 15 of 15 items under sign-off; 12 of 12 at 32 and 64 lanes in `tests/run_bench.sh` (commit c22b28e) | signoff bench of commit d5723f1 |
 | Gate-level bench | every run from 3 random starts and all ones | route-10: both netlists pass every run from every start; not run on route-13 | route-10, signoff gatesim |
 | Coverage | 90% lines and branches | 98.51% lines, 96.53% branches | signoff coverage of commit d5723f1 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20; survivor 2 of the UCI pass is proved equivalent by `make proofs`, which itself fails on the engine proof of an earlier draw's survivor (undecided on the mended RTL, document Verification, section Mutant proofs) | signoff mutants of commit d5723f1 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20; survivor 2 of the UCI pass is proved equivalent by `make proofs`, which passes on commit 7d1ecf9 (document Verification, section Mutant proofs) | signoff mutants of commit d5723f1 |
 | Four-state reset simulation | no unknown control output | passes, 4 reset orders (commit ffc31c0) | `make four-state` |
 | Scan, 8 chains | every chain shifts a pattern through | route-10: passes on the final netlist, 17,901 flops; not run on route-13 | route-10 |
 | Hand-off views | Liberty and LEF agree with the database | route-10: Liberty check at SS, TT and FF and abstract check pass; not built for route-13 | route-10 |
@@ -162,9 +162,6 @@ Open, each with its figure in `signoff/pending`:
   (runs/route-13). The next run must repair hold at the macro pins on
   extracted clocks only, relieve that window, and then run the ECO stage,
   views and `make signoff --record`.
-- `make proofs` fails: the engine survivor proof of earlier draws ends
-  undecided on the mended RTL, on a wrapper invariant that was not brought
-  to the mended engine (document Verification, section Mutant proofs).
 
 Weaknesses, found and left:
 
