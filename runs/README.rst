@@ -451,6 +451,15 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 0
      - 202
      - 35,448
+   * - :doc:`route-14`
+     - ffc31c0, flow of 7ab2e94
+     - ECO stage
+     - -126.1
+     - -1.48
+     - -5.0
+     - 0
+     - 2
+     - 35,856
 
 .. toctree::
    :hidden:
@@ -503,3 +512,4 @@ and DRC are blank where the run did not reach the stage that measures them.
    route-11
    route-12
    route-13
+   route-14

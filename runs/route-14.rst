@@ -1,0 +1,91 @@
+Route 14: room in front of the bank pins, and no hold repair at macro pins on the estimate
+=========================================================================================
+
+Route-13 took the mended RTL of commit ffc31c0 to detailed routing and left
+two faults (runs/route-13). All 202 of its routing violations lay at x =
+228.4 to 234.4 um, in the open channel in front of the pins of engine 0's
+westmost bank column, where legalization had packed cells to 78 to 90% of the
+row area. And global-route repair had buffered bank 6's address and enable
+pins for hold against an estimated bank clock of 434.4 ps, 104.5 ps later than
+extraction found, which cost 305.5 ps of setup on those pins once routed.
+
+Commit 7ab2e94 changes two flow scripts and nothing else, so synthesis, the
+floorplan, the grid and global placement of route-13 were reused:
+
+- Placement pads the cells within 10 um of the bank macros too, not only
+  those by the channel blockages, so the padding band now starts 10 um west
+  of the westmost bank column.
+- Global-route hold repair leaves the 2,248 macro input pins out. Their hold
+  stays with the clock-tree stage, which repairs it on placement parasitics,
+  and the ECO stage, which repairs it on extracted parasitics.
+
+::
+
+   cd /var/cache/ulbp-work/rel9                       # clone of commit 7ab2e94
+   make views NUM_CORES=12                            # from placement; earlier stages reused
+
+Placement and clock tree
+------------------------
+
+The band of padded cells grew from 16,044 to 25,538 cells. In 5 um bins the
+densest rows in front of bank 0 fell from 90% to 74% and from 78% to 68% of
+the row area, and the bins 5 um further west took the difference (54% to
+69%). Placed setup read -241.1 ps, on the same four paths from engine 1's
+``qm`` into its bank reader as in route-13 (-224.9 ps). The clock-tree
+stage's repair closed them: setup +1.4 ps and hold +19.9 ps at SS after it,
+on the segmenter's ``response_complete`` as before.
+
+Global route
+------------
+
+Global routing again needed extra iterations (61, against 99 in route-13),
+and again cleared its last overflow only by taking the double spacing off
+``clock_engine0_out`` (GRT-0273). Its estimate put engine 0's banks at 224.6
+to 352.8 ps at SS, against 434.4 ps in route-13. Setup read -182.0 ps before
+repair (-102.6 ps after the slew repair) and +10.0 ps after it. Hold repair
+left out the macro pins and inserted 330 buffers, and the report after it,
+which times those pins again, reads hold -48.2 ps at engine 0's bank 6 data
+pins on the estimate:
+
+.. code-block:: text
+
+   Clock report at WC on 5_1_grt.odb with global_routing parasitics
+   Group                   Sinks    Max ps    Min ps   Mean ps    Hold  Hold um2
+   engine0_banks               8     352.8     224.6     262.1       0      0.00
+   engine0_flops            7611     300.0     270.2     288.8     350     25.52
+   engine1_banks               8     282.4     218.0     249.0       0      0.00
+   Clock                   Flops    Max ps    Min ps   Mean ps   Skew ps
+   core_clk                17613     323.0     262.6     292.4      60.4
+   Hold buffers 2581, 188.15 um2 of 21174.62 um2 cell area (0.89%)
+
+Detailed routing and extraction
+-------------------------------
+
+Detailed routing took 83 minutes (26.1 GB at its peak) and went from 68,010
+violations after its first pass to 2 after its seventh: a short on M2 and a
+spacing violation to VSS on M3, both in engine 1's half at x = 266 and 277
+um. The window in front of engine 0's bank column, where route-13 left 202,
+routed clean.
+
+The ECO stage's extraction of that routing reads setup -126.1 ps at SS
+(TNS -1.48 ns) and hold -5.0 ps with ``scan_en`` released; the report of the
+same parasitics with ``scan_en`` held low reads hold +15.0 ps at SS. The
+setup misses are the bank readers' paths from ``qm`` into ``held_data`` in
+both engines, whose small gates drive long wires, and a few bank address
+pins:
+
+.. code-block:: text
+
+   Endpoint                                         Required  Actual   Slack
+   u_engine0/u_reader/held_data[3]$_DFFE_PP_/D        1537.8  1663.9  -126.1
+   u_engine1/u_reader/held_data[21]$_DFFE_PP_/D       1510.8  1618.2  -107.4
+   u_engine1/u_reader/held_data[10]$_DFFE_PP_/D       1511.6  1615.2  -103.6
+   u_engine0/u_bank0/u_macro/addr_in[5]               1409.6  1447.2   -37.6
+
+   u_engine0/_117525_/Y (OR3x1_ASAP7_75t_SL)    28.0 fF  236.4 ps slew  108.8 ps
+   u_engine0/_117526_/Y (OA211x2_ASAP7_75t_SL)  26.6 fF  129.9 ps slew  186.7 ps
+
+The ECO's repair, on its estimate, inserted 23 buffers and resized 6 cells
+for slew, resized 46 cells and inserted 9 buffers for setup (+11.1 ps), and
+inserted 173 hold buffers (+10.0 ps). It touched 2,040 nets and took the
+wires off 1,683 of them.
