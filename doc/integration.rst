@@ -11,8 +11,9 @@ signal over the block, because the block uses M1 to M7 for its signals and
 M8 and M9 for its grid.
 
 The die is 368.28 x 184.14 um (674 rows), the outline fixed at RTL freeze.
-The pin positions below are those of run route-8's final database on that
-outline. :doc:`floorplan` gives how the outline is derived.
+The pin positions below were read from the final databases of runs route-8
+and route-14 on that outline, which agree on every interface's edge, layer,
+pin count and range. :doc:`floorplan` gives how the outline is derived.
 
 Pins
 ----
@@ -23,8 +24,9 @@ and west edges on M4. VDD and VSS are block pins on M9 over the whole block,
 interface, the pin placer puts the pins near the cells that they connect,
 at least two tracks apart.
 
-The table was read from the final database of run route-8 with
-``openroad -python -exit flow/report_macros.py build/ulbp/6_final.odb``.
+The table was read with
+``openroad -python -exit flow/report_macros.py build/ulbp/6_final.odb``. That
+script does not list ``clk``, whose position is route-8's.
 Positions are the centres of the pins, in um along the edge from the die's
 south-west corner, x on the north and south edges and y on the east and west
 edges.

@@ -89,3 +89,41 @@ The ECO's repair, on its estimate, inserted 23 buffers and resized 6 cells
 for slew, resized 46 cells and inserted 9 buffers for setup (+11.1 ps), and
 inserted 173 hold buffers (+10.0 ps). It touched 2,040 nets and took the
 wires off 1,683 of them.
+
+The ECO's first routing attempt stopped after nine minutes with DRT-1231 (no
+access point on ``codeword_data[14]``'s SE pin, a net the ECO had not
+touched). The stage routed that net again as well on its second attempt,
+which ended with 0 violations.
+
+Swap and final stage
+--------------------
+
+Extraction of the ECO's routing read setup -158.5 ps at SS, again on engine
+1's ``held_data`` paths: the nets that the ECO rerouted carry more than its
+placement estimate (``AO221x2`` driving 21.7 fF at 166.5 ps, ``AO21x2``
+driving 29.1 fF at 184.0 ps slew). The swap stage moved 105 cells on those
+paths to SLVT in one round:
+
+.. code-block:: text
+
+   Before the swap: setup -158.52 ps at SS, hold 1.17 ps at FF
+   Round 1: 105 cells swapped, setup 13.91 ps at SS, hold 1.17 ps at FF
+
+Clock report on the final parasitics (``make signoff``'s clock report)::
+
+   Group                   Sinks    Max ps    Min ps   Mean ps    Hold  Hold um2
+   engine0_banks               8     322.3     228.4     261.9      10      0.73
+   engine0_flops            7611     337.1     299.8     318.2     479     34.92
+   engine1_banks               8     275.8     226.0     255.8       0      0.00
+   engine1_flops            7611     333.9     292.5     312.0     296     21.58
+   Clock                   Flops    Max ps    Min ps   Mean ps   Skew ps
+   core_clk                17613     337.1     288.1     314.2      49.0   (SS)
+   reg_clk                   354     296.6     284.9     291.1      11.7   (SS)
+   core_clk                17613     242.3     198.2     219.4      44.1   (FF)
+   Hold buffers 2906, 211.85 um2 of 21204.90 um2 cell area (1.00%)
+   SLVT cells 17798 of 164841 (10.80%)
+   Timing in functional mode: setup +13.9 ps at SS, hold +1.2 ps at FF
+
+The pins of the final database match route-8's table in the integration
+notes on every interface's edge, layer, count and range
+(``flow/report_macros.py``).
