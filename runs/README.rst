@@ -453,12 +453,12 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 35,448
    * - :doc:`route-14`
      - ffc31c0, flow of 7ab2e94
-     - ECO stage
-     - -126.1
-     - -1.48
-     - -5.0
+     - sign-off
+     - +13.9
      - 0
-     - 2
+     - +1.2
+     - 0
+     - 0
      - 35,856
 
 .. toctree::

@@ -127,3 +127,58 @@ Clock report on the final parasitics (``make signoff``'s clock report)::
 The pins of the final database match route-8's table in the integration
 notes on every interface's edge, layer, count and range
 (``flow/report_macros.py``).
+
+Sign-off
+--------
+
+The clone was fast-forwarded to commit ceea5b1, which changes documents and
+the mutant proofs only, so no stage ran again, and then::
+
+   make -k -j4 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record
+
+The project's own parts of that target passed: the clock report and timing
+report on the final parasitics, scan shift on 8 chains of 17,967 flops, the
+four-state simulation in 4 reset orders, and the Liberty and abstract checks
+of the views. The run took 137 minutes, wrote ``runs/signoff.csv`` and ended::
+
+   SIGNOFF FAIL ulbp (not signed off): 24 passed; failed: clocks, electrical;
+   open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The goals row is the direct-mode throughput under its pending row (0.9912).
+From the report:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 4214 s
+         fail slew/func/SS: 4 pins over; worst u_engine1/place50735/A 0.3722 ns (at most 0.32)
+         fail slew/func/TT: 1 pins over; worst u_engine1/place50735/A 0.3386 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 4232 s
+   FAIL  clocks       11 of 13 items passed, 6394 s
+         fail slew/func/TT: 69.124 ps (at most 60), u_engine0/u_reader/out_data[0][12]$_DFFE_PP_/CLK; 13 of 17967 pins over
+
+- slack: setup +13.9 ps at SS, +157.3 ps at TT, +230.4 ps at FF in mode
+  func, +4.79 ns at SS in mode shift; hold +1.2 ps at FF, +11.3 ps at TT and
+  +28.0 ps at SS in both modes.
+- electrical: the four pins are the inputs of placement buffers on engine
+  1's ``bank_write_data[157]`` and ``[148]``. Each net runs from an INVx4 at
+  x = 229 um, in front of the westmost bank column, to loads at x = 269 to
+  288 um, with 28.4 and 34.6 fF of wire. The ECO's slew repair, with its 10%
+  margin, judged them on estimates, and no later stage measures slew.
+- clocks: the 13 pins hang on one leaf of engine 0's tree
+  (``clock_engine0_0_2_3_1_leaf_0``, a BUFx12f with 41 sinks over an 11 x 11
+  um box by the bank reader). Route-10's worst clock pin read 59.1 ps.
+- bench 15 of 15 (its runs took 42 s, over the 40 s that sign-off notes),
+  gatesim 24 of 24, mutants 29 of 30 and 20 of 20 with survivor 2 of the
+  UCI pass, LVS 7 of 7, DRC 3 of 3, rtl 7 of 7 (155 of 56,696 compare points
+  rest on random cycles), size 2 of 2, coverage 98.51% of lines and 96.53%
+  of branches, IR drop 1.22% on each rail.
+- lock: not applicable, because the clone has no locked limits beside it.
+  ``signoff lock`` in the repository passes.
+
+What was not run
+----------------
+
+No ECO for the two slew misses was run. It needs a scripted stage on the
+routed database that repairs slew on the extracted parasitics (sizing or
+splitting the two bank write-data drivers and the clock leaf), then the
+views and sign-off again, about three hours in all.

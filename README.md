@@ -12,50 +12,49 @@ clocked at 800 MHz at the slow corner.
 
 ![Routed ULBP: signal and clock wires on M2 to M7, power nets hidden](doc/images/ulbp_routed.png)
 
-The picture is the routed design of run route-13 after detailed routing, before the ECO stage: signal and clock wires on
-M2 to M7 with the power nets hidden. The shared units take the west of the
-core, each engine's codeword pair stands at the west edge of its half, and
-the interleave banks and context stores line the north and south edges to
-the east. The placed design with its density map is in
-`doc/images/ulbp_placed.png`, of run route-13 (drawn by `make picture`).
+The picture is the routed design of run route-14 after the final stage:
+signal and clock wires on M2 to M7 with the power nets hidden. The shared
+units take the west of the core, each engine's codeword pair stands at the
+west edge of its half, and the interleave banks and context stores line the
+north and south edges to the east. The placed design with its density map is
+in `doc/images/ulbp_placed.png`, of run route-14 (drawn by `make picture`).
 
-**The design is not signed off.** Run route-13 took the mended RTL of
-commit ffc31c0 through the flow on the outline fixed at RTL freeze, and
-sign-off has not run on it. Its detailed routing left 202 violations, and
-its extracted setup read -305.5 ps before the ECO stage (runs/route-13).
-The last sign-off run is route-10 (commit cfe69e6, the RTL before the
-mends, on the same outline): SIGNOFF OPEN with 27 checks passed and size
-open. Every figure below names its run: route-13's layout figures come from
-commit ffc31c0, and the bench, coverage and mutant figures from sign-off's
-function checks on commit d5723f1, whose RTL is that of ffc31c0.
+**The design is not signed off.** Run route-14 took the mended RTL of
+commit ffc31c0 through the flow on the outline fixed at RTL freeze, with
+the flow scripts of commit 7ab2e94, and ran `make signoff --record` on
+commit ceea5b1. Sign-off fails on two checks: electrical (4 signal pins over
+the 320 ps slew limit at SS, worst 372.2 ps) and clocks (13 clock pins over
+60 ps of slew at TT, worst 69.1 ps). Setup (+13.9 ps at SS), hold (+1.2 ps
+at FF), LVS, DRC, the rtl and equivalence checks, the bench, gate-level
+simulation, coverage, mutants, IR drop and size pass. The run ended
+`SIGNOFF FAIL ulbp (not signed off): 24 passed; failed: clocks, electrical;
+open: goals` (the direct-mode throughput row). Every figure below names its
+run.
 
-## Run route-13
+## Run route-14
 
 | | |
 |---|---|
-| Commit | ffc31c0 (stage inputs) |
-| Run | route-13: `make views NUM_CORES=12` in a clone, recorded through the ECO stage's repair (runs/route-13) |
-| Verdict | not run |
+| Commit | ceea5b1 (RTL of ffc31c0, flow scripts of 7ab2e94) |
+| Run | route-14: `make views NUM_CORES=12` in a clone of 7ab2e94 from placement, fast-forwarded to ceea5b1 (documents and proofs only), then `make -k -j4 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` (runs/route-14) |
+| Verdict | SIGNOFF FAIL, 24 passed; failed: clocks, electrical (slew); open: goals |
 | Signed off | no |
 
-Route-13 takes six RTL mends, the timing of `scan_en` in shift mode and the
-outline fixed at RTL freeze through the flow from synthesis. The
-flattened netlist of commit ffc31c0 counts 149,534 cells without buffers and
-ties, and sign-off's size check, run alone on that synthesis, passes it
-against the 150,000 that it allows.
-Placement missed the placed-setup target on four paths into engine 1's
-bank reader (-224.9 ps), which the clock-tree stage's repair closed (+1.4
-ps setup, +19.9 ps hold). Global routing cleared its overflow only after
-the router took the double spacing off engine 0's clock root net, and its
-estimate then put one of engine 0's bank clocks at 434.4 ps. Repair
-buffered that bank's address and enable pins for hold against that
-estimate, and detailed routing, which took 98 minutes and left 202
-violations by engine 0's bank stack, gave those buffered pins setup -305.5
-ps once extracted, with the bank clock at 329.9 ps.
-The ECO stage's repair, on its estimate, closed those paths to one
-endpoint short of its 10 ps margin with 110 resized cells, 17 buffers and
-202 hold buffers; its routing of the 3,229 touched nets was still running
-when this was recorded, so no slack after the ECO is known.
+Route-14 takes the six RTL mends, the timing of `scan_en` in shift mode and
+the outline fixed at RTL freeze through the flow. It reuses route-13's
+synthesis, floorplan, grid and global placement, and changes two flow steps
+that route-13 showed wrong. Placement now pads the cells in front of the
+westmost bank column's pins, where route-13 left all 202 of its routing
+violations, and global-route repair no longer buffers macro input pins for
+hold against the estimated macro clocks, which in route-13 cost 305.5 ps of
+setup on bank 6's pins once routed.
+
+Detailed routing took 83 minutes and left 2 violations, which the ECO's
+routing cleared. Extraction read setup -126.1 ps at SS before the ECO, on the
+bank readers' paths from `qm` into `held_data`. The ECO's repair closed them
+on its estimate, but its rerouted nets read -158.5 ps once extracted, and the
+swap stage moved 105 cells to SLVT, which gave +13.9 ps at SS with hold
++1.2 ps at FF on the flow's final extraction.
 
 Release 1.1 (commit a5e4140, run route-7) is still the latest release. Its
 `--release` run ended SIGNOFF FAIL with 24 passed (size, rtl, routing, slack
@@ -64,45 +63,44 @@ SIGNOFF FAIL with 21 passed.
 
 The hand-off views (GDS with fill, netlists, LEF abstract, Liberty at SS, TT
 and FF, SPEF per corner, SDC per mode and the boundary SDC) are built into
-`build/ulbp/` by `make views`, which `make signoff` includes. Route-10 built and checked them for commit cfe69e6; route-13 has not reached them. The
-integration notes (document Integration) give the pin map of route-8, on the
-same outline and pin constraints, the clock and the known misses of release
-1.1.
+`build/ulbp/` by `make views`, which `make signoff` includes. Route-14 built
+and checked them. The integration notes (document Integration) give the pin
+map, which route-14's final database matches on every interface, the clock
+and the known misses of release 1.1.
 
 ## Targets and results
 
-Each figure names the run that made it. Route-13 has not been through
-sign-off, so its routed figures come from the flow's own extraction and
-clock report; the sign-off figures are those of route-10 (commit cfe69e6,
-the RTL before the mends, on the same outline).
+Each figure names the run that made it. Route-14's layout figures come from
+commit ceea5b1 (RTL of ffc31c0); the function figures from the same sign-off
+run unless marked.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, mode func, SS, placed | WNS >= -62 ps (5% of the period) | -224.9 ps, ideal clocks, on four paths from engine 1's `qm` into its bank reader (missed; the clock-tree stage's repair closes them); route-8: +53.6 ps | route-13 |
-| Setup and hold after the clock-tree stage | slack >= 0 | setup +1.4 ps, hold +19.9 ps at SS, placement parasitics | route-13 |
-| Setup, routed, extracted | slack >= 0 | route-13, flow extraction: -305.5 ps at SS before the ECO (engine 0 bank 6 address and enable pins); after the ECO not measured; sign-off of route-10: +14.1 ps at SS, +183.4 ps at TT, +246.8 ps at FF | route-13, route-10 |
-| Hold, routed, extracted | slack >= 0 | route-13, flow extraction: +12.8 ps at SS with `scan_en` held low, -7.9 ps with it released, before the ECO; after the ECO not measured; sign-off of route-10: +5.6 ps at FF, both modes | route-13, route-10 |
-| Clock skew across flops | <= 80 ps | route-13 at global route: 62.6 ps at SS on the estimate; sign-off of route-10: 53.0 ps at SS | route-13 (`make clock-report CLOCK_STAGE=5_1_grt`), route-10 |
-| Insertion to every flop and macro clock pin | <= 350 ps | route-13 at global route: flops at most 323.0 ps; one bank clock of engine 0 at 434.4 ps on the estimate, 329.9 ps in the ECO stage's extraction; route-10: 326.8 ps at SS | route-13, route-10 |
-| Insertion through the divider | <= 420 ps | route-10: 296.4 ps at SS | route-10 |
-| Hold buffers | < 10% of cell area | route-13 at global route: 3,587 cells, 1.23%; route-10 at sign-off: 3,360 cells, 1.12% | route-13, route-10 |
-| SLVT cells | <= 35% of cells | route-13 at global route: 10.67%; route-10: 19.25% | route-13, route-10 |
-| Clock pin slew | <= 60 ps at TT | route-10: 59.1 ps at the divider's `hold_count[0]`, 0 of 17,901 pins over | route-10, signoff clocks |
-| Detailed routing and DRC | no violation | route-13: detailed routing left 202 violations; the ECO's routing was not finished; sign-off of route-10: 0 violations, opens and shorts, LVS passes, DRC passes on 141 windows | route-13, route-10 |
-| Static IR drop per rail | <= 3% | route-10: 1.22% (signoff ir) | route-10 |
-| Signal slew and capacitance | <= 320 ps | route-10: worst 305.1 ps at SS, capacitance worst 17.8 of 23.0 fF | route-10, signoff electrical |
+| Setup, mode func, SS, placed | WNS >= -62 ps (5% of the period) | -241.1 ps, ideal clocks, on four paths from engine 1's `qm` into its bank reader (missed; the clock-tree stage's repair closes them); route-8: +53.6 ps | route-14 |
+| Setup and hold after the clock-tree stage | slack >= 0 | setup +1.4 ps, hold +19.9 ps at SS, placement parasitics | route-14 |
+| Setup, routed, extracted | slack >= 0 | sign-off: +13.9 ps at SS, +157.3 ps at TT, +230.4 ps at FF in mode func; mode shift +4.79 ns at SS. Before the swap stage the flow's extraction read -158.5 ps at SS (engine 1's `held_data`) | route-14 |
+| Hold, routed, extracted | slack >= 0 | sign-off: +1.2 ps at FF, +11.3 ps at TT, +28.0 ps at SS, in both modes | route-14 |
+| Clock skew across flops | <= 80 ps | 49.0 ps at SS, 44.1 ps at FF | route-14 (clock report on the final parasitics) |
+| Insertion to every flop and macro clock pin | <= 350 ps | flops at most 337.1 ps, macros at most 322.3 ps at SS | route-14 (clock report) |
+| Insertion through the divider | <= 420 ps | 296.6 ps at SS | route-14 (clock report) |
+| Hold buffers | < 10% of cell area | 2,906 cells, 211.85 um2, 1.00% | route-14 (clock report) |
+| SLVT cells | <= 35% of cells | 17,798 of 164,841, 10.80% | route-14 (clock report) |
+| Clock pin slew | <= 60 ps at TT | missed: 69.1 ps at TT at engine 0's bank reader flop `out_data[0][12]`, 13 of 17,967 clock pins over, on a leaf net of 41 sinks driven by a BUFx12f over an 11 x 11 um box (route-10: 59.1 ps, 0 over) | route-14, signoff clocks |
+| Detailed routing and DRC | no violation | detailed routing left 2 violations, which the ECO's routing cleared (0); sign-off's LVS and DRC pass | route-14 |
+| Static IR drop per rail | <= 3% | 1.22% on VDD and on VSS, 8.55 mV at engine 1's bank 2 | route-14, signoff power |
+| Signal slew and capacitance | <= 320 ps | missed: sign-off finds 4 pins over 320 ps at SS, worst 372.2 ps at engine 1's `place50735/A`, on two bank write-data nets (`bank_write_data[157]` and `[148]`) that an INVx4 at x = 229 um drives 60 um east with 28 to 35 fF of wire; 1 pin at TT (338.6 ps) and at FF (322.9 ps) | route-14, signoff electrical |
 | Engine throughput, bank mode | 1 word per cycle per engine at 64 lanes, scaled by LANES | 0.501 words a cycle at 32 lanes, 1.002 per lane; 1.000 at 64 lanes (`tests/run_bench.sh`) | signoff bench of commit d5723f1 |
 | Engine throughput, direct mode | the same | 0.4956 words a cycle at 32 lanes, 0.991 per lane (missed, pending); 0.8865 at 64 lanes | signoff bench of commit d5723f1 |
 | Preempt latency T1 - T0 | <= 10 cycles | 8 cycles | signoff bench of commit d5723f1 |
-| Cells | about 50,000, ceiling 100,000 (sign-off allows 150,000) | 149,534 without buffers and ties, 17,967 flops (passes sign-off's bar of 150,000; over the plan's ceiling, specification section Size) | route-13, signoff size |
-| Outline | fixed at RTL freeze: die 368.28 x 184.14 um | die 368.28 x 184.14 um (67,815 um2), core 366.12 x 181.98 um, 674 rows, 51.1% starting utilization | route-13 |
-| Bench runs | all pass | 15 of 15 items under sign-off; 12 of 12 at 32 and 64 lanes in `tests/run_bench.sh` (commit c22b28e) | signoff bench of commit d5723f1 |
-| Gate-level bench | every run from 3 random starts and all ones | route-10: both netlists pass every run from every start; not run on route-13 | route-10, signoff gatesim |
-| Coverage | 90% lines and branches | 98.51% lines, 96.53% branches | signoff coverage of commit d5723f1 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20; survivor 2 of the UCI pass is proved equivalent by `make proofs`, which passes on commit 7d1ecf9 (document Verification, section Mutant proofs) | signoff mutants of commit d5723f1 |
-| Four-state reset simulation | no unknown control output | passes, 4 reset orders (commit ffc31c0) | `make four-state` |
-| Scan, 8 chains | every chain shifts a pattern through | route-10: passes on the final netlist, 17,901 flops; not run on route-13 | route-10 |
-| Hand-off views | Liberty and LEF agree with the database | route-10: Liberty check at SS, TT and FF and abstract check pass; not built for route-13 | route-10 |
+| Cells | about 50,000, ceiling 100,000 (sign-off allows 150,000) | 149,534 without buffers and ties, 17,967 flops (passes sign-off's bar of 150,000; over the plan's ceiling, specification section Size) | route-14, signoff size |
+| Outline | fixed at RTL freeze: die 368.28 x 184.14 um | die 368.28 x 184.14 um (67,815 um2), core 366.12 x 181.98 um, 674 rows, 51.1% starting utilization | route-14 |
+| Bench runs | all pass | 15 of 15 items; 12 of 12 at 32 and 64 lanes in `tests/run_bench.sh` (commit c22b28e) | route-14, signoff bench |
+| Gate-level bench | every run from 3 random starts and all ones | 24 of 24 items: both netlists pass every run from every start | route-14, signoff gatesim |
+| Coverage | 90% lines and branches | 98.51% lines, 96.53% branches | route-14, signoff coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20; survivor 2 of the UCI pass is proved equivalent by `make proofs`, which passes on commit 7d1ecf9 (document Verification, section Mutant proofs) | route-14, signoff mutants |
+| Four-state reset simulation | no unknown control output | passes, 4 reset orders | route-14 (`make signoff`) |
+| Scan, 8 chains | every chain shifts a pattern through | passes on the final netlist, 8 chains, 17,967 flops | route-14 (`make signoff`) |
+| Hand-off views | Liberty and LEF agree with the database | Liberty check of the late and early views at SS, TT and FF and the abstract check pass | route-14 (`make check-views`) |
 
 ## What is closed and what is open
 
@@ -110,10 +108,10 @@ Closed: the specification and review table, the reference model and its
 cases, the RTL with every bench run passing bit-exact against the model at
 32 and 64 lanes, the constraints for both modes, and the whole flow from
 synthesis to GDS and the hand-off views, which ran end to end from a fresh
-clone (runs route-6 to route-13). The runs before route-13 are recorded in
-`runs/` with what each changed (runs/README).
+clone (runs route-6 to route-14). The runs are recorded in `runs/` with what
+each changed (runs/README).
 
-Mended at commit ffc31c0 and laid out in route-13, each with a bench case
+Mended at commit ffc31c0 and laid out in route-14, each with a bench case
 that fails on the RTL before the mend (specification, section RTL freeze,
 and document Verification, bench cases):
 
@@ -155,21 +153,36 @@ Open, each with its figure in `signoff/pending`:
   full rate (specification, section Throughput). A spare write register in
   the bank reader, measured and not applied, brings Qm 6 and 8 to the full
   rate at 64 lanes but changes nothing at 32 lanes.
-- Route-13 is not signed off. Its detailed routing left 202 violations in
-  one window by the west side of engine 0's bank stack, and the hold
-  buffers that global-route repair put on bank 6's pins against an estimated
-  bank clock 104.5 ps later than the extracted one cost 305.5 ps of setup
-  (runs/route-13). The next run must repair hold at the macro pins on
-  extracted clocks only, relieve that window, and then run the ECO stage,
-  views and `make signoff --record`.
+- Signal slew: route-14's sign-off finds 4 pins over 320 ps at SS (worst
+  372.2 ps) on two of engine 1's bank write-data nets, which run 60 um east
+  from their INVx4 drivers in front of the westmost bank column with 28 to
+  35 fF of wire. The flow repaired slew with a 10% margin on its estimates
+  and did not measure it on the final extraction. The next step is a
+  scripted ECO on the routed database that repairs slew on the extracted
+  parasitics (sizing or splitting those two drivers), then the views and
+  `make signoff --record` again.
+- Clock pin slew: 13 of 17,967 clock pins read over 60 ps at TT (worst
+  69.1 ps), all on one 41-sink leaf of engine 0's tree by its bank reader.
+  No stage of the flow measures clock pin slew on the final extraction. The
+  same ECO must size or split that leaf, or the tree must be built with
+  smaller clusters there.
 
 Weaknesses, found and left:
 
-- The twelve bench runs took 36.9 s of simulation in sign-off's bench of
-  commit d5723f1 on the shared machine, against the 40 s that sign-off
-  allows.
-- The pin map in the integration notes is that of route-8. Route-13 has the
-  same outline and pin constraints, and its pins were not compared.
+- The twelve bench runs took 42 s of simulation in route-14's sign-off, on
+  the shared machine beside the flow's reports, against the 40 s above which
+  sign-off notes that gatesim and mutants slow down (36.9 s in the sign-off
+  bench of commit d5723f1).
+- Global routing clears its last overflow only by taking the double spacing
+  off `clock_engine0_out` (GRT-0273, 61 extra iterations in route-14). Where
+  the congestion lies was not found.
+- The ECO's repair judges rerouted nets on their placement: in route-14 it
+  estimated +11.3 ps and extraction of its routing read -158.5 ps, which the
+  swap stage's 105 SLVT cells closed. Hold at FF is +1.2 ps on the flow's
+  final extraction.
+- Sign-off of route-14 ran in a clone without the locked limits beside it,
+  so its lock check was not applicable; `signoff lock` in the repository
+  passes.
 - The bench times some grants from a context's last word rather than its
   end (cases in the `direct`, `preempt` and `uci` runs). Each passes at 32
   and 64 lanes, but under other timing such a grant can meet a context that
@@ -247,7 +260,7 @@ clock-tree stage 15, global routing and repair 21, detailed routing 55
 `signoff run --record` took 80 minutes at 12 jobs, alone on the machine.
 In route-8 detailed routing took 48 minutes (26.8 GB at its peak), the
 swap stage 8 minutes; in route-9 detailed routing took 49 minutes (26.9 GB),
-the ECO 26 and sign-off 74; route-10's sign-off took 89 minutes; route-13's detailed routing took 98 minutes (26.2 GB) and left 202 violations; in route-9 the ECO's routing stopped once with DRT-1231 and
+the ECO 26 and sign-off 74; route-10's sign-off took 89 minutes; route-13's detailed routing took 98 minutes (26.2 GB) and left 202 violations; route-14's took 83 minutes (26.1 GB) and left 2, its ECO stage 69 minutes with one DRT-1231 retry, and its sign-off 137 minutes beside the project's own reports; in route-9 the ECO's routing stopped once with DRT-1231 and
 ran clean on its second attempt. Route-6's ECO took 74 minutes, 50 of them in its fallback routing of the
 whole design. Detailed routing and a sign-off run together exceed the
 memory, and so do two sign-off runs (route-6's `make signoff` run was
