@@ -438,8 +438,10 @@ reserved bits return 0.
        average.
 
 All RW fields reset to 0. An engine reads the RNTI and nID of a context's
-carrier once, when the context starts its first code block. Later writes take
-effect for contexts that start after them.
+carrier once, when it first loads the context, a few cycles after the context
+starts and before its first code-block request. A displaced context keeps the
+scrambling initialisation formed then at every resume. Later writes take
+effect for contexts loaded after them.
 
 When an event sets a W1C bit in the same cycle as a write of 1 clears it, the
 bit ends set. When two events meet on one counter in one cycle, both count.

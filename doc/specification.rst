@@ -225,7 +225,8 @@ Record word 1 keeps the engine's progress of the displaced context:
      - Content
    * - 191:0
      - Multiplexer and scrambler state at the first word not yet in the port
-       register, with the counts c\ :sub:`s`.
+       register, with the counts c\ :sub:`s`, when bit 247 is set. Otherwise
+       bits 30:0 hold the context's c\ :sub:`init` when bit 254 is set.
    * - 215:192
      - UL-SCH bit index at which the last requested code block starts.
    * - 236:216
@@ -243,7 +244,10 @@ Record word 1 keeps the engine's progress of the displaced context:
    * - 253:248
      - Pieces requested in the ring layout, modulo 4, two bits a stream
        (249:248 HARQ-ACK, 251:250 CSI part 1, 253:252 CSI part 2).
-   * - 255:254
+   * - 254
+     - The context had been loaded and its multiplexer had not started, so
+       bits 30:0 hold its c\ :sub:`init`.
+   * - 255
      - 0.
 
 When the context resumes, the engine restores the number of pieces requested
@@ -596,9 +600,12 @@ Scrambling
 
 The scrambling sequence c is the length-31 Gold sequence of TS 38.211 clause
 5.2.1 with c\ :sub:`init` = n\ :sub:`RNTI` x 2\ :sup:`15` + n\ :sub:`ID`
-(clause 6.3.1.1), over the whole multiplexed codeword from bit 0. Bit *i* goes
-out as b\ :sub:`i` XOR c\ :sub:`i`, except at placeholders: an x placeholder
-goes out as 1, a y placeholder as the output bit before it.
+(clause 6.3.1.1), over the whole multiplexed codeword from bit 0. The engine
+forms c\ :sub:`init` from the carrier registers when it first loads the
+context. A resume takes it from record word 1 when the multiplexer had not
+started, and the saved scrambler registers otherwise. Bit *i* goes out as
+b\ :sub:`i` XOR c\ :sub:`i`, except at placeholders: an x placeholder goes out
+as 1, a y placeholder as the output bit before it.
 
 Placeholders are marked by position *k* within a coded UCI stream, for
 Qm >= 2 (with Qm = 1 there are none). With the pattern 1 (one-bit code, clause 5.3.3.1), *k* mod Qm = 1 is
@@ -957,6 +964,11 @@ Changes since that freeze:
   from about half of the power-up states, resets that were never asserted
   together left ``reg_clk_phase`` one ``clk`` cycle off ``reg_clk``, and a
   register master that followed it saw one read answered twice.
+- Engine core (``ulbp_engine``): a context displaced after its load and
+  before its multiplexer started keeps its c\ :sub:`init` in bits 30:0 of
+  record word 1, marked by bit 254, and its resume takes it from there.
+  Reason: the resume formed c\ :sub:`init` again from the carrier registers,
+  so a carrier write while the context was displaced changed its scrambling.
 
 The RTL was first frozen at commit 1ea84ca, with a die of 426.06 x 213.03 um
 (runs place-8 and place-9). The changes below broke that freeze, and the

@@ -164,6 +164,7 @@ module ulbp_engine
   logic         direct_small;
   logic         direct_large;
   logic [30:0]  c_init;
+  logic         c_init_loaded;
 
   // Code-block progress of the running context
   logic [7:0]   request_next;
@@ -214,6 +215,8 @@ module ulbp_engine
   logic         locate_base;
   logic         locate_direct_last;
   logic         locate_mux_started;
+  logic [30:0]  locate_c_init;
+  logic         locate_c_init_valid;
   logic [7:0]   locate_block;
   logic [23:0]  locate_block_start;
   logic [19:0]  locate_offset;
@@ -910,6 +913,8 @@ module ulbp_engine
       locate_base <= 1'b0;
       locate_direct_last <= 1'b0;
       locate_mux_started <= 1'b0;
+      locate_c_init_valid <= 1'b0;
+      c_init_loaded <= 1'b0;
       locate_pieces <= '0;
       locate_small_last <= 1'b0;
       locate_small_previous <= 1'b0;
@@ -1061,6 +1066,7 @@ module ulbp_engine
         words_ready <= 1'b0;
         last_direct <= 1'b0;
         fetch_pending <= 1'b0;
+        c_init_loaded <= 1'b0;
         case (start_kind)
           2'd1: begin
             descriptor <= context_fields(start_descriptor);
@@ -1104,6 +1110,11 @@ module ulbp_engine
               locate_base <= base_half;
               locate_direct_last <= request_fire ? request_direct : last_direct;
               locate_committed <= mux_loaded ? committed : 24'd0;
+
+              // Keep the victim's c_init, because the preempting context's set-up replaces it
+              // before the record is written
+              locate_c_init <= c_init;
+              locate_c_init_valid <= c_init_loaded && !mux_loaded;
             end
           end
           2'd2: begin
@@ -1153,6 +1164,7 @@ module ulbp_engine
             {third_carry_large, row_large[18:0]} <= divide_three(19'(e_large_low[8:1]), row_large[18:0], 1'b0, 0, 7);
             direct_small <= (descriptor.qm == 4'd6) ? descriptor.e_small > 20'd24576 : descriptor.e_small > 20'd32768;
             c_init <= {carrier_rnti[descriptor.carrier], 5'd0, descriptor.nid_select ? carrier_nid_data[descriptor.carrier] : carrier_nid_cell[descriptor.carrier]};
+            c_init_loaded <= 1'b1;
             request_small <= descriptor.c0 != '0;
             generate_small <= descriptor.c0 != '0;
             consume_small <= descriptor.c0 != '0;
@@ -1215,6 +1227,11 @@ module ulbp_engine
             locate_loaded_last <= store_read_data[245];
             locate_base <= store_read_data[246];
             locate_mux_started <= store_read_data[247];
+
+            // Take c_init from the record of a context that was loaded before it was displaced
+            if (store_read_data[254]) begin
+              c_init <= store_read_data[30:0];
+            end
             load_state <= LOAD_RESUME_SIZES;
           end
           LOAD_RESUME_SIZES: begin
@@ -1415,9 +1432,10 @@ module ulbp_engine
   end
 
   // Pick the write data by the save alone, because the store ignores it on a read
-  // Write the multiplexer state as it stands, because a resume reads it only when the multiplexer
-  // had started. The UL-SCH count keeps 21 bits, since the UL-SCH of one codeword stays below 2^21 bits.
-  assign store_write_data = save_ready ? {2'd0, locate_pieces, locate_mux_started, locate_base, locate_loaded_last, locate_request, locate_mux_started ? committed[20:0] : 21'd0, locate_start_last, mux_state_out} : record_write_data;
+  // Write the multiplexer state as it stands above bit 30, because a resume reads it only when the
+  // multiplexer had started. Before that, bits 30:0 keep c_init. The UL-SCH count keeps 21 bits,
+  // since the UL-SCH of one codeword stays below 2^21 bits.
+  assign store_write_data = save_ready ? {1'b0, locate_c_init_valid, locate_pieces, locate_mux_started, locate_base, locate_loaded_last, locate_request, locate_mux_started ? committed[20:0] : 21'd0, locate_start_last, mux_state_out[STATE_W-1:31], locate_mux_started ? mux_state_out[30:0] : locate_c_init} : record_write_data;
 
   assign clock_request = running || displaced || fetch_busy || fetch_pending || save_pending || load_state != LOAD_IDLE;
 
