@@ -629,9 +629,15 @@ Contexts in flight must lie within 2\ :sup:`19` slots of each other.
   instead. Among the engines it can preempt it takes the one whose
   running context has the latest deadline, engine 0 on a tie. Otherwise it
   waits in deadline order.
-- In the cycle in which the descriptor is checked, an engine that takes a
-  waiting context counts as busy, and an engine whose only context ends
-  counts as free when no other context waits.
+- No engine takes a waiting context or resumes a displaced one while a
+  descriptor is checked, nor while an accepted descriptor that did not
+  preempt is written to the context stores. That descriptor enters the
+  waiting table first and competes in deadline order. A URLLC grant that
+  finds an engine free, or an engine whose context ends in the check cycle,
+  and preempts nothing therefore starts there ahead of every waiting context
+  that it beats. Its first codeword read follows T0 by 12 cycles when the
+  record writes and the table search do not wait. In the check cycle, an
+  engine whose only context ends counts as free when no other context waits.
 - When a context ends on an engine that holds a displaced context D, the
   earliest waiting context W starts there if W is URLLC, beats D, and the
   other engine is not free. Otherwise D resumes.
@@ -969,6 +975,12 @@ Changes since that freeze:
   record word 1, marked by bit 254, and its resume takes it from there.
   Reason: the resume formed c\ :sub:`init` again from the carrier registers,
   so a carrier write while the context was displaced changed its scrambling.
+- Scheduler (``ulbp_scheduler``): no engine takes a waiting context or
+  resumes a displaced one while a descriptor is checked, or while an accepted
+  descriptor that did not preempt waits for its table insert. Reason: an
+  engine that took a waiting context in the check cycle was neither free nor
+  open to preemption, so a URLLC grant with an earlier deadline waited for
+  that whole context to end.
 
 The RTL was first frozen at commit 1ea84ca, with a die of 426.06 x 213.03 um
 (runs place-8 and place-9). The changes below broke that freeze, and the

@@ -133,6 +133,7 @@ module ulbp_scheduler
   logic [1:0]        head_beats_displaced;
   logic [1:0]        take_head;
   logic [1:0]        resume;
+  logic              grant_pending;
 
   // Preempt latency
   logic [1:0]        latency_active;
@@ -387,6 +388,12 @@ module ulbp_scheduler
 
   assign settled = !searching;
 
+  // Hold starts while a descriptor is checked, and while an accepted grant that did not preempt
+  // waits for its table insert. The grant then competes by the table's order, because an engine
+  // that started in the check cycle could be neither free nor preempted by it. Registers alone
+  // decide the hold, to keep it off the check path.
+  assign grant_pending = grant_state == GRANT_CHECK || (grant_state == GRANT_WRITE && !preempted);
+
   // Start the head on a free engine, or decide between it and a displaced context
   always_comb begin
     free = ~running & ~displaced;
@@ -397,7 +404,7 @@ module ulbp_scheduler
       head_beats_displaced[engine] = head.valid && head.urllc && deadline_beats(head.deadline, displaced_deadline[engine]);
     end
     // Resume a displaced context while the other engine is free, which takes the head instead
-    if (settled) begin
+    if (settled && !grant_pending) begin
       if (ending[0]) begin
         take_head[0] = head_beats_displaced[0] && !free[1];
         resume[0] = !take_head[0];

@@ -189,9 +189,8 @@ Weaknesses, found and left:
   has not ended yet.
 - Whether a URLLC grant checked in the cycle of its victim's end counts in
   `ENGINEn_PREEMPT` is not specified; it counts one now.
-- If an engine becomes free during a table search while a URLLC grant's
-  record write is delayed, the free engine can take an older waiting
-  context first, and the grant waits.
+- A URLLC grant that a free engine takes from the waiting table reads its
+  first codeword 12 cycles after T0, beyond the 10 cycles of a preemption.
 - The cases of the item-1 race depend on the victim's size: with a 20-word
   victim the race is still hit and the old RTL passes.
 - Placement rebuffers for timing with `rsz::fully_rebuffer`, a command of
