@@ -622,22 +622,24 @@ Contexts in flight must lie within 2\ :sup:`19` slots of each other.
   context number goes first.
 - An engine with no running and no displaced context takes the earliest
   waiting context; engine 0 first when both can.
-- A URLLC descriptor in the grant input register that passes its checks, and
-  whose deadline beats the running context of an engine that holds no
-  displaced context, preempts, unless an engine is free (no running and no
-  displaced context). A free engine takes the grant from the waiting table
-  instead. Among the engines it can preempt it takes the one whose
-  running context has the latest deadline, engine 0 on a tie. Otherwise it
-  waits in deadline order.
+- A URLLC descriptor in the grant input register that passes its checks
+  starts at once on an engine that holds nothing after the check cycle (no
+  running and no displaced context, or one whose only context ends in that
+  cycle), if it beats every waiting context. It takes the preempt start,
+  displaces nothing and is not counted in ``ENGINEn_PREEMPT``. Engine 0 goes
+  first when both can.
+- Otherwise such a descriptor, if its deadline beats the running context of
+  an engine that holds no displaced context, preempts, unless an engine is
+  free (no running and no displaced context). A free engine then takes the
+  earliest waiting context. Among the engines it can preempt it takes the
+  one whose running context has the latest deadline, engine 0 on a tie.
+  Otherwise it waits in deadline order.
 - No engine takes a waiting context or resumes a displaced one while a
-  descriptor is checked, nor while an accepted descriptor that did not
-  preempt is written to the context stores. That descriptor enters the
-  waiting table first and competes in deadline order. A URLLC grant that
-  finds an engine free, or an engine whose context ends in the check cycle,
-  and preempts nothing therefore starts there ahead of every waiting context
-  that it beats. Its first codeword read follows T0 by 12 cycles when the
-  record writes and the table search do not wait. In the check cycle, an
-  engine whose only context ends counts as free when no other context waits.
+  descriptor is checked, nor while an accepted descriptor that did not start
+  in its check cycle is written to the context stores. That descriptor
+  enters the waiting table first and competes in deadline order. In the
+  check cycle, an engine whose only context ends counts as free when no
+  other context waits.
 - When a context ends on an engine that holds a displaced context D, the
   earliest waiting context W starts there if W is URLLC, beats D, and the
   other engine is not free. Otherwise D resumes.
@@ -672,6 +674,10 @@ The requirement's limit of 10 cycles is read as this count, because the new
 context can have no codeword at T0: its first code block must still pass the
 MAC buffer, the segmenter and the LDPC encoder. The read request waits for
 the slot entry that it addresses.
+
+A URLLC descriptor that starts at once on an engine that holds nothing runs
+the same sequence with no record to write, and reads its first codeword at
+the same T1 - T0. It is not kept in ``ENGINEn_PREEMPT``.
 
 The displaced context's record is written once its output state is final,
 which is within the T0 to T1 window unless the modulator holds ``modN_ready``

@@ -95,8 +95,11 @@ module ulbp_scheduler
   logic [1:0]    eligible;
   logic          preempt;
   logic          preempt_engine;
-  logic          preempted;
+  logic          check_started;
   logic [1:0]    staying_free;
+  logic [1:0]    open;
+  logic          direct;
+  logic          direct_engine;
 
   // Engines as the scheduler has started them
   logic [1:0]        running;
@@ -225,7 +228,20 @@ module ulbp_scheduler
     end
   end
 
-  assign preempt = accept && descriptor.urllc && eligible != 2'b00 && staying_free == 2'b00;
+  // Start a URLLC grant at once on an engine that holds nothing after this cycle, when it beats
+  // every waiting context. From the table its first codeword read would follow T0 by 12 cycles,
+  // beyond the preempt budget. It takes the preempt start, which the engine runs as a plain start
+  // because nothing runs there, and it displaces nothing.
+  always_comb begin
+    for (int engine = 0; engine < 2; engine++) begin
+      open[engine] = free[engine] || (running[engine] && !displaced[engine] && done_valid[engine]);
+    end
+  end
+
+  assign direct = accept && descriptor.urllc && settled && open != 2'b00 && replaces(head, arriving);
+  assign direct_engine = !open[0];
+
+  assign preempt = accept && descriptor.urllc && !direct && eligible != 2'b00 && staying_free == 2'b00;
   assign preempt_engine = eligible[1] && (!eligible[0] || deadline_beats(running_deadline[0], running_deadline[1]));
 
   // Step the grant register through check and record writes
@@ -234,7 +250,7 @@ module ulbp_scheduler
       grant_state <= GRANT_EMPTY;
       beat0_valid <= 1'b0;
       beat0_missing <= 1'b0;
-      preempted <= 1'b0;
+      check_started <= 1'b0;
       record_write_valid <= '0;
       reject_valid <= 1'b0;
       reject_ctx <= '0;
@@ -256,7 +272,7 @@ module ulbp_scheduler
           if (accept) begin
             grant_state <= GRANT_WRITE;
             record_write_valid <= 2'b11;
-            preempted <= preempt;
+            check_started <= preempt || direct;
           end else begin
             grant_state <= GRANT_EMPTY;
             reject_valid <= 1'b1;
@@ -278,7 +294,7 @@ module ulbp_scheduler
   assign record_write_ctx = beat1_ctx;
   assign record_write_data = descriptor;
   assign start_descriptor = descriptor;
-  assign table_insert = grant_state == GRANT_WRITE && !preempted && (record_write_valid & ~record_write_ready) == 2'b00;
+  assign table_insert = grant_state == GRANT_WRITE && !check_started && (record_write_valid & ~record_write_ready) == 2'b00;
 
   // Mark contexts in use from acceptance to their last beat
   always_ff @(posedge clk) begin
@@ -392,7 +408,7 @@ module ulbp_scheduler
   // waits for its table insert. The grant then competes by the table's order, because an engine
   // that started in the check cycle could be neither free nor preempted by it. Registers alone
   // decide the hold, to keep it off the check path.
-  assign grant_pending = grant_state == GRANT_CHECK || (grant_state == GRANT_WRITE && !preempted);
+  assign grant_pending = grant_state == GRANT_CHECK || (grant_state == GRANT_WRITE && !check_started);
 
   // Start the head on a free engine, or decide between it and a displaced context
   always_comb begin
@@ -451,6 +467,10 @@ module ulbp_scheduler
           start_valid[engine] <= 1'b1;
           displaced[engine] <= 1'b1;
         end
+        if (direct && direct_engine == engine[0]) begin
+          start_valid[engine] <= 1'b1;
+          running[engine] <= 1'b1;
+        end
       end
     end
   end
@@ -473,6 +493,11 @@ module ulbp_scheduler
         running_deadline[engine] <= descriptor.deadline;
         displaced_ctx[engine] <= running_ctx[engine];
         displaced_deadline[engine] <= running_deadline[engine];
+      end
+      if (direct && direct_engine == engine[0]) begin
+        start_kind[engine] <= KIND_PREEMPT;
+        running_ctx[engine] <= beat1_ctx;
+        running_deadline[engine] <= descriptor.deadline;
       end
     end
   end

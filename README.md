@@ -189,8 +189,11 @@ Weaknesses, found and left:
   has not ended yet.
 - Whether a URLLC grant checked in the cycle of its victim's end counts in
   `ENGINEn_PREEMPT` is not specified; it counts one now.
-- A URLLC grant that a free engine takes from the waiting table reads its
-  first codeword 12 cycles after T0, beyond the 10 cycles of a preemption.
+- A URLLC grant checked while an engine is free, and beaten by a waiting
+  context, leaves that engine to the waiting context and waits, even when
+  it beats the other engine's running context. A non-URLLC grant that a
+  free engine takes from the waiting table reads its first codeword 12
+  cycles after T0.
 - The cases of the item-1 race depend on the victim's size: with a 20-word
   victim the race is still hit and the old RTL passes.
 - Placement rebuffers for timing with `rsz::fully_rebuffer`, a command of
