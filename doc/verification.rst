@@ -260,7 +260,16 @@ grant, each preemption, each rejection and each context that completes.
        last word (see Timed grants). After each, a context of 21 words
        (C = 1, Qm = 4, E = 1,296, Ncb = 3,200, k0 = 1,600) runs on engine 1,
        is preempted by another URLLC grant after its 15th word and must
-       resume bit-exact.
+       resume bit-exact. Two contexts on carrier 2 (C = 1, Qm = 4,
+       E = 1,416, Ncb = 3,600, k0 = 936, 5 PRBs, 7 symbols from symbol 5,
+       264 bits of CSI part 2) then run on engine 1 in turn. A URLLC grant
+       preempts each one as soon as the UCI encoder has taken its first
+       request, after its first code-block request and before its first
+       word, and the bench rewrites carrier 2 while it is displaced (see
+       Displaced carriers). The second one is preempted again 20 cycles
+       after the URLLC context that displaced it has ended, right after
+       its resume and still before its first word. Both must be scrambled with the
+       carrier values that they read when they started.
    * - ``schedule``
      - schedule
      - Deadline order across the modular wrap, a grant taken while engine 1
@@ -274,7 +283,17 @@ grant, each preemption, each rejection and each context that completes.
        0, 10 and 40 cycles after that context's beat 1 while engine 1 is
        free, and 10 and 40 cycles after engine 0 has ended its context while
        engine 1 runs one. It must preempt nothing, and from 10 cycles on
-       it must run on the free engine.
+       it must run on the free engine. Last, while engine 0 holds a context
+       whose port stops after one word, engine 1 runs three times a context
+       of 39 words whose last word is held in the port register, and a
+       context of 20 PRBs with a later deadline waits. Beat 1 of a URLLC
+       grant of 2 PRBs, whose deadline beats the waiting context and not
+       the one on engine 0, transfers 1, 2 and 3 cycles after that last
+       word (see Timed grants), and in two more rounds 0 and 1 cycles after
+       the context has ended, because at 64 lanes its last codeword can
+       arrive after its last word. The grant is then checked while engine 1
+       ends its context and takes the waiting one. It must preempt, or
+       start ahead of the waiting context (see Preemptions).
    * - ``core_reset``
      - basic
      - ``rst_n`` alone with a transport-block request waiting, then in
@@ -394,7 +413,13 @@ Beyond the models' checks, every run checks the following.
        preemption, and its T1 - T0 must be 10 cycles or less. The runs
        ``preempt``, ``direct``, ``schedule`` and ``uci`` fail without a
        preemption. A job that the case set marks must preempt its engine, or
-       must preempt none.
+       must preempt none. A job marked to start at once must preempt, or
+       else present its first code-block request on ``tb_req`` before every
+       context that it beats and that had been accepted without presenting
+       one when its beat 1 transferred. The cycles from beat 1 to the first
+       code-block request are printed for every URLLC context. They are not
+       bounded, because the first codeword read of the specification is not
+       seen at the ports.
    * - Resume time
      - When a job's words continue on a port after another job's, the bench
        takes the cycle in which the next word is first presented, minus the
@@ -423,8 +448,18 @@ Beyond the models' checks, every run checks the following.
        has sent the others. When the word waits and ``grant_ready`` is high,
        the bench releases the port for one cycle and drives the beat, so
        that the beat transfers a given number of cycles before the word is
-       taken (-1, 0 or 1). The run fails when the two transfers are not that
-       far apart.
+       taken (from -3 to 1). The run fails when the two transfers are not
+       that far apart.
+   * - Displaced carriers
+     - A grant beat 0 that the case set flags names a context that its
+       URLLC descriptor displaces. Once beat 1 has transferred, the bench
+       writes the inverse of that context's carrier registers (RNTI, nID of
+       the data and nID of the cell), and writes the old values back after
+       the context has ended. Grants on that carrier wait until then. The
+       run fails when the writes end after the URLLC context has ended, or
+       when the context has a word in its port register at beat 1 of that
+       descriptor or of a later URLLC grant that the case set expects to
+       preempt the same engine before the context ends.
    * - Rate of marked jobs
      - In ``uci``, a job that the case set marks and that was not preempted
        must send its N words from the first one that holds UL-SCH to its last
@@ -910,6 +945,17 @@ statement changed, in the run named.
        wrong cycle
      - ``coding``
      - ``mod0``: first word of the grant on 100 PRBs
+   * - The RTL of commit e09e8ea, whose resume forms the scrambling
+       initialisation again from the carrier registers
+     - ``preempt``
+     - ``mod1``: word 0 of 27 of the first context on carrier 2, which was
+       displaced before its first word
+   * - The RTL of commit e09e8ea, whose engine takes a waiting context in
+       the cycle in which a URLLC grant is checked
+     - ``schedule``
+     - the URLLC grant preempted nothing and presented its first
+       code-block request 504 cycles after its beat 1 (at 64 lanes 320
+       cycles), behind the waiting context
 
 The checks added with the ``uci`` run were seen to fail as below. The RTL of
 commit d787b6d, which fetches every stream whole, was run with the bench

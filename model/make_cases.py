@@ -46,14 +46,14 @@ TYPE_B_AT_8 = 1 << 8
 (AT_ONCE, AFTER_MOD_BEATS, AFTER_CW_BEATS, AFTER_CB_BEATS, WHEN_IDLE, IN_UCI_REFILL, AFTER_UCI_PIECES,
  WITH_LAST_WORD, AFTER_END) = range(9)
 
-# Flags of a grant beat: hold mod0_ready, mod1_ready or uci_req_ready low
-HOLD_MOD0, HOLD_MOD1, HOLD_UCI_REQUESTS = 1, 2, 4
+# Flags of a grant beat: hold mod0_ready, mod1_ready or uci_req_ready low, rewrite the trigger job's carrier
+HOLD_MOD0, HOLD_MOD1, HOLD_UCI_REQUESTS, REWRITE_CARRIER = 1, 2, 4, 8
 
 # Faulty responses of the MAC buffer and the UCI encoder
 SHORT, LONG, MISTAGGED = 1, 2, 3
 
-# Preemption that a URLLC grant must make
-MUST_PREEMPT, MUST_WAIT = 1, 2
+# Preemption that a URLLC grant must make, or a start ahead of the waiting contexts that it beats
+MUST_PREEMPT, MUST_WAIT, MUST_START = 1, 2, 3
 
 
 @dataclass
@@ -767,7 +767,21 @@ def preempt_cases():
         cases.add(ctx + 3, grant(**preempting, carrier=(number + 2) % 4), trigger=cases.after_mod_beats(later, 15),
                   engine=1, preempts=MUST_PREEMPT, note="preempts at word 15")
         trigger = cases.after_mod_beats(later, later.mod_count, gap=20)
-    stalled.hold_until = later.index + 1
+
+    # Displace a context after its first code-block request and before its first word, and rewrite its carrier
+    # The second one resumes and is displaced again before its first word, with the carrier still rewritten.
+    unstarted = dict(tbs=656, prbs=5, qm=4, first_symbol=5, symbols=7, dmrs_mask=TYPE_A_SINGLE, base_graph=2,
+                     rv=1, g_csi2=264, carrier=2, deadline=1000)
+    for ctx in (12, 15):
+        early = cases.add(ctx, grant(**unstarted), trigger=trigger, engine=1, note="displaced before its first word")
+        urgent = cases.add(ctx + 1, grant(**preempting, carrier=0),
+                           trigger=cases.after_uci_pieces(early, 1, flags=REWRITE_CARRIER), engine=1,
+                           preempts=MUST_PREEMPT, note=f"preempts job {early.index}, carrier 2 rewritten")
+        if ctx == 15:
+            cases.add(ctx + 2, grant(**preempting, carrier=1, rv=2), trigger=cases.after_end(urgent, gap=20),
+                      engine=1, preempts=MUST_PREEMPT, note=f"preempts the resumed job {early.index} again")
+        trigger = cases.after_end(early, gap=20)
+    stalled.hold_until = early.index + 1
     return cases
 
 
@@ -858,6 +872,31 @@ def schedule_cases():
         cases.add(ctx + 2, grant(**urgent_small, carrier=(number + 2) % 4),
                   trigger=cases.after_end(first, gap=gap), engine=0, preempts=MUST_WAIT,
                   note=f"URLLC {gap} cycles after engine 0 ends, takes it")
+
+    # A URLLC grant checked as engine 1 ends its context while a later one waits must still start at once
+    # Beat 1 transfers one to three cycles after the last word, or right after the end, around the cycle in which
+    # engine 1 takes the waiting context. The end is used too, because at 64 lanes the last codeword can arrive
+    # after the last word.
+    for number, (offset, gap) in enumerate(((-1, None), (-2, None), (-3, None), (None, 0), (None, 1))):
+        ctx = (20 + 4 * number) % 32
+        holder = cases.add(ctx, grant(**dict(running, deadline=2000), carrier=number % 4),
+                           trigger=cases.when_idle(gap=20), engine=0, note="holds engine 0, port stopped")
+        ending = cases.add(ctx + 1, grant(tbs=1224, prbs=4, qm=4, dmrs_mask=TYPE_A_SINGLE, base_graph=2,
+                                          carrier=(number + 1) % 4, deadline=3000), engine=1,
+                           note="ends as a URLLC grant is checked")
+        later = cases.add(ctx + 2, grant(tbs=1224, prbs=20, qm=2, dmrs_mask=TYPE_A_SINGLE, base_graph=2,
+                                         carrier=(number + 2) % 4, deadline=5000),
+                          trigger=cases.after_cb_beats(ending, 1), engine=1, note="waits for engine 1")
+        if gap is None:
+            timing = cases.with_last_word(ending, offset)
+            note = f"beat 1 {-offset} cycles after the last word of job {ending.index}"
+        else:
+            timing = cases.after_end(ending, gap=gap)
+            note = f"beat 1 {gap} cycles after the end of job {ending.index}"
+        cases.add(ctx + 3, grant(**dict(urgent_small, tbs=104, prbs=2, deadline=2500), carrier=(number + 3) % 4),
+                  trigger=cases.after_mod_beats(ending, 1), beat1_trigger=timing, engine=1, preempts=MUST_START,
+                  note=note)
+        holder.hold_until = later.index + 1
     return cases
 
 

@@ -159,6 +159,9 @@ module ulbp_tb;
   int     preempt_engine [0:63];
   int     preempt_latency [0:63];
   bit     hold_grants;
+  int     rewritten_carrier;
+  int     rewrite_victim;
+  int     rewrite_displacements;
 
   // Design under test
   ulbp dut (.*);
@@ -486,6 +489,13 @@ module ulbp_tb;
     return index % 4 == 0 ? 32'h0000_FFFF : 32'h0000_03FF;
   endfunction
 
+  // Write a carrier's three registers, or their inverse
+  task automatic write_carrier(input int carrier, input bit inverse, input string what);
+    for (int index = 4 * carrier; index < 4 * carrier + 3; index++) begin
+      write_register(CARRIER_BASE + 4 * index, inverse ? ~carrier_value[index] : carrier_value[index], 4'hF, what);
+    end
+  endtask
+
   // Write the carrier registers
   task automatic write_case_registers();
     for (int index = 0; index < register_count; index++) begin
@@ -622,6 +632,10 @@ module ulbp_tb;
     int preempted;
     preempted = -1;
     pending_checks++;
+    if (rewrite_victim >= 0 && job_field(job, JOB_PREEMPTS) == MUST_PREEMPT &&
+        job_field(job, JOB_ENGINE) == job_field(rewrite_victim, JOB_ENGINE)) begin
+      note_displacement(job);
+    end
     wait_cycles(CHECK_DELAY);
     for (int engine = 0; engine < 2; engine++) begin
       read_register(engine == 0 ? ENGINE0_PREEMPT : ENGINE1_PREEMPT, value, resp);
@@ -657,7 +671,93 @@ module ulbp_tb;
                      job_field(job, JOB_ENGINE)));
     end else if (job_field(job, JOB_PREEMPTS) == MUST_WAIT && preempted >= 0) begin
       fail($sformatf("%s preempted engine %0d, the case expects no preemption", job_name(job), preempted));
+    end else if (job_field(job, JOB_PREEMPTS) == MUST_START && preempted < 0) begin
+      check_start_order(job);
     end
+    pending_checks--;
+  endtask
+
+  // Print when a URLLC context presents its first code-block request
+  task automatic report_first_request(input int job);
+    while (request_cycle[job] < 0 && !job_ended[job]) begin
+      @(posedge clk);
+    end
+    if (request_cycle[job] >= 0) begin
+      $display("cycle %0d: %s presented its first code-block request %0d cycles after its beat 1", cycle,
+               job_name(job), request_cycle[job] - grant_cycle[job]);
+    end
+  endtask
+
+  // Test whether deadline a beats deadline b
+  function automatic bit beats_deadline(input int a, input int b);
+    return ((a - b) & 32'hF_FFFF) >= 32'h8_0000;
+  endfunction
+
+  // Check that a URLLC context that preempted nothing started ahead of the contexts that its deadline beats
+  // A context that was accepted before its beat 1 and had presented no code-block request by then waits, and none
+  // of those that it beats may present its first request before it.
+  task automatic check_start_order(input int job);
+    longint start;
+    start = grant_cycle[job];
+    while (request_cycle[job] < 0 && !job_ended[job]) begin
+      @(posedge clk);
+    end
+    for (int other = 0; other < job_count; other++) begin
+      if (other != job && job_accepted[other] && grant_cycle[other] < start && request_cycle[other] >= start &&
+          beats_deadline(job_field(job, JOB_DEADLINE), job_field(other, JOB_DEADLINE)) &&
+          (request_cycle[job] < 0 || request_cycle[other] < request_cycle[job])) begin
+        fail($sformatf("%s preempted nothing and presented its first code-block request %0d cycles after its beat 1, behind %s, whose deadline it beats",
+                       job_name(job), request_cycle[job] - start, job_name(other)));
+      end
+    end
+  endtask
+
+  // Count a displacement of the context whose carrier is rewritten, which must come before its first word
+  function automatic void note_displacement(input int job);
+    rewrite_displacements++;
+    if (presented_words[rewrite_victim] > 0) begin
+      fail($sformatf("%s took beat 1 after %s had a word in its port register", job_name(job),
+                     job_name(rewrite_victim)));
+    end
+  endfunction
+
+  // Rewrite the carrier registers of a context while a URLLC grant keeps it displaced
+  // The victim is the trigger job of a flagged beat 0. The writes must be done before the grant's context ends,
+  // so that the victim resumes with the new values present. Grants on that carrier wait until the victim has
+  // ended and the values are written back.
+  task automatic rewrite_displaced_carrier(input int beat);
+    int job;
+    int victim;
+    int carrier;
+    job = grant_beats[beat][167:152];
+    victim = grant_beats[beat][191:176];
+    carrier = job_field(victim, JOB_CARRIER);
+    pending_checks++;
+    while (!job_accepted[job]) begin
+      @(posedge clk);
+    end
+
+    // Write the inverse values
+    rewrite_victim = victim;
+    rewrite_displacements = 0;
+    note_displacement(job);
+    rewritten_carrier = carrier;
+    write_carrier(carrier, 1, "carrier register while displaced");
+    if (presented_words[victim] > 0 || job_ended[job]) begin
+      fail($sformatf("carrier %0d rewritten after %s ended or %s sent a word", carrier, job_name(job),
+                     job_name(victim)));
+    end
+    $display("cycle %0d: carrier %0d registers rewritten while %s is displaced", cycle, carrier, job_name(victim));
+
+    // Write the values back once the victim has ended
+    while (!job_ended[victim]) begin
+      @(posedge clk);
+    end
+    $display("cycle %0d: %s displaced %0d times before its first word, carrier %0d written back", cycle,
+             job_name(victim), rewrite_displacements, carrier);
+    rewrite_victim = -1;
+    write_carrier(carrier, 0, "carrier register");
+    rewritten_carrier = -1;
     pending_checks--;
   endtask
 
@@ -738,6 +838,9 @@ module ulbp_tb;
         fork
           check_preemption(job);
         join_none
+        fork
+          report_first_request(job);
+        join_none
       end
     end else begin
       grant_valid = 0;
@@ -809,6 +912,13 @@ module ulbp_tb;
     pending_checks--;
   endtask
 
+  // Test whether a beat's job uses a carrier that is rewritten while a context is displaced
+  function automatic bit on_rewritten_carrier(input int beat);
+    int job;
+    job = grant_beats[beat][167:152];
+    return rewritten_carrier >= 0 && job < job_count && job_field(job, JOB_CARRIER) == rewritten_carrier;
+  endfunction
+
   // Present grant beats
   //
   // Sequences drive the block's inputs on the falling edge of clk. Verilator applies a nonblocking assignment
@@ -843,9 +953,9 @@ module ulbp_tb;
       end
 
       // Wait for carrier register writes
-      if (hold_grants) begin
+      if (hold_grants || on_rewritten_carrier(beat)) begin
         grant_valid = 0;
-        while (hold_grants) begin
+        while (hold_grants || on_rewritten_carrier(beat)) begin
           @(posedge clk);
         end
         @(negedge clk);
@@ -868,6 +978,11 @@ module ulbp_tb;
 
       if (grant_beats[beat][136]) begin
         take_descriptor(beat);
+      end
+      if (flags[3]) begin
+        fork
+          rewrite_displaced_carrier(beat);
+        join_none
       end
       if (flags != 0) begin
         fork
@@ -1256,16 +1371,12 @@ module ulbp_tb;
       end
       carrier = job_field(job, JOB_CARRIER);
       hold_grants = 1;
-      for (int index = 4 * carrier; index < 4 * carrier + 3; index++) begin
-        write_register(CARRIER_BASE + 4 * index, ~carrier_value[index], 4'hF, "carrier register while running");
-      end
+      write_carrier(carrier, 1, "carrier register while running");
       $display("cycle %0d: carrier %0d registers rewritten while %s runs", cycle, carrier, job_name(job));
       while (!job_ended[job]) begin
         @(posedge clk);
       end
-      for (int index = 4 * carrier; index < 4 * carrier + 3; index++) begin
-        write_register(CARRIER_BASE + 4 * index, carrier_value[index], 4'hF, "carrier register");
-      end
+      write_carrier(carrier, 0, "carrier register");
       hold_grants = 0;
     end
   endtask
@@ -1789,6 +1900,8 @@ module ulbp_tb;
     hold_releases = '{0, 0};
     uci_hold_releases = 0;
     hold_grants = 0;
+    rewritten_carrier = -1;
+    rewrite_victim = -1;
     register_window = 0;
     unrecorded_ends = 0;
     done_unsure = 0;

@@ -172,6 +172,11 @@ module ulbp_tb_mac_buffer
         end
       end
 
+      // Note the cycle in which each job's first request is presented
+      if (tb_req_valid && context_job[tb_req_ctx] >= 0 && request_cycle[context_job[tb_req_ctx]] < 0) begin
+        request_cycle[context_job[tb_req_ctx]] = cycle;
+      end
+
       // Take a request
       if (tb_req_valid && tb_req_ready) begin
         last_transfer_cycle = cycle;
