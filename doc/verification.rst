@@ -628,10 +628,18 @@ the checks inside the RTL out, as sign-off does. ::
    tests/run_bench.sh stalls +seed=7
    BUILD_DIR=/tmp/bench tests/run_bench.sh coding
 
-The log of each run is in ``$BUILD_DIR/runs``. All twelve runs took 27.7 s
-together on the RTL of commit ffc31c0 at 32 lanes with the checks inside the
-RTL, on a machine also running other jobs, and the time depends on that
-load.
+The log of each run is in ``$BUILD_DIR/runs``. At 32 lanes with the checks
+inside the RTL, all twelve runs took 36.4 s together on the RTL of commit
+e09e8ea with the bench of that commit, and 46.8 s on the RTL of commit
+66dbcd5 with the present bench, on a machine also running other jobs. This
+is over the 40 s that sign-off allows. The cases of the displaced carriers
+and of the URLLC grants checked as engine 1 takes a waiting context add
+1,522 cycles to ``preempt`` and 6,008 to ``schedule``, which account for
+less than 1 s. The rest comes from the compiled model. ``direct``, whose
+cases did not change, ran the same 94,292 cycles in 9.0 s and in 13.3 s, and
+a profile shows most of the time in Verilator's change checks of the UCI
+multiplexers' part counts, whose speed moves with the C++ compiler's
+inlining whenever the bench or the RTL changes.
 
 The bench reads the width from ``CONFIG``, so the same bench runs at every
 ``LANES``. To run it at 64 lanes, set ``LANES`` in ``rtl/ulbp_pkg.sv`` of your
@@ -644,7 +652,9 @@ widths with the checks inside the RTL and the figures below, and ``make
 four-state`` passes its four reset orders at both. On the RTL of commit
 251042a all twelve runs pass at 32 and at 64 lanes with the checks inside
 the RTL (22.7 s at 64 lanes); the figures below and ``make four-state`` at
-64 lanes were not run again on that commit.
+64 lanes were not run again on that commit. On the RTL of commit 66dbcd5 all
+twelve runs of the present bench pass at 32 and at 64 lanes with the checks
+inside the RTL (45.6 s at 64 lanes).
 
 .. list-table::
    :header-rows: 1
