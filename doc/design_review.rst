@@ -70,9 +70,8 @@ you change a fix, run the test in its row again.
        while a bank half holds 32,768 bits.
      - high
      - Direct mode reads the rows straight from the codeword slot, with one
-       read pointer per row, at the full rate except where rows cross the
-       filler bits or the end of the circular buffer (specification,
-       section Throughput).
+       read pointer per row, at the full rate but for the shortfalls that
+       the specification gives (section Throughput).
      - ``direct``
    * - R6
      - A displaced context's codeword that was still arriving on ``cw_`` had

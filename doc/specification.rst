@@ -765,15 +765,26 @@ every second cycle. The rate of a code block is counted from its first output
 word to its last word that holds no bit of a later code block, because the
 straddling word waits for the next code block.
 
-Direct-mode blocks are sent at the same rate except where a row word crosses
-the filler bits or the end of the circular buffer. Bit selection makes such a
-word in two takes, and in mostly three at ``LANES`` = 32, and the reader's
-head start of 32 words covers only some of those takes. A block with many
-such words therefore falls short of the rate. The lowest block that the
-bench's direct run measures (Qm 4 on three layers, E 519,048, Ncb 2,683,
-k0 640) sends 8,111 words in 16,366 cycles at 32 lanes, 0.991 of the rate,
-and sign-off lists that figure as a miss. Every other direct-mode block of
-the run sends at the full rate.
+At ``LANES`` = 32, direct-mode blocks are sent at the same rate except where
+a row word crosses the filler bits or the end of the circular buffer. Bit
+selection makes such a word in mostly three takes, and the reader's head
+start of 32 words covers only some of those takes. A block with many such
+words therefore falls short of the rate. The lowest block that the bench's
+direct run measures (Qm 4 on three layers, E 519,048, Ncb 2,683, k0 640)
+sends 8,111 words in 16,366 cycles, 0.991 of the rate, and sign-off lists
+that figure as a miss. Every other direct-mode block of the run sends at the
+full rate.
+
+At ``LANES`` = 64, blocks at Qm 6 and 8 fall short for another reason. Bit
+selection then makes one row word a cycle, as fast as the reader takes them,
+and the bank write register waits one cycle in every Qm, because the reader
+reads the next word of every row from all Qm banks in that cycle. Once the head
+start is spent, each of these cycles is lost. With the modulator always
+ready, a Qm 6 block on three layers (E 370,332, Ncb 12,000, k0 10,320) sends
+5,787 words in 6,575 cycles, 0.880 of the rate, and a Qm 8 block (E 203,424,
+Ncb 8,800, k0 7,568) 0.953. The Qm 4 block above loses mostly to its
+crossings at 64 lanes and reaches 0.956. At 32 lanes bit selection needs two
+cycles a row word, and the waits of the write register cost nothing.
 
 The LDPC return port is shared by both engines and carries 64 bits a cycle, so
 at high code rates the rate over a whole transport block is set by ``cw_``

@@ -90,7 +90,7 @@ run unless marked.
 | Static IR drop per rail | <= 3% | 1.22% on VDD and on VSS, 8.55 mV at engine 1's bank 2 | route-14, signoff power |
 | Signal slew and capacitance | <= 320 ps | missed: sign-off finds 4 pins over 320 ps at SS, worst 372.2 ps at engine 1's `place50735/A`, on two bank write-data nets (`bank_write_data[157]` and `[148]`) that an INVx4 at x = 229 um drives 60 um east with 28 to 35 fF of wire; 1 pin at TT (338.6 ps) and at FF (322.9 ps) | route-14, signoff electrical |
 | Engine throughput, bank mode | 1 word per cycle per engine at 64 lanes, scaled by LANES | 0.501 words a cycle at 32 lanes, 1.002 per lane; 1.000 at 64 lanes (`tests/run_bench.sh`) | signoff bench of commit d5723f1 |
-| Engine throughput, direct mode | the same | 0.4956 words a cycle at 32 lanes, 0.991 per lane (missed, pending); 0.8865 at 64 lanes | signoff bench of commit d5723f1 |
+| Engine throughput, direct mode | the same | 0.4956 words a cycle at 32 lanes, 0.991 per lane (missed, pending); at 64 lanes 0.8865 in the direct run and 0.880 for a Qm 6 block on three layers, where the bank write register waits (specification, section Throughput) | signoff bench of commit d5723f1; 64 lanes: bench simulation of commit e09e8ea |
 | Preempt latency T1 - T0 | <= 10 cycles | 8 cycles | signoff bench of commit d5723f1 |
 | Cells | about 50,000, ceiling 100,000 (sign-off allows 150,000) | 149,534 without buffers and ties, 17,967 flops (passes sign-off's bar of 150,000; over the plan's ceiling, specification section Size) | route-14, signoff size |
 | Outline | fixed at RTL freeze: die 368.28 x 184.14 um | die 368.28 x 184.14 um (67,815 um2), core 366.12 x 181.98 um, 674 rows, 51.1% starting utilization | route-14 |
@@ -150,9 +150,12 @@ Open, each with its figure in `signoff/pending`:
   circular buffer 402 times (bench run `direct`, figure
   `direct_words_per_cycle` 0.4956). Bit selection makes such a row word in
   two or three takes. Every other direct-mode block of the run sends at the
-  full rate (specification, section Throughput). A spare write register in
-  the bank reader, measured and not applied, brings Qm 6 and 8 to the full
-  rate at 64 lanes but changes nothing at 32 lanes.
+  full rate (specification, section Throughput). At 64 lanes long blocks
+  at Qm 6 and 8 fall to between 0.880 and 0.953 of the rate, with the
+  modulator always ready. Bit selection then writes one row word a cycle,
+  and the bank write register waits in every Qm-th cycle while the reader
+  reads all Qm banks. The same blocks send at the full rate in a simulation
+  whose banks take a read and a write in one cycle.
 - Signal slew: route-14's sign-off finds 4 pins over 320 ps at SS (worst
   372.2 ps) on two of engine 1's bank write-data nets, which run 60 um east
   from their INVx4 drivers in front of the westmost bank column with 28 to
