@@ -1,21 +1,23 @@
 # ULBP clock tree, routing and final views
 
-.PHONY: cts global-route route eco swap finish views check-views clock-report wire-correlation measure-trunk
+.PHONY: cts global-route route eco slew swap finish views check-views clock-report wire-correlation measure-trunk
 
 # The final views come from the ECO stage's database, or with ECO=0 from the detailed router's.
 # The ECO stage repairs the timing, slew and capacitance misses that extraction of the routed
 # database shows, and routes the nets that it touched. In run route-4 it took setup from -17.5 to
 # +7.6 ps and hold from -6.4 to +5.0 ps on its own estimate, and its routing left only the 8
 # violations at the stacked banks.
-# With SWAP=1 (the default) the threshold-voltage swap on the ECO's extracted routing comes after it.
+# A second ECO round repairs the slew that extraction of the first round's routing shows. With
+# SWAP=1 (the default) the threshold-voltage swap on that round's extracted routing comes after it.
 ECO ?= 1
 SWAP ?= 1
-ROUTED_DB := $(if $(filter 1,$(ECO)),$(if $(filter 1,$(SWAP)),5_swap,5_eco),5_route)
+ROUTED_DB := $(if $(filter 1,$(ECO)),$(if $(filter 1,$(SWAP)),5_swap,5_slew),5_route)
 
 cts: $(RESULTS)/4_cts.odb
 global-route: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 eco: $(RESULTS)/5_eco.odb
+slew: $(RESULTS)/5_slew.odb
 swap: $(RESULTS)/5_swap.odb
 finish: $(RESULTS)/6_final.gds $(RESULTS)/ulbp_WC.lib $(RESULTS)/ulbp_BC.lib $(RESULTS)/ulbp.lef
 
@@ -27,7 +29,9 @@ $(RESULTS)/5_route.inputs: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl flow/cor
 	$(fingerprint)
 $(RESULTS)/5_eco.inputs: $(RESULTS)/5_route.odb flow/eco.tcl flow/corners.tcl flow/release_scan_en.tcl constraints/ulbp_func.sdc FORCE
 	$(fingerprint)
-$(RESULTS)/5_swap.inputs: $(RESULTS)/5_eco.odb flow/vt_swap.tcl flow/corners.tcl constraints/ulbp_func.sdc FORCE
+$(RESULTS)/5_slew.inputs: $(RESULTS)/5_eco.odb flow/eco.tcl flow/corners.tcl flow/release_scan_en.tcl constraints/ulbp_func.sdc FORCE
+	$(fingerprint)
+$(RESULTS)/5_swap.inputs: $(RESULTS)/5_slew.odb flow/vt_swap.tcl flow/corners.tcl constraints/ulbp_func.sdc FORCE
 	$(fingerprint)
 $(RESULTS)/6_final.inputs: $(RESULTS)/$(ROUTED_DB).odb flow/finish.tcl flow/corners.tcl FORCE
 	$(fingerprint)
@@ -51,19 +55,31 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_route.inputs
 # made again with that pin's net rerouted too, up to three times; in run route-6 one such stop
 # sent the ECO to the whole design's routing, which took about 45 minutes. Any other stop, or a
 # fourth, makes the edits again and routes the whole design anew.
-$(RESULTS)/5_eco.odb: $(RESULTS)/5_eco.inputs
-	ECO_STEP=measure $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/logs/5_2_eco_measure.log
-	ECO_STEP=repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/logs/5_2_eco_repair.log
+# $(1) is the input database, $(2) the output, $(3) the log prefix and $(4) more settings.
+define eco_round
+	ECO_STEP=measure ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(4) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/logs/$(3)_measure.log
+	ECO_STEP=repair ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(4) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/logs/$(3)_repair.log
 	@pins=""; \
 	for attempt in 1 2 3 4; do \
-	  log=$(RESULTS)/logs/5_2_eco_apply_$$attempt.log; \
-	  if ECO_STEP=apply ECO_RETRY_PINS="$$pins" $(OPENROAD) flow/eco.tcl 2>&1 | tee $$log; then exit 0; fi; \
+	  log=$(RESULTS)/logs/$(3)_apply_$$attempt.log; \
+	  if ECO_STEP=apply ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_RETRY_PINS="$$pins" $(OPENROAD) flow/eco.tcl 2>&1 | tee $$log; then exit 0; fi; \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | tail -1); \
 	  if [ -z "$$pin" ] || [ $$attempt -eq 4 ]; then break; fi; \
 	  echo "ECO: $$pin has no access point, routed again with its net"; \
 	  pins="$$pins $$pin"; \
 	done; \
-	ECO_STEP=apply ECO_REROUTE_ALL=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/logs/5_2_eco_apply_all.log
+	ECO_STEP=apply ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_REROUTE_ALL=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/logs/$(3)_apply_all.log
+endef
+
+$(RESULTS)/5_eco.odb: $(RESULTS)/5_eco.inputs
+	$(call eco_round,5_route,5_eco,5_2_eco,)
+
+# Repair the slew and capacitance that extraction of the ECO's routing shows, in a second round
+# The first round judges the nets that it reroutes on placement estimates. In run route-14 two of
+# engine 1's bank write-data nets, rerouted 60 um from their INVx4 drivers, read up to 372.2 ps of
+# slew at SS after it, against 320 ps, and no stage measured them again.
+$(RESULTS)/5_slew.odb: $(RESULTS)/5_slew.inputs
+	$(call eco_round,5_eco,5_slew,5_2_slew,ECO_ELECTRICAL=1)
 
 # Extract the ECO's routing and swap the cells of failing setup paths to SLVT
 # On route-7's final database and parasitics the swap of logic cells alone took setup at SS from

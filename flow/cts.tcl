@@ -349,8 +349,11 @@ puts "Port net [$port_net getName] now drives [llength [$port_net getITerms]] pi
 # Boxes of 32 flops took one level more, and the latest engine 0 flop was 351.5 ps from the clock
 # port at SS after the tree (run route-4, placement parasitics), against 350 ps.
 # Each flop moves to the leaf buffer of its box, and the tool builds nothing below the gates.
+# A leaf drives at most 32 flops. Leaves of up to 40 left 13 clock pins at 60.6 to 69.1 ps of slew at
+# TT on one 41-sink leaf beside engine 0's bank reader in run route-14 (limit 60 ps), where the
+# leaf buffer's own output read 23.6 ps and its wire on M1 to M4 added the rest.
 set leaf_flops 64
-set leaf_load 40
+set leaf_load 32
 
 # Repeat an engine branch only beyond 140 um
 # The first branches run 103 to 131 um from the buffer beside the gate to the middle of each half.

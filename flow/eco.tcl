@@ -22,20 +22,27 @@ source $::env(FLOW_DIR)/corners.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set step $::env(ECO_STEP)
-read_db $results/5_route.odb
+
+# Name the databases of this round
+# The first round reads the detailed router's database. The slew round (ECO_ELECTRICAL=1) reads the
+# first round's, and repairs only slew and capacitance, so that setup is left to the swap stage.
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_eco"}]
+set electrical_only [expr {[info exists ::env(ECO_ELECTRICAL)] && $::env(ECO_ELECTRICAL)}]
+read_db $results/$input.odb
 set_design_rules
 set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Apply: edit the routed database and route what changed
 if {$step eq "apply"} {
-  if {![file exists $results/5_eco_changes.tcl]} {
+  if {![file exists $results/${output}_changes.tcl]} {
     puts "No timing miss: the routed database is kept as it is"
-    file copy -force $results/5_route.odb $results/5_eco.odb
+    file copy -force $results/$input.odb $results/$output.odb
     exit
   }
   set touched_nets {}
-  source $results/5_eco_changes.tcl
+  source $results/${output}_changes.tcl
   # With ECO_REROUTE_ALL=1 every signal and clock wire goes, and the router routes the whole
   # design again. The make rule falls back to that when the router stops on an untouched net, as
   # it can with DRT-1231 (a pin without an access point) after an ECO.
@@ -149,10 +156,10 @@ if {$step eq "apply"} {
   # accepted, and the detailed router keeps every untouched wire.
   set_global_routing_layer_adjustment M2-M3 0.25
   set_global_routing_layer_adjustment M4-M7 0.10
-  global_route -allow_congestion -congestion_report_file $reports/5_eco_congestion.rpt
-  detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter 8 -verbose 1
+  global_route -allow_congestion -congestion_report_file $reports/${output}_congestion.rpt
+  detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter 8 -verbose 1
   puts "ECO detailed route left [detailed_route_num_drvs] violations"
-  write_db $results/5_eco.odb
+  write_db $results/$output.odb
   exit
 }
 
@@ -185,11 +192,11 @@ proc report_slack {label} {
 # Extraction rewrites the wires in memory and drops the router's patches, so a session that
 # extracts never writes the database.
 if {$step eq "measure"} {
-  file delete $results/5_eco_changes.tcl
+  file delete $results/${output}_changes.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $results/5_route.spef
-  read_spef $results/5_route.spef
+  write_spef $results/$input.spef
+  read_spef $results/$input.spef
   read_constraints
   report_slack "Routed"
   puts [format "Routed worst slack with scan_en released: setup %.2f, hold %.2f" \
@@ -200,13 +207,18 @@ if {$step eq "measure"} {
 # Repair: nets that repair changes are estimated from their placement, and every other net keeps
 # its extracted parasitics
 estimate_parasitics -placement
-read_spef $results/5_route.spef
+read_spef $results/$input.spef
 read_constraints
 set setup_miss [expr {[worst_slack -max] < 0.0}]
 set hold_miss [expr {[worst_slack -min] < 0.0}]
 # The fanout count is left out: sta::max_fanout_violation_count stopped OpenROAD with signal 11
 # on this design.
 set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$electrical_only} {
+  puts "Slew round: setup miss $setup_miss and hold miss $hold_miss are left to the swap stage"
+  set setup_miss 0
+  set hold_miss 0
+}
 puts "Setup miss $setup_miss, hold miss $hold_miss, with scan_en released;\
   $electrical_misses slew and capacitance violations"
 if {!$setup_miss && !$hold_miss && $electrical_misses == 0} {
@@ -261,7 +273,9 @@ if {$setup_miss} {
 # placement estimates, so hold is repaired to a 10 ps margin. Run route-7 still read -4.0 ps at FF
 # at sign-off where this session estimated +10.0 ps. A 20 ps margin found 11,968 endpoints in
 # run route-8 and stopped at the buffer limit (RSZ-0060) after 9,048 buffers.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+if {!$electrical_only} {
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+}
 
 # Legalize only the new and resized cells
 foreach inst [$block getInsts] {
@@ -345,7 +359,7 @@ dict for {name state} $before {
   }
 }
 
-set out [open $results/5_eco_changes.tcl w]
+set out [open $results/${output}_changes.tcl w]
 puts $out "# ECO edits written by flow/eco.tcl (ECO_STEP=repair); do not edit"
 puts $out {
 proc eco_net {name} {

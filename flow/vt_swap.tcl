@@ -16,20 +16,20 @@ set hold_floor 5.0
 if {$step eq "measure"} {
   set corners {WC}
   source $::env(FLOW_DIR)/corners.tcl
-  read_db $results/5_eco.odb
+  read_db $results/5_slew.odb
   set_design_rules
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $results/5_eco.spef
+  write_spef $results/5_slew.spef
   exit
 }
 
 set corners {WC BC}
 source $::env(FLOW_DIR)/corners.tcl
-read_db $results/5_eco.odb
+read_db $results/5_slew.odb
 set_design_rules
-read_spef -corner WC $results/5_eco.spef
-read_spef -corner BC $results/5_eco.spef
+read_spef -corner WC $results/5_slew.spef
+read_spef -corner BC $results/5_slew.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
