@@ -1151,6 +1151,13 @@ module ulbp_engine
           end
           LOAD_PROGRESS_WAIT: begin
             load_state <= LOAD_SETUP_SIZES;
+
+            // Run a context displaced before its first load as a new one, because nothing of it
+            // was requested or sent. Its later preemptions then save c_init like any other.
+            if (!store_read_data[254] && !store_read_data[247]) begin
+              kind <= 2'd0;
+              base_half <= 1'b0;
+            end
           end
 
           // Derive sizes from the descriptor
