@@ -603,7 +603,9 @@ The scrambling sequence c is the length-31 Gold sequence of TS 38.211 clause
 (clause 6.3.1.1), over the whole multiplexed codeword from bit 0. The engine
 forms c\ :sub:`init` from the carrier registers when it first loads the
 context. A resume takes it from record word 1 when the multiplexer had not
-started, and the saved scrambler registers otherwise. Bit *i* goes out as
+started, and the saved scrambler registers otherwise. A context displaced
+before its first load has bits 254 and 247 of record word 1 clear, and it runs
+as a new context when it resumes, so its first load is then. Bit *i* goes out as
 b\ :sub:`i` XOR c\ :sub:`i`, except at placeholders: an x placeholder goes out
 as 1, a y placeholder as the output bit before it.
 
