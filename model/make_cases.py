@@ -37,6 +37,10 @@ CARRIERS = [
     model.CarrierRegisters(rnti=0x0001, nid_data=0, nid_cell=17),
 ]
 
+# Patterns that the bench XORs into a carrier's registers while a context is displaced, the second one at a
+# later displacement of the same context
+REWRITE_PATTERN, REWRITE_AGAIN_PATTERN = 0xFFFFFFFF, 0x00005555
+
 # DMRS symbol masks
 TYPE_A = (1 << 2) | (1 << 11)
 TYPE_A_SINGLE = 1 << 2
@@ -44,10 +48,11 @@ TYPE_B_AT_8 = 1 << 8
 
 # Trigger kinds of a grant beat
 (AT_ONCE, AFTER_MOD_BEATS, AFTER_CW_BEATS, AFTER_CB_BEATS, WHEN_IDLE, IN_UCI_REFILL, AFTER_UCI_PIECES,
- WITH_LAST_WORD, AFTER_END) = range(9)
+ WITH_LAST_WORD, AFTER_END, AFTER_GRANT) = range(10)
 
-# Flags of a grant beat: hold mod0_ready, mod1_ready or uci_req_ready low, rewrite the trigger job's carrier
-HOLD_MOD0, HOLD_MOD1, HOLD_UCI_REQUESTS, REWRITE_CARRIER = 1, 2, 4, 8
+# Flags of a grant beat: hold mod0_ready, mod1_ready or uci_req_ready low, rewrite the trigger job's carrier,
+# rewrite the carrier again while its context is displaced a second time
+HOLD_MOD0, HOLD_MOD1, HOLD_UCI_REQUESTS, REWRITE_CARRIER, REWRITE_AGAIN = 1, 2, 4, 8, 16
 
 # Faulty responses of the MAC buffer and the UCI encoder
 SHORT, LONG, MISTAGGED = 1, 2, 3
@@ -105,6 +110,7 @@ class Job:
     rate_check: int = 0
     uci_delay: int = 0
     hold_until: int = 0
+    carriers: list = None
 
 
 def grant(**parameters):
@@ -113,6 +119,16 @@ def grant(**parameters):
 
 def random_padding(seed, bits, width):
     return model.pseudo_random_bits(f"padding/{seed}", (-len(bits)) % width)
+
+
+def rewritten_carriers(carrier, pattern):
+    # Carrier registers with one carrier's fields XORed with a pattern, as the bench writes them
+    carriers = list(CARRIERS)
+    registers = CARRIERS[carrier]
+    carriers[carrier] = model.CarrierRegisters(rnti=(registers.rnti ^ pattern) & 0xFFFF,
+                                               nid_data=(registers.nid_data ^ pattern) & 0x3FF,
+                                               nid_cell=(registers.nid_cell ^ pattern) & 0x3FF)
+    return carriers
 
 
 class CaseSet:
@@ -162,14 +178,17 @@ class CaseSet:
     def with_last_word(self, job, offset=0):
         return Trigger(WITH_LAST_WORD, job.index, offset & 0xFFFFFFFF)
 
-    def after_end(self, job, gap=0):
-        return Trigger(AFTER_END, job.index, 0, gap)
+    def after_end(self, job, gap=0, flags=0):
+        return Trigger(AFTER_END, job.index, 0, gap, flags)
+
+    def after_grant(self, job, count, flags=0):
+        return Trigger(AFTER_GRANT, job.index, count, 0, flags)
 
     # Descriptors
 
     def add(self, ctx, parameters=None, descriptor=None, trigger=None, engine=None, follows=None,
             note="", framing=None, decoy_beat0=None, tb_fault=(0, 0), uci_fault=(0, 0, 0), preempts=0,
-            beat1_trigger=None):
+            beat1_trigger=None, carriers=None):
         # Add one descriptor as grant beats and, when it is accepted, its data
         trigger = trigger or self.at_once()
         if trigger.kind == WHEN_IDLE:
@@ -186,7 +205,7 @@ class CaseSet:
         job = Job(len(self.jobs), ctx, descriptor, 0,
                   NONE if engine is None else engine,
                   NONE if follows is None else follows.index, note, rv, shortfall,
-                  tb_fault=tb_fault, uci_fault=uci_fault, preempts=preempts)
+                  tb_fault=tb_fault, uci_fault=uci_fault, preempts=preempts, carriers=carriers)
         self.jobs.append(job)
 
         # Build the grant beats
@@ -237,7 +256,7 @@ class CaseSet:
         if kind == SHORT:
             first = 32 * (math.ceil(lengths[stream] / 32) - amount)
             streams[stream] = streams[stream][:first] + [0] * (lengths[stream] - first)
-        result = model.run_context(descriptor, CARRIERS, tb_bits, streams)
+        result = model.run_context(descriptor, job.carriers or CARRIERS, tb_bits, streams)
 
         # Store transport block, code blocks and codewords
         job.tb_offset = len(self.tb_words)
@@ -780,6 +799,22 @@ def preempt_cases():
         if ctx == 15:
             cases.add(ctx + 2, grant(**preempting, carrier=1, rv=2), trigger=cases.after_end(urgent, gap=20),
                       engine=1, preempts=MUST_PREEMPT, note=f"preempts the resumed job {early.index} again")
+        trigger = cases.after_end(early, gap=20)
+
+    # Displace a context 0 to 4 cycles after its start, then again after its resume, rewriting its carrier each time
+    # A context displaced 0 or 1 cycles after its start has not loaded, so it scrambles with the values of its resume.
+    inverse = rewritten_carriers(3, REWRITE_PATTERN)
+    for delay in range(5):
+        early = cases.add(18, grant(**dict(unstarted, carrier=3)), trigger=trigger, engine=1,
+                          carriers=inverse if delay < 2 else None,
+                          note=f"displaced {delay} cycles after its start, "
+                               f"{'before' if delay < 2 else 'after'} its load")
+        urgent = cases.add(19, grant(**preempting, carrier=0), trigger=cases.after_grant(early, 3, REWRITE_CARRIER),
+                           beat1_trigger=cases.after_grant(early, 4 + delay), engine=1, preempts=MUST_PREEMPT,
+                           note=f"preempts job {early.index} {delay} cycles after its start, carrier 3 rewritten")
+        cases.add(20 + delay, grant(**preempting, carrier=1, rv=2),
+                  trigger=cases.after_end(urgent, gap=20, flags=REWRITE_AGAIN), engine=1, preempts=MUST_PREEMPT,
+                  note=f"preempts the resumed job {early.index} again, carrier 3 rewritten again")
         trigger = cases.after_end(early, gap=20)
     stalled.hold_until = early.index + 1
     return cases

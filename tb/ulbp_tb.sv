@@ -27,6 +27,9 @@ module ulbp_tb;
   localparam int LANES_MAX = 64;
   localparam int WITH_LAST_WORD = 7;
   localparam int AFTER_END = 8;
+  localparam int AFTER_GRANT = 9;
+  localparam logic [31:0] REWRITE_PATTERN = 32'hFFFF_FFFF;
+  localparam logic [31:0] REWRITE_AGAIN_PATTERN = 32'h0000_5555;
 
   // Clock, resets and scan
   logic         clk;
@@ -162,6 +165,7 @@ module ulbp_tb;
   int     rewritten_carrier;
   int     rewrite_victim;
   int     rewrite_displacements;
+  int     rewrite_flagged;
 
   // Design under test
   ulbp dut (.*);
@@ -489,10 +493,10 @@ module ulbp_tb;
     return index % 4 == 0 ? 32'h0000_FFFF : 32'h0000_03FF;
   endfunction
 
-  // Write a carrier's three registers, or their inverse
-  task automatic write_carrier(input int carrier, input bit inverse, input string what);
+  // Write a carrier's three registers, XORed with a pattern
+  task automatic write_carrier(input int carrier, input logic [31:0] pattern, input string what);
     for (int index = 4 * carrier; index < 4 * carrier + 3; index++) begin
-      write_register(CARRIER_BASE + 4 * index, inverse ? ~carrier_value[index] : carrier_value[index], 4'hF, what);
+      write_register(CARRIER_BASE + 4 * index, carrier_value[index] ^ pattern, 4'hF, what);
     end
   endtask
 
@@ -587,6 +591,20 @@ module ulbp_tb;
         return 1;
       end
     endcase
+  endfunction
+
+  // Hold modulator and UCI request readies low
+  function automatic void start_holds(input logic [7:0] flags);
+    for (int port = 0; port < 2; port++) begin
+      if (flags[port]) begin
+        mod_hold[port] = 1;
+        hold_releases[port]++;
+      end
+    end
+    if (flags[2]) begin
+      uci_hold = 1;
+      uci_hold_releases++;
+    end
   endfunction
 
   // Release modulator and UCI request holds
@@ -740,9 +758,10 @@ module ulbp_tb;
     // Write the inverse values
     rewrite_victim = victim;
     rewrite_displacements = 0;
+    rewrite_flagged = 1;
     note_displacement(job);
     rewritten_carrier = carrier;
-    write_carrier(carrier, 1, "carrier register while displaced");
+    write_carrier(carrier, REWRITE_PATTERN, "carrier register while displaced");
     if (presented_words[victim] > 0 || job_ended[job]) begin
       fail($sformatf("carrier %0d rewritten after %s ended or %s sent a word", carrier, job_name(job),
                      job_name(victim)));
@@ -755,11 +774,67 @@ module ulbp_tb;
     end
     $display("cycle %0d: %s displaced %0d times before its first word, carrier %0d written back", cycle,
              job_name(victim), rewrite_displacements, carrier);
+    if (rewrite_displacements < rewrite_flagged) begin
+      fail($sformatf("%s was displaced %0d times before its first word, the case set flags %0d displacements",
+                     job_name(victim), rewrite_displacements, rewrite_flagged));
+    end
     rewrite_victim = -1;
     write_carrier(carrier, 0, "carrier register");
     rewritten_carrier = -1;
     pending_checks--;
   endtask
+
+  // Rewrite the carrier once more while a later URLLC grant displaces the same context again
+  // The victim has resumed and loaded since its first displacement, so it must keep the values of that load.
+  task automatic rewrite_carrier_again(input int beat);
+    int job;
+    job = grant_beats[beat][167:152];
+    pending_checks++;
+    while (!job_accepted[job]) begin
+      @(posedge clk);
+    end
+    if (rewrite_victim < 0) begin
+      fail($sformatf("grant beat %0d rewrites a carrier again while no context is displaced", beat));
+      pending_checks--;
+      return;
+    end
+    rewrite_flagged++;
+    write_carrier(rewritten_carrier, REWRITE_AGAIN_PATTERN, "carrier register while displaced again");
+    if (presented_words[rewrite_victim] > 0 || job_ended[job]) begin
+      fail($sformatf("carrier %0d rewritten again after %s ended or %s sent a word", rewritten_carrier,
+                     job_name(job), job_name(rewrite_victim)));
+    end
+    $display("cycle %0d: carrier %0d registers rewritten again while %s is displaced", cycle, rewritten_carrier,
+             job_name(rewrite_victim));
+    pending_checks--;
+  endtask
+
+  // Wait until a beat driven at the next falling edge can transfer the trigger count of cycles after a job's beat 1
+  // At a falling edge the cycle count already names the cycle that the next rising edge ends.
+  task automatic wait_after_grant(input int beat);
+    int job;
+    int count;
+    job = grant_beats[beat][191:176];
+    count = grant_beats[beat][223:192];
+    while (!(job_accepted[job] && cycle >= grant_cycle[job] + count)) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Check that a beat transferred the number of cycles after a job's beat 1 that its trigger gives
+  function automatic void check_grant_timing(input int beat, input longint transfer);
+    int job;
+    int count;
+    job = grant_beats[beat][191:176];
+    count = grant_beats[beat][223:192];
+    if (transfer - grant_cycle[job] != count) begin
+      fail($sformatf("grant beat %0d transferred %0d cycles after beat 1 of %s, the case needs %0d", beat,
+                     transfer - grant_cycle[job], job_name(job), count));
+    end else begin
+      $display("cycle %0d: grant beat %0d transferred %0d cycles after beat 1 of %s", transfer, beat, count,
+               job_name(job));
+    end
+  endfunction
 
   // Check and clear a STATUS bit that a faulty response sets
   task automatic check_response_error(input int bit_index, input string name);
@@ -933,21 +1008,16 @@ module ulbp_tb;
       if (grant_beats[beat][175:168] == WITH_LAST_WORD) begin
         grant_valid = 0;
         align_with_last_word(beat);
+      end else if (grant_beats[beat][175:168] == AFTER_GRANT) begin
+        grant_valid = 0;
+        wait_after_grant(beat);
+        start_holds(flags);
       end else if (!(at_once && beat == first) && (!trigger_holds(beat) || grant_beats[beat][239:224] != 0 || flags != 0)) begin
         grant_valid = 0;
         while (!trigger_holds(beat)) begin
           @(posedge clk);
         end
-        for (int port = 0; port < 2; port++) begin
-          if (flags[port]) begin
-            mod_hold[port] = 1;
-            hold_releases[port]++;
-          end
-        end
-        if (flags[2]) begin
-          uci_hold = 1;
-          uci_hold_releases++;
-        end
+        start_holds(flags);
         wait_cycles(grant_beats[beat][239:224]);
         @(negedge clk);
       end
@@ -974,6 +1044,9 @@ module ulbp_tb;
           check_last_word_timing(beat, grant_transfer_cycle);
         join_none
       end
+      if (grant_beats[beat][175:168] == AFTER_GRANT) begin
+        check_grant_timing(beat, grant_transfer_cycle);
+      end
       @(negedge clk);
 
       if (grant_beats[beat][136]) begin
@@ -982,6 +1055,11 @@ module ulbp_tb;
       if (flags[3]) begin
         fork
           rewrite_displaced_carrier(beat);
+        join_none
+      end
+      if (flags[4]) begin
+        fork
+          rewrite_carrier_again(beat);
         join_none
       end
       if (flags != 0) begin
@@ -1371,7 +1449,7 @@ module ulbp_tb;
       end
       carrier = job_field(job, JOB_CARRIER);
       hold_grants = 1;
-      write_carrier(carrier, 1, "carrier register while running");
+      write_carrier(carrier, REWRITE_PATTERN, "carrier register while running");
       $display("cycle %0d: carrier %0d registers rewritten while %s runs", cycle, carrier, job_name(job));
       while (!job_ended[job]) begin
         @(posedge clk);
@@ -1902,6 +1980,7 @@ module ulbp_tb;
     hold_grants = 0;
     rewritten_carrier = -1;
     rewrite_victim = -1;
+    rewrite_flagged = 0;
     register_window = 0;
     unrecorded_ends = 0;
     done_unsure = 0;

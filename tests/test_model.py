@@ -506,6 +506,9 @@ def check_case_set(folder):
         address = write >> 32
         setattr(carriers[(address - 0x20) // 0x10], names[(address - 0x20) % 0x10], write & 0xFFFFFFFF)
 
+    # Note the jobs whose carrier the bench inverts while they are displaced, which can scramble with those values
+    inverted = {field_of(beat, 176, 16) for beat in beats if field_of(beat, 240, 8) & 8}
+
     # Pair the beats into descriptors
     descriptors = {}
     pending = None
@@ -548,8 +551,16 @@ def check_case_set(folder):
             ulsch.extend(model.interleave(model.bit_selection(codeword, descriptor, e), descriptor.qm))
             ulsch_blocks.extend([index] * e)
         bits, marks, _, _ = model.multiplex(descriptor, ulsch, ulsch_blocks, streams)
-        output = model.scramble(bits, marks, model.scrambling_init(descriptor, carriers))
-        assert data["mod"][record[20]:record[20] + record[21]] == model.bits_to_words(output, 64)
+        choices = [carriers]
+        if job in inverted:
+            registers = carriers[descriptor.carrier]
+            choices.append(list(carriers))
+            choices[1][descriptor.carrier] = model.CarrierRegisters(rnti=~registers.rnti & 0xFFFF,
+                                                                    nid_data=~registers.nid_data & 0x3FF,
+                                                                    nid_cell=~registers.nid_cell & 0x3FF)
+        outputs = [model.scramble(bits, marks, model.scrambling_init(descriptor, choice)) for choice in choices]
+        assert data["mod"][record[20]:record[20] + record[21]] in [model.bits_to_words(output, 64)
+                                                                   for output in outputs]
 
         # Check each stream ends at its length, consumed bits included
         last = data["mod_uci"][record[20] + record[21] - 1]
