@@ -269,7 +269,15 @@ grant, each preemption, each rejection and each context that completes.
        Displaced carriers). The second one is preempted again 20 cycles
        after the URLLC context that displaced it has ended, right after
        its resume and still before its first word. Both must be scrambled with the
-       carrier values that they read when they started.
+       carrier values that they read when they started. Five contexts of
+       the same size on carrier 3 follow on engine 1. A URLLC grant
+       displaces each one 0 to 4 cycles after its start (see Grants timed
+       from a beat 1), and a second URLLC grant displaces it again 20 cycles
+       after the first has ended, after its resume and before its first
+       word. The bench rewrites carrier 3 at each displacement. The contexts
+       displaced 0 and 1 cycles after their start had not loaded, so they
+       must be scrambled with the values of the first rewrite. The others
+       must keep the values that they read when they started.
    * - ``schedule``
      - schedule
      - Deadline order across the modular wrap, a grant taken while engine 1
@@ -459,7 +467,31 @@ Beyond the models' checks, every run checks the following.
        run fails when the writes end after the URLLC context has ended, or
        when the context has a word in its port register at beat 1 of that
        descriptor or of a later URLLC grant that the case set expects to
-       preempt the same engine before the context ends.
+       preempt the same engine before the context ends. A second flag on a
+       later URLLC grant that displaces the same context again makes the
+       bench write each field XOR 0x5555 once that grant's beat 1 has
+       transferred. The run fails when these writes end after that grant's
+       context has ended or the displaced context has sent a word, and when
+       no context is displaced at that beat 1. When the context ends, the
+       URLLC grants that preempted its engine (see Preemptions) must number
+       at least the flagged ones.
+   * - Grants timed from a beat 1
+     - A grant beat that the case set times from beat 1 of another
+       descriptor must transfer exactly that many cycles after it, and the
+       run fails otherwise. A descriptor that is not URLLC and finds an
+       engine free is checked in the cycle after its beat 1 and written to
+       the context stores and the waiting table in the next. In the cycle
+       after that, ``grant_ready`` is high again and the engine takes the
+       descriptor from the table, so the engine starts it 4 cycles after its
+       beat 1. Beat 0 of the displacing grant must transfer at 3 cycles,
+       which fails the run when ``grant_ready`` rises later, and its beat 1
+       at 4 to 8 cycles, that is 0 to 4 cycles after the start. The
+       bench takes 0 and 1 cycles as before the context's load and 2 to 4
+       as after it. The engine reads the descriptor from its context store
+       in the two cycles after a start and forms c\ :sub:`init` in the
+       third, and the preempt start reaches it in the cycle after T0. At 1
+       cycle the preempt start therefore falls in the cycle of the load and
+       replaces it, and at 2 cycles it follows the load.
    * - Rate of marked jobs
      - In ``uci``, a job that the case set marks and that was not preempted
        must send its N words from the first one that holds UL-SCH to its last
@@ -631,8 +663,12 @@ the checks inside the RTL out, as sign-off does. ::
 The log of each run is in ``$BUILD_DIR/runs``. At 32 lanes with the checks
 inside the RTL, all twelve runs took 36.4 s together on the RTL of commit
 e09e8ea with the bench of that commit, and 46.8 s on the RTL of commit
-66dbcd5 with the present bench, on a machine also running other jobs. This
-is over the 40 s that sign-off allows. The cases of the displaced carriers
+66dbcd5 with the bench of commit 344bc0a, on a machine also running other
+jobs. On the RTL of commit 225158a, with a load average of 7 to 11 on the
+machine's 15 cores, they took 107.3 s with the bench of commit 0b1ecbe and
+104.0 s with the present bench, whose displacements 0 to 4 cycles after a
+start add 4,542 cycles to ``preempt`` (74,440 cycles). Each of these is
+over the 40 s that sign-off allows. The cases of the displaced carriers
 and of the URLLC grants checked as engine 1 takes a waiting context add
 1,522 cycles to ``preempt`` and 6,008 to ``schedule``, which account for
 less than 1 s. The rest comes from the compiled model. ``direct``, whose
@@ -653,8 +689,11 @@ four-state`` passes its four reset orders at both. On the RTL of commit
 251042a all twelve runs pass at 32 and at 64 lanes with the checks inside
 the RTL (22.7 s at 64 lanes); the figures below and ``make four-state`` at
 64 lanes were not run again on that commit. On the RTL of commit 66dbcd5 all
-twelve runs of the present bench pass at 32 and at 64 lanes with the checks
-inside the RTL (45.6 s at 64 lanes).
+twelve runs of the bench of commit 344bc0a pass at 32 and at 64 lanes with
+the checks inside the RTL (45.6 s at 64 lanes). On the RTL of commit 225158a
+all twelve runs of the present bench pass at 32 lanes, and ``preempt``
+passes at 64 lanes (48,828 cycles). The other runs were not repeated at 64
+lanes with the present bench.
 
 .. list-table::
    :header-rows: 1
@@ -966,6 +1005,39 @@ statement changed, in the run named.
      - the URLLC grant preempted nothing and presented its first
        code-block request 504 cycles after its beat 1 (at 64 lanes 320
        cycles), behind the waiting context
+   * - The RTL of commit a6db55a, whose resume of a context displaced
+       before its first load forms c\ :sub:`init` from the carrier
+       registers, and whose record of that context keeps none when it is
+       displaced again
+     - ``preempt``
+     - ``mod1``: job 48 (context 18) word 0 of 27, displaced 0 cycles after
+       its start, expected 0d560699502d4f29, got 9d67b15bc9e374d1 (the
+       same at 64 lanes), which is the word scrambled with the values of the
+       second rewrite. At 32 lanes, with the
+       case of 0 cycles left out of a copy of the case set, the same word of
+       the context displaced 1 cycle after its start fails the same way.
+
+The other checks added with these cases were seen to fail on the RTL of
+commit 225158a with a copy of the bench or of the ``preempt`` case set
+altered as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Alteration
+     - First error
+   * - A bench whose wait for a beat timed from a beat 1 let the beat go
+       one cycle early
+     - grant beat 105 transferred 4 cycles after beat 1 of job 51 (context
+       18), the case needs 5
+   * - The second displacing grant given a deadline that beats nothing,
+       and no preemption expected of it
+     - job 48 (context 18) was displaced 1 times before its first word, the
+       case set flags 2 displacements
+   * - The second rewrite flagged on the beat 0 of the next context on
+       carrier 3, when no context is displaced
+     - grant beat 102 rewrites a carrier again while no context is displaced
 
 The checks added with the ``uci`` run were seen to fail as below. The RTL of
 commit d787b6d, which fetches every stream whole, was run with the bench
@@ -1687,6 +1759,13 @@ What is not checked
   ``ENGINEn_PREEMPT``.
 - A write-1-to-clear bit that an event sets in the same cycle as a write
   clears it.
+- That a context displaced 0 or 1 cycles after its start was displaced
+  before its load, and one displaced 2 to 4 cycles after its start after
+  it. The load is not seen at the ports, and the specification says only
+  that it comes a few cycles after the start, so the split was read from
+  the scheduler and the engine. The word compare shows which side of the
+  load each displacement fell on, and a design that loads a cycle earlier
+  or later fails these cases although the specification allows it.
 - Writes of the RNTI and nID registers while a context waits, and while
   two contexts of one carrier run. The ``stalls`` run writes them only while
   one context runs alone.
