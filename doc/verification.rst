@@ -661,21 +661,12 @@ the checks inside the RTL out, as sign-off does. ::
    BUILD_DIR=/tmp/bench tests/run_bench.sh coding
 
 The log of each run is in ``$BUILD_DIR/runs``. At 32 lanes with the checks
-inside the RTL, all twelve runs took 36.4 s together on the RTL of commit
-e09e8ea with the bench of that commit, and 46.8 s on the RTL of commit
-66dbcd5 with the bench of commit 344bc0a, on a machine also running other
-jobs. On the RTL of commit 225158a, with a load average of 7 to 11 on the
-machine's 15 cores, they took 107.3 s with the bench of commit 0b1ecbe and
-104.0 s with the present bench, whose displacements 0 to 4 cycles after a
-start add 4,542 cycles to ``preempt`` (74,440 cycles). Each of these is
-over the 40 s that sign-off allows. The cases of the displaced carriers
-and of the URLLC grants checked as engine 1 takes a waiting context add
-1,522 cycles to ``preempt`` and 6,008 to ``schedule``, which account for
-less than 1 s. The rest comes from the compiled model. ``direct``, whose
-cases did not change, ran the same 94,292 cycles in 9.0 s and in 13.3 s, and
-a profile shows most of the time in Verilator's change checks of the UCI
-multiplexers' part counts, whose speed moves with the C++ compiler's
-inlining whenever the bench or the RTL changes.
+inside the RTL, all twelve runs took 39.1 s together on commit 6b6b7b0, on a
+machine also running a layout, and the time depends on that load: on the
+same RTL with a load average of 7 to 11 they took 104.0 s. Sign-off notes
+runs that take over 40 s. Most of the time goes to Verilator's change checks
+of the UCI multiplexers' part counts, whose speed moves with the C++
+compiler's inlining whenever the bench or the RTL changes.
 
 The bench reads the width from ``CONFIG``, so the same bench runs at every
 ``LANES``. To run it at 64 lanes, set ``LANES`` in ``rtl/ulbp_pkg.sv`` of your
@@ -683,17 +674,10 @@ working copy to 64 and give the script a build folder of its own::
 
    BUILD_DIR=/tmp/bench64 tests/run_bench.sh
 
-On the RTL of commit 79b7013 all eleven runs of that commit pass at both
-widths with the checks inside the RTL and the figures below, and ``make
-four-state`` passes its four reset orders at both. On the RTL of commit
-251042a all twelve runs pass at 32 and at 64 lanes with the checks inside
-the RTL (22.7 s at 64 lanes); the figures below and ``make four-state`` at
-64 lanes were not run again on that commit. On the RTL of commit 66dbcd5 all
-twelve runs of the bench of commit 344bc0a pass at 32 and at 64 lanes with
-the checks inside the RTL (45.6 s at 64 lanes). On the RTL of commit 225158a
-all twelve runs of the present bench pass at 32 lanes, and ``preempt``
-passes at 64 lanes (48,828 cycles). The other runs were not repeated at 64
-lanes with the present bench.
+All twelve runs of commit 6b6b7b0 pass at 32 and at 64 lanes with the
+checks inside the RTL (51.4 s at 64 lanes, beside a layout). The figures
+below and ``make four-state`` at 64 lanes were last run on the RTL of commit
+79b7013, where both passed.
 
 .. list-table::
    :header-rows: 1

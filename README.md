@@ -94,7 +94,7 @@ run unless marked.
 | Preempt latency T1 - T0 | <= 10 cycles | 8 cycles | signoff bench of commit d5723f1 |
 | Cells | about 50,000, ceiling 100,000 (sign-off allows 150,000) | 149,534 without buffers and ties, 17,967 flops (passes sign-off's bar of 150,000; over the plan's ceiling, specification section Size) | route-14, signoff size |
 | Outline | fixed at RTL freeze: die 368.28 x 184.14 um | die 368.28 x 184.14 um (67,815 um2), core 366.12 x 181.98 um, 674 rows, 51.1% starting utilization | route-14 |
-| Bench runs | all pass | 15 of 15 items; 12 of 12 at 32 and 64 lanes in `tests/run_bench.sh` (commit c22b28e) | route-14, signoff bench |
+| Bench runs | all pass | 15 of 15 items (route-14); 12 of 12 at 32 and 64 lanes in `tests/run_bench.sh` on commit 6b6b7b0 | route-14, signoff bench; `tests/run_bench.sh` |
 | Gate-level bench | every run from 3 random starts and all ones | 24 of 24 items: both netlists pass every run from every start | route-14, signoff gatesim |
 | Coverage | 90% lines and branches | 98.51% lines, 96.53% branches | route-14, signoff coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20; survivor 2 of the UCI pass is proved equivalent by `make proofs`, which passes on commit 7d1ecf9 (document Verification, section Mutant proofs) | route-14, signoff mutants |
@@ -143,6 +143,27 @@ and document Verification, bench cases):
   hand-off views paragraph of the integration notes, which was false, is
   replaced.
 
+Mended at commit 225158a and in layout in run route-15, each with a bench
+case that fails on the RTL before the mend (specification, section RTL
+freeze, and document Verification, bench cases):
+
+- A context displaced after its load and before its multiplexer started
+  keeps its `c_init` in record word 1 and takes it back at its
+  resume, and a context displaced before its first load runs as a new
+  context at its resume. A carrier write while such a context was displaced
+  changed its scrambling (`preempt`, with displacements 0 to 4 cycles after
+  a start and a second preemption before the first word).
+- No engine takes a waiting context or resumes a displaced one while a
+  descriptor is checked, or while an accepted descriptor that did not start
+  at its check waits for its table insert. A URLLC grant that beats every
+  waiting context starts at its check on an engine that holds nothing after
+  that cycle, through the preempt sequence and with nothing displaced, so
+  its first codeword read follows T0 by 8 cycles (all 9 such starts in the
+  twelve bench runs of commit 6b6b7b0, counted by a probe in a throw-away
+  copy of the scheduler). Such a grant, checked as
+  a freed engine took a waiting context, waited for that whole context
+  (`schedule`).
+
 Open, each with its figure in `signoff/pending`:
 
 - Direct-mode throughput: 0.991 of the target rate at 32 lanes for a Qm 4
@@ -159,16 +180,21 @@ Open, each with its figure in `signoff/pending`:
 - Signal slew: route-14's sign-off finds 4 pins over 320 ps at SS (worst
   372.2 ps) on two of engine 1's bank write-data nets, which run 60 um east
   from their INVx4 drivers in front of the westmost bank column with 28 to
-  35 fF of wire. The flow repaired slew with a 10% margin on its estimates
-  and did not measure it on the final extraction. The next step is a
-  scripted ECO on the routed database that repairs slew on the extracted
-  parasitics (sizing or splitting those two drivers), then the views and
-  `make signoff --record` again.
-- Clock pin slew: 13 of 17,967 clock pins read over 60 ps at TT (worst
-  69.1 ps), all on one 41-sink leaf of engine 0's tree by its bank reader.
-  No stage of the flow measures clock pin slew on the final extraction. The
-  same ECO must size or split that leaf, or the tree must be built with
-  smaller clusters there.
+  35 fF of wire. The first ECO round rerouted them and judged them on
+  placement estimates. The flow now runs a second ECO round (stage
+  `5_slew`, `make slew`) that extracts the first round's routing and
+  repairs slew and capacitance alone, before the swap stage. On route-14's
+  database its repair found 17 nets over the limit less its 10% margin and
+  buffered them. That trial was stopped during its routing, so its result
+  was not measured.
+- Clock pin slew: 13 of 17,967 clock pins read over 60 ps at TT in
+  route-14 (worst 69.1 ps), all on one 41-sink leaf of engine 0's tree by
+  its bank reader. The leaf buffer's output read 23.6 ps, and its wire on
+  M1 to M4 added the rest. A leaf of the engine trees now drives at most 32
+  flops, which gives 285 and 284 leaves in route-15 against 235 and 238.
+- Route-15 takes both RTL mends above and both flow changes through the
+  flow. It has reached detailed routing (runs/route-15). The ECO rounds,
+  the swap stage, the views and `make signoff --record` are still to run.
 
 Weaknesses, found and left:
 
