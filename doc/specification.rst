@@ -991,15 +991,20 @@ Changes since that freeze:
   register master that followed it saw one read answered twice.
 - Engine core (``ulbp_engine``): a context displaced after its load and
   before its multiplexer started keeps its c\ :sub:`init` in bits 30:0 of
-  record word 1, marked by bit 254, and its resume takes it from there.
-  Reason: the resume formed c\ :sub:`init` again from the carrier registers,
-  so a carrier write while the context was displaced changed its scrambling.
+  record word 1, marked by bit 254, and its resume takes it from there. A
+  context displaced before its first load runs as a new context at its
+  resume. Reason: the resume formed c\ :sub:`init` again from the carrier
+  registers, so a carrier write while the context was displaced changed its
+  scrambling.
 - Scheduler (``ulbp_scheduler``): no engine takes a waiting context or
   resumes a displaced one while a descriptor is checked, or while an accepted
-  descriptor that did not preempt waits for its table insert. Reason: an
-  engine that took a waiting context in the check cycle was neither free nor
-  open to preemption, so a URLLC grant with an earlier deadline waited for
-  that whole context to end.
+  descriptor that did not start at its check waits for its table insert. A
+  URLLC descriptor that beats every waiting context starts at its check on
+  an engine that holds nothing after that cycle. Reason: an engine that took
+  a waiting context in the check cycle was neither free nor open to
+  preemption, so a URLLC grant with an earlier deadline waited for that
+  whole context to end, and from the waiting table its first codeword read
+  would follow T0 by 12 cycles.
 
 The RTL was first frozen at commit 1ea84ca, with a die of 426.06 x 213.03 um
 (runs place-8 and place-9). The changes below broke that freeze, and the
