@@ -17,7 +17,7 @@ signal and clock wires on M2 to M7 with the power nets hidden. The shared
 units take the west of the core, each engine's codeword pair stands at the
 west edge of its half, and the interleave banks and context stores line the
 north and south edges to the east. The placed design with its density map is
-in `doc/images/ulbp_placed.png`, of run route-14 (drawn by `make picture`).
+in `doc/images/ulbp_placed.png`, of run route-15 (drawn by `make picture`).
 
 **The design is not signed off.** Run route-14 took the mended RTL of
 commit ffc31c0 through the flow on the outline fixed at RTL freeze, with
