@@ -460,6 +460,15 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 0
      - 0
      - 35,856
+   * - :doc:`route-15`
+     - 225158a, flow of a6db55a
+     - detailed routing
+     - -130.0
+     - -1.57
+     - -4.6
+     - 0
+     - 7
+     - 35,996
 
 .. toctree::
    :hidden:
@@ -513,3 +522,4 @@ and DRC are blank where the run did not reach the stage that measures them.
    route-12
    route-13
    route-14
+   route-15

@@ -31,6 +31,12 @@ simulation, coverage, mutants, IR drop and size pass. The run ended
 open: goals` (the direct-mode throughput row). Every figure below names its
 run.
 
+Run route-15 takes the RTL mends of commit 225158a and the flow's answer to
+route-14's two slew misses (smaller engine clock leaves and a second ECO
+round for slew) through the whole flow (runs/route-15). It has reached
+detailed routing. Its ECO rounds, swap stage, views and sign-off are still
+to run, so the figures below are route-14's unless a row names route-15.
+
 ## Run route-14
 
 | | |
