@@ -208,9 +208,10 @@ Weaknesses, found and left:
   the shared machine beside the flow's reports, against the 40 s above which
   sign-off notes that gatesim and mutants slow down (36.9 s in the sign-off
   bench of commit d5723f1).
-- Global routing clears its last overflow only by taking the double spacing
-  off `clock_engine0_out` (GRT-0273, 61 extra iterations in route-14). Where
-  the congestion lies was not found.
+- Global routing cleared its last overflow in route-14 only by taking the
+  double spacing off `clock_engine0_out` (GRT-0273, 61 extra iterations).
+  Route-15 needed 7 extra iterations and kept it. Where route-14's
+  congestion lay was not found, so another placement can meet it again.
 - The ECO's repair judges rerouted nets on their placement: in route-14 it
   estimated +11.3 ps and extraction of its routing read -158.5 ps, which the
   swap stage's 105 SLVT cells closed. Hold at FF is +1.2 ps on the flow's
