@@ -95,11 +95,23 @@ resized ones. It resized 25 cells and inserted 6 buffers for setup (+10.3 ps
 on its estimate), and inserted 146 hold buffers (+10.0 ps). It touched 2,000
 nets.
 
+The ECO's first routing attempt stopped after 28 minutes with DRT-1231 (no
+access point on the SE pin of engine 1's ``start_position[2]`` flop), and
+the stage began its second attempt with that pin's net routed again, as in
+route-14.
+
 What was not run
 ----------------
 
-The run stopped at the session's end during the ECO's routing. The ECO's
-result, the slew round, the swap stage, the views and
-``make -k -j4 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` are still to
-run; ``make views NUM_CORES=12`` in the same clone takes up from the ECO
-stage, since every earlier stage's inputs are unchanged.
+The run was stopped at the session's end during that second attempt's
+global routing. The ECO's result, the slew round, the swap stage, the views
+and ``make -k -j4 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` are still to
+run. In the same clone ``make views NUM_CORES=12`` takes up from the ECO
+stage, because the inputs of every earlier stage are unchanged.
+
+Beside the run, with the RTL and bench of commit 6b6b7b0: ``signoff run --early`` on this
+run's placed database ended SIGNOFF PARTIAL with lock, placement,
+exceptions, constrained and sdc passed, and ``make function`` ended SIGNOFF
+PARTIAL with lock, design, bench (15 of 15, its runs 42 s in all),
+coverage (98.59% of lines, 96.76% of branches) and mutants (29 of 30 and 20
+of 20, survivor 2 of the UCI pass as before) passed.
