@@ -859,9 +859,10 @@ The flow's synthesis flattens the units inside each engine and at the top
 level, so that constants, equal registers and shared terms cross the unit
 boundaries. It keeps the engines, the reset stages, the clock gates, the
 divider, the UCI port and the SRAM wrappers as modules. The netlist then
-has 149,534 cells without buffers and ties and 17,967 flops (sign-off's
+had 149,534 cells without buffers and ties and 17,967 flops (sign-off's
 size check on the synthesis of run route-13), against the 150,000 that
-sign-off allows. Each engine loses about 6,000 cells to the flattening (run
+sign-off allows. The RTL of commit 225158a synthesizes to 150,241 cells and
+18,043 flops (sign-off's size check in run route-15), 241 over that bar. Each engine loses about 6,000 cells to the flattening (run
 synth-7, 147,097 cells before the mends listed under RTL freeze).
 
 Resets

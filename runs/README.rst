@@ -462,13 +462,13 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 35,856
    * - :doc:`route-15`
      - 225158a, flow of a6db55a
-     - detailed routing
-     - -130.0
-     - -1.57
-     - -4.6
+     - sign-off
+     - +2.7
      - 0
-     - 7
-     - 35,996
+     - +4.8
+     - 0
+     - 0
+     - 36,020
 
 .. toctree::
    :hidden:

@@ -96,22 +96,128 @@ on its estimate), and inserted 146 hold buffers (+10.0 ps). It touched 2,000
 nets.
 
 The ECO's first routing attempt stopped after 28 minutes with DRT-1231 (no
-access point on the SE pin of engine 1's ``start_position[2]`` flop), and
-the stage began its second attempt with that pin's net routed again, as in
-route-14.
+access point on the SE pin of engine 1's ``start_position[2]`` flop). The
+session ended during the second attempt, which the stage had begun with that
+pin's net routed again.
 
-What was not run
-----------------
+ECO rounds, swap and views
+--------------------------
 
-The run was stopped at the session's end during that second attempt's
-global routing. The ECO's result, the slew round, the swap stage, the views
-and ``make -k -j4 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` are still to
-run. In the same clone ``make views NUM_CORES=12`` takes up from the ECO
-stage, because the inputs of every earlier stage are unchanged.
+The run went on with ``make views NUM_CORES=12`` in the same clone, which
+took up from the ECO stage. The ECO's measurement and repair came out as
+before (setup -130.0 ps, hold -4.6 ps, 2,000 nets touched). Its first
+routing attempt was stopped as it began, since the same database, repair and
+thread count had stopped it with DRT-1231 before, and the stage's second
+attempt, with the net of engine 1's ``start_position[2]`` SE pin routed
+again, was run on its own, outside make, with the command that the stage gives it
+(``ECO_STEP=apply ECO_RETRY_PINS=...``). It routed 2,001 nets in 45
+minutes, including extraction (28.4 GB at its peak), and left no violation (12,221, 915, 486, 67,
+3, 3 and 0 over the passes). The make target then went on from the database
+it wrote.
 
-Beside the run, with the RTL and bench of commit 6b6b7b0: ``signoff run --early`` on this
-run's placed database ended SIGNOFF PARTIAL with lock, placement,
-exceptions, constrained and sdc passed, and ``make function`` ended SIGNOFF
-PARTIAL with lock, design, bench (15 of 15, its runs 42 s in all),
-coverage (98.59% of lines, 96.76% of branches) and mutants (29 of 30 and 20
-of 20, survivor 2 of the UCI pass as before) passed.
+Extraction of that routing reads setup -101.5 ps at SS (TNS -1.93 ns) and
+hold +4.2 ps (route-14: -158.5 ps after its single round). The slew round
+(``5_slew``) found 31 slew and capacitance violations on it and repaired 15
+nets against the 10% margin with 10 buffers and 1 resized cell (328 nets
+touched). The round took 49 minutes, 36 of them in its routing, which left
+no violation.
+
+The swap stage read setup -99.0 ps at SS and hold +4.8 ps at FF on the slew
+round's extraction. It moved 317 cells to SLVT in its first round (-8.9 ps)
+and 1 in its second, and ended at setup +2.7 ps at SS and hold +4.8 ps at
+FF, with nothing undone (route-14: 105 cells, +13.9 ps). The final stage,
+the GDS and the views at SS, TT and FF followed in 20 minutes (28 with the
+swap stage).
+
+Clock tree on the final extraction
+----------------------------------
+
+``make clock-report`` on the final database and its extraction:
+
+.. code-block:: text
+
+   Clock report at WC on 6_final.odb with 6_final.spef parasitics
+   Group                   Sinks    Max ps    Min ps   Mean ps    Hold  Hold um2
+   engine0_banks               8     304.8     239.8     269.8       0      0.00
+   engine0_flops            7649     338.6     299.6     318.8     318     23.18
+   engine1_banks               8     282.4     233.4     262.3       0      0.00
+   engine1_flops            7649     330.4     292.9     314.0     218     15.89
+   shared_flops             2391     328.8     285.4     314.9    1101     80.26
+   register_flops            354     321.1     301.7     313.1    1332     97.10
+   Clock                   Flops    Max ps    Min ps   Mean ps   Skew ps
+   core_clk                17689     338.6     285.4     316.2      53.2
+   reg_clk                   354     321.1     301.7     313.1      19.4
+   Hold buffers 2979, 217.17 um2 of 21336.27 um2 cell area (1.02%)
+   SLVT cells 18499 of 165757 (11.16%)
+
+The shared flops ended at 328.8 ps, 6.9 ps under the global-route estimate,
+and the latest flop is engine 0's at 338.6 ps, 11.4 ps under the 350 ps
+limit. Skew at FF is 49.1 ps. Both reports end CLOCK REPORT PASS.
+
+Sign-off
+--------
+
+The clone was then fast-forwarded to commit 1158ade, which changes only
+documents, bench cases and the model's case generator, so no stage's inputs
+changed (``make views`` rebuilt nothing). With the locked limits beside the
+clone, ``make -k -j4 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` took
+149 minutes and ended:
+
+.. code-block:: text
+
+   FAIL  size         1 of 2 items passed
+           fail cells: 1.5024e+05 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 7 pins over; worst u_engine0/_083823_/A2 0.3402 ns (at most 0.32)
+           fail slew/shift/SS: 7 pins over; worst u_engine0/_083823_/A2 0.3402 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       13 of 13 items passed
+   OPEN  goals        7 of 8 items passed
+           fail direct_throughput_per_lane: 0.9912 (at least 1) [open: ...]
+   SIGNOFF FAIL ulbp (not signed off): 25 passed; failed: size, electrical; open: goals
+
+Lock, design, structure, bench (15 of 15, 46 s of simulation), coverage,
+equivalence, placement, crossings, gate-level simulation (24 of 24),
+mutants, grid, DRC (141 of 703 windows), LVS, rtl, parasitics, slack,
+corners, macros, power, IR drop, exceptions, clocks, constrained, sdc and
+routing passed. Setup slack is +2.7 ps at SS, +183.4 ps at TT and +267.3 ps
+at FF in mode func, and +4.61 ns at SS in mode shift; hold slack is +4.8 ps
+at FF and +13.5 ps at TT in both modes, and +26.5 ps at SS (+26.8 ps in
+mode shift). The project's own
+checks that ``make signoff`` runs beside it passed: the clock reports at SS
+and FF, the four reset orders of the four-state simulation, the scan shift
+simulation of 8 chains and 18,043 flops, and the Liberty and abstract checks
+of the views.
+
+Size. Sign-off counts 150,241 cells without buffers and ties (route-14:
+149,534), 707 more. A count by cell name outside sign-off (every cell but
+BUF, TIE and HB cells) gives 150,263 in the synthesized netlist and 150,253
+in the final one, so the flow's later stages do not add to the count. The
+new cells come with the RTL mends of commit 225158a (the record copy of
+c\ :sub:`init`, its flag and their multiplexers in each engine, and the
+scheduler's start at the check). The margin of 466 cells that route-14 left
+did not hold them.
+
+Electrical. All 7 pins lie on one net, ``u_engine0/net52301``: a BUFx2
+that placement inserted (``place52301``) stands at x = 306 um and drives 7
+gates at x = 224 to 227 um, y = 139 to 141 um, through 28.7 fF of wire. Its
+output reads 218.7 ps at SS and its loads 339.4 to 340.2 ps, and 297.7 ps at
+TT. The flow's own final extraction gives the same 340 ps, so the slew round
+counted it among the 31 violations of its measurement, as far as the same
+figure shows. Its repair, though, runs on a copy without wires and judges
+nets on placement estimates. It buffered 15 nets and left this one; what the
+estimate read for it was not measured.
+
+Clock pin slew passed: the clocks check reads no clock pin over 60 ps at TT,
+and a query of the 18,046 flop and clock-gate clock pins on sign-off's TT
+parasitics, outside sign-off, found the worst at 47.1 ps (engine 0's
+``locate_end_last[21]``), against 69.1 ps in route-14.
+
+What is open after this run
+---------------------------
+
+- Size: 241 cells over sign-off's bar. Meeting it needs fewer
+  cells from synthesis of the same RTL, and a new layout from synthesis.
+- Electrical: the slew round must judge the nets that extraction shows over
+  the limit on their routed load, not on placement estimates.
+- Direct-mode throughput stays open as before (0.9912).

@@ -12,55 +12,48 @@ clocked at 800 MHz at the slow corner.
 
 ![Routed ULBP: signal and clock wires on M2 to M7, power nets hidden](doc/images/ulbp_routed.png)
 
-The picture is the routed design of run route-14 after the final stage:
+The picture is the routed design of run route-15 after the final stage:
 signal and clock wires on M2 to M7 with the power nets hidden. The shared
 units take the west of the core, each engine's codeword pair stands at the
 west edge of its half, and the interleave banks and context stores line the
 north and south edges to the east. The placed design with its density map is
-in `doc/images/ulbp_placed.png`, of run route-15 (drawn by `make picture`).
+in `doc/images/ulbp_placed.png`, also of run route-15 (drawn by `make picture`).
 
-**The design is not signed off.** Run route-14 took the mended RTL of
-commit ffc31c0 through the flow on the outline fixed at RTL freeze, with
-the flow scripts of commit 7ab2e94, and ran `make signoff --record` on
-commit ceea5b1. Sign-off fails on two checks: electrical (4 signal pins over
-the 320 ps slew limit at SS, worst 372.2 ps) and clocks (13 clock pins over
-60 ps of slew at TT, worst 69.1 ps). Setup (+13.9 ps at SS), hold (+1.2 ps
-at FF), LVS, DRC, the rtl and equivalence checks, the bench, gate-level
-simulation, coverage, mutants, IR drop and size pass. The run ended
-`SIGNOFF FAIL ulbp (not signed off): 24 passed; failed: clocks, electrical;
-open: goals` (the direct-mode throughput row). Every figure below names its
-run.
+**The design is not signed off.** Run route-15 took the RTL of commit
+225158a through the whole flow on the outline fixed at RTL freeze, with the
+flow scripts of commit a6db55a, and ran `make signoff --record` on commit
+1158ade. Sign-off fails on two checks: size (150,241 cells without buffers
+and ties, against a bar of 150,000) and electrical (7 pins over the 320 ps
+slew limit at SS, worst 340.2 ps, all on one net). Setup (+2.7 ps at SS),
+hold (+4.8 ps at FF), clocks (clock pin slew now under 60 ps at TT), LVS,
+DRC, the rtl and equivalence checks, the bench, gate-level simulation,
+coverage, mutants, IR drop and the lock pass. The run ended `SIGNOFF FAIL
+ulbp (not signed off): 25 passed; failed: size, electrical; open: goals`
+(the direct-mode throughput row). Every figure below names its run.
 
-Run route-15 takes the RTL mends of commit 225158a and the flow's answer to
-route-14's two slew misses (smaller engine clock leaves and a second ECO
-round for slew) through the whole flow (runs/route-15). It has reached
-detailed routing. Its ECO rounds, swap stage, views and sign-off are still
-to run, so the figures below are route-14's unless a row names route-15.
-
-## Run route-14
+## Run route-15
 
 | | |
 |---|---|
-| Commit | ceea5b1 (RTL of ffc31c0, flow scripts of 7ab2e94) |
-| Run | route-14: `make views NUM_CORES=12` in a clone of 7ab2e94 from placement, fast-forwarded to ceea5b1 (documents and proofs only), then `make -k -j4 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` (runs/route-14) |
-| Verdict | SIGNOFF FAIL, 24 passed; failed: clocks, electrical (slew); open: goals |
+| Commit | 1158ade (RTL of 225158a, flow scripts of a6db55a) |
+| Run | route-15: `make views NUM_CORES=12` in a clone of 225158a from synthesis, fast-forwarded to 1158ade (documents, bench cases and case generator only), then `make -k -j4 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` with the locked limits beside the clone (runs/route-15) |
+| Verdict | SIGNOFF FAIL, 25 passed; failed: size, electrical (slew); open: goals |
 | Signed off | no |
 
-Route-14 takes the six RTL mends, the timing of `scan_en` in shift mode and
-the outline fixed at RTL freeze through the flow. It reuses route-13's
-synthesis, floorplan, grid and global placement, and changes two flow steps
-that route-13 showed wrong. Placement now pads the cells in front of the
-westmost bank column's pins, where route-13 left all 202 of its routing
-violations, and global-route repair no longer buffers macro input pins for
-hold against the estimated macro clocks, which in route-13 cost 305.5 ps of
-setup on bank 6's pins once routed.
+Route-15 takes the two RTL mends of commit 225158a, engine clock leaves of
+at most 32 flops and a second ECO round for slew through the whole flow.
+Detailed routing took 89 minutes and left 7 violations at the bank pins,
+which the ECO's routing cleared. Extraction read setup -130.0 ps at SS before
+the ECO and -101.5 ps after it. The slew round buffered 15 nets, and the swap
+stage moved 318 cells to SLVT, which gave +2.7 ps at SS with hold +4.8 ps at
+FF on the flow's final extraction; sign-off reads the same.
 
-Detailed routing took 83 minutes and left 2 violations, which the ECO's
-routing cleared. Extraction read setup -126.1 ps at SS before the ECO, on the
-bank readers' paths from `qm` into `held_data`. The ECO's repair closed them
-on its estimate, but its rerouted nets read -158.5 ps once extracted, and the
-swap stage moved 105 cells to SLVT, which gave +13.9 ps at SS with hold
-+1.2 ps at FF on the flow's final extraction.
+The clock pin slew miss of route-14 is gone. The signal slew miss moved to
+one net of engine 0 that a placement buffer drives 80 um west. The slew
+round's measurement on extracted routing counts such nets, but its repair
+judges nets on placement estimates and left this one unbuffered.
+Synthesis of the mended RTL gives 707 cells more than route-14's, 241 over
+sign-off's size bar; the flow's later stages add none.
 
 Release 1.1 (commit a5e4140, run route-7) is still the latest release. Its
 `--release` run ended SIGNOFF FAIL with 24 passed (size, rtl, routing, slack
@@ -69,44 +62,43 @@ SIGNOFF FAIL with 21 passed.
 
 The hand-off views (GDS with fill, netlists, LEF abstract, Liberty at SS, TT
 and FF, SPEF per corner, SDC per mode and the boundary SDC) are built into
-`build/ulbp/` by `make views`, which `make signoff` includes. Route-14 built
+`build/ulbp/` by `make views`, which `make signoff` includes. Route-15 built
 and checked them. The integration notes (document Integration) give the pin
-map, which route-14's final database matches on every interface, the clock
-and the known misses of release 1.1.
+map, the clock and the known misses of release 1.1.
 
 ## Targets and results
 
-Each figure names the run that made it. Route-14's layout figures come from
-commit ceea5b1 (RTL of ffc31c0); the function figures from the same sign-off
-run unless marked.
+Each figure names the run that made it. Route-15's figures come from
+commit 1158ade (RTL of 225158a, flow scripts of a6db55a); the function
+figures from the same sign-off run unless marked.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, mode func, SS, placed | WNS >= -62 ps (5% of the period) | -241.1 ps, ideal clocks, on four paths from engine 1's `qm` into its bank reader (missed; the clock-tree stage's repair closes them); route-8: +53.6 ps | route-14 |
-| Setup and hold after the clock-tree stage | slack >= 0 | setup +1.4 ps, hold +19.9 ps at SS, placement parasitics | route-14 |
-| Setup, routed, extracted | slack >= 0 | sign-off: +13.9 ps at SS, +157.3 ps at TT, +230.4 ps at FF in mode func; mode shift +4.79 ns at SS. Before the swap stage the flow's extraction read -158.5 ps at SS (engine 1's `held_data`) | route-14 |
-| Hold, routed, extracted | slack >= 0 | sign-off: +1.2 ps at FF, +11.3 ps at TT, +28.0 ps at SS, in both modes | route-14 |
-| Clock skew across flops | <= 80 ps | 49.0 ps at SS, 44.1 ps at FF | route-14 (clock report on the final parasitics) |
-| Insertion to every flop and macro clock pin | <= 350 ps | flops at most 337.1 ps, macros at most 322.3 ps at SS | route-14 (clock report) |
-| Insertion through the divider | <= 420 ps | 296.6 ps at SS | route-14 (clock report) |
-| Hold buffers | < 10% of cell area | 2,906 cells, 211.85 um2, 1.00% | route-14 (clock report) |
-| SLVT cells | <= 35% of cells | 17,798 of 164,841, 10.80% | route-14 (clock report) |
-| Clock pin slew | <= 60 ps at TT | missed: 69.1 ps at TT at engine 0's bank reader flop `out_data[0][12]`, 13 of 17,967 clock pins over, on a leaf net of 41 sinks driven by a BUFx12f over an 11 x 11 um box (route-10: 59.1 ps, 0 over) | route-14, signoff clocks |
-| Detailed routing and DRC | no violation | detailed routing left 2 violations, which the ECO's routing cleared (0); sign-off's LVS and DRC pass | route-14 |
-| Static IR drop per rail | <= 3% | 1.22% on VDD and on VSS, 8.55 mV at engine 1's bank 2 | route-14, signoff power |
-| Signal slew and capacitance | <= 320 ps | missed: sign-off finds 4 pins over 320 ps at SS, worst 372.2 ps at engine 1's `place50735/A`, on two bank write-data nets (`bank_write_data[157]` and `[148]`) that an INVx4 at x = 229 um drives 60 um east with 28 to 35 fF of wire; 1 pin at TT (338.6 ps) and at FF (322.9 ps) | route-14, signoff electrical |
-| Engine throughput, bank mode | 1 word per cycle per engine at 64 lanes, scaled by LANES | 0.501 words a cycle at 32 lanes, 1.002 per lane; 1.000 at 64 lanes (`tests/run_bench.sh`) | signoff bench of commit d5723f1 |
-| Engine throughput, direct mode | the same | 0.4956 words a cycle at 32 lanes, 0.991 per lane (missed, pending); at 64 lanes 0.8865 in the direct run and 0.880 for a Qm 6 block on three layers, where the bank write register waits (specification, section Throughput) | signoff bench of commit d5723f1; 64 lanes: bench simulation of commit e09e8ea |
-| Preempt latency T1 - T0 | <= 10 cycles | 8 cycles | signoff bench of commit d5723f1 |
-| Cells | about 50,000, ceiling 100,000 (sign-off allows 150,000) | 149,534 without buffers and ties, 17,967 flops (passes sign-off's bar of 150,000; over the plan's ceiling, specification section Size) | route-14, signoff size |
-| Outline | fixed at RTL freeze: die 368.28 x 184.14 um | die 368.28 x 184.14 um (67,815 um2), core 366.12 x 181.98 um, 674 rows, 51.1% starting utilization | route-14 |
-| Bench runs | all pass | 15 of 15 items (route-14); 12 of 12 at 32 and 64 lanes in `tests/run_bench.sh` on commit 6b6b7b0 | route-14, signoff bench; `tests/run_bench.sh` |
-| Gate-level bench | every run from 3 random starts and all ones | 24 of 24 items: both netlists pass every run from every start | route-14, signoff gatesim |
-| Coverage | 90% lines and branches | 98.51% lines, 96.53% branches | route-14, signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20; survivor 2 of the UCI pass is proved equivalent by `make proofs`, which passes on commit 7d1ecf9 (document Verification, section Mutant proofs) | route-14, signoff mutants |
-| Four-state reset simulation | no unknown control output | passes, 4 reset orders | route-14 (`make signoff`) |
-| Scan, 8 chains | every chain shifts a pattern through | passes on the final netlist, 8 chains, 17,967 flops | route-14 (`make signoff`) |
-| Hand-off views | Liberty and LEF agree with the database | Liberty check of the late and early views at SS, TT and FF and the abstract check pass | route-14 (`make check-views`) |
+| Setup, mode func, SS, placed | WNS >= -62 ps (5% of the period) | -221.0 ps (TNS -0.52 ns), ideal clocks (missed; the clock-tree stage's repair closes it); route-8: +53.6 ps | route-15 |
+| Setup and hold after the clock-tree stage | slack >= 0 | setup +5.4 ps, hold +27.9 ps at SS, placement parasitics | route-15 |
+| Setup, routed, extracted | slack >= 0 | sign-off: +2.7 ps at SS, +183.4 ps at TT, +267.3 ps at FF in mode func; mode shift +4.61 ns at SS. Before the swap stage the flow's extraction read -99.0 ps at SS, and 318 cells moved to SLVT | route-15 |
+| Hold, routed, extracted | slack >= 0 | sign-off: +4.8 ps at FF and +13.5 ps at TT in both modes, +26.5 ps at SS (+26.8 ps in mode shift) | route-15 |
+| Clock skew across flops | <= 80 ps | 53.2 ps at SS, 49.1 ps at FF | route-15 (clock report on the final parasitics) |
+| Insertion to every flop and macro clock pin | <= 350 ps | flops at most 338.6 ps (engine 0), macros at most 304.8 ps at SS | route-15 (clock report) |
+| Insertion through the divider | <= 420 ps | 321.1 ps at SS | route-15 (clock report) |
+| Hold buffers | < 10% of cell area | 2,979 cells, 217.17 um2, 1.02% | route-15 (clock report) |
+| SLVT cells | <= 35% of cells | 18,499 of 165,757, 11.16% | route-15 (clock report) |
+| Clock pin slew | <= 60 ps at TT | sign-off's clocks check passes; a query of the 18,046 flop and clock-gate clock pins on sign-off's TT parasitics, outside sign-off, reads 47.1 ps at worst (route-14: 69.1 ps, 13 over) | route-15, signoff clocks |
+| Detailed routing and DRC | no violation | detailed routing left 7 violations at the bank pins, which the ECO's routing cleared (0, and 0 after the slew round); sign-off's LVS and DRC pass | route-15 |
+| Static IR drop per rail | <= 3% | 1.22% on VDD and on VSS (8.54 mV worst) | route-15, signoff ir |
+| Signal slew and capacitance | <= 320 ps | missed: sign-off finds 7 pins over 320 ps at SS, worst 340.2 ps, all loads of `u_engine0/net52301`, which a BUFx2 placed at x = 306 um drives 80 um west with 28.7 fF of wire; 297.7 ps at TT; capacitance passes | route-15, signoff electrical |
+| Engine throughput, bank mode | 1 word per cycle per engine at 64 lanes, scaled by LANES | 0.501 words a cycle at 32 lanes, 1.002 per lane; 1.000 at 64 lanes | route-15, signoff bench; 64 lanes: `tests/run_bench.sh` of commit d5723f1 |
+| Engine throughput, direct mode | the same | 0.4956 words a cycle at 32 lanes, 0.991 per lane (missed, pending); at 64 lanes 0.8865 in the direct run and 0.880 for a Qm 6 block on three layers, where the bank write register waits (specification, section Throughput) | route-15, signoff bench and goals; 64 lanes: bench simulation of commit e09e8ea |
+| Preempt latency T1 - T0 | <= 10 cycles | 8 cycles | route-15, signoff bench |
+| Cells | about 50,000, ceiling 100,000 (sign-off allows 150,000) | missed: 150,241 without buffers and ties, 18,043 flops, 241 over sign-off's bar (route-14: 149,534); over the plan's ceiling too (specification section Size) | route-15, signoff size |
+| Outline | fixed at RTL freeze: die 368.28 x 184.14 um | die 368.28 x 184.14 um (67,815 um2), core 366.12 x 181.98 um, 674 rows | route-15 |
+| Bench runs | all pass | 15 of 15 items (46 s of simulation); 12 of 12 at 32 and 64 lanes in `tests/run_bench.sh` on commit 6b6b7b0 | route-15, signoff bench; `tests/run_bench.sh` |
+| Gate-level bench | every run from 3 random starts and all ones | 24 of 24 items: both netlists pass every run from every start | route-15, signoff gatesim |
+| Coverage | 90% lines and branches | 98.59% lines, 96.76% branches | route-15, signoff coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20; survivor 2 of the UCI pass is proved equivalent by `make proofs`, which passes on commit 7d1ecf9 (document Verification, section Mutant proofs) | route-15, signoff mutants |
+| Four-state reset simulation | no unknown control output | passes, 4 reset orders | route-15 (`make signoff`) |
+| Scan, 8 chains | every chain shifts a pattern through | passes on the final netlist, 8 chains, 18,043 flops | route-15 (`make signoff`) |
+| Hand-off views | Liberty and LEF agree with the database | Liberty check of the late and early views at SS, TT and FF and the abstract check pass | route-15 (`make check-views`) |
 
 ## What is closed and what is open
 
@@ -114,7 +106,7 @@ Closed: the specification and review table, the reference model and its
 cases, the RTL with every bench run passing bit-exact against the model at
 32 and 64 lanes, the constraints for both modes, and the whole flow from
 synthesis to GDS and the hand-off views, which ran end to end from a fresh
-clone (runs route-6 to route-14). The runs are recorded in `runs/` with what
+clone (runs route-6 to route-15). The runs are recorded in `runs/` with what
 each changed (runs/README).
 
 Mended at commit ffc31c0 and laid out in route-14, each with a bench case
@@ -149,7 +141,7 @@ and document Verification, bench cases):
   hand-off views paragraph of the integration notes, which was false, is
   replaced.
 
-Mended at commit 225158a and in layout in run route-15, each with a bench
+Mended at commit 225158a and laid out in route-15, each with a bench
 case that fails on the RTL before the mend (specification, section RTL
 freeze, and document Verification, bench cases):
 
@@ -170,9 +162,33 @@ freeze, and document Verification, bench cases):
   a freed engine took a waiting context, waited for that whole context
   (`schedule`).
 
-Open, each with its figure in `signoff/pending`:
+Mended in the flow at commit a6db55a and laid out in route-15:
 
-- Direct-mode throughput: 0.991 of the target rate at 32 lanes for a Qm 4
+- Clock pin slew: route-14 read 13 of 17,967 clock pins over 60 ps at TT
+  (worst 69.1 ps), all on one 41-sink leaf of engine 0's tree. A leaf of
+  the engine trees now drives at most 32 flops (285 and 284 leaves in
+  route-15 against 235 and 238), and route-15's clocks check passes.
+- Route-14's signal slew misses on engine 1's bank write-data nets, which
+  the first ECO round had rerouted, are gone: a second ECO round (stage
+  `5_slew`, `make slew`) extracts the first round's routing and repairs
+  slew and capacitance alone before the swap stage.
+
+Open:
+
+- Size (sign-off fails): 150,241 cells without buffers and ties against
+  sign-off's bar of 150,000 (route-15). The RTL mends of commit 225158a
+  added 707 cells in synthesis; the flow's later stages add none. Meeting
+  the bar needs fewer cells from synthesis of the same RTL, and then a new
+  layout from synthesis.
+- Signal slew (sign-off fails): 7 pins over 320 ps at SS in route-15, worst
+  340.2 ps, all loads of one net of engine 0 that a placement buffer at
+  x = 306 um drives 80 um west with 28.7 fF of wire. The flow's own final
+  extraction reads the same. The slew round counts violations on the
+  extracted routing, but its repair judges nets on placement estimates on a
+  copy without wires, and it left this net unbuffered. The repair has to
+  take the nets that extraction shows over the limit on their routed load.
+- Direct-mode throughput (`signoff/pending`, goals row open): 0.991 of
+  the target rate at 32 lanes for a Qm 4
   block on three layers whose rows cross the filler bits and the end of the
   circular buffer 402 times (bench run `direct`, figure
   `direct_words_per_cycle` 0.4956). Bit selection makes such a row word in
@@ -183,42 +199,26 @@ Open, each with its figure in `signoff/pending`:
   and the bank write register waits in every Qm-th cycle while the reader
   reads all Qm banks. The same blocks send at the full rate in a simulation
   whose banks take a read and a write in one cycle.
-- Signal slew: route-14's sign-off finds 4 pins over 320 ps at SS (worst
-  372.2 ps) on two of engine 1's bank write-data nets, which run 60 um east
-  from their INVx4 drivers in front of the westmost bank column with 28 to
-  35 fF of wire. The first ECO round rerouted them and judged them on
-  placement estimates. The flow now runs a second ECO round (stage
-  `5_slew`, `make slew`) that extracts the first round's routing and
-  repairs slew and capacitance alone, before the swap stage. On route-14's
-  database its repair found 17 nets over the limit less its 10% margin and
-  buffered them. That trial was stopped during its routing, so its result
-  was not measured.
-- Clock pin slew: 13 of 17,967 clock pins read over 60 ps at TT in
-  route-14 (worst 69.1 ps), all on one 41-sink leaf of engine 0's tree by
-  its bank reader. The leaf buffer's output read 23.6 ps, and its wire on
-  M1 to M4 added the rest. A leaf of the engine trees now drives at most 32
-  flops, which gives 285 and 284 leaves in route-15 against 235 and 238.
-- Route-15 takes both RTL mends above and both flow changes through the
-  flow. It has reached detailed routing (runs/route-15). The ECO rounds,
-  the swap stage, the views and `make signoff --record` are still to run.
 
 Weaknesses, found and left:
 
-- The twelve bench runs took 42 s of simulation in route-14's sign-off, on
-  the shared machine beside the flow's reports, against the 40 s above which
-  sign-off notes that gatesim and mutants slow down (36.9 s in the sign-off
-  bench of commit d5723f1).
+- The twelve bench runs took 46 s of simulation in route-15's sign-off
+  (42 s in route-14's), on the shared machine beside the project's own
+  reports, against the 40 s above which sign-off notes that gatesim and
+  mutants slow down (36.9 s in the sign-off bench of commit d5723f1).
 - Global routing cleared its last overflow in route-14 only by taking the
   double spacing off `clock_engine0_out` (GRT-0273, 61 extra iterations).
   Route-15 needed 7 extra iterations and kept it. Where route-14's
   congestion lay was not found, so another placement can meet it again.
-- The ECO's repair judges rerouted nets on their placement: in route-14 it
-  estimated +11.3 ps and extraction of its routing read -158.5 ps, which the
-  swap stage's 105 SLVT cells closed. Hold at FF is +1.2 ps on the flow's
-  final extraction.
-- Sign-off of route-14 ran in a clone without the locked limits beside it,
-  so its lock check was not applicable; `signoff lock` in the repository
-  passes.
+- The ECO's repair judges rerouted nets on their placement: in route-15 it
+  estimated +10.3 ps and extraction of its routing read -101.5 ps, which the
+  swap stage's 318 SLVT cells closed to +2.7 ps at SS. Setup and hold at
+  sign-off have under 5 ps of margin.
+- The ECO's routing stops with DRT-1231 on its first attempt on the same
+  pin in route-14 and route-15. In route-15 the second attempt, with that
+  pin's net routed again, was run on its own outside make, since the first
+  had stopped on the same database and repair before; `make views` then
+  went on from its database. The make rule runs both attempts.
 - The bench times some grants from a context's last word rather than its
   end (cases in the `direct`, `preempt` and `uci` runs). Each passes at 32
   and 64 lanes, but under other timing such a grant can meet a context that
@@ -298,7 +298,7 @@ clock-tree stage 15, global routing and repair 21, detailed routing 55
 `signoff run --record` took 80 minutes at 12 jobs, alone on the machine.
 In route-8 detailed routing took 48 minutes (26.8 GB at its peak), the
 swap stage 8 minutes; in route-9 detailed routing took 49 minutes (26.9 GB),
-the ECO 26 and sign-off 74; route-10's sign-off took 89 minutes; route-13's detailed routing took 98 minutes (26.2 GB) and left 202 violations; route-14's took 83 minutes (26.1 GB) and left 2, its ECO stage 69 minutes with one DRT-1231 retry, and its sign-off 137 minutes beside the project's own reports; in route-9 the ECO's routing stopped once with DRT-1231 and
+the ECO 26 and sign-off 74; route-10's sign-off took 89 minutes; route-13's detailed routing took 98 minutes (26.2 GB) and left 202 violations; route-14's took 83 minutes (26.1 GB) and left 2, its ECO stage 69 minutes with one DRT-1231 retry, and its sign-off 137 minutes beside the project's own reports; route-15's synthesis took 17 minutes, its detailed routing 89 (26.4 GB) with 7 violations left, the ECO's measurement and repair 15 and its second routing attempt 45 (28.4 GB at its peak), the slew round 49, swap, final stage, GDS and views 28, and its sign-off 149 minutes beside the project's own reports; in route-9 the ECO's routing stopped once with DRT-1231 and
 ran clean on its second attempt. Route-6's ECO took 74 minutes, 50 of them in its fallback routing of the
 whole design. Detailed routing and a sign-off run together exceed the
 memory, and so do two sign-off runs (route-6's `make signoff` run was
