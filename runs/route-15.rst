@@ -202,11 +202,17 @@ Electrical. All 7 pins lie on one net, ``u_engine0/net52301``: a BUFx2
 that placement inserted (``place52301``) stands at x = 306 um and drives 7
 gates at x = 224 to 227 um, y = 139 to 141 um, through 28.7 fF of wire. Its
 output reads 218.7 ps at SS and its loads 339.4 to 340.2 ps, and 297.7 ps at
-TT. The flow's own final extraction gives the same 340 ps, so the slew round
-counted it among the 31 violations of its measurement, as far as the same
-figure shows. Its repair, though, runs on a copy without wires and judges
-nets on placement estimates. It buffered 15 nets and left this one; what the
-estimate read for it was not measured.
+TT. The flow's own final extraction gives the same 340 ps.
+
+The miss comes from the slew round's routing, not from its repair. On the
+round's input, the extraction of the first round's routing, the net had
+22.3 fF of wire and its load ``_083823_/A2`` read 188.3 ps (a query outside
+the flow that loads that input as the round's repair session does, with
+both corners, before and after taking the wires off). None of the net's cells changed or moved in the round, but its
+routing rerouted the net, and the extraction of that routing, which the swap
+stage reads, gives it 28.7 fF and the 340 ps that sign-off finds. No stage
+checks slew after the slew round's routing: the swap stage repairs setup
+alone.
 
 Clock pin slew passed: the clocks check reads no clock pin over 60 ps at TT,
 and a query of the 18,046 flop and clock-gate clock pins on sign-off's TT
@@ -218,6 +224,7 @@ What is open after this run
 
 - Size: 241 cells over sign-off's bar. Meeting it needs fewer
   cells from synthesis of the same RTL, and a new layout from synthesis.
-- Electrical: the slew round must judge the nets that extraction shows over
-  the limit on their routed load, not on placement estimates.
+- Electrical: a net that the last ECO routing reroutes is not checked for
+  slew afterwards. The swap stage reads that routing's extraction, so a
+  check there, and a repair round while it finds a miss, would close it.
 - Direct-mode throughput stays open as before (0.9912).

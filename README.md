@@ -49,9 +49,9 @@ stage moved 318 cells to SLVT, which gave +2.7 ps at SS with hold +4.8 ps at
 FF on the flow's final extraction; sign-off reads the same.
 
 The clock pin slew miss of route-14 is gone. The signal slew miss moved to
-one net of engine 0 that a placement buffer drives 80 um west. The slew
-round's measurement on extracted routing counts such nets, but its repair
-judges nets on placement estimates and left this one unbuffered.
+one net of engine 0 that a placement buffer drives 80 um west. It read
+188.3 ps before the slew round; that round's own routing rerouted it with
+more wire, and no later stage checks slew.
 Synthesis of the mended RTL gives 707 cells more than route-14's, 241 over
 sign-off's size bar; the flow's later stages add none.
 
@@ -182,11 +182,10 @@ Open:
   layout from synthesis.
 - Signal slew (sign-off fails): 7 pins over 320 ps at SS in route-15, worst
   340.2 ps, all loads of one net of engine 0 that a placement buffer at
-  x = 306 um drives 80 um west with 28.7 fF of wire. The flow's own final
-  extraction reads the same. The slew round counts violations on the
-  extracted routing, but its repair judges nets on placement estimates on a
-  copy without wires, and it left this net unbuffered. The repair has to
-  take the nets that extraction shows over the limit on their routed load.
+  x = 306 um drives 80 um west. On the slew round's input the net had
+  22.3 fF and read 188.3 ps. None of its cells changed, but the round's
+  routing rerouted it to 28.7 fF, and no stage checks slew after that
+  routing; the swap stage, which reads its extraction, repairs setup alone.
 - Direct-mode throughput (`signoff/pending`, goals row open): 0.991 of
   the target rate at 32 lanes for a Qm 4
   block on three layers whose rows cross the filler bits and the end of the
