@@ -168,10 +168,12 @@ Mended in the flow at commit a6db55a and laid out in route-15:
   (worst 69.1 ps), all on one 41-sink leaf of engine 0's tree. A leaf of
   the engine trees now drives at most 32 flops (285 and 284 leaves in
   route-15 against 235 and 238), and route-15's clocks check passes.
-- Route-14's signal slew misses on engine 1's bank write-data nets, which
-  the first ECO round had rerouted, are gone: a second ECO round (stage
-  `5_slew`, `make slew`) extracts the first round's routing and repairs
-  slew and capacitance alone before the swap stage.
+- Route-14's signal slew misses, on engine 1's bank write-data nets that
+  the first ECO round had rerouted, do not recur in route-15. A second ECO
+  round (stage `5_slew`, `make slew`) now extracts the first round's
+  routing and repairs slew and capacitance alone before the swap stage. In
+  route-15 it buffered 15 nets, and its own routing left the one miss that
+  is open below.
 
 Open:
 
