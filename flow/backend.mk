@@ -78,8 +78,15 @@ $(RESULTS)/5_eco.odb: $(RESULTS)/5_eco.inputs
 # The first round judges the nets that it reroutes on placement estimates. In run route-14 two of
 # engine 1's bank write-data nets, rerouted 60 um from their INVx4 drivers, read up to 372.2 ps of
 # slew at SS after it, against 320 ps, and no stage measured them again.
+# The round's own routing can reroute nets that it did not touch: in run route-15 it gave
+# u_engine0/net52301 28.7 fF of wire in place of 22.3 fF, and its loads 340.2 ps at SS in place of
+# 188.3 ps, and no later stage measured slew. A second round therefore extracts the first one's
+# routing and repairs what that shows; without a miss it keeps the database as it is. On route-15's
+# database its measurement and repair found exactly the 7 pins that sign-off found and buffered
+# their net; its routing has not run yet.
 $(RESULTS)/5_slew.odb: $(RESULTS)/5_slew.inputs
-	$(call eco_round,5_eco,5_slew,5_2_slew,ECO_ELECTRICAL=1)
+	$(call eco_round,5_eco,5_slew_1,5_2_slew,ECO_ELECTRICAL=1)
+	$(call eco_round,5_slew_1,5_slew,5_2_slew2,ECO_ELECTRICAL=1)
 
 # Extract the ECO's routing and swap the cells of failing setup paths to SLVT
 # On route-7's final database and parasitics the swap of logic cells alone took setup at SS from

@@ -225,6 +225,10 @@ What is open after this run
 - Size: 241 cells over sign-off's bar. Meeting it needs fewer
   cells from synthesis of the same RTL, and a new layout from synthesis.
 - Electrical: a net that the last ECO routing reroutes is not checked for
-  slew afterwards. The swap stage reads that routing's extraction, so a
-  check there, and a repair round while it finds a miss, would close it.
+  slew afterwards. The flow now runs the slew round a second time on the
+  first one's extracted routing. Its measurement and repair, run on this
+  run's ``5_slew`` database in a scratch folder, found 7 slew violations,
+  the 7 pins that sign-off found, and inserted 5 buffers in 7 nets, among
+  them a BUFx12f on ``u_engine0/net52301`` at x = 287 um (79 nets
+  touched). Its routing was not run.
 - Direct-mode throughput stays open as before (0.9912).
