@@ -188,7 +188,7 @@ Open:
   22.3 fF and read 188.3 ps. None of its cells changed, but the round's
   routing rerouted it to 28.7 fF, and no stage checks slew after that
   routing; the swap stage, which reads its extraction, repairs setup alone.
-  The flow now runs the slew round twice (commit after route-15), the
+  The flow now runs the slew round twice (commit f28553e), the
   second on the first one's extracted routing. On route-15's database the
   second round's measurement and repair found exactly these 7 pins and
   buffered their net (5 buffers in 7 nets); its routing, and the flow with
