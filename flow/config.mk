@@ -31,6 +31,12 @@ export SYNTH_HIERARCHICAL = 0
 export SYNTH_HIER_SEPARATOR = /
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# Carry constants, unused outputs and joined inputs across the kept modules' ports
+# Each engine otherwise kept logic for outputs that the top never reads and inputs that it ties,
+# and the mended RTL of route-15 came to 150,263 cells without buffers and ties against the
+# 150,000 that sign-off allows. With this setting the same RTL gives 149,774 (run synth-9).
+export SYNTH_OPT_HIER = 1
+
 # SRAM macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
