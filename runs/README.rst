@@ -469,6 +469,15 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 0
      - 0
      - 36,020
+   * - :doc:`synth-9`
+     - 225158a, flow of 9e5b3fe
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 .. toctree::
    :hidden:
@@ -523,3 +532,4 @@ and DRC are blank where the run did not reach the stage that measures them.
    route-13
    route-14
    route-15
+   synth-9
