@@ -179,9 +179,12 @@ Open:
 
 - Size (sign-off fails): 150,241 cells without buffers and ties against
   sign-off's bar of 150,000 (route-15). The RTL mends of commit 225158a
-  added 707 cells in synthesis; the flow's later stages add none. Meeting
-  the bar needs fewer cells from synthesis of the same RTL, and then a new
-  layout from synthesis.
+  added 707 cells in synthesis; the flow's later stages add none. Since
+  commit 9e5b3fe synthesis carries constants, unused outputs and joined
+  inputs across the engines' ports (runs/synth-9). The same RTL then gives
+  149,774 cells without buffers and ties, and sign-off's size check alone
+  passes on that netlist at 149,752. Run route-16 lays it out from
+  synthesis; until it is signed off, size stays open.
 - Signal slew (sign-off fails): 7 pins over 320 ps at SS in route-15, worst
   340.2 ps, all loads of one net of engine 0 that a placement buffer at
   x = 306 um drives 80 um west. On the slew round's input the net had
