@@ -69,6 +69,14 @@ before, and ``make check-names`` passed on the netlist (2,584 flops named by
 element, 184 of 184 element drivers right). The UCI port keeps its 82 flops
 and 447 cells.
 
+Sign-off's equivalence checks were run on route-16's power-grid database
+(``3_pdn.odb``, this netlist before scan insertion) with ``signoff run
+signoff/ulbp.toml --only rtl,equiv`` in a scratch clone whose ``files.odb``
+named that database. Both passed. The rtl check took 3,644 s and proved 338
+of 338 outputs and 2,270 of 2,270 macro inputs equal to the RTL, and 155 of
+56,878 compare points rest on 64 random runs of 20,000 cycles, as in
+route-15's sign-off (155 of 56,914).
+
 The margin of 248 cells under the bar is small. Synthesis of the same RTL
 with the same settings repeats exactly, but any later RTL change must be
 counted again before layout.
