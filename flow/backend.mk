@@ -55,6 +55,9 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_route.inputs
 # made again with that pin's net rerouted too, up to three times; in run route-6 one such stop
 # sent the ECO to the whole design's routing, which took about 45 minutes. Any other stop, or a
 # fourth, makes the edits again and routes the whole design anew.
+# The output is touched at the end, since a round without a miss copies its input with the input's
+# date. In run route-16 both slew rounds kept the database, 5_slew.odb was then older than its
+# fingerprint, and a later make in the same folder began the rounds again.
 # $(1) is the input database, $(2) the output, $(3) the log prefix and $(4) more settings.
 define eco_round
 	ECO_STEP=measure ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(4) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/logs/$(3)_measure.log
@@ -69,6 +72,7 @@ define eco_round
 	  pins="$$pins $$pin"; \
 	done; \
 	ECO_STEP=apply ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_REROUTE_ALL=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RESULTS)/logs/$(3)_apply_all.log
+	touch $(RESULTS)/$(2).odb
 endef
 
 $(RESULTS)/5_eco.odb: $(RESULTS)/5_eco.inputs
