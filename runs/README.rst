@@ -478,6 +478,15 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 
      - 
      - 
+   * - :doc:`route-16`
+     - 225158a, flow of 9e5b3fe
+     - final stage (flow)
+     - +10.7
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 
 
 .. toctree::
    :hidden:
@@ -533,3 +542,4 @@ and DRC are blank where the run did not reach the stage that measures them.
    route-14
    route-15
    synth-9
+   route-16

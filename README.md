@@ -12,12 +12,12 @@ clocked at 800 MHz at the slow corner.
 
 ![Routed ULBP: signal and clock wires on M2 to M7, power nets hidden](doc/images/ulbp_routed.png)
 
-The picture is the routed design of run route-15 after the final stage:
+The picture is the routed design of run route-16 after the final stage:
 signal and clock wires on M2 to M7 with the power nets hidden. The shared
 units take the west of the core, each engine's codeword pair stands at the
 west edge of its half, and the interleave banks and context stores line the
 north and south edges to the east. The placed design with its density map is
-in `doc/images/ulbp_placed.png`, also of run route-15 (drawn by `make picture`).
+in `doc/images/ulbp_placed.png`, of run route-15 (drawn by `make picture`).
 
 **The design is not signed off.** Run route-15 took the RTL of commit
 225158a through the whole flow on the outline fixed at RTL freeze, with the
@@ -30,6 +30,32 @@ DRC, the rtl and equivalence checks, the bench, gate-level simulation,
 coverage, mutants, IR drop and the lock pass. The run ended `SIGNOFF FAIL
 ulbp (not signed off): 25 passed; failed: size, electrical; open: goals`
 (the direct-mode throughput row). Every figure below names its run.
+
+Run route-16 has laid out the same RTL again, with the synthesis setting of
+commit 9e5b3fe that brings it under the size bar and the two slew rounds of
+commit f28553e. It has not been signed off yet, so its figures below are the
+flow's own.
+
+## Run route-16 (layout done, sign-off not run)
+
+| | |
+|---|---|
+| Commit | flow scripts of 9e5b3fe, RTL of 225158a; commit 10a9c17 changes only the ECO rounds' output date in the Makefile |
+| Run | route-16: `make views NUM_CORES=12` in a clone of 9e5b3fe, reusing the synthesis of run synth-9 (runs/route-16) |
+| Verdict | none yet: `make signoff` has not run on this layout |
+
+| Figure | Route-16 (flow) | Route-15 |
+|---|---|---|
+| Cells without buffers and ties | 149,774; sign-off's size check alone on this netlist: 149,752, pass | 150,241 (sign-off, fail) |
+| Detailed routing | 89 min, 2 violations, cleared by the ECO's routing | 89 min, 7 violations |
+| Setup at SS, extraction before the swap | -29.9 ps | -99.0 ps |
+| Slew and capacitance after the ECO's routing | 0 violations, so both slew rounds kept the database | 31, then 7 pins at 340.2 ps after the round's routing |
+| Swap stage | 41 cells to SLVT, setup +10.7 ps at SS, hold +6.4 ps at FF | 318 cells, +2.7 ps and +4.8 ps |
+| Clock report on the final extraction | insertion at most 331.0 ps at SS, skew 41.9 ps at SS and 37.4 ps at FF, 3,350 hold buffers (1.14%), SLVT 10.25% | 338.6 ps, 53.2 and 49.1 ps, 2,979 (1.02%), 11.16% |
+| rtl and equiv checks | pass on the netlist before scan insertion (`--only rtl,equiv`, runs/synth-9) | pass (sign-off) |
+
+Sign-off (`make -k -j4 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`, about
+2.5 hours) is the next step. Size and slew stay open until it passes them.
 
 ## Run route-15
 
@@ -194,8 +220,10 @@ Open:
   The flow now runs the slew round twice (commit f28553e), the
   second on the first one's extracted routing. On route-15's database the
   second round's measurement and repair found exactly these 7 pins and
-  buffered their net (5 buffers in 7 nets); its routing, and the flow with
-  the change, have not run.
+  buffered their net (5 buffers in 7 nets); its routing was not run. In
+  route-16, with the change, extraction of the ECO's routing showed no slew
+  or capacitance violation, so both rounds kept the database and did not
+  reroute. Whether sign-off agrees is open until it runs on route-16.
 - Direct-mode throughput (`signoff/pending`, goals row open): 0.991 of
   the target rate at 32 lanes for a Qm 4
   block on three layers whose rows cross the filler bits and the end of the
