@@ -141,7 +141,8 @@ and passes.
 Not run yet
 -----------
 
-Sign-off has not run on this layout. The views were still being written
-when this record was made. Until ``make signoff`` runs, the figures here
+``make views`` ended without error after the GDS and the views at SS, TT
+and FF (5 hours 20 minutes from the floorplan, synthesis reused). Sign-off
+has not run on this layout, nor has ``make check-views``. Until ``make signoff`` runs, the figures here
 are the flow's own extraction and timing, and size and signal slew stay
 open.

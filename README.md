@@ -42,7 +42,7 @@ flow's own.
 |---|---|
 | Commit | flow scripts of 9e5b3fe, RTL of 225158a; commit 10a9c17 changes only the ECO rounds' output date in the Makefile |
 | Run | route-16: `make views NUM_CORES=12` in a clone of 9e5b3fe, reusing the synthesis of run synth-9 (runs/route-16) |
-| Verdict | none yet: `make signoff` has not run on this layout |
+| Verdict | none yet: `make views` ended without error (GDS and views at SS, TT and FF), and `make signoff` has not run on this layout |
 
 | Figure | Route-16 (flow) | Route-15 |
 |---|---|---|
