@@ -631,17 +631,16 @@ Contexts in flight must lie within 2\ :sup:`19` slots of each other.
   displaces nothing and is not counted in ``ENGINEn_PREEMPT``. Engine 0 goes
   first when both can.
 - Otherwise such a descriptor, if its deadline beats the running context of
-  an engine that holds no displaced context, preempts, unless an engine is
-  free (no running and no displaced context). A free engine then takes the
-  earliest waiting context. Among the engines it can preempt it takes the
-  one whose running context has the latest deadline, engine 0 on a tie.
-  Otherwise it waits in deadline order.
+  an engine that holds no displaced context, preempts, unless no other
+  context waits and an engine holds nothing after the check cycle. An engine
+  that holds nothing takes the earliest waiting context, so a waiting
+  context that beats the descriptor does not keep it from preempting. Among
+  the engines it can preempt it takes the one whose running context has the
+  latest deadline, engine 0 on a tie. Otherwise it waits in deadline order.
 - No engine takes a waiting context or resumes a displaced one while a
   descriptor is checked, nor while an accepted descriptor that did not start
   in its check cycle is written to the context stores. That descriptor
-  enters the waiting table first and competes in deadline order. In the
-  check cycle, an engine whose only context ends counts as free when no
-  other context waits.
+  enters the waiting table first and competes in deadline order.
 - When a context ends on an engine that holds a displaced context D, the
   earliest waiting context W starts there if W is URLLC, beats D, and the
   other engine is not free. Otherwise D resumes.
@@ -685,6 +684,12 @@ The displaced context's record is written once its output state is final,
 which is within the T0 to T1 window unless the modulator holds ``modN_ready``
 low with a word in the port register. The record write then follows when that
 word leaves. The new context does not wait for it, so T1 is not affected.
+
+A resumed context that is displaced again before its multiplexer is loaded
+keeps its record, because the multiplexer state there is still the one to
+resume from. The code blocks that it requested since its resume are held in
+the engine, and its next resume takes them in place of the record's counts,
+so it asks for no code block twice.
 
 When a displaced context resumes, its next word is in the port register
 (``modN_valid`` high) at most R cycles after the context that ran before it
@@ -1006,6 +1011,18 @@ Changes since that freeze:
   preemption, so a URLLC grant with an earlier deadline waited for that
   whole context to end, and from the waiting table its first codeword read
   would follow T0 by 12 cycles.
+- Engine core (``ulbp_engine``): a resumed context that is displaced again
+  before its multiplexer is loaded keeps its record, and the engine holds
+  the code-block progress that it made since its resume for the next resume.
+  Reason: the engine kept the record of the first displacement alone, so a
+  context that had requested code block 0 after its resume asked for it
+  again after its second resume, where code block 1 was due.
+- Scheduler (``ulbp_scheduler``): an engine that holds nothing after the
+  check cycle keeps a URLLC grant from preempting only while no other
+  context waits. Reason: such an engine took a waiting context that beat the
+  grant, once the hold on table starts ended, and the grant waited behind it
+  for that whole context instead of preempting a running context whose
+  deadline it beat.
 
 The RTL was first frozen at commit 1ea84ca, with a die of 426.06 x 213.03 um
 (runs place-8 and place-9). The changes below broke that freeze, and the

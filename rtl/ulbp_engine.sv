@@ -196,6 +196,7 @@ module ulbp_engine
   logic [1:0]   uci_started;
   logic         resuming;
   logic         snapshot_taken;
+  logic         progress_held;
   logic         ending;
   logic         displaced_ending;
   logic         finishing;
@@ -928,6 +929,7 @@ module ulbp_engine
       uci_ready_slot <= '0;
       uci_started <= '0;
       snapshot_taken <= 1'b0;
+      progress_held <= 1'b0;
       ending <= 1'b0;
       displaced_ending <= 1'b0;
       outstanding <= '0;
@@ -1096,12 +1098,15 @@ module ulbp_engine
             end
 
             // Keep the stored record of a context stopped before its resume loaded the multiplexer,
-            // because nothing of it has been sent since.
+            // because its multiplexer state there is still the one to resume from. Such a context can
+            // request code blocks before that load, so its block progress is taken as for any victim
+            // and held here for its resume. A stop before its resume set the counters keeps the
+            // progress already held or stored.
             save_pending <= running && !finishing && !resuming;
             snapshot_taken <= running && !finishing && !resuming;
-            if (running && !finishing && !resuming) begin
+            progress_held <= running && !finishing && resuming && (load_state == LOAD_RUN || progress_held);
+            if (running && !finishing && (!resuming || load_state == LOAD_RUN)) begin
               locate_short <= short_blocks;
-              locate_mux_started <= mux_loaded;
               locate_request <= request_next + 8'(request_fire);
               locate_start_previous <= request_fire ? start_last : start_previous;
               locate_start_last <= request_fire ? end_last : start_last;
@@ -1109,6 +1114,9 @@ module ulbp_engine
               locate_loaded_last <= loaded_next == request_next + 8'(request_fire);
               locate_base <= base_half;
               locate_direct_last <= request_fire ? request_direct : last_direct;
+            end
+            if (running && !finishing && !resuming) begin
+              locate_mux_started <= mux_loaded;
               locate_committed <= mux_loaded ? committed : 24'd0;
 
               // Keep the victim's c_init, because the preempting context's set-up replaces it
@@ -1215,7 +1223,7 @@ module ulbp_engine
             if (kind == 2'd2) begin
               load_state <= LOAD_RESUME_BOUNDS;
             end else begin
-              if (kind == 2'd1 && snapshot_taken) begin
+              if (kind == 2'd1 && (snapshot_taken || progress_held)) begin
                 displaced_kept <= locate_kept;
                 displaced_half <= locate_short ? locate_base : locate_base ^ locate_block[0];
                 fixed_half <= (locate_kept && displaced) ? !(locate_short ? locate_base : locate_base ^ locate_block[0]) : 1'b0;
@@ -1229,11 +1237,15 @@ module ulbp_engine
           // Restore block progress from record word 1
           LOAD_RESUME_BOUNDS: begin
             locate_committed <= 24'(store_read_data[236:216]);
-            locate_start_last <= store_read_data[215:192];
-            locate_request <= store_read_data[244:237];
-            locate_loaded_last <= store_read_data[245];
-            locate_base <= store_read_data[246];
             locate_mux_started <= store_read_data[247];
+
+            // Take the block progress from the record unless newer progress is held
+            if (!progress_held) begin
+              locate_start_last <= store_read_data[215:192];
+              locate_request <= store_read_data[244:237];
+              locate_loaded_last <= store_read_data[245];
+              locate_base <= store_read_data[246];
+            end
 
             // Take c_init from the record of a context that was loaded before it was displaced
             if (store_read_data[254]) begin

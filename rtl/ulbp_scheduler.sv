@@ -218,13 +218,13 @@ module ulbp_scheduler
     end
   end
 
-  // Leave the grant to an engine that holds nothing after this cycle, which takes it from the
-  // waiting table. An engine that takes the head now is not free, and one whose only context ends
-  // now is free when no other context waits.
+  // Leave the grant to an engine that holds nothing after this cycle only while no other context
+  // waits, because such an engine takes the earliest waiting context first once the hold on table
+  // starts ends. An engine whose only context ends now counts as well.
   always_comb begin
     for (int engine = 0; engine < 2; engine++) begin
-      staying_free[engine] = (free[engine] && !take_head[engine])
-                          || (running[engine] && !displaced[engine] && done_valid[engine] && waiting == 32'd0);
+      staying_free[engine] = (free[engine] || (running[engine] && !displaced[engine] && done_valid[engine]))
+                          && waiting == 32'd0;
     end
   end
 
