@@ -277,7 +277,14 @@ grant, each preemption, each rejection and each context that completes.
        word. The bench rewrites carrier 3 at each displacement. The contexts
        displaced 0 and 1 cycles after their start had not loaded, so they
        must be scrambled with the values of the first rewrite. The others
-       must keep the values that they read when they started.
+       must keep the values that they read when they started. A context of
+       C = 4 (Qm = 6, E = 10,056, 43 PRBs, 18 bits of HARQ-ACK) follows on
+       engine 1, and the UCI encoder answers its HARQ-ACK request 400 cycles
+       late. A URLLC grant displaces it after its load and before any
+       request. Another one displaces it again after its
+       resume has sent the first beat of code block 0, while its multiplexer
+       still waits for the HARQ-ACK. After the second resume it must ask for
+       code block 1, not code block 0 again, and be sent bit-exact.
    * - ``schedule``
      - schedule
      - Deadline order across the modular wrap, a grant taken while engine 1
@@ -301,7 +308,14 @@ grant, each preemption, each rejection and each context that completes.
        the context has ended, because at 64 lanes its last codeword can
        arrive after its last word. The grant is then checked while engine 1
        ends its context and takes the waiting one. It must preempt, or
-       start ahead of the waiting context (see Preemptions).
+       start ahead of the waiting context (see Preemptions). In four more
+       rounds the waiting context has the earlier deadline. Engine 0 runs a
+       context of 20 PRBs whose port stops after one word, engine 1 runs one
+       of 6 words on 2 PRBs, and a context of 20 PRBs waits. Beat 1 of a
+       URLLC grant of 2 PRBs, whose deadline beats the context on engine 0
+       and not the waiting one, transfers 1 to 4 cycles after the last word
+       on engine 1. The grant must preempt engine 0, and the waiting context
+       must follow on engine 1.
    * - ``core_reset``
      - basic
      - ``rst_n`` alone with a transport-block request waiting, then in
@@ -456,7 +470,7 @@ Beyond the models' checks, every run checks the following.
        has sent the others. When the word waits and ``grant_ready`` is high,
        the bench releases the port for one cycle and drives the beat, so
        that the beat transfers a given number of cycles before the word is
-       taken (from -3 to 1). The run fails when the two transfers are not
+       taken (from -4 to 1). The run fails when the two transfers are not
        that far apart.
    * - Displaced carriers
      - A grant beat 0 that the case set flags names a context that its
@@ -1000,6 +1014,18 @@ statement changed, in the run named.
        second rewrite. At 32 lanes, with the
        case of 0 cycles left out of a copy of the case set, the same word of
        the context displaced 1 cycle after its start fails the same way.
+   * - The RTL of commit 225158a, whose engine keeps the record of a
+       resumed context that is displaced again before its multiplexer is
+       loaded, with the request count of the first displacement
+     - ``preempt``
+     - ``tb_req``: job 63 (context 25) code block 1 asks from word 0,
+       expected 125 (the same at 64 lanes)
+   * - The RTL of commit 225158a, whose engine that holds nothing after a
+       URLLC grant's check keeps the grant from preempting while a waiting
+       context beats the grant
+     - ``schedule``
+     - job 74 (context 15) preempted no engine, its deadline beats a
+       running context that can be preempted (the same at 64 lanes)
 
 The other checks added with these cases were seen to fail on the RTL of
 commit 225158a with a copy of the bench or of the ``preempt`` case set
@@ -1750,6 +1776,17 @@ What is not checked
   the scheduler and the engine. The word compare shows which side of the
   load each displacement fell on, and a design that loads a cycle earlier
   or later fails these cases although the specification allows it.
+- That the second displacement of the C = 4 context in ``preempt`` falls
+  after its resume's first code-block request and before its multiplexer is
+  loaded, and that one of the last four rounds in ``schedule`` has its URLLC
+  grant checked in the cycle after engine 1 reports the end of its context.
+  Neither is seen at the ports. The first rests on the HARQ-ACK that arrives
+  about 400 cycles after that request, the second on the four cycles that
+  the rounds sweep. On the RTL of commit 225158a at 32 lanes, a probe of the
+  engines, which is not part of the bench, put beat 1 of the second grant
+  14 cycles after that request and about 380 cycles before the HARQ-ACK
+  arrived. Run alone on that RTL, the round at 2 cycles after the last word
+  fails and those at 1, 3 and 4 pass, at 32 and at 64 lanes.
 - Writes of the RNTI and nID registers while a context waits, and while
   two contexts of one carrier run. The ``stalls`` run writes them only while
   one context runs alone.

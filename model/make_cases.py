@@ -816,7 +816,23 @@ def preempt_cases():
                   trigger=cases.after_end(urgent, gap=20, flags=REWRITE_AGAIN), engine=1, preempts=MUST_PREEMPT,
                   note=f"preempts the resumed job {early.index} again, carrier 3 rewritten again")
         trigger = cases.after_end(early, gap=20)
-    stalled.hold_until = early.index + 1
+
+    # Displace a context after its load and before any request, then again after its resume has asked for code
+    # block 0 and before its multiplexer is loaded
+    # The UCI encoder answers its HARQ-ACK request 400 cycles late, and the multiplexer waits for it, so the second
+    # grant, timed from the first code-block beat, lands long before that load.
+    urgent_small = dict(preempting, tbs=104, prbs=2)
+    late = cases.add(25, grant(tbs=32136, prbs=43, qm=6, dmrs_mask=TYPE_A_SINGLE, base_graph=1, carrier=1,
+                               deadline=1000, g_ack=18),
+                     trigger=trigger, engine=1, note="C = 4, HARQ-ACK answered 400 cycles late, displaced twice")
+    late.uci_delay = 400
+    cases.add(26, grant(**urgent_small, carrier=0), trigger=cases.after_grant(late, 3),
+              beat1_trigger=cases.after_grant(late, 6), engine=1, preempts=MUST_PREEMPT,
+              note=f"preempts job {late.index} after its load, before its first request")
+    cases.add(27, grant(**urgent_small, carrier=2, rv=1), trigger=cases.after_cb_beats(late, 1), engine=1,
+              preempts=MUST_PREEMPT,
+              note=f"preempts the resumed job {late.index} after its request of code block 0, before its load")
+    stalled.hold_until = late.index + 1
     return cases
 
 
@@ -931,6 +947,27 @@ def schedule_cases():
         cases.add(ctx + 3, grant(**dict(urgent_small, tbs=104, prbs=2, deadline=2500), carrier=(number + 3) % 4),
                   trigger=cases.after_mod_beats(ending, 1), beat1_trigger=timing, engine=1, preempts=MUST_START,
                   note=note)
+        holder.hold_until = later.index + 1
+
+    # A URLLC grant checked as engine 1 ends its context, while a waiting context beats the grant, must preempt
+    # engine 0, and the waiting context takes engine 1
+    # The ending context starts once engine 0 has sent a word and stopped its port. It has a single code block, so
+    # its codeword is in before its last word at every width, and its end follows that word by the same few cycles
+    # in each round.
+    short_ending = dict(tbs=104, prbs=2, qm=8, first_symbol=2, symbols=3, dmrs_mask=TYPE_A_SINGLE, base_graph=2)
+    for number, offset in enumerate((-1, -2, -3, -4)):
+        ctx = 8 + 4 * number
+        holder = cases.add(ctx, grant(**dict(running, deadline=3000), carrier=number % 4),
+                           trigger=cases.when_idle(gap=20), engine=0, note="holds engine 0, port stopped")
+        ending = cases.add(ctx + 1, grant(**short_ending, carrier=(number + 1) % 4, deadline=2050),
+                           trigger=cases.after_mod_beats(holder, 1), engine=1, note="ends as a URLLC grant is checked")
+        later = cases.add(ctx + 2, grant(**dict(running, deadline=2100), carrier=(number + 2) % 4),
+                          trigger=cases.after_cb_beats(ending, 1), engine=1, follows=ending,
+                          note="waits for engine 1, beats the URLLC grant")
+        cases.add(ctx + 3, grant(**dict(urgent_small, tbs=104, prbs=2, deadline=2500), carrier=(number + 3) % 4),
+                  trigger=cases.after_mod_beats(ending, 1), beat1_trigger=cases.with_last_word(ending, offset),
+                  engine=0, preempts=MUST_PREEMPT,
+                  note=f"beat 1 {-offset} cycles after the last word of job {ending.index}, preempts engine 0")
         holder.hold_until = later.index + 1
     return cases
 
