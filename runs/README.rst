@@ -487,6 +487,24 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 0
      - 0
      - 
+   * - :doc:`synth-10`
+     - 9418880
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`route-17`
+     - 9418880
+     - global route
+     - +1.0
+     - 0
+     - -44.0
+     - 0
+     - 
+     - 
 
 .. toctree::
    :hidden:
@@ -543,3 +561,5 @@ and DRC are blank where the run did not reach the stage that measures them.
    route-15
    synth-9
    route-16
+   synth-10
+   route-17

@@ -31,12 +31,32 @@ coverage, mutants, IR drop and the lock pass. The run ended `SIGNOFF FAIL
 ulbp (not signed off): 25 passed; failed: size, electrical; open: goals`
 (the direct-mode throughput row). Every figure below names its run.
 
-Run route-16 has laid out the same RTL again, with the synthesis setting of
-commit 9e5b3fe that brings it under the size bar and the two slew rounds of
-commit f28553e. It has not been signed off yet, so its figures below are the
-flow's own.
+Commit 9418880 mends two faults of that RTL, and commit a008fb3 adds the
+bench cases that fail before the mends (section What is closed and what is
+open). Synthesis of the mended RTL passes sign-off's size check on its own
+at 149,659 cells (run synth-10). Run route-17 lays it out from synthesis;
+section Run route-17 gives how far it got. The last layout that finished is
+route-16, of the RTL before the mends, and it was not signed off.
 
-## Run route-16 (layout done, sign-off not run)
+## Run route-17 (mended RTL, layout not finished)
+
+| | |
+|---|---|
+| Commit | 9418880 (RTL with both mends, flow scripts of 9e5b3fe); the clone was fast-forwarded to a008fb3 (bench cases and documents) during placement |
+| Run | route-17: `make -k -j4 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` in a clone of 9418880, reusing the synthesis of run synth-10 (runs/route-17) |
+| Stage reached | global route; detailed routing running |
+| Verdict | none: sign-off has not run on this layout |
+
+| Figure | Route-17 (flow) | Route-16 (flow) |
+|---|---|---|
+| Cells without buffers and ties | 149,659, sign-off's size check alone, pass (synth-10) | 149,752, the same way (synth-9) |
+| Placed setup at SS, ideal clocks | -165.5 ps | -16.9 ps |
+| Clock-tree stage, placement parasitics | setup +1.9 ps, hold +21.6 ps | +0.3 ps, +22.5 ps |
+| Global route | 0 overflow after 54 extra iterations, NDR taken off `clock_engine0_out`; after repair setup +1.0 ps, hold -44.0 ps on macro inputs only | 51 iterations, the same NDR; -3.5 ps, -19.2 ps |
+
+Size and signal slew stay open until sign-off passes them on this layout.
+
+## Run route-16 (RTL before the mends, layout done, not signed off)
 
 | | |
 |---|---|
@@ -54,8 +74,9 @@ flow's own.
 | Clock report on the final extraction | insertion at most 331.0 ps at SS, skew 41.9 ps at SS and 37.4 ps at FF, 3,350 hold buffers (1.14%), SLVT 10.25% | 338.6 ps, 53.2 and 49.1 ps, 2,979 (1.02%), 11.16% |
 | rtl and equiv checks | pass on the netlist before scan insertion (`--only rtl,equiv`, runs/synth-9) | pass (sign-off) |
 
-Sign-off (`make -k -j4 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`, about
-2.5 hours) is the next step. Size and slew stay open until it passes them.
+Route-16 carries the RTL of commit 225158a without the mends of commit
+9418880, so it will not be signed off. Its figures stay here as the last
+finished layout.
 
 ## Run route-15
 
@@ -115,13 +136,13 @@ figures from the same sign-off run unless marked.
 | Signal slew and capacitance | <= 320 ps | missed: sign-off finds 7 pins over 320 ps at SS, worst 340.2 ps, all loads of `u_engine0/net52301`, which a BUFx2 placed at x = 306 um drives 80 um west with 28.7 fF of wire; 297.7 ps at TT; capacitance passes | route-15, signoff electrical |
 | Engine throughput, bank mode | 1 word per cycle per engine at 64 lanes, scaled by LANES | 0.501 words a cycle at 32 lanes, 1.002 per lane; 1.000 at 64 lanes | route-15, signoff bench; 64 lanes: `tests/run_bench.sh` of commit d5723f1 |
 | Engine throughput, direct mode | the same | 0.4956 words a cycle at 32 lanes, 0.991 per lane (missed, pending); at 64 lanes 0.8865 in the direct run and 0.880 for a Qm 6 block on three layers, where the bank write register waits (specification, section Throughput) | route-15, signoff bench and goals; 64 lanes: bench simulation of commit e09e8ea |
-| Preempt latency T1 - T0 | <= 10 cycles | 8 cycles | route-15, signoff bench |
-| Cells | about 50,000, ceiling 100,000 (sign-off allows 150,000) | missed: 150,241 without buffers and ties, 18,043 flops, 241 over sign-off's bar (route-14: 149,534); over the plan's ceiling too (specification section Size) | route-15, signoff size |
+| Preempt latency T1 - T0 | <= 10 cycles | 8 cycles; 8 cycles on commit a008fb3 | route-15, signoff bench; `make function` on a008fb3 |
+| Cells | about 50,000, ceiling 100,000 (sign-off allows 150,000) | missed: 150,241 without buffers and ties, 18,043 flops, 241 over sign-off's bar (route-14: 149,534); over the plan's ceiling too (specification section Size). The mended RTL of commit 9418880 gives 149,659 and 18,057 flops, and sign-off's size check alone passes on that netlist | route-15, signoff size; synth-10, `signoff run --only size` |
 | Outline | fixed at RTL freeze: die 368.28 x 184.14 um | die 368.28 x 184.14 um (67,815 um2), core 366.12 x 181.98 um, 674 rows | route-15 |
-| Bench runs | all pass | 15 of 15 items (46 s of simulation); 12 of 12 at 32 and 64 lanes in `tests/run_bench.sh` on commit 6b6b7b0 | route-15, signoff bench; `tests/run_bench.sh` |
+| Bench runs | all pass | 15 of 15 items (46 s of simulation); on commit a008fb3 15 of 15 (27.2 s), and 12 of 12 at 32 and 64 lanes in `tests/run_bench.sh` | route-15, signoff bench; `make function` and `tests/run_bench.sh` on a008fb3 |
 | Gate-level bench | every run from 3 random starts and all ones | 24 of 24 items: both netlists pass every run from every start | route-15, signoff gatesim |
-| Coverage | 90% lines and branches | 98.59% lines, 96.76% branches | route-15, signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20; survivor 2 of the UCI pass is proved equivalent by `make proofs`, which passes on commit 7d1ecf9 (document Verification, section Mutant proofs) | route-15, signoff mutants |
+| Coverage | 90% lines and branches | 98.59% lines, 96.76% branches; on commit a008fb3 98.59% and 96.77% | route-15, signoff coverage; `make function` on a008fb3 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20; survivor 2 of the UCI pass is proved equivalent by `make proofs`, which passes on commit 7d1ecf9 (document Verification, section Mutant proofs). On commit a008fb3 the same: 29 of 30 and 20 of 20, with the same survivor | route-15, signoff mutants; `make function` on a008fb3 |
 | Four-state reset simulation | no unknown control output | passes, 4 reset orders | route-15 (`make signoff`) |
 | Scan, 8 chains | every chain shifts a pattern through | passes on the final netlist, 8 chains, 18,043 flops | route-15 (`make signoff`) |
 | Hand-off views | Liberty and LEF agree with the database | Liberty check of the late and early views at SS, TT and FF and the abstract check pass | route-15 (`make check-views`) |
@@ -188,6 +209,23 @@ freeze, and document Verification, bench cases):
   a freed engine took a waiting context, waited for that whole context
   (`schedule`).
 
+Mended at commit 9418880, each with a bench case of commit a008fb3 that
+fails on the RTL before the mend at 32 and 64 lanes (specification,
+sections Contexts and scheduling, Preemption and RTL freeze). Their layout,
+route-17, has not finished:
+
+- A resumed context that is displaced again before its multiplexer is
+  loaded keeps its record, and the engine holds the code-block progress
+  that it made since its resume for its next resume. The engine kept only
+  the record of the first displacement, so a context that had asked for
+  code block 0 after its resume asked for it again after its second resume
+  (`preempt`).
+- An engine that holds nothing after a URLLC grant's check keeps the grant
+  from preempting only while no other context waits. Such an engine took a
+  waiting context that beat the grant, and the grant waited behind it for
+  that whole context instead of preempting the running context whose
+  deadline it beat (`schedule`).
+
 Mended in the flow at commit a6db55a and laid out in route-15:
 
 - Clock pin slew: route-14 read 13 of 17,967 clock pins over 60 ps at TT
@@ -209,8 +247,9 @@ Open:
   commit 9e5b3fe synthesis carries constants, unused outputs and joined
   inputs across the engines' ports (runs/synth-9). The same RTL then gives
   149,774 cells without buffers and ties, and sign-off's size check alone
-  passes on that netlist at 149,752. Run route-16 lays it out from
-  synthesis; until it is signed off, size stays open.
+  passes on that netlist at 149,752. The mended RTL of commit 9418880
+  gives 149,659 by the same check (runs/synth-10). Run route-17 lays it
+  out; until it is signed off, size stays open.
 - Signal slew (sign-off fails): 7 pins over 320 ps at SS in route-15, worst
   340.2 ps, all loads of one net of engine 0 that a placement buffer at
   x = 306 um drives 80 um west. On the slew round's input the net had
@@ -223,7 +262,8 @@ Open:
   buffered their net (5 buffers in 7 nets); its routing was not run. In
   route-16, with the change, extraction of the ECO's routing showed no slew
   or capacitance violation, so both rounds kept the database and did not
-  reroute. Whether sign-off agrees is open until it runs on route-16.
+  reroute. Route-17, of the mended RTL, must show the same before sign-off
+  can pass it; until then slew stays open.
 - Direct-mode throughput (`signoff/pending`, goals row open): 0.991 of
   the target rate at 32 lanes for a Qm 4
   block on three layers whose rows cross the filler bits and the end of the
@@ -242,7 +282,9 @@ Weaknesses, found and left:
 - The twelve bench runs took 46 s of simulation in route-15's sign-off
   (42 s in route-14's), on the shared machine beside the project's own
   reports, against the 40 s above which sign-off notes that gatesim and
-  mutants slow down (36.9 s in the sign-off bench of commit d5723f1).
+  mutants slow down. On commit a008fb3, with the new cases, `make function`
+  at 3 jobs beside a placement run read 27.2 s, so the time depends on the
+  load beside it.
 - Global routing cleared its last overflow in route-14 only by taking the
   double spacing off `clock_engine0_out` (GRT-0273, 61 extra iterations).
   Route-15 needed 7 extra iterations and kept it. Where route-14's
@@ -262,11 +304,18 @@ Weaknesses, found and left:
   has not ended yet.
 - Whether a URLLC grant checked in the cycle of its victim's end counts in
   `ENGINEn_PREEMPT` is not specified; it counts one now.
-- A URLLC grant checked while an engine is free, and beaten by a waiting
-  context, leaves that engine to the waiting context and waits, even when
-  it beats the other engine's running context. A non-URLLC grant that a
-  free engine takes from the waiting table reads its first codeword 12
-  cycles after T0.
+- A URLLC grant checked while the waiting table is searched, with an
+  engine free and other contexts waiting, preempts a running context whose
+  deadline it beats, even when it would be the earliest waiting context
+  once the search ends. A non-URLLC grant that a free engine takes from the
+  waiting table reads its first codeword 12 cycles after T0.
+- No bench case displaces a resumed context whose multiplexer had started
+  before its first displacement between its resume and its multiplexer
+  load. By the RTL, that load comes in the first cycle of the run state and
+  a code-block request in the second at the earliest, and a probe over
+  eight bench runs at 32 lanes saw all 31 such resumes load in that first
+  cycle. The engine's held progress covers that case as well, by reading of
+  the RTL only.
 - The cases of the item-1 race depend on the victim's size: with a 20-word
   victim the race is still hit and the old RTL passes.
 - Placement rebuffers for timing with `rsz::fully_rebuffer`, a command of
