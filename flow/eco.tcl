@@ -159,6 +159,40 @@ if {$step eq "apply"} {
   global_route -allow_congestion -congestion_report_file $reports/${output}_congestion.rpt
   detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter 8 -verbose 1
   puts "ECO detailed route left [detailed_route_num_drvs] violations"
+
+  # Route the signal nets of the violations left again, up to three times
+  # No later stage routes, so a violation left here reaches sign-off. In run route-17 this routing
+  # left one M3 short between a context-store net of engine 1 and VDD. Only the nets that the
+  # router's markers name lose their wires, and the global router gives them guides again as
+  # above.
+  for {set retry 1} {$retry <= 3 && [detailed_route_num_drvs] > 0} {incr retry} {
+    set report [open $reports/${output}_drc.rpt]
+    set markers [read $report]
+    close $report
+    set marker_nets {}
+    foreach {- sources} [regexp -all -inline {srcs:([^\n]*)} $markers] {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && $name ni $marker_nets} {
+          lappend marker_nets $name
+        }
+      }
+    }
+    if {![llength $marker_nets]} {
+      puts "ECO: the violations left name no signal net, so none is routed again"
+      break
+    }
+    foreach name $marker_nets {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "ECO: routing again the [llength $marker_nets] nets of the violations left: $marker_nets"
+    global_route -allow_congestion -congestion_report_file $reports/${output}_congestion_$retry.rpt
+    detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter 8 -verbose 1
+    puts "ECO detailed route left [detailed_route_num_drvs] violations"
+  }
   write_db $results/$output.odb
   exit
 }
