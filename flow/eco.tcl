@@ -160,11 +160,15 @@ if {$step eq "apply"} {
   detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter 8 -verbose 1
   puts "ECO detailed route left [detailed_route_num_drvs] violations"
 
-  # Route the signal nets of the violations left again, up to three times
+  # Route the signal nets of the violations left again, up to three times, around the markers
   # No later stage routes, so a violation left here reaches sign-off. In run route-17 this routing
-  # left one M3 short between a context-store net of engine 1 and VDD. Only the nets that the
-  # router's markers name lose their wires, and the global router gives them guides again as
-  # above.
+  # left one M3 short between a context-store net of engine 1 and the M3 pad of a VDD via stack,
+  # and routing that net again alone gave the same short, since the router repeats its solution
+  # for the same input. Each retry therefore also blocks the marker's layer over the marker, grown
+  # by one track pitch more each time, while the nets that the markers name are routed again with
+  # guides from a new global route. The blockages are removed before the database is written.
+  set tech [ord::get_db_tech]
+  set units [$block getDbUnitsPerMicron]
   for {set retry 1} {$retry <= 3 && [detailed_route_num_drvs] > 0} {incr retry} {
     set report [open $reports/${output}_drc.rpt]
     set markers [read $report]
@@ -182,16 +186,32 @@ if {$step eq "apply"} {
       puts "ECO: the violations left name no signal net, so none is routed again"
       break
     }
+    set blockages {}
+    foreach {- x1 y1 x2 y2 layer_name} [regexp -all -inline \
+        {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $markers] {
+      set layer [$tech findLayer $layer_name]
+      if {$layer eq "NULL"} {
+        error "ECO: marker on unknown layer $layer_name"
+      }
+      set grow [expr {$retry * [$layer getPitch]}]
+      lappend blockages [odb::dbObstruction_create $block $layer \
+        [expr {round($x1 * $units) - $grow}] [expr {round($y1 * $units) - $grow}] \
+        [expr {round($x2 * $units) + $grow}] [expr {round($y2 * $units) + $grow}]]
+    }
     foreach name $marker_nets {
       set wire [[$block findNet $name] getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
     }
-    puts "ECO: routing again the [llength $marker_nets] nets of the violations left: $marker_nets"
+    puts "ECO: retry $retry routes again the [llength $marker_nets] nets of the violations left,\
+      with [llength $blockages] blockages: $marker_nets"
     global_route -allow_congestion -congestion_report_file $reports/${output}_congestion_$retry.rpt
     detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter 8 -verbose 1
     puts "ECO detailed route left [detailed_route_num_drvs] violations"
+    foreach blockage $blockages {
+      odb::dbObstruction_destroy $blockage
+    }
   }
   write_db $results/$output.odb
   exit
