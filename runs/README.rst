@@ -498,12 +498,12 @@ and DRC are blank where the run did not reach the stage that measures them.
      - 
    * - :doc:`route-17`
      - 9418880
-     - global route
-     - +1.0
+     - ECO (routing)
+     - -83.0
+     - -1.86
+     - +8.4
      - 0
-     - -44.0
-     - 0
-     - 
+     - 1
      - 
 
 .. toctree::

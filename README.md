@@ -42,9 +42,9 @@ route-16, of the RTL before the mends, and it was not signed off.
 
 | | |
 |---|---|
-| Commit | 9418880 (RTL with both mends, flow scripts of 9e5b3fe); the clone was fast-forwarded to a008fb3 (bench cases and documents) during placement |
+| Commit | 9418880 (RTL with both mends, flow scripts of 9e5b3fe) through detailed routing; the ECO stage ran again with the ECO script of ff4d215 and then of 6cfc5c1; the figures come from those runs, recorded at the commit that adds this table |
 | Run | route-17: `make -k -j4 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` in a clone of 9418880, reusing the synthesis of run synth-10 (runs/route-17) |
-| Stage reached | global route; detailed routing running |
+| Stage reached | the ECO stage, whose routing leaves one M3 short that two ways of routing the net again did not remove; slew rounds, swap, final stage, views and sign-off not run |
 | Verdict | none: sign-off has not run on this layout |
 
 | Figure | Route-17 (flow) | Route-16 (flow) |
@@ -53,6 +53,9 @@ route-16, of the RTL before the mends, and it was not signed off.
 | Placed setup at SS, ideal clocks | -165.5 ps | -16.9 ps |
 | Clock-tree stage, placement parasitics | setup +1.9 ps, hold +21.6 ps | +0.3 ps, +22.5 ps |
 | Global route | 0 overflow after 54 extra iterations, NDR taken off `clock_engine0_out`; after repair setup +1.0 ps, hold -44.0 ps on macro inputs only | 51 iterations, the same NDR; -3.5 ps, -19.2 ps |
+| Detailed routing | 59 min, 33 violations, taken up by the ECO's routing | 89 min, 2 violations |
+| ECO | extraction -117.4 ps setup, -7.0 ps hold at SS; 692 cells and 2,079 nets repaired; its routing stopped once with DRT-1231 and left one M3 short to a VDD via stack | -124.1 ps, -10.0 ps; 1,454 cells; no DRT-1231, 0 violations |
+| Setup at SS on the ECO's routing | -83.0 ps (before the routing's retry) | -29.9 ps |
 
 Size and signal slew stay open until sign-off passes them on this layout.
 
@@ -264,6 +267,13 @@ Open:
   or capacitance violation, so both rounds kept the database and did not
   reroute. Route-17, of the mended RTL, must show the same before sign-off
   can pass it; until then slew stays open.
+- Routing of route-17: the ECO's routing left one M3 short between a
+  write-data net of engine 1's context store and the M3 pad of a VDD via
+  stack. Since commit ff4d215 the ECO's routing routes the nets of the
+  violations it leaves again, and since commit 6cfc5c1 each retry blocks
+  the spot for them. Neither removed it: the retry left the same short at
+  the same place (runs/route-17). Route-17 has not passed its ECO stage,
+  and the last finished layout is route-16, of the RTL before the mends.
 - Direct-mode throughput (`signoff/pending`, goals row open): 0.991 of
   the target rate at 32 lanes for a Qm 4
   block on three layers whose rows cross the filler bits and the end of the
@@ -294,7 +304,7 @@ Weaknesses, found and left:
   swap stage's 318 SLVT cells closed to +2.7 ps at SS. Setup and hold at
   sign-off have under 5 ps of margin.
 - The ECO's routing stops with DRT-1231 on its first attempt on the same
-  pin in route-14 and route-15. In route-15 the second attempt, with that
+  pin in route-14 and route-15, and on another pin in route-17. In route-15 the second attempt, with that
   pin's net routed again, was run on its own outside make, since the first
   had stopped on the same database and repair before; `make views` then
   went on from its database. The make rule runs both attempts.
